@@ -1,0 +1,341 @@
+Ingham-RLP interface
+====================
+
+Ingham-RLP paces the 8,192 queue pairs (QPs) of the NIC with a pool of 1,024
+token-bucket limiters in four banks of 256. This page gives what you see at the
+ports and registers of the top level, ``ingham_rlp``, and at the ports of the
+bank partition, ``rlp_bank``. It is written to verify from: every number and
+rule that a testbench needs is here.
+
+Units
+-----
+
+=================  ==================================================
+Quantity           Unit
+=================  ==================================================
+core cycle         0.8 ns (clk_core, 1.25 GHz)
+tick               16 core cycles (12.8 ns)
+length             bytes (query), 1 to 16,383
+tokens             1/16 byte
+rate               1/16 byte per tick (39.0625 Mb/s)
+line rate          20,480 (register LINE_RATE, reset value)
+retry              ticks, saturating at 65,535
+=================  ==================================================
+
+The tick counter is 18 bits wide, counts ticks from the end of the core reset
+and wraps. The bucket size is fixed at ``BUCKET = 2**22 - 1`` tokens.
+
+Top-level ports
+---------------
+
+Every transfer on a valid/ready port takes place at a rising edge of its
+clock where both valid and ready are 1. Ready never depends combinationally
+on valid. Every output is driven from a register.
+
+=================  ====  =====  =========  ==========================================
+Port               Dir   Bits   Clock      Meaning
+=================  ====  =====  =========  ==========================================
+query_valid        in    1      clk_core   a query is offered
+query_ready        out   1      clk_core   the query is accepted at this edge
+query_qp           in    13     clk_core   QP number
+query_length       in    14     clk_core   packet length in bytes
+query_tag          in    9      clk_core   returned unchanged in the verdict
+verdict_valid      out   1      clk_core   a verdict is offered
+verdict_ready      in    1      clk_core   the verdict is taken at this edge
+verdict_tag        out   9      clk_core   tag of the query
+verdict_eligible   out   1      clk_core   1: send now
+verdict_retry      out   16     clk_core   ticks to wait when not eligible, else 0
+event_valid        in    1      clk_core   a rate event is offered
+event_ready        out   1      clk_core   the event is accepted at this edge
+event_qp           in    13     clk_core   QP number
+event_rate         in    19     clk_core   new rate of the QP
+ring_in_valid      in    1      clk_ring   request byte offered
+ring_in_ready      out   1      clk_ring   request byte accepted
+ring_in_data       in    8      clk_ring   request byte
+ring_out_valid     out   1      clk_ring   response byte offered
+ring_out_ready     in    1      clk_ring   response byte taken
+ring_out_data      out   8      clk_ring   response byte
+ref_clk            in    1                 156.25 MHz reference into the PLL
+ring_clk           in    1                 100 MHz register ring clock
+test_clk           in    1                 100 MHz scan clock
+core_clk_out       out   1                 forwarded clk_core
+core_rst_n         in    1      async      core domain reset, low active
+ring_rst_n         in    1      async      ring domain reset, low active
+test_mode          in    1      static     1 in scan test
+scan_en            in    1      clk_test   1 while shifting
+scan_in            in    16     clk_test   chain inputs
+scan_out           out   16     clk_test   chain outputs
+=================  ====  =====  =========  ==========================================
+
+clk_core is the output of the PLL (``ref_clk`` times 8 by default), replaced by
+``test_clk`` when ``test_mode`` is 1. clk_ring is ``ring_clk``, also replaced by
+``test_clk`` in test mode. ``core_clk_out`` is clk_core, tapped from the clock
+tree at the level of the query and verdict registers.
+
+Query and verdict
+-----------------
+
+A query is looked up in the query copy of the map. Each QP has a map entry
+(valid, bank, limiter index, generation).
+
+* Unmapped QP: the verdict is eligible with retry 0.
+* Mapped QP whose limiter generation differs from the entry (the limiter was
+  released after the map was read): eligible with retry 0, no state change.
+* Mapped QP, generation equal: the limiter is refilled to the query's tick,
+  then compared and debited.
+
+Refill of a limiter to tick ``t`` (the tick at which its query or event was
+accepted at the top-level port)::
+
+    elapsed = (t - last) mod 2**18, read as a signed 18-bit number
+    if elapsed > 0:
+        tokens = min(BUCKET, tokens + rate * elapsed)
+        last   = t
+
+Compare and debit, with ``need = 16 * length``::
+
+    if tokens >= need:   eligible = 1, retry = 0, tokens -= need
+    else:                eligible = 0, tokens unchanged,
+                         retry within [exact, min(65535, exact + ceil(exact/16) + 1)]
+                         exact = 65535 if rate == 0
+                                 else min(65535, ceil((need - tokens) / rate))
+
+The retry is computed from a table of reciprocals and is never early. When
+``exact`` is 65,535 the retry is exactly 65,535.
+
+Verdicts leave in the order of their queries. Each accepted query reserves one
+of 32 entries of the reorder buffer until its verdict is taken, so
+``query_ready`` is 0 while 32 verdicts are outstanding, and back-pressure on
+``verdict_ready`` stops queries at the port and loses nothing.
+
+Latency
+~~~~~~~
+
+Without contention a query accepted at edge ``k`` gives ``verdict_valid`` = 1
+from edge ``k + L`` on, with ``L = 14`` for every bank and for unmapped QPs.
+The bound is 16. Contention (a control op taking a query slot, verdict
+back-pressure) can add to it.
+
+Throughput
+~~~~~~~~~~
+
+One query per cycle is accepted and one verdict per cycle leaves while a rate
+update arrives every fourth cycle, whether the queries spread over many QPs
+in every bank or all go to one QP that also receives all the updates. The one
+case with less is stated under `Bank arbitration`_.
+
+Events
+------
+
+An event is decoded with the event copy of the map, as seen after every
+earlier event:
+
+===========================  ============  ==========================================
+event_rate                   QP mapped     Action
+===========================  ============  ==========================================
+>= LINE_RATE                 no            none
+>= LINE_RATE                 yes           release: map entry cleared, limiter freed
+< LINE_RATE                  yes           rate update
+< LINE_RATE                  no            claim, or a failed claim if no bank is free
+===========================  ============  ==========================================
+
+Claim
+  The allocator sends the claim to the next bank in round-robin order (after
+  the bank of the last claim) that has a free limiter. The bank pops a limiter
+  from its free list and sets ``rate`` to the event's rate, ``tokens`` to 0,
+  ``last`` to the event's tick and increments ``generation`` (mod 256). The
+  map entry is written when the bank returns the claim's result. Until then
+  queries on the QP see it unmapped. A failed claim leaves the QP unmapped and
+  counts in CLAIM_FAILS.
+Rate update
+  The limiter is refilled to the event's tick at the old rate, then takes the
+  new rate (low 16 bits of event_rate).
+Release
+  The map entry is cleared, the limiter's generation is incremented and the
+  limiter is pushed onto its bank's free list. Queries in flight with the old
+  generation get eligible with retry 0.
+
+Events are processed in acceptance order as seen by the map. Events on the
+same map word (QPs ``2n`` and ``2n+1``) never lose each other's entry. An
+event on a QP whose own claim is still in flight waits at the head of the
+event queue until the claim's result is written, so back-to-back events on one
+QP keep their order.
+
+Where requests meet
+-------------------
+
+====================================  ==============================================
+Case                                  Outcome
+====================================  ==============================================
+two queries on one limiter            take effect in acceptance order, one per
+                                      cycle, each seeing the previous debit
+two events on one QP                  take effect in acceptance order
+query and event on one QP             order is free when they are accepted within
+                                      ``W = 32`` cycles of each other and the event
+                                      queue was empty. Outside that window the
+                                      earlier one takes effect first. An event that
+                                      waited in the event queue widens the window by
+                                      its wait
+events on the two QPs of a map word   both take effect, in acceptance order
+claim while queries are in flight     queries accepted before the map write see the
+                                      QP unmapped (eligible)
+release against queries in flight     such queries are eligible, no debit
+map write against map read            the query sees the old or the new entry,
+                                      inside the window ``W``
+claim burst                           one event per 4 cycles is accepted while
+                                      queries continue at one per cycle
+pool exhausted                        failed claim, counted, QP stays unmapped
+verdict back-pressure                 queries stop at the port, order kept
+====================================  ==============================================
+
+Reset and initialization
+------------------------
+
+``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
+synchronously to their own domain. The core reset is also held while the PLL
+is not locked.
+
+Core reset alone
+  Every core register returns to its reset value, the tick counter to 0, the
+  Gray counters to 0 (and their receivers in the ring domain with them). After
+  release the top clears all four map macros and each bank rewrites its free
+  list and token state, which takes 2,048 core cycles. ``query_ready`` and
+  ``event_ready`` stay 0 until that ends. Queries and events in flight are
+  lost, verdicts not yet taken are lost. A register access to a core register
+  in flight is answered with the error status. PLL_CTRL returns to its
+  default. Ring registers keep their values.
+Ring reset alone
+  Ring registers (SCRATCH_RING) return to reset values and a partly received
+  or partly sent frame is dropped. ``ring_in_ready`` is 0 during the reset.
+  PLL_CTRL keeps its value, the PLL keeps running and verdicts continue without
+  a gap. A core register access in flight is dropped, and the core half of its
+  handshake is cleared, so it is never repeated.
+PLL lock low
+  The ring side treats it as a core reset: a core register access is answered
+  with the error status.
+
+After each reset ends, a transfer offered in the first cycle in which ready is
+1 is accepted normally.
+
+Register ring
+-------------
+
+Requests come as frames of bytes on ``ring_in`` and responses leave on
+``ring_out``. One access is handled at a time: ``ring_in_ready`` is 0 from the
+last byte of a request until the last byte of its response has been taken.
+
+===========  =======================================================
+Frame        Bytes
+===========  =======================================================
+read         ``{0, addr[6:0]}``
+write        ``{1, addr[6:0]}``, ``data[15:8]``, ``data[7:0]``
+response     ``{error, addr[6:0]}``, then for a read ``data[15:8]``,
+             ``data[7:0]`` (0 on error)
+===========  =======================================================
+
+``error`` is 1 for an unknown address, a write to a read-only register, or an
+access to a core register while the core is in reset, initializing, or its PLL
+is unlocked, or when the access meets a reset of either domain.
+
+=======  ===============  ======  ======  =========================================
+Address  Name             Domain  Access  Reset value and meaning
+=======  ===============  ======  ======  =========================================
+0x00     ID               ring    RO      0x524C
+0x01     PLL_CTRL         ring    RW      0x0018: bits 3:0 cfg_div (8), bit 4
+                                          cfg_enable (1). Reset by the core reset
+0x02     STATUS           ring    RO      bit 0 PLL lock, bit 1 core ready (out
+                                          of reset and initialized)
+0x03     SCRATCH_RING     ring    RW      0
+0x10     LINE_RATE        core    RW      20,480
+0x11     SCRATCH_CORE     core    RW      0
+0x12-15  FREE_COUNT0-3    core    RO      free limiters of bank 0 to 3 (256)
+0x16     BANK_ERROR       core    RO      bits 3:0, sticky error of each bank
+0x20     CLAIMS           core    RO      claims made, 16-bit, wraps
+0x21     RELEASES         core    RO      releases made
+0x22     CLAIM_FAILS      core    RO      failed claims
+0x23     VERDICTS         core    RO      verdicts sent
+=======  ===============  ======  ======  =========================================
+
+Core registers at 0x10 to 0x16 are reached by a toggle handshake. The counters
+at 0x20 to 0x23 are kept in Gray code in the core domain and read from their
+synchronized copies in the ring domain, so a read returns a value the counter
+held within the last few ring cycles.
+
+Bank partition ports
+--------------------
+
+``rlp_bank`` has a parameter ``QUEUE_DEPTH`` (16, accepted 8 to 32). Every
+input is registered at the partition edge and every output comes from a
+register.
+
+================  ====  =====  ==============================================
+Port              Dir   Bits   Meaning
+================  ====  =====  ==============================================
+clk               in    1      clk_core (clk_test in shift)
+rst_n             in    1      synchronous reset, low active
+test_mode         in    1
+scan_en           in    1
+scan_in           in    4
+scan_out          out   4
+tick              in    18     current tick
+qry_valid         in    1      query op
+qry_index         in    8      limiter index
+qry_generation    in    8      generation from the map
+qry_length        in    14     bytes
+qry_tick          in    18     tick of acceptance at the top
+qry_seq           in    5      reorder-buffer entry
+qry_credit        out   1      one query-queue entry freed
+ctl_valid         in    1      control op
+ctl_op            in    2      0 claim, 1 release, 2 rate update
+ctl_index         in    8      limiter (release, rate update)
+ctl_generation    in    8      generation from the map (release, update)
+ctl_rate          in    16     rate (claim, rate update)
+ctl_qp            in    13     QP (claim, release)
+ctl_tick          in    18     tick of acceptance at the top
+ctl_credit        out   1      one control-queue entry freed
+vrd_valid         out   1      verdict
+vrd_seq           out   5
+vrd_eligible      out   1
+vrd_retry         out   16
+clm_valid         out   1      claim result
+clm_qp            out   13
+clm_index         out   8
+clm_generation    out   8      new generation
+clm_error         out   1      sticky: a release whose owner or generation
+                               did not match, or a claim on an empty list
+================  ====  =====  ==============================================
+
+The top holds ``QUEUE_DEPTH`` credits for each of the bank's two queues and
+sends an op only with a credit in hand. A bank accepts ops from the first
+cycle after ``rst_n`` rises but starts them only after its 256-cycle
+initialization. An op whose generation does not match the limiter's is a
+stale query (eligible, no change), or a stale release or update (ignored,
+``clm_error`` set).
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Limiters are split by index bit 0 over two token macros, each with its own
+pipeline. Each cycle the query at the head of the query queue issues to its
+macro's pipeline. The control op at the head of the control queue issues in
+the same cycle to the other macro's pipeline, or is fused into the query when
+it is a rate update on the same limiter with a tick no later than the query's
+(the query takes effect first, and the write-back carries the new rate). A
+control op that has waited 8 cycles takes the query's slot. A refresh op is
+issued like a control op, for one limiter every 64 cycles.
+
+A control op is never issued beside a query on its own macro, because both
+would need the macro's one write port in the same later cycle.
+
+The case with less than one verdict per cycle is a stream of queries at one
+per cycle on limiters of one macro together with control ops on other limiters
+of the same macro: each control op then costs one query slot, so with an
+update every 4 cycles 4 verdicts are given in 5 cycles (80%).
+
+Refresh
+~~~~~~~
+
+When a limiter's elapsed ticks reach ``2**16 + 2**6``, refresh credits exactly
+``2**16`` ticks (``tokens = min(BUCKET, tokens + rate * 2**16)``,
+``last += 2**16``). Every limiter is visited at least every ``2**15`` ticks.
+Refresh changes no verdict.
