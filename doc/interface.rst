@@ -106,7 +106,10 @@ The retry is computed from a table of reciprocals and is never early. When
 Verdicts leave in the order of their queries. Each accepted query reserves one
 of 32 entries of the reorder buffer until its verdict is taken, so
 ``query_ready`` is 0 while 32 verdicts are outstanding, and back-pressure on
-``verdict_ready`` stops queries at the port and loses nothing.
+``verdict_ready`` stops queries at the port and loses nothing. Because the
+bank of a query is known only after the map read, an accepted query also
+holds a credit of every bank's query queue until its bank is known, and
+``query_ready`` is 0 while any bank lacks a free credit for it.
 
 Latency
 ~~~~~~~
@@ -159,7 +162,9 @@ Events are processed in acceptance order as seen by the map. Events on the
 same map word (QPs ``2n`` and ``2n+1``) never lose each other's entry. An
 event on a QP whose own claim is still in flight waits at the head of the
 event queue until the claim's result is written, so back-to-back events on one
-QP keep their order.
+QP keep their order. The events behind it wait too, so a claim burst is
+accepted at one event per 4 cycles only when no QP gets a second event within
+a claim's round trip (about 12 cycles).
 
 Where requests meet
 -------------------
@@ -211,8 +216,10 @@ Ring reset alone
   a gap. A core register access in flight is dropped, and the core half of its
   handshake is cleared, so it is never repeated.
 PLL lock low
-  The ring side treats it as a core reset: a core register access is answered
-  with the error status.
+  Lock low asserts the core reset at once, without a clock edge, because the
+  PLL may have stopped clk_core. The core reset is released after lock has
+  been high through its synchronizer. The ring side treats lock low as a core
+  reset: a core register access is answered with the error status.
 
 After each reset ends, a transfer offered in the first cycle in which ready is
 1 is accepted normally.
@@ -242,7 +249,8 @@ Address  Name             Domain  Access  Reset value and meaning
 =======  ===============  ======  ======  =========================================
 0x00     ID               ring    RO      0x524C
 0x01     PLL_CTRL         ring    RW      0x0018: bits 3:0 cfg_div (8), bit 4
-                                          cfg_enable (1). Reset by the core reset
+                                          cfg_enable (1). Reset by core_rst_n
+                                          only
 0x02     STATUS           ring    RO      bit 0 PLL lock, bit 1 core ready (out
                                           of reset and initialized)
 0x03     SCRATCH_RING     ring    RW      0
@@ -255,6 +263,11 @@ Address  Name             Domain  Access  Reset value and meaning
 0x22     CLAIM_FAILS      core    RO      failed claims
 0x23     VERDICTS         core    RO      verdicts sent
 =======  ===============  ======  ======  =========================================
+
+Timing is closed for ``cfg_div`` = 8 only, and 0 stops the PLL. A write to
+PLL_CTRL that changes either field makes the PLL relock. Lock falls, which
+holds the core in reset, so the core then initializes again and every limiter
+is released (the map is cleared).
 
 Core registers at 0x10 to 0x16 are reached by a toggle handshake. The counters
 at 0x20 to 0x23 are kept in Gray code in the core domain and read from their
@@ -327,10 +340,13 @@ issued like a control op, for one limiter every 64 cycles.
 A control op is never issued beside a query on its own macro, because both
 would need the macro's one write port in the same later cycle.
 
-The case with less than one verdict per cycle is a stream of queries at one
-per cycle on limiters of one macro together with control ops on other limiters
-of the same macro: each control op then costs one query slot, so with an
-update every 4 cycles 4 verdicts are given in 5 cycles (80%).
+The wait of a control op counts from the cycle it reaches the head of the
+control queue. The case with less than one verdict per cycle is a stream of
+queries at one per cycle on limiters of one macro together with control ops
+on other limiters of the same macro. Each control op then waits 8 cycles and
+takes one query slot, so 8 verdicts are given in 9 cycles (89%) and control
+ops are served at one in 9 cycles. Events arriving faster than that fill the
+control queue, and ``event_ready`` then falls.
 
 Refresh
 ~~~~~~~

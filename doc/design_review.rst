@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan of Ingham-RLP was reviewed against its requirements before design
+work began, by working concrete cases through it and recomputing its budgets.
+The outline (270 x 378 um from 54% bank utilization), the field widths, line
+rate 20,480, the 16 SRAMs, the 1% + 2% IR split, the 14-cycle latency sum and
+the credit loop (about 7 cycles from send to return, so QUEUE_DEPTH 8 is the
+least that works) were recomputed and held. The faults found are listed below with the test or run that covers
+each. The rows marked R2 come from a second reading of the fixed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - DR-1
+     - One QP queried every cycle and updated every fourth cycle needs 1.25
+       bank ops per cycle. With one issue slot the verdict rate drops to 75%
+       and the latency grows to about 35 cycles once the queue fills.
+     - serious
+     - Fixed. Two issue lanes. A rate update on the queried limiter is fused
+       into the query, and other control ops issue beside a query on the
+       other macro (see R2-1). The remaining case is stated with its
+       throughput.
+     - ``+test=workload`` (one-QP phase), ``+test=one_macro``,
+       bank_pipeline.m
+   * - DR-2
+     - In a claim burst of one event every four cycles, each map write takes
+       a query-copy read, so only 75% of queries (87.5% with random QPs) are
+       accepted.
+     - serious
+     - Fixed. The event copy is written first and the query copy a cycle
+       later, when a query on that macro reads the event copy and the event
+       unit leaves the cycle free.
+     - ``+test=claim_burst`` (verdict rate), protocol.m
+   * - DR-3
+     - A control op taking a query slot, or a route stage for the northern
+       banks only, brings two verdicts to the merge in one cycle. Order is
+       lost, and every lost slot adds a cycle of latency for good.
+     - serious
+     - Fixed. Reorder buffer written at each query's sequence number with a
+       port per source. Equal route stages for every bank.
+     - ``+test=latency``, order check in every run
+   * - DR-4
+     - In shift, a 0 shifted through the lock synchronizer resets the core
+       and clears every core chain. A tester without ``ref_clk`` holds lock
+       low.
+     - serious
+     - Fixed. In ``test_mode`` each reset comes from its pin through a mux
+       after the synchronizer, with lock forced to 1.
+     - scan shift simulation at each level, signoff crossings check in shift
+   * - DR-5
+     - A ring reset alone after a write leaves the two toggles unequal, so the
+       core repeats the access. A core reset alone moves a Gray count from 4
+       to 0, two bits at once, and the ring can read 7 or 3.
+     - serious
+     - Fixed. Each reset is synchronized into the other domain and clears both
+       halves of every crossing. An access that meets a reset gets the error
+       status.
+     - ``+test=core_reset``, ``+test=ring_reset`` with accesses in flight
+       and in the first cycle after each reset
+   * - DR-6
+     - A core reset alone, or power-up, leaves stale map and free-list
+       contents while the allocator counts 256 free, so one limiter can be
+       given to two QPs.
+     - serious
+     - Fixed. After release the top clears the map (2,048 cycles) and each
+       bank rewrites its free list (256 cycles), with ``query_ready`` and
+       ``event_ready`` held at 0.
+     - ``+test=core_reset`` with claims held, then a claim burst checking
+       ownership. Gate-level runs from random starts.
+   * - DR-7
+     - With ``cfg_div`` and ``cfg_enable`` reset by the ring reset, a ring
+       reset alone can relock the PLL and so reset the core.
+     - minor
+     - Fixed. They are reset by ``core_rst_n`` synchronized into the ring
+       domain.
+     - ``+test=ring_reset`` (verdicts continue without a gap)
+   * - DR-8
+     - A claim in flight holds its map word for about 11 cycles, and events on
+       that word and behind it wait, so a burst on neighbouring QPs runs at
+       one event per 6.5 cycles.
+     - minor
+     - Fixed. The in-flight table holds the word's current value and applies
+       later events on it. Events on other words pass.
+     - ``+test=claim_burst`` (one event accepted every four cycles)
+   * - DR-9
+     - Refresh at elapsed 2^17 with visits every 2^16 ticks lets an op see
+       196,607 ticks, which reads as negative in 18 bits and gives a false
+       not-eligible verdict.
+     - minor
+     - Fixed. Refresh at 2^16 + 2^6 credits exactly 2^16 ticks, and every
+       limiter is visited within 2^15 ticks.
+     - bank bench refresh runs (2^16 + 2^6 and just below 2^17)
+   * - R2-1
+     - A control op issued beside a forwarded query on the same macro meets
+       it at the macro's single write port a few cycles later. Forwarding
+       frees only the read port.
+     - serious
+     - Fixed. A control op never issues beside a query on its own macro. It
+       issues beside a query on the other macro, fuses into a query on the
+       same limiter, or takes the query slot after 8 cycles.
+     - bank_pipeline.m (a write-port conflict is an error),
+       ``+test=one_macro``
+   * - R2-2
+     - The top's IR analysis has no figure for the banks' current. Each bank's
+       1% counts from its M6 pins, so both levels can pass while the total
+       exceeds 3%.
+     - serious
+     - Open. The top's analysis must apply each bank's power, from the bank's
+       own sign-off run, at its M6 pins.
+     - the top's IR check, when the top is signed off
+   * - R2-3
+     - Asynchronously asserted resets reach synchronous-reset registers at
+       different edges. A write strobe and its data that see the reset at
+       different edges can corrupt ``cfg_div`` or ``cfg_enable``, which the
+       ring reset does not reset.
+     - serious
+     - Fixed. Two plain flops follow each reset synchronizer and only their
+       output is distributed, timed as a synchronous path on both edges.
+     - signoff crossings check, timing of the reset paths,
+       ``+test=core_reset``, ``+test=ring_reset``
+   * - R2-4
+     - Disabling or relocking the PLL leaves no core edge to answer a register
+       access, and lock loss resets only the core half of the handshake, so
+       the ring hangs or loses step.
+     - serious
+     - Fixed. Synchronized lock low acts as a core reset in the ring domain.
+       Core register accesses get the error status and the ring half is
+       cleared. The core half is cleared by the core reset, which lock low
+       holds.
+     - ``+test=core_reset`` with the PLL disabled and enabled again through
+       PLL_CTRL
+   * - R2-5
+     - ``core_clk_out`` has no defined phase relative to the port delays.
+     - serious
+     - Fixed in the plan, open in layout. ``core_clk_out`` is tapped at the
+       level of the query and verdict registers, the budgets count from the
+       mean clock arrival at the registers, and the skew between the two is
+       bounded and reported at both corners once the clock tree is built.
+     - signoff timing of the ports at SS and FF

@@ -1,0 +1,649 @@
+Ingham-RLP specification
+========================
+
+Ingham-RLP is the rate-limiter pool of the 800G RDMA NIC, one per chip. It
+paces 8,192 queue pairs (QPs) with a common pool of 1,024 token-bucket
+limiters, held in four banks of 256. A QP at line rate owns no limiter. When
+the congestion-control engine sends it a rate below line rate it claims one,
+keeps it while further events change its rate, and releases it when an event
+brings it back to line rate. Before each packet the transmit scheduler asks
+for a verdict and gets either eligible, or not eligible with a retry time.
+
+The block runs at 1.25 GHz in ASAP7. It accepts one query per cycle and gives
+one verdict per cycle, 14 cycles after the query, while a rate update arrives
+every fourth cycle. What you see at the ports and registers, including the
+outcome wherever requests meet, is specified in :doc:`interface`. This page
+describes how the block is built to meet it.
+
+Units and encodings
+-------------------
+
+Line rate is 80 bytes per core cycle (800 Gb/s at 1.25 GHz). A minimum frame
+takes 84 bytes on the wire, or 0.84 ns at 800 Gb/s, which is longer than the
+0.8 ns cycle, so one verdict per cycle covers line rate at every frame size.
+
+Refill time is counted in ticks of 16 core cycles (12.8 ns) by one 18-bit tick
+counter in the top. Rates are in 1/16 byte per tick (39.0625 Mb/s), so line
+rate is 20,480. Tokens are counted in 1/16 byte, which makes a query's need
+exactly 16 times its length. The units, the refill rule and the retry bound
+are given in :doc:`interface` and are not repeated here.
+
+.. list-table:: Fields
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Field
+     - Bits
+     - Layout
+   * - query
+     - 36
+     - qp 13, length 14 (bytes), tag 9
+   * - verdict
+     - 26
+     - tag 9, eligible 1, retry 16 (ticks, saturating)
+   * - event
+     - 32
+     - qp 13, rate 19
+   * - map entry
+     - 19
+     - valid 1, bank 2, limiter index 8, generation 8. Two entries and an
+       even parity bit fill a 39-bit word.
+   * - token state
+     - 64
+     - rate 16, tokens 22, last refill 18 (ticks), generation 8
+   * - free-list word
+     - 32
+     - stack entry 8, owner QP 13, owner valid 1, 10 bits unused
+
+The widths follow from the units. A 16-bit rate reaches 3.2 times line rate,
+and a rate below LINE_RATE, itself a 16-bit register, always fits. A 22-bit
+bucket is 256 KiB, or 16 packets of the largest length. A 16-bit retry
+reaches 839 us. The 18-bit last-refill field, read as a signed difference,
+spans 1.68 ms either way, which refresh keeps every limiter within.
+
+Top level: ingham_rlp
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - query unit
+     - Registers the query at the notch, gives it a sequence number, reads the
+       query copy of the map and sends a mapped query to its bank. An unmapped
+       query is delayed so that every verdict has the same latency.
+   * - event unit
+     - Queues events, reads the event copy of the map, turns each event into a
+       claim, rate update, release or no-op, and writes both map copies.
+   * - allocator
+     - Keeps a free count for each bank and sends each claim to the next bank
+       in round-robin order that has a free limiter.
+   * - verdict merge
+     - A 32-entry reorder buffer with a write port for each bank and one for
+       the unmapped path, read in acceptance order.
+   * - ring unit
+     - Ring receive and transmit, the register file, the toggle handshakes
+       into the core domain and the Gray-coded counter receivers.
+   * - clock and reset
+     - The PLL, the test clock muxes, the reset synchronizers and the tick
+       counter.
+
+Query unit
+~~~~~~~~~~
+
+Every accepted query takes the next of 32 sequence numbers, which is also its
+entry in the reorder buffer. The entry is reserved at acceptance and freed
+when the verdict is taken, so back-pressure on verdicts stops queries at the
+port and never stalls a bank. The map read takes two cycles. The query unit
+then knows the bank and sends the query through one repeater stage. It holds
+QUEUE_DEPTH query credits for each bank. Because the bank of a query is known
+only after its map read, a query is accepted only while every bank has a
+credit left over for the queries still in the read.
+
+Every op sent to a bank carries the tick at which it was accepted at the
+top-level port. The bank refills a limiter to the later of its last refill and
+that tick, so a verdict does not depend on how long the op queued.
+
+Event unit
+~~~~~~~~~~
+
+An event reads the event copy of the map and is decoded as the table in
+:doc:`interface` shows. A claim or release holds its map word until the bank's
+result returns, about 11 cycles. A table of the words in flight holds each
+word's current value, so a later event on the other QP of that word is applied
+there while events on other words pass it. A later event on the same QP as a
+claim in flight waits at the head of the queue, because it needs the limiter
+index that only the claim's result gives.
+
+A map write goes to the event copy first and to the query copy one cycle
+later. In that later cycle a query on the macro being written reads the event
+copy's macro instead, and the event unit leaves that cycle free. A claim or
+release therefore never costs a query cycle.
+
+Allocator and verdict merge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The allocator starts from the bank after the one that took the last claim and
+picks the first with a free count above zero. With none free the claim fails,
+the QP stays at line rate and CLAIM_FAILS counts it.
+
+The merge writes each verdict at its sequence number and reads the buffer in
+acceptance order into the verdict output register. Order therefore holds even
+when two sources deliver in one cycle. At one query per cycle about 15 entries
+are in use, which leaves about as many again for verdict back-pressure before
+``query_ready`` falls.
+
+Bank partition: rlp_bank
+------------------------
+
+Each of the four instances holds 256 limiters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - input queues
+     - A query queue and a control queue (claim, release, rate update) of
+       QUEUE_DEPTH entries each, with a credit returned to the top for every
+       entry freed.
+   * - arbiter
+     - Two issue lanes, one for queries and one for control ops, including
+       refresh.
+   * - token state
+     - Two fakeregfile_128x64 macros, even limiters in one and odd in the
+       other, each with its own pipeline.
+   * - refill pipeline
+     - Read, rate times elapsed ticks, saturating add to the bucket size,
+       compare with the need, debit, retry time, write-back.
+   * - free list
+     - One fakeram7_256x32 holding the stack of free indices and the owner of
+       each limiter, with the top of the stack cached in registers.
+
+Refill pipeline and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Back-to-back ops on one limiter run at one per cycle, so the later op takes
+its tokens from the earlier op's result in the cycle that result is formed.
+No added stage can relieve this loop. Everything that does not depend on the
+tokens (the refill product from the forwarded rate and last refill, length
+minus refill, bucket size minus length) is therefore formed one stage
+earlier, and the loop holds only one add, the compares and a select.
+
+The retry time is the deficit times a reciprocal of the rate, taken from a
+normalized 64-entry table and rounded up so that a retry is never early. Rate
+0 gives the largest retry.
+
+Arbitration
+~~~~~~~~~~~
+
+A bank must carry one query per cycle and a control op every four cycles, also
+when every query and every update goes to one QP. Each cycle the query at the
+head of the query queue issues to its macro's pipeline. The control op at the
+head of the control queue issues in the same cycle in one of these cases:
+
+* its limiter is on the other token macro,
+* it is a rate update on the query's own limiter with a tick no later than the
+  query's, in which case it is fused into the query's op and the write-back
+  carries the new rate.
+
+A control op is never issued beside a query on its own macro, because both
+would need that macro's single write port in the same later cycle. After 8
+cycles of waiting it takes the query lane's slot instead. A refresh op is
+issued like a control op, for one limiter every 64 cycles.
+
+Free list
+~~~~~~~~~
+
+Word *i* of the free-list macro holds stack slot *i* and the owner of limiter
+*i*. A claim pops the cached top of stack and writes the owner, and a release
+checks owner and generation and pushes the index. The macro has a single port
+and no write mask, so every update is a read followed by a write. A release or
+update whose owner or generation does not match, and a claim on an empty list,
+set the sticky ``clm_error``, which the top shows in BANK_ERROR.
+
+Refresh
+~~~~~~~
+
+Refresh keeps the 18-bit last-refill field from wrapping. When a limiter's
+elapsed ticks reach 2^16 + 2^6 (65,600), refresh credits exactly 2^16 ticks of
+refill and advances its last refill by 2^16. That is the refill any later op
+would have made, since the bucket saturates the same way in one step or two.
+The 2^6 ticks of slack keep the new last refill behind the tick of every op
+still in flight, so refresh changes no verdict and the reference model needs
+no knowledge of it.
+
+One limiter is visited every 64 cycles, so each of the 256 is visited every
+16,384 cycles (1,024 ticks), well inside the 2^15 ticks that the design
+needs. Elapsed therefore stays below 2^17, and a signed 18-bit difference
+tells an overtaken op (no refill) from a later one.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After its reset a bank rewrites the free list, the owners and the generation
+of every token word, which takes 256 cycles. The top clears its four map
+macros in 2,048 cycles at the same time and holds ``query_ready`` and
+``event_ready`` at 0 until both have finished. Both steps are needed because a
+core reset alone, or power-up, leaves the SRAMs with contents that no longer
+match the allocator's counts.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 8 12 38
+
+   * - Instance
+     - Macro
+     - Count
+     - Level
+     - Use
+   * - query copy of the map
+     - fakeram7_2048x39
+     - 2
+     - top
+     - QP bit 12 selects the macro, bits 11:1 the word and bit 0 the entry
+   * - event copy of the map
+     - fakeram7_2048x39
+     - 2
+     - top
+     - same layout, written one cycle ahead of the query copy
+   * - token state
+     - fakeregfile_128x64
+     - 2 per bank
+     - rlp_bank
+     - even and odd limiters
+   * - free list and owners
+     - fakeram7_256x32
+     - 1 per bank
+     - rlp_bank
+     - stack and owner table
+
+That is 4 + 4 x 3 = 16 SRAMs, each behind a wrapper (rlp_sram_2048x39,
+rlp_sram_128x64, rlp_sram_256x32) that holds the macro and nothing else. Read
+data appears after the edge that samples the address.
+
+The fakeram and fakeregfile views are typical only. Their timing is derated by
+10% at every corner, and every figure below that rests on them is marked as an
+estimate.
+
+Latency
+-------
+
+.. list-table:: Query accepted to verdict valid, without contention
+   :header-rows: 1
+   :widths: 60 15 15
+
+   * - Stage
+     - Level
+     - Cycles
+   * - query input register at the notch
+     - top
+     - 1
+   * - map read, query copy (estimate)
+     - top
+     - 2
+   * - route to the bank port, one repeater stage for every bank
+     - top
+     - 1
+   * - bank input register, arbiter, token read (estimate)
+     - bank
+     - 3
+   * - refill product
+     - bank
+     - 2
+   * - compare and debit, retry time, output register
+     - bank
+     - 2
+   * - route back to the merge, one repeater stage for every bank
+     - top
+     - 1
+   * - reorder buffer and verdict output register
+     - top
+     - 2
+   * - total
+     -
+     - 14
+
+The bound is 16 cycles for every bank. Every bank and the unmapped path have
+the same 14 cycles, so verdicts reach the merge in order in the uncontended
+case and the sustained workload sees the uncontended latency. The two spare
+cycles are margin. If the route to the northern pair needs a second repeater
+stage, it is added for every bank to keep the latencies equal.
+
+Throughput
+----------
+
+The block gives one verdict per cycle while a rate update arrives every fourth
+cycle, both when the queries spread over many QPs in every bank and when they
+all go to one QP that also receives every update. In the second case every
+update is fused into a query on the same limiter. A claim burst of one event
+every four cycles costs no query cycle, because of the map write order
+described above.
+
+There is one exception. When queries at one per cycle go to more limiters of
+one token macro than the pipeline holds, and control ops go to other limiters
+of the same macro, no control op can issue beside a query. Each control op
+then waits 8 cycles at the head of the control queue and takes one query
+slot. A bank that issues *c* such control ops per cycle gives 1 - *c*
+verdicts per cycle, and because the wait starts again for every op, *c* is at
+most 1/9. With an update offered every four cycles the bank therefore gives 8
+verdicts in 9 cycles (89%), and once the control queue is full the updates
+are accepted at one in 9 cycles.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 12 10
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+   * - clk_core
+     - rlp_pll ``clk_out`` (8 x ``ref_clk``), through the test mux
+     - 0.8 ns
+     - func
+   * - clk_ref
+     - port ``ref_clk``, into the PLL only
+     - 6.4 ns
+     - func
+   * - clk_ring
+     - port ``ring_clk``, through the test mux, asynchronous to clk_core
+     - 10 ns
+     - func
+   * - clk_test
+     - port ``test_clk``, replaces clk_core and clk_ring
+     - 10 ns
+     - shift
+
+In the func mode ``test_mode`` and ``scan_en`` are 0. In the shift mode both
+are 1 and every register shifts on clk_test. Each crossing between clk_core
+and clk_ring, the PLL lock and each reset is qualified by a two-flop
+synchronizer in the destination domain (rlp_sync, or rlp_reset_sync for a
+reset) and carries a bounded maximum delay. The crossings, their schemes and
+bounds, and the test muxes are listed in :doc:`cdc`.
+
+rlp_pll is a black box whose views the project writes (LEF, Liberty for SS, TT
+and FF, simulation model). Its ``cfg_div`` and ``cfg_enable`` inputs have
+100 ps setup and 50 ps hold to ``cfg_clk``, which is the ring clock, at every
+corner. ``clk_out`` drives exactly one buffer within 20 um. The timing is
+closed for ``cfg_div`` = 8 only.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are separate inputs, each asserted
+asynchronously and released through a synchronizer in its own domain. ASAP7
+has no scan flop with an asynchronous reset, so every other register takes a
+synchronous reset.
+
+Each synchronizer is followed by two plain flops, and only their output is
+distributed. An asynchronous assertion would otherwise reach the synchronous
+registers at different edges, and a write strobe that saw it one edge later
+than its data could corrupt a register. The registered reset is timed as an
+ordinary synchronous path on both edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Asserted by
+     - Clears
+   * - core reset
+     - ``core_rst_n``, or PLL lock low
+     - every core register, the tick counter, the Gray counters, the core
+       half of every handshake, and starts the 2,048-cycle initialization
+   * - core reset in the ring domain
+     - ``core_rst_n``, or PLL lock low
+     - the ring half of every handshake and the Gray receivers. An access in
+       flight is answered with the error status.
+   * - PLL_CTRL reset
+     - ``core_rst_n`` only, synchronized into the ring domain
+     - ``cfg_div`` and ``cfg_enable`` (divide by 8, enabled)
+   * - ring reset
+     - ``ring_rst_n``
+     - every ring register except PLL_CTRL, and a partly received or sent
+       frame
+   * - ring reset in the core domain
+     - ``ring_rst_n``
+     - the core half of every handshake, so an access is never repeated
+
+Lock low clears the core reset synchronizer asynchronously, like
+``core_rst_n``, because ``clk_out`` may stop while the PLL is disabled or
+relocking. The release then waits until lock has passed its own synchronizer.
+PLL_CTRL must not be reset by lock low, because a write that changes
+``cfg_div`` or ``cfg_enable`` drops lock and would otherwise undo itself. A
+ring reset alone never stops the PLL for the same reason.
+
+In ``test_mode`` each domain's reset comes straight from its pin through a mux
+after the two flops, with the lock qualifier forced to 1, so shifting through
+a synchronizer never resets the chains. What each reset does to the
+registers, the counters and an access in flight is given in :doc:`interface`.
+
+Floorplan
+---------
+
+The outline is a rectangle about 1.4 times as tall as wide, with a notch at
+its south-east corner of 35% of the width and 20% of the height, where the
+transmit scheduler sits. The four rlp_bank instances stand north of the notch
+in two columns of two. The west column is in R0 and the east column in MY,
+so every bank has its pins on the edge that faces the spine. The spine runs
+north-south between the columns. The foot is the band south of the west
+column and the spine.
+
+The four 2048x39 macros (20.33 x 166.6 um, pins on one long edge) stand
+upright in the southern part of the spine, the event copy on the west side
+and the query copy on the east side near the notch. They sit in back-to-back
+pairs with their pins facing logic strips. The northern part of the spine
+holds the repeater stages and the credit logic for the northern pair. The
+foot holds the PLL near the south edge below the spine, the ring unit and
+register file, the reset and clock logic, and the event input near the west
+edge. The query input, the allocator and the verdict merge stand at the south
+end of the spine next to the notch corner, and the query path goes north
+around the PLL keep-out.
+
+Sizes
+~~~~~
+
+The sizes below are derived from the estimated cell count. The first
+synthesis figures are in runs/. The outline is frozen from the first placed
+run of each level and its figures are entered in this table then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - bank cell area
+     - 24,000 cells at about 0.18 um2 each, scan flops included
+     - 4,300 um2 (estimate)
+   * - bank macro area
+     - 2 x 8.36 x 33.6 + 8.36 x 42.0
+     - 913 um2
+   * - bank core area
+     - 4,300 / 0.54 + 913 + 585 of 2 um macro halos
+     - about 9,500 um2
+   * - bank outline
+     - 65 um wide, so that two columns and the spine fit the width below
+     - 65 x 146 um
+   * - spine width
+     - 4 x 20.33 of macros + three logic strips of about 16 um
+     - 130 um
+   * - die width
+     - 2 x 65 + 130 + 2 x 5 margin
+     - 270 um
+   * - die height
+     - (2 x 146 + 5 channel + 5 margin) / 0.8
+     - 378 um
+   * - notch
+     - 0.35 x 270 by 0.2 x 378
+     - 94.5 x 75.6 um
+   * - foot
+     - (270 - 94.5) x 75.6
+     - 175.5 x 75.6 um
+   * - PLL keep-out
+     - 30 + 2 x 6
+     - 42 x 42 um
+
+The three bank macros stack to 121 um with their halos, which fits the 146 um
+height. The east column (65 um plus the 5 um margin) stands wholly over the
+94.5 um notch. The foot and spine give about 52,600 um2. After the map
+macros (13,550 um2) and the PLL keep-out (1,760 um2), about 37,300 um2 remain
+for the top's own logic, which is about 2,500 um2 of cells at the same cell
+size. The top is therefore sized by its macros, the banks and its routes, not
+by its logic.
+
+Channels and pins
+~~~~~~~~~~~~~~~~~
+
+Plain channels are at most 12 um. The channel between the two banks of a
+column and the margin along the die edge are 5 um each. The macros of a
+back-to-back pair abut, and every other gap next to a macro is a logic strip.
+
+A bank has 206 signal pins (146 inputs and 60 outputs) on its 146 um
+spine-facing edge, one every 0.7 um, which is over ten tracks of M4 per pin.
+At the top, the 66 scheduler pins are placed on the notch edges (170 um), the
+34 event pins on the 75.6 um of west edge in the foot, and the ring,
+reference clock, test and reset pins (59) on the south edge of the foot.
+``core_clk_out`` is placed beside the query and verdict pins.
+
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
+only.
+
+Route and credit loop
+~~~~~~~~~~~~~~~~~~~~~
+
+The farthest bank port, on the north-west bank, lies about 330 um from the
+query input at the notch corner. The map read registers in the spine and one
+repeater stage split that route into segments of under 200 um, each crossed
+in one cycle. Every bank gets the same stages, so all banks have the same
+latency.
+
+A credit spent when an op is sent returns about 7 cycles later, one cycle
+each for the top's send register, the repeater stage, the bank input
+register, the queue and issue, the bank's credit register, the return
+repeater stage and the top's credit counter. A queue must hold at least as
+many entries as credits in flight to take one op per cycle, so QUEUE_DEPTH 8
+is the least that works for the loop itself.
+
+Note that the query unit also holds a credit of every bank for each query
+still in its input register and map read, because the bank is not known yet.
+A stream of queries to one bank therefore has about 10 credits in flight. With
+QUEUE_DEPTH 8 such a stream runs at 8 queries in 10 cycles, which is why 16
+is planned. The planned 16 leaves 6 entries to absorb lost issue slots before
+the top stops accepting queries.
+
+Every rlp_bank port is registered inside the partition. The clock period is
+split between the top's wire to the bank pin and the bank's wire from the pin
+to its edge register in the same way for every port, so one set of budgets
+serves both R0 and MY. The split is written in the bank's func constraints.
+
+Power grid
+----------
+
+Each bank has M1 rails and M5 and M6 straps, with its supply pins on M6. The
+top has its own M1 rails and M5 and M6 straps, M7 straps that join the banks'
+M6 pins and the 2048x39 macros' M4 pins through M5, and M8 and M9 straps fed
+from the bump array. The digital M8 and M9 straps stop short of the PLL.
+``VDDA`` and ``VSSA`` come from two bumps next to the PLL on their own M9 and
+M8 straps.
+
+Static IR drop is limited at SS, 0.63 V, and the drops of the two levels add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Rail
+     - Share
+     - Limit
+     - Measured from
+   * - bank VDD, VSS
+     - 1%
+     - 6.3 mV
+     - the bank's M6 pins
+   * - top VDD, VSS
+     - 2%
+     - 12.6 mV
+     - the bumps
+   * - VDDA, VSSA
+     - 2%
+     - 12.6 mV
+     - the two PLL bumps
+
+The bank gets the smaller share because its grid spans only 65 x 146 um and
+carries only its own current. The top carries the current of all four banks
+and its own through M7 to M9. The top's analysis must draw each bank's power,
+from the bank's own sign-off run, at the bank's M6 pins, or both levels can
+pass while the total exceeds 3%.
+
+For IR the macros draw 3 mW per 128x64, 2 mW per 256x32 and 5 mW per 2048x39
+(estimates), which is 8 mW of macros in a bank and 20 mW in the top. The PLL
+draws 4 mW, or 6.3 mA at 0.63 V, so each of its rails must stay below 2 ohm
+from bump to pin to meet the 12.6 mV limit.
+
+Clock structure
+---------------
+
+The PLL output drives one buffer within 20 um, then the clk_core test mux and
+a trunk up the spine. The trunk has a tap at each bank's clock pin and at each
+of the top's register groups. Each bank builds its own tree, and the SRAM
+clock pins hang on the register tree.
+
+.. list-table:: Insertion allowances at SS
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Path
+     - Allowance
+     - Basis
+   * - bank clock pin to bank registers
+     - 200 ps
+     - four buffer levels of about 45 ps and the wire
+   * - top taps to the top's registers on a bank route
+     - bank pin arrival + 200 ps
+     - aligns the repeater registers with the bank's edge registers
+   * - clock path below the common tap, top to bank
+     - about 400 ps
+     - 5% OCV on it costs about 20 ps of every top-to-bank path
+
+The measured insertion of each bank's tree replaces the 200 ps allowance in
+the top's tree once the bank is built. ``core_clk_out`` is tapped from the
+tree at the level of the query and verdict registers. The port budgets count
+from the mean clock arrival at the port registers, so the skew between
+``core_clk_out`` and that mean is reported at both corners once the tree
+exists.
+
+The ring clock has its own small tree in the foot after the clk_ring test
+mux, which also drives the PLL's ``cfg_clk``.
+
+Test
+----
+
+Every register except the reset synchronizers is a scan flop. Clock gates are
+ICG cells behind a wrapper (rlp_clock_gate) with their test enable on
+``scan_en``. Each bank has 4 chains on ``scan_in[3:0]`` and ``scan_out[3:0]``.
+The top has 16 chains, and chain 4 *b* + *k* holds chain *k* of bank *b* and a
+share of the top's registers. Chains are stitched by location after the first
+global placement. The two stages of a synchronizer sit next to each other in
+their chain, first stage before second, so the first stage still drives only
+the second. Shift runs at 100 MHz on clk_test.
+
+Verification
+------------
+
+The claim and release protocol and the bank pipeline are model-checked, and
+what the models found is in :doc:`models`. Each fault found in the review of
+this specification, and the test or run that covers it, is in
+:doc:`design_review`.
