@@ -1,0 +1,19 @@
+# Tool commands
+
+# Threads and cores for every tool run
+THREADS ?= 6
+CPUS ?= 0-5
+PIN := taskset -c $(CPUS)
+
+# Synthesis: $(call SYNTH,LEVEL,OUTPUT_DIR)
+SYNTH = $(PIN) gatesyn --run-record $(2)/synth.run.json tools/synth.tcl $(1) $(2)
+SYNTH_SUMMARY = grep -E "^Note: \[FLOW-04[06]\]" $(1) || true
+
+# Place and route: $(call PNR,SCRIPT,LOG)
+PNR = $(PIN) laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1)
+
+# Equivalence: $(call EQUIV,LEVEL,BUILD_DIR,LIBERTY FILES)
+EQUIV = $(PIN) tools/equiv.sh $(1) $(2) $(3)
+
+# Simulation
+SIM = poppy sim
