@@ -1,0 +1,114 @@
+# Ingham-RLP build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := rlp_bank-place
+.PHONY: ci rlp_bank-synth rlp_bank-floorplan rlp_bank-place rlp_bank-cts rlp_bank-equiv
+
+include tools/tools.mk
+
+# Platform
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+vt_tag = $(patsubst %VT,%,$(1))
+cell_lef = $(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(1))_1x_220121a.lef
+cell_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+macro_lefs = $(foreach macro,$(1),$(LEF_DIR)/$(macro).lef)
+macro_libs = $(foreach macro,$(1),$(LIB_DIR)/$(macro).lib)
+
+# Cells kept out of every netlist
+# DFFHQx4 has no scan twin, the falling-edge flops would need lockup latches
+# in the chains, and the scan flops and clock gates come only from the scan
+# swap and the clock gate wrapper. The wrapper's ICG is an RVT cell, so the
+# RVT sequential views are read as well, with every RVT cell barred from new
+# use.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDF* ICG* *_ASAP7_75t_R
+CLOCK_GATE_LIB = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
+CLOCK_GATE_LEF := $(call cell_lef,RVT)
+
+# Run one stage when the content of its inputs or its settings changed
+# $(call stage,OUTPUT,INPUT FILES,SETTINGS,COMMAND)
+define stage
+@mkdir -p $(dir $(1))
+@sum=$$( { sha256sum $(2); printf '%s\n' '$(subst ','\'',$(3))'; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(1) ] && [ -f $(1).sha256 ] && [ "$$(cat $(1).sha256)" = "$$sum" ]; then \
+	    echo "$(1): up to date"; \
+	else \
+	    rm -f $(1).sha256; \
+	    echo "$(1): building"; \
+	    { $(4); } && echo "$$sum" > $(1).sha256; \
+	fi; \
+	[ -f $(1).sha256 ]
+endef
+
+# Check a layout log for constraints that matched nothing
+define clean_log
+@if grep -E "WARNING STA-[0-9]+\].* not found" $(1); then \
+	    echo "$(1): a constraint matches nothing"; exit 1; fi
+endef
+
+# rlp_bank
+BANK := build/rlp_bank
+BANK_MACROS := fakeregfile_128x64 fakeram7_256x32
+BANK_VT := LVT
+BANK_RTL = $(sort $(wildcard rtl/rlp_bank*.sv)) \
+           $(addprefix rtl/,rlp_sram_128x64.sv rlp_sram_256x32.sv rlp_clock_gate.sv rlp_sync.sv rlp_reset_sync.sv)
+BANK_SDC := constraints/rlp_bank.func.sdc constraints/rlp_bank.shift.sdc
+BANK_LIBS_SS = $(foreach vt,$(BANK_VT),$(call cell_libs,$(vt),SS)) $(call CLOCK_GATE_LIB,SS) $(call macro_libs,$(BANK_MACROS))
+BANK_LIBS_FF = $(foreach vt,$(BANK_VT),$(call cell_libs,$(vt),FF)) $(call CLOCK_GATE_LIB,FF) $(call macro_libs,$(BANK_MACROS))
+BANK_LEFS = $(TECH_LEF) $(foreach vt,$(BANK_VT),$(call cell_lef,$(vt))) $(CLOCK_GATE_LEF) $(call macro_lefs,$(BANK_MACROS))
+BANK_FLOW = $(wildcard flow/common/*.tcl) flow/rlp_bank/setup.tcl
+
+rlp_bank-%: export LEVEL := rlp_bank
+rlp_bank-%: export BUILD_DIR := $(BANK)
+rlp_bank-%: export PLATFORM_DIR := $(PLATFORM_DIR)
+rlp_bank-%: export LIB_FILES = $(BANK_LIBS_SS)
+rlp_bank-%: export FAST_LIB_FILES = $(BANK_LIBS_FF)
+rlp_bank-%: export LEF_FILES = $(BANK_LEFS)
+rlp_bank-%: export DONT_USE := $(DONT_USE)
+rlp_bank-%: export THREADS := $(THREADS)
+rlp_bank-%: export SDC_FILE := constraints/rlp_bank.func.sdc
+rlp_bank-%: export RTL_FILES = $(BANK_RTL)
+rlp_bank-%: export RESET_INPUTS := rst_n
+rlp_bank-%: export EQUIV_RESETS := rst_n=0
+
+BANK_SETTINGS = $(LIB_FILES) | $(FAST_LIB_FILES) | $(LEF_FILES) | $(DONT_USE)
+
+rlp_bank-synth:
+	$(call stage,$(BANK)/synth.v,$(BANK_RTL) tools/synth.tcl $(SDC_FILE),$(BANK_SETTINGS) | $(RTL_FILES),\
+	    $(call SYNTH,rlp_bank,$(BANK)) > $(BANK)/synth.log 2>&1 || { tail -n 30 $(BANK)/synth.log; false; })
+	@$(call SYNTH_SUMMARY,$(BANK)/synth.log)
+
+rlp_bank-floorplan: rlp_bank-synth
+	$(call stage,$(BANK)/floorplan.odb,$(BANK)/synth.v $(BANK_SDC) $(BANK_FLOW) flow/rlp_bank/floorplan.tcl flow/rlp_bank/pdn.tcl,$(BANK_SETTINGS),\
+	    $(call PNR,flow/rlp_bank/floorplan.tcl,$(BANK)/floorplan.log) > /dev/null || { tail -n 30 $(BANK)/floorplan.log; false; })
+	$(call clean_log,$(BANK)/floorplan.log)
+
+rlp_bank-place: rlp_bank-floorplan
+	$(call stage,$(BANK)/placed.odb,$(BANK)/floorplan.odb $(BANK_SDC) $(BANK_FLOW) flow/rlp_bank/place.tcl,$(BANK_SETTINGS),\
+	    $(call PNR,flow/rlp_bank/place.tcl,$(BANK)/place.log) > /dev/null || { tail -n 30 $(BANK)/place.log; false; })
+	$(call clean_log,$(BANK)/place.log)
+	@cat $(BANK)/place.rpt
+
+rlp_bank-cts: rlp_bank-place
+	$(call stage,$(BANK)/cts.odb,$(BANK)/placed.odb $(BANK_SDC) $(BANK_FLOW) flow/rlp_bank/cts.tcl,$(BANK_SETTINGS),\
+	    $(call PNR,flow/rlp_bank/cts.tcl,$(BANK)/cts.log) > /dev/null || { tail -n 30 $(BANK)/cts.log; false; })
+	$(call clean_log,$(BANK)/cts.log)
+	@cat $(BANK)/cts.rpt
+
+# Equivalence of the synthesized netlist with the RTL
+rlp_bank-equiv: rlp_bank-synth
+	$(call stage,$(BANK)/equiv.json,$(BANK)/synth.v $(BANK)/ref.v tools/equiv.sh,$(BANK_SETTINGS),\
+	    $(call EQUIV,rlp_bank,$(BANK),$(BANK_LIBS_SS)) && cp $(BANK)/equiv/report.json $(BANK)/equiv.json)
+
+# Landing checks
+ci:
+	bash scripts/ci.sh
+
+-include flow/ingham_rlp/ingham_rlp.mk
+-include model/model.mk

@@ -1,0 +1,24 @@
+{
+  "top": "rlp_bank",
+  "files": [
+    "rtl/rlp_bank.sv",
+    "rtl/rlp_bank_arbiter.sv",
+    "rtl/rlp_bank_freelist.sv",
+    "rtl/rlp_bank_pipe.sv",
+    "rtl/rlp_bank_queue.sv",
+    "rtl/rlp_bank_reciprocal.sv",
+    "rtl/rlp_sram_128x64.sv",
+    "rtl/rlp_sram_256x32.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.8, "target_ns": 0.8}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": ["fakeregfile_128x64", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/rlp_bank.func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,33 @@
+# rlp_bank setup
+
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+
+# Read the saved layout, or the technology and cell views
+if {[info exists start_db]} {
+    read_db $start_db
+} else {
+    foreach lef $::env(LEF_FILES) {
+        read_lef $lef
+    }
+}
+
+# Read Liberty at the slow corner, and at the fast one for hold
+if {[info exists hold_corner]} {
+    define_corners slow $hold_corner
+    foreach lib $::env(LIB_FILES) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+        read_liberty -corner $hold_corner $lib
+    }
+} else {
+    foreach lib $::env(LIB_FILES) {
+        read_liberty $lib
+    }
+}
+
+# Set wire values and barred cells
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE)

@@ -1,0 +1,46 @@
+include = "signoff/rlp_bank.limits.toml"
+design = "designs/rlp_bank.json"
+
+[files]
+synth = "build/rlp_bank/synth.v"
+def = "build/rlp_bank/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rlp_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rlp_bank.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after the first global placement"
+
+# Port budgets: the top keeps 55% of the period for its repeater registers
+# in the spine, and every bank port is registered inside the partition
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
