@@ -1,0 +1,136 @@
+# ingham_rlp power grid
+
+# Connect supply pins
+# The PLL's analog pins go to their own nets, fed from two bumps beside it.
+set pll_pattern "^[string map {. \\. \[ \\\[ \] \\\]} [$pll getName]]\$"
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDDA -inst_pattern $pll_pattern -pin_pattern {^VDDA$} -power
+add_global_connection -net VSSA -inst_pattern $pll_pattern -pin_pattern {^VSSA$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# Lay the top's own grid
+# Rails on M1 and M2, M5 and M6 straps as in a bank, then M7 to M9 up to
+# the bumps. M9 straps become the pins of the digital supplies.
+define_pdn_grid -name top -voltage_domains Core -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0 -nets {VDD VSS}
+
+# Join the layers
+# Cuts between M6 and M7 stand 0.078 um apart and those between M8 and M9
+# 0.114 um apart. The default arrays are denser and break via spacing.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Reach the banks' M6 pins from the M7 straps
+define_pdn_grid -name banks -macro -cells {rlp_bank} -voltage_domains Core
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+
+# Reach the map macros' M4 pins from the M5 straps
+define_pdn_grid -name maps -macro -cells {fakeram7_2048x39} -voltage_domains Core -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid maps -layers {M4 M5}
+
+# Keep the digital M8 and M9 straps off the PLL
+# Blockages over the PLL and its keep-out stop the grid there while it is
+# built, and are removed again so that the analog straps can take the place.
+set tech [ord::get_db_tech]
+set pll_area {}
+foreach layer {M8 M9} {
+    lappend pll_area [odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {round(($pll_x - $keep_out) * $dbu)}] [expr {round(($pll_y - $keep_out) * $dbu)}] \
+        [expr {round(($pll_x2 + $keep_out) * $dbu)}] [expr {round(($pll_y2 + $keep_out) * $dbu)}]]
+}
+
+pdngen
+
+foreach obstruction $pll_area {
+    odb::dbObstruction_destroy $obstruction
+}
+
+# Feed the PLL on its own straps
+# Each supply gets one M9 strap from its bump in the keep-out south of the
+# PLL up across the PLL's M8 bar, with an array of single cuts where they
+# cross. These are drawn directly, because the grid generator builds
+# straps only for the core supplies.
+set m9 [$tech findLayer M9]
+set via [$tech findVia VIA89]
+set strap_width 1.6
+set cut_pitch 0.114
+set bump_y [expr {$pll_y - $keep_out + 1.0}]
+set analog_bumps {}
+foreach {net_name offset} {VDDA 8.6 VSSA 19.8} {
+    set net [$block findNet $net_name]
+    $net setSpecial
+    set wire [odb::dbSWire_create $net ROUTED]
+    set x1 [expr {$pll_x + $offset}]
+    set x2 [expr {$x1 + $strap_width}]
+    odb::dbSBox_create $wire $m9 [expr {round($x1 * $dbu)}] [expr {round($bump_y * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($pll_y2 * $dbu)}] STRIPE
+    set bar [[lindex [[lindex [[[$pll getMaster] findMTerm $net_name] getMPins] 0] getGeometry] 0] getBox]
+    set bar_y1 [expr {$pll_y + double([$bar yMin]) / $dbu}]
+    set bar_y2 [expr {$pll_y + double([$bar yMax]) / $dbu}]
+    set cuts 0
+    for {set x [expr {$x1 + 0.1}]} {$x < $x2 - 0.09} {set x [expr {$x + $cut_pitch}]} {
+        for {set y [expr {$bar_y1 + 0.1}]} {$y < $bar_y2 - 0.09} {set y [expr {$y + $cut_pitch}]} {
+            odb::dbSBox_create $wire $via [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] STRIPE
+            incr cuts
+        }
+    }
+
+    # Mark the bump as the net's pin
+    set bterm [odb::dbBTerm_create $net $net_name]
+    $bterm setIoType INOUT
+    $bterm setSigType [expr {$net_name eq "VDDA" ? "POWER" : "GROUND"}]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $m9 [expr {round($x1 * $dbu)}] [expr {round($bump_y * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round(($bump_y + $strap_width) * $dbu)}]
+    $bpin setPlacementStatus FIRM
+    dict set analog_bumps $net_name [list [expr {($x1 + $x2) / 2.0}] [expr {$bump_y + $strap_width / 2.0}]]
+    puts "pdn: $net_name strap at x $x1 with $cuts cuts, bump at [dict get $analog_bumps $net_name]"
+}
+
+# List the bumps as source points
+# Bumps of each digital rail stand 43.2 um apart along every M9 strap of
+# that rail, with the VSS rows half a pitch off the VDD rows. A bump is
+# 16 um across, so it feeds its strap at three points 6.4 um apart. The
+# list is written for the sign-off configuration's power sources.
+set bump_pitch 43.2
+set bump_file [open $build/bumps.toml w]
+puts $bump_file "\[power\]"
+foreach {net_name row_offset} {VDD 21.6 VSS 43.2} {
+    set points {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} {
+                continue
+            }
+            set x [expr {([$sbox xMin] + [$sbox xMax]) / 2.0 / $dbu}]
+            set y1 [expr {[$sbox yMin] / double($dbu)}]
+            set y2 [expr {[$sbox yMax] / double($dbu)}]
+            for {set y $row_offset} {$y < $y2} {set y [expr {$y + $bump_pitch}]} {
+                foreach step {-6.4 0 6.4} {
+                    set point [expr {$y + $step}]
+                    if {$point > $y1 + 0.8 && $point < $y2 - 0.8} {
+                        lappend points [format {["M9", %.3f, %.3f]} $x $point]
+                    }
+                }
+            }
+        }
+    }
+    puts $bump_file "sources.$net_name = \[[join $points {, }]\]"
+    puts "pdn: [llength $points] source points on $net_name"
+}
+dict for {net_name point} $analog_bumps {
+    puts $bump_file [format "sources.%s = \[\[\"M9\", %.3f, %.3f\]\]" $net_name {*}$point]
+}
+close $bump_file

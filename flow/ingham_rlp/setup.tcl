@@ -1,0 +1,22 @@
+# ingham_rlp setup
+
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+
+# Read the saved layout, or the technology, cell and macro views
+if {[info exists start_db]} {
+    read_db $start_db
+} else {
+    foreach lef $::env(LEF_FILES) {
+        read_lef $lef
+    }
+}
+
+# Read Liberty at the slow corner
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+
+# Set wire values and barred cells
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE)
