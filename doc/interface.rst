@@ -162,7 +162,8 @@ Events are processed in acceptance order as seen by the map. Events on the
 same map word (QPs ``2n`` and ``2n+1``) never lose each other's entry. An
 event on a QP whose own claim is still in flight waits at the head of the
 event queue until the claim's result is written, so back-to-back events on one
-QP keep their order. The events behind it wait too, so a claim burst is
+QP keep their order. A map write also updates the word held by an event that
+has already read the map, so such an event never decodes a stale entry. The events behind it wait too, so a claim burst is
 accepted at one event per 4 cycles only when no QP gets a second event within
 a claim's round trip (about 12 cycles).
 
@@ -173,7 +174,10 @@ Where requests meet
 Case                                  Outcome
 ====================================  ==============================================
 two queries on one limiter            take effect in acceptance order, one per
-                                      cycle, each seeing the previous debit
+                                      cycle, each seeing the previous debit. The
+                                      result of every op is forwarded to each
+                                      younger op on the same limiter that read
+                                      the token macro before the write
 two events on one QP                  take effect in acceptance order
 query and event on one QP             order is free when they are accepted within
                                       ``W = 32`` cycles of each other and the event
@@ -277,7 +281,7 @@ held within the last few ring cycles.
 Bank partition ports
 --------------------
 
-``rlp_bank`` has a parameter ``QUEUE_DEPTH`` (16, accepted 8 to 32). Every
+``rlp_bank`` has a parameter ``QUEUE_DEPTH`` (29, accepted 8 to 32). Every
 input is registered at the partition edge and every output comes from a
 register.
 
@@ -323,7 +327,9 @@ sends an op only with a credit in hand. A bank accepts ops from the first
 cycle after ``rst_n`` rises but starts them only after its 256-cycle
 initialization. An op whose generation does not match the limiter's is a
 stale query (eligible, no change), or a stale release or update (ignored,
-``clm_error`` set).
+``clm_error`` set). A claim on an empty free list completes at once with
+``clm_error`` set and no ``clm_valid``, which the top's free counts never
+allow in normal operation.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
@@ -335,13 +341,15 @@ the same cycle to the other macro's pipeline, or is fused into the query when
 it is a rate update on the same limiter with a tick no later than the query's
 (the query takes effect first, and the write-back carries the new rate). A
 control op that has waited 8 cycles takes the query's slot. A refresh op is
-issued like a control op, for one limiter every 64 cycles.
+issued like a control op, for one limiter every 64 cycles. A claim or release
+also waits for the previous free-list access to finish, because each takes 3
+or 4 cycles of the single-port free-list macro.
 
 A control op is never issued beside a query on its own macro, because both
 would need the macro's one write port in the same later cycle.
 
-The wait of a control op counts from the cycle it reaches the head of the
-control queue. The case with less than one verdict per cycle is a stream of
+The wait of a control op counts the cycles in which it is at the head of the
+control queue, ready and not issued. The case with less than one verdict per cycle is a stream of
 queries at one per cycle on limiters of one macro together with control ops
 on other limiters of the same macro. Each control op then waits 8 cycles and
 takes one query slot, so 8 verdicts are given in 9 cycles (89%) and control
@@ -354,4 +362,7 @@ Refresh
 When a limiter's elapsed ticks reach ``2**16 + 2**6``, refresh credits exactly
 ``2**16`` ticks (``tokens = min(BUCKET, tokens + rate * 2**16)``,
 ``last += 2**16``). Every limiter is visited at least every ``2**15`` ticks.
-Refresh changes no verdict.
+Refresh changes no verdict. A pending refresh first borrows the read of a
+query whose state comes wholly from the op ahead of it, and is issued as an
+op only when that read shows the limiter due, so on a gapless stream refresh
+takes a query slot at most once per ``2**16`` ticks per limiter.
