@@ -225,6 +225,17 @@ PLL lock low
   been high through its synchronizer. The ring side treats lock low as a core
   reset: a core register access is answered with the error status.
 
+A reset reaches the registers through its synchronizer and two plain flops,
+so it takes effect a few edges after the pin falls. ``query_ready`` and
+``event_ready`` are 0 after the second rising edge of clk_core that follows
+the fall of ``core_rst_n`` (or of lock), and ``verdict_valid`` is 0 after the
+third. A verdict taken before then is a normal transfer. ``ring_in_ready`` is
+0 after the second rising edge of clk_ring that follows the fall of
+``ring_rst_n``, and stays 0 for six ring cycles after the reset ends while the
+core status passes its synchronizers. Hold each reset pin low for at least
+four cycles of the slower of the two clocks, so that both halves of every
+crossing are cleared together.
+
 After each reset ends, a transfer offered in the first cycle in which ready is
 1 is accepted normally.
 

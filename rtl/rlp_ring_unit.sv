@@ -235,7 +235,7 @@ module rlp_ring_unit (
         end
         SEND_HEADER: begin
           if (take_out) begin
-            state <= (command_write || response_error) ? RECEIVE_COMMAND : SEND_HIGH;
+            state <= command_write ? RECEIVE_COMMAND : SEND_HIGH;
           end
         end
         SEND_HIGH: begin
@@ -255,7 +255,23 @@ module rlp_ring_unit (
   // Drive the ports from registers
   // Ready is also held low by the ring reset, so nothing is taken in the
   // cycle in which the reset first reaches the registers.
-  assign ring_in_ready = in_ready && rst_n;
+  assign ring_in_ready = in_ready && rst_n && settled;
+
+  // Wait for the core status to pass its synchronizers after a reset
+  // The lock and core-ready synchronizers restart with the ring reset, so an
+  // access taken at once would see the core as unavailable for four cycles.
+  logic [2:0] settle_count;
+  logic       settled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+      settled <= 1'b0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 1'b1;
+      settled <= settle_count == 3'd5;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -284,9 +300,9 @@ module rlp_ring_unit (
           ring_out_data <= {!core_available || core_read_error, command_address};
         end
         SEND_HEADER: begin
-          ring_out_valid <= !take_out || !(command_write || response_error);
+          ring_out_valid <= !take_out || !command_write;
           ring_out_data <= take_out ? response_data[15:8] : ring_out_data;
-          in_ready <= take_out && (command_write || response_error);
+          in_ready <= take_out && command_write;
         end
         SEND_HIGH: begin
           ring_out_valid <= 1'b1;
