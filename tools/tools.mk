@@ -12,6 +12,11 @@ SYNTH_SUMMARY = grep -E "^Note: \[FLOW-04[06]\]" $(1) || true
 # Place and route: $(call PNR,SCRIPT,LOG)
 PNR = $(PIN) laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1)
 
+# Clock tree options of the router's own, passed to clock_tree_synthesis
+# The bound on skew keeps the registers on port paths near the mean arrival
+# that the port budgets count from.
+CTS_ARGS := -max_skew 30
+
 # Equivalence: $(call EQUIV,LEVEL,BUILD_DIR,LIBERTY FILES)
 EQUIV = $(PIN) tools/equiv.sh $(1) $(2) $(3)
 
