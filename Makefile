@@ -2,7 +2,8 @@
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := rlp_bank-place
-.PHONY: ci rlp_bank-synth rlp_bank-floorplan rlp_bank-place rlp_bank-cts rlp_bank-equiv
+.PHONY: ci rlp_bank-synth rlp_bank-floorplan rlp_bank-place rlp_bank-cts rlp_bank-route rlp_bank-finish \
+        rlp_bank-gds rlp_bank-views rlp_bank-signoff rlp_bank-equiv
 
 include tools/tools.mk
 
@@ -12,6 +13,7 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 vt_tag = $(patsubst %VT,%,$(1))
+upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 cell_lef = $(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(1))_1x_220121a.lef
 cell_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
             $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
@@ -61,6 +63,7 @@ BANK_RTL = $(sort $(wildcard rtl/rlp_bank*.sv)) \
 BANK_SDC := constraints/rlp_bank.func.sdc constraints/rlp_bank.shift.sdc
 BANK_LIBS_SS = $(foreach vt,$(BANK_VT),$(call cell_libs,$(vt),SS)) $(call CLOCK_GATE_LIB,SS) $(call macro_libs,$(BANK_MACROS))
 BANK_LIBS_FF = $(foreach vt,$(BANK_VT),$(call cell_libs,$(vt),FF)) $(call CLOCK_GATE_LIB,FF) $(call macro_libs,$(BANK_MACROS))
+BANK_LIBS_TT = $(foreach vt,$(BANK_VT),$(call cell_libs,$(vt),TT)) $(call CLOCK_GATE_LIB,TT) $(call macro_libs,$(BANK_MACROS))
 BANK_LEFS = $(TECH_LEF) $(foreach vt,$(BANK_VT),$(call cell_lef,$(vt))) $(CLOCK_GATE_LEF) $(call macro_lefs,$(BANK_MACROS))
 BANK_FLOW = $(wildcard flow/common/*.tcl) flow/rlp_bank/setup.tcl
 
@@ -73,6 +76,8 @@ rlp_bank-%: export LEF_FILES = $(BANK_LEFS)
 rlp_bank-%: export DONT_USE := $(DONT_USE)
 rlp_bank-%: export THREADS := $(THREADS)
 rlp_bank-%: export SDC_FILE := constraints/rlp_bank.func.sdc
+rlp_bank-%: export SHIFT_SDC_FILE := constraints/rlp_bank.shift.sdc
+rlp_bank-%: export CTS_ARGS := $(CTS_ARGS)
 rlp_bank-%: export RTL_FILES = $(BANK_RTL)
 rlp_bank-%: export RESET_INPUTS := rst_n
 rlp_bank-%: export EQUIV_RESETS := rst_n=0
@@ -95,11 +100,56 @@ rlp_bank-place: rlp_bank-floorplan
 	$(call clean_log,$(BANK)/place.log)
 	@cat $(BANK)/place.rpt
 
+BANK_BACKEND = $(BANK_FLOW) flow/rlp_bank/modes.tcl
+
 rlp_bank-cts: rlp_bank-place
-	$(call stage,$(BANK)/cts.odb,$(BANK)/placed.odb $(BANK_SDC) $(BANK_FLOW) flow/rlp_bank/cts.tcl,$(BANK_SETTINGS),\
+	$(call stage,$(BANK)/cts.odb,$(BANK)/placed.odb $(BANK_SDC) $(BANK_BACKEND) flow/rlp_bank/cts.tcl,$(BANK_SETTINGS) | $(CTS_ARGS),\
 	    $(call PNR,flow/rlp_bank/cts.tcl,$(BANK)/cts.log) > /dev/null || { tail -n 30 $(BANK)/cts.log; false; })
 	$(call clean_log,$(BANK)/cts.log)
 	@cat $(BANK)/cts.rpt
+
+rlp_bank-route: rlp_bank-cts
+	$(call stage,$(BANK)/route.odb,$(BANK)/cts.odb $(BANK_SDC) $(BANK_BACKEND) flow/rlp_bank/route.tcl,$(BANK_SETTINGS),\
+	    $(call PNR,flow/rlp_bank/route.tcl,$(BANK)/route.log) > /dev/null || { tail -n 30 $(BANK)/route.log; false; })
+	$(call clean_log,$(BANK)/route.log)
+	@cat $(BANK)/route.rpt
+
+# Fill, final database, netlist and parasitics
+rlp_bank-finish: rlp_bank-route
+	$(call stage,$(BANK)/final.odb,$(BANK)/route.odb $(BANK_SDC) $(BANK_BACKEND) flow/rlp_bank/finish.tcl,$(BANK_SETTINGS),\
+	    $(call PNR,flow/rlp_bank/finish.tcl,$(BANK)/finish.log) > /dev/null || { tail -n 30 $(BANK)/finish.log; false; })
+	$(call clean_log,$(BANK)/finish.log)
+	@head -n 7 $(BANK)/final.rpt
+
+# The kit ships no layout for the fakeram and fakeregfile macros, so they
+# stay empty cells in the stream.
+BANK_GDS = $(foreach vt,$(BANK_VT) RVT,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+rlp_bank-gds: rlp_bank-finish
+	$(call stage,$(BANK)/final.gds,$(BANK)/final.def flow/common/gds.py,$(BANK_LEFS) | $(BANK_GDS),\
+	    python3 flow/common/gds.py --def $(BANK)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	        --lef $(BANK_LEFS) --gds $(BANK_GDS) --allow-empty $(BANK_MACROS) --out $(BANK)/final.gds)
+
+# Abstract and timing views, one corner a session
+BANK_VIEWS := $(BANK)/views
+
+# $(call bank_view,CORNER)
+define bank_view
+$(call stage,$(BANK_VIEWS)/rlp_bank_$(1).lib,$(BANK)/final.odb $(BANK)/final.spef $(SDC_FILE) $(BANK_FLOW) flow/rlp_bank/views.tcl,$(BANK_LIBS_$(call upper,$(1))) | $(LEF_FILES),\
+    VIEW_CORNER=$(1) LIB_FILES="$(BANK_LIBS_$(call upper,$(1)))" \
+    $(call PNR,flow/rlp_bank/views.tcl,$(BANK_VIEWS)/$(1).log) > /dev/null || { tail -n 30 $(BANK_VIEWS)/$(1).log; false; })
+$(call clean_log,$(BANK_VIEWS)/$(1).log)
+endef
+
+rlp_bank-views: rlp_bank-finish
+	$(call bank_view,ss)
+	$(call bank_view,tt)
+	$(call bank_view,ff)
+	@grep -h "^views: .* setup" $(BANK_VIEWS)/ss.log $(BANK_VIEWS)/tt.log $(BANK_VIEWS)/ff.log
+
+# Sign-off of the routed bank
+rlp_bank-signoff: rlp_bank-gds rlp_bank-views
+	$(PIN) signoff run signoff/rlp_bank.toml --out build/signoff/rlp_bank -j $(THREADS)
 
 # Equivalence of the synthesized netlist with the RTL
 rlp_bank-equiv: rlp_bank-synth

@@ -1,9 +1,13 @@
 include = "signoff/rlp_bank.limits.toml"
 design = "designs/rlp_bank.json"
 
+# The router's database format is not OpenROAD's, so the layout is given as
+# DEF. The fakeram and fakeregfile macros have no layout in the kit and stay
+# black boxes in the GDS.
 [files]
 synth = "build/rlp_bank/synth.v"
-def = "build/rlp_bank/placed.def"
+def = "build/rlp_bank/final.def"
+gds = "build/rlp_bank/final.gds"
 
 [[mode]]
 name = "func"
@@ -44,3 +48,7 @@ input_ns = [0.0, 5.5]
 output_ns = [0.0, 5.5]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+
+# Power and drop in the functional mode, at the locked corner
+[power]
+mode = "func"

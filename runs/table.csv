@@ -1,0 +1,15 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,result,record
+2026-12-21-bank-first-placement/synth,rlp_bank,synthesis,-58.5,-1786.6,,,,2616.7,synthesis timing estimate met with 4 ps,2026-12-21-bank-first-placement.rst
+2026-12-21-bank-first-placement/place,rlp_bank,placement,23.1,0.0,,,,3065.4,early sign-off PARTIAL,2026-12-21-bank-first-placement.rst
+2026-12-21-bank-first-placement/cts,rlp_bank,clock tree,5.6,0.0,5.1,,,3159.4,trial of the clock tree stage,2026-12-21-bank-first-placement.rst
+2026-12-21-bank-equivalence/no-reset,rlp_bank,synthesis,,,,,,2616.7,equivalence inconclusive (exit 2),2026-12-21-bank-equivalence.rst
+2026-12-21-bank-equivalence/reset,rlp_bank,synthesis,,,,,,2616.7,equivalent (exit 0),2026-12-21-bank-equivalence.rst
+2026-12-21-top-first-placement/synth,ingham_rlp,synthesis,-169.2,-8439.4,,,,,synthesis timing estimate missed by 139 ps on core_clk_out,2026-12-21-top-first-placement.rst
+2026-12-21-top-first-placement/spine,ingham_rlp,placement,-131.9,-243.9,13.7,,,2496.2,ring domain in the spine,2026-12-21-top-first-placement.rst
+2026-12-21-top-first-placement/foot,ingham_rlp,placement,27.3,0.0,8.9,,,2488.0,early sign-off PARTIAL,2026-12-21-top-first-placement.rst
+2026-12-21-top-first-placement/buffer,ingham_rlp,placement,40.0,0.0,8.9,,,2495.3,PLL output buffer fixed 6.2 um from clk_out,2026-12-21-top-first-placement.rst
+2026-12-21-bank-backend/leaf-pins,rlp_bank,clock tree,-14.9,-94.2,10.1,,,3177.1,macro clock pins on register leaves missed setup,2026-12-21-bank-backend.rst
+2026-12-21-bank-backend/first-route,rlp_bank,route,16.6,0.0,9.6,0,0,3196.5,sign-off FAIL with 135 ports unbuffered,2026-12-21-bank-backend.rst
+2026-12-21-bank-backend/port-buffers,rlp_bank,route,18.0,0.0,8.0,0,0,3195.7,sign-off timing and routing PASS; structure and power and ir FAIL,2026-12-21-bank-backend.rst
+2026-12-21-bank-backend/depth29-sizing,rlp_bank,route,-23.2,-4963.0,9.6,0,0,4258.5,QUEUE_DEPTH 29 routed with sizing and buffering only missed setup,2026-12-21-bank-backend.rst
+2026-12-21-bank-backend/depth29-remap,rlp_bank,route,15.8,0.0,8.1,0,0,4408.4,sign-off OPEN on structure and power and ir; timing and routing and drc and lvs PASS,2026-12-21-bank-backend.rst
