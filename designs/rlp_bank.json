@@ -11,14 +11,83 @@
     "rtl/rlp_sram_256x32.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.8, "target_ns": 0.8}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ingham_rlp_tb",
+    "files": [
+      "rtl/ingham_rlp.sv",
+      "rtl/rlp_allocator.sv",
+      "rtl/rlp_clock_buffer.sv",
+      "rtl/rlp_clock_gate.sv",
+      "rtl/rlp_clock_mux.sv",
+      "rtl/rlp_core_registers.sv",
+      "rtl/rlp_event_unit.sv",
+      "rtl/rlp_gray_counter.sv",
+      "rtl/rlp_map.sv",
+      "rtl/rlp_query_unit.sv",
+      "rtl/rlp_reset_control.sv",
+      "rtl/rlp_reset_sync.sv",
+      "rtl/rlp_ring_unit.sv",
+      "rtl/rlp_sram_2048x39.sv",
+      "rtl/rlp_sync.sv",
+      "rtl/rlp_tick_counter.sv",
+      "rtl/rlp_verdict_merge.sv",
+      "models/ICGx1_ASAP7_75t_R.sv",
+      "tb/rlp_tb_pkg.sv",
+      "tb/ingham_rlp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=claims",
+      "+test=exhaust",
+      "+test=back_to_back",
+      "+test=one_macro",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_bank0"
+  },
   "spec": "doc/interface.rst",
-  "model": null,
-  "macros": ["fakeregfile_128x64", "fakeram7_256x32"],
+  "model": "model/rlp_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/rlp_bank.func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/rlp_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

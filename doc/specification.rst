@@ -46,8 +46,8 @@ are given in :doc:`interface` and are not repeated here.
      - qp 13, rate 19
    * - map entry
      - 19
-     - valid 1, bank 2, limiter index 8, generation 8. Two entries and an
-       even parity bit fill a 39-bit word.
+     - valid 1, bank 2, limiter index 8, generation 8. Two entries fill a
+       39-bit word, whose bit 38 is written 0 and never read.
    * - token state
      - 64
      - rate 16, tokens 22, last refill 18 (ticks), generation 8

@@ -9,8 +9,8 @@ module rlp_pll (
   output logic       lock
 );
 
-  localparam realtime LOCK_DELAY = 1us;
-  localparam realtime POLL_STEP = 10ns;
+  localparam realtime LOCK_DELAY = 1000.0;
+  localparam realtime POLL_STEP = 10.0;
 
   realtime reference_edge;
   realtime reference_period;
@@ -74,7 +74,7 @@ module rlp_pll (
       clk_out = ~clk_out;
     end else begin
       clk_out = 1'b0;
-      #(1ns);
+      #(1.0);
     end
   end
 

@@ -25,6 +25,29 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
 
+# Macros of the rest of the top, which the top-level bench needs around the bank
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "rlp_pll"
+lef = "views/rlp_pll.lef"
+lib = { slow = "views/rlp_pll_ss.lib", typical = "views/rlp_pll_tt.lib", fast = "views/rlp_pll_ff.lib" }
+model = ["models/rlp_pll.sv"]
+
+# Bank-level bench: refresh and wrap with the tick driven directly
+[[extra_bench]]
+top = "rlp_bank_tb"
+files = ["tb/rlp_bank_tb.sv"]
+plusargs = ["+test=basic", "+test=refresh", "+test=one_macro"]
+timescale = "1ns/1ps"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the bank's reset comes already muxed for test mode from the top, so the port of the partition's interface has no load inside it"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

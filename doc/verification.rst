@@ -1,0 +1,178 @@
+Verification
+============
+
+Ingham-RLP is verified at its ports by two self-checking testbenches and a
+reference model, all written from the interface specification
+(``doc/interface.rst``). The top-level testbench ``ingham_rlp_tb`` checks every
+verdict and register read of the whole pool. The bank testbench
+``rlp_bank_tb`` drives ``rlp_bank`` alone, with the tick as an input, to reach
+the long idle periods that the top cannot. Neither bench looks inside the
+design.
+
+Top-level testbench
+-------------------
+
+The bench drives ``ref_clk`` at ``+period_ns`` (6.4 ns), ``ring_clk`` and
+``test_clk`` at 10 ns, and works on ``core_clk_out``. Every run starts from
+both resets, waits for ``query_ready``, and ends with ``BENCH PASS`` or
+``BENCH FAIL`` as its last line. A watchdog ends a run after 200 us of
+simulated time (``+timeout_us``), and shorter ones catch a verdict that never
+comes, an offer that is never accepted and a ring that stops answering.
+
+The scoreboard (``tb/rlp_tb_pkg.sv``) predicts each verdict when its query is
+accepted, from the contract's rules for refill, compare and debit, claims,
+releases, updates, failed claims and ``LINE_RATE``. It then checks the verdict
+tag, the order, the eligible bit and that the retry lies within the
+contract's bound. Two things the contract leaves open are carried as sets of
+hypotheses and narrowed by what the design does:
+
+* the phase of the tick counter against the bench's cycle count (16
+  hypotheses), because the contract counts ticks from the end of the core
+  reset without fixing the synchronizer delay;
+* the bank that the allocator's round-robin starts from after a reset (4
+  hypotheses), checked against ``FREE_COUNT0-3``.
+
+A run fails when no hypothesis is left. A query and an event on one QP inside
+the window ``W`` are kept apart, except in three cases whose outcomes are all
+accepted: rate updates that keep the rate (the one-QP phase of the workload),
+queries with a claim in the window (unmapped, or mapped and not eligible), and
+queries with a release in the window (a normal verdict on the old limiter, or
+eligible with retry 0). The bench keeps queries off a QP from the offer of an
+event until 128 cycles after its acceptance, and sends no event on a QP
+queried in the 40 cycles before.
+
+Counters, free counts and ``BANK_ERROR`` are compared exactly once traffic has
+stopped. A read of ``VERDICTS`` during traffic must return a count held in the
+last 16 ring cycles.
+
+Runs
+~~~~
+
+=========================  =====================================================  ===============================
+Plusargs                   What it checks                                         Figures
+=========================  =====================================================  ===============================
+``+test=workload``         256 QPs in every bank at one query per cycle with a    ``sustained_verdict_pct`` (lower
+                           rate update every 4 cycles, then one QP with its own   of the two phases),
+                           updates at the same rates. Both must give one verdict  ``workload_latency_max_cycles``
+                           per cycle.
+``+test=latency``          One query at a time to two QPs of every bank and to    ``latency_max_cycles``
+                           unmapped QPs. Every latency must be equal and at most
+                           16.
+``+test=claims``           256 claims, then 256 releases, on neighbouring QPs at  ``claim_verdict_pct``,
+                           one event every 4 cycles, with queries at one per      ``claim_event_interval_cycles``
+                           cycle on the same map half. Verdicts must stay at one
+                           per cycle and events at one per 4 cycles. Then claims
+                           and releases with queries in their window.
+``+test=exhaust``          1,064 claims back to back (40 fail), releases and
+                           claims alternating at a full pool, queries on mapped
+                           and failed QPs, register reads. A limiter is then
+                           released with queries on its QP in flight and at
+                           once claimed by another QP, whose tokens the late
+                           queries must not touch.
+``+test=back_to_back``     Tick phase calibration, the directed case
+                           ``tests/cases/back_to_back.hex``, and random lengths
+                           at one query per cycle on one limiter.
+``+test=one_macro``        Queries on 16 limiters of one bank with updates on 16  ``one_macro_verdict_pct``
+                           others of the same bank. At least 80% must pass.
+``+test=backpressure``     Random and held ``verdict_ready``. Exactly 32 verdicts
+                           must be outstanding when it is held at 0, and none
+                           lost.
+``+test=core_reset``       Core reset in mid-traffic with a core register write
+                           in flight (error status), register reads during the
+                           reset and the initialization, a query and a claim
+                           offered in the first ready cycle, then a claim of all
+                           1,024 limiters to check ownership. A second reset
+                           is asserted while ``CLAIMS`` and ``VERDICTS`` are
+                           read, which must give the old count, 0 or the
+                           error status.
+``+test=ring_reset``       Four ring resets in mid-traffic with accesses in
+                           flight. Verdicts must continue without a gap, ring
+                           registers reset, core registers and ``PLL_CTRL``
+                           keep their values, and a read offered during the
+                           reset must be answered normally.
+``+test=ring``             The register map (every read, the RW writes, writes
+                           to RO registers, unknown addresses) at ring clocks of
+                           4, 6.5, 10, 15 and 23 ns with jitter, byte gaps and
+                           ``ring_out_ready`` back-pressure, then ``LINE_RATE``
+                           at 12,000, 65,535 and 20,480. Last, ``PLL_CTRL``
+                           disables the PLL. Core registers must answer with
+                           the error status until it relocks, and traffic must
+                           resume after the initialization.
+``+test=random +seed=N``   Random claims, updates, releases and no-ops, window
+                           queries, back-pressure, a ``LINE_RATE`` change, and
+                           back-to-back events on one QP and on both QPs of a
+                           map word, and bursts of events on four map words,
+                           each checked by queries.
+=========================  =====================================================  ===============================
+
+Latency is counted from the edge at which the query is accepted to the edge
+at which its verdict is taken, with ``verdict_ready`` at 1.
+
+Bank testbench
+--------------
+
+``rlp_bank_tb`` holds the queue credits as the top does and keeps each
+limiter's state with unwrapped ticks. This is what refresh must reproduce,
+because refresh credits exactly what a later op would have added.
+
+=====================  ============================================================  ===================================
+Plusargs               What it checks                                                Figures
+=====================  ============================================================  ===================================
+``+test=basic``        Claims, back-to-back queries, updates, release and reuse
+                       (new generation), a stale query, an overtaken tick, and the
+                       sticky ``clm_error`` after a stale release.
+``+test=refresh``      Idle periods of 2^16+2^6-1, 2^16+2^6, 2^16+2^6+1, 2^17-1,
+                       2^17+100 and 2^17+2^16 ticks across the 18-bit wrap, each
+                       followed by queries that pin the tokens to within one byte.
+``+test=one_macro``    Queries on 16 even limiters with updates every 4 cycles on    ``bank_one_macro_verdict_pct``,
+                       16 other even limiters (at least 80%), then on odd limiters   ``bank_other_macro_verdict_pct``
+                       (at least 99%, since a refresh of the queried macro can
+                       take a query slot once in 128 cycles).
+=====================  ============================================================  ===================================
+
+Reference model
+---------------
+
+``model/rlp_model.py`` models verdicts, token state, claims, releases, failed
+claims and the counters at the ports, with the same rules as the scoreboard.
+Run ``python3 model/rlp_model.py --self-test`` to check it, and
+``python3 model/rlp_model.py --write-cases tests/cases`` to write the directed
+case again. The case lists each operation with its tick and cycle within the
+tick, and each query with its expected verdict. The bench issues it after the
+tick phase is known and checks every verdict against both the file and its own
+scoreboard, so a difference between the two models fails the run.
+
+Running
+-------
+
+Build with Verilator from the project root and run each entry of the list::
+
+    cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+    verilator --binary --timing -j 4 -Wno-fatal --top-module ingham_rlp_tb -Mdir build/tb/obj \
+        tb/rlp_tb_pkg.sv tb/ingham_rlp_tb.sv rtl/*.sv models/*.sv \
+        -v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v -v $cells/asap7sc7p5t_AO_RVT_TT_201020.v
+    build/tb/obj/Vingham_rlp_tb +test=workload +seed=1 +period_ns=6.4
+
+The kit's cell models are needed because the clock wrappers instantiate kit
+cells. A run takes well under a second, and the twelve runs of the sign-off
+list take about 3 seconds together.
+
+Add ``+trace_ring`` to print every register access, and ``+max_errors=N`` to
+continue after a failure. The bank bench is built the same way with
+``tb/rlp_bank_tb.sv`` and ``--top-module rlp_bank_tb``, and runs with
+``+period_ns=0.8``.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, the bench takes the reading below.
+
+* A read answered with an error still carries its two data bytes, both 0.
+* An access accepted in the first cycle in which ``ring_in_ready`` is 1 after
+  a ring reset gets a normal answer, not the error status.
+* Within two core edges after ``core_rst_n`` falls, ``query_ready``,
+  ``event_ready`` and ``verdict_valid`` are 0.
+* A core register write in flight when the ring is reset may or may not take
+  effect, but it is never repeated.
+* Bits of ``STATUS`` other than 0 and 1 read 0. ``PLL_CTRL`` is only written
+  with its reset value, because another value would stop or retune the PLL.
