@@ -22,3 +22,8 @@ EQUIV = $(PIN) tools/equiv.sh $(1) $(2) $(3)
 
 # Simulation
 SIM = poppy sim
+
+# Simulation of the scan shift and reset checks
+# $(SIM_CHECK) FILE_LIST TOP SEED, read by the check scripts from the
+# environment
+SIM_CHECK = $(PIN) tools/sim_check.sh
