@@ -6,6 +6,7 @@ SHELL := /bin/bash
         rlp_bank-gds rlp_bank-views rlp_bank-signoff rlp_bank-equiv
 
 include tools/tools.mk
+include flow/common/checks.mk
 
 # Platform
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

@@ -504,6 +504,40 @@ for the top's own logic, which is about 2,500 um2 of cells at the same cell
 size. The top is therefore sized by its macros, the banks and its routes, not
 by its logic.
 
+First synthesis and queue depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the bank at 0.8 ns (SS, LVT, registers kept) gave
+17,897 cells at QUEUE_DEPTH 16, well under the estimate of 24,000. The queues
+are the one part whose size is free, so the depth was set to the value within
+8 to 32 that comes nearest the estimate:
+
+.. list-table:: Bank cells at synthesis against QUEUE_DEPTH
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - QUEUE_DEPTH
+     - Cells
+     - Registers
+   * - 16
+     - 17,897
+     - 4,077
+   * - 28
+     - 23,674
+     - 5,497
+   * - 29 (chosen)
+     - 24,278
+     - 5,615
+   * - 32
+     - 25,806
+     -
+
+The top's own logic synthesizes to 16,236 cells (3,974 registers) against the
+estimate of 14,000, most of the difference being the reorder buffer and the
+in-flight table. Note that the limits of the sign-off configurations plan
+48,000 cells for a bank and 28,000 for the top, twice these estimates, and
+hold the synthesized netlist to 1.5 times those figures.
+
 Channels and pins
 ~~~~~~~~~~~~~~~~~
 
@@ -541,7 +575,7 @@ Note that the query unit also holds a credit of every bank for each query
 still in its input register and map read, because the bank is not known yet.
 A stream of queries to one bank therefore has about 10 credits in flight. With
 QUEUE_DEPTH 8 such a stream runs at 8 queries in 10 cycles, which is why 16
-is planned. The planned 16 leaves 6 entries to absorb lost issue slots before
+was planned. The chosen 29 leaves 19 entries to absorb lost issue slots before
 the top stops accepting queries.
 
 Every rlp_bank port is registered inside the partition. The clock period is

@@ -176,3 +176,86 @@ Where the specification leaves a choice, the bench takes the reading below.
   effect, but it is never repeated.
 * Bits of ``STATUS`` other than 0 and 1 read 0. ``PLL_CTRL`` is only written
   with its reset value, because another value would stop or retune the PLL.
+
+Scan shift simulation
+---------------------
+
+Every register except the reset synchronizers sits on a scan chain, 4 chains
+in a bank and 16 at the top. Each top chain runs from its ``scan_in`` port
+through about 248 top registers into one bank chain and leaves on
+``scan_out``. The scan flops have QN only, so every stage inverts.
+
+``scripts/scan_shift.py`` reads the routed netlist of a level (and the bank's
+netlist for the top) and walks each chain back from ``scan_out`` to
+``scan_in`` through buffers, inverters, scan flops and the bank's own chains.
+The walk fails at a break, a loop or a scan flop that is on no chain. It then
+simulates the netlist on the kit's cell models from an unknown state, with
+``test_mode`` and ``scan_en`` at 1 and the test clock at 100 MHz, and shifts
+a walking one, a walking zero and 96 random bits through every chain at once.
+Every bit must leave after exactly the traced length, inverted when the chain
+holds an odd number of inversions, and the output must stay unknown until the
+first bit can arrive.
+
+Run it with::
+
+    make rlp_bank-shift-sim ingham_rlp-shift-sim CPUS=12-14 THREADS=3
+
+The simulator command comes from ``SIM_CHECK`` in ``tools/tools.mk``, and the
+work files go to ``build/scan_shift/<level>/``. The last run passed at both
+levels, every checked bit correct:
+
+==========  ======  ============  =================  ==============
+Level       Chains  Scan flops    Chain length       Shift cycles
+==========  ======  ============  =================  ==============
+rlp_bank    4       5,615         1,403 to 1,404     1,516
+ingham_rlp  16      3,961 + bank  1,650 to 1,652     1,812
+==========  ======  ============  =================  ==============
+
+A bank netlist with the SI pin of one flop tied to 0 fails at the walk, and
+one with the SE pin of one flop tied to 0 fails in simulation with 59 wrong
+bits on chain 0.
+
+Reset simulation
+----------------
+
+``scripts/reset_x_check.py`` runs ``tb/reset_x_tb.sv``, which holds the RTL
+top level and a separate ``rlp_bank`` with the macro models. Every register
+starts unknown. The bench asserts ``core_rst_n``, ``ring_rst_n`` and the bank's
+``rst_n`` at 1 ns, releases the top resets after 6 ring cycles and the bank's
+after 8 core cycles, and waits for ``query_ready`` and ``event_ready`` after
+PLL lock and initialization. It then pulses the ring reset and the core reset
+for 6 ring cycles each, waits for the core to become ready again, and runs 400
+more core cycles.
+
+Each control output is checked for X or Z between every two rising edges of
+its clock, from the edge count below on (counted after the fall of its reset or
+of PLL lock).
+
+================  ========  =====
+Output            Clock     Edges
+================  ========  =====
+query_ready       clk_core  2
+event_ready       clk_core  2
+verdict_valid     clk_core  3
+ring_in_ready     clk_ring  2
+ring_out_valid    clk_ring  3
+clm_valid         bank clk  3
+clm_error         bank clk  3
+vrd_valid         bank clk  3
+qry_credit        bank clk  3
+ctl_credit        bank clk  3
+================  ========  =====
+
+``core_clk_out`` is checked at every change once the PLL holds lock.
+``ring_out_valid`` is a register behind the synchronized reset, so it is
+checked from the third ring edge, like ``verdict_valid``. ``scan_out`` is left
+out because the scan flops have no reset, so in the netlist it carries state
+that no reset defines.
+
+Run it with::
+
+    make reset-x-sim CPUS=12-14 THREADS=3
+
+The last run passed with 68,362 samples and none unknown. A copy of the RTL
+without the reset of ``ring_out_valid`` fails with 8 unknown samples, and one
+without the reset of the bank pipeline's verdict flag fails on ``vrd_valid``.

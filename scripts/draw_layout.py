@@ -12,7 +12,8 @@ def main():
     parser.add_argument("--width", type=int, default=640)
     parser.add_argument("--layers", default="19/0,20/0,30/0,40/0,50/0,60/0,70/0,80/0,90/0",
                         help="comma-separated layer/datatype pairs to show (default: the metals)")
-    parser.add_argument("--properties", default="", help="a KLayout layer properties file for the colours")
+    parser.add_argument("--properties", default="", help="a KLayout layer properties file")
+    parser.add_argument("--solid", action="store_true", help="fill shapes solid rather than hatched")
     args = parser.parse_args()
 
     # Load the layout with every layer
@@ -26,15 +27,21 @@ def main():
         view.load_layer_props(args.properties)
     view.max_hier()
 
-    # Keep only the layers asked for
-    if args.layers:
-        wanted = {tuple(int(x) for x in pair.split("/")) for pair in args.layers.split(",")}
-        it = view.begin_layers()
-        while not it.at_end():
-            props = it.current()
-            props.visible = (props.source_layer, props.source_datatype) in wanted
-            view.set_layer_properties(it, props)
-            it.next()
+    # Keep only the layers asked for, drawn solid in a colour each
+    wanted = [tuple(int(x) for x in pair.split("/")) for pair in args.layers.split(",")]
+    colours = [0x2b6cb0, 0xdd6b20, 0x38a169, 0xd53f8c, 0x805ad5, 0xd69e2e, 0x319795, 0xe53e3e, 0x4a5568]
+    it = view.begin_layers()
+    while not it.at_end():
+        props = it.current()
+        key = (props.source_layer, props.source_datatype)
+        props.visible = key in wanted
+        if key in wanted:
+            colour = colours[wanted.index(key) % len(colours)]
+            props.fill_color = colour
+            props.frame_color = colour
+            props.dither_pattern = 0 if args.solid else 1
+        view.set_layer_properties(it, props)
+        it.next()
 
     # Write the picture at the requested width
     box = view.active_cellview().cell.dbbox()
