@@ -17,8 +17,8 @@ PNR = $(PIN) laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1)
 # that the port budgets count from.
 CTS_ARGS := -max_skew 30
 
-# Equivalence: $(call EQUIV,LEVEL,BUILD_DIR,LIBERTY FILES)
-EQUIV = $(PIN) tools/equiv.sh $(1) $(2) $(3)
+# Equivalence: $(call EQUIV,LEVEL,BUILD_DIR,NETLIST,LIBERTY FILES)
+EQUIV = $(PIN) tools/equiv.sh $(1) $(2) $(3) $(4)
 
 # Simulation
 SIM = poppy sim
