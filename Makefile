@@ -152,10 +152,11 @@ rlp_bank-views: rlp_bank-finish
 rlp_bank-signoff: rlp_bank-gds rlp_bank-views
 	$(PIN) signoff run signoff/rlp_bank.toml --out build/signoff/rlp_bank -j $(THREADS)
 
-# Equivalence of the synthesized netlist with the RTL
-rlp_bank-equiv: rlp_bank-synth
-	$(call stage,$(BANK)/equiv.json,$(BANK)/synth.v $(BANK)/ref.v tools/equiv.sh,$(BANK_SETTINGS),\
-	    $(call EQUIV,rlp_bank,$(BANK),$(BANK_LIBS_SS)) && cp $(BANK)/equiv/report.json $(BANK)/equiv.json)
+# Equivalence of the placed netlist, scan stitched, with the RTL
+rlp_bank-equiv: export SCAN_OUTPUTS := scan_out
+rlp_bank-equiv: rlp_bank-place
+	$(call stage,$(BANK)/equiv.json,$(BANK)/placed.v $(BANK)/ref.v $(BANK_RTL) tools/equiv.sh,$(BANK_SETTINGS),\
+	    $(call EQUIV,rlp_bank,$(BANK),$(BANK)/placed.v,$(BANK_LIBS_SS)) && cp $(BANK)/equiv/report.json $(BANK)/equiv.json)
 
 # Landing checks
 ci:
