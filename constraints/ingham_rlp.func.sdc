@@ -110,9 +110,10 @@ set_false_path -hold -from [get_clocks clk_ring] -to $ring_to_core
 
 # Bound the core-to-ring answer by one ring period
 # The acknowledge toggle and core ready are single bits. The read data and
-# error are held until the ring side has seen the new acknowledge, and the
-# error also feeds the response header directly.
-set core_to_ring [get_cells {*u_ack_sync.stage* *u_core_ready_sync.stage* *response_data* *response_error* *ring_out_data*}]
+# error are held until the ring side has seen the new acknowledge. The data
+# is taken into the response register and the error straight into the
+# response header.
+set core_to_ring [get_cells {*u_ack_sync.stage* *u_core_ready_sync.stage* *response_data* *ring_out_data*}]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_ring
 set_false_path -hold -from [get_clocks clk_core] -to $core_to_ring
 
@@ -122,6 +123,21 @@ set_false_path -hold -from [get_clocks clk_core] -to $core_to_ring
 set counters [get_cells {*u_claims_sync.stage* *u_releases_sync.stage* *u_claim_fails_sync.stage* *u_verdicts_sync.stage*}]
 set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to $counters
 set_false_path -hold -from [get_clocks clk_core] -to $counters
+
+# Bound the scan links between the domains
+# Scan enable is low in this mode, so no SI pin is ever sampled. Where a
+# chain passes from its port or from core registers to ring registers, or
+# from ring registers to core registers, the link is bounded by the period
+# of the capturing domain and has no hold check. Shift mode times these
+# links on clk_test alone. The pins exist once the scan flops are swapped in.
+set ring_scan_inputs [get_pins -quiet -of_objects [all_registers -clock clk_ring] -filter "lib_pin_name == SI"]
+set core_scan_inputs [get_pins -quiet -of_objects [all_registers -clock clk_core] -filter "lib_pin_name == SI"]
+if {[llength $ring_scan_inputs] > 0} {
+    set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -to $ring_scan_inputs
+    set_false_path -hold -from [get_clocks clk_core] -to $ring_scan_inputs
+    set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_ring] -to $core_scan_inputs
+    set_false_path -hold -from [get_clocks clk_ring] -to $core_scan_inputs
+}
 
 # Bound the PLL lock into each domain by that domain's period
 # Lock leaves the PLL on ref_clk, which is asynchronous to both domains. In

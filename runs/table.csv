@@ -13,3 +13,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,result,record
 2026-12-21-bank-backend/port-buffers,rlp_bank,route,18.0,0.0,8.0,0,0,3195.7,sign-off timing and routing PASS; structure and power and ir FAIL,2026-12-21-bank-backend.rst
 2026-12-21-bank-backend/depth29-sizing,rlp_bank,route,-23.2,-4963.0,9.6,0,0,4258.5,QUEUE_DEPTH 29 routed with sizing and buffering only missed setup,2026-12-21-bank-backend.rst
 2026-12-21-bank-backend/depth29-remap,rlp_bank,route,15.8,0.0,8.1,0,0,4408.4,sign-off OPEN on structure and power and ir; timing and routing and drc and lvs PASS,2026-12-21-bank-backend.rst
+2026-12-21-top-backend/mixed-chains,ingham_rlp,clock tree,-164.2,-2093.1,16.8,,,3477.9,scan links between the ring and core domains missed setup,2026-12-21-top-backend.rst
+2026-12-21-top-backend/off-track-macros,ingham_rlp,route,2.1,0.0,8.6,0,,3412.4,detailed route stopped with no access to 1195 macro pins,2026-12-21-top-backend.rst
+2026-12-21-top-backend/south-bump,ingham_rlp,floorplan,,,,,,,VDDA drop 6.05% at SS,2026-12-21-top-backend.rst
+2026-12-21-top-backend/shorted-forward-clock,ingham_rlp,route,39.3,0.0,5.0,0,0,3323.6,sign-off workload never left reset on the netlist with core_clk_out named twice,2026-12-21-top-backend.rst
+2026-12-21-top-backend/feed-points,ingham_rlp,route,5.9,0.0,6.9,0,0,3375.7,sign-off timing and layout PARTIAL with all judged checks passed; own checks PASS,2026-12-21-top-backend.rst

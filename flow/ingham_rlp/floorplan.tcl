@@ -75,8 +75,12 @@ source $platform/openRoad/make_tracks.tcl
 # West column in R0 and east column in MY, so every bank's pins face the
 # spine. Banks are taken in name order: south-west, north-west, south-east,
 # north-east.
-set bank_north [snap_down [expr {$die_height - $edge - $bank_height}] $row]
-set bank_south [snap_down [expr {$bank_north - $bank_height}] $row]
+# Macros stand on a grid of 2.16 um in y (8 rows, 45 M4 tracks), so that
+# their M4 pins lie on the top's tracks. Off that grid the router finds no
+# access point on any of them.
+set macro_grid 2.16
+set bank_north [snap_down [expr {$die_height - $edge - $bank_height}] $macro_grid]
+set bank_south [snap_down [expr {$bank_north - $bank_height}] $macro_grid]
 set east_x [snap_down [expr {$die_width - $edge - $bank_width}] $site]
 set bank_places [list \
     [list $edge $bank_south R0] [list $edge $bank_north R0] \
@@ -125,7 +129,7 @@ foreach {inst x orient} [list \
 # notch, with its output pin facing north up the spine.
 set keep_out 6.0
 set pll_x [snap [expr {$die_width / 2.0 - $pll_size / 2.0}] 0.216]
-set pll_y [snap [expr {$edge + $keep_out + 1.35}] $row]
+set pll_y [snap_up [expr {$edge + $keep_out + 1.35}] $macro_grid]
 place_macro -macro_name [$pll getName] -location [list $pll_x $pll_y] -orientation R0 -exact
 $pll setPlacementStatus FIRM
 puts "floorplan: [$pll getName] at ($pll_x, $pll_y)"

@@ -1,7 +1,7 @@
 # ingham_rlp placement
 
 set flow_dir [file dirname [file normalize [info script]]]
-set start_db $::env(BUILD_DIR)/floorplan.odb
+set start_db $::env(BUILD_DIR)/scan.odb
 source $flow_dir/setup.tcl
 source $flow_dir/../common/checks.tcl
 read_sdc $::env(SDC_FILE)

@@ -12,9 +12,19 @@ if {[info exists start_db]} {
     }
 }
 
-# Read Liberty at the slow corner
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+# Read Liberty at the slow corner, and at the fast one for hold
+if {[info exists hold_corner]} {
+    define_corners slow $hold_corner
+    foreach lib $::env(LIB_FILES) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+        read_liberty -corner $hold_corner $lib
+    }
+} else {
+    foreach lib $::env(LIB_FILES) {
+        read_liberty $lib
+    }
 }
 
 # Set wire values and barred cells

@@ -1,0 +1,249 @@
+# ingham_rlp routing
+
+set flow_dir [file dirname [file normalize [info script]]]
+set start_db $::env(BUILD_DIR)/cts.odb
+set hold_corner fast
+source $flow_dir/setup.tcl
+source $flow_dir/../common/checks.tcl
+source $flow_dir/modes.tcl
+read_modes_after_tree
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Route signals on M2 to M7
+# M8 and M9 carry the supplies alone.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Keep signal wires out of the PLL keep-out
+# The floorplan blocks M1 to M7 over the PLL itself. The ring of 6 um around
+# it is blocked here as well, apart from a lane in front of each side that
+# has pins, so that only the PLL's own nets enter it.
+set pll [$block findInst u_pll]
+set pll_box [$pll getBBox]
+set x1 [$pll_box xMin]
+set y1 [$pll_box yMin]
+set x2 [$pll_box xMax]
+set y2 [$pll_box yMax]
+set keep [expr {round(6.0 * $dbu)}]
+set margin [expr {round(1.0 * $dbu)}]
+
+# Find the span of the pins on each side
+set lane [dict create west [list $y2 $y1] south [list $x2 $x1] north [list $x2 $x1]]
+foreach iterm [$pll getITerms] {
+    if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    set box [$iterm getBBox]
+    if {[$box xMin] == $x1} {
+        set side west
+        set low [$box yMin]
+        set high [$box yMax]
+    } elseif {[$box yMin] == $y1} {
+        set side south
+        set low [$box xMin]
+        set high [$box xMax]
+    } else {
+        set side north
+        set low [$box xMin]
+        set high [$box xMax]
+    }
+    lassign [dict get $lane $side] old_low old_high
+    dict set lane $side [list [expr {min($old_low, $low - $margin)}] [expr {max($old_high, $high + $margin)}]]
+}
+lassign [dict get $lane west] west_low west_high
+lassign [dict get $lane south] south_low south_high
+lassign [dict get $lane north] north_low north_high
+
+# Block the ring around the lanes
+set ring [list \
+    [list [expr {$x1 - $keep}] [expr {$y1 - $keep}] $x1 $west_low] \
+    [list [expr {$x1 - $keep}] $west_high $x1 [expr {$y2 + $keep}]] \
+    [list $x2 [expr {$y1 - $keep}] [expr {$x2 + $keep}] [expr {$y2 + $keep}]] \
+    [list $x1 [expr {$y1 - $keep}] $south_low $y1] \
+    [list $south_high [expr {$y1 - $keep}] $x2 $y1] \
+    [list $x1 $y2 $north_low [expr {$y2 + $keep}]] \
+    [list $north_high $y2 $x2 [expr {$y2 + $keep}]]]
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    foreach box $ring {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box
+    }
+}
+
+# Block the lanes across their pins' direction
+# A wire can then only run straight into a pin, and no other net can cross
+# a lane on its way past the PLL.
+set lane_boxes [list \
+    [list M1 M3 M5 M7] [list [expr {$x1 - $keep}] $west_low $x1 $west_high] \
+    [list M1 M2 M4 M6] [list $south_low [expr {$y1 - $keep}] $south_high $y1] \
+    [list M1 M2 M4 M6] [list $north_low $y2 $north_high [expr {$y2 + $keep}]]]
+foreach {layers box} $lane_boxes {
+    foreach layer $layers {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box
+    }
+}
+puts "route: PLL keep-out blocked on M1 to M7 around its pin lanes $lane"
+
+# Route globally
+global_route -congestion_report_file $build/route.congestion
+estimate_parasitics -global_routing
+puts "route: global route done"
+set stream [open $build/route.rpt w]
+puts $stream "global route, before repair"
+write_scene_slacks $stream
+close $stream
+
+# Repair on the global routes
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 8
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route.congestion
+check_placement
+estimate_parasitics -global_routing
+puts "route: repair done"
+
+# Check antennas on the global routes
+set antenna_count [check_antennas -report_file $build/route.antenna]
+puts "route: $antenna_count antenna violations on the global routes"
+
+set stream [open $build/route.rpt a]
+puts $stream "global route, after repair"
+write_scene_slacks $stream
+puts $stream [cell_summary]
+puts $stream "antenna violations on the global routes: $antenna_count"
+close $stream
+write_db $build/groute.odb
+
+# Route in detail
+# The layout is written before each extraction, which drops the router's
+# patches.
+detailed_route -output_drc $build/route.drc -verbose 1
+write_db $build/route.odb
+write_def $build/route.def
+puts "route: detailed route done"
+
+# Time the routed layout
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route.spef
+read_parasitics $build/route.spef
+set port [get_ports core_clk_out]
+puts [format "route: core_clk_out window keeps %.1f ps on its late side and %.1f ps on its early side" \
+    [get_property $port slack_max] [get_property $port slack_min]]
+
+# Centre the forwarded clock on the routed tree
+# The routed tree reaches the registers later than its estimate, which
+# leaves the edge at core_clk_out early in its window. Delay buffers go
+# ahead of the port's buffer one at a time, and each stays only if it leaves
+# more slack on the worse side of the window. The buffers are then sized and
+# the changed nets routed again.
+proc window_margin {} {
+    set port [get_ports core_clk_out]
+    expr {min([get_property $port slack_max], [get_property $port slack_min])}
+}
+set forward_buffer [$block findInst clkbuf_forward]
+set feed [[$forward_buffer findITerm A] getNet]
+set delays 0
+global_route -start_incremental
+while {$delays < 3} {
+    set before [window_margin]
+    lassign [$forward_buffer getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 0.27 * ($delays + 1)}]]
+    set previous [[$forward_buffer findITerm A] getNet]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins clkbuf_forward/A] \
+        -location $location -buffer_name clkbuf_forward_delay -net_name clknet_forward_delay
+    set after [window_margin]
+    puts [format "route: %d delay buffers ahead of core_clk_out, worse side of the window %.1f ps, before %.1f ps" \
+        [expr {$delays + 1}] $after $before]
+    if {$after > $before} {
+        incr delays
+        continue
+    }
+
+    # Take the last buffer out again
+    set added_net [[$forward_buffer findITerm A] getNet]
+    set added [[$added_net getFirstOutput] getInst]
+    [$forward_buffer findITerm A] disconnect
+    odb::dbInst_destroy $added
+    odb::dbNet_destroy $added_net
+    [$forward_buffer findITerm A] connect $previous
+    break
+}
+
+# Size the port's buffer and its delay buffers
+# A size moves the edge by a few ps, finer than a whole delay buffer.
+set tuned {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_forward* [$inst getName]]} {
+        lappend tuned $inst
+    }
+}
+set resized 0
+foreach inst $tuned {
+    set sizes [expr {[$inst getName] eq "clkbuf_forward" ? {12 8 6f 4 3 2} : {2 3 4}}]
+    set original [[$inst getMaster] getName]
+    set best_size $original
+    set best_margin [window_margin]
+    foreach size $sizes {
+        replace_cell [get_cells [$inst getName]] BUFx${size}_ASAP7_75t_L
+        set margin [window_margin]
+        if {$margin > $best_margin + 0.5} {
+            set best_margin $margin
+            set best_size BUFx${size}_ASAP7_75t_L
+        }
+    }
+    replace_cell [get_cells [$inst getName]] $best_size
+    puts [format "route: %s kept as %s, worse side of the window %.1f ps" [$inst getName] $best_size [window_margin]]
+    if {$best_size ne $original} {
+        incr resized
+    }
+}
+
+if {$delays > 0 || $resized > 0} {
+    # Legalize the new cells alone
+    set held {}
+    set changed [list $feed]
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_forward* [$inst getName]]} {
+            lappend changed [[$inst findITerm Y] getNet]
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+
+    # Route the changed nets again
+    foreach net $changed {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/route.drc -verbose 1
+    write_db $build/route.odb
+    write_def $build/route.def
+    puts "route: detailed route done again"
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/route.spef
+    read_parasitics $build/route.spef
+    puts [format "route: core_clk_out window keeps %.1f ps on its late side and %.1f ps on its early side" \
+        [get_property $port slack_max] [get_property $port slack_min]]
+} else {
+    global_route -end_incremental
+}
+puts "route: wrote $build/route.odb and $build/route.def"
+
+# Report
+set antenna_count [check_antennas -report_file $build/route.antenna]
+set stream [open $build/route.rpt a]
+puts $stream "detailed route, extracted, $delays delay buffers ahead of core_clk_out"
+write_scene_slacks $stream
+puts $stream [cell_summary]
+puts $stream "antenna violations: $antenna_count"
+close $stream
+report_checks -path_delay max -scenes {slow shift_slow} -group_path_count 10 -digits 1 > $build/route.paths
+report_checks -path_delay min -group_path_count 10 -digits 1 > $build/route.hold

@@ -1,0 +1,114 @@
+#!/usr/bin/env python3
+"""Run flat timing of the top and its banks in each mode and corner, and judge it."""
+
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+# PLL configuration pins: 100 ps setup and 50 ps hold are in its Liberty, so
+# any slack at or above zero meets them.
+RESULT = re.compile(r"^flat_timing: result (\w+) (\w+) setup (\S+) ps hold (\S+) ps, (\d+) setup and (\d+) hold")
+PIN = re.compile(r"^flat_timing: pin (\w+) (\w+) (\S+) setup (\S+) hold (\S+)")
+
+
+def run(args, mode, corner):
+    """Time one mode at one corner; return the log's text, or None if the run failed."""
+    stem = os.path.join(args.out, "%s_%s" % (mode, corner))
+    log = stem + ".log"
+    env = dict(os.environ)
+    env.update({
+        "FLAT_MODE": mode,
+        "FLAT_CORNER": corner,
+        "FLAT_OUT": stem,
+        "FLAT_LIBS": os.environ["FLAT_LIBS_%s" % corner.upper()],
+        "FLAT_SDC": os.environ["FLAT_SDC_%s" % mode.upper()],
+    })
+    command = args.timer.replace("{log}", log)
+    print("flat_timing: running %s at %s" % (mode, corner), flush=True)
+    done = subprocess.run(shlex.split(command), env=env, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
+    if done.returncode != 0 or not os.path.exists(log):
+        return None
+    with open(log) as stream:
+        return stream.read()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--timer", required=True, help="command that runs scripts/flat_timing.tcl, with {log} for its log")
+    parser.add_argument("--out", required=True, help="folder for logs and path reports")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
+    parser.add_argument("--pll-only", action="store_true", help="judge the PLL configuration pins alone")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    # Check the inputs
+    misses = []
+    for name in ("FLAT_TOP_SPEF", "FLAT_BANK_SPEF"):
+        path = os.environ.get(name, "")
+        if not os.path.exists(path):
+            misses.append("%s (%s) is missing" % (name, path or "unset"))
+    for path in os.environ.get("FLAT_NETLISTS", "").split():
+        if not os.path.exists(path):
+            misses.append("netlist %s is missing" % path)
+    if misses:
+        for miss in misses:
+            print("  MISS  " + miss)
+        print("flat_timing: FAIL, the inputs are not there")
+        return 1
+
+    # Time each mode at each corner
+    rows = []
+    pins = []
+    for mode in args.modes:
+        for corner in args.corners:
+            text = run(args, mode, corner)
+            found = [RESULT.match(line) for line in (text or "").splitlines()]
+            found = [match for match in found if match]
+            if not found:
+                misses.append("%s %s did not run to the end" % (mode, corner))
+                print("  MISS  %s at %s: no result in the log" % (mode, corner))
+                continue
+            _, _, setup, hold, setup_count, hold_count = found[-1].groups()
+            rows.append((mode, corner, float(setup), float(hold), int(setup_count), int(hold_count)))
+            for line in text.splitlines():
+                match = PIN.match(line)
+                if match:
+                    pins.append((match.group(1), match.group(2), match.group(3), float(match.group(4)), float(match.group(5))))
+
+    # Judge the whole
+    if not args.pll_only:
+        print("flat timing, worst slack in ps")
+        print("  %-6s %-6s %10s %10s %8s %8s" % ("mode", "corner", "setup", "hold", "misses", ""))
+        for mode, corner, setup, hold, setup_count, hold_count in rows:
+            ok = setup >= 0 and hold >= 0
+            print("  %-6s %-6s %10.1f %10.1f %8d %8d  %s" % (mode, corner, setup, hold, setup_count, hold_count,
+                                                             "ok" if ok else "MISS"))
+            if not ok:
+                misses.append("%s %s setup %.1f ps, hold %.1f ps" % (mode, corner, setup, hold))
+
+    print("PLL configuration pins, slack in ps")
+    func_pins = [pin for pin in pins if pin[0] == "func"]
+    for corner in args.corners:
+        at_corner = [pin for pin in func_pins if pin[1] == corner]
+        if not at_corner:
+            misses.append("no PLL pin timing in func at %s" % corner)
+            print("  MISS  func at %s: no PLL pin reported" % corner)
+        for _, _, name, setup, hold in at_corner:
+            ok = setup >= 0 and hold >= 0
+            print("  %s  %s at %s: setup %.1f, hold %.1f" % ("ok  " if ok else "MISS", name, corner, setup, hold))
+            if not ok:
+                misses.append("%s at %s" % (name, corner))
+
+    if misses:
+        print("flat_timing: FAIL, %d misses" % len(misses))
+        return 1
+    print("flat_timing: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
