@@ -68,15 +68,22 @@ Plusargs                   What it checks                                       
                            and failed QPs, register reads. A limiter is then
                            released with queries on its QP in flight and at
                            once claimed by another QP, whose tokens the late
-                           queries must not touch.
+                           queries must not touch. Then 16 release and claim
+                           pairs in each bank in turn at a full pool, so that
+                           the claims queue in one bank, and 80 claims in
+                           groups of 2 to 7 separated by no-op events. Every
+                           claimed QP is queried afterwards.
 ``+test=back_to_back``     Tick phase calibration, the directed case
                            ``tests/cases/back_to_back.hex``, and random lengths
                            at one query per cycle on one limiter.
 ``+test=one_macro``        Queries on 16 limiters of one bank with updates on 16  ``one_macro_verdict_pct``
                            others of the same bank. At least 80% must pass.
-``+test=backpressure``     Random and held ``verdict_ready``. Exactly 32 verdicts
-                           must be outstanding when it is held at 0, and none
-                           lost.
+                           Then 1,500 cycles of queries on one QP of each bank
+                           with no events, which must give one verdict per
+                           cycle.
+``+test=backpressure``     Random and held ``verdict_ready``. Exactly 32
+                           verdicts must be outstanding when it is held at 0,
+                           and none lost.
 ``+test=core_reset``       Core reset in mid-traffic with a core register write
                            in flight (error status), register reads during the
                            reset and the initialization, a query and a claim
@@ -89,7 +96,9 @@ Plusargs                   What it checks                                       
                            flight. Verdicts must continue without a gap, ring
                            registers reset, core registers and ``PLL_CTRL``
                            keep their values, and a read offered during the
-                           reset must be answered normally.
+                           reset must be answered normally. Last, a ring reset
+                           pulse in test mode with the core held in reset must
+                           drop ``ring_in_ready`` and clear ``SCRATCH_RING``.
 ``+test=ring``             The register map (every read, the RW writes, writes
                            to RO registers, unknown addresses) at ring clocks of
                            4, 6.5, 10, 15 and 23 ns with jitter, byte gaps and
@@ -128,6 +137,10 @@ Plusargs               What it checks                                           
                        16 other even limiters (at least 80%), then on odd limiters   ``bank_other_macro_verdict_pct``
                        (at least 99%, since a refresh of the queried macro can
                        take a query slot once in 128 cycles).
+``+test=free_list``    All 256 limiters claimed, then twice a release into the
+                       empty free list and a claim that must get the released
+                       limiter back. A further claim on the empty list must set
+                       ``clm_error`` and give no ``clm_valid``.
 =====================  ============================================================  ===================================
 
 Reference model
@@ -154,13 +167,13 @@ Build with Verilator from the project root and run each entry of the list::
     build/tb/obj/Vingham_rlp_tb +test=workload +seed=1 +period_ns=6.4
 
 The kit's cell models are needed because the clock wrappers instantiate kit
-cells. A run takes well under a second, and the twelve runs of the sign-off
-list take about 3 seconds together.
+cells. A run takes about a second, and the twelve runs of the sign-off list take
+about 6 seconds together.
 
 Add ``+trace_ring`` to print every register access, and ``+max_errors=N`` to
 continue after a failure. The bank bench is built the same way with
-``tb/rlp_bank_tb.sv`` and ``--top-module rlp_bank_tb``, and runs with
-``+period_ns=0.8``.
+``tb/rlp_tb_pkg.sv``, ``tb/rlp_bank_tb.sv`` and ``--top-module rlp_bank_tb``,
+and runs with ``+period_ns=0.8``.
 
 Readings of the specification
 -----------------------------
@@ -174,8 +187,105 @@ Where the specification leaves a choice, the bench takes the reading below.
   ``event_ready`` and ``verdict_valid`` are 0.
 * A core register write in flight when the ring is reset may or may not take
   effect, but it is never repeated.
+* In test mode each reset pin acts on its registers directly (see Scan access
+  in :doc:`integration`), and the ring domain runs on ``test_clk``. The bench
+  then drives ``ring_clk`` as a copy of ``test_clk`` so that its ring agent
+  samples on the edges that the design uses.
+* Within the first 2^16 ticks after a core reset no limiter can be due for
+  refresh, so a refresh op never takes a query slot there.
 * Bits of ``STATUS`` other than 0 and 1 read 0. ``PLL_CTRL`` is only written
   with its reset value, because another value would stop or retune the PLL.
+
+Mutation check
+--------------
+
+The sign-off mutant check judges both benches. Run it for each level with::
+
+    signoff run signoff/ingham_rlp.toml --only mutants --out build/signoff/mut_top -j 3
+    signoff run signoff/rlp_bank.toml --only mutants --out build/signoff/mut_bank -j 3
+
+Each takes 12 to 22 minutes on three cores. To repeat one mutant, run the
+``.cmd`` file beside its log in ``mutants/runs/``. The bank level judges the
+top-level bench at ``dut.u_bank0`` together with ``rlp_bank_tb``.
+
+The last runs gave these counts. Before the tests of this section were
+added, the bank level did not build, because its list of bank bench files
+lacked ``tb/rlp_tb_pkg.sv``.
+
+==========  =======  ===========  ===========  ========
+Level       Draw     Before       After        Required
+==========  =======  ===========  ===========  ========
+ingham_rlp  all      24 of 30     27 of 30     26
+ingham_rlp  control  16 of 20     16 of 20     14
+rlp_bank    all      not built    25 of 30     26
+rlp_bank    control  not built    17 of 20     14
+==========  =======  ===========  ===========  ========
+
+The bank level is one mutant short of its bar for the whole draw.
+
+These tests were added for survivors:
+
+* The release and claim pairs and the claim groups of ``+test=exhaust`` make
+  every bank return claim results into every slot of the event unit's
+  in-flight table. They catch a lost claim result for one slot and one bank.
+* The single-QP streams of ``+test=one_macro`` catch a refresh due check that
+  fires early, which costs a query slot every 128 cycles.
+* The test-mode ring reset of ``+test=ring_reset`` catches a reset bypass that
+  ignores the ring reset pin.
+* ``+test=free_list`` of the bank bench catches a free list that pushes a
+  limiter twice into an empty stack.
+
+The survivors of both levels are listed below.
+
+=======  =======  ==================================  ===================================================
+Level    Number   Change                              Why it survives
+=======  =======  ==================================  ===================================================
+top      2        reset value of the ring's request   The core samples the address only when the
+                  address                             synchronized toggle changes, and every change
+                                                      follows the state that loads the address. Both
+                                                      halves of the crossing are cleared together when
+                                                      a reset pin is held for four cycles of the slower
+                                                      clock, as the interface requires.
+top      8        push onto an empty free list of     The limiter is pushed twice, so the stack holds one
+                  bank 2 leaves the push pending      entry more than the top's free count. The allocator
+                                                      never sends a bank more claims than that count, so
+                                                      the extra entry is never popped. The bank bench
+                                                      catches the same fault.
+top      14       bit 5 of the tick copy of bank 3    A bank uses its tick only for refresh. An error of
+                                                      32 ticks shows only near the refresh threshold,
+                                                      after about 2^16 idle ticks (over a million core
+                                                      cycles), which is too long for a sign-off run.
+top      97       event unit frees a slot while an    Wrong only when all eight slots are full, the event
+                  event is in its map lookup          in decode waits for a slot, and the event in lookup
+                                                      hits the slot that frees in that very cycle. The
+                                                      claim groups fill the table but miss that cycle.
+                                                      This one is reachable and not yet covered.
+top      103      core reset synchronizer releases    The interface does not fix the delay from the
+                  one edge early                      release of ``core_rst_n`` to the first tick. The
+                                                      scoreboard keeps 16 tick phases for that reason.
+top      105      ring repeats the request toggle     The core repeats the same read or write before the
+                  while it waits for the core         ring sends the answer, and each core access starts
+                                                      one ring cycle later. Neither shows at the ports.
+top      109      bit 0 of the next generation of     Every claim and release still gives a generation
+                  bank 2 stuck at 1                   that differs from the one before. The top compares
+                                                      generations only for equality, so only a wrap
+                                                      after 128 reuses of one limiter could show it.
+bank     7        bit 28 of the owner macro's write   The bit is unused. No read of it reaches a
+                  data                                decision.
+bank     12       pipe 1 treats a refresh as an op    Shows only for an op on the same odd limiter in the
+                  that sets ``last`` to its tick      cycle after a refresh, with a tick newer than the
+                                                      refreshed ``last``. Any such query before the
+                                                      refresh refills the limiter, which is then no
+                                                      longer due, so the bench cannot place it.
+bank     21       refresh pending dropped after a     The due refresh is issued at the next visit, 64
+                  borrowed check shows it due         cycles later, and credits exactly 2^16 ticks
+                                                      either way.
+bank     23       reset value of a query-queue entry  Every entry is written before it is read.
+bank     24       release decode with bit 1 of the    Differs only for op code 3, which the interface
+                  op stuck at 0                       does not define.
+bank     91, 95,  pipe forwarding, pipe 1 stale       Not analysed yet.
+         108      flag reset, free-list check start
+=======  =======  ==================================  ===================================================
 
 Scan shift simulation
 ---------------------

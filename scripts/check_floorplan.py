@@ -380,7 +380,7 @@ def next_scan_element(net, nets, components, net_of, depth=0):
         master = components[inst]["master"]
         if (master.startswith("SDFH") and pin == "SI") or (master == "rlp_bank" and pin.startswith("scan_in")):
             return inst, pin
-    if depth >= 6:
+    if depth >= 40:
         return None
     for inst, pin in nets[net]["terms"]:
         if inst != "PIN" and re.match(r"^(BUF|HB|INV)", components[inst]["master"]) and pin == "A":
@@ -457,7 +457,7 @@ def check_chains(design, targets, report):
     missing = [f for f in scan_flops if (f, "QN") not in seen]
     report.check(not missing, "every scan flop is in a chain (%d left out%s)"
                  % (len(missing), ", e.g. " + missing[0] if missing else ""))
-    plain = [n for n, c in components.items() if re.match(r"^DFF", c["master"]) and "reset_sync" not in n]
+    plain = [n for n, c in components.items() if re.match(r"^DFF", c["master"]) and not re.search(r"reset\w*_sync", n)]
     report.check(not plain, "every flop but the reset synchronizers scans (%d plain%s)"
                  % (len(plain), ", e.g. " + plain[0] if plain else ""))
 
@@ -473,7 +473,7 @@ def main():
 
     lefs = args.lef or (glob.glob(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef/*.lef"))
                         + glob.glob(os.path.join(ROOT, "views/*.lef"))
-                        + glob.glob(os.path.join(ROOT, "build/rlp_bank/abstract/rlp_bank.lef"))
+                        + glob.glob(os.path.join(ROOT, "build/rlp_bank/views/rlp_bank.lef"))
                         + glob.glob(os.path.join(ROOT, "build/ingham_rlp/provisional/rlp_bank.lef"))[:1])
     pll_pins = {"rlp_pll": {}}
     sizes = read_lef_sizes(lefs, pll_pins)

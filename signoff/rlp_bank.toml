@@ -39,8 +39,8 @@ model = ["models/rlp_pll.sv"]
 # Bank-level bench: refresh and wrap with the tick driven directly
 [[extra_bench]]
 top = "rlp_bank_tb"
-files = ["tb/rlp_bank_tb.sv"]
-plusargs = ["+test=basic", "+test=refresh", "+test=one_macro"]
+files = ["tb/rlp_tb_pkg.sv", "tb/rlp_bank_tb.sv"]
+plusargs = ["+test=basic", "+test=refresh", "+test=one_macro", "+test=free_list"]
 timescale = "1ns/1ps"
 
 [[allow]]

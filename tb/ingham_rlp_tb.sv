@@ -204,6 +204,16 @@ module ingham_rlp_tb;
     #1.3;
     forever begin
       real half;
+
+      // Follow the scan clock in test mode
+      // The design then runs its ring domain on test_clk, and the ring agent
+      // must sample on the same edges.
+      if (test_mode) begin
+        @(test_clk);
+        ring_clk = test_clk;
+        continue;
+      end
+
       half = ring_period_ns / 2.0;
       if (ring_jitter_pct > 0)
         half = half * (100.0 + ring_rng.range(-ring_jitter_pct, ring_jitter_pct)) / 100.0;
@@ -1305,8 +1315,87 @@ module ingham_rlp_tb;
     wait_core(GUARD_AFTER);
     check_registers("after reuse at a full pool");
 
-    // Queries over every QP touched
+    // Release and claim in pairs within one bank at a time, pool full
+    // Every claim then goes to that bank and waits behind the free-list
+    // accesses of the releases, so claims of both map halves pile up in the
+    // event unit's in-flight table.
     foreach (reuse[i]) qps.push_back(reuse[i]);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int start;
+      int freed[$];
+      int claimed[$];
+      bit taken[int];
+      start = 0;
+      while (!model.start_alive[start]) start++;
+      foreach (qps[i]) begin
+        taken[qps[i] >> 1] = 1;
+        if (model.mapped[qps[i]] && model.bank_of[start][qps[i]] == bank && freed.size() < 16)
+          freed.push_back(qps[i]);
+      end
+      for (int q = 7900 - 64 * bank; claimed.size() < freed.size(); q -= 2)
+        if (!taken.exists(q >> 1)) claimed.push_back(q + (claimed.size() % 4 == 1 ? 1 : 0));
+      note($sformatf("release and claim %0d pairs in bank %0d", freed.size(), bank));
+      items.delete();
+      foreach (freed[k]) begin
+        event_item_t item;
+        item.window = 0;
+        item.qp = freed[k];
+        item.rate = 20480;
+        items.push_back(item);
+        item.qp = claimed[k];
+        item.rate = 400 + 50 * k;
+        items.push_back(item);
+      end
+      send_events(items, 0);
+      wait_core(GUARD_AFTER);
+      foreach (claimed[k]) qps.push_back(claimed[k]);
+      check_registers($sformatf("after the pairs in bank %0d", bank));
+    end
+
+    // Release spread over the banks, then claim in groups with no-op events between
+    // The no-ops shift the claims against the round-robin order, so that
+    // every bank returns results into every slot of the in-flight table.
+    note("claim bursts with no-op events between groups");
+    items.delete();
+    for (int k = 0; k < 96; k++) begin
+      event_item_t item;
+      item.window = 0;
+      item.qp = qps[3 * k];
+      item.rate = 20480;
+      if (model.mapped[item.qp]) items.push_back(item);
+    end
+    send_events(items, 0);
+    wait_core(GUARD_AFTER);
+    begin
+      int burst[$];
+      int group;
+      bit taken[int];
+      foreach (qps[i]) taken[qps[i] >> 1] = 1;
+      items.delete();
+      group = 0;
+      for (int q = 7000; burst.size() < 80; q -= 2) begin
+        event_item_t item;
+        if (taken.exists(q >> 1)) continue;
+        item.window = 0;
+        item.qp = q + (burst.size() % 5 == 4 ? 1 : 0);
+        item.rate = 300 + burst.size();
+        items.push_back(item);
+        burst.push_back(item.qp);
+        group++;
+        if (group == 2 + burst.size() / 16) begin
+          item.qp = QUIET_QP_FIRST + burst.size() % 16;
+          item.rate = 70000;
+          items.push_back(item);
+          group = 0;
+        end
+      end
+      send_events(items, 0);
+      wait_core(GUARD_AFTER);
+      foreach (burst[i]) qps.push_back(burst[i]);
+    end
+    check_registers("after the claim bursts");
+
+    // Queries over every QP touched
     query_pool = qps;
     query_percent = 100;
     query_mode = QUERY_POOL;
@@ -1381,6 +1470,25 @@ module ingham_rlp_tb;
     if (pct < 79.5) fail($sformatf("verdict rate %.1f%% is below the stated 80%%", pct));
     quiesce();
     check_registers("after the one-macro stream");
+
+    // Stream queries on one QP of each bank with no events
+    // No limiter can be due for refresh within 2**16 ticks of the reset, so a
+    // refresh op never takes a query slot and every cycle must give a verdict.
+    for (int k = 0; k < BANKS; k++) begin
+      single_qp = qps[k];
+      single_length_low = 1;
+      single_length_high = 2 * (model.rate[single_qp] / 256) + 2;
+      query_percent = 100;
+      query_mode = QUERY_SINGLE;
+      wait_core(100);
+      measure_start();
+      wait_core(1500);
+      measure_on = 0;
+      pct = measure_pct();
+      note($sformatf("one QP %0d without events: %0d verdicts in %0d cycles (%.1f%%)", single_qp, measure_verdicts, measure_cycles, pct));
+      if (pct < 100.0) fail($sformatf("verdict rate %.1f%% on one QP without events", pct));
+      quiesce();
+    end
   endtask
 
   task automatic run_backpressure();
@@ -1648,6 +1756,45 @@ module ingham_rlp_tb;
     end
     quiesce();
     check_registers("after the ring resets");
+    test_mode_ring_reset();
+  endtask
+
+  // Pulse the ring reset in test mode, where each reset pin acts on its registers directly
+  task automatic test_mode_ring_reset();
+    note("ring reset in test mode, with the core held in reset");
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    repeat (6) @(posedge ring_clk);
+    test_mode = 1;
+    repeat (6) @(posedge test_clk);
+    #0.2;
+    ring_rst_n = 1;
+    expect_write(REG_SCRATCH_RING, 16'h5AA5, 0, "SCRATCH_RING in test mode");
+    expect_read(REG_SCRATCH_RING, 16'h5AA5, "SCRATCH_RING in test mode");
+
+    // Check ready and the scratch register around the pulse
+    ring_step();
+    ring_rst_n = 0;
+    repeat (2) @(posedge test_clk);
+    #0.5;
+    if (ring_in_ready) fail("ring_in_ready is 1 during a ring reset in test mode");
+    repeat (2) @(posedge test_clk);
+    #0.2;
+    ring_rst_n = 1;
+    expect_read(REG_SCRATCH_RING, 0, "SCRATCH_RING after a ring reset in test mode");
+
+    // Return to functional mode through both resets
+    ring_rst_n = 0;
+    repeat (6) @(posedge test_clk);
+    test_mode = 0;
+    #200;
+    ring_rst_n = 1;
+    #100;
+    core_rst_n = 1;
+    wait_core_ready();
+    expect_read(REG_STATUS, 3, "STATUS after test mode");
+    expect_read(REG_SCRATCH_RING, 0, "SCRATCH_RING after test mode");
+    check_registers("after test mode");
   endtask
 
   // Read every register, write the RW ones, and provoke each error response

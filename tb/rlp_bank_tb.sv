@@ -511,6 +511,42 @@ module rlp_bank_tb;
   endtask
 
   // Idle periods across the refresh thresholds and the tick wrap (DR-9)
+  // Push onto an empty free list, then claim one more than the list holds
+  task automatic run_free_list();
+    start_up();
+    for (int i = 0; i < BANK_LIMITERS; i++) claim(2000 + i, 100 + i);
+    drain();
+    note($sformatf("%0d limiters claimed, %0d free", BANK_LIMITERS, free_limiters));
+    if (free_limiters != 0) fail($sformatf("%0d limiters free after claiming all", free_limiters));
+
+    // Release into the empty list and claim the only free limiter back
+    for (int round = 0; round < 2; round++) begin
+      int index;
+      index = claimed_index[2000 + round];
+      control(OP_RELEASE, 2000 + round, 0);
+      drain();
+      claimed_index.delete(2000 + round);
+      claim(3000 + round, 500 + round);
+      drain();
+      if (claimed_index[3000 + round] != index)
+        fail($sformatf("claim after a release into the empty list took limiter %0d, the free one is %0d",
+                       claimed_index[3000 + round], index));
+      wait_cycles(50);
+      query(3000 + round, 1);
+      query(3000 + round, 16383);
+      drain();
+    end
+
+    // Claim on the empty list
+    note("claim on the empty free list");
+    error_expected = 1;
+    claim(4000, 600);
+    wait_cycles(100);
+    if (!clm_error) fail("clm_error not set by a claim on an empty free list");
+    if (claimed_index[4000] != -1) fail($sformatf("a claim on the empty free list got limiter %0d", claimed_index[4000]));
+    claimed_index.delete(4000);
+  endtask
+
   task automatic run_refresh();
     int idle[$] = '{(1 << 16) + (1 << 6) - 1, (1 << 16) + (1 << 6), (1 << 16) + (1 << 6) + 1,
                     (1 << 17) - 1, (1 << 17) + 100, (1 << 17) + (1 << 16)};
@@ -619,6 +655,7 @@ module rlp_bank_tb;
       "basic": run_basic();
       "refresh": run_refresh();
       "one_macro": run_one_macro();
+      "free_list": run_free_list();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

@@ -163,3 +163,13 @@ ingham_rlp-handoff: ingham_rlp-gds
 	$(call top_view,tt)
 	$(call top_view,ff)
 	@grep -h "^views: .* setup" $(TOP_VIEWS)/ss.log $(TOP_VIEWS)/tt.log $(TOP_VIEWS)/ff.log
+
+# Sign-off of the routed top, on the bank's own views
+.PHONY: ingham_rlp-signoff ingham_rlp-check-floorplan
+ingham_rlp-signoff: ingham_rlp-gds
+	$(PIN) signoff run signoff/ingham_rlp.toml --out build/signoff/ingham_rlp -j $(THREADS)
+
+ingham_rlp-check-floorplan: ingham_rlp-gds
+	python3 scripts/check_floorplan.py --level ingham_rlp --def $(TOP)/final.def
+
+ingham_rlp-checks: ingham_rlp-check-floorplan
