@@ -26,10 +26,9 @@ macro_libs = $(foreach macro,$(1),$(LIB_DIR)/$(macro).lib)
 
 # Cells kept out of every netlist
 # DFFHQx4 has no scan twin, the falling-edge flops would need lockup latches
-# in the chains, and the scan flops and clock gates come only from the scan
-# swap and the clock gate wrapper. The wrapper's ICG is an RVT cell, so the
-# RVT sequential views are read as well, with every RVT cell barred from new
-# use.
+# in the chains, and the scan flops come only from the scan swap. The top's
+# clock buffer and clock mux are RVT cells, so both levels read the RVT
+# sequential views as well, with every RVT cell barred from new use.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDF* ICG* *_ASAP7_75t_R
 CLOCK_GATE_LIB = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
 CLOCK_GATE_LEF := $(call cell_lef,RVT)
@@ -60,7 +59,7 @@ BANK := build/rlp_bank
 BANK_MACROS := fakeregfile_128x64 fakeram7_256x32
 BANK_VT := LVT
 BANK_RTL = $(sort $(wildcard rtl/rlp_bank*.sv)) \
-           $(addprefix rtl/,rlp_sram_128x64.sv rlp_sram_256x32.sv rlp_clock_gate.sv rlp_sync.sv rlp_reset_sync.sv)
+           $(addprefix rtl/,rlp_sram_128x64.sv rlp_sram_256x32.sv rlp_sync.sv rlp_reset_sync.sv)
 BANK_SDC := constraints/rlp_bank.func.sdc constraints/rlp_bank.shift.sdc
 BANK_LIBS_SS = $(foreach vt,$(BANK_VT),$(call cell_libs,$(vt),SS)) $(call CLOCK_GATE_LIB,SS) $(call macro_libs,$(BANK_MACROS))
 BANK_LIBS_FF = $(foreach vt,$(BANK_VT),$(call cell_libs,$(vt),FF)) $(call CLOCK_GATE_LIB,FF) $(call macro_libs,$(BANK_MACROS))

@@ -10,7 +10,6 @@
     "rtl/rlp_bank_queue.sv",
     "rtl/rlp_bank_reciprocal.sv",
     "rtl/rlp_clock_buffer.sv",
-    "rtl/rlp_clock_gate.sv",
     "rtl/rlp_clock_mux.sv",
     "rtl/rlp_core_registers.sv",
     "rtl/rlp_event_unit.sv",
@@ -60,7 +59,6 @@
   "bench": {
     "top": "ingham_rlp_tb",
     "files": [
-      "models/ICGx1_ASAP7_75t_R.sv",
       "tb/rlp_tb_pkg.sv",
       "tb/ingham_rlp_tb.sv"
     ],

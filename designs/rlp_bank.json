@@ -29,7 +29,6 @@
       "rtl/ingham_rlp.sv",
       "rtl/rlp_allocator.sv",
       "rtl/rlp_clock_buffer.sv",
-      "rtl/rlp_clock_gate.sv",
       "rtl/rlp_clock_mux.sv",
       "rtl/rlp_core_registers.sv",
       "rtl/rlp_event_unit.sv",
@@ -43,7 +42,6 @@
       "rtl/rlp_sync.sv",
       "rtl/rlp_tick_counter.sv",
       "rtl/rlp_verdict_merge.sv",
-      "models/ICGx1_ASAP7_75t_R.sv",
       "tb/rlp_tb_pkg.sv",
       "tb/ingham_rlp_tb.sv"
     ],

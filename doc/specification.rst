@@ -665,9 +665,8 @@ mux, which also drives the PLL's ``cfg_clk``.
 Test
 ----
 
-Every register except the reset synchronizers is a scan flop. Clock gates are
-ICG cells behind a wrapper (rlp_clock_gate) with their test enable on
-``scan_en``. Each bank has 4 chains on ``scan_in[3:0]`` and ``scan_out[3:0]``.
+Every register except the reset synchronizers is a scan flop. The design has
+no clock gates, so no register loses its clock in shift. Each bank has 4 chains on ``scan_in[3:0]`` and ``scan_out[3:0]``.
 The top has 16 chains, and chain 4 *b* + *k* holds chain *k* of bank *b* and a
 share of the top's registers. Chains are stitched by location after the first
 global placement. The two stages of a synchronizer sit next to each other in

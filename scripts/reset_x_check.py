@@ -10,7 +10,7 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CELL_MODELS = ("asap7sc7p5t_INVBUF_RVT_TT_201020.v", "asap7sc7p5t_AO_RVT_TT_201020.v")
-MACRO_MODELS = ("ICGx1_ASAP7_75t_R.sv", "fakeram7_2048x39.sv", "fakeregfile_128x64.sv",
+MACRO_MODELS = ("fakeram7_2048x39.sv", "fakeregfile_128x64.sv",
                 "fakeram7_256x32.sv", "rlp_pll.sv")
 
 
