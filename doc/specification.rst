@@ -504,6 +504,18 @@ for the top's own logic, which is about 2,500 um2 of cells at the same cell
 size. The top is therefore sized by its macros, the banks and its routes, not
 by its logic.
 
+Frozen outline
+~~~~~~~~~~~~~~
+
+The RTL was frozen at commit c9f4936, and the outline follows from the first
+routed runs of both levels. The bank was floorplanned at 54% utilization on
+its 24,278 synthesized cells and three macros, which gives a bank of
+63.72 x 135.54 um. Two columns of two banks and the spine between them make
+the die 267.84 um wide, and its height of 375.03 um keeps the ratio of 1.40.
+The notch at the south-east corner is 93.74 x 75.06 um (35% of the width and
+20% of the height), so the die covers 93,412 um2 inside a bounding box of
+100,448 um2.
+
 First synthesis and queue depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
