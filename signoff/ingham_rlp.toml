@@ -82,3 +82,11 @@ sources.VDD = [["M9", 167.396, 15.200], ["M9", 167.396, 21.600], ["M9", 167.396,
 sources.VSS = [["M9", 246.280, 80.000], ["M9", 246.280, 86.400], ["M9", 246.280, 92.800], ["M9", 246.280, 123.200], ["M9", 246.280, 129.600], ["M9", 246.280, 136.000], ["M9", 246.280, 166.400], ["M9", 246.280, 172.800], ["M9", 246.280, 179.200], ["M9", 246.280, 209.600], ["M9", 246.280, 216.000], ["M9", 246.280, 222.400], ["M9", 246.280, 252.800], ["M9", 246.280, 259.200], ["M9", 246.280, 265.600], ["M9", 246.280, 296.000], ["M9", 246.280, 302.400], ["M9", 246.280, 308.800], ["M9", 246.280, 339.200], ["M9", 246.280, 345.600], ["M9", 246.280, 352.000], ["M9", 224.680, 80.000], ["M9", 224.680, 86.400], ["M9", 224.680, 92.800], ["M9", 224.680, 123.200], ["M9", 224.680, 129.600], ["M9", 224.680, 136.000], ["M9", 224.680, 166.400], ["M9", 224.680, 172.800], ["M9", 224.680, 179.200], ["M9", 224.680, 209.600], ["M9", 224.680, 216.000], ["M9", 224.680, 222.400], ["M9", 224.680, 252.800], ["M9", 224.680, 259.200], ["M9", 224.680, 265.600], ["M9", 224.680, 296.000], ["M9", 224.680, 302.400], ["M9", 224.680, 308.800], ["M9", 224.680, 339.200], ["M9", 224.680, 345.600], ["M9", 224.680, 352.000], ["M9", 203.080, 80.000], ["M9", 203.080, 86.400], ["M9", 203.080, 92.800], ["M9", 203.080, 123.200], ["M9", 203.080, 129.600], ["M9", 203.080, 136.000], ["M9", 203.080, 166.400], ["M9", 203.080, 172.800], ["M9", 203.080, 179.200], ["M9", 203.080, 209.600], ["M9", 203.080, 216.000], ["M9", 203.080, 222.400], ["M9", 203.080, 252.800], ["M9", 203.080, 259.200], ["M9", 203.080, 265.600], ["M9", 203.080, 296.000], ["M9", 203.080, 302.400], ["M9", 203.080, 308.800], ["M9", 203.080, 339.200], ["M9", 203.080, 345.600], ["M9", 203.080, 352.000], ["M9", 181.480, 80.000], ["M9", 181.480, 86.400], ["M9", 181.480, 92.800], ["M9", 181.480, 123.200], ["M9", 181.480, 129.600], ["M9", 181.480, 136.000], ["M9", 181.480, 166.400], ["M9", 181.480, 172.800], ["M9", 181.480, 179.200], ["M9", 181.480, 209.600], ["M9", 181.480, 216.000], ["M9", 181.480, 222.400], ["M9", 181.480, 252.800], ["M9", 181.480, 259.200], ["M9", 181.480, 265.600], ["M9", 181.480, 296.000], ["M9", 181.480, 302.400], ["M9", 181.480, 308.800], ["M9", 181.480, 339.200], ["M9", 181.480, 345.600], ["M9", 181.480, 352.000], ["M9", 159.880, 36.800], ["M9", 159.880, 43.200], ["M9", 159.880, 49.600], ["M9", 159.880, 80.000], ["M9", 159.880, 86.400], ["M9", 159.880, 92.800], ["M9", 159.880, 123.200], ["M9", 159.880, 129.600], ["M9", 159.880, 136.000], ["M9", 159.880, 166.400], ["M9", 159.880, 172.800], ["M9", 159.880, 179.200], ["M9", 159.880, 209.600], ["M9", 159.880, 216.000], ["M9", 159.880, 222.400], ["M9", 159.880, 252.800], ["M9", 159.880, 259.200], ["M9", 159.880, 265.600], ["M9", 159.880, 296.000], ["M9", 159.880, 302.400], ["M9", 159.880, 308.800], ["M9", 159.880, 339.200], ["M9", 159.880, 345.600], ["M9", 159.880, 352.000], ["M9", 138.280, 49.600], ["M9", 138.280, 80.000], ["M9", 138.280, 86.400], ["M9", 138.280, 92.800], ["M9", 138.280, 123.200], ["M9", 138.280, 129.600], ["M9", 138.280, 136.000], ["M9", 138.280, 166.400], ["M9", 138.280, 172.800], ["M9", 138.280, 179.200], ["M9", 138.280, 209.600], ["M9", 138.280, 216.000], ["M9", 138.280, 222.400], ["M9", 138.280, 252.800], ["M9", 138.280, 259.200], ["M9", 138.280, 265.600], ["M9", 138.280, 296.000], ["M9", 138.280, 302.400], ["M9", 138.280, 308.800], ["M9", 138.280, 339.200], ["M9", 138.280, 345.600], ["M9", 138.280, 352.000], ["M9", 116.680, 49.600], ["M9", 116.680, 80.000], ["M9", 116.680, 86.400], ["M9", 116.680, 92.800], ["M9", 116.680, 123.200], ["M9", 116.680, 129.600], ["M9", 116.680, 136.000], ["M9", 116.680, 166.400], ["M9", 116.680, 172.800], ["M9", 116.680, 179.200], ["M9", 116.680, 209.600], ["M9", 116.680, 216.000], ["M9", 116.680, 222.400], ["M9", 116.680, 252.800], ["M9", 116.680, 259.200], ["M9", 116.680, 265.600], ["M9", 116.680, 296.000], ["M9", 116.680, 302.400], ["M9", 116.680, 308.800], ["M9", 116.680, 339.200], ["M9", 116.680, 345.600], ["M9", 116.680, 352.000], ["M9", 95.080, 36.800], ["M9", 95.080, 43.200], ["M9", 95.080, 49.600], ["M9", 95.080, 80.000], ["M9", 95.080, 86.400], ["M9", 95.080, 92.800], ["M9", 95.080, 123.200], ["M9", 95.080, 129.600], ["M9", 95.080, 136.000], ["M9", 95.080, 166.400], ["M9", 95.080, 172.800], ["M9", 95.080, 179.200], ["M9", 95.080, 209.600], ["M9", 95.080, 216.000], ["M9", 95.080, 222.400], ["M9", 95.080, 252.800], ["M9", 95.080, 259.200], ["M9", 95.080, 265.600], ["M9", 95.080, 296.000], ["M9", 95.080, 302.400], ["M9", 95.080, 308.800], ["M9", 95.080, 339.200], ["M9", 95.080, 345.600], ["M9", 95.080, 352.000], ["M9", 73.480, 36.800], ["M9", 73.480, 43.200], ["M9", 73.480, 49.600], ["M9", 73.480, 80.000], ["M9", 73.480, 86.400], ["M9", 73.480, 92.800], ["M9", 73.480, 123.200], ["M9", 73.480, 129.600], ["M9", 73.480, 136.000], ["M9", 73.480, 166.400], ["M9", 73.480, 172.800], ["M9", 73.480, 179.200], ["M9", 73.480, 209.600], ["M9", 73.480, 216.000], ["M9", 73.480, 222.400], ["M9", 73.480, 252.800], ["M9", 73.480, 259.200], ["M9", 73.480, 265.600], ["M9", 73.480, 296.000], ["M9", 73.480, 302.400], ["M9", 73.480, 308.800], ["M9", 73.480, 339.200], ["M9", 73.480, 345.600], ["M9", 73.480, 352.000], ["M9", 51.880, 36.800], ["M9", 51.880, 43.200], ["M9", 51.880, 49.600], ["M9", 51.880, 80.000], ["M9", 51.880, 86.400], ["M9", 51.880, 92.800], ["M9", 51.880, 123.200], ["M9", 51.880, 129.600], ["M9", 51.880, 136.000], ["M9", 51.880, 166.400], ["M9", 51.880, 172.800], ["M9", 51.880, 179.200], ["M9", 51.880, 209.600], ["M9", 51.880, 216.000], ["M9", 51.880, 222.400], ["M9", 51.880, 252.800], ["M9", 51.880, 259.200], ["M9", 51.880, 265.600], ["M9", 51.880, 296.000], ["M9", 51.880, 302.400], ["M9", 51.880, 308.800], ["M9", 51.880, 339.200], ["M9", 51.880, 345.600], ["M9", 51.880, 352.000], ["M9", 30.280, 36.800], ["M9", 30.280, 43.200], ["M9", 30.280, 49.600], ["M9", 30.280, 80.000], ["M9", 30.280, 86.400], ["M9", 30.280, 92.800], ["M9", 30.280, 123.200], ["M9", 30.280, 129.600], ["M9", 30.280, 136.000], ["M9", 30.280, 166.400], ["M9", 30.280, 172.800], ["M9", 30.280, 179.200], ["M9", 30.280, 209.600], ["M9", 30.280, 216.000], ["M9", 30.280, 222.400], ["M9", 30.280, 252.800], ["M9", 30.280, 259.200], ["M9", 30.280, 265.600], ["M9", 30.280, 296.000], ["M9", 30.280, 302.400], ["M9", 30.280, 308.800], ["M9", 30.280, 339.200], ["M9", 30.280, 345.600], ["M9", 30.280, 352.000], ["M9", 8.680, 36.800], ["M9", 8.680, 43.200], ["M9", 8.680, 49.600], ["M9", 8.680, 80.000], ["M9", 8.680, 86.400], ["M9", 8.680, 92.800], ["M9", 8.680, 123.200], ["M9", 8.680, 129.600], ["M9", 8.680, 136.000], ["M9", 8.680, 166.400], ["M9", 8.680, 172.800], ["M9", 8.680, 179.200], ["M9", 8.680, 209.600], ["M9", 8.680, 216.000], ["M9", 8.680, 222.400], ["M9", 8.680, 252.800], ["M9", 8.680, 259.200], ["M9", 8.680, 265.600], ["M9", 8.680, 296.000], ["M9", 8.680, 302.400], ["M9", 8.680, 308.800], ["M9", 8.680, 339.200], ["M9", 8.680, 345.600], ["M9", 8.680, 352.000]]
 sources.VDDA = [["M9", 134.016, 35.640], ["M9", 134.016, 42.040]]
 sources.VSSA = [["M9", 134.016, 5.240], ["M9", 134.016, 11.640]]
+
+# Scan chains are stitched after the first global placement, through the
+# top's registers and into each bank's chain inputs
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after the first global placement"

@@ -55,11 +55,13 @@ foreach side [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end
     lappend quarters [lrange $side 0 [expr {$middle - 1}]] [lrange $side $middle end]
 }
 
-# Stitch each chain into its bank
-# A chain runs from its port through a band of its quarter, south to north
-# in strips of 5.4 um that alternate direction, to the bank's scan input.
-# It never leaves the top on a synchronizer's first stage, whose output is
-# allowed to go metastable.
+# Stitch each chain behind its bank
+# A chain runs from its port through the bank's own chain, then through a
+# band of its quarter, north to south in strips of 5.4 um that alternate
+# direction, to its output port. The bank's scan input stays on its port as
+# in the RTL, so the function of every bank pin is unchanged. A chain never
+# leaves the top on a synchronizer's first stage, whose output is allowed to
+# go metastable.
 set strip [expr {round(5.4 * $dbu)}]
 set last_exclude {*.stage\[* *.stage$*}
 set lengths {}
@@ -78,13 +80,14 @@ for {set chain 0} {$chain < 16} {incr chain} {
         set row [expr {$y / $strip}]
         lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
     }
-    set keyed [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+    set keyed [lsort -integer -decreasing -index 1 [lsort -integer -index 2 $keyed]]
     set order [lmap item $keyed {lindex $item 0}]
 
     # Put the ring registers first
-    # A chain then changes domain at most twice, after its port and after
-    # the last ring register, which keeps the hold buffers of shift mode
-    # on those two links alone.
+    # A chain then changes domain at most twice, after the bank's chain and
+    # after the last ring register, which keeps the hold buffers of shift
+    # mode on those two links alone, and its port is driven from the core
+    # domain, like the bank chain's output in the RTL.
     set ring_part {}
     set core_part {}
     foreach inst $order {
@@ -107,15 +110,17 @@ for {set chain 0} {$chain < 16} {incr chain} {
         set order [linsert [lreplace $order $tail $tail] end $moved]
     }
 
-    # Take the bank's scan input off the port
-    set port [$block findBTerm "scan_in\[$chain\]"]
+    # Take the bank's scan output off the port
+    set port [$block findBTerm "scan_out\[$chain\]"]
     set bank_inst [$block findInst u_bank$bank]
-    set bank_pin [$bank_inst findITerm "scan_in\[$lane\]"]
+    set bank_pin [$bank_inst findITerm "scan_out\[$lane\]"]
     if {$port eq "NULL" || $bank_pin eq "NULL"} {
-        error "scan: no port scan_in\[$chain\] or pin u_bank$bank/scan_in\[$lane\]"
+        error "scan: no port scan_out\[$chain\] or pin u_bank$bank/scan_out\[$lane\]"
     }
-    set feed [$port getNet]
+    set port_net [$port getNet]
     $bank_pin disconnect
+    set feed [odb::dbNet_create $block "scan_${chain}_u_bank${bank}_out"]
+    $bank_pin connect $feed
 
     # Connect the chain
     foreach inst $order {
@@ -127,7 +132,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
             $output connect $feed
         }
     }
-    $bank_pin connect $feed
+
+    # Drive the output port from the last register
+    $port disconnect
+    $port connect $feed
+    if {$port_net ne "NULL" && [llength [$port_net getITerms]] == 0 && [llength [$port_net getBTerms]] == 0} {
+        odb::dbNet_destroy $port_net
+    }
     lappend lengths [llength $order]
     lappend ring_counts [llength $ring_part]
 }
