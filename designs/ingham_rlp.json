@@ -23,6 +23,7 @@
     "rtl/rlp_sram_2048x39.sv",
     "rtl/rlp_sram_256x32.sv",
     "rtl/rlp_sync.sv",
+    "rtl/rlp_test_mux.sv",
     "rtl/rlp_tick_counter.sv",
     "rtl/rlp_verdict_merge.sv"
   ],

@@ -37,6 +37,7 @@
       "rtl/rlp_query_unit.sv",
       "rtl/rlp_reset_control.sv",
       "rtl/rlp_reset_sync.sv",
+      "rtl/rlp_test_mux.sv",
       "rtl/rlp_ring_unit.sv",
       "rtl/rlp_sram_2048x39.sv",
       "rtl/rlp_sync.sv",

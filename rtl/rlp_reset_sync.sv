@@ -25,6 +25,11 @@ module rlp_reset_sync (
   end
 
   // Take the pin in test mode, so that shifting never resets the chains
-  assign rst_n_sync = test_mode ? rst_n : hold_stage[1];
+  rlp_test_mux u_test_mux (
+    .functional (hold_stage[1]),
+    .test       (rst_n),
+    .select_test(test_mode),
+    .selected   (rst_n_sync)
+  );
 
 endmodule

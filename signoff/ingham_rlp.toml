@@ -90,3 +90,33 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after the first global placement"
+
+# Crossings
+# The lock's own synchronizer into the ring domain comes first, so that the
+# reset entry below takes only its paths into the reset synchronizers.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pll.lock"]
+to = ["u_reset_control.u_lock_ring_sync.stage"]
+reason = "PLL lock, a level that the ring side reads as core ready"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "ring_rst_n", "u_pll.lock"]
+reason = "asynchronous resets and the lock qualifier, each released through a reset synchronizer of every domain it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_unit.ring_request_toggle", "u_core_registers.core_ack_toggle", "u_core_registers.core_ready"]
+reason = "toggle handshake of register access and the core-ready level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_verdict_merge.u_verdicts_counter.gray", "u_allocator.u_claims_counter.gray", "u_allocator.u_releases_counter.gray", "u_allocator.u_claim_fails_counter.gray"]
+reason = "Gray-coded counters, one bit changing per core cycle, sampled by the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_unit.ring_request_address", "u_ring_unit.ring_request_write", "u_ring_unit.ring_request_data", "u_core_registers.core_read_data", "u_core_registers.core_read_error"]
+reason = "held data of the register handshake, loaded before its toggle changes and taken only after the toggle has passed its synchronizer"
