@@ -122,7 +122,10 @@ each. The rows marked R2 come from a second reading of the fixed plan.
        ring reset does not reset.
      - serious
      - Fixed. Two plain flops follow each reset synchronizer and only their
-       output is distributed, timed as a synchronous path on both edges.
+       output is distributed, timed as a synchronous path on both edges. The
+       test-mode mux after them is a kit AND-OR cell, because a synthesized
+       mux kept a path from the raw pin that test_mode = 0 did not block
+       (found by the crossings check of the top).
      - signoff crossings check, timing of the reset paths,
        ``+test=core_reset``, ``+test=ring_reset``
    * - R2-4
