@@ -109,12 +109,14 @@ reason = "asynchronous resets and the lock qualifier, each released through a re
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_unit.ring_request_toggle", "u_core_registers.core_ack_toggle", "u_core_registers.core_ready"]
-reason = "toggle handshake of register access and the core-ready level"
+gated_by = ["u_reset_control.u_lock_ring_sync.data_out"]
+reason = "toggle handshake of register access and the core-ready level; the ring half is cleared while the synchronized lock is low"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_verdict_merge.u_verdicts_counter.gray", "u_allocator.u_claims_counter.gray", "u_allocator.u_releases_counter.gray", "u_allocator.u_claim_fails_counter.gray"]
-reason = "Gray-coded counters, one bit changing per core cycle, sampled by the ring domain"
+gated_by = ["u_reset_control.u_lock_ring_sync.data_out"]
+reason = "Gray-coded counters, one bit changing per core cycle, sampled by the ring domain and cleared while the synchronized lock is low"
 
 [[crossing]]
 scheme = "qualified"
