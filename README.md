@@ -15,31 +15,36 @@ limiters in three SRAMs.
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS from the
-committed scripts, and the figures below come from the runs named in the
-table, made on commit `4974ecc` and its scripts. What is closed and what is
-open:
+committed scripts. The figures below come from the runs named in the table,
+on the layouts that the scripts built from commit `7dc0e19`.
 
-- Closed: the specification, the two Murphi models, the RTL of both levels
-  and both testbenches (every run passes), the bank's full sign-off run apart
-  from the items listed in `signoff/pending`, and the top's sign-off timing
-  and layout groups (every judged check passes).
-- Open: the top's full sign-off run (function, logic and deck groups have not
-  run on the routed top), the bank's mutant draw (25 of 30 caught, 26
-  needed), the forwarded clock `core_clk_out`, whose window misses by 2.8 ps
-  at SS in the project's own timing sessions, and the items in
-  `signoff/pending`.
-- The RTL is frozen at the commit that this README names under
-  [RTL freeze](#rtl-freeze). The hand-off views are built by
-  `make rlp_bank-views ingham_rlp-handoff`.
+- `rlp_bank`: the whole sign-off run ends OPEN. All 26 judged checks pass
+  except the mutant draw, which catches 25 of 30 (26 needed) and stands in
+  `signoff/pending` (runs/2026-12-21-bank-signoff.rst).
+- `ingham_rlp`: @@TOP@@
+- The project's own checks pass, except flat timing on one path: the
+  forwarded clock. They are flat timing across both levels in func and shift
+  at SS and FF, the scan shift simulation through all 4 + 16 chains,
+  the four-state reset simulation, the floorplan and scan check, SLVT share,
+  the PLL keep-out, output buffer, pin timing and VDDA drop, and the
+  equivalence of the placed bank netlist with the RTL.
+- Open: the forwarded clock `core_clk_out` misses its window by 9.4 ps at SS
+  in the project's own flat timing, the top's static drop is 2.77% on VDD and
+  3.34% on VSS against its 2% share once the banks' own power is applied (both
+  in `signoff/pending`), and `make signoff` has not yet been run from a clean
+  checkout.
 
-Every timing figure that touches the fakeram and fakeregfile macros rests on
-their typical-only views with a 10% derate and is an estimate.
-
+Every timing, power and drop figure that touches the fakeram and fakeregfile
+macros rests on their typical-only views with a 10% derate and is an
+estimate.
 
 ## RTL freeze
 
 The RTL is frozen at commit `c9f4936`. A later change to `rtl/` needs a reason
-from a report, a review finding or a failing test, named in its commit. The
+from a report, a review finding or a failing test, named in its commit. One
+such change followed: commit `7dc0e19` builds the reset synchronizers'
+test-mode mux from a kit cell, because the top's crossings check found the
+raw reset pins reaching registers through the synthesized mux. The
 outline that the 54% starting utilization of the banks and the top's content
 give is:
 
@@ -55,36 +60,36 @@ give is:
 | Core clock | 0.8 ns at SS, 0.63 V, 100 C | met at both levels | sign-off timing |
 | Bank setup slack, func, SS | >= 0 | +15.8 ps | 2026-12-21-bank-backend |
 | Bank hold slack, func, FF | >= 0 | +8.1 ps | 2026-12-21-bank-backend |
-| Top setup slack, func, SS | >= 0 | +31.4 ps | 2026-12-21-top-backend |
-| Top hold slack, shift, FF | >= 0 | +9.1 ps | 2026-12-21-top-backend |
-| Flat timing, both levels, func and shift, SS and FF | >= 0 | met: setup +8.2 ps, hold +4.7 ps (func SS) | 2026-12-21-top-backend |
+| Top setup slack, func, SS | >= 0 | +37.7 ps | 2026-12-21-top-signoff |
+| Top hold slack, func and shift, FF | >= 0 | +9.8 ps | 2026-12-21-top-signoff |
+| Flat timing, both levels, func and shift, SS and FF | >= 0 | met on every path but the forwarded clock `core_clk_out` (hold -9.4 ps at SS, open); setup +8.3 ps at SS | 2026-12-21-top-signoff |
 | Setup and hold uncertainty | 24 ps and 8 ps | applied | constraints/ |
-| Scheduler, events, ring port budgets | 320 ps, 400 ps, 4.5 ns | sign-off sdc check passes | 2026-12-21-top-backend |
+| Scheduler, events, ring port budgets | 320 ps, 400 ps, 4.5 ns | sign-off sdc and clocks checks pass | 2026-12-21-top-signoff |
 | Query to verdict, uncontended, every bank | <= 16 cycles | 14 | testbench `+test=latency` |
 | Sustained verdicts, update every 4 cycles | 100% | 100%, latency 14 | testbench `+test=workload` |
 | One-macro case (stated exception) | 89% | 89.4% | testbench `+test=one_macro` |
 | SLVT share | <= 28% of cells | 0% at both levels | 2026-12-21-top-backend |
 | Bank utilization at the start | 54% | 54.0% at the floorplan, 65.3% routed | 2026-12-21-bank-first-placement, 2026-12-21-bank-backend |
 | Plain channels | <= 12 um | 2.16 um between bank macros | 2026-12-21-bank-first-placement |
-| Static IR, bank (its share) | <= 1% | open: bank power and IR (see pending) | |
-| Static IR, top (its share) | <= 2% | 0.68% VDD, 0.80% VSS | 2026-12-21-top-backend |
-| VDDA drop, SS and FF | <= 2% | 0.79% and 0.53% (sign-off 0.25%) | 2026-12-21-top-backend |
+| Static IR, bank (its share) | <= 1% | 0.61% at 36.3 mW | 2026-12-21-bank-signoff |
+| Static IR, top (its share) | <= 2% | **2.77% VDD, 3.34% VSS** with the banks' power applied (open) | 2026-12-21-top-signoff |
+| VDDA drop, SS and FF | <= 2% | 0.79% and 0.53% (sign-off 0.25%) | 2026-12-21-top-backend, 2026-12-21-top-signoff |
 | PLL pin timing (100 ps setup, 50 ps hold to the ring clock) | met | worst hold slack 82.6 ps SS, 15.0 ps FF | 2026-12-21-top-backend |
 | PLL keep-out | no cell or signal wire | none | 2026-12-21-top-backend |
 | PLL output buffer | one buffer within 20 um | one BUFx4 at 6.5 um | 2026-12-21-top-backend |
 | Bank cells (synthesis) | about 24,000 | 24,278 at QUEUE_DEPTH 29 | doc/specification.rst |
 | Top's own cells (synthesis) | about 14,000 | 16,236 | 2026-12-21-top-first-placement |
-| Cells as placed, whole design | about 110,000 | 139,063 (22,711 top, 4 x 29,088 banks) | both backend runs |
+| Cells as placed, whole design | about 110,000 | 142,243 (25,891 top, 4 x 29,088 banks) | 2026-12-21-top-reset-mux, 2026-12-21-bank-backend |
 | Outline | about 1.4:1, notch 35% x 20% | 267.84 x 375.03 um, notch 93.74 x 75.06 um | 2026-12-21-top-backend |
-| Bank DRC and LVS | clean | 0 DRC, LVS pass | 2026-12-21-bank-backend |
-| Top DRC and LVS | clean | not run | |
-| Mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | doc/verification.rst |
+| Bank DRC and LVS | clean | 0 DRC, LVS pass | 2026-12-21-bank-signoff |
+| Top DRC and LVS | clean | LVS passes, DRC @@DRC@@ | 2026-12-21-top-signoff |
+| Mutants, top | 26 of 30, 14 of 20 control | passes (27 of 30, 16 of 20) | 2026-12-21-top-signoff |
 | Mutants, bank | 26 of 30, 14 of 20 control | 25 of 30, 17 of 20 | doc/verification.rst |
 | Coverage, lines and branches | 90% | passes at both levels | sign-off coverage check |
 
 The placed cell count is above the estimate because timing repair, port
-buffers and the scan flops add about 20% to each bank's synthesized 24,278
-cells.
+buffers and hold buffers add about 20% to each bank's synthesized 24,278
+cells and 60% to the top's 16,236.
 
 
 ## Using the repository
