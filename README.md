@@ -21,7 +21,11 @@ on the layouts that the scripts built from commit `7dc0e19`.
 - `rlp_bank`: the whole sign-off run ends OPEN. All 26 judged checks pass
   except the mutant draw, which catches 25 of 30 (26 needed) and stands in
   `signoff/pending` (runs/2026-12-21-bank-signoff.rst).
-- `ingham_rlp`: @@TOP@@
+- `ingham_rlp`: the whole sign-off run passes 26 checks, DRC and LVS of the
+  merged GDS among them, and fails four: crossings (mended in the
+  configuration since and passing alone), the top's static drop with the
+  banks' power applied, levels (the bank's run is OPEN) and record
+  (runs/2026-12-21-top-signoff.rst).
 - The project's own checks pass, except flat timing on one path: the
   forwarded clock. They are flat timing across both levels in func and shift
   at SS and FF, the scan shift simulation through all 4 + 16 chains,
@@ -82,7 +86,7 @@ give is:
 | Cells as placed, whole design | about 110,000 | 142,243 (25,891 top, 4 x 29,088 banks) | 2026-12-21-top-reset-mux, 2026-12-21-bank-backend |
 | Outline | about 1.4:1, notch 35% x 20% | 267.84 x 375.03 um, notch 93.74 x 75.06 um | 2026-12-21-top-backend |
 | Bank DRC and LVS | clean | 0 DRC, LVS pass | 2026-12-21-bank-signoff |
-| Top DRC and LVS | clean | LVS passes, DRC @@DRC@@ | 2026-12-21-top-signoff |
+| Top DRC and LVS | clean | LVS passes, DRC passes | 2026-12-21-top-signoff |
 | Mutants, top | 26 of 30, 14 of 20 control | passes (27 of 30, 16 of 20) | 2026-12-21-top-signoff |
 | Mutants, bank | 26 of 30, 14 of 20 control | 25 of 30, 17 of 20 | doc/verification.rst |
 | Coverage, lines and branches | 90% | passes at both levels | sign-off coverage check |
