@@ -15,8 +15,10 @@ limiters in three SRAMs.
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS from the
-committed scripts. The figures below come from the runs named in the table,
-on the layouts that the scripts built from commit `7dc0e19`.
+committed scripts. The figures below come from the runs named in the table:
+the bank's on the layout built at commit `4974ecc` (the bank's RTL is unchanged
+since, and its file list only lost modules that it never used), the top's on the
+layout built at commit `7dc0e19`.
 
 - `rlp_bank`: the whole sign-off run ends OPEN. All 26 judged checks pass
   except the mutant draw, which catches 25 of 30 (26 needed) and stands in
