@@ -124,24 +124,31 @@ Bank testbench
 limiter's state with unwrapped ticks. This is what refresh must reproduce,
 because refresh credits exactly what a later op would have added.
 
-=====================  ============================================================  ===================================
-Plusargs               What it checks                                                Figures
-=====================  ============================================================  ===================================
-``+test=basic``        Claims, back-to-back queries, updates, release and reuse
-                       (new generation), a stale query, an overtaken tick, and the
-                       sticky ``clm_error`` after a stale release.
-``+test=refresh``      Idle periods of 2^16+2^6-1, 2^16+2^6, 2^16+2^6+1, 2^17-1,
-                       2^17+100 and 2^17+2^16 ticks across the 18-bit wrap, each
-                       followed by queries that pin the tokens to within one byte.
-``+test=one_macro``    Queries on 16 even limiters with updates every 4 cycles on    ``bank_one_macro_verdict_pct``,
-                       16 other even limiters (at least 80%), then on odd limiters   ``bank_other_macro_verdict_pct``
-                       (at least 99%, since a refresh of the queried macro can
-                       take a query slot once in 128 cycles).
-``+test=free_list``    All 256 limiters claimed, then twice a release into the
-                       empty free list and a claim that must get the released
-                       limiter back. A further claim on the empty list must set
-                       ``clm_error`` and give no ``clm_valid``.
-=====================  ============================================================  ===================================
+========================  ============================================================  ===================================
+Plusargs                  What it checks                                                Figures
+========================  ============================================================  ===================================
+``+test=basic``           Claims, back-to-back queries, updates, release and reuse
+                          (new generation), a stale query, an overtaken tick, and the
+                          sticky ``clm_error`` after a stale release.
+``+test=refresh``         Idle periods of 2^16+2^6-1, 2^16+2^6, 2^16+2^6+1, 2^17-1,
+                          2^17+100 and 2^17+2^16 ticks across the 18-bit wrap, each
+                          followed by queries that pin the tokens to within one byte.
+``+test=one_macro``       Queries on 16 even limiters with updates every 4 cycles on    ``bank_one_macro_verdict_pct``,
+                          16 other even limiters (at least 80%), then on odd limiters   ``bank_other_macro_verdict_pct``
+                          (at least 99%, since a refresh of the queried macro can
+                          take a query slot once in 128 cycles).
+``+test=free_list``       All 256 limiters claimed, then twice a release into the
+                          empty free list and a claim that must get the released
+                          limiter back. A further claim on the empty list must set
+                          ``clm_error`` and give no ``clm_valid``.
+``+test=refresh_follow``  16 limiters at rates 1 to 3 with the tick at one per cycle,
+                          each queried for all its tokens in the cycle after the
+                          refresh that finds it due.
+``+test=stale``           A release repeated with the new generation (must set
+                          ``clm_error``), stale queries on released limiters without
+                          tokens (eligible), and a burst of 17 stale queries whose
+                          reads the refresh check borrows.
+========================  ============================================================  ===================================
 
 Reference model
 ---------------
@@ -204,24 +211,32 @@ The sign-off mutant check judges both benches. Run it for each level with::
     signoff run signoff/ingham_rlp.toml --only mutants --out build/signoff/mut_top -j 3
     signoff run signoff/rlp_bank.toml --only mutants --out build/signoff/mut_bank -j 3
 
-Each takes 12 to 22 minutes on three cores. To repeat one mutant, run the
+Each takes 6 to 22 minutes on three cores. To repeat one mutant, run the
 ``.cmd`` file beside its log in ``mutants/runs/``. The bank level judges the
 top-level bench at ``dut.u_bank0`` together with ``rlp_bank_tb``.
 
-The last runs gave these counts. Before the tests of this section were
-added, the bank level did not build, because its list of bank bench files
-lacked ``tb/rlp_tb_pkg.sv``.
+The counts below come from the runs before and after the tests of this
+section were added. The top-level figures are from the earlier round, in
+which the bank level did not build yet because its list of bank bench files
+lacked ``tb/rlp_tb_pkg.sv``. The bank figures come from
+``signoff run signoff/rlp_bank.toml --only mutants`` on 2026-12-21, before and
+after ``+test=refresh_follow`` and ``+test=stale`` were added to the bank
+bench.
 
 ==========  =======  ===========  ===========  ========
 Level       Draw     Before       After        Required
 ==========  =======  ===========  ===========  ========
 ingham_rlp  all      24 of 30     27 of 30     26
 ingham_rlp  control  16 of 20     16 of 20     14
-rlp_bank    all      not built    25 of 30     26
-rlp_bank    control  not built    17 of 20     14
+rlp_bank    all      25 of 30     26 of 30     26
+rlp_bank    control  17 of 20     20 of 20     14
 ==========  =======  ===========  ===========  ========
 
-The bank level is one mutant short of its bar for the whole draw.
+The bank draws now meet both bars. Note that at a release only the design's
+own bench counts, which at the bank level is the top-level bench, and it
+catches 25 of 30 and 16 of 20 by itself. Mutant 12 needs a limiter that
+has been idle for more than 2^16 ticks, over a million core cycles at the
+top, so only the bank bench reaches it.
 
 These tests were added for survivors:
 
@@ -234,6 +249,23 @@ These tests were added for survivors:
   ignores the ring reset pin.
 * ``+test=free_list`` of the bank bench catches a free list that pushes a
   limiter twice into an empty stack.
+* ``+test=refresh_follow`` of the bank bench claims 16 limiters at rates 1 to
+  3, lets the tick run at one per cycle, and sends each limiter one query that
+  issues in the cycle after the refresh that finds it due. The query asks for
+  every token, which is more than the refresh alone credits, so it catches a
+  pipeline that takes the refresh for an op that moves ``last`` to its own
+  tick and then skips the refill past the refreshed ``last``. The bench
+  places the query from the refresh schedule (256 cycles of initialization,
+  then one limiter every 64 cycles), so you must derive
+  ``REFRESH_FOLLOW_OFFSET`` again if that schedule changes.
+* ``+test=stale`` of the bank bench releases one limiter twice back to back,
+  the second time with its new generation, which must set ``clm_error``. This
+  catches an owner check that starts before the first release has cleared the
+  owner. Stale queries on released limiters without tokens must be eligible,
+  which catches a lost stale flag in the odd pipeline. Last, a burst of stale
+  queries on a released limiter lends its read to the refresh check of a
+  limiter that holds the stale generation. The burst catches a borrowing
+  query that trusts the lent word.
 
 The survivors of both levels are listed below.
 
@@ -272,19 +304,15 @@ top      109      bit 0 of the next generation of     Every claim and release st
                                                       after 128 reuses of one limiter could show it.
 bank     7        bit 28 of the owner macro's write   The bit is unused. No read of it reaches a
                   data                                decision.
-bank     12       pipe 1 treats a refresh as an op    Shows only for an op on the same odd limiter in the
-                  that sets ``last`` to its tick      cycle after a refresh, with a tick newer than the
-                                                      refreshed ``last``. Any such query before the
-                                                      refresh refills the limiter, which is then no
-                                                      longer due, so the bench cannot place it.
-bank     21       refresh pending dropped after a     The due refresh is issued at the next visit, 64
-                  borrowed check shows it due         cycles later, and credits exactly 2^16 ticks
-                                                      either way.
+bank     21       refresh pending dropped after a     The refresh stays required and is issued at the
+                  borrowed check shows it due         next visit of the same limiter, 64 cycles later,
+                                                      with the same credit of 2^16 ticks. Only cycles
+                                                      move (the query slot that the refresh takes and
+                                                      the visits after it), and the interface fixes
+                                                      none of them.
 bank     23       reset value of a query-queue entry  Every entry is written before it is read.
 bank     24       release decode with bit 1 of the    Differs only for op code 3, which the interface
                   op stuck at 0                       does not define.
-bank     91, 95,  pipe forwarding, pipe 1 stale       Not analysed yet.
-         108      flag reset, free-list check start
 =======  =======  ==================================  ===================================================
 
 Scan shift simulation

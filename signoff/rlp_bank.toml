@@ -40,7 +40,7 @@ model = ["models/rlp_pll.sv"]
 [[extra_bench]]
 top = "rlp_bank_tb"
 files = ["tb/rlp_tb_pkg.sv", "tb/rlp_bank_tb.sv"]
-plusargs = ["+test=basic", "+test=refresh", "+test=one_macro", "+test=free_list"]
+plusargs = ["+test=basic", "+test=refresh", "+test=one_macro", "+test=free_list", "+test=refresh_follow", "+test=stale"]
 timescale = "1ns/1ps"
 
 [[allow]]

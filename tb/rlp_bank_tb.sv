@@ -11,6 +11,11 @@ module rlp_bank_tb;
   localparam int OP_RELEASE = 1;
   localparam int OP_UPDATE = 2;
 
+  // Cycles from the release of rst_n to the drive of a query that issues right behind the refresh of
+  // limiter 0: 256 of initialization, the 64 of the refresh timer and the input registers. The refresh
+  // of limiter k comes 64 * k cycles later, and every limiter again 16,384 cycles on.
+  localparam int REFRESH_FOLLOW_OFFSET = 321;
+
   typedef struct {
     int index;
     int generation;
@@ -133,6 +138,8 @@ module rlp_bank_tb;
   int control_credits;
   int control_period;
   longint next_control_cycle;
+  longint next_query_cycle;
+  longint reset_cycle;
   longint verdicts_seen;
   longint queries_sent;
   bit measure_on;
@@ -282,7 +289,7 @@ module rlp_bank_tb;
 
     // Next query
     qry_valid <= 0;
-    if (rst_n && query_script.size() > 0 && query_credits > 0 && !seq_busy[next_seq]) begin
+    if (rst_n && query_script.size() > 0 && query_credits > 0 && !seq_busy[next_seq] && cycle >= next_query_cycle) begin
       query_op_t op;
       op = query_script.pop_front();
       if (op.tick < 0) op.tick = tick_now;
@@ -423,6 +430,7 @@ module rlp_bank_tb;
     rst_n = 0;
     wait_cycles(8);
     rst_n = 1;
+    reset_cycle = cycle;
     note("reset released");
   endtask
 
@@ -575,6 +583,122 @@ module rlp_bank_tb;
     end
   endtask
 
+  // Cycle at which to drive a query that issues right behind a refresh of the limiter
+  function automatic longint refresh_launch(int index, longint earliest);
+    longint launch;
+    launch = reset_cycle + REFRESH_FOLLOW_OFFSET + 64 * index;
+    while (launch < earliest) launch += 64 * BANK_LIMITERS;
+    return launch;
+  endfunction
+
+  // A query in the cycle after the refresh that finds its limiter due, on each macro
+  task automatic run_refresh_follow();
+    int qps[$];
+    start_up();
+    for (int i = 0; i < 16; i++) begin
+      qps.push_back(600 + i);
+      claim(600 + i, 1 + i % 3);
+    end
+    drain();
+    qps.sort() with (claimed_index[item]);
+    note($sformatf("%0d limiters claimed at rates 1 to 3; the tick runs one per cycle", qps.size()));
+
+    foreach (qps[i]) begin
+      int index;
+      longint launch;
+      longint held;
+      query_op_t op;
+      index = claimed_index[qps[i]];
+
+      // Find the first visit at which the limiter is due
+      launch = refresh_launch(index, cycle + 8);
+      while (tick_now + (launch - cycle) < last[index] + (1 << 16) + (1 << 6) + 8)
+        launch += 64 * BANK_LIMITERS;
+      while (cycle < launch - 4) @(posedge clk);
+
+      // Ask for every token, more than the refresh alone credits
+      // The query is queued 4 cycles ahead to fix its length, so its tick trails by 4, well inside
+      // the 64 ticks of refresh slack.
+      op.index = index;
+      op.generation = generation[index];
+      op.tick = tick_now;
+      held = tokens[index] + longint'(rate[index]) * (op.tick - last[index]);
+      op.length = int'(held / 16);
+      if (16 * longint'(op.length) <= longint'(rate[index]) << 16)
+        fail($sformatf("limiter %0d: a query of %0d bytes would pass on the refresh credit alone", index, op.length));
+      note($sformatf("limiter %0d at rate %0d: query of %0d bytes sent at cycle %0d", index, rate[index], op.length, launch));
+      next_query_cycle = launch;
+      query_script.push_back(op);
+      while (query_script.size() > 0) @(posedge clk);
+    end
+  endtask
+
+  // Stale ops: a second release of a limiter, stale queries on empty limiters, and a burst of
+  // stale queries that lends its read to a refresh check
+  task automatic run_stale();
+    int qps[2][$];
+    int released[2];
+    int holder[2];
+    int stale_generation[2];
+    start_up();
+    for (int i = 0; i < 8; i++) claim(700 + i, 0);
+    drain();
+    for (int i = 0; i < 8; i++) qps[claimed_index[700 + i] % 2].push_back(700 + i);
+    if (qps[0].size() < 3 || qps[1].size() < 3) fail("too few limiters of each macro");
+    note("8 limiters claimed at rate 0");
+
+    // Release one limiter twice back to back
+    // The second release carries the new generation, so only the cleared owner stops it.
+    control(OP_RELEASE, qps[0][0], 0);
+    control(OP_RELEASE, qps[0][0], 0);
+    drain();
+    if (!error_expected) fail("the second release was not predicted as an error");
+    if (!clm_error) fail("clm_error not set by a second release of the same limiter");
+    note("second release of a limiter set clm_error");
+
+    // Release one limiter of each macro and query it with the old generation and no tokens
+    for (int m = 0; m < 2; m++) begin
+      released[m] = claimed_index[qps[m][1]];
+      holder[m] = claimed_index[qps[m][2]];
+      stale_generation[m] = generation[released[m]];
+      if (generation[holder[m]] != stale_generation[m])
+        fail($sformatf("limiters %0d and %0d differ in generation", released[m], holder[m]));
+      control(OP_RELEASE, qps[m][1], 0);
+    end
+    drain();
+    for (int m = 0; m < 2; m++) begin
+      query_op_t op;
+      op.index = released[m];
+      op.generation = stale_generation[m];
+      op.length = 1;
+      op.tick = -1;
+      query_script.push_back(op);
+      op.length = 16383;
+      query_script.push_back(op);
+    end
+    drain();
+    note("stale queries on released limiters without tokens");
+
+    // Send stale queries back to back across the refresh visit of a limiter of the same macro
+    // that holds the stale generation and no tokens
+    for (int m = 0; m < 2; m++) begin
+      longint launch;
+      query_op_t op;
+      launch = refresh_launch(holder[m], cycle + 40);
+      note($sformatf("stale queries on limiter %0d across the refresh of limiter %0d at cycle %0d",
+                     released[m], holder[m], launch));
+      next_query_cycle = launch - 8;
+      op.index = released[m];
+      op.generation = stale_generation[m];
+      op.tick = -1;
+      for (int i = 0; i < 17; i++) begin
+        op.length = rng.range(1, 16383);
+        query_script.push_back(op);
+      end
+      drain();
+    end
+  endtask
+
   // Queries on limiters of one macro with control ops on others of the same or the other macro
   task automatic run_one_macro();
     int even[$];
@@ -622,6 +746,7 @@ module rlp_bank_tb;
     control_credits = QUEUE_DEPTH;
     control_period = 0;
     next_control_cycle = 0;
+    next_query_cycle = 0;
     next_seq = 0;
     free_limiters = BANK_LIMITERS;
     error_expected = 0;
@@ -656,6 +781,8 @@ module rlp_bank_tb;
       "refresh": run_refresh();
       "one_macro": run_one_macro();
       "free_list": run_free_list();
+      "refresh_follow": run_refresh_follow();
+      "stale": run_stale();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
