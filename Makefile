@@ -148,8 +148,10 @@ rlp_bank-views: rlp_bank-finish
 	@grep -h "^views: .* setup" $(BANK_VIEWS)/ss.log $(BANK_VIEWS)/tt.log $(BANK_VIEWS)/ff.log
 
 # Sign-off of the routed bank
+# SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv.
+SIGNOFF_ARGS ?=
 rlp_bank-signoff: rlp_bank-gds rlp_bank-views
-	$(PIN) signoff run signoff/rlp_bank.toml --out build/signoff/rlp_bank -j $(THREADS)
+	$(PIN) signoff run signoff/rlp_bank.toml --out build/signoff/rlp_bank -j $(THREADS) $(SIGNOFF_ARGS)
 
 # Equivalence of the placed netlist, scan stitched, with the RTL
 rlp_bank-equiv: export SCAN_OUTPUTS := scan_out

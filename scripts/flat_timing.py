@@ -12,6 +12,7 @@ import sys
 # any slack at or above zero meets them.
 RESULT = re.compile(r"^flat_timing: result (\w+) (\w+) setup (\S+) ps hold (\S+) ps, (\d+) setup and (\d+) hold")
 PIN = re.compile(r"^flat_timing: pin (\w+) (\w+) (\S+) setup (\S+) hold (\S+)")
+FORWARD = re.compile(r"^flat_timing: forward (\w+) (.*)$")
 
 
 def run(args, mode, corner):
@@ -63,6 +64,7 @@ def main():
     # Time each mode at each corner
     rows = []
     pins = []
+    forwards = []
     for mode in args.modes:
         for corner in args.corners:
             text = run(args, mode, corner)
@@ -75,6 +77,9 @@ def main():
             _, _, setup, hold, setup_count, hold_count = found[-1].groups()
             rows.append((mode, corner, float(setup), float(hold), int(setup_count), int(hold_count)))
             for line in text.splitlines():
+                forward = FORWARD.match(line)
+                if forward:
+                    forwards.append("%s: %s" % forward.groups())
                 match = PIN.match(line)
                 if match:
                     pins.append((match.group(1), match.group(2), match.group(3), float(match.group(4)), float(match.group(5))))
@@ -89,6 +94,13 @@ def main():
                                                              "ok" if ok else "MISS"))
             if not ok:
                 misses.append("%s %s setup %.1f ps, hold %.1f ps" % (mode, corner, setup, hold))
+
+        print("forwarded clock against the top's own registers")
+        if "func" in args.modes and not forwards:
+            misses.append("no window of core_clk_out reported")
+            print("  MISS  no window of core_clk_out in the func logs")
+        for line in forwards:
+            print("  " + line)
 
     print("PLL configuration pins, slack in ps")
     func_pins = [pin for pin in pins if pin[0] == "func"]

@@ -31,6 +31,65 @@ set_propagated_clock [all_clocks]
 read_spef $::env(FLAT_TOP_SPEF)
 puts "flat_timing: read the parasitics of the top and of each bank"
 
+# Time the forwarded clock against the top's own registers
+# The port budgets count from the register nearest the mean clock arrival.
+# The top's own run leaves the banks' registers out of that mean, because
+# the banks are macros there, and the window of core_clk_out is defined
+# against the top's port registers. Read flat, the banks' registers move the
+# mean later by about a bank's insertion. So the SDC's delays on
+# core_clk_out are set again, with the reference that the top's own run
+# takes, and both skews are reported.
+if {$mode eq "func"} {
+    set bank_prefixes [lmap bank $banks { string cat [get_full_name $bank] / }]
+    set all_arrivals [lindex [::clock_arrival::sinks clk_core] 1]
+    set top_arrivals {}
+    dict for {pin time} $all_arrivals {
+        set name [get_full_name $pin]
+        set in_bank 0
+        foreach prefix $bank_prefixes {
+            if {[string first $prefix $name] == 0} {
+                set in_bank 1
+            }
+        }
+        if {!$in_bank} {
+            dict set top_arrivals $pin $time
+        }
+    }
+    set all_mean [::clock_arrival::mean $all_arrivals]
+    set top_mean [::clock_arrival::mean $top_arrivals]
+    set reference {}
+    set reference_gap inf
+    dict for {pin time} $top_arrivals {
+        if {abs($time - $top_mean) < $reference_gap} {
+            set reference_gap [expr {abs($time - $top_mean)}]
+            set reference $pin
+        }
+    }
+    set core_edge [list -clock clk_core -reference_pin $reference]
+    unset_output_delay -clock clk_core [get_ports core_clk_out]
+    unset_output_delay -clock clk_core -clock_fall [get_ports core_clk_out]
+    set stream [open $::env(FLAT_SDC)]
+    foreach line [split [read $stream] \n] {
+        if {[string match "set_output_delay*core_clk_out*" $line]} {
+            eval $line
+        }
+    }
+    close $stream
+    set port [get_ports core_clk_out]
+    with_output_to_variable text {
+        report_arrival -digits 3 $port
+    }
+    if {![regexp {\(core_clk_out \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "flat_timing: no rising arrival at core_clk_out"
+    }
+    puts [format "flat_timing: forward %s core_clk_out rises at %.1f to %.1f ps, %.1f to %.1f ps from the top registers' mean" \
+        $corner $early $late [expr {$early - $top_mean}] [expr {$late - $top_mean}]]
+    puts [format "flat_timing: forward %s mean arrival %.1f ps over %d top registers, %.1f ps over all %d, reference %s" \
+        $corner [expr {$top_mean}] [dict size $top_arrivals] [expr {$all_mean}] [dict size $all_arrivals] [get_full_name $reference]]
+    puts [format "flat_timing: forward %s window of core_clk_out keeps %.1f ps late and %.1f ps early" \
+        $corner [get_property $port slack_max] [get_property $port slack_min]]
+}
+
 # Report worst slack and failing endpoints
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]

@@ -167,7 +167,7 @@ ingham_rlp-handoff: ingham_rlp-gds
 # Sign-off of the routed top, on the bank's own views
 .PHONY: ingham_rlp-signoff ingham_rlp-check-floorplan
 ingham_rlp-signoff: ingham_rlp-gds
-	$(PIN) signoff run signoff/ingham_rlp.toml --out build/signoff/ingham_rlp -j $(THREADS)
+	$(PIN) signoff run signoff/ingham_rlp.toml --out build/signoff/ingham_rlp -j $(THREADS) $(SIGNOFF_ARGS)
 
 ingham_rlp-check-floorplan: ingham_rlp-gds
 	python3 scripts/check_floorplan.py --level ingham_rlp --def $(TOP)/final.def
