@@ -21,3 +21,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,result,record
 2026-12-21-top-scan-order/behind-banks,ingham_rlp,route,26.7,0.0,5.1,0,,3383.6,chains run through each bank before the top's share; equivalence passes,2026-12-21-top-scan-order.rst
 2026-12-21-top-reset-mux/and-or-mux,ingham_rlp,route,4.8,0.0,5.8,0,,3604.7,reset test mux as a kit cell; crossings listed,2026-12-21-top-reset-mux.rst
 2026-12-21-top-signoff/whole-run,ingham_rlp,signoff,37.7,0.0,9.8,0,0,3604.7,sign-off FAIL on crossings (mended since) and ir and levels and record,2026-12-21-top-signoff.rst
+2026-12-21-bank-signoff-pass/whole-run,rlp_bank,signoff,15.8,0.0,8.1,0,0,4408.4,sign-off PASS with the bank bench's two new runs,2026-12-21-bank-signoff-pass.rst
