@@ -78,8 +78,8 @@ load_ff = 4.0
 # the outline or the grid moves.
 [power]
 mode = "func"
-sources.VDD = [["M9", 167.396, 15.200], ["M9", 167.396, 21.600], ["M9", 167.396, 28.000], ["M9", 264.280, 101.600], ["M9", 264.280, 108.000], ["M9", 264.280, 114.400], ["M9", 264.280, 144.800], ["M9", 264.280, 151.200], ["M9", 264.280, 157.600], ["M9", 264.280, 188.000], ["M9", 264.280, 194.400], ["M9", 264.280, 200.800], ["M9", 264.280, 231.200], ["M9", 264.280, 237.600], ["M9", 264.280, 244.000], ["M9", 264.280, 274.400], ["M9", 264.280, 280.800], ["M9", 264.280, 287.200], ["M9", 264.280, 317.600], ["M9", 264.280, 324.000], ["M9", 264.280, 330.400], ["M9", 264.280, 360.800], ["M9", 264.280, 367.200], ["M9", 242.680, 101.600], ["M9", 242.680, 108.000], ["M9", 242.680, 114.400], ["M9", 242.680, 144.800], ["M9", 242.680, 151.200], ["M9", 242.680, 157.600], ["M9", 242.680, 188.000], ["M9", 242.680, 194.400], ["M9", 242.680, 200.800], ["M9", 242.680, 231.200], ["M9", 242.680, 237.600], ["M9", 242.680, 244.000], ["M9", 242.680, 274.400], ["M9", 242.680, 280.800], ["M9", 242.680, 287.200], ["M9", 242.680, 317.600], ["M9", 242.680, 324.000], ["M9", 242.680, 330.400], ["M9", 242.680, 360.800], ["M9", 242.680, 367.200], ["M9", 221.080, 101.600], ["M9", 221.080, 108.000], ["M9", 221.080, 114.400], ["M9", 221.080, 144.800], ["M9", 221.080, 151.200], ["M9", 221.080, 157.600], ["M9", 221.080, 188.000], ["M9", 221.080, 194.400], ["M9", 221.080, 200.800], ["M9", 221.080, 231.200], ["M9", 221.080, 237.600], ["M9", 221.080, 244.000], ["M9", 221.080, 274.400], ["M9", 221.080, 280.800], ["M9", 221.080, 287.200], ["M9", 221.080, 317.600], ["M9", 221.080, 324.000], ["M9", 221.080, 330.400], ["M9", 221.080, 360.800], ["M9", 221.080, 367.200], ["M9", 199.480, 101.600], ["M9", 199.480, 108.000], ["M9", 199.480, 114.400], ["M9", 199.480, 144.800], ["M9", 199.480, 151.200], ["M9", 199.480, 157.600], ["M9", 199.480, 188.000], ["M9", 199.480, 194.400], ["M9", 199.480, 200.800], ["M9", 199.480, 231.200], ["M9", 199.480, 237.600], ["M9", 199.480, 244.000], ["M9", 199.480, 274.400], ["M9", 199.480, 280.800], ["M9", 199.480, 287.200], ["M9", 199.480, 317.600], ["M9", 199.480, 324.000], ["M9", 199.480, 330.400], ["M9", 199.480, 360.800], ["M9", 199.480, 367.200], ["M9", 177.880, 101.600], ["M9", 177.880, 108.000], ["M9", 177.880, 114.400], ["M9", 177.880, 144.800], ["M9", 177.880, 151.200], ["M9", 177.880, 157.600], ["M9", 177.880, 188.000], ["M9", 177.880, 194.400], ["M9", 177.880, 200.800], ["M9", 177.880, 231.200], ["M9", 177.880, 237.600], ["M9", 177.880, 244.000], ["M9", 177.880, 274.400], ["M9", 177.880, 280.800], ["M9", 177.880, 287.200], ["M9", 177.880, 317.600], ["M9", 177.880, 324.000], ["M9", 177.880, 330.400], ["M9", 177.880, 360.800], ["M9", 177.880, 367.200], ["M9", 156.280, 58.400], ["M9", 156.280, 64.800], ["M9", 156.280, 71.200], ["M9", 156.280, 101.600], ["M9", 156.280, 108.000], ["M9", 156.280, 114.400], ["M9", 156.280, 144.800], ["M9", 156.280, 151.200], ["M9", 156.280, 157.600], ["M9", 156.280, 188.000], ["M9", 156.280, 194.400], ["M9", 156.280, 200.800], ["M9", 156.280, 231.200], ["M9", 156.280, 237.600], ["M9", 156.280, 244.000], ["M9", 156.280, 274.400], ["M9", 156.280, 280.800], ["M9", 156.280, 287.200], ["M9", 156.280, 317.600], ["M9", 156.280, 324.000], ["M9", 156.280, 330.400], ["M9", 156.280, 360.800], ["M9", 156.280, 367.200], ["M9", 134.680, 58.400], ["M9", 134.680, 64.800], ["M9", 134.680, 71.200], ["M9", 134.680, 101.600], ["M9", 134.680, 108.000], ["M9", 134.680, 114.400], ["M9", 134.680, 144.800], ["M9", 134.680, 151.200], ["M9", 134.680, 157.600], ["M9", 134.680, 188.000], ["M9", 134.680, 194.400], ["M9", 134.680, 200.800], ["M9", 134.680, 231.200], ["M9", 134.680, 237.600], ["M9", 134.680, 244.000], ["M9", 134.680, 274.400], ["M9", 134.680, 280.800], ["M9", 134.680, 287.200], ["M9", 134.680, 317.600], ["M9", 134.680, 324.000], ["M9", 134.680, 330.400], ["M9", 134.680, 360.800], ["M9", 134.680, 367.200], ["M9", 113.080, 58.400], ["M9", 113.080, 64.800], ["M9", 113.080, 71.200], ["M9", 113.080, 101.600], ["M9", 113.080, 108.000], ["M9", 113.080, 114.400], ["M9", 113.080, 144.800], ["M9", 113.080, 151.200], ["M9", 113.080, 157.600], ["M9", 113.080, 188.000], ["M9", 113.080, 194.400], ["M9", 113.080, 200.800], ["M9", 113.080, 231.200], ["M9", 113.080, 237.600], ["M9", 113.080, 244.000], ["M9", 113.080, 274.400], ["M9", 113.080, 280.800], ["M9", 113.080, 287.200], ["M9", 113.080, 317.600], ["M9", 113.080, 324.000], ["M9", 113.080, 330.400], ["M9", 113.080, 360.800], ["M9", 113.080, 367.200], ["M9", 91.480, 15.200], ["M9", 91.480, 21.600], ["M9", 91.480, 28.000], ["M9", 91.480, 58.400], ["M9", 91.480, 64.800], ["M9", 91.480, 71.200], ["M9", 91.480, 101.600], ["M9", 91.480, 108.000], ["M9", 91.480, 114.400], ["M9", 91.480, 144.800], ["M9", 91.480, 151.200], ["M9", 91.480, 157.600], ["M9", 91.480, 188.000], ["M9", 91.480, 194.400], ["M9", 91.480, 200.800], ["M9", 91.480, 231.200], ["M9", 91.480, 237.600], ["M9", 91.480, 244.000], ["M9", 91.480, 274.400], ["M9", 91.480, 280.800], ["M9", 91.480, 287.200], ["M9", 91.480, 317.600], ["M9", 91.480, 324.000], ["M9", 91.480, 330.400], ["M9", 91.480, 360.800], ["M9", 91.480, 367.200], ["M9", 69.880, 15.200], ["M9", 69.880, 21.600], ["M9", 69.880, 28.000], ["M9", 69.880, 58.400], ["M9", 69.880, 64.800], ["M9", 69.880, 71.200], ["M9", 69.880, 101.600], ["M9", 69.880, 108.000], ["M9", 69.880, 114.400], ["M9", 69.880, 144.800], ["M9", 69.880, 151.200], ["M9", 69.880, 157.600], ["M9", 69.880, 188.000], ["M9", 69.880, 194.400], ["M9", 69.880, 200.800], ["M9", 69.880, 231.200], ["M9", 69.880, 237.600], ["M9", 69.880, 244.000], ["M9", 69.880, 274.400], ["M9", 69.880, 280.800], ["M9", 69.880, 287.200], ["M9", 69.880, 317.600], ["M9", 69.880, 324.000], ["M9", 69.880, 330.400], ["M9", 69.880, 360.800], ["M9", 69.880, 367.200], ["M9", 48.280, 15.200], ["M9", 48.280, 21.600], ["M9", 48.280, 28.000], ["M9", 48.280, 58.400], ["M9", 48.280, 64.800], ["M9", 48.280, 71.200], ["M9", 48.280, 101.600], ["M9", 48.280, 108.000], ["M9", 48.280, 114.400], ["M9", 48.280, 144.800], ["M9", 48.280, 151.200], ["M9", 48.280, 157.600], ["M9", 48.280, 188.000], ["M9", 48.280, 194.400], ["M9", 48.280, 200.800], ["M9", 48.280, 231.200], ["M9", 48.280, 237.600], ["M9", 48.280, 244.000], ["M9", 48.280, 274.400], ["M9", 48.280, 280.800], ["M9", 48.280, 287.200], ["M9", 48.280, 317.600], ["M9", 48.280, 324.000], ["M9", 48.280, 330.400], ["M9", 48.280, 360.800], ["M9", 48.280, 367.200], ["M9", 26.680, 15.200], ["M9", 26.680, 21.600], ["M9", 26.680, 28.000], ["M9", 26.680, 58.400], ["M9", 26.680, 64.800], ["M9", 26.680, 71.200], ["M9", 26.680, 101.600], ["M9", 26.680, 108.000], ["M9", 26.680, 114.400], ["M9", 26.680, 144.800], ["M9", 26.680, 151.200], ["M9", 26.680, 157.600], ["M9", 26.680, 188.000], ["M9", 26.680, 194.400], ["M9", 26.680, 200.800], ["M9", 26.680, 231.200], ["M9", 26.680, 237.600], ["M9", 26.680, 244.000], ["M9", 26.680, 274.400], ["M9", 26.680, 280.800], ["M9", 26.680, 287.200], ["M9", 26.680, 317.600], ["M9", 26.680, 324.000], ["M9", 26.680, 330.400], ["M9", 26.680, 360.800], ["M9", 26.680, 367.200], ["M9", 5.080, 15.200], ["M9", 5.080, 21.600], ["M9", 5.080, 28.000], ["M9", 5.080, 58.400], ["M9", 5.080, 64.800], ["M9", 5.080, 71.200], ["M9", 5.080, 101.600], ["M9", 5.080, 108.000], ["M9", 5.080, 114.400], ["M9", 5.080, 144.800], ["M9", 5.080, 151.200], ["M9", 5.080, 157.600], ["M9", 5.080, 188.000], ["M9", 5.080, 194.400], ["M9", 5.080, 200.800], ["M9", 5.080, 231.200], ["M9", 5.080, 237.600], ["M9", 5.080, 244.000], ["M9", 5.080, 274.400], ["M9", 5.080, 280.800], ["M9", 5.080, 287.200], ["M9", 5.080, 317.600], ["M9", 5.080, 324.000], ["M9", 5.080, 330.400], ["M9", 5.080, 360.800], ["M9", 5.080, 367.200]]
-sources.VSS = [["M9", 246.280, 80.000], ["M9", 246.280, 86.400], ["M9", 246.280, 92.800], ["M9", 246.280, 123.200], ["M9", 246.280, 129.600], ["M9", 246.280, 136.000], ["M9", 246.280, 166.400], ["M9", 246.280, 172.800], ["M9", 246.280, 179.200], ["M9", 246.280, 209.600], ["M9", 246.280, 216.000], ["M9", 246.280, 222.400], ["M9", 246.280, 252.800], ["M9", 246.280, 259.200], ["M9", 246.280, 265.600], ["M9", 246.280, 296.000], ["M9", 246.280, 302.400], ["M9", 246.280, 308.800], ["M9", 246.280, 339.200], ["M9", 246.280, 345.600], ["M9", 246.280, 352.000], ["M9", 224.680, 80.000], ["M9", 224.680, 86.400], ["M9", 224.680, 92.800], ["M9", 224.680, 123.200], ["M9", 224.680, 129.600], ["M9", 224.680, 136.000], ["M9", 224.680, 166.400], ["M9", 224.680, 172.800], ["M9", 224.680, 179.200], ["M9", 224.680, 209.600], ["M9", 224.680, 216.000], ["M9", 224.680, 222.400], ["M9", 224.680, 252.800], ["M9", 224.680, 259.200], ["M9", 224.680, 265.600], ["M9", 224.680, 296.000], ["M9", 224.680, 302.400], ["M9", 224.680, 308.800], ["M9", 224.680, 339.200], ["M9", 224.680, 345.600], ["M9", 224.680, 352.000], ["M9", 203.080, 80.000], ["M9", 203.080, 86.400], ["M9", 203.080, 92.800], ["M9", 203.080, 123.200], ["M9", 203.080, 129.600], ["M9", 203.080, 136.000], ["M9", 203.080, 166.400], ["M9", 203.080, 172.800], ["M9", 203.080, 179.200], ["M9", 203.080, 209.600], ["M9", 203.080, 216.000], ["M9", 203.080, 222.400], ["M9", 203.080, 252.800], ["M9", 203.080, 259.200], ["M9", 203.080, 265.600], ["M9", 203.080, 296.000], ["M9", 203.080, 302.400], ["M9", 203.080, 308.800], ["M9", 203.080, 339.200], ["M9", 203.080, 345.600], ["M9", 203.080, 352.000], ["M9", 181.480, 80.000], ["M9", 181.480, 86.400], ["M9", 181.480, 92.800], ["M9", 181.480, 123.200], ["M9", 181.480, 129.600], ["M9", 181.480, 136.000], ["M9", 181.480, 166.400], ["M9", 181.480, 172.800], ["M9", 181.480, 179.200], ["M9", 181.480, 209.600], ["M9", 181.480, 216.000], ["M9", 181.480, 222.400], ["M9", 181.480, 252.800], ["M9", 181.480, 259.200], ["M9", 181.480, 265.600], ["M9", 181.480, 296.000], ["M9", 181.480, 302.400], ["M9", 181.480, 308.800], ["M9", 181.480, 339.200], ["M9", 181.480, 345.600], ["M9", 181.480, 352.000], ["M9", 159.880, 36.800], ["M9", 159.880, 43.200], ["M9", 159.880, 49.600], ["M9", 159.880, 80.000], ["M9", 159.880, 86.400], ["M9", 159.880, 92.800], ["M9", 159.880, 123.200], ["M9", 159.880, 129.600], ["M9", 159.880, 136.000], ["M9", 159.880, 166.400], ["M9", 159.880, 172.800], ["M9", 159.880, 179.200], ["M9", 159.880, 209.600], ["M9", 159.880, 216.000], ["M9", 159.880, 222.400], ["M9", 159.880, 252.800], ["M9", 159.880, 259.200], ["M9", 159.880, 265.600], ["M9", 159.880, 296.000], ["M9", 159.880, 302.400], ["M9", 159.880, 308.800], ["M9", 159.880, 339.200], ["M9", 159.880, 345.600], ["M9", 159.880, 352.000], ["M9", 138.280, 49.600], ["M9", 138.280, 80.000], ["M9", 138.280, 86.400], ["M9", 138.280, 92.800], ["M9", 138.280, 123.200], ["M9", 138.280, 129.600], ["M9", 138.280, 136.000], ["M9", 138.280, 166.400], ["M9", 138.280, 172.800], ["M9", 138.280, 179.200], ["M9", 138.280, 209.600], ["M9", 138.280, 216.000], ["M9", 138.280, 222.400], ["M9", 138.280, 252.800], ["M9", 138.280, 259.200], ["M9", 138.280, 265.600], ["M9", 138.280, 296.000], ["M9", 138.280, 302.400], ["M9", 138.280, 308.800], ["M9", 138.280, 339.200], ["M9", 138.280, 345.600], ["M9", 138.280, 352.000], ["M9", 116.680, 49.600], ["M9", 116.680, 80.000], ["M9", 116.680, 86.400], ["M9", 116.680, 92.800], ["M9", 116.680, 123.200], ["M9", 116.680, 129.600], ["M9", 116.680, 136.000], ["M9", 116.680, 166.400], ["M9", 116.680, 172.800], ["M9", 116.680, 179.200], ["M9", 116.680, 209.600], ["M9", 116.680, 216.000], ["M9", 116.680, 222.400], ["M9", 116.680, 252.800], ["M9", 116.680, 259.200], ["M9", 116.680, 265.600], ["M9", 116.680, 296.000], ["M9", 116.680, 302.400], ["M9", 116.680, 308.800], ["M9", 116.680, 339.200], ["M9", 116.680, 345.600], ["M9", 116.680, 352.000], ["M9", 95.080, 36.800], ["M9", 95.080, 43.200], ["M9", 95.080, 49.600], ["M9", 95.080, 80.000], ["M9", 95.080, 86.400], ["M9", 95.080, 92.800], ["M9", 95.080, 123.200], ["M9", 95.080, 129.600], ["M9", 95.080, 136.000], ["M9", 95.080, 166.400], ["M9", 95.080, 172.800], ["M9", 95.080, 179.200], ["M9", 95.080, 209.600], ["M9", 95.080, 216.000], ["M9", 95.080, 222.400], ["M9", 95.080, 252.800], ["M9", 95.080, 259.200], ["M9", 95.080, 265.600], ["M9", 95.080, 296.000], ["M9", 95.080, 302.400], ["M9", 95.080, 308.800], ["M9", 95.080, 339.200], ["M9", 95.080, 345.600], ["M9", 95.080, 352.000], ["M9", 73.480, 36.800], ["M9", 73.480, 43.200], ["M9", 73.480, 49.600], ["M9", 73.480, 80.000], ["M9", 73.480, 86.400], ["M9", 73.480, 92.800], ["M9", 73.480, 123.200], ["M9", 73.480, 129.600], ["M9", 73.480, 136.000], ["M9", 73.480, 166.400], ["M9", 73.480, 172.800], ["M9", 73.480, 179.200], ["M9", 73.480, 209.600], ["M9", 73.480, 216.000], ["M9", 73.480, 222.400], ["M9", 73.480, 252.800], ["M9", 73.480, 259.200], ["M9", 73.480, 265.600], ["M9", 73.480, 296.000], ["M9", 73.480, 302.400], ["M9", 73.480, 308.800], ["M9", 73.480, 339.200], ["M9", 73.480, 345.600], ["M9", 73.480, 352.000], ["M9", 51.880, 36.800], ["M9", 51.880, 43.200], ["M9", 51.880, 49.600], ["M9", 51.880, 80.000], ["M9", 51.880, 86.400], ["M9", 51.880, 92.800], ["M9", 51.880, 123.200], ["M9", 51.880, 129.600], ["M9", 51.880, 136.000], ["M9", 51.880, 166.400], ["M9", 51.880, 172.800], ["M9", 51.880, 179.200], ["M9", 51.880, 209.600], ["M9", 51.880, 216.000], ["M9", 51.880, 222.400], ["M9", 51.880, 252.800], ["M9", 51.880, 259.200], ["M9", 51.880, 265.600], ["M9", 51.880, 296.000], ["M9", 51.880, 302.400], ["M9", 51.880, 308.800], ["M9", 51.880, 339.200], ["M9", 51.880, 345.600], ["M9", 51.880, 352.000], ["M9", 30.280, 36.800], ["M9", 30.280, 43.200], ["M9", 30.280, 49.600], ["M9", 30.280, 80.000], ["M9", 30.280, 86.400], ["M9", 30.280, 92.800], ["M9", 30.280, 123.200], ["M9", 30.280, 129.600], ["M9", 30.280, 136.000], ["M9", 30.280, 166.400], ["M9", 30.280, 172.800], ["M9", 30.280, 179.200], ["M9", 30.280, 209.600], ["M9", 30.280, 216.000], ["M9", 30.280, 222.400], ["M9", 30.280, 252.800], ["M9", 30.280, 259.200], ["M9", 30.280, 265.600], ["M9", 30.280, 296.000], ["M9", 30.280, 302.400], ["M9", 30.280, 308.800], ["M9", 30.280, 339.200], ["M9", 30.280, 345.600], ["M9", 30.280, 352.000], ["M9", 8.680, 36.800], ["M9", 8.680, 43.200], ["M9", 8.680, 49.600], ["M9", 8.680, 80.000], ["M9", 8.680, 86.400], ["M9", 8.680, 92.800], ["M9", 8.680, 123.200], ["M9", 8.680, 129.600], ["M9", 8.680, 136.000], ["M9", 8.680, 166.400], ["M9", 8.680, 172.800], ["M9", 8.680, 179.200], ["M9", 8.680, 209.600], ["M9", 8.680, 216.000], ["M9", 8.680, 222.400], ["M9", 8.680, 252.800], ["M9", 8.680, 259.200], ["M9", 8.680, 265.600], ["M9", 8.680, 296.000], ["M9", 8.680, 302.400], ["M9", 8.680, 308.800], ["M9", 8.680, 339.200], ["M9", 8.680, 345.600], ["M9", 8.680, 352.000]]
+sources.VDD = [["M9", 250.920, 101.600], ["M9", 250.920, 108.000], ["M9", 250.920, 114.400], ["M9", 250.920, 144.800], ["M9", 250.920, 151.200], ["M9", 250.920, 157.600], ["M9", 250.920, 188.000], ["M9", 250.920, 194.400], ["M9", 250.920, 200.800], ["M9", 250.920, 231.200], ["M9", 250.920, 237.600], ["M9", 250.920, 244.000], ["M9", 250.920, 274.400], ["M9", 250.920, 280.800], ["M9", 250.920, 287.200], ["M9", 250.920, 317.600], ["M9", 250.920, 324.000], ["M9", 250.920, 330.400], ["M9", 250.920, 360.800], ["M9", 250.920, 367.200], ["M9", 229.320, 101.600], ["M9", 229.320, 108.000], ["M9", 229.320, 114.400], ["M9", 229.320, 144.800], ["M9", 229.320, 151.200], ["M9", 229.320, 157.600], ["M9", 229.320, 188.000], ["M9", 229.320, 194.400], ["M9", 229.320, 200.800], ["M9", 229.320, 231.200], ["M9", 229.320, 237.600], ["M9", 229.320, 244.000], ["M9", 229.320, 274.400], ["M9", 229.320, 280.800], ["M9", 229.320, 287.200], ["M9", 229.320, 317.600], ["M9", 229.320, 324.000], ["M9", 229.320, 330.400], ["M9", 229.320, 360.800], ["M9", 229.320, 367.200], ["M9", 207.720, 101.600], ["M9", 207.720, 108.000], ["M9", 207.720, 114.400], ["M9", 207.720, 144.800], ["M9", 207.720, 151.200], ["M9", 207.720, 157.600], ["M9", 207.720, 188.000], ["M9", 207.720, 194.400], ["M9", 207.720, 200.800], ["M9", 207.720, 231.200], ["M9", 207.720, 237.600], ["M9", 207.720, 244.000], ["M9", 207.720, 274.400], ["M9", 207.720, 280.800], ["M9", 207.720, 287.200], ["M9", 207.720, 317.600], ["M9", 207.720, 324.000], ["M9", 207.720, 330.400], ["M9", 207.720, 360.800], ["M9", 207.720, 367.200], ["M9", 186.120, 101.600], ["M9", 186.120, 108.000], ["M9", 186.120, 114.400], ["M9", 186.120, 144.800], ["M9", 186.120, 151.200], ["M9", 186.120, 157.600], ["M9", 186.120, 188.000], ["M9", 186.120, 194.400], ["M9", 186.120, 200.800], ["M9", 186.120, 231.200], ["M9", 186.120, 237.600], ["M9", 186.120, 244.000], ["M9", 186.120, 274.400], ["M9", 186.120, 280.800], ["M9", 186.120, 287.200], ["M9", 186.120, 317.600], ["M9", 186.120, 324.000], ["M9", 186.120, 330.400], ["M9", 186.120, 360.800], ["M9", 186.120, 367.200], ["M9", 164.520, 15.200], ["M9", 164.520, 21.600], ["M9", 164.520, 28.000], ["M9", 164.520, 58.400], ["M9", 164.520, 64.800], ["M9", 164.520, 71.200], ["M9", 164.520, 101.600], ["M9", 164.520, 108.000], ["M9", 164.520, 114.400], ["M9", 164.520, 144.800], ["M9", 164.520, 151.200], ["M9", 164.520, 157.600], ["M9", 164.520, 188.000], ["M9", 164.520, 194.400], ["M9", 164.520, 200.800], ["M9", 164.520, 231.200], ["M9", 164.520, 237.600], ["M9", 164.520, 244.000], ["M9", 164.520, 274.400], ["M9", 164.520, 280.800], ["M9", 164.520, 287.200], ["M9", 164.520, 317.600], ["M9", 164.520, 324.000], ["M9", 164.520, 330.400], ["M9", 164.520, 360.800], ["M9", 164.520, 367.200], ["M9", 142.920, 58.400], ["M9", 142.920, 64.800], ["M9", 142.920, 71.200], ["M9", 142.920, 101.600], ["M9", 142.920, 108.000], ["M9", 142.920, 114.400], ["M9", 142.920, 144.800], ["M9", 142.920, 151.200], ["M9", 142.920, 157.600], ["M9", 142.920, 188.000], ["M9", 142.920, 194.400], ["M9", 142.920, 200.800], ["M9", 142.920, 231.200], ["M9", 142.920, 237.600], ["M9", 142.920, 244.000], ["M9", 142.920, 274.400], ["M9", 142.920, 280.800], ["M9", 142.920, 287.200], ["M9", 142.920, 317.600], ["M9", 142.920, 324.000], ["M9", 142.920, 330.400], ["M9", 142.920, 360.800], ["M9", 142.920, 367.200], ["M9", 121.320, 58.400], ["M9", 121.320, 64.800], ["M9", 121.320, 71.200], ["M9", 121.320, 101.600], ["M9", 121.320, 108.000], ["M9", 121.320, 114.400], ["M9", 121.320, 144.800], ["M9", 121.320, 151.200], ["M9", 121.320, 157.600], ["M9", 121.320, 188.000], ["M9", 121.320, 194.400], ["M9", 121.320, 200.800], ["M9", 121.320, 231.200], ["M9", 121.320, 237.600], ["M9", 121.320, 244.000], ["M9", 121.320, 274.400], ["M9", 121.320, 280.800], ["M9", 121.320, 287.200], ["M9", 121.320, 317.600], ["M9", 121.320, 324.000], ["M9", 121.320, 330.400], ["M9", 121.320, 360.800], ["M9", 121.320, 367.200], ["M9", 99.720, 15.200], ["M9", 99.720, 21.600], ["M9", 99.720, 28.000], ["M9", 99.720, 58.400], ["M9", 99.720, 64.800], ["M9", 99.720, 71.200], ["M9", 99.720, 101.600], ["M9", 99.720, 108.000], ["M9", 99.720, 114.400], ["M9", 99.720, 144.800], ["M9", 99.720, 151.200], ["M9", 99.720, 157.600], ["M9", 99.720, 188.000], ["M9", 99.720, 194.400], ["M9", 99.720, 200.800], ["M9", 99.720, 231.200], ["M9", 99.720, 237.600], ["M9", 99.720, 244.000], ["M9", 99.720, 274.400], ["M9", 99.720, 280.800], ["M9", 99.720, 287.200], ["M9", 99.720, 317.600], ["M9", 99.720, 324.000], ["M9", 99.720, 330.400], ["M9", 99.720, 360.800], ["M9", 99.720, 367.200], ["M9", 78.120, 15.200], ["M9", 78.120, 21.600], ["M9", 78.120, 28.000], ["M9", 78.120, 58.400], ["M9", 78.120, 64.800], ["M9", 78.120, 71.200], ["M9", 78.120, 101.600], ["M9", 78.120, 108.000], ["M9", 78.120, 114.400], ["M9", 78.120, 144.800], ["M9", 78.120, 151.200], ["M9", 78.120, 157.600], ["M9", 78.120, 188.000], ["M9", 78.120, 194.400], ["M9", 78.120, 200.800], ["M9", 78.120, 231.200], ["M9", 78.120, 237.600], ["M9", 78.120, 244.000], ["M9", 78.120, 274.400], ["M9", 78.120, 280.800], ["M9", 78.120, 287.200], ["M9", 78.120, 317.600], ["M9", 78.120, 324.000], ["M9", 78.120, 330.400], ["M9", 78.120, 360.800], ["M9", 78.120, 367.200], ["M9", 56.520, 15.200], ["M9", 56.520, 21.600], ["M9", 56.520, 28.000], ["M9", 56.520, 58.400], ["M9", 56.520, 64.800], ["M9", 56.520, 71.200], ["M9", 56.520, 101.600], ["M9", 56.520, 108.000], ["M9", 56.520, 114.400], ["M9", 56.520, 144.800], ["M9", 56.520, 151.200], ["M9", 56.520, 157.600], ["M9", 56.520, 188.000], ["M9", 56.520, 194.400], ["M9", 56.520, 200.800], ["M9", 56.520, 231.200], ["M9", 56.520, 237.600], ["M9", 56.520, 244.000], ["M9", 56.520, 274.400], ["M9", 56.520, 280.800], ["M9", 56.520, 287.200], ["M9", 56.520, 317.600], ["M9", 56.520, 324.000], ["M9", 56.520, 330.400], ["M9", 56.520, 360.800], ["M9", 56.520, 367.200], ["M9", 34.920, 15.200], ["M9", 34.920, 21.600], ["M9", 34.920, 28.000], ["M9", 34.920, 58.400], ["M9", 34.920, 64.800], ["M9", 34.920, 71.200], ["M9", 34.920, 101.600], ["M9", 34.920, 108.000], ["M9", 34.920, 114.400], ["M9", 34.920, 144.800], ["M9", 34.920, 151.200], ["M9", 34.920, 157.600], ["M9", 34.920, 188.000], ["M9", 34.920, 194.400], ["M9", 34.920, 200.800], ["M9", 34.920, 231.200], ["M9", 34.920, 237.600], ["M9", 34.920, 244.000], ["M9", 34.920, 274.400], ["M9", 34.920, 280.800], ["M9", 34.920, 287.200], ["M9", 34.920, 317.600], ["M9", 34.920, 324.000], ["M9", 34.920, 330.400], ["M9", 34.920, 360.800], ["M9", 34.920, 367.200], ["M9", 13.320, 15.200], ["M9", 13.320, 21.600], ["M9", 13.320, 28.000], ["M9", 13.320, 58.400], ["M9", 13.320, 64.800], ["M9", 13.320, 71.200], ["M9", 13.320, 101.600], ["M9", 13.320, 108.000], ["M9", 13.320, 114.400], ["M9", 13.320, 144.800], ["M9", 13.320, 151.200], ["M9", 13.320, 157.600], ["M9", 13.320, 188.000], ["M9", 13.320, 194.400], ["M9", 13.320, 200.800], ["M9", 13.320, 231.200], ["M9", 13.320, 237.600], ["M9", 13.320, 244.000], ["M9", 13.320, 274.400], ["M9", 13.320, 280.800], ["M9", 13.320, 287.200], ["M9", 13.320, 317.600], ["M9", 13.320, 324.000], ["M9", 13.320, 330.400], ["M9", 13.320, 360.800], ["M9", 13.320, 367.200]]
+sources.VSS = [["M9", 254.520, 80.000], ["M9", 254.520, 86.400], ["M9", 254.520, 92.800], ["M9", 254.520, 123.200], ["M9", 254.520, 129.600], ["M9", 254.520, 136.000], ["M9", 254.520, 166.400], ["M9", 254.520, 172.800], ["M9", 254.520, 179.200], ["M9", 254.520, 209.600], ["M9", 254.520, 216.000], ["M9", 254.520, 222.400], ["M9", 254.520, 252.800], ["M9", 254.520, 259.200], ["M9", 254.520, 265.600], ["M9", 254.520, 296.000], ["M9", 254.520, 302.400], ["M9", 254.520, 308.800], ["M9", 254.520, 339.200], ["M9", 254.520, 345.600], ["M9", 254.520, 352.000], ["M9", 232.920, 80.000], ["M9", 232.920, 86.400], ["M9", 232.920, 92.800], ["M9", 232.920, 123.200], ["M9", 232.920, 129.600], ["M9", 232.920, 136.000], ["M9", 232.920, 166.400], ["M9", 232.920, 172.800], ["M9", 232.920, 179.200], ["M9", 232.920, 209.600], ["M9", 232.920, 216.000], ["M9", 232.920, 222.400], ["M9", 232.920, 252.800], ["M9", 232.920, 259.200], ["M9", 232.920, 265.600], ["M9", 232.920, 296.000], ["M9", 232.920, 302.400], ["M9", 232.920, 308.800], ["M9", 232.920, 339.200], ["M9", 232.920, 345.600], ["M9", 232.920, 352.000], ["M9", 211.320, 80.000], ["M9", 211.320, 86.400], ["M9", 211.320, 92.800], ["M9", 211.320, 123.200], ["M9", 211.320, 129.600], ["M9", 211.320, 136.000], ["M9", 211.320, 166.400], ["M9", 211.320, 172.800], ["M9", 211.320, 179.200], ["M9", 211.320, 209.600], ["M9", 211.320, 216.000], ["M9", 211.320, 222.400], ["M9", 211.320, 252.800], ["M9", 211.320, 259.200], ["M9", 211.320, 265.600], ["M9", 211.320, 296.000], ["M9", 211.320, 302.400], ["M9", 211.320, 308.800], ["M9", 211.320, 339.200], ["M9", 211.320, 345.600], ["M9", 211.320, 352.000], ["M9", 189.720, 80.000], ["M9", 189.720, 86.400], ["M9", 189.720, 92.800], ["M9", 189.720, 123.200], ["M9", 189.720, 129.600], ["M9", 189.720, 136.000], ["M9", 189.720, 166.400], ["M9", 189.720, 172.800], ["M9", 189.720, 179.200], ["M9", 189.720, 209.600], ["M9", 189.720, 216.000], ["M9", 189.720, 222.400], ["M9", 189.720, 252.800], ["M9", 189.720, 259.200], ["M9", 189.720, 265.600], ["M9", 189.720, 296.000], ["M9", 189.720, 302.400], ["M9", 189.720, 308.800], ["M9", 189.720, 339.200], ["M9", 189.720, 345.600], ["M9", 189.720, 352.000], ["M9", 168.120, 36.800], ["M9", 168.120, 43.200], ["M9", 168.120, 49.600], ["M9", 168.120, 80.000], ["M9", 168.120, 86.400], ["M9", 168.120, 92.800], ["M9", 168.120, 123.200], ["M9", 168.120, 129.600], ["M9", 168.120, 136.000], ["M9", 168.120, 166.400], ["M9", 168.120, 172.800], ["M9", 168.120, 179.200], ["M9", 168.120, 209.600], ["M9", 168.120, 216.000], ["M9", 168.120, 222.400], ["M9", 168.120, 252.800], ["M9", 168.120, 259.200], ["M9", 168.120, 265.600], ["M9", 168.120, 296.000], ["M9", 168.120, 302.400], ["M9", 168.120, 308.800], ["M9", 168.120, 339.200], ["M9", 168.120, 345.600], ["M9", 168.120, 352.000], ["M9", 146.520, 49.600], ["M9", 146.520, 80.000], ["M9", 146.520, 86.400], ["M9", 146.520, 92.800], ["M9", 146.520, 123.200], ["M9", 146.520, 129.600], ["M9", 146.520, 136.000], ["M9", 146.520, 166.400], ["M9", 146.520, 172.800], ["M9", 146.520, 179.200], ["M9", 146.520, 209.600], ["M9", 146.520, 216.000], ["M9", 146.520, 222.400], ["M9", 146.520, 252.800], ["M9", 146.520, 259.200], ["M9", 146.520, 265.600], ["M9", 146.520, 296.000], ["M9", 146.520, 302.400], ["M9", 146.520, 308.800], ["M9", 146.520, 339.200], ["M9", 146.520, 345.600], ["M9", 146.520, 352.000], ["M9", 124.920, 49.600], ["M9", 124.920, 80.000], ["M9", 124.920, 86.400], ["M9", 124.920, 92.800], ["M9", 124.920, 123.200], ["M9", 124.920, 129.600], ["M9", 124.920, 136.000], ["M9", 124.920, 166.400], ["M9", 124.920, 172.800], ["M9", 124.920, 179.200], ["M9", 124.920, 209.600], ["M9", 124.920, 216.000], ["M9", 124.920, 222.400], ["M9", 124.920, 252.800], ["M9", 124.920, 259.200], ["M9", 124.920, 265.600], ["M9", 124.920, 296.000], ["M9", 124.920, 302.400], ["M9", 124.920, 308.800], ["M9", 124.920, 339.200], ["M9", 124.920, 345.600], ["M9", 124.920, 352.000], ["M9", 103.320, 36.800], ["M9", 103.320, 43.200], ["M9", 103.320, 49.600], ["M9", 103.320, 80.000], ["M9", 103.320, 86.400], ["M9", 103.320, 92.800], ["M9", 103.320, 123.200], ["M9", 103.320, 129.600], ["M9", 103.320, 136.000], ["M9", 103.320, 166.400], ["M9", 103.320, 172.800], ["M9", 103.320, 179.200], ["M9", 103.320, 209.600], ["M9", 103.320, 216.000], ["M9", 103.320, 222.400], ["M9", 103.320, 252.800], ["M9", 103.320, 259.200], ["M9", 103.320, 265.600], ["M9", 103.320, 296.000], ["M9", 103.320, 302.400], ["M9", 103.320, 308.800], ["M9", 103.320, 339.200], ["M9", 103.320, 345.600], ["M9", 103.320, 352.000], ["M9", 81.720, 36.800], ["M9", 81.720, 43.200], ["M9", 81.720, 49.600], ["M9", 81.720, 80.000], ["M9", 81.720, 86.400], ["M9", 81.720, 92.800], ["M9", 81.720, 123.200], ["M9", 81.720, 129.600], ["M9", 81.720, 136.000], ["M9", 81.720, 166.400], ["M9", 81.720, 172.800], ["M9", 81.720, 179.200], ["M9", 81.720, 209.600], ["M9", 81.720, 216.000], ["M9", 81.720, 222.400], ["M9", 81.720, 252.800], ["M9", 81.720, 259.200], ["M9", 81.720, 265.600], ["M9", 81.720, 296.000], ["M9", 81.720, 302.400], ["M9", 81.720, 308.800], ["M9", 81.720, 339.200], ["M9", 81.720, 345.600], ["M9", 81.720, 352.000], ["M9", 60.120, 36.800], ["M9", 60.120, 43.200], ["M9", 60.120, 49.600], ["M9", 60.120, 80.000], ["M9", 60.120, 86.400], ["M9", 60.120, 92.800], ["M9", 60.120, 123.200], ["M9", 60.120, 129.600], ["M9", 60.120, 136.000], ["M9", 60.120, 166.400], ["M9", 60.120, 172.800], ["M9", 60.120, 179.200], ["M9", 60.120, 209.600], ["M9", 60.120, 216.000], ["M9", 60.120, 222.400], ["M9", 60.120, 252.800], ["M9", 60.120, 259.200], ["M9", 60.120, 265.600], ["M9", 60.120, 296.000], ["M9", 60.120, 302.400], ["M9", 60.120, 308.800], ["M9", 60.120, 339.200], ["M9", 60.120, 345.600], ["M9", 60.120, 352.000], ["M9", 38.520, 36.800], ["M9", 38.520, 43.200], ["M9", 38.520, 49.600], ["M9", 38.520, 80.000], ["M9", 38.520, 86.400], ["M9", 38.520, 92.800], ["M9", 38.520, 123.200], ["M9", 38.520, 129.600], ["M9", 38.520, 136.000], ["M9", 38.520, 166.400], ["M9", 38.520, 172.800], ["M9", 38.520, 179.200], ["M9", 38.520, 209.600], ["M9", 38.520, 216.000], ["M9", 38.520, 222.400], ["M9", 38.520, 252.800], ["M9", 38.520, 259.200], ["M9", 38.520, 265.600], ["M9", 38.520, 296.000], ["M9", 38.520, 302.400], ["M9", 38.520, 308.800], ["M9", 38.520, 339.200], ["M9", 38.520, 345.600], ["M9", 38.520, 352.000], ["M9", 16.920, 36.800], ["M9", 16.920, 43.200], ["M9", 16.920, 49.600], ["M9", 16.920, 80.000], ["M9", 16.920, 86.400], ["M9", 16.920, 92.800], ["M9", 16.920, 123.200], ["M9", 16.920, 129.600], ["M9", 16.920, 136.000], ["M9", 16.920, 166.400], ["M9", 16.920, 172.800], ["M9", 16.920, 179.200], ["M9", 16.920, 209.600], ["M9", 16.920, 216.000], ["M9", 16.920, 222.400], ["M9", 16.920, 252.800], ["M9", 16.920, 259.200], ["M9", 16.920, 265.600], ["M9", 16.920, 296.000], ["M9", 16.920, 302.400], ["M9", 16.920, 308.800], ["M9", 16.920, 339.200], ["M9", 16.920, 345.600], ["M9", 16.920, 352.000]]
 sources.VDDA = [["M9", 134.016, 35.640], ["M9", 134.016, 42.040]]
 sources.VSSA = [["M9", 134.016, 5.240], ["M9", 134.016, 11.640]]
 

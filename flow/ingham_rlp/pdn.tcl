@@ -13,14 +13,19 @@ set_voltage_domain -name Core -power VDD -ground VSS
 # Lay the top's own grid
 # Rails on M1 and M2, M5 and M6 straps as in a bank, then M7 to M9 up to
 # the bumps. M9 straps become the pins of the digital supplies.
+# The drop analysis draws each bank's current, about 58 mA, at the middle
+# of its M6 pins. The M8 pairs stand every 5.4 um, as the banks' pins do,
+# with each rail about 1.2 um from its pins. The M9 pairs stand midway
+# between the middles of the west and east banks, so that a strap of each
+# rail lies within 5.6 um of every bank's middle.
 define_pdn_grid -name top -voltage_domains Core -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.515 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 12.24 -nets {VDD VSS}
 
 # Join the layers
 # Cuts between M6 and M7 stand 0.078 um apart and those between M8 and M9
@@ -33,8 +38,18 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Reach the banks' M6 pins from the M7 straps
+# One more M7 pair runs over the middle of each bank, where the analysis
+# draws the bank's current, and joins the M8 straps. Without it that current crossed
+# up to 5 um of a bank's M6 pin, and the top dropped 2.77% of VDD and 3.34%
+# of VSS.
+set bank_width [microns [[[lindex $banks 0] getMaster] getWidth]]
+set middle_width 0.544
+set middle_spacing 0.2
 define_pdn_grid -name banks -macro -cells {rlp_bank} -voltage_domains Core
+add_pdn_stripe -grid banks -layer M7 -width $middle_width -spacing $middle_spacing -pitch $bank_width \
+    -offset [expr {$bank_width / 2.0 - $middle_width - $middle_spacing / 2.0}] -nets {VDD VSS}
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid banks -layers {M7 M8}
 
 # Reach the map macros' M4 pins from the M5 straps
 define_pdn_grid -name maps -macro -cells {fakeram7_2048x39} -voltage_domains Core -halo {1.08 1.08 1.08 1.08}
