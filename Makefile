@@ -82,7 +82,7 @@ rlp_bank-%: export RTL_FILES = $(BANK_RTL)
 rlp_bank-%: export RESET_INPUTS := rst_n
 rlp_bank-%: export EQUIV_RESETS := rst_n=0
 
-BANK_SETTINGS = $(LIB_FILES) | $(FAST_LIB_FILES) | $(LEF_FILES) | $(DONT_USE)
+BANK_SETTINGS = $(LIB_FILES) | $(FAST_LIB_FILES) | $(LEF_FILES) | $(DONT_USE) | threads $(THREADS)
 
 rlp_bank-synth:
 	$(call stage,$(BANK)/synth.v,$(BANK_RTL) tools/synth.tcl $(SDC_FILE),$(BANK_SETTINGS) | $(RTL_FILES),\
@@ -149,9 +149,11 @@ rlp_bank-views: rlp_bank-finish
 
 # Sign-off of the routed bank
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv.
+# SIGNOFF_JOBS sets its parallel runs apart from the layout's threads.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 rlp_bank-signoff: rlp_bank-gds rlp_bank-views
-	$(PIN) signoff run signoff/rlp_bank.toml --out build/signoff/rlp_bank -j $(THREADS) $(SIGNOFF_ARGS)
+	$(PIN) signoff run signoff/rlp_bank.toml --out build/signoff/rlp_bank -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Equivalence of the placed netlist, scan stitched, with the RTL
 rlp_bank-equiv: export SCAN_OUTPUTS := scan_out

@@ -47,7 +47,7 @@ ingham_rlp-%: export SHIFT_SDC_FILE := constraints/ingham_rlp.shift.sdc
 ingham_rlp-%: export RTL_FILES = $(TOP_RTL)
 ingham_rlp-%: export RESET_INPUTS := core_rst_n ring_rst_n
 
-TOP_SETTINGS = $(LIB_FILES) | $(LEF_FILES) | $(DONT_USE)
+TOP_SETTINGS = $(LIB_FILES) | $(LEF_FILES) | $(DONT_USE) | threads $(THREADS)
 TOP_BACKEND_SETTINGS = $(TOP_SETTINGS) | $(FAST_LIB_FILES)
 
 $(TOP)/provisional/rlp_bank.lef: flow/ingham_rlp/bank_views.tcl
@@ -167,7 +167,7 @@ ingham_rlp-handoff: ingham_rlp-gds
 # Sign-off of the routed top, on the bank's own views
 .PHONY: ingham_rlp-signoff ingham_rlp-check-floorplan
 ingham_rlp-signoff: ingham_rlp-gds
-	$(PIN) signoff run signoff/ingham_rlp.toml --out build/signoff/ingham_rlp -j $(THREADS) $(SIGNOFF_ARGS)
+	$(PIN) signoff run signoff/ingham_rlp.toml --out build/signoff/ingham_rlp -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 ingham_rlp-check-floorplan: ingham_rlp-gds
 	python3 scripts/check_floorplan.py --level ingham_rlp --def $(TOP)/final.def
