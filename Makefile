@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := rlp_bank-place
-.PHONY: ci rlp_bank-synth rlp_bank-floorplan rlp_bank-place rlp_bank-cts rlp_bank-route rlp_bank-finish \
+.PHONY: ci layout-picture rlp_bank-synth rlp_bank-floorplan rlp_bank-place rlp_bank-cts rlp_bank-route rlp_bank-finish \
         rlp_bank-gds rlp_bank-views rlp_bank-signoff rlp_bank-equiv
 
 include tools/tools.mk
@@ -175,6 +175,12 @@ signoff:
 	$(MAKE) -k rlp_bank-signoff rlp_bank-shift-sim rlp_bank-equiv || status=1; \
 	$(MAKE) -k ingham_rlp-handoff ingham_rlp-signoff ingham_rlp-checks ingham_rlp-shift-sim reset-x-sim || status=1; \
 	exit $$status
+
+# Picture of the top's layout for the README
+# M1 to M7 only, because the M8 straps would hide the floorplan.
+PYTHON_EXE ?= python3
+layout-picture:
+	$(PYTHON_EXE) scripts/draw_layout.py $(TOP)/final.gds doc/layout.png --layers 19/0,20/0,30/0,40/0,50/0,60/0,70/0
 
 -include flow/ingham_rlp/ingham_rlp.mk
 -include model/model.mk

@@ -112,9 +112,12 @@ each. The rows marked R2 come from a second reading of the fixed plan.
        1% counts from its M6 pins, so both levels can pass while the total
        exceeds 3%.
      - serious
-     - Open. The top's analysis must apply each bank's power, from the bank's
-       own sign-off run, at its M6 pins.
-     - the top's IR check, when the top is signed off
+     - Fixed. The top's analysis applies each bank's power from the bank's
+       own sign-off run (36.3 mW) at its M6 pins. With it the first grid
+       dropped 2.77% of VDD and 3.34% of VSS. An M7 pair over each bank's
+       middle, M8 pairs every 5.4 um and M9 pairs placed between the bank
+       columns' middles bring it to 1.38% and 0.96% against the 2% share.
+     - the top's ir check with the banks' power (runs/2026-12-21-top-grid.rst)
    * - R2-3
      - Asynchronously asserted resets reach synchronous-reset registers at
        different edges. A write strobe and its data that see the reset at
@@ -142,8 +145,11 @@ each. The rows marked R2 come from a second reading of the fixed plan.
    * - R2-5
      - ``core_clk_out`` has no defined phase relative to the port delays.
      - serious
-     - Fixed in the plan, open in layout. ``core_clk_out`` is tapped at the
-       level of the query and verdict registers, the budgets count from the
-       mean clock arrival at the registers, and the skew between the two is
-       bounded and reported at both corners once the clock tree is built.
-     - signoff timing of the ports at SS and FF
+     - Fixed. ``core_clk_out`` is tapped at the level of the query and
+       verdict registers, and the budgets count from the mean clock arrival at
+       the top's registers. The forwarded edge is held within 40 ps of that
+       mean by output delays on the port, which the flow tunes after the
+       tree and after routing. Flat timing times the port against the same
+       reference and reports the skew at SS and FF.
+     - the window of ``core_clk_out`` in the top's own timing and in flat
+       timing (runs/2026-12-21-top-grid.rst)

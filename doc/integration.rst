@@ -83,9 +83,22 @@ Forwarded core clock
 query and verdict registers. Clock the scheduler's and the congestion-control
 engine's port registers from it, or from a tree balanced to it, because the
 port budgets count from the mean clock arrival at the block's port registers.
-The skew between ``core_clk_out`` and that mean, at SS and FF, is to be
-filled from the first routed run. In test mode ``core_clk_out`` carries
-``test_clk``.
+The forwarded edge must stay within 40 ps of that mean, less the clock
+uncertainty and the 5% derate on both clock paths. On the routed top, timed
+flat with the banks' own netlists and parasitics (``make
+ingham_rlp-flat``), the edge and the margins of that window are:
+
+======  ===================  ==================  ===============  ===============
+Corner  Mean at the top's    Edge at             Late margin      Early margin
+        registers            ``core_clk_out``
+======  ===================  ==================  ===============  ===============
+SS      408.4 ps             384.3 to 436.2 ps   9.6 ps           3.3 ps
+FF      240.9 ps             225.8 to 255.8 ps   30.5 ps          30.8 ps
+======  ===================  ==================  ===============  ===============
+
+The edge ranges span the early and late derates. The mean counts the top's
+3,674 registers and leaves out the banks', as the port budgets do. In test
+mode ``core_clk_out`` carries ``test_clk``.
 
 Port budgets
 ------------

@@ -605,6 +605,32 @@ from the bump array. The digital M8 and M9 straps stop short of the PLL.
 ``VDDA`` and ``VSSA`` come from two bumps next to the PLL on their own M9 and
 M8 straps.
 
+.. list-table:: Top-level straps
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Layer
+     - Width
+     - Pitch of a pair
+     - Placement
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - over the whole core, and one more pair over the middle of each bank
+   * - M8
+     - 1.6 um
+     - 5.4 um
+     - each rail about 1.2 um from the banks' M6 pins of that rail
+   * - M9
+     - 1.6 um
+     - 21.6 um
+     - pairs midway between the middles of the west and east banks, bumps
+       every 43.2 um along each strap
+
+The top's drop analysis draws each bank's current (about 58 mA) at the
+middle of its M6 pins. The middle M7 pair, the dense M8 and the M9 placement
+bring a strap of each rail within a few microns of every bank's middle.
+
 Static IR drop is limited at SS, 0.63 V, and the drops of the two levels add.
 
 .. list-table::
