@@ -1,4 +1,24 @@
 name,figure,value
+ingham_rlp,bench_claim_event_interval_cycles,4
+ingham_rlp,bench_claim_verdict_pct,100
+ingham_rlp,bench_cycles,12787
+ingham_rlp,bench_latency_max_cycles,14
+ingham_rlp,bench_one_macro_verdict_pct,89.4
+ingham_rlp,bench_sustained_verdict_pct,100
+ingham_rlp,bench_workload_latency_max_cycles,14
+ingham_rlp,cell_area_um2,3651.88
+ingham_rlp,core_area_um2,99064.1
+ingham_rlp,die_area_um2,100448
+ingham_rlp,excepted_endpoints,244
+ingham_rlp,exceptions,23
+ingham_rlp,hold_slack_ns,0.009287
+ingham_rlp,max_delays_ns,10.8
+ingham_rlp,period_ns,6.4
+ingham_rlp,power_mw,195.627
+ingham_rlp,setup_slack_ns,0.03404
+ingham_rlp,synth_cells,18692
+ingham_rlp,timed_endpoints,17556
+ingham_rlp,wire_length_um,269474
 rlp_bank,bench_claim_event_interval_cycles,4
 rlp_bank,bench_claim_verdict_pct,100
 rlp_bank,bench_cycles,12787

@@ -14,35 +14,32 @@ limiters in three SRAMs.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS from the
-committed scripts. The figures below come from the runs named in the table:
-the bank's on the layout built at commit `4974ecc` (the bank's RTL is unchanged
-since, and its file list only lost modules that it never used), the top's on the
-layout built at commit `7dc0e19`.
+Both levels are **signed off**: `signoff run` says SIGNOFF PASS for
+`rlp_bank` (27 checks) and for `ingham_rlp` (29 checks, DRC and LVS of the
+merged GDS among them). `make signoff` ran from a clean checkout of commit
+`b3492a2`, rebuilt both levels from synthesis to GDS and views, ran the
+command at each level and the project's own checks, and ended with exit 0
+after 96 minutes (runs/2026-12-21-make-signoff.rst). Every figure below comes
+from that run unless its row names another. The layout picture shows the top
+built at that commit, M1 to M7 only (`make layout-picture`).
 
-- `rlp_bank`: the whole sign-off run ends OPEN. All 26 judged checks pass
-  except the mutant draw, which catches 25 of 30 (26 needed) and stands in
-  `signoff/pending` (runs/2026-12-21-bank-signoff.rst).
-- `ingham_rlp`: the whole sign-off run passes 26 checks, DRC and LVS of the
-  merged GDS among them, and fails four: crossings (mended in the
-  configuration since and passing alone), the top's static drop with the
-  banks' power applied, levels (the bank's run is OPEN) and record
-  (runs/2026-12-21-top-signoff.rst).
-- The project's own checks pass, except flat timing on one path: the
-  forwarded clock. They are flat timing across both levels in func and shift
-  at SS and FF, the scan shift simulation through all 4 + 16 chains,
-  the four-state reset simulation, the floorplan and scan check, SLVT share,
-  the PLL keep-out, output buffer, pin timing and VDDA drop, and the
-  equivalence of the placed bank netlist with the RTL.
-- Open: the forwarded clock `core_clk_out` misses its window by 9.4 ps at SS
-  in the project's own flat timing, the top's static drop is 2.77% on VDD and
-  3.34% on VSS against its 2% share once the banks' own power is applied (both
-  in `signoff/pending`), and `make signoff` has not yet been run from a clean
-  checkout.
+- The project's own checks pass: flat timing across both levels in func and
+  shift at SS and FF, the forwarded clock's window, the scan shift simulation
+  through all 4 + 16 chains, the four-state reset simulation, the floorplan
+  and scan check, SLVT share, the PLL keep-out, output buffer, pin timing and
+  VDDA drop, and the equivalence of the placed bank netlist with the RTL.
+- `signoff/pending` is empty.
+- Open, outside the whole runs: at a release the bank's mutant bar is judged
+  on the top-level bench alone, which catches 25 of 30 bank mutants (26
+  needed). The bank bench reaches the remaining one, a limiter idle for more
+  than 2^16 ticks. No release run was made.
 
 Every timing, power and drop figure that touches the fakeram and fakeregfile
 macros rests on their typical-only views with a 10% derate and is an
-estimate.
+estimate. The locked cell figures (48,000 for a bank and 28,000 for the top)
+are twice the sizes that the requirements estimate (about 24,000 and
+14,000). The size check bounds synthesis at 1.5 times them, so it passes
+with room that the requirements do not give.
 
 ## RTL freeze
 
@@ -63,35 +60,37 @@ give is:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 0.8 ns at SS, 0.63 V, 100 C | met at both levels | sign-off timing |
-| Bank setup slack, func, SS | >= 0 | +15.8 ps | 2026-12-21-bank-backend |
-| Bank hold slack, func, FF | >= 0 | +8.1 ps | 2026-12-21-bank-backend |
-| Top setup slack, func, SS | >= 0 | +37.7 ps | 2026-12-21-top-signoff |
-| Top hold slack, func and shift, FF | >= 0 | +9.8 ps | 2026-12-21-top-signoff |
-| Flat timing, both levels, func and shift, SS and FF | >= 0 | met on every path but the forwarded clock `core_clk_out` (hold -9.4 ps at SS, open); setup +8.3 ps at SS | 2026-12-21-top-signoff |
+| Core clock | 0.8 ns at SS, 0.63 V, 100 C | met at both levels | 2026-12-21-make-signoff |
+| Bank setup slack, func, SS | >= 0 | +15.8 ps | 2026-12-21-make-signoff |
+| Bank hold slack, FF | >= 0 | +8.1 ps | 2026-12-21-make-signoff |
+| Top setup slack, func, SS | >= 0 | +34.0 ps | 2026-12-21-make-signoff |
+| Top hold slack, func and shift, FF | >= 0 | +9.3 ps | 2026-12-21-make-signoff |
+| Flat timing, both levels, func and shift, SS and FF | >= 0 | setup +8.3 ps, hold +3.3 ps (func, SS) | 2026-12-21-make-signoff |
+| Forwarded clock `core_clk_out` within 40 ps of the top registers' mean | met | 9.6 ps late and 3.3 ps early margin at SS, 30.5 and 30.8 ps at FF | 2026-12-21-make-signoff |
 | Setup and hold uncertainty | 24 ps and 8 ps | applied | constraints/ |
-| Scheduler, events, ring port budgets | 320 ps, 400 ps, 4.5 ns | sign-off sdc and clocks checks pass | 2026-12-21-top-signoff |
+| Scheduler, events, ring port budgets | 320 ps, 400 ps, 4.5 ns | sign-off sdc and slack checks pass | 2026-12-21-make-signoff |
 | Query to verdict, uncontended, every bank | <= 16 cycles | 14 | testbench `+test=latency` |
 | Sustained verdicts, update every 4 cycles | 100% | 100%, latency 14 | testbench `+test=workload` |
 | One-macro case (stated exception) | 89% | 89.4% | testbench `+test=one_macro` |
-| SLVT share | <= 28% of cells | 0% at both levels | 2026-12-21-top-backend |
+| SLVT share | <= 28% of cells | 0% at both levels | 2026-12-21-make-signoff |
 | Bank utilization at the start | 54% | 54.0% at the floorplan, 65.3% routed | 2026-12-21-bank-first-placement, 2026-12-21-bank-backend |
 | Plain channels | <= 12 um | 2.16 um between bank macros | 2026-12-21-bank-first-placement |
-| Static IR, bank (its share) | <= 1% | 0.61% at 36.3 mW | 2026-12-21-bank-signoff |
-| Static IR, top (its share) | <= 2% | **2.77% VDD, 3.34% VSS** with the banks' power applied (open) | 2026-12-21-top-signoff |
-| VDDA drop, SS and FF | <= 2% | 0.79% and 0.53% (sign-off 0.25%) | 2026-12-21-top-backend, 2026-12-21-top-signoff |
-| PLL pin timing (100 ps setup, 50 ps hold to the ring clock) | met | worst hold slack 82.6 ps SS, 15.0 ps FF | 2026-12-21-top-backend |
-| PLL keep-out | no cell or signal wire | none | 2026-12-21-top-backend |
-| PLL output buffer | one buffer within 20 um | one BUFx4 at 6.5 um | 2026-12-21-top-backend |
+| Static IR, bank (its share) | <= 1% | 0.61% at 36.3 mW | 2026-12-21-make-signoff |
+| Static IR, top (its share, banks' power applied) | <= 2% | 1.38% VDD, 0.96% VSS | 2026-12-21-make-signoff, 2026-12-21-top-grid |
+| VDDA drop, SS and FF | <= 2% | 0.79% and 0.53% (sign-off 0.25%) | 2026-12-21-make-signoff |
+| PLL pin timing (100 ps setup, 50 ps hold to the ring clock) | met | worst hold slack 85.7 ps SS, 17.2 ps FF | 2026-12-21-make-signoff |
+| PLL keep-out | no cell or signal wire | none | 2026-12-21-make-signoff |
+| PLL output buffer | one buffer within 20 um | one BUFx4 at 6.5 um | 2026-12-21-make-signoff |
+| Power, top-level workload, SS | none | 195.6 mW whole design, 36.3 mW a bank | 2026-12-21-make-signoff |
 | Bank cells (synthesis) | about 24,000 | 24,278 at QUEUE_DEPTH 29 | doc/specification.rst |
 | Top's own cells (synthesis) | about 14,000 | 16,236 | 2026-12-21-top-first-placement |
-| Cells as placed, whole design | about 110,000 | 142,243 (25,891 top, 4 x 29,088 banks) | 2026-12-21-top-reset-mux, 2026-12-21-bank-backend |
-| Outline | about 1.4:1, notch 35% x 20% | 267.84 x 375.03 um, notch 93.74 x 75.06 um | 2026-12-21-top-backend |
-| Bank DRC and LVS | clean | 0 DRC, LVS pass | 2026-12-21-bank-signoff |
-| Top DRC and LVS | clean | LVS passes, DRC passes | 2026-12-21-top-signoff |
-| Mutants, top | 26 of 30, 14 of 20 control | passes (27 of 30, 16 of 20) | 2026-12-21-top-signoff |
-| Mutants, bank | 26 of 30, 14 of 20 control | 25 of 30, 17 of 20 | doc/verification.rst |
-| Coverage, lines and branches | 90% | passes at both levels | sign-off coverage check |
+| Cells as placed, whole design | about 110,000 | 142,133 (25,781 top, 4 x 29,088 banks) | 2026-12-21-make-signoff |
+| Outline | about 1.4:1, notch 35% x 20% | 267.84 x 375.03 um, notch 93.74 x 75.06 um | 2026-12-21-make-signoff |
+| Bank DRC and LVS | clean | DRC and LVS pass | 2026-12-21-make-signoff |
+| Top DRC and LVS | clean | DRC and LVS pass | 2026-12-21-make-signoff |
+| Mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | 2026-12-21-make-signoff |
+| Mutants, bank | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 | 2026-12-21-make-signoff |
+| Coverage, lines and branches | 90% | 99.5% and 98.8% at the top | 2026-12-21-make-signoff |
 
 The placed cell count is above the estimate because timing repair, port
 buffers and hold buffers add about 20% to each bank's synthesized 24,278
@@ -112,7 +111,8 @@ your own outside the checkout (for example under `/var/cache`).
 | `make rlp_bank-place` | the bank through synthesis, floorplan, scan and placement |
 | `make rlp_bank-gds rlp_bank-views` | the bank to GDS, its abstract and its Liberty at SS, TT and FF |
 | `make ingham_rlp-gds` | the top level to GDS on the bank's views |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` at each level and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` at each level and the project's own checks (`SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`, `SIGNOFF_JOBS` sets sign-off's parallel runs) |
+| `make layout-picture` | draws `doc/layout.png` from the top's GDS |
 | `make model` | the two Murphi models (outside CI) |
 
 The landing checks (`scripts/ci.sh`) are: `signoff run --only
