@@ -105,3 +105,8 @@ max = 16
 [[goal]]
 figure = "bench_workload_latency_max_cycles"
 max = 16
+
+# Outline at RTL freeze: 267.84 x 375.03 um bounding box, notched 35% x 20%
+[[goal]]
+figure = "die_area_um2"
+max = 100500

@@ -33,3 +33,8 @@ top_supply_layer = "M6"
 corner = "SS"
 macro_mw.fakeregfile_128x64 = 3.0
 macro_mw.fakeram7_256x32 = 2.0
+
+# Outline at RTL freeze: 63.72 x 135.54 um at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8650
