@@ -177,10 +177,11 @@ signoff:
 	exit $$status
 
 # Picture of the top's layout for the README
-# M1 to M7 only, because the M8 straps would hide the floorplan.
+# Faint M2 and M3 under the outlines of the banks, the map macros, the PLL
+# with its keep-out and the notch, all taken from the DEF.
 PYTHON_EXE ?= python3
 layout-picture:
-	$(PYTHON_EXE) scripts/draw_layout.py $(TOP)/final.gds doc/layout.png --layers 19/0,20/0,30/0,40/0,50/0,60/0,70/0
+	$(PYTHON_EXE) scripts/draw_layout.py $(TOP)/final.gds doc/layout.png --def $(TOP)/final.def --lef $(TOP_LEFS) --layers 20/0,30/0
 
 -include flow/ingham_rlp/ingham_rlp.mk
 -include model/model.mk
