@@ -185,3 +185,4 @@ layout-picture:
 
 -include flow/ingham_rlp/ingham_rlp.mk
 -include model/model.mk
+include flow/handoff.mk

@@ -6,47 +6,244 @@ clock PLL, in ASAP7 at 1.25 GHz. It is delivered as the top level
 ``ingham_rlp`` with four hardened ``rlp_bank`` instances inside, and it sits
 against the transmit scheduler at its notched south-east corner. The port
 behaviour is specified in :doc:`interface`, and the block's structure in
-:doc:`specification`. Figures that need a layout are marked "to be filled
-from the first routed run".
+:doc:`specification`.
+
+The layout figures below are printed by ``make integration-figures`` from the
+routed top's DEF, both final netlists and the top's bump list, unless a
+figure names another source. All coordinates are in microns from the die's
+lower-left corner, with the block in its own orientation.
+
+Outline
+-------
+
+The outline is frozen. The die is the rectilinear polygon (0, 0), (0, 375.03),
+(267.84, 375.03), (267.84, 75.06), (174.096, 75.06), (174.096, 0), so the
+notch at the south-east corner is the rectangle (174.096, 0) to
+(267.84, 75.06). Place the transmit scheduler in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - Level
+     - Bounding box
+     - Box area
+     - Locked limit on the box
+   * - ``ingham_rlp``
+     - 267.84 x 375.03 um
+     - 100,448.04 um2
+     - 100,500 um2
+   * - ``rlp_bank``
+     - 63.72 x 135.54 um
+     - 8,636.61 um2
+     - 8,650 um2
+
+The notch is 93.744 x 75.06 um (7,036.42 um2), so the die itself covers
+93,411.61 um2.
+
+The four banks stand north of the notch in two columns. In the top's DEF the
+west column is placed ``N`` (R0) and the east column ``FN`` (MY), and the
+top's GDS holds two plain and two mirrored references of the bank's own
+stream (KLayout reports ``r0`` and ``m90``) at the same places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 24 26
+
+   * - Instance
+     - Origin
+     - DEF orientation
+     - Corner of the block
+   * - ``u_bank0``
+     - (1.08, 101.52)
+     - N (R0)
+     - south-west
+   * - ``u_bank1``
+     - (1.08, 237.6)
+     - N (R0)
+     - north-west
+   * - ``u_bank2``
+     - (203.04, 101.52)
+     - FN (MY)
+     - south-east
+   * - ``u_bank3``
+     - (203.04, 237.6)
+     - FN (MY)
+     - north-east
+
+The PLL (``u_pll``, 30 x 30 um) is placed at (119.016, 8.64) in R0.
 
 Pins
 ----
 
-.. list-table::
+Every signal pin is a 0.024 um wide shape that reaches 0.24 um into the
+block. Pins on the west edge and on the notch's east-facing edge are on M4,
+and pins on the south edge and on the notch's south-facing edge are on M5.
+A position is the centre of the pin along its edge (y on a vertical edge, x on
+a horizontal one), and for a bus it runs from bit 0 to the top bit.
+
+.. list-table:: Scheduler
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 24 30 18 8 12
 
-   * - Group
-     - Pins
+   * - Pins
      - Edge
-   * - scheduler
-     - ``query_*``, ``verdict_*``, ``core_clk_out``
-     - the two notch edges, near the notch's inner corner
-   * - congestion control
-     - ``event_*``
-     - west edge, within the foot
-   * - register ring
-     - ``ring_in_*``, ``ring_out_*``
-     - south edge
-   * - clocks and resets
-     - ``ref_clk``, ``ring_clk``, ``test_clk``, ``core_rst_n``,
-       ``ring_rst_n``
-     - south edge
-   * - test
-     - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - south edge
-   * - PLL supply
-     - ``VDDA``, ``VSSA``
-     - two bumps next to the PLL, on M9 and M8
-   * - digital supply
-     - ``VDD``, ``VSS``
-     - bump array, on M9 and M8
+     - Along the edge
+     - Layer
+     - Pitch
+   * - ``query_tag[8:0]``
+     - notch, east-facing, x = 174.096
+     - 56.844 to 52.236
+     - M4
+     - 0.576
+   * - ``query_qp[12:0]``
+     - notch, east-facing, x = 174.096
+     - 64.332 to 57.42
+     - M4
+     - 0.576
+   * - ``query_length[13:0]``
+     - notch, east-facing, x = 174.096
+     - 72.396 to 64.908
+     - M4
+     - 0.576
+   * - ``query_valid``, ``query_ready``
+     - notch, east-facing, x = 174.096
+     - 72.972, 73.548
+     - M4
+     - 0.576
+   * - ``core_clk_out``
+     - notch, south-facing, y = 75.06
+     - 175.596
+     - M5
+     -
+   * - ``verdict_ready``, ``verdict_valid``, ``verdict_eligible``
+     - notch, south-facing, y = 75.06
+     - 176.172, 176.748, 177.324
+     - M5
+     - 0.576
+   * - ``verdict_retry[15:0]``
+     - notch, south-facing, y = 75.06
+     - 177.9 to 186.54
+     - M5
+     - 0.576
+   * - ``verdict_tag[8:0]``
+     - notch, south-facing, y = 75.06
+     - 187.116 to 191.724
+     - M5
+     - 0.576
 
-Signal pins are on the layers the top routes (M1 to M7). Their coordinates
-and layers are to be filled from the first routed run and are given by the
-top's LEF. The outline is a rectangle of about 270 x 378 um with a notch of
-about 94.5 x 75.6 um. The frozen outline is to be filled from the first routed
-run.
+.. list-table:: Congestion control
+   :header-rows: 1
+   :widths: 24 30 18 8 12
+
+   * - Pins
+     - Edge
+     - Along the edge
+     - Layer
+     - Pitch
+   * - ``event_ready``, ``event_valid``
+     - west, x = 0
+     - 40.956, 41.532
+     - M4
+     - 0.576
+   * - ``event_qp[12:0]``
+     - west, x = 0
+     - 42.108 to 49.02
+     - M4
+     - 0.576
+   * - ``event_rate[18:0]``
+     - west, x = 0
+     - 49.596 to 59.964
+     - M4
+     - 0.576
+
+.. list-table:: Register ring
+   :header-rows: 1
+   :widths: 24 30 18 8 12
+
+   * - Pins
+     - Edge
+     - Along the edge
+     - Layer
+     - Pitch
+   * - ``ring_in_data[7:0]``
+     - south, y = 0
+     - 91.74 to 97.788
+     - M5
+     - 0.864
+   * - ``ring_in_ready``, ``ring_in_valid``
+     - south, y = 0
+     - 98.652, 99.516
+     - M5
+     - 0.864
+   * - ``ring_out_data[7:0]``
+     - south, y = 0
+     - 100.38 to 106.428
+     - M5
+     - 0.864
+   * - ``ring_out_ready``, ``ring_out_valid``
+     - south, y = 0
+     - 107.292, 108.156
+     - M5
+     - 0.864
+
+.. list-table:: Clocks and resets
+   :header-rows: 1
+   :widths: 24 30 18 8 12
+
+   * - Pins
+     - Edge
+     - Along the edge
+     - Layer
+     - Pitch
+   * - ``core_rst_n``, ``ring_clk``, ``ring_rst_n``
+     - south, y = 0
+     - 86.556, 87.42, 88.284
+     - M5
+     - 0.864
+   * - ``test_clk``
+     - south, y = 0
+     - 90.012
+     - M5
+     -
+   * - ``ref_clk``
+     - south, y = 0, under the PLL's input
+     - 134.028
+     - M5
+     -
+
+.. list-table:: Test
+   :header-rows: 1
+   :widths: 24 30 18 8 12
+
+   * - Pins
+     - Edge
+     - Along the edge
+     - Layer
+     - Pitch
+   * - ``scan_in[15:0]``
+     - south, y = 0
+     - 58.908 to 71.868
+     - M5
+     - 0.864
+   * - ``scan_out[15:0]``
+     - south, y = 0
+     - 72.732 to 85.692
+     - M5
+     - 0.864
+   * - ``scan_en``
+     - south, y = 0
+     - 89.148
+     - M5
+     -
+   * - ``test_mode``
+     - south, y = 0
+     - 90.876
+     - M5
+     -
+
+The supply pins are described under `Power`_. The top's LEF gives the same
+shapes.
 
 Clocks
 ------
@@ -98,7 +295,9 @@ FF      240.9 ps             225.8 to 255.8 ps   30.5 ps          30.8 ps
 
 The edge ranges span the early and late derates. The mean counts the top's
 3,674 registers and leaves out the banks', as the port budgets do. In test
-mode ``core_clk_out`` carries ``test_clk``.
+mode ``core_clk_out`` carries ``test_clk``. The clock tree also drives the
+map macros' clock pins, whose views exist at the typical corner only, so
+these arrivals are estimates.
 
 Port budgets
 ------------
@@ -138,18 +337,240 @@ BUFx2_ASAP7_75t_L driver and a 4 fF load.
 With the 0.8 ns period, a verdict is therefore valid at the pin at most
 480 ps after the edge, and a query must arrive at most 320 ps after it.
 
+Bank partition budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every ``rlp_bank`` port is registered inside the partition, and the top
+launches and captures each one at a repeater register in the spine. The top
+takes 55% of the period and the bank the rest. Both ends count from
+registers, at the mean clock arrival at the bank's registers, so the same
+budgets hold for the R0 and the MY banks. The constraints are
+``rlp_bank.func.budgets.sdc`` and ``rlp_bank.shift.budgets.sdc`` of the
+hand-off set, which ``make handoff`` takes from the bank's own mode
+constraints: the units, the clock, the drive and load at the partition edge
+and the port delays, without the case analysis and the derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 26 26
+
+   * - Ports
+     - Direction
+     - func, clk_core at 800 ps
+     - shift, clk_test at 10 ns
+   * - ``qry_*``, ``ctl_*``, ``tick*``, ``rst_n``
+     - in
+     - 0 to 440 ps
+     - 0 to 5.5 ns
+   * - ``qry_*``, ``ctl_*``, ``vrd_*``, ``clm_*``
+     - out
+     - 0 to 440 ps
+     - 0 to 5.5 ns
+   * - ``scan_in[3:0]``
+     - in
+     - 0 to 440 ps
+     - 0 to 5.5 ns
+   * - ``scan_out[3:0]``
+     - out
+     - 0 to 440 ps
+     - 0 to 5.5 ns
+
+Each bank port is driven by a BUFx2_ASAP7_75t_L and loaded with 4 fF.
+``test_mode`` and ``scan_en`` have no budget, because each mode holds them by
+case analysis. The bank's own path thus has 800 - 440 = 360 ps less the 24 ps
+setup uncertainty. Both the mode constraints and the budget files source the
+sign-off command's SDC helper for ``at_mean_arrival``, so they can be read
+only where that command is installed.
+
 Power
 -----
 
+Supply pins and straps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The digital supply pins ``VDD`` and ``VSS`` are the block's M9 straps. Your
+chip grid must meet them from above. M8 carries the block's own horizontal
+straps below them, and M1 to M7 stay inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 14 10 28 10 20
+
+   * - Layer
+     - Net
+     - Direction
+     - Width
+     - Centres
+     - Pitch
+     - Extent
+   * - M9
+     - VDD
+     - vertical
+     - 1.6 um
+     - x = 13.32 to 250.92 (12 straps)
+     - 21.6 um
+     - y = 1.071 to 373.959
+   * - M9
+     - VSS
+     - vertical
+     - 1.6 um
+     - x = 16.92 to 254.52 (12 straps)
+     - 21.6 um
+     - y = 1.071 to 373.959
+   * - M8
+     - VDD
+     - horizontal
+     - 1.6 um
+     - y = 2.595 to 369.795 (69 straps)
+     - 5.4 um
+     - x = 2.808 to 262.552
+   * - M8
+     - VSS
+     - horizontal
+     - 1.6 um
+     - y = 5.295 to 372.495 (69 straps)
+     - 5.4 um
+     - x = 4.152 to 263.896
+
+Each VSS strap lies 3.6 um east of its VDD strap on M9, and 2.7 um north of
+it on M8. Measured from the core's corner at (1.08, 1.08), the first VDD strap
+is offset by 12.24 um on M9 and by 1.515 um on M8. The extents are those of
+the longest straps. The eight M9 straps over the notch (x = 186.12 and east)
+start at y = 76.06. The VDD straps at x = 121.32 and 142.92 and the VSS straps
+at x = 124.92 and 146.52 start at y = 45.64, north of the PLL keep-out, and a
+short VSS piece at x = 124.92 covers y = 1.071 to 1.64 south of it. The M8
+straps stop at the notch. South of y = 46 they also stop west of the PLL
+keep-out, at x = 111.352 (VDD) and 104.12 (VSS), apart from a short piece
+under the M9 strap at x = 164.52 (VDD) or 168.12 (VSS).
+
+Bumps
+~~~~~
+
+The block's drop analysis feeds the digital rails from bumps 16 um across,
+each touching its strap at three points 6.4 um apart. On every M9 strap of
+VDD they are centred at y = 21.6, 64.8, 108, 151.2, 194.4, 237.6, 280.8 and
+324, with a last one at 367.2 that touches at two points. On every M9 strap
+of VSS they are centred at y = 43.2, 86.4, 129.6, 172.8, 216, 259.2, 302.4
+and 345.6. A bump is left out where its strap stops short. These are the
+positions from the top's floorplan (``bumps.toml``) that sign-off used, and
+your bumps must stand no farther from the block's straps for the drop figures
+below to hold.
+
 ``VDDA`` and ``VSSA`` feed only the PLL. They come at core voltage from two
-dedicated bumps next to the PLL, separate from the digital grid, and the PLL
-draws 4 mW. The static IR limit on ``VDDA`` is 2% (12.6 mV at 0.63 V), which
-allows about 2 ohm on each rail from bump to pin. The bump positions are to
-be filled from the first routed run.
+dedicated bumps over the PLL keep-out, separate from the digital grid, each
+on its own M9 strap that joins the PLL's M8 bar. The PLL draws 4 mW. The
+static IR limit on ``VDDA`` is 2% (12.6 mV at 0.63 V), which allows about
+2 ohm on each rail from bump to pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Pin
+     - Pin shape on M9
+     - Strap on M9, 3.2 um wide at x = 134.016
+     - Sign-off source points
+   * - ``VDDA``
+     - (132.416, 40.44) to (135.616, 43.64)
+     - y = 32.64 to 43.64
+     - (134.016, 35.64), (134.016, 42.04)
+   * - ``VSSA``
+     - (132.416, 3.64) to (135.616, 6.84)
+     - y = 3.64 to 14.64
+     - (134.016, 5.24), (134.016, 11.64)
+
+Power at the sustained workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from the top's sign-off report of the ``make signoff``
+run described in the run record "make signoff from a clean checkout", which
+read the same top DEF as the layout handed off. The power check ran the bench's
+sustained workload (``test=workload``, 10,556 ns) in the functional mode at
+SS. Each bank counts with 36.34 mW from the bank's own sign-off run. The
+SRAM macros' power is only what their typical-only Liberty states, and the
+PLL's is what its view states, so every figure here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Power
+   * - whole block
+     - 195.6 mW
+   * - macros: the four banks, the four 2048x39 map macros and the PLL
+     - 187.3 mW
+   * - the top's own cells (clock 2.5, sequential 4.8, combinational 0.9)
+     - 8.3 mW
 
 The digital rails are limited to 3% static IR drop, 1% in a bank and 2% in
-the top. The block's power at the sustained workload is to be filled from the
-first routed run.
+the top. The same run's static drops in the top, with ideal supplies at the
+bump points above, are also estimates for the same reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Rail
+     - Drop
+     - Limit
+     - Worst place
+   * - ``VDD``
+     - 1.38% (8.72 mV)
+     - 2%
+     - in ``u_bank2``
+   * - ``VSS``
+     - 0.96% (6.02 mV)
+     - 2%
+     - in ``u_bank1``
+   * - ``VDDA``
+     - 0.25% (1.60 mV)
+     - 2%
+     - at ``u_pll``
+   * - ``VSSA``
+     - 0.26% (1.61 mV)
+     - 2%
+     - at ``u_pll``
+
+Keep-outs and blockages
+-----------------------
+
+The block's abstract obstructs every layer over the die, up to M9 and Pad, so
+you cannot route over the block. The notch is left free on every layer. The
+supply pins on M9 lie within the obstruction, as usual for a hard block.
+
+Inside the block the PLL is kept clear of other cells and wires. None of
+these shapes is in the abstract, and they matter to you only at the PLL's
+own bumps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - What
+     - Rectangle
+     - Blocked
+   * - PLL keep-out, 6 um around the PLL
+     - (113.016, 2.64) to (155.016, 44.64)
+     - placement, and the digital M8 and M9 straps
+   * - PLL body, 0.3 um inside its edge
+     - (119.316, 8.94) to (148.716, 38.34)
+     - M1 to M7
+   * - keep-out ring around the PLL
+     - the rest of the keep-out, less the three lanes
+     - M1 to M7
+   * - west pin lane
+     - (113.016, 17.72) to (119.016, 25.504)
+     - M1, M3, M5, M7
+   * - south pin lane
+     - (133.016, 2.64) to (135.04, 8.64)
+     - M1, M2, M4, M6
+   * - north pin lane
+     - (133.016, 38.64) to (135.04, 44.64)
+     - M1, M2, M4, M6
+
+A lane is blocked only across its pins' direction, so a wire can run
+straight into a PLL pin but no other net can cross the lane.
 
 Reset sequencing
 ----------------
@@ -189,7 +610,7 @@ Scan access
    * - capture
      - ``test_mode`` = 1, ``scan_en`` = 0
    * - chain length
-     - to be filled from the first routed run
+     - 1,650 to 1,652 flops
 
 In test mode the reset pins act on the registers directly, so hold
 ``core_rst_n`` and ``ring_rst_n`` high while you shift. ``ref_clk`` is not
@@ -197,43 +618,171 @@ needed. Change ``test_mode`` only while both resets are asserted, and after a
 scan test assert both resets before returning to functional mode, because
 PLL_CTRL then holds shifted data.
 
-Hand-off views
---------------
-
-``make rlp_bank-views`` and ``make ingham_rlp-views`` build the views of each
-level into ``build/rlp_bank/views/`` and ``build/ingham_rlp/views/``. The
-PLL's views are kept in the repository.
+Each chain enters at its scan input, runs through its bank's chain and then
+through a segment of the top's registers to its scan output. The lengths were
+counted by tracing the scan connections through both final netlists. Shift at
+least 1,652 cycles to load every chain. The scan flops have an inverted
+output only, so a chain inverts when it passes an odd number of inversions.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 52 26
+   :widths: 16 28 14 14 14 14
 
-   * - View
+   * - Chains
+     - Bank part
+     - Bank flops
+     - Top flops
+     - Length
+     - Inverts
+   * - 0, 4, 8, 12
+     - chain 0 of bank 0, 1, 2, 3
+     - 1,403
+     - 247
+     - 1,650
+     - no
+   * - 1, 5, 9, 13
+     - chain 1 of bank 0, 1, 2, 3
+     - 1,404
+     - 248
+     - 1,652
+     - no
+   * - 2, 6, 10
+     - chain 2 of bank 0, 1, 2
+     - 1,404
+     - 247
+     - 1,651
+     - yes
+   * - 14
+     - chain 2 of bank 3
+     - 1,404
+     - 248
+     - 1,652
+     - no
+   * - 3, 7, 11, 15
+     - chain 3 of bank 0, 1, 2, 3
+     - 1,404
+     - 248
+     - 1,652
+     - no
+
+Every chain is shortest at 1,650 flops (chains 0, 4, 8 and 12) and longest at
+1,652 (chains 1, 3, 5, 7, 9, 11, 13, 14 and 15).
+
+Hand-off views
+--------------
+
+``make handoff`` builds the whole hand-off set into ``build/handoff/`` from
+the committed sources. It brings the bank and then the top up to date,
+writes the views that are missing, copies them into the set and lists every
+file in a manifest as its last step. The steps it calls can also be run
+alone, as the table shows. ``make ingham_rlp-views`` is not one of them,
+because it only provides the bank abstract on which the top is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 36 26
+
+   * - File under ``build/handoff/``
      - Contents
-     - Levels
-   * - GDS
-     - the layout, the top with its four bank instances merged
-     - rlp_bank, ingham_rlp
-   * - LEF
-     - the abstract, with pins, obstructions and supply pins
-     - rlp_bank, ingham_rlp
-   * - Liberty
-     - a timing model at SS, TT and FF
-     - rlp_bank, ingham_rlp
-   * - netlist
-     - the final Verilog netlist
-     - rlp_bank, ingham_rlp
-   * - SPEF
-     - extracted parasitics at each corner
-     - rlp_bank, ingham_rlp
-   * - SDC
-     - ``constraints/LEVEL.func.sdc`` and ``constraints/LEVEL.shift.sdc``
-     - rlp_bank, ingham_rlp
-   * - rlp_pll
-     - ``views/rlp_pll.lef``, ``views/rlp_pll_ss.lib``,
-       ``views/rlp_pll_tt.lib``, ``views/rlp_pll_ff.lib`` and the model
-       ``models/rlp_pll.sv``
-     - PLL
+     - Made by
+   * - ``rlp_bank/rlp_bank.gds``
+     - the bank's layout
+     - ``make rlp_bank-gds``
+   * - ``rlp_bank/rlp_bank.lef``
+     - the bank's abstract, with signal pins on M4, supply pins on M6, and
+       M1 to M6 obstructed
+     - ``make rlp_bank-views``, in the SS session
+   * - ``rlp_bank/rlp_bank_ss.lib``, ``rlp_bank_tt.lib``, ``rlp_bank_ff.lib``
+     - the bank's timing model at SS, TT and FF, each written in a session of
+       its own
+     - ``make rlp_bank-views``
+   * - ``rlp_bank/rlp_bank.v``
+     - the bank's final netlist, without fill and tap cells
+     - ``make rlp_bank-finish``
+   * - ``rlp_bank/rlp_bank_ss.spef``, ``rlp_bank_tt.spef``,
+       ``rlp_bank_ff.spef``
+     - the bank's parasitics for each corner, each extracted in a session of
+       its own
+     - ``make rlp_bank-parasitics``
+   * - ``rlp_bank/rlp_bank.func.sdc``, ``rlp_bank.shift.sdc``
+     - the bank's constraints of each mode
+     - copied from ``constraints/``
+   * - ``rlp_bank/rlp_bank.func.budgets.sdc``,
+       ``rlp_bank.shift.budgets.sdc``
+     - the bank's port budgets of each mode (see `Bank partition budgets`_)
+     - ``make handoff``, from the bank's mode constraints
+   * - ``ingham_rlp/ingham_rlp.gds``
+     - the top's layout with the four banks' streams merged, two in R0 and
+       two in MY
+     - ``make ingham_rlp-gds``
+   * - ``ingham_rlp/ingham_rlp.lef``
+     - the top's abstract, with the signal pins, the supply pins on M9, and
+       every layer obstructed apart from the notch
+     - ``make ingham_rlp-handoff``, in the SS session
+   * - ``ingham_rlp/ingham_rlp_ss.lib``, ``ingham_rlp_tt.lib``,
+       ``ingham_rlp_ff.lib``
+     - the top's timing model at SS, TT and FF, each written in a session of
+       its own
+     - ``make ingham_rlp-handoff``
+   * - ``ingham_rlp/ingham_rlp.v``
+     - the top's final netlist, without fill and tap cells
+     - ``make ingham_rlp-finish``
+   * - ``ingham_rlp/ingham_rlp_ss.spef``, ``ingham_rlp_tt.spef``,
+       ``ingham_rlp_ff.spef``
+     - the top's parasitics for each corner, each extracted in a session of
+       its own
+     - ``make ingham_rlp-parasitics``
+   * - ``ingham_rlp/ingham_rlp.func.sdc``, ``ingham_rlp.shift.sdc``
+     - the top's constraints of each mode
+     - copied from ``constraints/``
+   * - ``rlp_pll/rlp_pll.lef``
+     - the PLL's abstract
+     - copied from ``views/``
+   * - ``rlp_pll/rlp_pll_ss.lib``, ``rlp_pll_tt.lib``, ``rlp_pll_ff.lib``
+     - the PLL's timing model at SS, TT and FF
+     - copied from ``views/``
+   * - ``rlp_pll/rlp_pll.sv``
+     - the PLL's behavioural model
+     - copied from ``models/``
+   * - ``MANIFEST``
+     - the checksum (sha256), the size in bytes and the path of every other
+       file of the set
+     - ``make handoff``, last
+
+The kit has one extraction rule set for every corner, so the three SPEF
+files of a level carry the same parasitics and the corners differ only in the
+cells' Liberty. In the set as built, the three files of each level
+held the same total capacitance on every net (22.695 pF on 30,008 nets in the
+bank, 42.434 pF on 26,313 nets in the top). They are not identical byte for
+byte, because the extraction numbers the nodes of a few nets differently from
+one run to the next and rounds a few resistances differently in the last
+digit.
+
+The sessions that write the timing models also time each level at their
+corner. In the set as built they gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Level
+     - Corner
+     - Worst setup slack
+     - Worst hold slack
+   * - ``rlp_bank``
+     - SS, TT, FF
+     - 8.3, 159.4, 202.1 ps
+     - 19.8, 8.5, 3.8 ps
+   * - ``ingham_rlp``
+     - SS, TT, FF
+     - 9.6, 14.3, 30.5 ps
+     - 3.3, 13.9, 6.0 ps
 
 The fakeram and fakeregfile macros inside have typical views only, so the
-block's Liberty models rest on them and their timing is an estimate.
+Liberty models of both levels and these slacks rest on them, and their timing
+is an estimate. Note that the top's Liberty model carries timing arcs only
+for the ports of the ring domain (``ring_in_*``, ``ring_out_*``,
+``ring_rst_n`` and ``core_rst_n``). clk_core starts at the PLL inside the
+block, which the model cannot express, so it has no arc for the scheduler and
+congestion-control ports. Time those against ``core_clk_out`` with the port
+budgets above, or flat with the final netlists and parasitics.
