@@ -162,10 +162,18 @@ Events are processed in acceptance order as seen by the map. Events on the
 same map word (QPs ``2n`` and ``2n+1``) never lose each other's entry. An
 event on a QP whose own claim is still in flight waits at the head of the
 event queue until the claim's result is written, so back-to-back events on one
-QP keep their order. A map write also updates the word held by an event that
-has already read the map, so such an event never decodes a stale entry. The events behind it wait too, so a claim burst is
+QP keep their order. The events behind it wait too, so a claim burst is
 accepted at one event per 4 cycles only when no QP gets a second event within
 a claim's round trip (about 12 cycles).
+
+A map write also updates the word held by an event that has already read the
+map, so such an event never decodes a stale entry. The order of two events is
+never free, however closely they follow each other, and an event never misses
+the claim result or release of an earlier event on its map word. For example,
+if you send a claim on QP ``2n``, two rate updates on ``2n`` and a claim on
+``2n+1`` back to back, both QPs are mapped afterwards: CLAIMS rises by 2, the
+free counts fall by 2 in total, a query on either QP sees its limiter, and a
+later release of each counts in RELEASES.
 
 Where requests meet
 -------------------
@@ -185,7 +193,8 @@ query and event on one QP             order is free when they are accepted withi
                                       earlier one takes effect first. An event that
                                       waited in the event queue widens the window by
                                       its wait
-events on the two QPs of a map word   both take effect, in acceptance order
+events on the two QPs of a map word   both take effect, in acceptance order,
+                                      however closely they follow each other
 claim while queries are in flight     queries accepted before the map write see the
                                       QP unmapped (eligible)
 release against queries in flight     such queries are eligible, no debit

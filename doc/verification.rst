@@ -75,7 +75,12 @@ Plusargs                   What it checks                                       
                            claimed QP is queried afterwards.
 ``+test=back_to_back``     Tick phase calibration, the directed case
                            ``tests/cases/back_to_back.hex``, and random lengths
-                           at one query per cycle on one limiter.
+                           at one query per cycle on one limiter. Last, six
+                           rounds of a claim on one QP of a map word, two rate
+                           updates on that QP and a claim on the other, back
+                           to back behind 0 to 5 other claims. A query on
+                           each QP for more than its tokens must find it
+                           mapped, and the releases of both must count.
 ``+test=one_macro``        Queries on 16 limiters of one bank with updates on 16  ``one_macro_verdict_pct``
                            others of the same bank. At least 80% must pass.
                            Then 1,500 cycles of queries on one QP of each bank
@@ -216,9 +221,13 @@ Each takes 6 to 22 minutes on three cores. To repeat one mutant, run the
 top-level bench at ``dut.u_bank0`` together with ``rlp_bank_tb``.
 
 The counts below come from the runs before and after the tests of this
-section were added. The top-level figures are from the earlier round, in
-which the bank level did not build yet because its list of bank bench files
-lacked ``tb/rlp_tb_pkg.sv``. The bank figures come from
+section were added. The top-level Before figures are from the earlier round,
+in which the bank level did not build yet because its list of bank bench
+files lacked ``tb/rlp_tb_pkg.sv``. The top-level After figures come from
+``signoff run signoff/ingham_rlp.toml --only bench,coverage,mutants`` on
+2026-12-21, after the claims behind updates were added to
+``+test=back_to_back``. The mutant check just before that addition gave 27 of
+30 and 16 of 20. The bank figures come from
 ``signoff run signoff/rlp_bank.toml --only mutants`` on 2026-12-21, before and
 after ``+test=refresh_follow`` and ``+test=stale`` were added to the bank
 bench.
@@ -227,7 +236,7 @@ bench.
 Level       Draw     Before       After        Required
 ==========  =======  ===========  ===========  ========
 ingham_rlp  all      24 of 30     27 of 30     26
-ingham_rlp  control  16 of 20     16 of 20     14
+ingham_rlp  control  16 of 20     17 of 20     14
 rlp_bank    all      25 of 30     26 of 30     26
 rlp_bank    control  17 of 20     20 of 20     14
 ==========  =======  ===========  ===========  ========
@@ -266,6 +275,20 @@ These tests were added for survivors:
   queries on a released limiter lends its read to the refresh check of a
   limiter that holds the stale generation. The burst catches a borrowing
   query that trusts the lent word.
+* The claims behind updates of ``+test=back_to_back`` catch top mutant 97,
+  which lets slot 4 of the event unit's in-flight table free while an event
+  in its map lookup hits that slot. The slot can free in that cycle only when
+  the event ahead hit it, left it unchanged and decoded in the cycle before.
+  A full table with an event waiting for a slot never shows the fault,
+  because that event holds decode. The run therefore sends a claim on QP
+  ``2n``, two rate updates on ``2n`` that wait for its result, and a claim
+  on ``2n+1``. With the slot freed, the result of the second claim is lost,
+  so ``2n+1`` stays unmapped and its query comes back eligible. The claims
+  ahead of the word place it in slots 0 to 5 in turn, one round each. Before
+  the rounds were added the mutant passed every run. With them,
+  ``+test=back_to_back`` fails in the fifth round, where the query of QP 7209
+  comes back eligible with retry 0 and the scoreboard expects a retry of
+  4,837 to 5,141 ticks.
 
 The survivors of both levels are listed below.
 
@@ -287,11 +310,6 @@ top      14       bit 5 of the tick copy of bank 3    A bank uses its tick only 
                                                       32 ticks shows only near the refresh threshold,
                                                       after about 2^16 idle ticks (over a million core
                                                       cycles), which is too long for a sign-off run.
-top      97       event unit frees a slot while an    Wrong only when all eight slots are full, the event
-                  event is in its map lookup          in decode waits for a slot, and the event in lookup
-                                                      hits the slot that frees in that very cycle. The
-                                                      claim groups fill the table but miss that cycle.
-                                                      This one is reachable and not yet covered.
 top      103      core reset synchronizer releases    The interface does not fix the delay from the
                   one edge early                      release of ``core_rst_n`` to the first tick. The
                                                       scoreboard keeps 16 tick phases for that reason.

@@ -1404,6 +1404,75 @@ module ingham_rlp_tb;
     check_registers("at the end");
   endtask
 
+  // Claim both QPs of a map word behind two updates on the first
+  // The updates wait for the first claim's result. The second claim then
+  // reads the map in the cycle after the last update has decoded, when the
+  // word's slot in the event unit's in-flight table is already written back.
+  // That slot must stay allocated until the second claim has decoded, or the
+  // second claim's result is lost. The claims ahead of the word put it in
+  // each of the first six slots in turn.
+  task automatic claims_behind_updates();
+    int words[$];
+    for (int round = 0; round < 6; round++) begin
+      event_item_t items[$];
+      event_item_t item;
+      int word_qp;
+      item.window = 0;
+      for (int k = 0; k < round; k++) begin
+        item.qp = 7300 + 16 * round + 2 * k;
+        item.rate = 600 + 10 * k;
+        items.push_back(item);
+      end
+      word_qp = 7200 + 2 * round;
+      words.push_back(word_qp);
+      item.qp = word_qp;
+      item.rate = 20 + round;
+      items.push_back(item);
+      item.rate = 30 + round;
+      items.push_back(item);
+      item.rate = 40 + round;
+      items.push_back(item);
+      item.qp = word_qp + 1;
+      item.rate = 50 + round;
+      items.push_back(item);
+      send_events(items, 0);
+      wait_core(GUARD_AFTER);
+    end
+
+    // Query both QPs of every word for more than their tokens
+    foreach (words[i]) begin
+      for (int half = 0; half < 2; half++) begin
+        single_qp = words[i] + half;
+        single_length_low = 16383;
+        single_length_high = 16383;
+        query_percent = 100;
+        query_budget = 1;
+        query_mode = QUERY_SINGLE;
+        while (query_budget != 0 || query_valid) @(posedge core_clk);
+      end
+    end
+    quiesce();
+    query_budget = -1;
+    check_registers("after the claims behind updates");
+
+    // Release both QPs of every word
+    begin
+      event_item_t items[$];
+      foreach (words[i]) begin
+        event_item_t item;
+        item.window = 0;
+        item.qp = words[i];
+        item.rate = 30000;
+        items.push_back(item);
+        item.qp = words[i] + 1;
+        items.push_back(item);
+      end
+      send_events(items, 0);
+      wait_core(GUARD_AFTER);
+    end
+    check_registers("after releasing the words");
+  endtask
+
   task automatic run_back_to_back();
     int qps[$];
     start_up();
@@ -1433,6 +1502,8 @@ module ingham_rlp_tb;
       wait_core(GUARD_AFTER);
     end
     check_registers("after the back-to-back queries");
+    note("claims on both QPs of a map word behind two updates, after 0 to 5 other claims");
+    claims_behind_updates();
   endtask
 
   task automatic run_one_macro();
