@@ -166,14 +166,16 @@ ci:
 	bash scripts/ci.sh
 
 # Full sign-off from a clean checkout
-# The top is made in a second call, so that it is built on the bank's own
+# The top is made in a later call, so that it is built on the bank's own
 # views once they exist rather than on the provisional abstract. Every step
-# runs even when an earlier one fails, and the call fails if any did.
+# runs even when an earlier one fails, and the call fails if any did. A
+# release passes SIGNOFF_ARGS="--release --record".
 .PHONY: signoff
 signoff:
 	status=0; \
 	$(MAKE) -k rlp_bank-signoff rlp_bank-shift-sim rlp_bank-equiv || status=1; \
-	$(MAKE) -k ingham_rlp-handoff ingham_rlp-signoff ingham_rlp-checks ingham_rlp-shift-sim reset-x-sim || status=1; \
+	$(MAKE) -k handoff || status=1; \
+	$(MAKE) -k ingham_rlp-signoff ingham_rlp-checks ingham_rlp-shift-sim reset-x-sim || status=1; \
 	exit $$status
 
 # Picture of the top's layout for the README
