@@ -24,49 +24,25 @@
     "sync": true
   },
   "bench": {
-    "top": "ingham_rlp_tb",
+    "top": "rlp_bank_tb",
     "files": [
-      "rtl/ingham_rlp.sv",
-      "rtl/rlp_allocator.sv",
-      "rtl/rlp_clock_buffer.sv",
-      "rtl/rlp_clock_mux.sv",
-      "rtl/rlp_core_registers.sv",
-      "rtl/rlp_event_unit.sv",
-      "rtl/rlp_gray_counter.sv",
-      "rtl/rlp_map.sv",
-      "rtl/rlp_query_unit.sv",
-      "rtl/rlp_reset_control.sv",
-      "rtl/rlp_reset_sync.sv",
-      "rtl/rlp_test_mux.sv",
-      "rtl/rlp_ring_unit.sv",
-      "rtl/rlp_sram_2048x39.sv",
-      "rtl/rlp_sync.sv",
-      "rtl/rlp_tick_counter.sv",
-      "rtl/rlp_verdict_merge.sv",
       "tb/rlp_tb_pkg.sv",
-      "tb/ingham_rlp_tb.sv"
+      "tb/rlp_bank_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
+    "data": [],
+    "seconds": 2,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=claims",
-      "+test=exhaust",
-      "+test=back_to_back",
+      "+test=basic",
+      "+test=refresh",
       "+test=one_macro",
-      "+test=backpressure",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=ring",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=free_list",
+      "+test=refresh_follow",
+      "+test=stale",
+      "+test=retry"
     ],
-    "timescale": "1ns/1ps",
-    "instance": "dut.u_bank0"
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/rlp_model.py",

@@ -195,6 +195,14 @@ would need that macro's single write port in the same later cycle. After 8
 cycles of waiting it takes the query lane's slot instead. A refresh op is
 issued like a control op, for one limiter every 64 cycles.
 
+The bank testbench's ``+test=workload``, from which the bank's power figure is
+taken, repeats what bank 0 receives at its ports in the top-level
+``+test=workload`` (seed 1), at the same cycles after reset. That is 64 claims
+at rates of 2,000 to 20,000, one every 12 cycles, then for 3,200 cycles 0.245
+queries and 0.065 rate updates per cycle (785 and 208) over those limiters, and
+no op during the top's second phase, whose single QP lies in bank 1. The tick
+advances once every 16 cycles (0.0625 per cycle) throughout.
+
 Free list
 ~~~~~~~~~
 

@@ -3,11 +3,11 @@ Verification
 
 Ingham-RLP is verified at its ports by two self-checking testbenches and a
 reference model, all written from the interface specification
-(``doc/interface.rst``). The top-level testbench ``ingham_rlp_tb`` checks every
-verdict and register read of the whole pool. The bank testbench
-``rlp_bank_tb`` drives ``rlp_bank`` alone, with the tick as an input, to reach
-the long idle periods that the top cannot. Neither bench looks inside the
-design.
+(``doc/interface.rst``). Each level is signed off on its own bench. The
+top-level testbench ``ingham_rlp_tb`` checks every verdict and register read
+of the whole pool. The bank testbench ``rlp_bank_tb`` drives ``rlp_bank``
+alone, with the tick as an input, which also reaches the long idle periods
+that the top cannot. Neither bench looks inside the design.
 
 Top-level testbench
 -------------------
@@ -129,9 +129,26 @@ Bank testbench
 limiter's state with unwrapped ticks. This is what refresh must reproduce,
 because refresh credits exactly what a later op would have added.
 
+The bench drives ``clk`` at ``+period_ns`` (0.8 ns) and advances the tick once
+per cycle, except in ``+test=workload``, which advances it once every 16 cycles
+as the top does. A run that passes ends with ``BENCH PASS``. The first error
+prints ``BENCH FAIL`` and stops the run, and a watchdog stops it after 400 us
+of simulated time (``+timeout_us``). Outputs are judged from the release of
+``rst_n`` on, because a netlist in gate simulation starts in a random state.
+In ``+test=workload`` a limiter is not updated within 40 cycles of a query on
+it, nor queried within 128 cycles of an update, so that the arbitration
+cannot reorder the two.
+
 ========================  ============================================================  ===================================
 Plusargs                  What it checks                                                Figures
 ========================  ============================================================  ===================================
+``+test=workload``        Bank 0's share of the top-level workload, as described        ``workload_query_rate``,
+                          under Arbitration in :doc:`specification`: 64 claims, one     ``workload_update_rate``,
+                          every 12 cycles, then 3,200 cycles with 785 queries and 208   ``workload_latency_max_cycles``,
+                          rate updates over those limiters, then idle until cycle       ``cycles``
+                          11,904. No verdict may take longer than 9 cycles from the
+                          drive of its query, the 7 bank cycles of the latency table
+                          plus one edge each to drive and to sample.
 ``+test=basic``           Claims, back-to-back queries, updates, release and reuse
                           (new generation), a stale query, an overtaken tick, and the
                           sticky ``clm_error`` after a stale release.
@@ -139,13 +156,20 @@ Plusargs                  What it checks                                        
                           2^17+100 and 2^17+2^16 ticks across the 18-bit wrap, each
                           followed by queries that pin the tokens to within one byte.
 ``+test=one_macro``       Queries on 16 even limiters with updates every 4 cycles on    ``bank_one_macro_verdict_pct``,
-                          16 other even limiters (at least 80%), then on odd limiters   ``bank_other_macro_verdict_pct``
-                          (at least 99%, since a refresh of the queried macro can
-                          take a query slot once in 128 cycles).
+                          16 other even limiters (at least 80%), then on odd limiters   ``bank_other_macro_verdict_pct``,
+                          (at least 99%, since a refresh of the queried macro can       ``bank_stream_verdict_pct``
+                          take a query slot once in 128 cycles). Last, one query per
+                          cycle on one limiter of each macro, with an update of that
+                          limiter every 4 cycles that keeps its rate, which must give
+                          one verdict per cycle.
 ``+test=free_list``       All 256 limiters claimed, then twice a release into the
                           empty free list and a claim that must get the released
-                          limiter back. A further claim on the empty list must set
-                          ``clm_error`` and give no ``clm_valid``.
+                          limiter back. A release and a claim back to back must give
+                          the claim the released limiter, and a rate update followed
+                          1, 2 or 3 cycles later by a release on another limiter must
+                          leave the release's owner check intact. A further claim on
+                          the empty list must set ``clm_error`` and give no
+                          ``clm_valid``.
 ``+test=refresh_follow``  16 limiters at rates 1 to 3 with the tick at one per cycle,
                           each queried for all its tokens in the cycle after the
                           refresh that finds it due.
@@ -153,6 +177,12 @@ Plusargs                  What it checks                                        
                           ``clm_error``), stale queries on released limiters without
                           tokens (eligible), and a burst of 17 stale queries whose
                           reads the refresh check borrows.
+``+test=retry``           17 limiters of each macro at rate 0 and at one rate of each
+                          bit length from 1 to 16. Queries of random length with the
+                          tick held, first on empty buckets and then after 40 ticks,
+                          check the retry bound at every rate. The rates of 2^15 and
+                          above then refill past the bucket size, once from a full
+                          and once from an empty bucket, and queries pin the tokens.
 ========================  ============================================================  ===================================
 
 Reference model
@@ -183,9 +213,19 @@ cells. A run takes about a second, and the twelve runs of the sign-off list take
 about 6 seconds together.
 
 Add ``+trace_ring`` to print every register access, and ``+max_errors=N`` to
-continue after a failure. The bank bench is built the same way with
-``tb/rlp_tb_pkg.sv``, ``tb/rlp_bank_tb.sv`` and ``--top-module rlp_bank_tb``,
-and runs with ``+period_ns=0.8``.
+continue after a failure.
+
+The bank bench is the bank level's sign-off bench, and
+``signoff run signoff/rlp_bank.toml`` runs the eight entries of its list. Build
+and run it alone with::
+
+    verilator --binary --timing -j 4 -Wno-fatal --top-module rlp_bank_tb -Mdir build/tb/bank \
+        tb/rlp_tb_pkg.sv tb/rlp_bank_tb.sv rtl/rlp_bank*.sv rtl/rlp_sram_128x64.sv \
+        rtl/rlp_sram_256x32.sv models/fakeregfile_128x64.sv models/fakeram7_256x32.sv
+    build/tb/bank/Vrlp_bank_tb +test=workload +period_ns=0.8
+
+In the sign-off runs the eight runs took 0.7 to 1.3 seconds together, more
+than half of it in ``+test=refresh``.
 
 Readings of the specification
 -----------------------------
@@ -211,14 +251,15 @@ Where the specification leaves a choice, the bench takes the reading below.
 Mutation check
 --------------
 
-The sign-off mutant check judges both benches. Run it for each level with::
+The sign-off mutant check judges the bench of each level, ``ingham_rlp_tb``
+at the top and ``rlp_bank_tb`` at the bank. Run it for each level with::
 
     signoff run signoff/ingham_rlp.toml --only mutants --out build/signoff/mut_top -j 3
     signoff run signoff/rlp_bank.toml --only mutants --out build/signoff/mut_bank -j 3
 
-Each takes 6 to 22 minutes on three cores. To repeat one mutant, run the
-``.cmd`` file beside its log in ``mutants/runs/``. The bank level judges the
-top-level bench at ``dut.u_bank0`` together with ``rlp_bank_tb``.
+The top level's takes up to 22 minutes on three cores, and the bank level's
+took 3 to 6 minutes on four. To repeat one mutant, run the ``.cmd`` file
+beside its log in ``mutants/runs/``.
 
 The counts below come from the runs before and after the tests of this
 section were added. The top-level Before figures are from the earlier round,
@@ -227,25 +268,26 @@ files lacked ``tb/rlp_tb_pkg.sv``. The top-level After figures come from
 ``signoff run signoff/ingham_rlp.toml --only bench,coverage,mutants`` on
 2026-12-21, after the claims behind updates were added to
 ``+test=back_to_back``. The mutant check just before that addition gave 27 of
-30 and 16 of 20. The bank figures come from
-``signoff run signoff/rlp_bank.toml --only mutants`` on 2026-12-21, before and
-after ``+test=refresh_follow`` and ``+test=stale`` were added to the bank
-bench.
+30 and 16 of 20. The bank figures are those of ``rlp_bank_tb`` alone, from
+``signoff run signoff/rlp_bank.toml --only design,bench,coverage,mutants`` on
+2026-12-21, with ``+test=workload`` already in place
+(``build/signoff/bankbench_1``) and with the bank tests below
+(``build/signoff/bankbench_3``). The bank level has no other bench, so these
+are the counts that bind at a release.
 
 ==========  =======  ===========  ===========  ========
 Level       Draw     Before       After        Required
 ==========  =======  ===========  ===========  ========
 ingham_rlp  all      24 of 30     27 of 30     26
 ingham_rlp  control  16 of 20     17 of 20     14
-rlp_bank    all      25 of 30     26 of 30     26
-rlp_bank    control  17 of 20     20 of 20     14
+rlp_bank    all      21 of 30     26 of 30     26
+rlp_bank    control  18 of 20     20 of 20     14
 ==========  =======  ===========  ===========  ========
 
-The bank draws now meet both bars. Note that at a release only the design's
-own bench counts, which at the bank level is the top-level bench, and it
-catches 25 of 30 and 16 of 20 by itself. Mutant 12 needs a limiter that
-has been idle for more than 2^16 ticks, over a million core cycles at the
-top, so only the bank bench reaches it.
+Both bank draws meet their bars on the bank bench alone, the draw over all
+modules with no mutant to spare. Mutant 12 needs a limiter that has been idle
+for more than 2^16 ticks, over a million core cycles at the top, which the
+bank bench reaches because it drives the tick directly.
 
 These tests were added for survivors:
 
@@ -257,7 +299,23 @@ These tests were added for survivors:
 * The test-mode ring reset of ``+test=ring_reset`` catches a reset bypass that
   ignores the ring reset pin.
 * ``+test=free_list`` of the bank bench catches a free list that pushes a
-  limiter twice into an empty stack.
+  limiter twice into an empty stack. Its release and claim sent back to back
+  on the full pool catch a claim that starts while the release is still in
+  the pipeline, finds the list empty and sets ``clm_error``. Its rate update
+  followed by a release 2 cycles later catches an owner check that also
+  starts for ops other than a release, because the release then takes the
+  result read for the updated limiter.
+* The single-limiter streams of the bank bench's ``+test=one_macro`` need
+  every update fused into a query and every refresh check to borrow a query's
+  read. They catch a fuse condition with its tick comparison inverted (89.9%
+  verdicts, because each update waits 8 cycles and takes a query slot), and a
+  borrow that is lost because the previous query's index or issue flag is
+  wrong (99.2%, a refresh op taking a slot every 128 cycles).
+* ``+test=retry`` of the bank bench catches a wrong exponent for the rates of
+  one bit length on the even macro, because it checks retries at one rate of
+  every bit length on both macros with the tokens known exactly. Its refill of
+  an empty bucket past the bucket size catches a lost overflow flag in the odd
+  pipeline.
 * ``+test=refresh_follow`` of the bank bench claims 16 limiters at rates 1 to
   3, lets the tick run at one per cycle, and sends each limiter one query that
   issues in the cycle after the refresh that finds it due. The query asks for
@@ -320,17 +378,20 @@ top      109      bit 0 of the next generation of     Every claim and release st
                   bank 2 stuck at 1                   that differs from the one before. The top compares
                                                       generations only for equality, so only a wrap
                                                       after 128 reuses of one limiter could show it.
-bank     7        bit 28 of the owner macro's write   The bit is unused. No read of it reaches a
-                  data                                decision.
-bank     21       refresh pending dropped after a     The refresh stays required and is issued at the
-                  borrowed check shows it due         next visit of the same limiter, 64 cycles later,
-                                                      with the same credit of 2^16 ticks. Only cycles
-                                                      move (the query slot that the refresh takes and
-                                                      the visits after it), and the interface fixes
-                                                      none of them.
-bank     23       reset value of a query-queue entry  Every entry is written before it is read.
-bank     24       release decode with bit 1 of the    Differs only for op code 3, which the interface
-                  op stuck at 0                       does not define.
+bank     7        bit 28 of the owner macro's write   The bit is one of the 10 unused bits of the
+                  data                                free-list word, and no read of it reaches a
+                                                      decision.
+bank     21       refresh pending dropped after a     The refresh stays required and is issued as an op
+                  borrowed check shows it due         at the next timer wrap, 64 cycles later, for the
+                                                      same limiter and with the same credit of 2^16
+                                                      ticks. Only cycles move (when the refresh takes
+                                                      its query slot, and the visits after it), and
+                                                      the interface fixes none of them.
+bank     23       reset value of a query-queue entry  Every entry is written before it is read, because
+                                                      an empty queue passes its input straight to the
+                                                      head.
+bank     24       release decode with bit 1 of the    The compare then also matches op code 3, which the
+                  op stuck at 0                       interface does not define.
 =======  =======  ==================================  ===================================================
 
 Scan shift simulation

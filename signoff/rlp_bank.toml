@@ -25,24 +25,6 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
 
-# Macros of the rest of the top, which the top-level bench needs around the bank
-[[macro]]
-name = "fakeram7_2048x39"
-model = ["models/fakeram7_2048x39.sv"]
-
-[[macro]]
-name = "rlp_pll"
-lef = "views/rlp_pll.lef"
-lib = { slow = "views/rlp_pll_ss.lib", typical = "views/rlp_pll_tt.lib", fast = "views/rlp_pll_ff.lib" }
-model = ["models/rlp_pll.sv"]
-
-# Bank-level bench: refresh and wrap with the tick driven directly
-[[extra_bench]]
-top = "rlp_bank_tb"
-files = ["tb/rlp_tb_pkg.sv", "tb/rlp_bank_tb.sv"]
-plusargs = ["+test=basic", "+test=refresh", "+test=one_macro", "+test=free_list", "+test=refresh_follow", "+test=stale"]
-timescale = "1ns/1ps"
-
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]

@@ -134,6 +134,8 @@ module rlp_bank_tb;
   longint cycle;
   longint tick_now;
   int tick_step;
+  int tick_period;
+  int tick_count;
   int query_credits;
   int control_credits;
   int control_period;
@@ -142,9 +144,17 @@ module rlp_bank_tb;
   longint reset_cycle;
   longint verdicts_seen;
   longint queries_sent;
+  bit outputs_live;
   bit measure_on;
   longint measure_cycles;
   longint measure_verdicts;
+  longint measure_queries;
+  longint measure_controls[3];
+  longint measure_ticks;
+  logic [17:0] tick_seen;
+  longint seq_sent[SEQUENCES];
+  int latency_min;
+  int latency_max;
 
   function automatic void fail(string message);
     $display("ERROR [%s] cycle %0d: %s", test_name, cycle, message);
@@ -233,58 +243,73 @@ module rlp_bank_tb;
   always @(posedge clk) begin : bank_side
     cycle = cycle + 1;
 
-    if (qry_credit) query_credits++;
-    if (ctl_credit) control_credits++;
-    if (query_credits > QUEUE_DEPTH) fail("more query credits returned than queries sent");
-    if (control_credits > QUEUE_DEPTH) fail("more control credits returned than control ops sent");
+    // Judge the outputs only once the reset has acted, since a netlist starts in a random state
+    if (outputs_live) begin
+      if (qry_credit) query_credits++;
+      if (ctl_credit) control_credits++;
+      if (query_credits > QUEUE_DEPTH) fail("more query credits returned than queries sent");
+      if (control_credits > QUEUE_DEPTH) fail("more control credits returned than control ops sent");
 
-    // Verdicts
-    if (vrd_valid) begin
-      int seq;
-      seq = vrd_seq;
-      verdicts_seen++;
-      if (!seq_busy[seq]) begin
-        fail($sformatf("verdict for sequence %0d, which has no query", seq));
-      end else begin
-        if (vrd_eligible != seq_eligible[seq] || vrd_retry < seq_low[seq] || vrd_retry > seq_high[seq])
-          fail($sformatf("limiter %0d length %0d (tokens %0d rate %0d): got eligible %0d retry %0d, expected eligible %0d retry %0d..%0d",
-                         seq_index[seq], seq_length[seq], seq_tokens[seq], rate[seq_index[seq]],
-                         vrd_eligible, vrd_retry, seq_eligible[seq], seq_low[seq], seq_high[seq]));
-        seq_busy[seq] = 0;
+      // Verdicts
+      if (vrd_valid) begin
+        int seq;
+        seq = vrd_seq;
+        verdicts_seen++;
+        if (!seq_busy[seq]) begin
+          fail($sformatf("verdict for sequence %0d, which has no query", seq));
+        end else begin
+          if (measure_on) begin
+            if (cycle - seq_sent[seq] > latency_max) latency_max = int'(cycle - seq_sent[seq]);
+            if (cycle - seq_sent[seq] < latency_min) latency_min = int'(cycle - seq_sent[seq]);
+          end
+          if (vrd_eligible != seq_eligible[seq] || vrd_retry < seq_low[seq] || vrd_retry > seq_high[seq])
+            fail($sformatf("limiter %0d length %0d (tokens %0d rate %0d): got eligible %0d retry %0d, expected eligible %0d retry %0d..%0d",
+                           seq_index[seq], seq_length[seq], seq_tokens[seq], rate[seq_index[seq]],
+                           vrd_eligible, vrd_retry, seq_eligible[seq], seq_low[seq], seq_high[seq]));
+          seq_busy[seq] = 0;
+        end
       end
-    end
 
-    // Claim results
-    if (clm_valid) begin
-      int index;
-      index = clm_index;
-      if (!claimed_index.exists(clm_qp) || claimed_index[clm_qp] != -1) begin
-        fail($sformatf("claim result for qp %0d, which has no claim pending", clm_qp));
-      end else if (allocated[index]) begin
-        fail($sformatf("claim for qp %0d got limiter %0d, which belongs to qp %0d", clm_qp, index, owner[index]));
-      end else begin
-        if (generation_known[index] && clm_generation != (generation[index] + 1) % 256)
-          fail($sformatf("limiter %0d claimed with generation %0d after %0d", index, clm_generation, generation[index]));
-        allocated[index] = 1;
-        rate[index] = pending_rate[clm_qp];
-        tokens[index] = 0;
-        last[index] = pending_tick[clm_qp];
-        free_limiters--;
-        generation_known[index] = 1;
-        generation[index] = clm_generation;
-        owner[index] = clm_qp;
-        claimed_index[clm_qp] = index;
+      // Claim results
+      if (clm_valid) begin
+        int index;
+        index = clm_index;
+        if (!claimed_index.exists(clm_qp) || claimed_index[clm_qp] != -1) begin
+          fail($sformatf("claim result for qp %0d, which has no claim pending", clm_qp));
+        end else if (allocated[index]) begin
+          fail($sformatf("claim for qp %0d got limiter %0d, which belongs to qp %0d", clm_qp, index, owner[index]));
+        end else begin
+          if (generation_known[index] && clm_generation != (generation[index] + 1) % 256)
+            fail($sformatf("limiter %0d claimed with generation %0d after %0d", index, clm_generation, generation[index]));
+          allocated[index] = 1;
+          rate[index] = pending_rate[clm_qp];
+          tokens[index] = 0;
+          last[index] = pending_tick[clm_qp];
+          free_limiters--;
+          generation_known[index] = 1;
+          generation[index] = clm_generation;
+          owner[index] = clm_qp;
+          claimed_index[clm_qp] = index;
+        end
       end
-    end
 
-    if (clm_error && !error_expected) fail("clm_error set with no stale release or update");
+      if (clm_error && !error_expected) fail("clm_error set with no stale release or update");
+    end
     if (measure_on) begin
       measure_cycles++;
       if (vrd_valid) measure_verdicts++;
+      if (qry_valid) measure_queries++;
+      if (ctl_valid && ctl_op <= 2'd2) measure_controls[ctl_op]++;
+      if (tick != tick_seen) measure_ticks++;
     end
+    tick_seen = tick;
 
     // Tick
-    tick_now = tick_now + tick_step;
+    tick_count++;
+    if (tick_count >= tick_period) begin
+      tick_count = 0;
+      tick_now = tick_now + tick_step;
+    end
     tick <= 18'(tick_now % TICK_MOD);
 
     // Next query
@@ -296,6 +321,7 @@ module rlp_bank_tb;
       if (op.index < 0) op.index = claimed_index[-op.index - 1];
       if (op.generation < 0) op.generation = generation[op.index];
       predict_query(next_seq, op);
+      seq_sent[next_seq] = cycle;
       qry_valid <= 1;
       qry_index <= 8'(op.index);
       qry_generation <= 8'(op.generation);
@@ -317,6 +343,7 @@ module rlp_bank_tb;
       if (op.op != OP_CLAIM && op.generation < 0) op.generation = generation[op.index];
       if (op.op == OP_CLAIM) begin
         claimed_index[op.qp] = -1;
+        pending_tick[op.qp] = op.tick;
       end else begin
         predict_control(op);
       end
@@ -363,7 +390,7 @@ module rlp_bank_tb;
     return count;
   endfunction
 
-  // Queue a claim for qp at the current tick
+  // Queue a claim for qp, sent with the tick of its cycle
   task automatic claim(input int qp, input int limiter_rate);
     control_op_t op;
     op.op = OP_CLAIM;
@@ -371,9 +398,8 @@ module rlp_bank_tb;
     op.generation = 0;
     op.rate = limiter_rate;
     op.qp = qp;
-    op.tick = tick_now + 2 * tick_step;
+    op.tick = -1;
     pending_rate[qp] = limiter_rate;
-    pending_tick[qp] = op.tick;
     control_script.push_back(op);
   endtask
 
@@ -430,8 +456,161 @@ module rlp_bank_tb;
     rst_n = 0;
     wait_cycles(8);
     rst_n = 1;
+    outputs_live = 1;
     reset_cycle = cycle;
     note("reset released");
+  endtask
+
+  // Bank 0's share of the top-level +test=workload, at the cycles after rst_n at which it arrives there
+  // The top sends no op during its own 2,048-cycle map clear, so the claims start late. The
+  // second phase of the top's run goes to one QP in bank 1, which leaves bank 0 idle.
+  localparam int WORKLOAD_LIMITERS = 64;
+  localparam int WORKLOAD_CLAIM_START = 2238;
+  localparam int WORKLOAD_CLAIM_INTERVAL = 12;
+  localparam int WORKLOAD_TRAFFIC_START = 3110;
+  localparam int WORKLOAD_TRAFFIC_CYCLES = 3200;
+  localparam int WORKLOAD_END = 11904;
+  localparam int WORKLOAD_QUERIES = 785;
+  localparam int WORKLOAD_UPDATES = 208;
+  localparam int WORKLOAD_LATENCY = 9;
+  localparam int GUARD_BEFORE = 40;
+  localparam int GUARD_AFTER = 128;
+
+  task automatic measure_start();
+    measure_cycles = 0;
+    measure_verdicts = 0;
+    measure_queries = 0;
+    measure_ticks = 0;
+    for (int op = 0; op < 3; op++) measure_controls[op] = 0;
+    latency_min = 1 << 30;
+    latency_max = 0;
+    measure_on = 1;
+  endtask
+
+  // Tokens of a limiter at the current tick
+  function automatic longint tokens_at_tick(int index);
+    longint held;
+    held = tokens[index];
+    if (tick_now > last[index]) held += longint'(rate[index]) * (tick_now - last[index]);
+    return (held > BUCKET) ? BUCKET : held;
+  endfunction
+
+  // Pick a length near the tokens of a limiter, or anywhere in range, as the top's workload does
+  function automatic int workload_length(int qp);
+    int length;
+    if (rng.chance(60)) begin
+      length = int'(tokens_at_tick(claimed_index[qp]) / 16) + rng.range(-8, 8);
+      if (rng.chance(30)) length = int'(tokens_at_tick(claimed_index[qp]) / 16) + rng.range(-400, 400);
+    end else begin
+      length = rng.log_range(1, 16383);
+    end
+    if (length < 1) length = 1;
+    if (length > 16383) length = 16383;
+    return length;
+  endfunction
+
+  // Pick an update rate below the line rate, as the top's workload does
+  function automatic int workload_rate();
+    int limit;
+    limit = LINE_RATE_RESET - 1;
+    case (rng.range(0, 9))
+      0: return 0;
+      1: return rng.range(1, 64);
+      2: return limit;
+      3, 4: return rng.log_range(1, limit);
+      default: return rng.range(limit / 8, limit);
+    endcase
+  endfunction
+
+  task automatic run_workload();
+    int qps[$];
+    longint last_query[WORKLOAD_LIMITERS];
+    longint blocked_until[WORKLOAD_LIMITERS];
+    longint rate_sum;
+    longint claim_cycles;
+    real query_rate;
+    real update_rate;
+    real tick_rate;
+    int cycles_left;
+    int queries_left;
+    int updates_left;
+    tick_period = TICK_CYCLES;
+    start_up();
+
+    // Claim the limiters at the pace at which bank 0 receives its claims
+    while (cycle < reset_cycle + WORKLOAD_CLAIM_START) @(posedge clk);
+    measure_start();
+    for (int i = 0; i < WORKLOAD_LIMITERS; i++) begin
+      qps.push_back(1000 + i);
+      claim(1000 + i, rng.range(2000, 20000));
+      last_query[i] = 0;
+      blocked_until[i] = 0;
+      if (i < WORKLOAD_LIMITERS - 1) wait_cycles(WORKLOAD_CLAIM_INTERVAL);
+    end
+    while (pending_claims() > 0 || control_script.size() > 0) @(posedge clk);
+    measure_on = 0;
+    claim_cycles = measure_cycles;
+    note($sformatf("%0d claims in %0d cycles, %0d limiters free", measure_controls[OP_CLAIM], claim_cycles, free_limiters));
+    if (free_limiters != BANK_LIMITERS - WORKLOAD_LIMITERS) fail($sformatf("%0d limiters free after the claims", free_limiters));
+
+    // Send queries and rate updates over the claimed limiters
+    // A limiter is not updated within 40 cycles of a query, nor queried within 128 cycles of an
+    // update, so that the order of the two is fixed.
+    while (cycle < reset_cycle + WORKLOAD_TRAFFIC_START) @(posedge clk);
+    measure_start();
+    rate_sum = 0;
+    cycles_left = WORKLOAD_TRAFFIC_CYCLES;
+    queries_left = WORKLOAD_QUERIES;
+    updates_left = WORKLOAD_UPDATES;
+    while (cycles_left > 0) begin
+      if (rng.range(1, cycles_left) <= queries_left) begin
+        for (int attempt = 0; attempt < 6; attempt++) begin
+          int pick;
+          pick = rng.range(0, WORKLOAD_LIMITERS - 1);
+          if (cycle < blocked_until[pick]) continue;
+          query(qps[pick], workload_length(qps[pick]));
+          last_query[pick] = cycle;
+          queries_left--;
+          break;
+        end
+      end
+      if (rng.range(1, cycles_left) <= updates_left) begin
+        for (int attempt = 0; attempt < 8; attempt++) begin
+          int pick;
+          int new_rate;
+          pick = rng.range(0, WORKLOAD_LIMITERS - 1);
+          if (cycle - last_query[pick] <= GUARD_BEFORE || cycle < blocked_until[pick]) continue;
+          new_rate = workload_rate();
+          control(OP_UPDATE, qps[pick], new_rate);
+          rate_sum += new_rate;
+          blocked_until[pick] = cycle + GUARD_AFTER;
+          updates_left--;
+          break;
+        end
+      end
+      cycles_left--;
+      @(posedge clk);
+    end
+    measure_on = 0;
+    query_rate = real'(measure_queries) / measure_cycles;
+    update_rate = real'(measure_controls[OP_UPDATE]) / measure_cycles;
+    tick_rate = real'(measure_ticks) / measure_cycles;
+    note($sformatf("traffic: %0d cycles, %.4f queries per cycle, %.4f rate updates per cycle (mean rate %0d), %0d claims, %0d releases, %.4f ticks per cycle",
+                   measure_cycles, query_rate, update_rate,
+                   (measure_controls[OP_UPDATE] > 0) ? rate_sum / measure_controls[OP_UPDATE] : 0,
+                   measure_controls[OP_CLAIM], measure_controls[OP_RELEASE], tick_rate));
+    note($sformatf("traffic: %0d verdicts, latency %0d to %0d cycles", measure_verdicts, latency_min, latency_max));
+    if (latency_max > WORKLOAD_LATENCY)
+      fail($sformatf("workload latency of %0d cycles, the uncontended latency is %0d", latency_max, WORKLOAD_LATENCY));
+    drain();
+
+    // Stay idle while the top's second phase runs on another bank
+    while (cycle < reset_cycle + WORKLOAD_END) @(posedge clk);
+    if (queries_sent != WORKLOAD_QUERIES) fail($sformatf("%0d queries sent, %0d planned", queries_sent, WORKLOAD_QUERIES));
+    $display("FIGURE workload_query_rate %.4f", query_rate);
+    $display("FIGURE workload_update_rate %.4f", update_rate);
+    $display("FIGURE workload_latency_max_cycles %0d", latency_max);
+    $display("FIGURE cycles %0d", cycle);
   endtask
 
   task automatic run_basic();
@@ -542,6 +721,48 @@ module rlp_bank_tb;
       wait_cycles(50);
       query(3000 + round, 1);
       query(3000 + round, 16383);
+      drain();
+    end
+
+    // Send a release and a claim back to back on the full pool
+    // The claim must wait for the push of the release and then take that limiter.
+    begin
+      int index;
+      index = claimed_index[2002];
+      note($sformatf("release of limiter %0d and a claim back to back", index));
+      control(OP_RELEASE, 2002, 0);
+      claim(3002, 502);
+      drain();
+      claimed_index.delete(2002);
+      if (claimed_index[3002] != index)
+        fail($sformatf("claim behind a release took limiter %0d, the released one is %0d", claimed_index[3002], index));
+    end
+
+    // Follow a rate update with a release 1 to 3 cycles later
+    // Only the release reads the owner table, so an update must leave its owner check alone.
+    for (int gap = 1; gap <= 3; gap++) begin
+      int updated_qp;
+      int released_qp;
+      int index;
+      updated_qp = 2002 + 2 * gap;
+      released_qp = updated_qp + 1;
+      index = claimed_index[released_qp];
+      note($sformatf("rate update of limiter %0d, then release of limiter %0d at a spacing of %0d cycles",
+                     claimed_index[updated_qp], index, gap));
+      control_period = gap;
+      control(OP_UPDATE, updated_qp, 700 + gap);
+      control(OP_RELEASE, released_qp, 0);
+      drain();
+      control_period = 0;
+      claimed_index.delete(released_qp);
+      if (free_limiters != 1) fail($sformatf("%0d limiters free after the release", free_limiters));
+      claim(3000 + released_qp, 500 + gap);
+      drain();
+      if (claimed_index[3000 + released_qp] != index)
+        fail($sformatf("claim after the release took limiter %0d, the released one is %0d",
+                       claimed_index[3000 + released_qp], index));
+      query(3000 + released_qp, 1);
+      query(updated_qp, 16383);
       drain();
     end
 
@@ -699,12 +920,71 @@ module rlp_bank_tb;
     end
   endtask
 
+  // Retries at rates of every bit length on both macros, then buckets refilled past their size
+  task automatic run_retry();
+    int qps[2][$];
+    int rates[2][$];
+    start_up();
+    for (int i = 0; i < 48; i++) claim(800 + i, 0);
+    drain();
+    foreach (claimed_index[qp]) qps[claimed_index[qp] % 2].push_back(qp);
+    if (qps[0].size() < 17 || qps[1].size() < 17) fail("too few limiters of each macro");
+
+    // Set rate 0 and one rate of each bit length from 1 to 16, with the tick held so the buckets stay empty
+    tick_step = 0;
+    for (int m = 0; m < 2; m++) begin
+      for (int bits = 0; bits <= 16; bits++) begin
+        int new_rate;
+        new_rate = (bits == 0) ? 0 : (1 << (bits - 1)) + rng.range(0, (1 << (bits - 1)) - 1);
+        rates[m].push_back(new_rate);
+        control(OP_UPDATE, qps[m][bits], new_rate);
+      end
+    end
+    drain();
+    note("17 limiters of each macro at rate 0 and at rates of 1 to 16 bits");
+
+    // Query every size with the tick held, first on empty buckets and then after 40 ticks of refill
+    for (int step = 0; step < 2; step++) begin
+      if (step == 1) begin
+        tick_step = 1;
+        wait_cycles(40);
+        tick_step = 0;
+      end
+      for (int round = 0; round < 12; round++) begin
+        for (int bits = 0; bits <= 16; bits++) begin
+          for (int m = 0; m < 2; m++) begin
+            int length;
+            length = (round % 3 == 0) ? rng.range(1, 16383) : rng.log_range(1, 16383);
+            query(qps[m][bits], length);
+          end
+        end
+        drain();
+      end
+      note($sformatf("%0d queries with the tick held", 12 * 34));
+    end
+    tick_step = 1;
+
+    // Refill past the bucket size from a full and from an empty bucket, and pin the tokens each time
+    // From 2^15 up a rate fills the bucket in 128 ticks, so these refills overflow.
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int m = 0; m < 2; m++) begin
+        for (int bits = 15; bits <= 16; bits++) begin
+          int index;
+          index = claimed_index[qps[m][bits]];
+          probe(qps[m][bits], last[index] + 200 + 300 * (bits - 15),
+                $sformatf("pass %0d, rate %0d past the bucket", pass, rates[m][bits]));
+        end
+      end
+    end
+  endtask
+
   // Queries on limiters of one macro with control ops on others of the same or the other macro
   task automatic run_one_macro();
     int even[$];
     int odd[$];
     real pct_same;
     real pct_other;
+    real pct_stream[2];
     start_up();
     for (int i = 0; i < 80; i++) claim(400 + i, 5000 + 100 * i);
     drain();
@@ -736,12 +1016,39 @@ module rlp_bank_tb;
     $display("FIGURE bank_other_macro_verdict_pct %.1f", pct_other);
     if (pct_same < 79.5) fail($sformatf("%.1f%% verdicts with updates on the same macro, the stated figure is 80%%", pct_same));
     if (pct_other < 99.0) fail($sformatf("%.1f%% verdicts with updates on the other macro", pct_other));
+
+    // Stream one query per cycle to one limiter of each macro, with an update of that limiter every 4 cycles
+    // The updates keep the rate, so their order against the queries does not matter. Every update
+    // must be fused and every refresh check must borrow a read, so no verdict slot is lost.
+    for (int pass = 0; pass < 2; pass++) begin
+      int qp;
+      int high;
+      qp = (pass == 0) ? even[0] : odd[0];
+      high = 2 * (rate[claimed_index[qp]] / 16) + 2;
+      control_period = 4;
+      for (int i = 0; i < 1800; i++) query(qp, rng.range(1, high));
+      for (int i = 0; i < 450; i++) control(OP_UPDATE, qp, rate[claimed_index[qp]]);
+      wait_cycles(100);
+      measure_start();
+      wait_cycles(1500);
+      measure_on = 0;
+      pct_stream[pass] = 100.0 * measure_verdicts / measure_cycles;
+      note($sformatf("limiter %0d: %0d verdicts in %0d cycles with %0d updates on it",
+                     claimed_index[qp], measure_verdicts, measure_cycles, measure_controls[OP_UPDATE]));
+      drain();
+      control_period = 0;
+      if (pct_stream[pass] < 100.0)
+        fail($sformatf("%.1f%% verdicts on one limiter with its own updates", pct_stream[pass]));
+    end
+    $display("FIGURE bank_stream_verdict_pct %.1f", (pct_stream[0] < pct_stream[1]) ? pct_stream[0] : pct_stream[1]);
   endtask
 
   initial begin
     cycle = 0;
     tick_now = 0;
     tick_step = 1;
+    tick_period = 1;
+    tick_count = 0;
     query_credits = QUEUE_DEPTH;
     control_credits = QUEUE_DEPTH;
     control_period = 0;
@@ -751,6 +1058,7 @@ module rlp_bank_tb;
     free_limiters = BANK_LIMITERS;
     error_expected = 0;
     error_count = 0;
+    outputs_live = 0;
     measure_on = 0;
     rst_n = 0;
     test_mode = 0;
@@ -777,12 +1085,14 @@ module rlp_bank_tb;
     for (int s = 0; s < SEQUENCES; s++) seq_busy[s] = 0;
     #1;
     case (test_name)
+      "workload": run_workload();
       "basic": run_basic();
       "refresh": run_refresh();
       "one_macro": run_one_macro();
       "free_list": run_free_list();
       "refresh_follow": run_refresh_follow();
       "stale": run_stale();
+      "retry": run_retry();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
