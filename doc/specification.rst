@@ -201,7 +201,11 @@ taken, repeats what bank 0 receives at its ports in the top-level
 at rates of 2,000 to 20,000, one every 12 cycles, then for 3,200 cycles 0.245
 queries and 0.065 rate updates per cycle (785 and 208) over those limiters, and
 no op during the top's second phase, whose single QP lies in bank 1. The tick
-advances once every 16 cycles (0.0625 per cycle) throughout.
+advances once every 16 cycles (0.0625 per cycle) throughout. The bank's
+power at SS is 36.16 mW with this workload, and 37.65 mW with the full rate
+of ``+test=one_macro`` (one query per cycle and an update every 4 cycles),
+so a bank that carries the whole stream draws 4% more than the figure that
+the top's drop analysis takes for every bank.
 
 Free list
 ~~~~~~~~~
