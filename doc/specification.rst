@@ -556,9 +556,10 @@ are the one part whose size is free, so the depth was set to the value within
      - 25,806
      -
 
-The top's own logic synthesizes to 16,236 cells (3,974 registers) against the
-estimate of 14,000, most of the difference being the reorder buffer and the
-in-flight table. Note that the limits of the sign-off configurations plan
+The top's own logic synthesized to 16,236 cells (3,974 registers) at its
+first synthesis, and its netlist in the signed-off layout has 18,692 (see the
+run record "Cell count of both levels"), against the estimate of 14,000. Most
+of the difference is the reorder buffer and the in-flight table. Note that the limits of the sign-off configurations plan
 48,000 cells for a bank and 28,000 for the top, twice these estimates, and
 hold the synthesized netlist to 1.5 times those figures.
 

@@ -209,8 +209,7 @@ What was not checked
   it touches, so ``scan_en`` counts as a bank tree at the top.
 * Which paths the hold buffers fix was read from the pins they feed, not
   from timing reports.
-* The README and the specification give 16,236 cells for the top's
-  synthesis, a figure of the first synthesis in "ingham_rlp: first synthesis
-  and placement". The netlist of the signed-off layout has 18,692, so the
-  top grows by 37.9% to its placed count, not by the 60% that the README
-  states.
+* 16,236 cells, the top's figure in "ingham_rlp: first synthesis and
+  placement", is the first synthesis. The netlist of the signed-off layout
+  has 18,692, so the top grows by 37.9% to its placed count. The README and
+  the specification now give both figures.
