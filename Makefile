@@ -169,7 +169,8 @@ ci:
 # The top is made in a later call, so that it is built on the bank's own
 # views once they exist rather than on the provisional abstract. Every step
 # runs even when an earlier one fails, and the call fails if any did. A
-# release passes SIGNOFF_ARGS="--release --record".
+# release passes SIGNOFF_ARGS=--release, and figures are recorded beforehand
+# in a run of their own, because a release compares them with the record.
 .PHONY: signoff
 signoff:
 	status=0; \
