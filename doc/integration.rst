@@ -9,8 +9,8 @@ behaviour is specified in :doc:`interface`, and the block's structure in
 :doc:`specification`.
 
 The layout figures below are printed by ``make integration-figures`` from the
-routed top's DEF, both final netlists and the top's bump list, unless a
-figure names another source. All coordinates are in microns from the die's
+routed top's DEF, both final netlists and the top's bump list of release 1.0
+(run record "Release 1.0"), unless a figure names another source. All coordinates are in microns from the die's
 lower-left corner, with the block in its own orientation.
 
 Outline
@@ -482,13 +482,13 @@ static IR limit on ``VDDA`` is 2% (12.6 mV at 0.63 V), which allows about
 Power at the sustained workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from the top's sign-off report of the ``make signoff``
-run described in the run record "make signoff from a clean checkout", which
-read the same top DEF as the layout handed off. The power check ran the bench's
-sustained workload (``test=workload``, 10,556 ns) in the functional mode at
-SS. Each bank counts with 36.34 mW from the bank's own sign-off run. The
-SRAM macros' power is only what their typical-only Liberty states, and the
-PLL's is what its view states, so every figure here is an estimate.
+The figures below come from the top's sign-off report of the release run
+(run record "Release 1.0"). The power check ran the bench's sustained
+workload (``test=workload``, 10,556 ns) in the functional mode at SS. Each
+bank counts with 36.16 mW from the bank's own sign-off run, whose workload is
+bank 0's share of the top's (see the specification, Arbitration). The SRAM
+macros' power is only what their typical-only Liberty states, and the PLL's
+is what its view states, so every figure here is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -497,9 +497,9 @@ PLL's is what its view states, so every figure here is an estimate.
    * - Part
      - Power
    * - whole block
-     - 195.6 mW
+     - 194.9 mW
    * - macros: the four banks, the four 2048x39 map macros and the PLL
-     - 187.3 mW
+     - 186.6 mW
    * - the top's own cells (clock 2.5, sequential 4.8, combinational 0.9)
      - 8.3 mW
 
@@ -516,11 +516,11 @@ bump points above, are also estimates for the same reason.
      - Limit
      - Worst place
    * - ``VDD``
-     - 1.38% (8.72 mV)
+     - 1.38% (8.67 mV)
      - 2%
      - in ``u_bank2``
    * - ``VSS``
-     - 0.96% (6.02 mV)
+     - 0.95% (5.99 mV)
      - 2%
      - in ``u_bank1``
    * - ``VDDA``

@@ -101,3 +101,28 @@ leaves near the notch lie on branches 10 to 70 ps away, and a size step on
 one feed moves the edge by 5 ps or more, which is coarser than the 3 ps that
 the edge is early. The layout was therefore left as it is, and the early
 margin stays at 3.3 ps at SS (30.8 ps at FF).
+
+Release run
+-----------
+
+The release run from a fresh clone of commit ``30e8a77`` (run record
+"Release 1.0") said SIGNOFF PASS at both levels. Every margin of the earlier
+layouts was kept, since the layouts did not change:
+
+=============================  =============  =============
+Figure                         First release  Release 1.0
+=============================  =============  =============
+Bank setup, func, SS           +15.8 ps       +15.8 ps
+Bank hold, FF                  +8.1 ps        +8.1 ps
+Top setup, func, SS            +34.0 ps       +34.0 ps
+Top hold, FF                   +9.3 ps        +9.3 ps
+Flat timing setup, func, SS    +8.3 ps        +8.3 ps
+Forwarded clock, early, SS     +3.3 ps        +3.3 ps
+Bank power                     36.34 mW       36.16 mW
+Top power                      195.63 mW      194.92 mW
+Top drop, VDD and VSS          1.38%, 0.96%   1.38%, 0.95%
+Bank mutants                   25/30, 16/20   26/30, 20/20
+Top mutants                    27/30, 16/20   27/30, 17/20
+Bank verdict                   FAIL           PASS
+Top verdict                    FAIL           PASS
+=============================  =============  =============

@@ -24,3 +24,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,result,record
 2026-12-21-bank-signoff-pass/whole-run,rlp_bank,signoff,15.8,0.0,8.1,0,0,4408.4,sign-off PASS with the bank bench's two new runs,2026-12-21-bank-signoff-pass.rst
 2026-12-21-top-grid/middle-straps,ingham_rlp,route,4.4,0.0,6.8,0,,3651.9,static drop 1.38% VDD and 0.96% VSS with the banks' power; flat timing passes,2026-12-21-top-grid.rst
 2026-12-21-make-signoff/clean-checkout,ingham_rlp,signoff,34.0,0.0,9.3,0,0,3651.9,SIGNOFF PASS at both levels from a clean checkout; own checks pass,2026-12-21-make-signoff.rst
+2026-12-21-release-closure/bank-first-release,rlp_bank,signoff,15.8,0.0,8.1,0,0,4408.4,release FAIL on mutants (25 of 30 on the top-level bench),2026-12-21-release-closure.rst
+2026-12-21-release-closure/top-first-release,ingham_rlp,signoff,34.0,0.0,9.3,0,0,3651.9,release FAIL on levels (the bank's failed run) only,2026-12-21-release-closure.rst
+2026-12-21-release-1.0/rlp_bank,rlp_bank,signoff,15.8,0.0,8.1,0,0,4408.4,release SIGNOFF PASS on its own bench,2026-12-21-release-1.0.rst
+2026-12-21-release-1.0/ingham_rlp,ingham_rlp,signoff,34.0,0.0,9.3,0,0,3651.9,release SIGNOFF PASS; own checks pass; hand-off set built,2026-12-21-release-1.0.rst

@@ -14,14 +14,16 @@ limiters in three SRAMs.
 
 ## Status
 
-Both levels are **signed off**: `signoff run` says SIGNOFF PASS for
-`rlp_bank` (27 checks) and for `ingham_rlp` (29 checks, DRC and LVS of the
-merged GDS among them). `make signoff` ran from a clean checkout of commit
-`b3492a2`, rebuilt both levels from synthesis to GDS and views, ran the
-command at each level and the project's own checks, and ended with exit 0
-after 96 minutes (runs/2026-12-21-make-signoff.rst). Every figure below comes
-from that run unless its row names another. The layout picture shows the top
-built at that commit, M1 to M7 only (`make layout-picture`).
+**Release 1.0** is built from commit `30e8a77`. From a fresh clone of that
+commit with an empty build folder, `make signoff CPUS=0-13 THREADS=6
+SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` rebuilt both levels from synthesis to
+GDS and the hand-off set, ran `signoff run --release` at each level and ran
+every own check (runs/2026-12-21-release-1.0.rst). Its verdict lines:
+
+    SIGNOFF PASS rlp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ingham_rlp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure below comes from that run unless its row names another.
 
 - The project's own checks pass: flat timing across both levels in func and
   shift at SS and FF, the forwarded clock's window, the scan shift simulation
@@ -29,10 +31,12 @@ built at that commit, M1 to M7 only (`make layout-picture`).
   and scan check, SLVT share, the PLL keep-out, output buffer, pin timing and
   VDDA drop, and the equivalence of the placed bank netlist with the RTL.
 - `signoff/pending` is empty.
-- Open, outside the whole runs: at a release the bank's mutant bar is judged
-  on the top-level bench alone, which catches 25 of 30 bank mutants (26
-  needed). The bank bench reaches the remaining one, a limiter idle for more
-  than 2^16 ticks. No release run was made.
+- `make handoff` builds the hand-off set of 29 files and a manifest into
+  `build/handoff/` (doc/integration.rst lists each file and its step).
+- Open: the forwarded clock keeps only 3.3 ps on its early side at SS in
+  flat timing. Its window is 12.9 ps wide in all at SS, and the tap choices
+  move the edge in steps of 5 ps or more (runs/2026-12-21-release-closure.rst).
+- The bank's draw meets its bar of 26 of 30 with no mutant to spare.
 
 Every timing, power and drop figure that touches the fakeram and fakeregfile
 macros rests on their typical-only views with a 10% derate and is an
@@ -40,6 +44,10 @@ estimate. The locked cell figures (48,000 for a bank and 28,000 for the top)
 are twice the sizes that the requirements estimate (about 24,000 and
 14,000). The size check bounds synthesis at 1.5 times them, so it passes
 with room that the requirements do not give.
+
+The picture shows the top built at the release commit (`make
+layout-picture`): faint M2 and M3 under the outlines of the four banks, the
+four map macros in the spine, the PLL inside its keep-out, and the notch.
 
 ## RTL freeze
 
@@ -60,42 +68,48 @@ give is:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 0.8 ns at SS, 0.63 V, 100 C | met at both levels | 2026-12-21-make-signoff |
-| Bank setup slack, func, SS | >= 0 | +15.8 ps | 2026-12-21-make-signoff |
-| Bank hold slack, FF | >= 0 | +8.1 ps | 2026-12-21-make-signoff |
-| Top setup slack, func, SS | >= 0 | +34.0 ps | 2026-12-21-make-signoff |
-| Top hold slack, func and shift, FF | >= 0 | +9.3 ps | 2026-12-21-make-signoff |
-| Flat timing, both levels, func and shift, SS and FF | >= 0 | setup +8.3 ps, hold +3.3 ps (func, SS) | 2026-12-21-make-signoff |
-| Forwarded clock `core_clk_out` within 40 ps of the top registers' mean | met | 9.6 ps late and 3.3 ps early margin at SS, 30.5 and 30.8 ps at FF | 2026-12-21-make-signoff |
+| Core clock | 0.8 ns at SS, 0.63 V, 100 C | met at both levels | 2026-12-21-release-1.0 |
+| Bank setup slack, func, SS | >= 0 | +15.8 ps | 2026-12-21-release-1.0 |
+| Bank hold slack, FF | >= 0 | +8.1 ps | 2026-12-21-release-1.0 |
+| Top setup slack, func, SS | >= 0 | +34.0 ps | 2026-12-21-release-1.0 |
+| Top hold slack, func and shift, FF | >= 0 | +9.3 ps | 2026-12-21-release-1.0 |
+| Flat timing, both levels, func and shift, SS and FF | >= 0 | setup +8.3 ps, hold +3.3 ps (func, SS); +30.5 and +8.4 ps (func, FF) | 2026-12-21-release-1.0 |
+| Forwarded clock `core_clk_out` within 40 ps of the top registers' mean | met | 9.6 ps late and 3.3 ps early margin at SS, 30.5 and 30.8 ps at FF | 2026-12-21-release-1.0 |
 | Setup and hold uncertainty | 24 ps and 8 ps | applied | constraints/ |
-| Scheduler, events, ring port budgets | 320 ps, 400 ps, 4.5 ns | sign-off sdc and slack checks pass | 2026-12-21-make-signoff |
+| Scheduler, events, ring port budgets | 320 ps, 400 ps, 4.5 ns | sign-off sdc and slack checks pass | 2026-12-21-release-1.0 |
 | Query to verdict, uncontended, every bank | <= 16 cycles | 14 | testbench `+test=latency` |
 | Sustained verdicts, update every 4 cycles | 100% | 100%, latency 14 | testbench `+test=workload` |
 | One-macro case (stated exception) | 89% | 89.4% | testbench `+test=one_macro` |
-| SLVT share | <= 28% of cells | 0% at both levels | 2026-12-21-make-signoff |
+| SLVT share | <= 28% of cells | 0% at both levels | 2026-12-21-release-1.0 |
+| Outline, top (locked goal) | <= 100,500 um2 | 100,448 um2 (267.84 x 375.03 um bounding box) | 2026-12-21-release-1.0 |
+| Outline, bank (locked goal) | <= 8,650 um2 | 8,636.6 um2 (63.72 x 135.54 um) | 2026-12-21-release-1.0 |
+| Outline shape | about 1.4:1, notch 35% x 20% | 1.40:1, notch 93.74 x 75.06 um | 2026-12-21-release-1.0 |
 | Bank utilization at the start | 54% | 54.0% at the floorplan, 65.3% routed | 2026-12-21-bank-first-placement, 2026-12-21-bank-backend |
 | Plain channels | <= 12 um | 2.16 um between bank macros | 2026-12-21-bank-first-placement |
-| Static IR, bank (its share) | <= 1% | 0.61% at 36.3 mW | 2026-12-21-make-signoff |
-| Static IR, top (its share, banks' power applied) | <= 2% | 1.38% VDD, 0.96% VSS | 2026-12-21-make-signoff, 2026-12-21-top-grid |
-| VDDA drop, SS and FF | <= 2% | 0.79% and 0.53% (sign-off 0.25%) | 2026-12-21-make-signoff |
-| PLL pin timing (100 ps setup, 50 ps hold to the ring clock) | met | worst hold slack 85.7 ps SS, 17.2 ps FF | 2026-12-21-make-signoff |
-| PLL keep-out | no cell or signal wire | none | 2026-12-21-make-signoff |
-| PLL output buffer | one buffer within 20 um | one BUFx4 at 6.5 um | 2026-12-21-make-signoff |
-| Power, top-level workload, SS | none | 195.6 mW whole design, 36.3 mW a bank | 2026-12-21-make-signoff |
-| Bank cells (synthesis) | about 24,000 | 24,278 at QUEUE_DEPTH 29 | doc/specification.rst |
-| Top's own cells (synthesis) | about 14,000 | 16,236 | 2026-12-21-top-first-placement |
-| Cells as placed, whole design | about 110,000 | 142,133 (25,781 top, 4 x 29,088 banks) | 2026-12-21-make-signoff |
-| Outline | about 1.4:1, notch 35% x 20% | 267.84 x 375.03 um, notch 93.74 x 75.06 um | 2026-12-21-make-signoff |
-| Bank DRC and LVS | clean | DRC and LVS pass | 2026-12-21-make-signoff |
-| Top DRC and LVS | clean | DRC and LVS pass | 2026-12-21-make-signoff |
-| Mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | 2026-12-21-make-signoff |
-| Mutants, bank | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 | 2026-12-21-make-signoff |
-| Coverage, lines and branches | 90% | 99.5% and 98.8% at the top | 2026-12-21-make-signoff |
+| Static IR, bank (its share) | <= 1% | 0.61% at 36.16 mW | 2026-12-21-release-1.0 |
+| Static IR, top (its share, banks' power applied) | <= 2% | 1.38% VDD, 0.95% VSS, with 36.16 mW a bank | 2026-12-21-release-1.0 |
+| VDDA drop, SS and FF | <= 2% | 0.79% and 0.53% (sign-off 0.25%) | 2026-12-21-release-1.0 |
+| PLL pin timing (100 ps setup, 50 ps hold to the ring clock) | met | worst hold slack 85.7 ps SS, 17.2 ps FF | 2026-12-21-release-1.0 |
+| PLL keep-out | no cell or signal wire | none | 2026-12-21-release-1.0 |
+| PLL output buffer | one buffer within 20 um | one BUFx4 at 6.5 um | 2026-12-21-release-1.0 |
+| Power, sustained workload, SS | none | 194.9 mW whole design, 36.16 mW a bank | 2026-12-21-release-1.0 |
+| Bank cells, synthesis | about 24,000 | 24,275 (24,269 by sign-off's count, buffers and ties aside) | 2026-12-21-release-1.0 |
+| Top's own cells, synthesis | about 14,000 | 18,692 (18,689 by sign-off's count; 16,236 at the first synthesis) | 2026-12-21-release-1.0, 2026-12-21-top-first-placement |
+| Cells as placed | about 110,000 | 142,133: 25,781 top and 4 x 29,088 banks | 2026-12-21-release-1.0 |
+| Bank DRC and LVS | clean | DRC and LVS pass | 2026-12-21-release-1.0 |
+| Top DRC and LVS | clean | DRC and LVS pass | 2026-12-21-release-1.0 |
+| Mutants, top (its own bench) | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | 2026-12-21-release-1.0 |
+| Mutants, bank (its own bench) | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 | 2026-12-21-release-1.0 |
+| Coverage, lines and branches | 90% | 99.5% and 98.8% at the top, 99.4% and 98.5% in a bank | 2026-12-21-release-1.0 |
 
-The placed cell count is above the estimate because timing repair, port
-buffers and hold buffers add about 20% to each bank's synthesized 24,278
-cells and 60% to the top's 16,236.
-
+Placement and repair add 19.8% to a bank's synthesized cells and 37.9% to
+the top's (runs/2026-12-21-cell-count.rst). In a bank that is mostly setup
+repair (2,007 buffers, and 2,948 cells of rebuilt logic for 2,101 removed)
+and 1,030 hold buffers. At the top, 5,814 of the 7,089 added cells are
+repair buffers on long wires, because its 3,652 um2 of cells are spread over
+a core of 99,064 um2 around the macros (`scan_en` alone takes 469). Hold
+buffers add 977, the clock trees 230 and the port buffers 61. Tap cells and
+endcaps are not counted.
 
 ## Using the repository
 
@@ -111,8 +125,10 @@ your own outside the checkout (for example under `/var/cache`).
 | `make rlp_bank-place` | the bank through synthesis, floorplan, scan and placement |
 | `make rlp_bank-gds rlp_bank-views` | the bank to GDS, its abstract and its Liberty at SS, TT and FF |
 | `make ingham_rlp-gds` | the top level to GDS on the bank's views |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` at each level and the project's own checks (`SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`, `SIGNOFF_JOBS` sets sign-off's parallel runs) |
-| `make layout-picture` | draws `doc/layout.png` from the top's GDS |
+| `make signoff` | every level from a clean checkout to GDS and the hand-off set, then `signoff run` at each level and the project's own checks (`SIGNOFF_ARGS=--release` for a release, `--record` to record the figures in `runs/signoff.csv` beforehand, `SIGNOFF_JOBS` sets sign-off's parallel runs) |
+| `make handoff` | the hand-off set of both levels and the PLL in `build/handoff/` |
+| `make integration-figures` | prints the layout figures of the integration notes |
+| `make layout-picture` | draws `doc/layout.png` from the top's GDS and DEF (`scripts/draw_layout.py`) |
 | `make model` | the two Murphi models (outside CI) |
 
 The landing checks (`scripts/ci.sh`) are: `signoff run --only
