@@ -37,6 +37,13 @@ Every figure below comes from that run unless its row names another.
   flat timing. Its window is 12.9 ps wide in all at SS, and the tap choices
   move the edge in steps of 5 ps or more (runs/2026-12-21-release-closure.rst).
 - The bank's draw meets its bar of 26 of 30 with no mutant to spare.
+- The hand-off SDCs source the sign-off command's helper for the mean clock
+  arrival (`at_mean_arrival`), so they read only where that command is
+  installed. The top's Liberty model has no arcs on clk_core, which starts
+  at the PLL inside the block (doc/integration.rst).
+- The bank's power comes from bank 0's share of the top's workload
+  (36.16 mW). A bank that carries the whole single-QP stream draws 37.65 mW,
+  4% more than the top's drop analysis takes for it.
 
 Every timing, power and drop figure that touches the fakeram and fakeregfile
 macros rests on their typical-only views with a 10% derate and is an
