@@ -379,7 +379,7 @@ Each bank port is driven by a BUFx2_ASAP7_75t_L and loaded with 4 fF.
 ``test_mode`` and ``scan_en`` have no budget, because each mode holds them by
 case analysis. The bank's own path thus has 800 - 440 = 360 ps less the 24 ps
 setup uncertainty. Both the mode constraints and the budget files source the
-sign-off command's SDC helper for ``at_mean_arrival``, so they can be read
+sign-off command's SDC procedures for ``at_mean_arrival``, so they can be read
 only where that command is installed.
 
 Power

@@ -37,7 +37,7 @@ Every figure below comes from that run unless its row names another.
   flat timing. Its window is 12.9 ps wide in all at SS, and the tap choices
   move the edge in steps of 5 ps or more (runs/2026-12-21-release-closure.rst).
 - The bank's draw meets its bar of 26 of 30 with no mutant to spare.
-- The hand-off SDCs source the sign-off command's helper for the mean clock
+- The hand-off SDCs source the sign-off command's SDC procedures for the mean clock
   arrival (`at_mean_arrival`), so they read only where that command is
   installed. The top's Liberty model has no arcs on clk_core, which starts
   at the PLL inside the block (doc/integration.rst).
