@@ -713,11 +713,106 @@ exists.
 The ring clock has its own small tree in the foot after the clk_ring test
 mux, which also drives the PLL's ``cfg_clk``.
 
+Clock gating
+~~~~~~~~~~~~
+
+The power figures of release 1.0 show where the clock is spent on cycles that
+do nothing. A bank on its own workload drew 36.16 mW at SS, of which 25.21 mW
+were its three macros, whose views charge each clock pin on every edge, and
+10.42 mW its registers and clock tree. Its two queues hold 3,452 of its 5,615
+registers, and each queue entry is written once for each op that passes
+through it. Its macros are accessed on about one cycle in three. In the top
+the four map macros drew 14.0 mW in their views, and the event copy is read
+at most once in four cycles.
+
+Every gate is an ``rlp_clock_gate``: the kit's integrated clock gate, whose
+latch takes ``enable`` OR ``test_enable`` while the clock is low and passes
+the clock while it holds a one. ``test_enable`` is ``scan_en`` in every
+instance. A gated group therefore loads on exactly the edges at which its
+enable was high before the edge, and ungated it would have loaded the same
+value or a value that no later cycle reads.
+
+.. list-table:: Gated groups
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Group
+     - Gates
+     - Enable, formed before the edge at which the group loads
+   * - token register file, read port (``rclk``)
+     - 1 per macro, 2 per bank
+     - the macro's ``ren_in``, the pipeline's issue valid
+   * - token register file, write port (``wclk``)
+     - 1 per macro, 2 per bank
+     - the macro's ``wen_in``, the write-back valid or the initialization
+       write
+   * - free-list RAM (``clk``)
+     - 1 per bank
+     - the macro's ``ce_in``
+   * - query and control queue entries
+     - 1 per entry, 58 per bank
+     - ``push_valid`` and write pointer equal to the entry, or reset. The
+       entry no longer waits for the bypass term (empty and popped in the
+       same cycle): an entry loaded on a bypass is free and is written again
+       before it is read, and the enable no longer depends on the issue
+       decision.
+   * - pipeline stage data in the bank
+     - 1 per stage and pipeline
+     - the valid of the stage that feeds it, or reset. Only fields that
+       every reader qualifies with that stage's valid, kind or write flag are
+       gated. The valid, kind and write flags themselves are never gated.
+   * - map macros (``clk``)
+     - 1 per macro, 4
+     - the macro's ``ce_in``
+   * - verdict reorder buffer
+     - 1 per entry for the tag, 1 per entry for eligible and retry
+     - tag: the query accepted at that sequence number. Eligible and retry: a
+       verdict from a bank or the unmapped path at that sequence number.
+       The done bits are not gated.
+
+Not gated: the port registers at the notch, against which ``core_clk_out`` is
+timed, the bank's input and output registers, every valid, count and pointer,
+the synchronizers and reset flops, the tick counter and Gray counters, which
+change on most cycles, the event unit's slot table, whose write conditions
+hold a compare per bank, and the ring unit, which runs at 100 MHz and drew
+under 0.05 mW.
+
+Enable timing. Every enable is taken from registers through at most a
+pointer decode or a compare and one OR, so it settles early in the cycle. The
+gate sits one level above the registers it feeds and sees the clock about one
+buffer delay earlier than they do, and its latch needs setup before that
+edge: the enable path is timed against the gate's own clock pin in both modes
+at SS and FF, and hold is repaired there like any register input.
+
+Gates in the tree. A gate in front of a macro clock pin takes the place of the
+leaf buffer that release 1.0 hung in front of that pin: its clock input is
+joined to the net above the leaf of the nearest register after the tree is
+built, and it is placed beside the pin, so the macro keeps the registers'
+latency. A gate in front of registers is placed among them, and the tree
+builder treats its clock input as a sink and builds a subtree below it. The
+flow finds gates by their cell, not by instance names.
+
+Reset. Every gated group that has a reset has the reset in its enable, so a
+synchronous reset still clears it in every cycle in which the reset is held.
+The registered reset that the enable takes is the same one that the group's
+flops take, so the two cannot disagree by an edge. A queue entry written in
+the first cycle after reset is enabled by its push alone. The token and
+free-list macros are written during the bank's initialization through their
+write enables, which open their gates.
+
+Test. In shift ``scan_en`` opens every gate, so every scan flop takes every
+shift edge and the chains are unchanged. In capture ``scan_en`` is 0 and the
+gates follow their functional enables, whose registers are on the chains. A
+gate whose enable is stuck at 0 stops its group, which the functional benches
+see. One whose enable is stuck at 1 changes only power, which no functional
+test sees; such mutants are proved equivalent by sign-off's mutant check.
+
 Test
 ----
 
-Every register except the reset synchronizers is a scan flop. The design has
-no clock gates, so no register loses its clock in shift. Each bank has 4 chains on ``scan_in[3:0]`` and ``scan_out[3:0]``.
+Every register except the reset synchronizers is a scan flop. Every clock
+gate takes ``scan_en`` as its test enable, so in shift each gate is open and
+no register loses its clock (see Clock gating). Each bank has 4 chains on ``scan_in[3:0]`` and ``scan_out[3:0]``.
 The top has 16 chains, and chain 4 *b* + *k* holds chain *k* of bank *b* and a
 share of the top's registers. Chains are stitched by location after the first
 global placement. The two stages of a synchronizer sit next to each other in
