@@ -59,7 +59,7 @@ BANK := build/rlp_bank
 BANK_MACROS := fakeregfile_128x64 fakeram7_256x32
 BANK_VT := LVT
 BANK_RTL = $(sort $(wildcard rtl/rlp_bank*.sv)) \
-           $(addprefix rtl/,rlp_sram_128x64.sv rlp_sram_256x32.sv)
+           $(addprefix rtl/,rlp_clock_gate.sv rlp_sram_128x64.sv rlp_sram_256x32.sv)
 BANK_SDC := constraints/rlp_bank.func.sdc constraints/rlp_bank.shift.sdc
 BANK_LIBS_SS = $(foreach vt,$(BANK_VT),$(call cell_libs,$(vt),SS)) $(call CLOCK_GATE_LIB,SS) $(call macro_libs,$(BANK_MACROS))
 BANK_LIBS_FF = $(foreach vt,$(BANK_VT),$(call cell_libs,$(vt),FF)) $(call CLOCK_GATE_LIB,FF) $(call macro_libs,$(BANK_MACROS))

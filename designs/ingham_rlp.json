@@ -10,6 +10,7 @@
     "rtl/rlp_bank_queue.sv",
     "rtl/rlp_bank_reciprocal.sv",
     "rtl/rlp_clock_buffer.sv",
+    "rtl/rlp_clock_gate.sv",
     "rtl/rlp_clock_mux.sv",
     "rtl/rlp_core_registers.sv",
     "rtl/rlp_event_unit.sv",

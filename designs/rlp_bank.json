@@ -7,6 +7,7 @@
     "rtl/rlp_bank_pipe.sv",
     "rtl/rlp_bank_queue.sv",
     "rtl/rlp_bank_reciprocal.sv",
+    "rtl/rlp_clock_gate.sv",
     "rtl/rlp_sram_128x64.sv",
     "rtl/rlp_sram_256x32.sv"
   ],

@@ -100,26 +100,28 @@ module rlp_bank #(
     .WIDTH(QUERY_WIDTH),
     .DEPTH(QUEUE_DEPTH)
   ) u_query_queue (
-    .clk       (clk),
-    .reset_n   (reset_n),
-    .push_valid(query_in_valid),
-    .push_data (query_in),
-    .pop       (query_pop),
-    .head_valid(query_valid),
-    .head_data (query_head)
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .test_enable(scan_en),
+    .push_valid (query_in_valid),
+    .push_data  (query_in),
+    .pop        (query_pop),
+    .head_valid (query_valid),
+    .head_data  (query_head)
   );
 
   rlp_bank_queue #(
     .WIDTH(CONTROL_WIDTH),
     .DEPTH(QUEUE_DEPTH)
   ) u_control_queue (
-    .clk       (clk),
-    .reset_n   (reset_n),
-    .push_valid(control_in_valid),
-    .push_data (control_in),
-    .pop       (control_pop),
-    .head_valid(control_valid),
-    .head_data (control_head)
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .test_enable(scan_en),
+    .push_valid (control_in_valid),
+    .push_data  (control_in),
+    .pop        (control_pop),
+    .head_valid (control_valid),
+    .head_data  (control_head)
   );
 
   logic [7:0]  query_index;
@@ -160,6 +162,14 @@ module rlp_bank #(
   logic [1:0]  issue_borrowed;
   logic [7:0]  read_index [2];
   logic [17:0] read_last [2];
+
+  // Clock the token read ports while any op or refresh waits
+  // Every read issues from one of these, and each is a register or a count
+  // compare, so the enable settles early for the read gates.
+  logic refresh_waiting;
+  logic read_clock_enable;
+
+  assign read_clock_enable = query_valid || control_valid || refresh_waiting;
 
   rlp_bank_arbiter u_arbiter (
     .clk               (clk),
@@ -202,7 +212,8 @@ module rlp_bank #(
     .issue_fused       (issue_fused),
     .issue_rate        (issue_rate),
     .issue_qp          (issue_qp),
-    .issue_owner_ok    (issue_owner_ok)
+    .issue_owner_ok    (issue_owner_ok),
+    .refresh_waiting   (refresh_waiting)
   );
 
   // Refill pipelines, one per token macro
@@ -270,13 +281,15 @@ module rlp_bank #(
     assign read_last[m] = read_data[55:38];
 
     rlp_sram_128x64 u_tokens (
-      .clk          (clk),
-      .read_enable  (read_enable),
-      .read_address (read_address),
-      .read_data    (read_data),
-      .write_enable (write_enable),
-      .write_address(write_address),
-      .write_data   (write_data)
+      .clk              (clk),
+      .test_enable      (scan_en),
+      .read_clock_enable(read_clock_enable),
+      .read_enable      (read_enable),
+      .read_address     (read_address),
+      .read_data        (read_data),
+      .write_enable     (write_enable),
+      .write_address    (write_address),
+      .write_data       (write_data)
     );
   end
 
@@ -323,6 +336,7 @@ module rlp_bank #(
 
   rlp_sram_256x32 u_owners (
     .clk         (clk),
+    .test_enable (scan_en),
     .chip_enable (ram_enable),
     .write_enable(ram_write),
     .address     (ram_address),

@@ -41,7 +41,8 @@ module rlp_bank_arbiter (
   output logic [1:0]  issue_fused,
   output logic [15:0] issue_rate [2],
   output logic [12:0] issue_qp [2],
-  output logic [1:0]  issue_owner_ok
+  output logic [1:0]  issue_owner_ok,
+  output logic        refresh_waiting
 );
 
   localparam logic [1:0] OP_CLAIM = 2'd0;
@@ -230,5 +231,8 @@ module rlp_bank_arbiter (
       read_index[m] = issue_borrowed[m] ? refresh_index : issue_index[m];
     end
   end
+
+  // Tell the bank that a refresh may take a read
+  assign refresh_waiting = refresh_pending;
 
 endmodule

@@ -6,6 +6,7 @@ module rlp_bank_queue #(
 ) (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             test_enable,
   input  logic             push_valid,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -32,14 +33,30 @@ module rlp_bank_queue #(
   assign store = push_valid && !(empty && pop);
   assign take = pop && !empty;
 
-  // Store entries
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        entries[i] <= '0;
+  // Store entries, each behind its own clock gate
+  // An entry takes every push at the write pointer. On a bypass (empty and
+  // popped in the same cycle) the pointer stays, so that entry is written
+  // again before it is read. Leaving the bypass out of the enable keeps the
+  // issue decision off the gate's enable path.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_enable;
+    logic entry_clock;
+
+    assign entry_enable = !reset_n || (push_valid && write_pointer == POINTER_BITS'(entry));
+
+    rlp_clock_gate u_gate (
+      .clk_in     (clk),
+      .enable     (entry_enable),
+      .test_enable(test_enable),
+      .clk_out    (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      if (!reset_n) begin
+        entries[entry] <= '0;
+      end else begin
+        entries[entry] <= push_data;
       end
-    end else if (store) begin
-      entries[write_pointer] <= push_data;
     end
   end
 
