@@ -83,6 +83,12 @@ sources.VSS = [["M9", 254.520, 80.000], ["M9", 254.520, 86.400], ["M9", 254.520,
 sources.VDDA = [["M9", 134.016, 35.640], ["M9", 134.016, 42.040]]
 sources.VSSA = [["M9", 134.016, 5.240], ["M9", 134.016, 11.640]]
 
+# Release 1.1 target: clock gating takes the whole design's power at SS
+# 20% below release 1.0's 194.9 mW
+[[goal]]
+figure = "power_mw"
+max = 156.0
+
 # Scan chains are stitched after the first global placement, through the
 # top's registers and into each bank's chain inputs
 [[inserted]]

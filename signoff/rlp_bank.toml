@@ -57,3 +57,9 @@ load_ff = 4.0
 # Power and drop in the functional mode, at the locked corner
 [power]
 mode = "func"
+
+# Release 1.1 target: clock gating takes the bank's power on its own
+# workload at SS 25% below release 1.0's 36.16 mW
+[[goal]]
+figure = "power_mw"
+max = 27.0

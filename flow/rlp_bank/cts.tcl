@@ -17,21 +17,30 @@ set block [ord::get_db_block]
 buffer_ports
 detailed_placement
 
-# Take the macro clock pins off the clock net
-# The tree builder would give the macros a branch of their own, which reached
-# them about 77 ps before the registers. They are hung on the register tree
-# once it stands.
+# Take the macro clock gates off the clock net
+# Each macro clock pin is fed by its own clock gate. The tree builder would
+# give the gates a branch of their own, which reached the macros about 77 ps
+# before the registers, so the gates are hung on the register tree once it
+# stands. The gates are found by their cell and the macro pin they drive.
 set clock_net [[$block findBTerm clk] getNet]
-set macro_clock_pins {}
+set macro_gates {}
 foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend macro_clock_pins $iterm
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    foreach load [$gated_net getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+            lappend macro_gates [list $iterm $load]
+            break
+        }
     }
 }
-foreach iterm $macro_clock_pins {
-    $iterm disconnect
+foreach gate $macro_gates {
+    [lindex $gate 0] disconnect
 }
-puts "cts: [llength $macro_clock_pins] macro clock pins taken off [$clock_net getName]"
+puts "cts: [llength $macro_gates] macro clock gates taken off [$clock_net getName]"
 
 # Build the tree
 # The tree runs on M5, which has well under half the resistance of the
@@ -43,42 +52,64 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     {*}$tree_args
 puts "cts: tree built"
 
-# Give each macro clock pin a leaf of its own
-# A macro clock pin loads as much as a cluster of 30 registers, so it gets a
-# buffer like the leaf buffers, fed from the net above the leaf of the
-# nearest register. It then sees about the same latency as the registers.
-set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# Tell whether a clock net is reached from the port without a clock gate
+proc ungated_clock_net {net} {
+    while {[$net getBTerms] eq ""} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[string match ICG* [$master getName]] || [$master isSequential]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Hang each macro clock gate beside its macro pin
+# A gate drives a single macro pin like a leaf buffer drives a cluster of 30
+# registers, so it is fed from the net above the leaf of the nearest
+# register whose clock is not gated. The macro then sees about the same
+# latency as the registers.
 set offset [expr {2 * [$block getDbUnitsPerMicron]}]
-set index 0
-foreach iterm $macro_clock_pins {
-    lassign [$iterm getAvgXY] found x y
+foreach gate $macro_gates {
+    lassign $gate clock_pin macro_pin
+    lassign [$macro_pin getAvgXY] found x y
     set best_distance inf
-    set leaf_net NULL
+    set parent_net NULL
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {![$master isSequential] || [$master isBlock]} {
+        if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
             continue
         }
         lassign [$inst getLocation] reg_x reg_y
         set distance [expr {abs($reg_x - $x) + abs($reg_y - $y)}]
-        if {$distance < $best_distance} {
+        if {$distance >= $best_distance} {
+            continue
+        }
+        set leaf_net [[$inst findITerm CLK] getNet]
+        set leaf_input [[[$leaf_net getFirstOutput] getInst] findITerm A]
+        if {$leaf_input eq "NULL"} {
+            continue
+        }
+        set candidate [$leaf_input getNet]
+        if {[ungated_clock_net $candidate]} {
             set best_distance $distance
-            set leaf_net [[$inst findITerm CLK] getNet]
+            set parent_net $candidate
         }
     }
-    set leaf_driver [[$leaf_net getFirstOutput] getInst]
-    set parent_net [[$leaf_driver findITerm A] getNet]
-
-    set buffer [odb::dbInst_create $block $leaf_master clkbuf_macro_$index]
-    set net [odb::dbNet_create $block clknet_macro_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent_net
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation [expr {$x + $offset}] $y
-    $buffer setPlacementStatus PLACED
-    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$parent_net getName] through [$buffer getName]"
-    incr index
+    set gate_inst [$clock_pin getInst]
+    $clock_pin connect $parent_net
+    [[$gate_inst findITerm GCLK] getNet] setSigType CLOCK
+    $gate_inst setLocation [expr {$x + $offset}] $y
+    $gate_inst setPlacementStatus PLACED
+    puts "cts: [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName] on [$parent_net getName] through [$gate_inst getName]"
 }
 global_connect
 detailed_placement
