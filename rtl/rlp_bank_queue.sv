@@ -17,7 +17,7 @@ module rlp_bank_queue #(
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic [WIDTH-1:0]        entries [DEPTH];
+  wire  [DEPTH-1:0][WIDTH-1:0] entries;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [COUNT_BITS-1:0]   count;
@@ -39,8 +39,9 @@ module rlp_bank_queue #(
   // again before it is read. Leaving the bypass out of the enable keeps the
   // issue decision off the gate's enable path.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic entry_enable;
-    logic entry_clock;
+    logic             entry_enable;
+    logic             entry_clock;
+    logic [WIDTH-1:0] stored;
 
     assign entry_enable = !reset_n || (push_valid && write_pointer == POINTER_BITS'(entry));
 
@@ -53,11 +54,13 @@ module rlp_bank_queue #(
 
     always_ff @(posedge entry_clock) begin
       if (!reset_n) begin
-        entries[entry] <= '0;
+        stored <= '0;
       end else begin
-        entries[entry] <= push_data;
+        stored <= push_data;
       end
     end
+
+    assign entries[entry] = stored;
   end
 
   // Advance pointers and count
