@@ -191,6 +191,7 @@ module ingham_rlp (
   rlp_map u_map (
     .clk              (clk_core),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .init_done        (init_done),
     .query_read       (query_map_read),
     .query_macro      (query_map_macro),

@@ -3,6 +3,7 @@
 module rlp_map (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        init_done,
   input  logic        query_read,
   input  logic        query_macro,
@@ -111,6 +112,7 @@ module rlp_map (
   // Place the macros
   rlp_sram_2048x39 u_query_ram0 (
     .clk         (clk),
+    .test_enable (scan_en),
     .chip_enable (query_chip_enable[0]),
     .write_enable(query_write_enable[0]),
     .address     (query_ram_address[0]),
@@ -120,6 +122,7 @@ module rlp_map (
 
   rlp_sram_2048x39 u_query_ram1 (
     .clk         (clk),
+    .test_enable (scan_en),
     .chip_enable (query_chip_enable[1]),
     .write_enable(query_write_enable[1]),
     .address     (query_ram_address[1]),
@@ -129,6 +132,7 @@ module rlp_map (
 
   rlp_sram_2048x39 u_event_ram0 (
     .clk         (clk),
+    .test_enable (scan_en),
     .chip_enable (event_chip_enable[0]),
     .write_enable(event_write_enable[0]),
     .address     (event_ram_address[0]),
@@ -138,6 +142,7 @@ module rlp_map (
 
   rlp_sram_2048x39 u_event_ram1 (
     .clk         (clk),
+    .test_enable (scan_en),
     .chip_enable (event_chip_enable[1]),
     .write_enable(event_write_enable[1]),
     .address     (event_ram_address[1]),
