@@ -244,6 +244,7 @@ module ingham_rlp (
   rlp_verdict_merge u_verdict_merge (
     .clk             (clk_core),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .tag_write       (tag_write),
     .tag_seq         (tag_seq),
     .tag             (tag),

@@ -3,6 +3,7 @@
 module rlp_verdict_merge (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             tag_write,
   input  logic [4:0]       tag_seq,
   input  logic [8:0]       tag,
@@ -27,9 +28,9 @@ module rlp_verdict_merge (
   logic [3:0][15:0] return_retry;
 
   logic [31:0]       done;
-  logic [31:0]       eligible;
-  logic [31:0][15:0] retry;
-  logic [31:0][8:0]  tags;
+  logic              eligible [32];
+  logic [15:0]       retry [32];
+  logic [8:0]        tags [32];
   logic [4:0]        head;
   logic              head_done;
   logic              read;
@@ -60,12 +61,26 @@ module rlp_verdict_merge (
     end
   end
 
-  // Write the tags in acceptance order
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tags <= '0;
-    end else if (tag_write) begin
-      tags[tag_seq] <= tag;
+  // Write the tags in acceptance order, each entry behind its own gate
+  for (genvar entry = 0; entry < 32; entry++) begin : g_tag
+    logic tag_enable;
+    logic tag_clock;
+
+    assign tag_enable = !rst_n || (tag_write && tag_seq == 5'(entry));
+
+    rlp_clock_gate u_gate (
+      .clk_in     (clk),
+      .enable     (tag_enable),
+      .test_enable(scan_en),
+      .clk_out    (tag_clock)
+    );
+
+    always_ff @(posedge tag_clock) begin
+      if (!rst_n) begin
+        tags[entry] <= '0;
+      end else begin
+        tags[entry] <= tag;
+      end
     end
   end
 
@@ -104,24 +119,60 @@ module rlp_verdict_merge (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done <= '0;
-      eligible <= '0;
-      retry <= '0;
     end else begin
       for (int entry = 0; entry < 32; entry++) begin
         if (unmapped_valid && unmapped_seq == 5'(entry)) begin
           done[entry] <= 1'b1;
-          eligible[entry] <= 1'b1;
-          retry[entry] <= '0;
         end
         for (int bank = 0; bank < 4; bank++) begin
           if (return_valid[bank] && return_seq[bank] == 5'(entry)) begin
             done[entry] <= 1'b1;
-            eligible[entry] <= return_eligible[bank];
-            retry[entry] <= return_retry[bank];
           end
         end
         if (read && head == 5'(entry)) begin
           done[entry] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Hold eligible and retry behind a gate per entry
+  // The gate opens only for a verdict at the entry, so an unmapped one is
+  // the default and a bank's replaces it.
+  for (genvar entry = 0; entry < 32; entry++) begin : g_verdict
+    logic [3:0] bank_hit;
+    logic       unmapped_hit;
+    logic       verdict_enable;
+    logic       verdict_clock;
+
+    always_comb begin
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_hit[bank] = return_valid[bank] && return_seq[bank] == 5'(entry);
+      end
+    end
+
+    assign unmapped_hit = unmapped_valid && unmapped_seq == 5'(entry);
+    assign verdict_enable = !rst_n || unmapped_hit || |bank_hit;
+
+    rlp_clock_gate u_gate (
+      .clk_in     (clk),
+      .enable     (verdict_enable),
+      .test_enable(scan_en),
+      .clk_out    (verdict_clock)
+    );
+
+    always_ff @(posedge verdict_clock) begin
+      if (!rst_n) begin
+        eligible[entry] <= 1'b0;
+        retry[entry] <= '0;
+      end else begin
+        eligible[entry] <= 1'b1;
+        retry[entry] <= '0;
+        for (int bank = 0; bank < 4; bank++) begin
+          if (bank_hit[bank]) begin
+            eligible[entry] <= return_eligible[bank];
+            retry[entry] <= return_retry[bank];
+          end
         end
       end
     end
