@@ -37,26 +37,36 @@ set pll_net [[[$block findInst u_pll] findITerm clk_out] getNet]
 set_dont_touch [get_nets [$pll_net getName]]
 set_dont_touch [get_cells {u_clock_buffer.u_cell u_core_clock_mux.* u_ring_clock_mux.*}]
 
-# Take the map macros and the forwarded clock off the core clock net
-# The tree builder would give the macros a branch of their own, clocked well
-# before the registers, and would drive core_clk_out from the root. Both are
-# hung on the register tree once it stands. The mux output takes a name of
-# its own, so that the port keeps its name on its new net and the netlist
-# and parasitics agree on both nets.
+# Take the map macro clock gates and the forwarded clock off the core clock net
+# Each map macro clock pin is fed by its own clock gate. The tree builder
+# would give the gates a branch of their own, clocked well before the
+# registers, and would drive core_clk_out from the root. Both are hung on the
+# register tree once it stands. The gates are found by their cell and the
+# macro pin they drive. The mux output takes a name of its own, so that the
+# port keeps its name on its new net and the netlist and parasitics agree on
+# both nets.
 set forward_port [$block findBTerm core_clk_out]
 set core_net [$forward_port getNet]
-set macro_pins {}
+set macro_gates {}
 foreach iterm [$core_net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "fakeram7_2048x39"} {
-        lappend macro_pins $iterm
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    foreach load [$gated_net getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+            lappend macro_gates [list $iterm $load]
+            break
+        }
     }
 }
-foreach iterm $macro_pins {
-    $iterm disconnect
+foreach gate $macro_gates {
+    [lindex $gate 0] disconnect
 }
 $forward_port disconnect
 $core_net rename core_clk_root
-puts "cts: [llength $macro_pins] map macro clock pins and core_clk_out taken off [$core_net getName]"
+puts "cts: [llength $macro_gates] map macro clock gates and core_clk_out taken off [$core_net getName]"
 
 # Build the trees
 # The banks stay on the core tree, which takes their insertion delay from
@@ -69,13 +79,39 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -max_skew 30
 puts "cts: tree built"
 
-# Find the net above the leaf of the register nearest to a point
+# Tell whether a clock net is reached from the core root through buffers alone
+proc ungated_clock_net {net root_name} {
+    while {[$net getName] ne $root_name} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getInst] getMaster]
+        if {![string match BUF* [$master getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Find the net above the leaf of the nearest register whose clock is not gated
 proc parent_of_nearest_leaf {x y} {
+    set root_name [$::core_net getName]
     set best_distance inf
     set leaf_net NULL
+    set parent_net NULL
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {![$master isSequential] || [$master isBlock]} {
+        if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] reg_x reg_y
+        set distance [expr {abs($reg_x - $x) + abs($reg_y - $y)}]
+        if {$distance >= $best_distance} {
             continue
         }
         set clock_pin [$inst findITerm CLK]
@@ -86,39 +122,39 @@ proc parent_of_nearest_leaf {x y} {
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
             continue
         }
-        lassign [$inst getLocation] reg_x reg_y
-        set distance [expr {abs($reg_x - $x) + abs($reg_y - $y)}]
-        if {$distance < $best_distance} {
+        set candidate [[[$driver getInst] findITerm A] getNet]
+        if {$candidate ne "NULL" && [ungated_clock_net $candidate $root_name]} {
             set best_distance $distance
             set leaf_net [$clock_pin getNet]
+            set parent_net $candidate
         }
     }
+    if {$parent_net eq "NULL"} {
+        error "parent_of_nearest_leaf: no register with an ungated leaf"
+    }
     set ::nearest_leaf $leaf_net
-    set leaf_driver [[$leaf_net getFirstOutput] getInst]
-    [$leaf_driver findITerm A] getNet
+    return $parent_net
 }
 
-# Give each map macro clock pin a leaf of its own
-# A buffer like the leaf buffers is fed from the net above the leaf of the
-# nearest register, so the macro sees about the registers' latency.
-set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# Hang each map macro clock gate beside its macro pin
+# A gate drives a single macro pin like a leaf buffer drives a cluster of
+# registers, so it is fed from the net above the leaf of the nearest
+# register whose clock is not gated. The macro then sees about the
+# registers' latency. A net below another gate would stop the macro's clock
+# whenever that gate's group is idle.
 set offset [expr {2 * $dbu}]
-set index 0
-foreach iterm $macro_pins {
-    lassign [$iterm getAvgXY] found x y
+foreach gate $macro_gates {
+    lassign $gate clock_pin macro_pin
+    lassign [$macro_pin getAvgXY] found x y
     set parent_net [parent_of_nearest_leaf $x $y]
-    set buffer [odb::dbInst_create $block $leaf_master clkbuf_macro_$index]
-    set net [odb::dbNet_create $block clknet_macro_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent_net
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    set macro_box [[$iterm getInst] getBBox]
+    set gate_inst [$clock_pin getInst]
+    $clock_pin connect $parent_net
+    [[$gate_inst findITerm GCLK] getNet] setSigType CLOCK
+    set macro_box [[$macro_pin getInst] getBBox]
     set side [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -$offset : $offset}]
-    $buffer setLocation [expr {$x + $side}] $y
-    $buffer setPlacementStatus PLACED
-    puts "cts: [[$iterm getInst] getName]/clk on [$parent_net getName] through [$buffer getName]"
-    incr index
+    $gate_inst setLocation [expr {$x + $side}] $y
+    $gate_inst setPlacementStatus PLACED
+    puts "cts: [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName] on [$parent_net getName] through [$gate_inst getName]"
 }
 
 # Drive the forwarded clock from a leaf at the notch
@@ -130,6 +166,7 @@ set forward_box [[lindex [$forward_port getBPins] 0] getBBox]
 set port_x [expr {([$forward_box xMin] + [$forward_box xMax]) / 2}]
 set port_y [expr {([$forward_box yMin] + [$forward_box yMax]) / 2}]
 set parent_net [parent_of_nearest_leaf $port_x $port_y]
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set forward_buffer [odb::dbInst_create $block $leaf_master clkbuf_forward]
 set forward_net [odb::dbNet_create $block core_clk_out]
 $forward_net setSigType CLOCK
