@@ -28,9 +28,9 @@ module rlp_verdict_merge (
   logic [3:0][15:0] return_retry;
 
   logic [31:0]       done;
-  logic              eligible [32];
-  logic [15:0]       retry [32];
-  logic [8:0]        tags [32];
+  wire  [31:0]       eligible;
+  wire  [31:0][15:0] retry;
+  wire  [31:0][8:0]  tags;
   logic [4:0]        head;
   logic              head_done;
   logic              read;
@@ -63,8 +63,9 @@ module rlp_verdict_merge (
 
   // Write the tags in acceptance order, each entry behind its own gate
   for (genvar entry = 0; entry < 32; entry++) begin : g_tag
-    logic tag_enable;
-    logic tag_clock;
+    logic       tag_enable;
+    logic       tag_clock;
+    logic [8:0] stored_tag;
 
     assign tag_enable = !rst_n || (tag_write && tag_seq == 5'(entry));
 
@@ -77,11 +78,13 @@ module rlp_verdict_merge (
 
     always_ff @(posedge tag_clock) begin
       if (!rst_n) begin
-        tags[entry] <= '0;
+        stored_tag <= '0;
       end else begin
-        tags[entry] <= tag;
+        stored_tag <= tag;
       end
     end
+
+    assign tags[entry] = stored_tag;
   end
 
   // Find a verdict that arrives for the head entry
@@ -142,8 +145,10 @@ module rlp_verdict_merge (
   for (genvar entry = 0; entry < 32; entry++) begin : g_verdict
     logic [3:0] bank_hit;
     logic       unmapped_hit;
-    logic       verdict_enable;
-    logic       verdict_clock;
+    logic        verdict_enable;
+    logic        verdict_clock;
+    logic        stored_eligible;
+    logic [15:0] stored_retry;
 
     always_comb begin
       for (int bank = 0; bank < 4; bank++) begin
@@ -163,19 +168,22 @@ module rlp_verdict_merge (
 
     always_ff @(posedge verdict_clock) begin
       if (!rst_n) begin
-        eligible[entry] <= 1'b0;
-        retry[entry] <= '0;
+        stored_eligible <= 1'b0;
+        stored_retry <= '0;
       end else begin
-        eligible[entry] <= 1'b1;
-        retry[entry] <= '0;
+        stored_eligible <= 1'b1;
+        stored_retry <= '0;
         for (int bank = 0; bank < 4; bank++) begin
           if (bank_hit[bank]) begin
-            eligible[entry] <= return_eligible[bank];
-            retry[entry] <= return_retry[bank];
+            stored_eligible <= return_eligible[bank];
+            stored_retry <= return_retry[bank];
           end
         end
       end
     end
+
+    assign eligible[entry] = stored_eligible;
+    assign retry[entry] = stored_retry;
   end
 
   // Advance the head
