@@ -741,7 +741,8 @@ value or a value that no later cycle reads.
      - Enable, formed before the edge at which the group loads
    * - token register file, read port (``rclk``)
      - 1 per macro, 2 per bank
-     - the macro's ``ren_in``, the pipeline's issue valid
+     - an op or a refresh waiting in the bank, which covers every
+       ``ren_in`` and is formed from registers early in the cycle
    * - token register file, write port (``wclk``)
      - 1 per macro, 2 per bank
      - the macro's ``wen_in``, the write-back valid or the initialization
@@ -758,9 +759,11 @@ value or a value that no later cycle reads.
        decision.
    * - pipeline stage data in the bank
      - 1 per stage and pipeline
-     - the valid of the stage that feeds it, or reset. Only fields that
-       every reader qualifies with that stage's valid, kind or write flag are
-       gated. The valid, kind and write flags themselves are never gated.
+     - the valid of the stage that feeds it, or reset. Stage 1 takes the
+       enable of the token read ports instead, because the issue valid
+       settles too late for the gate. Only fields that every reader
+       qualifies with that stage's valid, kind or write flag are gated. The
+       valid, kind and write flags themselves are never gated.
    * - map macros (``clk``)
      - 1 per macro, 4
      - the macro's ``ce_in``

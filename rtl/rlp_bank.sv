@@ -163,9 +163,9 @@ module rlp_bank #(
   logic [7:0]  read_index [2];
   logic [17:0] read_last [2];
 
-  // Clock the token read ports while any op or refresh waits
-  // Every read issues from one of these, and each is a register or a count
-  // compare, so the enable settles early for the read gates.
+  // Clock the token read ports and each pipeline's first stage while any op or refresh waits
+  // Every issue comes from one of these, and each is a register or a count
+  // compare, so the enable settles early for the gates.
   logic refresh_waiting;
   logic read_clock_enable;
 
@@ -241,41 +241,43 @@ module rlp_bank #(
     rlp_bank_pipe #(
       .MACRO(1'(m))
     ) u_pipe (
-      .clk             (clk),
-      .reset_n         (reset_n),
-      .init_active     (init_active),
-      .init_address    (init_count[6:0]),
-      .issue_valid     (issue_valid[m]),
-      .issue_kind      (issue_kind[m]),
-      .issue_index     (issue_index[m]),
-      .issue_generation(issue_generation[m]),
-      .issue_need      (issue_need[m]),
-      .issue_tick      (issue_tick[m]),
-      .issue_seq       (issue_seq[m]),
-      .issue_fused     (issue_fused[m]),
-      .issue_rate      (issue_rate[m]),
-      .issue_qp        (issue_qp[m]),
-      .issue_owner_ok  (issue_owner_ok[m]),
-      .issue_borrowed  (issue_borrowed[m]),
-      .issue_read_index(read_index[m]),
-      .read_enable     (read_enable),
-      .read_address    (read_address),
-      .read_data       (read_data),
-      .write_enable    (write_enable),
-      .write_address   (write_address),
-      .write_data      (write_data),
-      .release_valid   (release_valid[m]),
-      .release_push    (release_push[m]),
-      .release_index   (release_index[m]),
-      .error           (pipe_error[m]),
-      .claim_valid     (claim_valid[m]),
-      .claim_qp        (claim_qp[m]),
-      .claim_index     (claim_index[m]),
-      .claim_generation(claim_generation[m]),
-      .verdict_valid   (verdict_valid[m]),
-      .verdict_seq     (verdict_seq[m]),
-      .verdict_eligible(verdict_eligible[m]),
-      .verdict_retry   (verdict_retry[m])
+      .clk               (clk),
+      .reset_n           (reset_n),
+      .test_enable       (scan_en),
+      .init_active       (init_active),
+      .init_address      (init_count[6:0]),
+      .issue_clock_enable(read_clock_enable),
+      .issue_valid       (issue_valid[m]),
+      .issue_kind        (issue_kind[m]),
+      .issue_index       (issue_index[m]),
+      .issue_generation  (issue_generation[m]),
+      .issue_need        (issue_need[m]),
+      .issue_tick        (issue_tick[m]),
+      .issue_seq         (issue_seq[m]),
+      .issue_fused       (issue_fused[m]),
+      .issue_rate        (issue_rate[m]),
+      .issue_qp          (issue_qp[m]),
+      .issue_owner_ok    (issue_owner_ok[m]),
+      .issue_borrowed    (issue_borrowed[m]),
+      .issue_read_index  (read_index[m]),
+      .read_enable       (read_enable),
+      .read_address      (read_address),
+      .read_data         (read_data),
+      .write_enable      (write_enable),
+      .write_address     (write_address),
+      .write_data        (write_data),
+      .release_valid     (release_valid[m]),
+      .release_push      (release_push[m]),
+      .release_index     (release_index[m]),
+      .error             (pipe_error[m]),
+      .claim_valid       (claim_valid[m]),
+      .claim_qp          (claim_qp[m]),
+      .claim_index       (claim_index[m]),
+      .claim_generation  (claim_generation[m]),
+      .verdict_valid     (verdict_valid[m]),
+      .verdict_seq       (verdict_seq[m]),
+      .verdict_eligible  (verdict_eligible[m]),
+      .verdict_retry     (verdict_retry[m])
     );
 
     assign read_last[m] = read_data[55:38];

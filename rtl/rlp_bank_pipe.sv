@@ -5,8 +5,10 @@ module rlp_bank_pipe #(
 ) (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        test_enable,
   input  logic        init_active,
   input  logic [6:0]  init_address,
+  input  logic        issue_clock_enable,
   input  logic        issue_valid,
   input  logic [2:0]  issue_kind,
   input  logic [7:0]  issue_index,
@@ -156,14 +158,44 @@ module rlp_bank_pipe #(
   logic [7:0]  s6_next_generation;
   logic [21:0] s6_tokens;
 
+  // Clock each stage's data on the valid of the stage ahead
+  // Stage 1 takes the bank's early enable (an op or a refresh waiting)
+  // instead, because issue_valid settles too late for the gate's latch.
+  logic [6:1] stage_enable;
+  logic [6:1] stage_clock;
+
+  assign stage_enable[1] = !reset_n || issue_clock_enable;
+  assign stage_enable[2] = !reset_n || s1_valid;
+  assign stage_enable[3] = !reset_n || s2_valid;
+  assign stage_enable[4] = !reset_n || s3_valid;
+  assign stage_enable[5] = !reset_n || s4_valid;
+  assign stage_enable[6] = !reset_n || s5_valid;
+
+  for (genvar stage = 1; stage <= 6; stage++) begin : g_stage_gate
+    rlp_clock_gate u_gate (
+      .clk_in     (clk),
+      .enable     (stage_enable[stage]),
+      .test_enable(test_enable),
+      .clk_out    (stage_clock[stage])
+    );
+  end
+
   // Read the token word at issue
   assign read_enable = issue_valid;
   assign read_address = issue_read_index[7:1];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      s1_valid      <= 1'b0;
-      s1_kind       <= '0;
+      s1_valid <= 1'b0;
+      s1_kind  <= '0;
+    end else begin
+      s1_valid <= issue_valid;
+      s1_kind  <= issue_kind;
+    end
+  end
+
+  always_ff @(posedge stage_clock[1]) begin
+    if (!reset_n) begin
       s1_address    <= '0;
       s1_generation <= '0;
       s1_need       <= '0;
@@ -175,8 +207,6 @@ module rlp_bank_pipe #(
       s1_owner_ok   <= 1'b0;
       s1_borrowed   <= 1'b0;
     end else begin
-      s1_valid      <= issue_valid;
-      s1_kind       <= issue_kind;
       s1_address    <= issue_index[7:1];
       s1_generation <= issue_generation;
       s1_need       <= issue_need;
@@ -323,12 +353,20 @@ module rlp_bank_pipe #(
 
   assign current_last = s1_follows ? s2_next_last : older_last;
 
-  // A query whose read was lent to a refresh check relies on the query ahead. When that one does not
-  // write it was stale, so this one is stale too and must not trust the lent word.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      s2_valid            <= 1'b0;
-      s2_kind             <= '0;
+      s2_valid <= 1'b0;
+      s2_kind  <= '0;
+    end else begin
+      s2_valid <= s1_valid;
+      s2_kind  <= s1_kind;
+    end
+  end
+
+  // A query whose read was lent to a refresh check relies on the query ahead. When that one does not
+  // write it was stale, so this one is stale too and must not trust the lent word.
+  always_ff @(posedge stage_clock[2]) begin
+    if (!reset_n) begin
       s2_address          <= '0;
       s2_need             <= '0;
       s2_tick             <= '0;
@@ -344,8 +382,6 @@ module rlp_bank_pipe #(
       s2_elapsed          <= '0;
       s2_generation_match <= 1'b0;
     end else begin
-      s2_valid            <= s1_valid;
-      s2_kind             <= s1_kind;
       s2_address          <= s1_address;
       s2_need             <= s1_need;
       s2_tick             <= s1_tick;
@@ -412,13 +448,22 @@ module rlp_bank_pipe #(
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      s3_valid           <= 1'b0;
-      s3_kind            <= '0;
+      s3_valid <= 1'b0;
+      s3_kind  <= '0;
+      s3_write <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+      s3_kind  <= s2_kind;
+      s3_write <= s2_write;
+    end
+  end
+
+  always_ff @(posedge stage_clock[3]) begin
+    if (!reset_n) begin
       s3_address         <= '0;
       s3_need            <= '0;
       s3_seq             <= '0;
       s3_qp              <= '0;
-      s3_write           <= 1'b0;
       s3_stale           <= 1'b0;
       s3_next_rate       <= '0;
       s3_next_last       <= '0;
@@ -430,13 +475,10 @@ module rlp_bank_pipe #(
       s3_exponent        <= '0;
       s3_rate_zero       <= 1'b0;
     end else begin
-      s3_valid           <= s2_valid;
-      s3_kind            <= s2_kind;
       s3_address         <= s2_address;
       s3_need            <= (s2_kind == KIND_QUERY) ? s2_need : '0;
       s3_seq             <= s2_seq;
       s3_qp              <= s2_qp;
-      s3_write           <= s2_write;
       s3_stale           <= !s2_generation_match;
       s3_next_rate       <= s2_next_rate;
       s3_next_last       <= s2_next_last;
@@ -470,12 +512,21 @@ module rlp_bank_pipe #(
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      s4_valid           <= 1'b0;
-      s4_kind            <= '0;
+      s4_valid <= 1'b0;
+      s4_kind  <= '0;
+      s4_write <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+      s4_kind  <= s3_kind;
+      s4_write <= s3_write;
+    end
+  end
+
+  always_ff @(posedge stage_clock[4]) begin
+    if (!reset_n) begin
       s4_address         <= '0;
       s4_seq             <= '0;
       s4_qp              <= '0;
-      s4_write           <= 1'b0;
       s4_stale           <= 1'b0;
       s4_next_rate       <= '0;
       s4_next_last       <= '0;
@@ -493,12 +544,9 @@ module rlp_bank_pipe #(
       s4_exponent        <= '0;
       s4_rate_zero       <= 1'b0;
     end else begin
-      s4_valid           <= s3_valid;
-      s4_kind            <= s3_kind;
       s4_address         <= s3_address;
       s4_seq             <= s3_seq;
       s4_qp              <= s3_qp;
-      s4_write           <= s3_write;
       s4_stale           <= s3_stale;
       s4_next_rate       <= s3_next_rate;
       s4_next_last       <= s3_next_last;
@@ -548,12 +596,21 @@ module rlp_bank_pipe #(
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      s5_valid           <= 1'b0;
-      s5_kind            <= '0;
+      s5_valid <= 1'b0;
+      s5_kind  <= '0;
+      s5_write <= 1'b0;
+    end else begin
+      s5_valid <= s4_valid;
+      s5_kind  <= s4_kind;
+      s5_write <= s4_write;
+    end
+  end
+
+  always_ff @(posedge stage_clock[5]) begin
+    if (!reset_n) begin
       s5_address         <= '0;
       s5_seq             <= '0;
       s5_qp              <= '0;
-      s5_write           <= 1'b0;
       s5_next_rate       <= '0;
       s5_next_last       <= '0;
       s5_next_generation <= '0;
@@ -564,12 +621,9 @@ module rlp_bank_pipe #(
       s5_exponent        <= '0;
       s5_rate_zero       <= 1'b0;
     end else begin
-      s5_valid           <= s4_valid;
-      s5_kind            <= s4_kind;
       s5_address         <= s4_address;
       s5_seq             <= s4_seq;
       s5_qp              <= s4_qp;
-      s5_write           <= s4_write;
       s5_next_rate       <= s4_next_rate;
       s5_next_last       <= s4_next_last;
       s5_next_generation <= s4_next_generation;
@@ -600,28 +654,34 @@ module rlp_bank_pipe #(
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      s6_verdict         <= 1'b0;
+      s6_verdict <= 1'b0;
+      s6_write   <= 1'b0;
+    end else begin
+      s6_verdict <= s5_valid && (s5_kind == KIND_QUERY);
+      s6_write   <= s5_write;
+    end
+  end
+
+  always_ff @(posedge stage_clock[6]) begin
+    if (!reset_n) begin
       s6_seq             <= '0;
       s6_eligible        <= 1'b0;
       s6_product_high    <= '0;
       s6_product_low     <= '0;
       s6_exponent        <= '0;
       s6_rate_zero       <= 1'b0;
-      s6_write           <= 1'b0;
       s6_address         <= '0;
       s6_next_rate       <= '0;
       s6_next_last       <= '0;
       s6_next_generation <= '0;
       s6_tokens          <= '0;
     end else begin
-      s6_verdict         <= s5_valid && (s5_kind == KIND_QUERY);
       s6_seq             <= s5_seq;
       s6_eligible        <= s5_eligible;
       s6_product_high    <= s5_deficit * s5_reciprocal[16:9];
       s6_product_low     <= 32'(s5_deficit * s5_reciprocal[8:0]) + retry_unit;
       s6_exponent        <= s5_exponent;
       s6_rate_zero       <= s5_rate_zero;
-      s6_write           <= s5_write;
       s6_address         <= s5_address;
       s6_next_rate       <= s5_next_rate;
       s6_next_last       <= s5_next_last;
