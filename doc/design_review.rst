@@ -153,3 +153,103 @@ each. The rows marked R2 come from a second reading of the fixed plan.
        reference and reports the skew at SS and FF.
      - the window of ``core_clk_out`` in the top's own timing and in flat
        timing (runs/2026-12-21-top-grid.rst)
+
+Clock gating
+------------
+
+The clock gating plan of release 1.1 (the Clock gating section of the
+specification) was reviewed the same way, from the requirements and the
+clocking section alone, before the gates went into the layout. The cases
+worked were a queue entry written in the first cycle after reset,
+back-to-back verdicts on one limiter through the forwarding loop, an SRAM
+read whose gate opens one cycle late or on a wider enable, the change from
+shift to capture, the enable's timing at SS against the gate's earlier clock,
+and the reset of each domain alone. The first cycle after reset, the
+forwarding loop, the late and the wider SRAM enable, the shift-to-capture
+change and each reset alone passed. The faults are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - CG-1
+     - A macro gate's clock input is joined to the net above the leaf of
+       the nearest register. When that register sits behind a queue gate,
+       the macro clock also waits for that entry's push, and reads and
+       writes of the macro are lost.
+     - serious
+     - Fixed. The flow joins a macro gate only to a net that traces back to
+       the clock port through buffers alone, and the netlist count requires
+       exactly one gate on every gated clock path.
+     - the clock tree log of each level, ``scripts/gating_figures.py`` on
+       the final netlists, the gate-level sign-off runs of both benches
+   * - CG-2
+     - The tree builder takes a gate's clock input as a sink, so the
+       registers behind it would see the clock one gate and one buffer level
+       later than their ungated neighbours. Paths from queue entries to the
+       arbiter lose that much setup, and paths into the entries lose hold.
+     - moderate
+     - Fixed. The tree builder balances the branches behind gates against
+       the rest of the tree, so each gate is clocked earlier and its
+       registers meet the same latency. The gate's enable budget is the
+       period less that earlier arrival.
+     - per-gate latencies in the bank's tree report, sign-off slack and
+       clocks checks, flat timing (runs/2026-12-21-release-1.1.rst)
+   * - CG-3
+     - The token read enable is the arbiter's issue decision, which reached
+       ``ren_in`` 15 ps before the macro's setup at SS in release 1.0. With
+       the gate's earlier clock and 45 to 55 ps of latch setup, a gate on
+       that enable misses setup.
+     - moderate
+     - Fixed. The read gates take an early superset: any op at the head of
+       either queue, or a refresh waiting. The exact enable still drives
+       ``ren_in``. The write and free-list gates take their macro enables,
+       which settle over 200 ps earlier.
+     - sign-off slack at the gate enable pins, SS and FF
+   * - CG-4
+     - An enable stuck at 1 is not always power only. A queue entry whose
+       gate never closes takes every push and loses its unread op. A dropped
+       reset term leaves a register at its power-up value.
+     - moderate
+     - Noted. Stuck-open queue and buffer gates are caught by the benches.
+       Sign-off proves a mutant equivalent only where no output changes, and
+       the proof starts from zeros, so a dropped reset term on a register
+       that is written before it is read is replaced as proved. Every
+       survivor is listed in the verification notes.
+     - the mutant check at both levels
+   * - CG-5
+     - Most of the bank's saving comes from the SRAM views, which charge
+       every clock edge at a typical-only view. Quoted as one figure at SS it
+       reads as measured.
+     - minor
+     - Fixed. The run record gives power by group before and after, with
+       the macro figures marked as estimates. The drop analysis keeps the
+       specification's fixed macro figures on top of the views' power.
+     - runs/2026-12-21-release-1.1.rst
+   * - CG-6
+     - A queue entry enabled by any push would load a stalled push into the
+       head of a full queue.
+     - minor
+     - None needed. The top holds one credit for each entry and never pushes
+       into a full queue, and release 1.0 stored a push into a full queue the
+       same way. Nothing can stall a push at the bank's input register.
+     - ``+test=backpressure`` and the bank bench's queue runs
+   * - CG-7
+     - ``scan_en`` is held constant in both modes, so its change at the
+       gates' test enables is never timed.
+     - minor
+     - Fixed in the integration notes. ``scan_en`` changes with
+       ``test_clk`` low and at least one shift period before the next edge.
+     - none (tester timing)
+   * - CG-8
+     - ``core_clk_out`` could drift from the port registers' mean arrival
+       once gated groups change the tree.
+     - minor
+     - None needed. The notch's port registers are not gated, and the
+       forwarded clock's window is timed as before.
+     - the window of ``core_clk_out`` in flat timing at SS and FF

@@ -612,6 +612,10 @@ Scan access
    * - chain length
      - 1,650 to 1,652 flops
 
+``scan_en`` is also the test enable of every clock gate, and no mode times
+its changes. Change it only while ``test_clk`` is low, at least one shift
+period (10 ns) before the next rising edge.
+
 In test mode the reset pins act on the registers directly, so hold
 ``core_rst_n`` and ``ring_rst_n`` high while you shift. ``ref_clk`` is not
 needed. Change ``test_mode`` only while both resets are asserted, and after a

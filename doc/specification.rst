@@ -725,7 +725,7 @@ through it. Its macros are accessed on about one cycle in three. In the top
 the four map macros drew 14.0 mW in their views, and the event copy is read
 at most once in four cycles.
 
-Every gate is an ``rlp_clock_gate``: the kit's integrated clock gate, whose
+Every gate is an ``rlp_clock_gate``, the kit's integrated clock gate, whose
 latch takes ``enable`` OR ``test_enable`` while the clock is low and passes
 the clock while it holds a one. ``test_enable`` is ``scan_en`` in every
 instance. A gated group therefore loads on exactly the edges at which its
@@ -754,7 +754,7 @@ value or a value that no later cycle reads.
      - 1 per entry, 58 per bank
      - ``push_valid`` and write pointer equal to the entry, or reset. The
        entry no longer waits for the bypass term (empty and popped in the
-       same cycle): an entry loaded on a bypass is free and is written again
+       same cycle). An entry loaded on a bypass is free and is written again
        before it is read, and the enable no longer depends on the issue
        decision.
    * - pipeline stage data in the bank
@@ -769,9 +769,9 @@ value or a value that no later cycle reads.
      - the macro's ``ce_in``
    * - verdict reorder buffer
      - 1 per entry for the tag, 1 per entry for eligible and retry
-     - tag: the query accepted at that sequence number. Eligible and retry: a
-       verdict from a bank or the unmapped path at that sequence number.
-       The done bits are not gated.
+     - For the tag, the query accepted at that sequence number. For eligible
+       and retry, a verdict from a bank or the unmapped path at that
+       sequence number. The done bits are not gated.
 
 Not gated: the port registers at the notch, against which ``core_clk_out`` is
 timed, the bank's input and output registers, every valid, count and pointer,
@@ -781,19 +781,26 @@ hold a compare per bank, and the ring unit, which runs at 100 MHz and drew
 under 0.05 mW.
 
 Enable timing. Every enable is taken from registers through at most a
-pointer decode or a compare and one OR, so it settles early in the cycle. The
-gate sits one level above the registers it feeds and sees the clock about one
-buffer delay earlier than they do, and its latch needs setup before that
-edge: the enable path is timed against the gate's own clock pin in both modes
-at SS and FF, and hold is repaired there like any register input.
+pointer decode or a compare and a few ORs, so it settles early in the cycle.
+The token read enable itself is the arbiter's issue decision, which reached
+``ren_in`` only 15 ps before the macro's setup at SS in release 1.0. The read
+gates and stage 1 therefore take the wider early enable in the table. The
+gate's latch needs 45 to 55 ps of setup at SS, and the tree clocks a gate
+earlier than its registers (see below), so each enable is timed against the
+gate's own clock pin in both modes at SS and FF, and hold is repaired there
+like any register input.
 
 Gates in the tree. A gate in front of a macro clock pin takes the place of the
-leaf buffer that release 1.0 hung in front of that pin: its clock input is
-joined to the net above the leaf of the nearest register after the tree is
-built, and it is placed beside the pin, so the macro keeps the registers'
-latency. A gate in front of registers is placed among them, and the tree
-builder treats its clock input as a sink and builds a subtree below it. The
-flow finds gates by their cell, not by instance names.
+leaf buffer that release 1.0 hung in front of that pin. Its clock input is
+taken off the clock before the tree is built and is then joined to the net
+above the leaf of the nearest register whose clock path has no gate, and the
+gate is placed beside the pin. The macro thus keeps the registers' latency,
+and its clock never waits for another group's enable. A gate in front of
+registers is placed among them by the placer. The tree builder takes its
+clock input as a sink, builds a small tree below it and balances that branch
+against the rest, so the gate is clocked about 100 ps before the registers
+and the registers behind it meet the same latency as their ungated
+neighbours. The flow finds gates by their cell, not by instance names.
 
 Reset. Every gated group that has a reset has the reset in its enable, so a
 synchronous reset still clears it in every cycle in which the reset is held.
@@ -801,14 +808,17 @@ The registered reset that the enable takes is the same one that the group's
 flops take, so the two cannot disagree by an edge. A queue entry written in
 the first cycle after reset is enabled by its push alone. The token and
 free-list macros are written during the bank's initialization through their
-write enables, which open their gates.
+write enables, which open their gates. A push never meets a full queue,
+because the top holds one credit for each entry.
 
 Test. In shift ``scan_en`` opens every gate, so every scan flop takes every
 shift edge and the chains are unchanged. In capture ``scan_en`` is 0 and the
-gates follow their functional enables, whose registers are on the chains. A
-gate whose enable is stuck at 0 stops its group, which the functional benches
-see. One whose enable is stuck at 1 changes only power, which no functional
-test sees; such mutants are proved equivalent by sign-off's mutant check.
+gates follow their functional enables, whose registers are on the chains.
+``scan_en`` changes only while ``test_clk`` is low, at least one shift period
+before the next edge. A gate whose enable is stuck at 0 stops its group,
+which the functional benches see. A queue or buffer gate stuck at 1 loads
+every push and loses unread entries, which the benches also see. A stage or
+macro gate stuck at 1 changes only power.
 
 Test
 ----
