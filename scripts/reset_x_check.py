@@ -4,12 +4,14 @@
 import argparse
 import glob
 import os
+import re
 import shlex
 import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-CELL_MODELS = ("asap7sc7p5t_INVBUF_RVT_TT_201020.v", "asap7sc7p5t_AO_RVT_TT_201020.v")
+CELL_MODELS = ("asap7sc7p5t_INVBUF_RVT_TT_201020.v", "asap7sc7p5t_AO_RVT_TT_201020.v",
+               "asap7sc7p5t_SEQ_RVT_TT_220101.v")
 MACRO_MODELS = ("fakeram7_2048x39.sv", "fakeregfile_128x64.sv",
                 "fakeram7_256x32.sv", "rlp_pll.sv")
 
@@ -24,9 +26,19 @@ def main():
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
 
-    # List the sources
+    # Write the kit's RVT cell models with LVT copies, for the clock gates
     cells = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/verilog/stdcell")
-    files = [os.path.join(cells, name) for name in CELL_MODELS]
+    cell_file = os.path.join(out, "cells.v")
+    with open(cell_file, "w") as output:
+        for name in CELL_MODELS:
+            with open(os.path.join(cells, name)) as stream:
+                text = stream.read()
+            output.write(text + "\n")
+            lvt = re.sub(r"\bprimitive\b.*?\bendprimitive\b", "", text, flags=re.S)
+            output.write(lvt.replace("_ASAP7_75t_R", "_ASAP7_75t_L") + "\n")
+
+    # List the sources
+    files = [cell_file]
     files += [os.path.join(ROOT, "models", name) for name in MACRO_MODELS]
     files += sorted(os.path.abspath(path) for path in glob.glob(os.path.join(args.rtl, "*.sv")))
     files.append(os.path.join(ROOT, "tb/reset_x_tb.sv"))
