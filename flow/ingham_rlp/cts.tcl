@@ -6,6 +6,7 @@ set hold_corner fast
 source $flow_dir/setup.tcl
 source $flow_dir/../common/checks.tcl
 source $flow_dir/modes.tcl
+source $flow_dir/../common/clock_gates.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
@@ -182,6 +183,9 @@ detailed_placement
 # Time the ports against the tree
 read_modes_after_tree
 estimate_parasitics -placement
+
+# Bring the macro clocks to the registers' latency
+lift_macro_gates $macro_gates
 
 # Centre the forwarded clock in its window
 # The edge at core_clk_out moves with the size of its buffer and with the

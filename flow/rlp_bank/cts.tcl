@@ -6,6 +6,7 @@ set hold_corner fast
 source $flow_dir/setup.tcl
 source $flow_dir/../common/checks.tcl
 source $flow_dir/modes.tcl
+source $flow_dir/../common/clock_gates.tcl
 
 # Route on M2 to M6 only
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -117,6 +118,9 @@ detailed_placement
 # Read the constraints again for the tree
 read_modes_after_tree
 estimate_parasitics -placement
+
+# Bring the macro clocks to the registers' latency
+lift_macro_gates $macro_gates
 
 # Repair setup and hold
 # Hold is repaired in both modes at both corners, with a margin for the
