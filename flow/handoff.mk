@@ -1,9 +1,10 @@
 # Hand-off set
 
-.PHONY: handoff rlp_bank-parasitics ingham_rlp-parasitics integration-figures
+.PHONY: handoff handoff-sdcs rlp_bank-parasitics ingham_rlp-parasitics integration-figures
 
 HANDOFF := build/handoff
 MODES := func shift
+CORNERS := ss tt ff
 
 # Parasitics, one corner a session
 # $(call parasitics,BUILD_DIR,CORNER,LIBERTY FILES)
@@ -38,10 +39,8 @@ define level_files
 $(call handoff_copy,$(2)/final.gds,$(HANDOFF)/$(1)/$(1).gds)
 $(call handoff_copy,$(2)/views/$(1).lef,$(HANDOFF)/$(1)/$(1).lef)
 $(call handoff_copy,$(2)/final.v,$(HANDOFF)/$(1)/$(1).v)
-$(foreach corner,ss tt ff,$(call handoff_copy,$(2)/views/$(1)_$(corner).lib,$(HANDOFF)/$(1)/$(1)_$(corner).lib)
+$(foreach corner,$(CORNERS),$(call handoff_copy,$(2)/views/$(1)_$(corner).lib,$(HANDOFF)/$(1)/$(1)_$(corner).lib)
 $(call handoff_copy,$(2)/views/$(1)_$(corner).spef,$(HANDOFF)/$(1)/$(1)_$(corner).spef)
-)
-$(foreach mode,$(MODES),$(call handoff_copy,constraints/$(1).$(mode).sdc,$(HANDOFF)/$(1)/$(1).$(mode).sdc)
 )
 endef
 
@@ -50,28 +49,39 @@ $(eval $(call level_files,ingham_rlp,$(TOP)))
 
 # PLL views
 $(eval $(call handoff_copy,views/rlp_pll.lef,$(HANDOFF)/rlp_pll/rlp_pll.lef))
-$(foreach corner,ss tt ff,$(eval $(call handoff_copy,views/rlp_pll_$(corner).lib,$(HANDOFF)/rlp_pll/rlp_pll_$(corner).lib)))
+$(foreach corner,$(CORNERS),$(eval $(call handoff_copy,views/rlp_pll_$(corner).lib,$(HANDOFF)/rlp_pll/rlp_pll_$(corner).lib)))
 $(eval $(call handoff_copy,models/rlp_pll.sv,$(HANDOFF)/rlp_pll/rlp_pll.sv))
 
-# Bank port budgets by mode
-# Each file keeps the units, the clock, the drive and load at the partition
-# edge and the port delays of the bank's own mode constraints, and leaves out
-# case analysis and derates. The budgets count from registers at both ends,
-# so they hold for the R0 and the MY banks alike.
-define bank_budgets
-$(HANDOFF)/rlp_bank/rlp_bank.$(1).budgets.sdc: constraints/rlp_bank.$(1).sdc
-	@mkdir -p $$(@D)
-	{ echo "# rlp_bank port budgets, $(1) mode"; echo; \
-	  sed -n -e '/^set_units/,/^$$$$/p' -e '/^# clk_/,/^$$$$/p' -e '/^# Drive and load/,/^$$$$/p' -e '/^# Port budgets/,$$$$p' $$<; } > $$@.new
-	@grep -q "^set_input_delay" $$@.new && grep -q "^set_output_delay" $$@.new || \
-	    { echo "$$<: no port budgets found"; rm -f $$@.new; false; }
-	mv $$@.new $$@
-HANDOFF_FILES += $(HANDOFF)/rlp_bank/rlp_bank.$(1).budgets.sdc
+# Constraints of each mode and corner
+# The port budgets of the sign-off constraints count from the mean clock
+# arrival, which sign-off's procedures find at run time. The generated files
+# carry that arrival as a number, measured on the final database with the
+# corner's parasitics, so they read without the sign-off command.
+# $(call handoff_sdcs,LEVEL,BUILD_DIR,LIBERTY VARIABLE PREFIX,OPTIONS)
+define handoff_sdcs
+$(1)_HANDOFF_SDCS := $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(HANDOFF)/$(1)/$(1)_$(corner).$(mode).sdc \
+    $(if $(filter --budgets,$(4)),$(HANDOFF)/$(1)/$(1)_$(corner).$(mode).budgets.sdc)))
+$$($(1)_HANDOFF_SDCS) &: $(2)/final.odb $(2)/final.v $(foreach corner,$(CORNERS),$(2)/views/$(1)_$(corner).spef) \
+        $(foreach mode,$(MODES),constraints/$(1).$(mode).sdc) scripts/handoff_sdc.py scripts/handoff_sdc.tcl \
+        $$(sort $$($(3)_SS) $$($(3)_TT) $$($(3)_FF))
+	HANDOFF_LIBS_SS="$$($(3)_SS)" HANDOFF_LIBS_TT="$$($(3)_TT)" HANDOFF_LIBS_FF="$$($(3)_FF)" \
+	$(PIN) python3 scripts/handoff_sdc.py --level $(1) --database $(2)/final.odb --netlist $(2)/final.v \
+	    --spef '$(2)/views/$(1)_{corner}.spef' --modes $(MODES) --corners $(CORNERS) $(4) \
+	    --timer 'sta -no_init -exit' --jobs $(THREADS) --work build/handoff_sdc/$(1) --out $(HANDOFF)/$(1)
+HANDOFF_FILES += $$($(1)_HANDOFF_SDCS)
+HANDOFF_SDCS += $$($(1)_HANDOFF_SDCS)
 endef
-$(foreach mode,$(MODES),$(eval $(call bank_budgets,$(mode))))
+$(eval $(call handoff_sdcs,rlp_bank,$(BANK),BANK_LIBS,--budgets))
+$(eval $(call handoff_sdcs,ingham_rlp,$(TOP),TOP_LIBS))
+
+handoff-sdcs: $(HANDOFF_SDCS)
 
 # List every file with its size and checksum
+# Files of an earlier set that the set no longer holds are removed first.
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
+	@cd $(HANDOFF) && find . -type f ! -name MANIFEST -printf '%P\n' | sort | while read -r file; do \
+	    case " $(patsubst $(HANDOFF)/%,%,$^) " in *" $$file "*) ;; *) echo "handoff: removed $$file"; rm -f "$$file";; esac; \
+	done
 	cd $(HANDOFF) && for file in $(patsubst $(HANDOFF)/%,%,$^); do \
 	    printf '%s  %10d  %s\n' $$(sha256sum $$file | cut -c1-64) $$(stat -c %s $$file) $$file; \
 	done > MANIFEST.new && mv MANIFEST.new MANIFEST
