@@ -1,6 +1,6 @@
 # Hand-off set
 
-.PHONY: handoff handoff-sdcs rlp_bank-parasitics ingham_rlp-parasitics integration-figures
+.PHONY: handoff handoff-sdcs handoff-sdc-check rlp_bank-parasitics ingham_rlp-parasitics integration-figures
 
 HANDOFF := build/handoff
 MODES := func shift
@@ -75,6 +75,17 @@ $(eval $(call handoff_sdcs,rlp_bank,$(BANK),BANK_LIBS,--budgets))
 $(eval $(call handoff_sdcs,ingham_rlp,$(TOP),TOP_LIBS))
 
 handoff-sdcs: $(HANDOFF_SDCS)
+
+# Check the generated constraints against sign-off's
+# Each is timed with the set's netlist and parasitics and compared with the
+# sign-off constraints timed on the sign-off run's own database. Both sign-off
+# runs must exist and must have judged the layouts of the set.
+SIGNOFF_DIR ?= build/signoff
+handoff-sdc-check: $(HANDOFF_FILES)
+	$(foreach corner,SS TT FF,CHECK_LIBS_RLP_BANK_$(corner)="$(BANK_LIBS_$(corner))" \
+	    CHECK_LIBS_INGHAM_RLP_$(corner)="$(TOP_LIBS_$(corner))") \
+	$(PIN) python3 scripts/check_handoff_sdc.py --handoff $(HANDOFF) --signoff $(SIGNOFF_DIR) \
+	    --modes $(MODES) --corners $(CORNERS) --jobs $(THREADS) --work build/handoff_check
 
 # List every file with its size and checksum
 # Files of an earlier set that the set no longer holds are removed first.
