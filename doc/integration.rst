@@ -344,11 +344,12 @@ Every ``rlp_bank`` port is registered inside the partition, and the top
 launches and captures each one at a repeater register in the spine. The top
 takes 55% of the period and the bank the rest. Both ends count from
 registers, at the mean clock arrival at the bank's registers, so the same
-budgets hold for the R0 and the MY banks. The constraints are
-``rlp_bank.func.budgets.sdc`` and ``rlp_bank.shift.budgets.sdc`` of the
-hand-off set, which ``make handoff`` takes from the bank's own mode
-constraints: the units, the clock, the drive and load at the partition edge
-and the port delays, without the case analysis and the derates.
+budgets hold for the R0 and the MY banks. The constraints are the files
+``rlp_bank_CORNER.MODE.budgets.sdc`` of the hand-off set (for example
+``rlp_bank_ss.func.budgets.sdc``). Each holds the units, the clock, the drive
+and load at the partition edge and the port delays of the bank's hand-off
+SDC of the same mode and corner (see `Timing constraints`_), without the case
+analysis and the derates.
 
 .. list-table::
    :header-rows: 1
@@ -378,9 +379,81 @@ and the port delays, without the case analysis and the derates.
 Each bank port is driven by a BUFx2_ASAP7_75t_L and loaded with 4 fF.
 ``test_mode`` and ``scan_en`` have no budget, because each mode holds them by
 case analysis. The bank's own path thus has 800 - 440 = 360 ps less the 24 ps
-setup uncertainty. Both the mode constraints and the budget files source the
-sign-off command's SDC procedures for ``at_mean_arrival``, so they can be read
-only where that command is installed.
+setup uncertainty.
+
+Timing constraints
+------------------
+
+The hand-off set holds one SDC for each level, mode and corner, named
+``LEVEL_CORNER.MODE.sdc`` (for example ``ingham_rlp_ss.func.sdc``). Time a
+mode at a corner with the file of that mode and corner, the level's netlist,
+and the Liberty and SPEF files of the same corner. Each file holds the
+clocks, uncertainty, case analysis, derates, drive and load, exceptions and
+port budgets of the block's sign-off constraints. It propagates every clock
+and selects on-chip variation itself, and it reads without the sign-off
+command. Sign-off also times recovery, removal and clock-gating checks, which
+are settings of the timer and not of the SDC.
+
+The sign-off constraints count every port budget from the mean clock arrival
+at the block's registers, which the sign-off command finds on the routed
+tree. A hand-off file carries that arrival as numbers. For each clock it
+names the register nearest the mean and gives the clock's early and late
+arrival there. An input delay is the budget plus the late arrival for
+``-max`` and plus the early arrival for ``-min``. An output delay is the
+budget less the same arrivals. The forwarded clock's falling-edge delays
+count from the falling edge's arrival at the same register. Release 1.0 gives
+these arrivals of the rising edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 14 18 18 18
+
+   * - Level
+     - Mode
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - ``ingham_rlp``
+     - func
+     - clk_core
+     - 381.1 to 435.6 ps
+     - 283.3 to 321.2 ps
+     - 225.5 to 256.4 ps
+   * - ``ingham_rlp``
+     - func
+     - clk_ring
+     - 163.4 to 191.2 ps
+     - 120.0 to 139.7 ps
+     - 95.0 to 110.2 ps
+   * - ``ingham_rlp``
+     - shift
+     - clk_test
+     - 425.0 to 485.5 ps
+     - 313.9 to 357.6 ps
+     - 249.4 to 283.3 ps
+   * - ``rlp_bank``
+     - func, shift
+     - clk_core, clk_test
+     - 178.8 to 207.8 ps
+     - 134.3 to 155.3 ps
+     - 108.8 to 125.2 ps
+
+The numbers belong to one layout. They are measured on the final database
+that each file names in its first lines, with the corner's parasitics, so
+the files must be generated again whenever the layout changes. ``make
+handoff`` does this when the database, the parasitics or the constraints are
+newer than the files, and ``make handoff-sdcs`` does it alone.
+
+``make handoff-sdc-check`` proves the files against sign-off. It times each
+file with the plain timer (``sta``) on the set's netlist, Liberty and SPEF,
+and times the sign-off constraints with the sign-off procedures on the sign-off
+run's own database with the same parasitics. It compares the slack of every
+port and register input, every port delay and every other constraint, and it
+fails on a difference over 1 ps, on a line that errors or matches nothing and
+on a file that still sources or calls the sign-off procedures. Both sign-off
+runs must exist and must have judged the GDS of the set. On release 1.0 the
+largest difference was 0.001 ps.
 
 Power
 -----
@@ -673,8 +746,9 @@ Hand-off views
 
 ``make handoff`` builds the whole hand-off set into ``build/handoff/`` from
 the committed sources. It brings the bank and then the top up to date,
-writes the views that are missing, copies them into the set and lists every
-file in a manifest as its last step. The steps it calls can also be run
+writes the views that are missing, copies them into the set, generates the
+constraints of each mode and corner, and lists every file in a manifest as
+its last step, removing any file that an earlier set left behind. The steps it calls can also be run
 alone, as the table shows. ``make ingham_rlp-views`` is not one of them,
 because it only provides the bank abstract on which the top is built.
 
@@ -704,13 +778,17 @@ because it only provides the bank abstract on which the top is built.
      - the bank's parasitics for each corner, each extracted in a session of
        its own
      - ``make rlp_bank-parasitics``
-   * - ``rlp_bank/rlp_bank.func.sdc``, ``rlp_bank.shift.sdc``
-     - the bank's constraints of each mode
-     - copied from ``constraints/``
-   * - ``rlp_bank/rlp_bank.func.budgets.sdc``,
-       ``rlp_bank.shift.budgets.sdc``
-     - the bank's port budgets of each mode (see `Bank partition budgets`_)
-     - ``make handoff``, from the bank's mode constraints
+   * - ``rlp_bank/rlp_bank_ss.func.sdc``, ``rlp_bank_ss.shift.sdc``, and
+       the same for TT and FF
+     - the bank's constraints of each mode and corner (see `Timing
+       constraints`_)
+     - ``make handoff-sdcs``, from the bank's mode constraints and final
+       database
+   * - ``rlp_bank/rlp_bank_ss.func.budgets.sdc``,
+       ``rlp_bank_ss.shift.budgets.sdc``, and the same for TT and FF
+     - the bank's port budgets of each mode and corner (see `Bank partition
+       budgets`_)
+     - ``make handoff-sdcs``, with the constraints above
    * - ``ingham_rlp/ingham_rlp.gds``
      - the top's layout with the four banks' streams merged, two in R0 and
        two in MY
@@ -732,9 +810,12 @@ because it only provides the bank abstract on which the top is built.
      - the top's parasitics for each corner, each extracted in a session of
        its own
      - ``make ingham_rlp-parasitics``
-   * - ``ingham_rlp/ingham_rlp.func.sdc``, ``ingham_rlp.shift.sdc``
-     - the top's constraints of each mode
-     - copied from ``constraints/``
+   * - ``ingham_rlp/ingham_rlp_ss.func.sdc``, ``ingham_rlp_ss.shift.sdc``,
+       and the same for TT and FF
+     - the top's constraints of each mode and corner (see `Timing
+       constraints`_)
+     - ``make handoff-sdcs``, from the top's mode constraints and final
+       database
    * - ``rlp_pll/rlp_pll.lef``
      - the PLL's abstract
      - copied from ``views/``

@@ -28,3 +28,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,result,record
 2026-12-21-release-closure/top-first-release,ingham_rlp,signoff,34.0,0.0,9.3,0,0,3651.9,release FAIL on levels (the bank's failed run) only,2026-12-21-release-closure.rst
 2026-12-21-release-1.0/rlp_bank,rlp_bank,signoff,15.8,0.0,8.1,0,0,4408.4,release SIGNOFF PASS on its own bench,2026-12-21-release-1.0.rst
 2026-12-21-release-1.0/ingham_rlp,ingham_rlp,signoff,34.0,0.0,9.3,0,0,3651.9,release SIGNOFF PASS; own checks pass; hand-off set built,2026-12-21-release-1.0.rst
+2026-12-21-handoff-sdc/rlp_bank,rlp_bank,hand-off,,,,,,,hand-off SDCs within 0.001 ps of the sign-off constraints,2026-12-21-handoff-sdc.rst
+2026-12-21-handoff-sdc/ingham_rlp,ingham_rlp,hand-off,,,,,,,hand-off SDCs within 0.001 ps of the sign-off constraints,2026-12-21-handoff-sdc.rst

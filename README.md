@@ -31,16 +31,18 @@ Every figure below comes from that run unless its row names another.
   and scan check, SLVT share, the PLL keep-out, output buffer, pin timing and
   VDDA drop, and the equivalence of the placed bank netlist with the RTL.
 - `signoff/pending` is empty.
-- `make handoff` builds the hand-off set of 29 files and a manifest into
+- `make handoff` builds the hand-off set of 41 files and a manifest into
   `build/handoff/` (doc/integration.rst lists each file and its step).
 - Open: the forwarded clock keeps only 3.3 ps on its early side at SS in
   flat timing. Its window is 12.9 ps wide in all at SS, and the tap choices
   move the edge in steps of 5 ps or more (runs/2026-12-21-release-closure.rst).
 - The bank's draw meets its bar of 26 of 30 with no mutant to spare.
-- The hand-off SDCs source the sign-off command's SDC procedures for the mean clock
-  arrival (`at_mean_arrival`), so they read only where that command is
-  installed. The top's Liberty model has no arcs on clk_core, which starts
-  at the PLL inside the block (doc/integration.rst).
+- The hand-off SDCs carry the mean clock arrival as numbers, one file for
+  each level, mode and corner, and read without the sign-off command. On
+  release 1.0's layouts every port slack under them is within 0.001 ps of the
+  sign-off constraints' (`make handoff-sdc-check`). The top's Liberty model
+  has no arcs on clk_core, which starts at the PLL inside the block
+  (doc/integration.rst).
 - The bank's power comes from bank 0's share of the top's workload
   (36.16 mW). A bank that carries the whole single-QP stream draws 37.65 mW,
   4% more than the top's drop analysis takes for it.
@@ -134,6 +136,7 @@ your own outside the checkout (for example under `/var/cache`).
 | `make ingham_rlp-gds` | the top level to GDS on the bank's views |
 | `make signoff` | every level from a clean checkout to GDS and the hand-off set, then `signoff run` at each level and the project's own checks (`SIGNOFF_ARGS=--release` for a release, `--record` to record the figures in `runs/signoff.csv` beforehand, `SIGNOFF_JOBS` sets sign-off's parallel runs) |
 | `make handoff` | the hand-off set of both levels and the PLL in `build/handoff/` |
+| `make handoff-sdc-check` | times each hand-off SDC against the sign-off constraints, after both sign-off runs (`SIGNOFF_DIR` names their folder) |
 | `make integration-figures` | prints the layout figures of the integration notes |
 | `make layout-picture` | draws `doc/layout.png` from the top's GDS and DEF (`scripts/draw_layout.py`) |
 | `make model` | the two Murphi models (outside CI) |
