@@ -528,6 +528,12 @@ The notch at the south-east corner is 93.74 x 75.06 um (35% of the width and
 20% of the height), so the die covers 93,412 um2 inside a bounding box of
 100,448 um2.
 
+The outline is part of the hand-off, so it stays fixed when the logic
+changes. The bank's floorplan sets the core to 61.56 x 133.38 um rather
+than sizing it from the synthesized area, and the top's outline follows from
+the bank's. Clock gating in release 1.1 removed the queue entries' enable
+muxes, and the bank now starts at 46.6% in the same outline.
+
 First synthesis and queue depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -12,7 +12,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # Targets of each level
 TARGETS = {
     "rlp_bank": {
-        "start_utilization": 0.54,
+        "outline": (63.72, 135.54),
         "max_utilization": 0.70,
         "top_signal_layer": "M6",
         "supply_pin_layer": "M6",
@@ -223,11 +223,11 @@ def check_utilization(design, sizes, targets, level, report):
     report.note("cells %.1f um2, macros %.1f um2, core %.1f um2" % (cell_area, macro_area, core_area))
     report.check(share <= targets["max_utilization"],
                  "utilization %.1f%% is at most %.0f%%" % (100 * share, 100 * targets["max_utilization"]))
-    if "start_utilization" in targets:
-        match = re.search(r"set utilization ([0-9.]+)", flow_text(level))
-        value = float(match.group(1)) if match else None
-        report.check(value == targets["start_utilization"],
-                     "flow starts at %s utilization, target %.2f" % (value, targets["start_utilization"]))
+    if "outline" in targets:
+        width = max(xs) - min(xs)
+        height = max(ys) - min(ys)
+        report.check(abs(width - targets["outline"][0]) < 0.001 and abs(height - targets["outline"][1]) < 0.001,
+                     "outline %.2f x %.2f um, frozen at %.2f x %.2f um" % (width, height, *targets["outline"]))
 
 
 def check_layers(design, level, targets, report):

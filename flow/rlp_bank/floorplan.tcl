@@ -45,17 +45,18 @@ set gap 2.16
 set stack_height [expr {$list_height + 2 * $token_height + 2 * $gap}]
 
 # Size the core
-# The core holds the synthesized cells and the macros at 54%, 2.2 times as
-# tall as wide so that the three macros stack along one edge, with the
-# spine-facing edge long enough for the pins.
-set utilization 0.54
-set aspect 2.2
-set site_width 0.054
+# The outline was sized at RTL freeze for the synthesized cells and macros
+# at 54%, 2.2 times as tall as wide so that the three macros stack along one
+# edge, with the spine-facing edge long enough for the pins. It is handed to
+# chip integration, so it stays at that size when the logic changes, and only
+# the utilization moves.
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width / 20) * 20 * $site_width}]
-set core_height [expr {max($core_area / $core_width, $stack_height + 2 * $gap)}]
-set core_height [expr {ceil($core_height / $row_height / 2) * 2 * $row_height}]
+set core_width 61.56
+set core_height 133.38
+if {$core_height < $stack_height + 2 * $gap} {
+    error "floorplan: the macro stack of $stack_height um does not fit the core"
+}
+puts [format "floorplan: utilization %.1f%% at the start" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
