@@ -85,3 +85,24 @@ proc cell_summary {} {
     format "cells %d (%d sequential), cell area %.1f um2, SLVT %.1f%% (%d), LVT %d, RVT %d" \
         $count $flops $area $share $flavour(SL) $flavour(L) $flavour(R)
 }
+
+# Repair slew, capacitance and length with the scan enable free
+# Case analysis holds scan_en in every mode, which leaves its net without a
+# slew, so the repair would size its buffers for capacitance alone. It is
+# freed for the repair and held again after it. Each pair names a mode (or
+# "" for the only one) and the value that mode holds.
+proc repair_design_free_scan_enable {held} {
+    foreach {mode value} $held {
+        if {$mode ne ""} {
+            set_mode $mode
+        }
+        unset_case_analysis [get_ports scan_en]
+    }
+    repair_design
+    foreach {mode value} $held {
+        if {$mode ne ""} {
+            set_mode $mode
+        }
+        set_case_analysis $value [get_ports scan_en]
+    }
+}
