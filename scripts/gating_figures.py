@@ -46,7 +46,29 @@ def is_macro(master):
     return not master.endswith(("_ASAP7_75t_L", "_ASAP7_75t_R", "_ASAP7_75t_SL"))
 
 
-def figures(path):
+def read_def_locations(path):
+    """Placed locations of the components of a DEF, in microns."""
+    locations = {}
+    units = 1000.0
+    inside = False
+    pattern = re.compile(r"^-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(path) as stream:
+        for line in stream:
+            line = line.strip()
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = pattern.match(line)
+                if match:
+                    locations[plain(match.group(1))] = (int(match.group(2)) / units, int(match.group(3)) / units)
+    return locations
+
+
+def figures(path, def_path=None):
     instances = read_netlist(path)
     driver = {}
     for name, (master, pins) in instances.items():
@@ -71,6 +93,20 @@ def figures(path):
             if net is None:
                 return count
         return count
+
+    # Name the nearest gate above a clock net
+    def gate_of(net):
+        seen = set()
+        while net in driver and net not in seen:
+            seen.add(net)
+            name = driver[net]
+            master, pins = instances[name]
+            if is_gate(master):
+                return name
+            if is_register(master) or is_macro(master):
+                return None
+            net = pins.get("A")
+        return None
 
     def gated(net):
         count = gates_above(net)
@@ -118,19 +154,42 @@ def figures(path):
     counts["clock_tree_cells"] = sum(1 for name in tree if not is_gate(instances[name][0]))
     share = 100.0 * counts["registers_gated"] / counts["registers"] if counts["registers"] else 0.0
     counts["registers_gated_pct"] = round(share, 1)
+
+    # Measure how far each gate sits from the registers it clocks
+    if def_path:
+        locations = read_def_locations(def_path)
+        groups = {}
+        for name, (master, pins) in instances.items():
+            if is_register(master) and name in locations:
+                gate = gate_of(pins.get("CLK", ""))
+                if gate:
+                    groups.setdefault(gate, []).append(locations[name])
+        distances = []
+        for gate, points in groups.items():
+            if gate not in locations:
+                continue
+            centre_x = sum(x for x, _ in points) / len(points)
+            centre_y = sum(y for _, y in points) / len(points)
+            gate_x, gate_y = locations[gate]
+            distances.append(abs(gate_x - centre_x) + abs(gate_y - centre_y))
+        if distances:
+            counts["register_gates_placed"] = len(distances)
+            counts["gate_to_group_mean_um"] = round(sum(distances) / len(distances), 1)
+            counts["gate_to_group_max_um"] = round(max(distances), 1)
     return counts
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", nargs="+")
+    parser.add_argument("--def", dest="def_path", help="placed DEF of the one netlist given, for the gates' distances")
     parser.add_argument("--check", action="store_true",
                         help="fail unless every gated clock pin has exactly one gate above it")
     arguments = parser.parse_args()
     result = {}
     for path in arguments.netlist:
         print(f"gating: reading {path}", file=sys.stderr)
-        result[path] = figures(path)
+        result[path] = figures(path, arguments.def_path)
     json.dump(result, sys.stdout, indent=2)
     print()
     if arguments.check:
