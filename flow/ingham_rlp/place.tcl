@@ -20,7 +20,7 @@ estimate_parasitics -placement
 puts "place: global placement done"
 
 # Repair and legalize
-repair_design_free_scan_enable {"" 0}
+repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap

@@ -93,11 +93,7 @@ write_scene_slacks $stream
 close $stream
 
 # Repair on the global routes
-# Slew is repaired again on the global routes, with the scan enable free.
-# Held by case analysis, one scan enable buffer in the bank drove 63 pins at
-# 418 ps, against a limit of 320 ps, and no repair saw it.
 global_route -start_incremental
-repair_design_free_scan_enable {shift 1 func 0}
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 8
 detailed_placement

@@ -30,3 +30,11 @@ if {[info exists hold_corner]} {
 # Set wire values and barred cells
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE)
+
+# Let repair spend area for slack
+# The top's cells fill under a tenth of its free core, and the repair at the
+# router's default stopped on the event unit's credit paths where 1% of the
+# period was worth only 1.3% to 1.8% of area. It may now spend up to 20%.
+if {[info exists start_db]} {
+    set_opt_config -area_per_period 20
+}
