@@ -201,11 +201,15 @@ taken, repeats what bank 0 receives at its ports in the top-level
 at rates of 2,000 to 20,000, one every 12 cycles, then for 3,200 cycles 0.245
 queries and 0.065 rate updates per cycle (785 and 208) over those limiters, and
 no op during the top's second phase, whose single QP lies in bank 1. The tick
-advances once every 16 cycles (0.0625 per cycle) throughout. The bank's
-power at SS is 36.16 mW with this workload, and 37.65 mW with the full rate
-of ``+test=one_macro`` (one query per cycle and an update every 4 cycles),
-so a bank that carries the whole stream draws 4% more than the figure that
-the top's drop analysis takes for every bank.
+advances once every 16 cycles (0.0625 per cycle) throughout. With the clock
+gates of release 1.1 the bank's power at SS is 11.62 mW with this workload
+(36.16 mW in release 1.0), and 22.59 mW with the full rate of
+``+test=one_macro`` (one query per cycle and an update every 4 cycles). A
+bank that carries the whole stream therefore draws nearly twice the figure
+that the top's drop analysis takes for every bank, because the gates save
+least where every cycle is busy. Four banks at that rate would still draw
+less than the 144.6 mW of release 1.0's four banks, under which the top's
+drop passed.
 
 Free list
 ~~~~~~~~~
@@ -646,8 +650,8 @@ M8 straps.
      - pairs midway between the middles of the west and east banks, bumps
        every 43.2 um along each strap
 
-The top's drop analysis draws each bank's current (about 58 mA) at the
-middle of its M6 pins. The middle M7 pair, the dense M8 and the M9 placement
+The top's drop analysis draws each bank's current (about 18 mA in release
+1.1, 58 mA in release 1.0) at the middle of its M6 pins. The middle M7 pair, the dense M8 and the M9 placement
 bring a strap of each rail within a few microns of every bank's middle.
 
 Static IR drop is limited at SS, 0.63 V, and the drops of the two levels add.

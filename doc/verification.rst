@@ -394,6 +394,66 @@ bank     24       release decode with bit 1 of the    The compare then also matc
                   op stuck at 0                       interface does not define.
 =======  =======  ==================================  ===================================================
 
+Release 1.1 draw
+~~~~~~~~~~~~~~~~
+
+Clock gating changed the RTL's expressions, so both draws changed, and the
+benches were locked at their release 1.0 contents for release 1.1. The counts
+below come from ``make signoff`` runs of the release 1.1 layouts
+(runs/2026-12-21-release-1.1.rst).
+
+==========  =======  ===========  ========
+Level       Draw     Caught       Required
+==========  =======  ===========  ========
+ingham_rlp  all      24 of 30     26
+ingham_rlp  control  17 of 20     14
+rlp_bank    all      26 of 30     26
+rlp_bank    control  19 of 20     14
+==========  =======  ===========  ========
+
+The top's draw over all modules misses its bar by two. Sign-off proved or
+set aside none of the three new survivors at the top, although each changes
+no output that the interface defines. The bank's draws meet their bars, and
+sign-off proved five mutants of the new gating and pipeline code equivalent
+and set two aside. The survivors are listed below, with the test that a later
+release adds where one can catch the mutant.
+
+=======  =======  ==================================  ===================================================
+Level    Number   Change                              Why it survives, and the later test
+=======  =======  ==================================  ===================================================
+top      12       ``scan_en`` stuck at 1 at the test  The gate in front of bank 1's even token read port
+                  enable of one token read gate       stays open, which changes power only. It shows only
+                                                      when a gate's test pin rises, but the analysis that
+                                                      sets such a mutant aside did not finish on the
+                                                      whole top. No functional test can catch it.
+top      14       the PLL buffer's output inverted    clk_core is inverted as a whole, and every register,
+                  at the clock mux                    macro and ``core_clk_out`` follow it, so the
+                                                      simulation without delays shows nothing. A later
+                                                      bench checks the phase of ``core_clk_out`` against
+                                                      ``ref_clk``.
+top      27       bit 2 of stage 3's high refill      The refill of a limiter on bank 3's even macro is
+                  product in bank 3, even pipeline,   2,048 tokens (128 bytes) short when that bit of the
+                  stuck at 0                          product is set, which needs 512 ticks or more since
+                                                      its last refill and a rate that has not filled the
+                                                      bucket by then. No verdict of the top bench changes
+                                                      by it. A later top bench checks the tokens of a
+                                                      limiter in every bank after such a gap.
+top      2, 8,    as in release 1.0                   See the table above (top 2, 8 and 14 there).
+         16
+bank     8        bit 28 of the owner macro's write   As bank 7 of release 1.0: an unused bit of the
+                  data                                free-list word.
+bank     22       refresh pending dropped after a     As bank 21 of release 1.0.
+                  borrowed check shows it due
+bank     24       release decode with bit 1 of the    As bank 24 of release 1.0.
+                  op stuck at 0
+bank     25       the need of a control op or         A need is compared and debited only for a query,
+                  refresh on the odd pipeline is 2,   because stage 3 takes the need of any other kind
+                  not 0                               as 0. No output changes.
+bank     110      reset term of a control queue       The entry is not cleared by reset, but every entry
+                  entry's gate stuck at 0             is written before it is read, as for bank 23 of
+                                                      release 1.0.
+=======  =======  ==================================  ===================================================
+
 Scan shift simulation
 ---------------------
 
