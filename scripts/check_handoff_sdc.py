@@ -6,6 +6,7 @@ import concurrent.futures
 import glob
 import hashlib
 import json
+import math
 import os
 import re
 import shlex
@@ -289,8 +290,14 @@ def main():
                 unmatched.append(key[1])
                 continue
             for side, (ours, theirs) in zip(("setup", "hold"), pair):
-                if ours is not None:
-                    gaps.append((abs(ours - theirs), key[1], side, ours, theirs))
+                if ours is None:
+                    continue
+                # Equal slacks match, unconstrained (infinite) ones too
+                gap = 0.0 if ours == theirs else abs(ours - theirs)
+                if math.isnan(gap) or math.isinf(gap):
+                    misses.append("%s: %s %s slack %s against sign-off's %s" % (path, key[1], side, ours, theirs))
+                    continue
+                gaps.append((gap, key[1], side, ours, theirs))
         if unmatched:
             misses.append("%s: %d pins are timed in only one of it and sign-off's, first %s" % (
                 path, len(unmatched), unmatched[0]))
