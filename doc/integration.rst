@@ -9,9 +9,11 @@ behaviour is specified in :doc:`interface`, and the block's structure in
 :doc:`specification`.
 
 The layout figures below are printed by ``make integration-figures`` from the
-routed top's DEF, both final netlists and the top's bump list of release 1.0
-(run record "Release 1.0"), unless a figure names another source. All coordinates are in microns from the die's
-lower-left corner, with the block in its own orientation.
+routed top's DEF, both final netlists and the top's bump list of release 1.1
+(run record "Release 1.1"), unless a figure names another source. Release 1.1
+keeps release 1.0's outline, pins, bumps and straps. All coordinates are in
+microns from the die's lower-left corner, with the block in its own
+orientation.
 
 Outline
 -------
@@ -289,8 +291,8 @@ ingham_rlp-flat``), the edge and the margins of that window are:
 Corner  Mean at the top's    Edge at             Late margin      Early margin
         registers            ``core_clk_out``
 ======  ===================  ==================  ===============  ===============
-SS      408.4 ps             384.3 to 436.2 ps   9.6 ps           3.3 ps
-FF      240.9 ps             225.8 to 255.8 ps   30.5 ps          30.8 ps
+SS      455.0 ps             426.6 to 482.8 ps   33.1 ps          33.2 ps
+FF      265.0 ps             246.9 to 279.0 ps   28.2 ps          23.0 ps
 ======  ===================  ==================  ===============  ===============
 
 The edge ranges span the early and late derates. The mean counts the top's
@@ -401,7 +403,7 @@ names the register nearest the mean and gives the clock's early and late
 arrival there. An input delay is the budget plus the late arrival for
 ``-max`` and plus the early arrival for ``-min``. An output delay is the
 budget less the same arrivals. The forwarded clock's falling-edge delays
-count from the falling edge's arrival at the same register. Release 1.0 gives
+count from the falling edge's arrival at the same register. Release 1.1 gives
 these arrivals of the rising edge:
 
 .. list-table::
@@ -417,27 +419,33 @@ these arrivals of the rising edge:
    * - ``ingham_rlp``
      - func
      - clk_core
-     - 381.1 to 435.6 ps
-     - 283.3 to 321.2 ps
-     - 225.5 to 256.4 ps
+     - 425.6 to 484.5 ps
+     - 312.0 to 356.2 ps
+     - 248.2 to 281.7 ps
    * - ``ingham_rlp``
      - func
      - clk_ring
-     - 163.4 to 191.2 ps
-     - 120.0 to 139.7 ps
-     - 95.0 to 110.2 ps
+     - 167.0 to 194.9 ps
+     - 122.1 to 141.9 ps
+     - 96.3 to 111.4 ps
    * - ``ingham_rlp``
      - shift
      - clk_test
-     - 425.0 to 485.5 ps
-     - 313.9 to 357.6 ps
-     - 249.4 to 283.3 ps
+     - 467.9 to 533.1 ps
+     - 342.8 to 390.2 ps
+     - 271.0 to 307.9 ps
    * - ``rlp_bank``
-     - func, shift
-     - clk_core, clk_test
-     - 178.8 to 207.8 ps
-     - 134.3 to 155.3 ps
-     - 108.8 to 125.2 ps
+     - func
+     - clk_core
+     - 179.6 to 209.0 ps
+     - 132.0 to 153.5 ps
+     - 105.2 to 121.7 ps
+   * - ``rlp_bank``
+     - shift
+     - clk_test
+     - 178.9 to 207.1 ps
+     - 130.6 to 151.4 ps
+     - 103.5 to 119.5 ps
 
 The numbers belong to one layout. They are measured on the final database
 that each file names in its first lines, with the corner's parasitics, so
@@ -555,11 +563,13 @@ static IR limit on ``VDDA`` is 2% (12.6 mV at 0.63 V), which allows about
 Power at the sustained workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from the top's sign-off report of the release run
-(run record "Release 1.0"). The power check ran the bench's sustained
-workload (``test=workload``, 10,556 ns) in the functional mode at SS. Each
-bank counts with 36.16 mW from the bank's own sign-off run, whose workload is
-bank 0's share of the top's (see the specification, Arbitration). The SRAM
+The figures below come from the top's sign-off report of release 1.1 (run
+record "Release 1.1"). The power check ran the bench's sustained workload
+(``test=workload``, 10,556 ns) in the functional mode at SS, with every
+clock gate in place. Each bank counts with 11.62 mW from the bank's own
+sign-off run, whose workload is bank 0's share of the top's (see the
+specification, Arbitration). A bank that carries the whole single-QP stream
+draws 22.59 mW, because its gates then open on most cycles. The SRAM
 macros' power is only what their typical-only Liberty states, and the PLL's
 is what its view states, so every figure here is an estimate.
 
@@ -570,11 +580,11 @@ is what its view states, so every figure here is an estimate.
    * - Part
      - Power
    * - whole block
-     - 194.9 mW
+     - 87.8 mW (194.9 mW in release 1.0)
    * - macros: the four banks, the four 2048x39 map macros and the PLL
-     - 186.6 mW
-   * - the top's own cells (clock 2.5, sequential 4.8, combinational 0.9)
-     - 8.3 mW
+     - 80.6 mW
+   * - the top's own cells (clock 2.3, sequential 3.9, combinational 0.9)
+     - 7.1 mW
 
 The digital rails are limited to 3% static IR drop, 1% in a bank and 2% in
 the top. The same run's static drops in the top, with ideal supplies at the
@@ -589,13 +599,13 @@ bump points above, are also estimates for the same reason.
      - Limit
      - Worst place
    * - ``VDD``
-     - 1.38% (8.67 mV)
+     - 0.45% (2.81 mV)
      - 2%
      - in ``u_bank2``
    * - ``VSS``
-     - 0.95% (5.99 mV)
+     - 0.45% (2.86 mV)
      - 2%
-     - in ``u_bank1``
+     - at a clock buffer of the core tree
    * - ``VDDA``
      - 0.25% (1.60 mV)
      - 2%
@@ -836,15 +846,15 @@ because it only provides the bank abstract on which the top is built.
 
 The kit has one extraction rule set for every corner, so the three SPEF
 files of a level carry the same parasitics and the corners differ only in the
-cells' Liberty. In the set as built, the three files of each level
-held the same total capacitance on every net (22.695 pF on 30,008 nets in the
-bank, 42.434 pF on 26,313 nets in the top). They are not identical byte for
+cells' Liberty. In the set of release 1.1, the three files of each level
+held the same total capacitance on every net (18.581 pF on 24,950 nets in the
+bank, 39.801 pF on 25,320 nets in the top). They are not identical byte for
 byte, because the extraction numbers the nodes of a few nets differently from
 one run to the next and rounds a few resistances differently in the last
 digit.
 
 The sessions that write the timing models also time each level at their
-corner. In the set as built they gave:
+corner. In the set of release 1.1 they gave:
 
 .. list-table::
    :header-rows: 1
@@ -856,12 +866,12 @@ corner. In the set as built they gave:
      - Worst hold slack
    * - ``rlp_bank``
      - SS, TT, FF
-     - 8.3, 159.4, 202.1 ps
-     - 19.8, 8.5, 3.8 ps
+     - 17.3, 182.3, 225.3 ps
+     - 25.3, 14.0, 8.0 ps
    * - ``ingham_rlp``
      - SS, TT, FF
-     - 9.6, 14.3, 30.5 ps
-     - 3.3, 13.9, 6.0 ps
+     - 6.3, 23.3, 28.2 ps
+     - 26.3, 13.9, 8.2 ps
 
 The fakeram and fakeregfile macros inside have typical views only, so the
 Liberty models of both levels and these slacks rest on them, and their timing

@@ -440,6 +440,15 @@ top      27       bit 2 of stage 3's high refill      The refill of a limiter on
                                                       limiter in every bank after such a gap.
 top      2, 8,    as in release 1.0                   See the table above (top 2, 8 and 14 there).
          16
+top      93       ``push_valid`` stuck at 1 in the    Entry 24 of bank 2's control queue loads whatever
+         control  gate enable of one control queue    is at the bank's input while the write pointer
+                  entry of bank 2                     rests on it. That entry is free unless the queue is
+                                                      full, which the top's runs never make it. A later
+                                                      bench fills one bank's control queue and checks
+                                                      every op that leaves it.
+top      106,     as in release 1.0                   See the table above (top 103 and 105 there).
+         109
+         control
 bank     8        bit 28 of the owner macro's write   As bank 7 of release 1.0: an unused bit of the
                   data                                free-list word.
 bank     22       refresh pending dropped after a     As bank 21 of release 1.0.

@@ -14,38 +14,44 @@ limiters in three SRAMs.
 
 ## Status
 
-**Release 1.0** is built from commit `30e8a77`. From a fresh clone of that
-commit with an empty build folder, `make signoff CPUS=0-13 THREADS=6
-SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` rebuilt both levels from synthesis to
-GDS and the hand-off set, ran `signoff run --release` at each level and ran
-every own check (runs/2026-12-21-release-1.0.rst). Its verdict lines:
+| Release | Commit | Verdict lines of `make signoff SIGNOFF_ARGS=--release` from a fresh clone |
+|---|---|---|
+| 1.0 | `30e8a77` (tag `release-1.0`) | `SIGNOFF PASS rlp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>`SIGNOFF PASS ingham_rlp: 30 passed; not applicable: frozen, antenna, rebuilt, faults` |
+| 1.1 | `49309bc` (tag `release-1.1`) | RELEASE_BANK<br>RELEASE_TOP |
 
-    SIGNOFF PASS rlp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS ingham_rlp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+Release 1.0 stays buildable: check out `30e8a77` and run the same command.
 
-Every figure below comes from that run unless its row names another.
+**Release 1.1** gates the clocks of the bank's queue entries, pipeline stages
+and SRAM ports, and of the top's map SRAMs and verdict reorder buffer, behind
+`rlp_clock_gate`. Power on the sustained workload at SS fell from 36.16 to
+11.62 mW a bank and from 194.9 to 87.75 mW for the whole design, against
+targets of 27.0 and 156.0 mW. The outline is release 1.0's, and the hand-off
+SDCs now carry the clock arrivals as numbers and read without the sign-off
+command. The run is recorded in runs/2026-12-21-release-1.1.rst, and the
+first gated layouts in runs/2026-12-21-clock-gating.rst.
 
+- The bank signs off at release. RELEASE_SUMMARY
+- Open: the top's mutant draw over all modules catches 24 of 30 against a
+  bar of 26 on the benches, which are locked at their release 1.0 contents
+  for this release. Of the three new survivors, one holds a clock gate's test
+  enable high (power only), one inverts clk_core as a whole, and one shortens
+  a refill after 512 idle ticks. The row stands in `signoff/pending`, and
+  doc/verification.rst names the tests that a later release adds.
 - The project's own checks pass: flat timing across both levels in func and
   shift at SS and FF, the forwarded clock's window, the scan shift simulation
   through all 4 + 16 chains, the four-state reset simulation, the floorplan
-  and scan check, SLVT share, the PLL keep-out, output buffer, pin timing and
-  VDDA drop, and the equivalence of the placed bank netlist with the RTL.
-- `signoff/pending` is empty.
-- `make handoff` builds the hand-off set of 41 files and a manifest into
-  `build/handoff/` (doc/integration.rst lists each file and its step).
-- Open: the forwarded clock keeps only 3.3 ps on its early side at SS in
-  flat timing. Its window is 12.9 ps wide in all at SS, and the tap choices
-  move the edge in steps of 5 ps or more (runs/2026-12-21-release-closure.rst).
-- The bank's draw meets its bar of 26 of 30 with no mutant to spare.
-- The hand-off SDCs carry the mean clock arrival as numbers, one file for
-  each level, mode and corner, and read without the sign-off command. On
-  release 1.0's layouts every port slack under them is within 0.001 ps of the
-  sign-off constraints' (`make handoff-sdc-check`). The top's Liberty model
-  has no arcs on clk_core, which starts at the PLL inside the block
-  (doc/integration.rst).
-- The bank's power comes from bank 0's share of the top's workload
-  (36.16 mW). A bank that carries the whole single-QP stream draws 37.65 mW,
-  4% more than the top's drop analysis takes for it.
+  and scan check, the clock gate count, SLVT share, the PLL keep-out, output
+  buffer, pin timing and VDDA drop, the equivalence of the placed bank netlist
+  with the RTL, and the hand-off SDC check (every port slack within 0.001 ps
+  of sign-off's).
+- The top's setup margin fell from +34.0 to +3.2 ps, on the event unit's
+  credit paths, which synthesis mapped deeper on the gated bank's views
+  (run record, Margins).
+- A bank that carries the whole single-QP stream draws 22.59 mW, nearly
+  twice the 11.62 mW that the top's drop analysis takes for each bank. Four
+  such banks would still draw less than release 1.0's four.
+- The top's Liberty model has no arcs on clk_core, which starts at the PLL
+  inside the block (doc/integration.rst).
 
 Every timing, power and drop figure that touches the fakeram and fakeregfile
 macros rests on their typical-only views with a 10% derate and is an
@@ -54,9 +60,9 @@ are twice the sizes that the requirements estimate (about 24,000 and
 14,000). The size check bounds synthesis at 1.5 times them, so it passes
 with room that the requirements do not give.
 
-The picture shows the top built at the release commit (`make
-layout-picture`): faint M2 and M3 under the outlines of the four banks, the
-four map macros in the spine, the PLL inside its keep-out, and the notch.
+The picture shows the top of release 1.1 (`make layout-picture`): faint M2
+and M3 under the outlines of the four banks, the four map macros in the
+spine, the PLL inside its keep-out, and the notch.
 
 ## RTL freeze
 
@@ -64,9 +70,11 @@ The RTL is frozen at commit `c9f4936`. A later change to `rtl/` needs a reason
 from a report, a review finding or a failing test, named in its commit. One
 such change followed: commit `7dc0e19` builds the reset synchronizers'
 test-mode mux from a kit cell, because the top's crossings check found the
-raw reset pins reaching registers through the synthesized mux. The
-outline that the 54% starting utilization of the banks and the top's content
-give is:
+raw reset pins reaching registers through the synthesized mux. Release 1.1
+added the clock gates (commits `3742f51`, `a0defbe`, `ddb61c8`, `3d70c12`
+and the fixes after them), with release 1.0's power report as the reason.
+The outline that the 54% starting utilization of the banks and the top's
+content gave at the freeze, and that release 1.1 keeps, is:
 
 | Level | Outline | Area |
 |---|---|---|
@@ -77,48 +85,49 @@ give is:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 0.8 ns at SS, 0.63 V, 100 C | met at both levels | 2026-12-21-release-1.0 |
-| Bank setup slack, func, SS | >= 0 | +15.8 ps | 2026-12-21-release-1.0 |
-| Bank hold slack, FF | >= 0 | +8.1 ps | 2026-12-21-release-1.0 |
-| Top setup slack, func, SS | >= 0 | +34.0 ps | 2026-12-21-release-1.0 |
-| Top hold slack, func and shift, FF | >= 0 | +9.3 ps | 2026-12-21-release-1.0 |
-| Flat timing, both levels, func and shift, SS and FF | >= 0 | setup +8.3 ps, hold +3.3 ps (func, SS); +30.5 and +8.4 ps (func, FF) | 2026-12-21-release-1.0 |
-| Forwarded clock `core_clk_out` within 40 ps of the top registers' mean | met | 9.6 ps late and 3.3 ps early margin at SS, 30.5 and 30.8 ps at FF | 2026-12-21-release-1.0 |
+| Core clock | 0.8 ns at SS, 0.63 V, 100 C | met at both levels | 2026-12-21-release-1.1 |
+| Bank setup slack, func, SS | >= 0 | +22.4 ps (+15.8 ps in 1.0) | 2026-12-21-release-1.1 |
+| Bank hold slack, FF | >= 0 | +8.1 ps | 2026-12-21-release-1.1 |
+| Top setup slack, func, SS | >= 0 | +3.2 ps (+34.0 ps in 1.0) | 2026-12-21-release-1.1 |
+| Top hold slack, func and shift, FF | >= 0 | +8.5 ps (+9.3 ps in 1.0) | 2026-12-21-release-1.1 |
+| Flat timing, both levels, func and shift, SS and FF | >= 0 | setup +6.3 ps, hold +25.3 ps (func, SS); +28.2 and +8.0 ps (func, FF) | 2026-12-21-release-1.1 |
+| Forwarded clock `core_clk_out` within 40 ps of the top registers' mean | met | 33.1 ps late and 33.2 ps early margin at SS, 28.2 and 23.0 ps at FF | 2026-12-21-release-1.1 |
 | Setup and hold uncertainty | 24 ps and 8 ps | applied | constraints/ |
-| Scheduler, events, ring port budgets | 320 ps, 400 ps, 4.5 ns | sign-off sdc and slack checks pass | 2026-12-21-release-1.0 |
+| Scheduler, events, ring port budgets | 320 ps, 400 ps, 4.5 ns | sign-off sdc and slack checks pass | 2026-12-21-release-1.1 |
 | Query to verdict, uncontended, every bank | <= 16 cycles | 14 | testbench `+test=latency` |
 | Sustained verdicts, update every 4 cycles | 100% | 100%, latency 14 | testbench `+test=workload` |
 | One-macro case (stated exception) | 89% | 89.4% | testbench `+test=one_macro` |
-| SLVT share | <= 28% of cells | 0% at both levels | 2026-12-21-release-1.0 |
-| Outline, top (locked goal) | <= 100,500 um2 | 100,448 um2 (267.84 x 375.03 um bounding box) | 2026-12-21-release-1.0 |
-| Outline, bank (locked goal) | <= 8,650 um2 | 8,636.6 um2 (63.72 x 135.54 um) | 2026-12-21-release-1.0 |
-| Outline shape | about 1.4:1, notch 35% x 20% | 1.40:1, notch 93.74 x 75.06 um | 2026-12-21-release-1.0 |
-| Bank utilization at the start | 54% | 54.0% at the floorplan, 65.3% routed | 2026-12-21-bank-first-placement, 2026-12-21-bank-backend |
+| SLVT share | <= 28% of cells | 0% at both levels | 2026-12-21-release-1.1 |
+| Outline, top (locked goal) | <= 100,500 um2 | 100,448 um2 (267.84 x 375.03 um bounding box) | 2026-12-21-release-1.1 |
+| Outline, bank (locked goal) | <= 8,650 um2 | 8,636.6 um2 (63.72 x 135.54 um) | 2026-12-21-release-1.1 |
+| Outline shape | about 1.4:1, notch 35% x 20% | 1.40:1, notch 93.74 x 75.06 um | 2026-12-21-release-1.1 |
+| Bank utilization at the start | 54% | 54.0% at the freeze; 46.6% in release 1.1's kept outline | 2026-12-21-bank-first-placement, 2026-12-21-release-1.1 |
 | Plain channels | <= 12 um | 2.16 um between bank macros | 2026-12-21-bank-first-placement |
-| Static IR, bank (its share) | <= 1% | 0.61% at 36.16 mW | 2026-12-21-release-1.0 |
-| Static IR, top (its share, banks' power applied) | <= 2% | 1.38% VDD, 0.95% VSS, with 36.16 mW a bank | 2026-12-21-release-1.0 |
-| VDDA drop, SS and FF | <= 2% | 0.79% and 0.53% (sign-off 0.25%) | 2026-12-21-release-1.0 |
-| PLL pin timing (100 ps setup, 50 ps hold to the ring clock) | met | worst hold slack 85.7 ps SS, 17.2 ps FF | 2026-12-21-release-1.0 |
-| PLL keep-out | no cell or signal wire | none | 2026-12-21-release-1.0 |
-| PLL output buffer | one buffer within 20 um | one BUFx4 at 6.5 um | 2026-12-21-release-1.0 |
-| Power, sustained workload, SS | none | 194.9 mW whole design, 36.16 mW a bank | 2026-12-21-release-1.0 |
-| Bank cells, synthesis | about 24,000 | 24,275 (24,269 by sign-off's count, buffers and ties aside) | 2026-12-21-release-1.0 |
-| Top's own cells, synthesis | about 14,000 | 18,692 (18,689 by sign-off's count; 16,236 at the first synthesis) | 2026-12-21-release-1.0, 2026-12-21-top-first-placement |
-| Cells as placed | about 110,000 | 142,133: 25,781 top and 4 x 29,088 banks | 2026-12-21-release-1.0 |
-| Bank DRC and LVS | clean | DRC and LVS pass | 2026-12-21-release-1.0 |
-| Top DRC and LVS | clean | DRC and LVS pass | 2026-12-21-release-1.0 |
-| Mutants, top (its own bench) | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | 2026-12-21-release-1.0 |
-| Mutants, bank (its own bench) | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 | 2026-12-21-release-1.0 |
-| Coverage, lines and branches | 90% | 99.5% and 98.8% at the top, 99.4% and 98.5% in a bank | 2026-12-21-release-1.0 |
+| Static IR, bank (its share) | <= 1% | 0.23% at 11.62 mW (0.61% at 36.16 mW in 1.0) | 2026-12-21-release-1.1 |
+| Static IR, top (its share, banks' power applied) | <= 2% | 0.45% VDD, 0.45% VSS, with 11.62 mW a bank | 2026-12-21-release-1.1 |
+| VDDA drop, SS and FF | <= 2% | 0.79% and 0.53% (sign-off 0.25%) | 2026-12-21-release-1.1 |
+| PLL pin timing (100 ps setup, 50 ps hold to the ring clock) | met | worst hold slack 82.9 ps SS, 16.9 ps FF | 2026-12-21-release-1.1 |
+| PLL keep-out | no cell or signal wire | none | 2026-12-21-release-1.1 |
+| PLL output buffer | one buffer within 20 um | one BUFx4 at 6.5 um | 2026-12-21-release-1.1 |
+| Power, sustained workload, SS (release 1.1 goals) | <= 156.0 mW whole design, <= 27.0 mW a bank | 87.75 mW whole design, 11.62 mW a bank; release 1.0: 194.9 and 36.16 mW | 2026-12-21-release-1.1, 2026-12-21-release-1.0 |
+| Bank cells, synthesis | about 24,000 | 16,808 (24,275 in 1.0, before the queue entries lost their enable muxes) | 2026-12-21-release-1.1 |
+| Top's own cells, synthesis | about 14,000 | 17,668 (18,692 in 1.0; 16,236 at the first synthesis) | 2026-12-21-release-1.1, 2026-12-21-top-first-placement |
+| Cells as placed | about 110,000 | 120,891: 24,771 top and 4 x 24,030 banks | 2026-12-21-release-1.1 |
+| Bank DRC and LVS | clean | DRC and LVS pass | 2026-12-21-release-1.1 |
+| Top DRC and LVS | clean | DRC and LVS pass | 2026-12-21-release-1.1 |
+| Mutants, top (its own bench) | 26 of 30, 14 of 20 control | **24 of 30 (open)**, 17 of 20 | 2026-12-21-release-1.1 |
+| Mutants, bank (its own bench) | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | 2026-12-21-release-1.1 |
+| Coverage, lines and branches | 90% | 99.5% and 98.8% at the top, 99.4% and 98.6% in a bank | 2026-12-21-release-1.1 |
 
-Placement and repair add 19.8% to a bank's synthesized cells and 37.9% to
+In release 1.0, placement and repair added 19.8% to a bank's synthesized cells and 37.9% to
 the top's (runs/2026-12-21-cell-count.rst). In a bank that is mostly setup
 repair (2,007 buffers, and 2,948 cells of rebuilt logic for 2,101 removed)
 and 1,030 hold buffers. At the top, 5,814 of the 7,089 added cells are
 repair buffers on long wires, because its 3,652 um2 of cells are spread over
 a core of 99,064 um2 around the macros (`scan_en` alone takes 469). Hold
 buffers add 977, the clock trees 230 and the port buffers 61. Tap cells and
-endcaps are not counted.
+endcaps are not counted. In release 1.1 a bank grows from 16,808
+synthesized cells to 24,030 placed and the top from 17,668 to 24,771.
 
 ## Using the repository
 
