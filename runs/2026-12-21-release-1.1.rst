@@ -93,6 +93,20 @@ Static drop, VDD and VSS          1.38%, 0.95%         0.45%, 0.45%
 VDDA drop, SS and FF (own check)  0.79%, 0.53%         0.79%, 0.53%
 ================================  ===================  ===================
 
+Sign-off times every gate's enable against the gate's own clock pin, in
+both modes at SS and FF (``timing/MODE/CORNER/sta.tsv`` of each run). The
+worst enable slacks are:
+
+===========  ========  ===========  ==========
+Level        Gates     Setup, SS    Hold, FF
+===========  ========  ===========  ==========
+rlp_bank     75        +224.3 ps    +89.1 ps
+ingham_rlp   68        +145.2 ps    +61.4 ps
+===========  ========  ===========  ==========
+
+The same figures hold in the shift mode for hold, and its setup has the shift
+period to spare.
+
 Margins
 -------
 
@@ -143,4 +157,26 @@ slacks as a match and any other infinite gap as a miss (``49309bc``).
 Release run
 -----------
 
-The release run is recorded below once it has ended.
+``make signoff CPUS=0-13 THREADS=6 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release``
+ran on a fresh clone of ``49309bc`` with an empty build folder and ended
+after 68 minutes 44 seconds with exit 2. It rebuilt both levels from
+synthesis to GDS, built the hand-off set, ran ``signoff run --release`` at
+each level and ran every own check::
+
+    SIGNOFF PASS rlp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL ingham_rlp (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+      fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+
+A release allows no open row, so the top's pending mutant row does not turn
+its FAIL into OPEN. Both record checks passed, so every recorded figure came
+back within 2% (they came back equal). The own checks all passed: flat timing
+(``flat_timing: PASS``, the same table as above), the floorplan and scan
+check, SLVT share, the PLL layout and pin timing, the VDDA drop (0.79% at SS,
+0.53% at FF), the scan shift simulation of both levels, the four-state reset
+simulation, the bank's equivalence check (exit 0), and the hand-off SDC check
+(``check_handoff_sdc: PASS, 12 hand-off SDCs within 1 ps of sign-off``). The
+hand-off set holds 41 files and its manifest.
+
+Release 1.1 is therefore signed off for the bank alone. The top misses the
+mutant bar of the bench that this release had to keep unchanged, and every
+other bar and target is met.

@@ -30,3 +30,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,result,record
 2026-12-21-release-1.0/ingham_rlp,ingham_rlp,signoff,34.0,0.0,9.3,0,0,3651.9,release SIGNOFF PASS; own checks pass; hand-off set built,2026-12-21-release-1.0.rst
 2026-12-21-handoff-sdc/rlp_bank,rlp_bank,hand-off,,,,,,,hand-off SDCs within 0.001 ps of the sign-off constraints,2026-12-21-handoff-sdc.rst
 2026-12-21-handoff-sdc/ingham_rlp,ingham_rlp,hand-off,,,,,,,hand-off SDCs within 0.001 ps of the sign-off constraints,2026-12-21-handoff-sdc.rst
+2026-12-21-clock-gating/bank-unlifted,rlp_bank,signoff,29.2,0.0,6.7,0,0,4041.8,FAIL on the record only; macro gates 55 to 70 ps late,2026-12-21-clock-gating.rst
+2026-12-21-clock-gating/top-unlifted,ingham_rlp,route,-8.2,,-11.7,0,0,,flat timing FAIL (forwarded clock window and FF input hold),2026-12-21-clock-gating.rst
+2026-12-21-clock-gating/top-lifted,ingham_rlp,route,17.3,0.0,7.6,0,0,,flat timing pass after the macro gates were lifted,2026-12-21-clock-gating.rst
+2026-12-21-release-1.1/rlp_bank,rlp_bank,signoff,22.4,0.0,8.1,0,0,3955.0,release SIGNOFF PASS; 11.62 mW,2026-12-21-release-1.1.rst
+2026-12-21-release-1.1/ingham_rlp,ingham_rlp,signoff,3.2,0.0,8.5,0,0,3578.9,release SIGNOFF FAIL on mutants only (24 of 30); 87.75 mW; own checks pass; hand-off set built,2026-12-21-release-1.1.rst

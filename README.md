@@ -17,7 +17,7 @@ limiters in three SRAMs.
 | Release | Commit | Verdict lines of `make signoff SIGNOFF_ARGS=--release` from a fresh clone |
 |---|---|---|
 | 1.0 | `30e8a77` (tag `release-1.0`) | `SIGNOFF PASS rlp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>`SIGNOFF PASS ingham_rlp: 30 passed; not applicable: frozen, antenna, rebuilt, faults` |
-| 1.1 | `49309bc` (tag `release-1.1`) | RELEASE_BANK<br>RELEASE_TOP |
+| 1.1 | `49309bc` (tag `release-1.1`) | `SIGNOFF PASS rlp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>`SIGNOFF FAIL ingham_rlp (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults` |
 
 Release 1.0 stays buildable: check out `30e8a77` and run the same command.
 
@@ -30,7 +30,11 @@ SDCs now carry the clock arrivals as numbers and read without the sign-off
 command. The run is recorded in runs/2026-12-21-release-1.1.rst, and the
 first gated layouts in runs/2026-12-21-clock-gating.rst.
 
-- The bank signs off at release. RELEASE_SUMMARY
+- The release run (a fresh clone of `49309bc` with an empty build folder,
+  `make signoff CPUS=0-13 THREADS=6 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release`,
+  69 minutes) built both levels and the hand-off set. The bank says SIGNOFF
+  PASS at release. The top passes every check but the mutant draw, and so
+  says SIGNOFF FAIL at release: release 1.1 is not signed off at the top.
 - Open: the top's mutant draw over all modules catches 24 of 30 against a
   bar of 26 on the benches, which are locked at their release 1.0 contents
   for this release. Of the three new survivors, one holds a clock gate's test
