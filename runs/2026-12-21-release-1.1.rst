@@ -139,7 +139,10 @@ cycles at the top, 14-cycle latency, 89.4% in the one-macro case). The bank's
 mutant draws meet their bars, 26 of 30 and 19 of 20. The top's draw over all
 modules catches 24 of 30 against a bar of 26, and its control draw 17 of 20.
 The survivors are listed with their reasons in the verification notes
-(Release 1.1 draw), and the miss stands in ``signoff/pending``. The scan
+(Release 1.1 draw), and the miss stands in ``signoff/pending``. A run of the
+top's function checks with every sign-off time-out tripled (``patience = 3``,
+not committed) gave the same draw and the same survivors: the proof behind
+survivor 12 still ended undecided. The scan
 shift simulation passes through all 4 + 16 chains with every gate opened by
 ``scan_en`` (chain lengths unchanged, 1,650 to 1,652), the four-state reset
 simulation passes, and the placed bank netlist is equivalent to the RTL.
