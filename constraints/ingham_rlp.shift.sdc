@@ -14,9 +14,16 @@ create_generated_clock -name core_clk_out -source [get_ports test_clk] -master_c
 # Select the test clock and the reset bypass
 # Test mode is high for the whole scan test.
 set_case_analysis 1 [get_ports test_mode]
-# Scan enable is high while shifting, so every scan flop takes its SI input
-# and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is high while shifting, so every scan flop takes its SI input.
+# It is held at the scan flops' own SE pins rather than at the port: a clock
+# gate whose test pin is held high passes no rising edge in a plain timer,
+# which then leaves every register behind a gate untimed. The gates' test
+# pins stay free, so every gate is timed as open, and the port is a tester
+# input like the scan data. Before scan is stitched there are no such pins.
+set scan_flop_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
+if {[llength $scan_flop_enables]} {
+    set_case_analysis 1 $scan_flop_enables
+}
 # The reference is held low while shifting. The PLL drives nothing in test
 # mode, and its lock output then never changes.
 set_case_analysis 0 [get_ports ref_clk]
@@ -43,7 +50,7 @@ source /opt/signoff/sdc.tcl
 set test_edge [at_mean_arrival clk_test]
 set test_inputs [get_ports {query_valid query_qp* query_length* query_tag* verdict_ready
     event_valid event_qp* event_rate* ring_in_valid ring_in_data* ring_out_ready
-    core_rst_n ring_rst_n scan_in*}]
+    core_rst_n ring_rst_n scan_in* scan_en}]
 set test_outputs [get_ports {query_ready verdict_valid verdict_tag* verdict_eligible verdict_retry*
     event_ready ring_in_ready ring_out_valid ring_out_data* scan_out*}]
 set_input_delay {*}$test_edge -max 4500 $test_inputs

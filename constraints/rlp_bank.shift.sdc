@@ -11,9 +11,16 @@ set_clock_uncertainty -hold 8 [get_clocks clk_test]
 # Hold the test pins
 # Test mode is high for the whole scan test.
 set_case_analysis 1 [get_ports test_mode]
-# Scan enable is high while shifting, so every scan flop takes its SI input
-# and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is high while shifting, so every scan flop takes its SI input.
+# It is held at the scan flops' own SE pins rather than at the port: a clock
+# gate whose test pin is held high passes no rising edge in a plain timer,
+# which then leaves every register behind a gate untimed. The gates' test
+# pins stay free, so every gate is timed as open, and the port is a tester
+# input like the scan data. Before scan is stitched there are no such pins.
+set scan_flop_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
+if {[llength $scan_flop_enables]} {
+    set_case_analysis 1 $scan_flop_enables
+}
 
 # Drive and load at the partition edge
 # The top drives every bank input and reads every bank output through a
@@ -51,7 +58,7 @@ set_output_delay {*}$outside -max $top_share $bank_outputs
 set_output_delay {*}$outside -min 0 $bank_outputs
 
 # Scan ports
-set_input_delay {*}$outside -max $top_share [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -max $top_share [get_ports {scan_in* scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$outside -max $top_share [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -245,7 +245,9 @@ change and each reset alone passed. The faults are listed below.
      - minor
      - Fixed in the integration notes. ``scan_en`` changes with
        ``test_clk`` low and at least one shift period before the next edge.
-     - none (tester timing)
+       Since CG-9 the shift mode holds ``scan_en`` only at the scan flops,
+       and times the port to the gates' test pins with the tester's budget.
+     - sign-off slack in the shift mode at the gates' ``SE`` pins
    * - CG-8
      - ``core_clk_out`` could drift from the port registers' mean arrival
        once gated groups change the tree.
@@ -253,3 +255,20 @@ change and each reset alone passed. The faults are listed below.
      - None needed. The notch's port registers are not gated, and the
        forwarded clock's window is timed as before.
      - the window of ``core_clk_out`` in flat timing at SS and FF
+   * - CG-9
+     - Found after the plan review, by a timing probe of the hand-off
+       constraints. The shift mode held ``scan_en`` at 1 at the port, so
+       every gate's test pin was held high, and a gate whose test pin is
+       held high passes no rising edge in the plain timer. Read in ``sta``,
+       the shift constraints clocked 393 of the bank's 5,615 registers and
+       3,145 of the top's 3,977 on the rising edge, and counted the port
+       budgets from the mean over those alone. The sign-off run clocks
+       every register, so its reference register had no rising arrival in
+       the hand-off files' timing.
+     - moderate
+     - Fixed. The shift constraints hold ``scan_en`` at the scan flops'
+       ``SE`` pins and leave the gates' test pins free, so every gate is
+       timed as open. The hand-off check compares each clock's arrival at
+       the sign-off run's own reference register, and it failed on the
+       earlier constraints.
+     - ``make handoff-sdc-check``, runs/2026-12-22-shift-constraints.rst

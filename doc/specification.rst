@@ -825,10 +825,13 @@ Test. In shift ``scan_en`` opens every gate, so every scan flop takes every
 shift edge and the chains are unchanged. In capture ``scan_en`` is 0 and the
 gates follow their functional enables, whose registers are on the chains.
 ``scan_en`` changes only while ``test_clk`` is low, at least one shift period
-before the next edge. A gate whose enable is stuck at 0 stops its group,
-which the functional benches see. A queue or buffer gate stuck at 1 loads
-every push and loses unread entries, which the benches also see. A stage or
-macro gate stuck at 1 changes only power.
+before the next edge. The shift constraints hold ``scan_en`` at 1 at the scan
+flops' ``SE`` pins only. A gate whose test pin is held at 1 passes no rising
+edge in a plain OpenSTA session, so the gates' test pins stay free, every gate
+is timed as open, and ``scan_en`` is timed to them as a tester input. A gate whose enable
+is stuck at 0 stops its group, which the functional benches see. A queue or
+buffer gate stuck at 1 loads every push and loses unread entries, which the
+benches also see. A stage or macro gate stuck at 1 changes only power.
 
 Test
 ----
