@@ -19,6 +19,7 @@ SIGNOFF_USE = re.compile(r"^\s*source\b|at_mean_arrival|mean_clock_arrival|clock
 HANDOFF_NAME = re.compile(r"^(\w+?)_(ss|tt|ff)\.(\w+?)(\.budgets)?\.sdc$")
 DELAY = re.compile(r"^(set_input_delay|set_output_delay)\s+(\S+)\s+(.*)$")
 REFERENCE = re.compile(r"^check: reference (\S+) (\S+) rise (\S+) (\S+) fall (\S+) (\S+)$")
+RUN_REFERENCE = re.compile(r"^check: run_reference (\S+) (\S+) rise (\S+) (\S+) fall (\S+) (\S+)$")
 
 
 def sha256(path):
@@ -29,16 +30,19 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def session(args, role, level, corner, sdc, out):
+def session(args, role, level, corner, sdc, out, run_pins=()):
     """Run one timing session; return its log text and exit code."""
     env = dict(os.environ)
+    if run_pins:
+        env["CHECK_RUN_PINS"] = "\n".join("%s\t%s" % pair for pair in run_pins)
     env.update({
         "CHECK_ROLE": role,
         "CHECK_SDC": sdc,
         "CHECK_OUT": out,
         "CHECK_LEVEL": level,
         "CHECK_LIBS": os.environ["CHECK_LIBS_%s_%s" % (level.upper(), corner.upper())],
-        "CHECK_SPEF": os.path.join(args.handoff, level, "%s_%s.spef" % (level, corner)),
+        "CHECK_SPEF": os.path.join(args.handoff, level, "%s_%s.spef" % (level, corner)) if role != "signoff" else
+                      os.path.join(args.signoff, level, "parasitics", "%s.spef" % CORNER_NAMES.get(corner, corner)),
         "CHECK_NETLIST": os.path.join(args.handoff, level, "%s.v" % level),
         "CHECK_DB": os.path.join(args.signoff, level, "layout", "final.odb"),
         "CHECK_HELPER": args.helper,
@@ -197,6 +201,22 @@ def main():
             elif match.group(3) in args.modes and match.group(2) in args.corners:
                 jobs.append(("budgets" if match.group(4) else "handoff", level, match.group(3), match.group(2), path))
 
+    # Read the registers that the sign-off runs counted from
+    # Each run's constraints as it held them name, for every port delay, the
+    # register whose clock arrival the delay counts from.
+    run_pins = {}
+    for role, level, mode, corner, path in jobs:
+        if role != "signoff":
+            continue
+        run_sdc = os.path.join(args.signoff, level, "timing", mode, CORNER_NAMES.get(corner, corner), "effective.sdc")
+        if not os.path.exists(run_sdc):
+            misses.append("%s: the sign-off run's %s is missing" % (path, run_sdc))
+            continue
+        pins = sorted({(key[2], pin) for key, (_, pin) in read_delays(run_sdc).items() if pin})
+        if not pins:
+            misses.append("%s: no port delay in %s counts from a register" % (path, run_sdc))
+        run_pins[(level, mode, corner)] = pins
+
     # Run the sessions
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
@@ -207,7 +227,9 @@ def main():
                 stem += "_" + re.sub(r"\W", "_", os.path.basename(path))
             out = os.path.join(args.work, stem)
             futures[pool.submit(session, args, "signoff" if role == "signoff" else "handoff",
-                                level, corner or "ss", path, out)] = (role, level, mode, corner, path, out)
+                                level, corner or "ss", path, out,
+                                run_pins.get((level, mode, corner), ()) if role == "signoff" else ())] = (
+                role, level, mode, corner, path, out)
         print("check_handoff_sdc: %d timing sessions, %d at a time" % (len(futures), max(1, args.jobs)), flush=True)
         for count, future in enumerate(concurrent.futures.as_completed(futures), 1):
             role, level, mode, corner, path, out = futures[future]
@@ -222,6 +244,38 @@ def main():
         if role == "signoff":
             if returncode != 0 or "check: done" not in log:
                 misses.append("%s: the sign-off constraints did not time, see %s.log" % (path, out))
+                continue
+            # Count from the arrival that the sign-off run itself counted from
+            # This session repeats sign-off's procedures in a plain timer. Where
+            # the two time the clock tree differently (a clock gate whose test
+            # pin is held high passes no rising edge in a plain timer), the mean
+            # arrival moves, and the arrivals compared here part.
+            ours = {}
+            theirs = {}
+            for line in log.splitlines():
+                if line.startswith("check: error"):
+                    misses.append("%s at %s: %s" % (path, corner, line[len("check: "):]))
+                for pattern, table in ((REFERENCE, ours), (RUN_REFERENCE, theirs)):
+                    match = pattern.match(line)
+                    if match:
+                        table[match.group(1)] = (match.group(2), match.group(3, 4, 5, 6))
+            expected = sorted({clock for clock, _ in run_pins.get((level, mode, corner), [])})
+            for clock in expected:
+                if clock not in ours or clock not in theirs:
+                    misses.append("%s at %s: no arrival of %s at this session's or the sign-off run's register" % (
+                        path, corner, clock))
+                    continue
+                gaps = [abs(float(a) - float(b)) for a, b in zip(ours[clock][1][:2], theirs[clock][1][:2])
+                        if a != "-" and b != "-"]
+                if len(gaps) != 2:
+                    misses.append("%s at %s: no rising arrival of %s at %s or %s" % (
+                        path, corner, clock, ours[clock][0], theirs[clock][0]))
+                elif max(gaps) > TOLERANCE_PS:
+                    misses.append("%s at %s: %s arrives %.3f ps apart at this session's register %s and at the "
+                                  "sign-off run's %s" % (path, corner, clock, max(gaps), ours[clock][0], theirs[clock][0]))
+                else:
+                    print("check_handoff_sdc: %s %s %s %s within %.3f ps of the sign-off run's register %s" % (
+                        level, mode, corner, clock, max(gaps), theirs[clock][0]))
             continue
         with open(path) as stream:
             text = stream.read()

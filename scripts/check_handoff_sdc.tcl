@@ -84,6 +84,27 @@ if {$signoff && [array exists ::clock_arrival::chosen]} {
     }
 }
 
+# Report the arrivals at the registers that the sign-off run counted from
+# Sign-off extracts its own parasitics, so its mean can fall nearest another
+# register of almost the same arrival. The arrivals there are compared.
+if {$signoff && [info exists ::env(CHECK_RUN_PINS)]} {
+    foreach line [split $::env(CHECK_RUN_PINS) \n] {
+        if {$line eq ""} {
+            continue
+        }
+        lassign [split $line \t] clock name
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            puts "check: error no pin $name of the sign-off run"
+            continue
+        }
+        lassign [lmap time [[get_clocks $clock] waveform] { sta::time_sta_ui $time }] rise_time fall_time
+        set rise [lmap time [edge_window $pin $clock rise rise] { expr {[string is double -strict $time] ? $time - $rise_time : "-"} }]
+        set fall [lmap time [edge_window $pin $clock fall fall] { expr {[string is double -strict $time] ? $time - $fall_time : "-"} }]
+        puts "check: run_reference $clock $name rise [join $rise] fall [join $fall]"
+    }
+}
+
 # Report the slack of every port and of every register input
 # Ports held by case analysis and ports that carry a clock have no data path.
 proc slack {pin side} {
