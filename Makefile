@@ -171,13 +171,14 @@ ci:
 # runs even when an earlier one fails, and the call fails if any did. A
 # release passes SIGNOFF_ARGS=--release, and figures are recorded beforehand
 # in a run of their own, because a release compares them with the record.
-# The hand-off SDCs are checked last, against both sign-off runs.
+# The hand-off set follows both sign-off runs, whose parasitics it carries,
+# and its SDCs are checked last, against both runs.
 .PHONY: signoff
 signoff:
 	status=0; \
 	$(MAKE) -k rlp_bank-signoff rlp_bank-shift-sim rlp_bank-equiv || status=1; \
-	$(MAKE) -k handoff || status=1; \
 	$(MAKE) -k ingham_rlp-signoff ingham_rlp-checks ingham_rlp-shift-sim reset-x-sim || status=1; \
+	$(MAKE) -k handoff || status=1; \
 	$(MAKE) -k handoff-sdc-check || status=1; \
 	exit $$status
 

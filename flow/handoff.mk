@@ -1,28 +1,10 @@
 # Hand-off set
 
-.PHONY: handoff handoff-sdcs handoff-sdc-check rlp_bank-parasitics ingham_rlp-parasitics integration-figures
+.PHONY: handoff handoff-sdcs handoff-sdc-check integration-figures
 
 HANDOFF := build/handoff
 MODES := func shift
 CORNERS := ss tt ff
-
-# Parasitics, one corner a session
-# $(call parasitics,BUILD_DIR,CORNER,LIBERTY FILES)
-define parasitics
-$(call stage,$(1)/views/$(LEVEL)_$(2).spef,$(1)/final.odb flow/$(LEVEL)/setup.tcl flow/parasitics.tcl,$(3) | $(LEF_FILES),\
-    VIEW_CORNER=$(2) LIB_FILES="$(3)" \
-    $(call PNR,flow/parasitics.tcl,$(1)/views/spef_$(2).log) > /dev/null || { tail -n 30 $(1)/views/spef_$(2).log; false; })
-endef
-
-rlp_bank-parasitics: rlp_bank-finish
-	$(call parasitics,$(BANK),ss,$(BANK_LIBS_SS))
-	$(call parasitics,$(BANK),tt,$(BANK_LIBS_TT))
-	$(call parasitics,$(BANK),ff,$(BANK_LIBS_FF))
-
-ingham_rlp-parasitics: ingham_rlp-finish
-	$(call parasitics,$(TOP),ss,$(TOP_LIBS_SS))
-	$(call parasitics,$(TOP),tt,$(TOP_LIBS_TT))
-	$(call parasitics,$(TOP),ff,$(TOP_LIBS_FF))
 
 # Copy a file into the set
 # $(call handoff_copy,SOURCE,TARGET)
@@ -40,9 +22,37 @@ $(call handoff_copy,$(2)/final.gds,$(HANDOFF)/$(1)/$(1).gds)
 $(call handoff_copy,$(2)/views/$(1).lef,$(HANDOFF)/$(1)/$(1).lef)
 $(call handoff_copy,$(2)/final.v,$(HANDOFF)/$(1)/$(1).v)
 $(foreach corner,$(CORNERS),$(call handoff_copy,$(2)/views/$(1)_$(corner).lib,$(HANDOFF)/$(1)/$(1)_$(corner).lib)
-$(call handoff_copy,$(2)/views/$(1)_$(corner).spef,$(HANDOFF)/$(1)/$(1)_$(corner).spef)
+$(call signoff_parasitics,$(1),$(corner))
 )
 endef
+
+# Parasitics of each level and corner
+# The set hands off the sign-off run's own extraction of the layout, the
+# parasitics that the level was signed off with. The flow's own extraction
+# (final.spef) holds about 11% more capacitance, and in the set of release
+# 1.1 it moved port delays by up to 7 ps against the sign-off run. The
+# level's sign-off run must therefore come first, and the check below makes
+# sure that it judged the same layout.
+# $(call signoff_parasitics,LEVEL,CORNER)
+SIGNOFF_DIR ?= build/signoff
+# The copy is compared by content on every call, because a sign-off run
+# rewrites its folder whether the layout changed or not.
+define signoff_parasitics
+$(HANDOFF)/$(1)/$(1)_$(2).spef: $(SIGNOFF_DIR)/$(1)/report.json handoff-compare
+	@test -f $(SIGNOFF_DIR)/$(1)/parasitics/$(call upper,$(2)).spef || \
+	    { echo "handoff: $(SIGNOFF_DIR)/$(1)/parasitics/$(call upper,$(2)).spef is missing: run make $(1)-signoff first"; false; }
+	@mkdir -p $$(@D)
+	@cmp -s $(SIGNOFF_DIR)/$(1)/parasitics/$(call upper,$(2)).spef $$@ || \
+	    { echo "cp $(SIGNOFF_DIR)/$(1)/parasitics/$(call upper,$(2)).spef $$@"; \
+	      cp $(SIGNOFF_DIR)/$(1)/parasitics/$(call upper,$(2)).spef $$@; }
+HANDOFF_FILES += $(HANDOFF)/$(1)/$(1)_$(2).spef
+endef
+.PHONY: handoff-compare
+handoff-compare:
+
+$(SIGNOFF_DIR)/%/report.json:
+	@echo "handoff: $@ is missing: run make $*-signoff first"
+	@false
 
 $(eval $(call level_files,rlp_bank,$(BANK)))
 $(eval $(call level_files,ingham_rlp,$(TOP)))
@@ -61,12 +71,12 @@ $(eval $(call handoff_copy,models/rlp_pll.sv,$(HANDOFF)/rlp_pll/rlp_pll.sv))
 define handoff_sdcs
 $(1)_HANDOFF_SDCS := $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(HANDOFF)/$(1)/$(1)_$(corner).$(mode).sdc \
     $(if $(filter --budgets,$(4)),$(HANDOFF)/$(1)/$(1)_$(corner).$(mode).budgets.sdc)))
-$$($(1)_HANDOFF_SDCS) &: $(2)/final.odb $(2)/final.v $(foreach corner,$(CORNERS),$(2)/views/$(1)_$(corner).spef) \
+$$($(1)_HANDOFF_SDCS) &: $(2)/final.odb $(2)/final.v $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
         $(foreach mode,$(MODES),constraints/$(1).$(mode).sdc) scripts/handoff_sdc.py scripts/handoff_sdc.tcl \
         $$(sort $$($(3)_SS) $$($(3)_TT) $$($(3)_FF))
 	HANDOFF_LIBS_SS="$$($(3)_SS)" HANDOFF_LIBS_TT="$$($(3)_TT)" HANDOFF_LIBS_FF="$$($(3)_FF)" \
 	$(PIN) python3 scripts/handoff_sdc.py --level $(1) --database $(2)/final.odb --netlist $(2)/final.v \
-	    --spef '$(2)/views/$(1)_{corner}.spef' --modes $(MODES) --corners $(CORNERS) $(4) \
+	    --spef '$(HANDOFF)/$(1)/$(1)_{corner}.spef' --modes $(MODES) --corners $(CORNERS) $(4) \
 	    --timer 'sta -no_init -exit' --jobs $(THREADS) --work build/handoff_sdc/$(1) --out $(HANDOFF)/$(1)
 HANDOFF_FILES += $$($(1)_HANDOFF_SDCS)
 HANDOFF_SDCS += $$($(1)_HANDOFF_SDCS)
@@ -80,7 +90,6 @@ handoff-sdcs: $(HANDOFF_SDCS)
 # Each is timed with the set's netlist and parasitics and compared with the
 # sign-off constraints timed on the sign-off run's own database. Both sign-off
 # runs must exist and must have judged the layouts of the set.
-SIGNOFF_DIR ?= build/signoff
 handoff-sdc-check: $(HANDOFF_FILES)
 	$(foreach corner,SS TT FF,CHECK_LIBS_RLP_BANK_$(corner)="$(BANK_LIBS_$(corner))" \
 	    CHECK_LIBS_INGHAM_RLP_$(corner)="$(TOP_LIBS_$(corner))") \
@@ -100,10 +109,11 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
 
 # Whole set
 # The top is made in a second call, so that it is built on the bank's own
-# views once they exist, as in the sign-off target.
+# views once they exist, as in the sign-off target. The parasitics come from
+# both levels' sign-off runs, which run first.
 handoff:
-	$(MAKE) rlp_bank-gds rlp_bank-views rlp_bank-parasitics
-	$(MAKE) ingham_rlp-gds ingham_rlp-handoff ingham_rlp-parasitics
+	$(MAKE) rlp_bank-gds rlp_bank-views
+	$(MAKE) ingham_rlp-gds ingham_rlp-handoff
 	$(MAKE) $(HANDOFF)/MANIFEST
 
 # Figures of the integration notes
