@@ -377,11 +377,17 @@ analysis and the derates.
      - out
      - 0 to 440 ps
      - 0 to 5.5 ns
+   * - ``scan_en``
+     - in
+     - held at 0
+     - 0 to 5.5 ns, to the clock gates' test pins
 
 Each bank port is driven by a BUFx2_ASAP7_75t_L and loaded with 4 fF.
-``test_mode`` and ``scan_en`` have no budget, because each mode holds them by
-case analysis. The bank's own path thus has 800 - 440 = 360 ps less the 24 ps
-setup uncertainty.
+``test_mode`` has no budget, because each mode holds it by case analysis.
+The shift mode holds ``scan_en`` at 1 at the scan flops' own ``SE`` pins and
+times it to the clock gates' test pins, which stay free so that a timer
+clocks every register through its open gate. The bank's own path thus has
+800 - 440 = 360 ps less the 24 ps setup uncertainty.
 
 Timing constraints
 ------------------
@@ -695,9 +701,10 @@ Scan access
    * - chain length
      - 1,650 to 1,652 flops
 
-``scan_en`` is also the test enable of every clock gate, and no mode times
-its changes. Change it only while ``test_clk`` is low, at least one shift
-period (10 ns) before the next rising edge.
+``scan_en`` is also the test enable of every clock gate. The shift mode
+times it to the gates' test pins with the tester's 4.5 ns, and no mode times
+its change at the scan flops. Change it only while ``test_clk`` is low, at
+least one shift period (10 ns) before the next rising edge.
 
 In test mode the reset pins act on the registers directly, so hold
 ``core_rst_n`` and ``ring_rst_n`` high while you shift. ``ref_clk`` is not
@@ -789,9 +796,9 @@ because it only provides the bank abstract on which the top is built.
      - ``make rlp_bank-finish``
    * - ``rlp_bank/rlp_bank_ss.spef``, ``rlp_bank_tt.spef``,
        ``rlp_bank_ff.spef``
-     - the bank's parasitics for each corner, each extracted in a session of
-       its own
-     - ``make rlp_bank-parasitics``
+     - the bank's parasitics for each corner, as the bank's sign-off run
+       extracted them
+     - ``make rlp_bank-signoff``, copied by ``make handoff``
    * - ``rlp_bank/rlp_bank_ss.func.sdc``, ``rlp_bank_ss.shift.sdc``, and
        the same for TT and FF
      - the bank's constraints of each mode and corner (see `Timing
@@ -821,9 +828,9 @@ because it only provides the bank abstract on which the top is built.
      - ``make ingham_rlp-finish``
    * - ``ingham_rlp/ingham_rlp_ss.spef``, ``ingham_rlp_tt.spef``,
        ``ingham_rlp_ff.spef``
-     - the top's parasitics for each corner, each extracted in a session of
-       its own
-     - ``make ingham_rlp-parasitics``
+     - the top's parasitics for each corner, as the top's sign-off run
+       extracted them
+     - ``make ingham_rlp-signoff``, copied by ``make handoff``
    * - ``ingham_rlp/ingham_rlp_ss.func.sdc``, ``ingham_rlp_ss.shift.sdc``,
        and the same for TT and FF
      - the top's constraints of each mode and corner (see `Timing
