@@ -10,10 +10,10 @@ behaviour is specified in :doc:`interface`, and the block's structure in
 
 The layout figures below are printed by ``make integration-figures`` from the
 routed top's DEF, both final netlists and the top's bump list of release 1.1
-(run record "Release 1.1"), unless a figure names another source. Release 1.1
-keeps release 1.0's outline, pins, bumps and straps. All coordinates are in
-microns from the die's lower-left corner, with the block in its own
-orientation.
+(its second run, run record 2026-12-22-shift-constraints), unless a figure
+names another source. Release 1.1 keeps release 1.0's outline, pins, bumps
+and straps. All coordinates are in microns from the die's lower-left corner,
+with the block in its own orientation.
 
 Outline
 -------
@@ -291,8 +291,8 @@ ingham_rlp-flat``), the edge and the margins of that window are:
 Corner  Mean at the top's    Edge at             Late margin      Early margin
         registers            ``core_clk_out``
 ======  ===================  ==================  ===============  ===============
-SS      455.0 ps             426.6 to 482.8 ps   33.1 ps          33.2 ps
-FF      265.0 ps             246.9 to 279.0 ps   28.2 ps          23.0 ps
+SS      462.2 ps             434.2 to 492.1 ps   21.7 ps          24.3 ps
+FF      273.0 ps             256.0 to 289.5 ps   26.9 ps          25.5 ps
 ======  ===================  ==================  ===============  ===============
 
 The edge ranges span the early and late derates. The mean counts the top's
@@ -409,8 +409,8 @@ names the register nearest the mean and gives the clock's early and late
 arrival there. An input delay is the budget plus the late arrival for
 ``-max`` and plus the early arrival for ``-min``. An output delay is the
 budget less the same arrivals. The forwarded clock's falling-edge delays
-count from the falling edge's arrival at the same register. Release 1.1 gives
-these arrivals of the rising edge:
+count from the falling edge's arrival at the same register. The set of
+release 1.1 gives these arrivals of the rising edge:
 
 .. list-table::
    :header-rows: 1
@@ -425,48 +425,56 @@ these arrivals of the rising edge:
    * - ``ingham_rlp``
      - func
      - clk_core
-     - 425.6 to 484.5 ps
-     - 312.0 to 356.2 ps
-     - 248.2 to 281.7 ps
+     - 436.0 to 495.4 ps
+     - 322.8 to 368.6 ps
+     - 259.0 to 293.5 ps
    * - ``ingham_rlp``
      - func
      - clk_ring
-     - 167.0 to 194.9 ps
-     - 122.1 to 141.9 ps
-     - 96.3 to 111.4 ps
+     - 167.0 to 195.1 ps
+     - 122.3 to 142.2 ps
+     - 96.7 to 112.1 ps
    * - ``ingham_rlp``
      - shift
      - clk_test
-     - 467.9 to 533.1 ps
-     - 342.8 to 390.2 ps
-     - 271.0 to 307.9 ps
+     - 479.8 to 546.1 ps
+     - 355.1 to 403.7 ps
+     - 282.0 to 321.6 ps
    * - ``rlp_bank``
      - func
      - clk_core
-     - 179.6 to 209.0 ps
-     - 132.0 to 153.5 ps
-     - 105.2 to 121.7 ps
+     - 178.8 to 208.7 ps
+     - 132.4 to 153.4 ps
+     - 105.7 to 122.2 ps
    * - ``rlp_bank``
      - shift
      - clk_test
-     - 178.9 to 207.1 ps
-     - 130.6 to 151.4 ps
-     - 103.5 to 119.5 ps
+     - 178.8 to 208.7 ps
+     - 132.4 to 153.4 ps
+     - 105.7 to 122.2 ps
 
 The numbers belong to one layout. They are measured on the final database
-that each file names in its first lines, with the corner's parasitics, so
-the files must be generated again whenever the layout changes. ``make
-handoff`` does this when the database, the parasitics or the constraints are
-newer than the files, and ``make handoff-sdcs`` does it alone.
+that each file names in its first lines, with the corner's parasitics from
+the set, so the files must be generated again whenever the layout changes.
+``make handoff`` does this when the database, the parasitics or the
+constraints are newer than the files, and ``make handoff-sdcs`` does it
+alone. The mean counts every register of the level in both modes: the shift
+constraints hold ``scan_en`` at the scan flops only, because a clock gate
+whose test pin is held high passes no rising edge in ``sta``, and the
+registers behind the gates would otherwise drop out of the mean (in the
+first set of release 1.1, 5,222 of the bank's 5,615).
 
 ``make handoff-sdc-check`` proves the files against sign-off. It times each
 file with the plain timer (``sta``) on the set's netlist, Liberty and SPEF,
 and times the sign-off constraints with the sign-off procedures on the sign-off
-run's own database with the same parasitics. It compares the slack of every
+run's own database and parasitics. For every clock it compares the arrival at
+the register that it counts from with the arrival at the register that the
+sign-off run's own constraints count from. It compares the slack of every
 port and register input, every port delay and every other constraint, and it
 fails on a difference over 1 ps, on a line that errors or matches nothing and
 on a file that still sources or calls the sign-off procedures. Both sign-off
-runs must exist and must have judged the GDS of the set. On release 1.0 the
+runs must exist and must have judged the GDS of the set. On the set of
+release 1.1 every file counts from the sign-off run's own registers, and the
 largest difference was 0.001 ps.
 
 Power
@@ -569,8 +577,8 @@ static IR limit on ``VDDA`` is 2% (12.6 mV at 0.63 V), which allows about
 Power at the sustained workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from the top's sign-off report of release 1.1 (run
-record "Release 1.1"). The power check ran the bench's sustained workload
+The figures below come from the top's sign-off report of release 1.1 (its
+second run, run record 2026-12-22-shift-constraints). The power check ran the bench's sustained workload
 (``test=workload``, 10,556 ns) in the functional mode at SS, with every
 clock gate in place. Each bank counts with 11.62 mW from the bank's own
 sign-off run, whose workload is bank 0's share of the top's (see the
@@ -586,11 +594,11 @@ is what its view states, so every figure here is an estimate.
    * - Part
      - Power
    * - whole block
-     - 87.8 mW (194.9 mW in release 1.0)
+     - 87.6 mW (194.9 mW in release 1.0)
    * - macros: the four banks, the four 2048x39 map macros and the PLL
      - 80.6 mW
-   * - the top's own cells (clock 2.3, sequential 3.9, combinational 0.9)
-     - 7.1 mW
+   * - the top's own cells (clock 2.2, sequential 3.9, combinational 0.9)
+     - 7.0 mW
 
 The digital rails are limited to 3% static IR drop, 1% in a bank and 2% in
 the top. The same run's static drops in the top, with ideal supplies at the
@@ -605,13 +613,13 @@ bump points above, are also estimates for the same reason.
      - Limit
      - Worst place
    * - ``VDD``
-     - 0.45% (2.81 mV)
-     - 2%
-     - in ``u_bank2``
-   * - ``VSS``
-     - 0.45% (2.86 mV)
+     - 0.54% (3.40 mV)
      - 2%
      - at a clock buffer of the core tree
+   * - ``VSS``
+     - 0.48% (3.03 mV)
+     - 2%
+     - at the same clock buffer
    * - ``VDDA``
      - 0.25% (1.60 mV)
      - 2%
@@ -851,17 +859,18 @@ because it only provides the bank abstract on which the top is built.
        file of the set
      - ``make handoff``, last
 
-The kit has one extraction rule set for every corner, so the three SPEF
-files of a level carry the same parasitics and the corners differ only in the
-cells' Liberty. In the set of release 1.1, the three files of each level
-held the same total capacitance on every net (18.581 pF on 24,950 nets in the
-bank, 39.801 pF on 25,320 nets in the top). They are not identical byte for
-byte, because the extraction numbers the nodes of a few nets differently from
-one run to the next and rounds a few resistances differently in the last
-digit.
+The SPEF files are the sign-off runs' own extraction, the parasitics that
+each level was signed off with. The kit has one extraction rule set for every
+corner, so the three files of a level carry the same parasitics and the
+corners differ only in the cells' Liberty. The flow's own extraction, from
+which the timing models below are written, holds more capacitance (18.58
+against 16.59 pF in the bank and 39.80 against 37.01 pF in the top of the
+first set of release 1.1, ``scripts/spef_totals.py``). Timed on it, the
+hand-off SDCs moved port delays by up to 7 ps against the sign-off run, so
+the set carries sign-off's files instead.
 
 The sessions that write the timing models also time each level at their
-corner. In the set of release 1.1 they gave:
+corner, on the flow's extraction. In the set of release 1.1 they gave:
 
 .. list-table::
    :header-rows: 1
@@ -873,12 +882,12 @@ corner. In the set of release 1.1 they gave:
      - Worst hold slack
    * - ``rlp_bank``
      - SS, TT, FF
-     - 17.3, 182.3, 225.3 ps
-     - 25.3, 14.0, 8.0 ps
+     - 16.3, 181.0, 221.4 ps
+     - 26.3, 14.6, 7.8 ps
    * - ``ingham_rlp``
      - SS, TT, FF
-     - 6.3, 23.3, 28.2 ps
-     - 26.3, 13.9, 8.2 ps
+     - 21.7, 23.1, 26.9 ps
+     - 24.3, 13.1, 6.9 ps
 
 The fakeram and fakeregfile macros inside have typical views only, so the
 Liberty models of both levels and these slacks rest on them, and their timing

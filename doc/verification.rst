@@ -400,7 +400,9 @@ Release 1.1 draw
 Clock gating changed the RTL's expressions, so both draws changed, and the
 benches were locked at their release 1.0 contents for release 1.1. The counts
 below come from ``make signoff`` runs of the release 1.1 layouts
-(runs/2026-12-21-release-1.1.rst).
+(runs/2026-12-21-release-1.1.rst). The second run of release 1.1
+(runs/2026-12-22-shift-constraints.rst) changed no RTL and gave the same
+draws, counts and survivors at both levels.
 
 ==========  =======  ===========  ========
 Level       Draw     Caught       Required

@@ -29,7 +29,7 @@ endef
 # Parasitics of each level and corner
 # The set hands off the sign-off run's own extraction of the layout, the
 # parasitics that the level was signed off with. The flow's own extraction
-# (final.spef) holds about 11% more capacitance, and in the set of release
+# (final.spef) holds 8 to 12% more capacitance, and in the set of release
 # 1.1 it moved port delays by up to 7 ps against the sign-off run. The
 # level's sign-off run must therefore come first, and the check below makes
 # sure that it judged the same layout.

@@ -35,3 +35,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,result,record
 2026-12-21-clock-gating/top-lifted,ingham_rlp,route,17.3,0.0,7.6,0,0,,flat timing pass after the macro gates were lifted,2026-12-21-clock-gating.rst
 2026-12-21-release-1.1/rlp_bank,rlp_bank,signoff,22.4,0.0,8.1,0,0,3955.0,release SIGNOFF PASS; 11.62 mW,2026-12-21-release-1.1.rst
 2026-12-21-release-1.1/ingham_rlp,ingham_rlp,signoff,3.2,0.0,8.5,0,0,3578.9,release SIGNOFF FAIL on mutants only (24 of 30); 87.75 mW; own checks pass; hand-off set built,2026-12-21-release-1.1.rst
+2026-12-22-shift-constraints/rlp_bank,rlp_bank,signoff,21.8,0.0,7.6,0,0,3945.2,SIGNOFF PASS (recorded); scan_en held at the scan flops in shift; 11.62 mW,2026-12-22-shift-constraints.rst
+2026-12-22-shift-constraints/ingham_rlp,ingham_rlp,signoff,43.6,0.0,8.4,0,0,3448.0,SIGNOFF OPEN on mutants only (24 of 30); 87.61 mW; hand-off check within 0.001 ps of the sign-off run,2026-12-22-shift-constraints.rst
+2026-12-22-shift-constraints/release-rlp_bank,rlp_bank,signoff,21.8,0.0,7.6,0,0,3945.2,release SIGNOFF PASS from a fresh clone of 7dcf078,2026-12-22-shift-constraints.rst
+2026-12-22-shift-constraints/release-ingham_rlp,ingham_rlp,signoff,43.6,0.0,8.4,0,0,3448.0,release SIGNOFF FAIL on mutants only (24 of 30); own checks and hand-off check pass,2026-12-22-shift-constraints.rst

@@ -17,7 +17,8 @@ limiters in three SRAMs.
 | Release | Commit | Verdict lines of `make signoff SIGNOFF_ARGS=--release` from a fresh clone |
 |---|---|---|
 | 1.0 | `30e8a77` (tag `release-1.0`) | `SIGNOFF PASS rlp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>`SIGNOFF PASS ingham_rlp: 30 passed; not applicable: frozen, antenna, rebuilt, faults` |
-| 1.1 | `49309bc` (tag `release-1.1`) | `SIGNOFF PASS rlp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>`SIGNOFF FAIL ingham_rlp (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults` |
+| 1.1, first run | `49309bc` | `SIGNOFF PASS rlp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>`SIGNOFF FAIL ingham_rlp (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults` |
+| 1.1 | `7dcf078` (tag `release-1.1`) | `SIGNOFF PASS rlp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>`SIGNOFF FAIL ingham_rlp (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults` |
 
 Release 1.0 stays buildable: check out `30e8a77` and run the same command.
 
@@ -25,16 +26,27 @@ Release 1.0 stays buildable: check out `30e8a77` and run the same command.
 and SRAM ports, and of the top's map SRAMs and verdict reorder buffer, behind
 `rlp_clock_gate`. Power on the sustained workload at SS fell from 36.16 to
 11.62 mW a bank and from 194.9 to 87.75 mW for the whole design, against
-targets of 27.0 and 156.0 mW. The outline is release 1.0's, and the hand-off
-SDCs now carry the clock arrivals as numbers and read without the sign-off
-command. The run is recorded in runs/2026-12-21-release-1.1.rst, and the
-first gated layouts in runs/2026-12-21-clock-gating.rst.
+targets of 27.0 and 156.0 mW (87.61 mW in the second run). The outline is
+release 1.0's, and the hand-off SDCs now carry the clock arrivals as numbers
+and read without the sign-off command. The first run is recorded in
+runs/2026-12-21-release-1.1.rst, the first gated layouts in
+runs/2026-12-21-clock-gating.rst, and the second run with its changes in
+runs/2026-12-22-shift-constraints.rst. Figures below are the second run's.
 
-- The release run (a fresh clone of `49309bc` with an empty build folder,
-  `make signoff CPUS=0-13 THREADS=6 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release`,
-  69 minutes) built both levels and the hand-off set. The bank says SIGNOFF
-  PASS at release. The top passes every check but the mutant draw, and so
-  says SIGNOFF FAIL at release: release 1.1 is not signed off at the top.
+- The second release run (a fresh clone of `7dcf078` with an empty build
+  folder, `make signoff CPUS=0-13 THREADS=6 SIGNOFF_JOBS=8
+  SIGNOFF_ARGS=--release`, 63 minutes) built both levels and the hand-off set.
+  The bank says SIGNOFF PASS at release. The top passes every check but the
+  mutant draw, and so says SIGNOFF FAIL at release: release 1.1 is not signed
+  off at the top.
+- Between the two runs the shift constraints changed. They held `scan_en` at
+  1 at the port, and a clock gate whose test pin is held high passes no
+  rising edge in a plain timer: the first run's hand-off shift SDCs, read in
+  `sta`, clocked 393 of the bank's 5,615 registers and counted the port
+  budgets from those alone. `scan_en` is now held at the scan flops only
+  (design review CG-9), the hand-off set carries the sign-off runs' own
+  parasitics, and the hand-off check compares with the registers that the
+  sign-off run itself counts from. Both levels were built again.
 - Open: the top's mutant draw over all modules catches 24 of 30 against a
   bar of 26 on the benches, which are locked at their release 1.0 contents
   for this release. Of the three new survivors, one holds a clock gate's test
@@ -46,11 +58,14 @@ first gated layouts in runs/2026-12-21-clock-gating.rst.
   through all 4 + 16 chains, the four-state reset simulation, the floorplan
   and scan check, the clock gate count, SLVT share, the PLL keep-out, output
   buffer, pin timing and VDDA drop, the equivalence of the placed bank netlist
-  with the RTL, and the hand-off SDC check (every port slack within 0.001 ps
-  of sign-off's).
-- The top's setup margin fell from +34.0 to +3.2 ps, on the event unit's
-  credit paths, which synthesis mapped deeper on the gated bank's views
-  (run record, Margins).
+  with the RTL, and the hand-off SDC check (every port and register slack
+  within 0.001 ps of the sign-off run's, counted from the same registers).
+- The top's setup margin is +43.6 ps (+34.0 in 1.0). In the first run it was
+  +3.2 ps: the top's synthesis reads the bank's timing views, and each time
+  they changed it mapped the event unit's credit paths differently, so this
+  margin moves by some 40 ps with small changes of the bank. The bank's hold
+  margin is +7.6 ps, 0.5 ps under 1.0's +8.1 ps, set by the flow's 8 ps
+  hold repair margin (runs/2026-12-22-shift-constraints.rst).
 - A bank that carries the whole single-QP stream draws 22.59 mW, nearly
   twice the 11.62 mW that the top's drop analysis takes for each bank. Four
   such banks would still draw less than release 1.0's four.
@@ -89,39 +104,39 @@ content gave at the freeze, and that release 1.1 keeps, is:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 0.8 ns at SS, 0.63 V, 100 C | met at both levels | 2026-12-21-release-1.1 |
-| Bank setup slack, func, SS | >= 0 | +22.4 ps (+15.8 ps in 1.0) | 2026-12-21-release-1.1 |
-| Bank hold slack, FF | >= 0 | +8.1 ps | 2026-12-21-release-1.1 |
-| Top setup slack, func, SS | >= 0 | +3.2 ps (+34.0 ps in 1.0) | 2026-12-21-release-1.1 |
-| Top hold slack, func and shift, FF | >= 0 | +8.5 ps (+9.3 ps in 1.0) | 2026-12-21-release-1.1 |
-| Flat timing, both levels, func and shift, SS and FF | >= 0 | setup +6.3 ps, hold +25.3 ps (func, SS); +28.2 and +8.0 ps (func, FF) | 2026-12-21-release-1.1 |
-| Forwarded clock `core_clk_out` within 40 ps of the top registers' mean | met | 33.1 ps late and 33.2 ps early margin at SS, 28.2 and 23.0 ps at FF | 2026-12-21-release-1.1 |
+| Core clock | 0.8 ns at SS, 0.63 V, 100 C | met at both levels | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
+| Bank setup slack, func, SS | >= 0 | +21.8 ps (+15.8 ps in 1.0) | 2026-12-22-shift-constraints |
+| Bank hold slack, FF | >= 0 | +7.6 ps (+8.1 ps in 1.0) | 2026-12-22-shift-constraints |
+| Top setup slack, func, SS | >= 0 | +43.6 ps (+34.0 ps in 1.0) | 2026-12-22-shift-constraints |
+| Top hold slack, func and shift, FF | >= 0 | +8.4 ps (+9.3 ps in 1.0) | 2026-12-22-shift-constraints |
+| Flat timing, both levels, func and shift, SS and FF | >= 0 | setup +16.4 ps, hold +24.3 ps (func, SS); +26.9 and +7.8 ps (func, FF) | 2026-12-22-shift-constraints |
+| Forwarded clock `core_clk_out` within 40 ps of the top registers' mean | met | 21.7 ps late and 24.3 ps early margin at SS, 26.9 and 25.5 ps at FF | 2026-12-22-shift-constraints |
 | Setup and hold uncertainty | 24 ps and 8 ps | applied | constraints/ |
-| Scheduler, events, ring port budgets | 320 ps, 400 ps, 4.5 ns | sign-off sdc and slack checks pass | 2026-12-21-release-1.1 |
+| Scheduler, events, ring port budgets | 320 ps, 400 ps, 4.5 ns | sign-off sdc and slack checks pass | 2026-12-22-shift-constraints |
 | Query to verdict, uncontended, every bank | <= 16 cycles | 14 | testbench `+test=latency` |
 | Sustained verdicts, update every 4 cycles | 100% | 100%, latency 14 | testbench `+test=workload` |
 | One-macro case (stated exception) | 89% | 89.4% | testbench `+test=one_macro` |
-| SLVT share | <= 28% of cells | 0% at both levels | 2026-12-21-release-1.1 |
-| Outline, top (locked goal) | <= 100,500 um2 | 100,448 um2 (267.84 x 375.03 um bounding box) | 2026-12-21-release-1.1 |
-| Outline, bank (locked goal) | <= 8,650 um2 | 8,636.6 um2 (63.72 x 135.54 um) | 2026-12-21-release-1.1 |
-| Outline shape | about 1.4:1, notch 35% x 20% | 1.40:1, notch 93.74 x 75.06 um | 2026-12-21-release-1.1 |
+| SLVT share | <= 28% of cells | 0% at both levels | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
+| Outline, top (locked goal) | <= 100,500 um2 | 100,448 um2 (267.84 x 375.03 um bounding box) | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
+| Outline, bank (locked goal) | <= 8,650 um2 | 8,636.6 um2 (63.72 x 135.54 um) | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
+| Outline shape | about 1.4:1, notch 35% x 20% | 1.40:1, notch 93.74 x 75.06 um | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
 | Bank utilization at the start | 54% | 54.0% at the freeze; 46.6% in release 1.1's kept outline | 2026-12-21-bank-first-placement, 2026-12-21-release-1.1 |
 | Plain channels | <= 12 um | 2.16 um between bank macros | 2026-12-21-bank-first-placement |
-| Static IR, bank (its share) | <= 1% | 0.23% at 11.62 mW (0.61% at 36.16 mW in 1.0) | 2026-12-21-release-1.1 |
-| Static IR, top (its share, banks' power applied) | <= 2% | 0.45% VDD, 0.45% VSS, with 11.62 mW a bank | 2026-12-21-release-1.1 |
-| VDDA drop, SS and FF | <= 2% | 0.79% and 0.53% (sign-off 0.25%) | 2026-12-21-release-1.1 |
-| PLL pin timing (100 ps setup, 50 ps hold to the ring clock) | met | worst hold slack 82.9 ps SS, 16.9 ps FF | 2026-12-21-release-1.1 |
-| PLL keep-out | no cell or signal wire | none | 2026-12-21-release-1.1 |
-| PLL output buffer | one buffer within 20 um | one BUFx4 at 6.5 um | 2026-12-21-release-1.1 |
-| Power, sustained workload, SS (release 1.1 goals) | <= 156.0 mW whole design, <= 27.0 mW a bank | 87.75 mW whole design, 11.62 mW a bank; release 1.0: 194.9 and 36.16 mW | 2026-12-21-release-1.1, 2026-12-21-release-1.0 |
-| Bank cells, synthesis | about 24,000 | 16,808 (24,275 in 1.0, before the queue entries lost their enable muxes) | 2026-12-21-release-1.1 |
-| Top's own cells, synthesis | about 14,000 | 17,668 (18,692 in 1.0; 16,236 at the first synthesis) | 2026-12-21-release-1.1, 2026-12-21-top-first-placement |
-| Cells as placed | about 110,000 | 120,891: 24,771 top and 4 x 24,030 banks | 2026-12-21-release-1.1 |
-| Bank DRC and LVS | clean | DRC and LVS pass | 2026-12-21-release-1.1 |
-| Top DRC and LVS | clean | DRC and LVS pass | 2026-12-21-release-1.1 |
-| Mutants, top (its own bench) | 26 of 30, 14 of 20 control | **24 of 30 (open)**, 17 of 20 | 2026-12-21-release-1.1 |
-| Mutants, bank (its own bench) | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | 2026-12-21-release-1.1 |
-| Coverage, lines and branches | 90% | 99.5% and 98.8% at the top, 99.4% and 98.6% in a bank | 2026-12-21-release-1.1 |
+| Static IR, bank (its share) | <= 1% | 0.23% at 11.62 mW (0.61% at 36.16 mW in 1.0) | 2026-12-22-shift-constraints |
+| Static IR, top (its share, banks' power applied) | <= 2% | 0.54% VDD, 0.48% VSS, with 11.62 mW a bank | 2026-12-22-shift-constraints |
+| VDDA drop, SS and FF | <= 2% | 0.79% and 0.53% (sign-off 0.25%) | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
+| PLL pin timing (100 ps setup, 50 ps hold to the ring clock) | met | worst hold slack 80.8 ps SS, 16.9 ps FF | 2026-12-22-shift-constraints |
+| PLL keep-out | no cell or signal wire | none | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
+| PLL output buffer | one buffer within 20 um | one BUFx4 at 6.5 um | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
+| Power, sustained workload, SS (release 1.1 goals) | <= 156.0 mW whole design, <= 27.0 mW a bank | 87.61 mW whole design, 11.62 mW a bank; release 1.0: 194.9 and 36.16 mW | 2026-12-22-shift-constraints, 2026-12-21-release-1.0 |
+| Bank cells, synthesis | about 24,000 | 16,808 (24,275 in 1.0, before the queue entries lost their enable muxes) | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
+| Top's own cells, synthesis | about 14,000 | 17,666 (18,692 in 1.0; 16,236 at the first synthesis) | 2026-12-22-shift-constraints, 2026-12-21-top-first-placement |
+| Cells as placed | about 110,000 | 119,920: 23,936 top and 4 x 23,996 banks | 2026-12-22-shift-constraints |
+| Bank DRC and LVS | clean | DRC and LVS pass | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
+| Top DRC and LVS | clean | DRC and LVS pass | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
+| Mutants, top (its own bench) | 26 of 30, 14 of 20 control | **24 of 30 (open)**, 17 of 20 | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
+| Mutants, bank (its own bench) | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
+| Coverage, lines and branches | 90% | 99.5% and 98.8% at the top, 99.4% and 98.6% in a bank | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
 
 In release 1.0, placement and repair added 19.8% to a bank's synthesized cells and 37.9% to
 the top's (runs/2026-12-21-cell-count.rst). In a bank that is mostly setup
@@ -131,7 +146,7 @@ repair buffers on long wires, because its 3,652 um2 of cells are spread over
 a core of 99,064 um2 around the macros (`scan_en` alone takes 469). Hold
 buffers add 977, the clock trees 230 and the port buffers 61. Tap cells and
 endcaps are not counted. In release 1.1 a bank grows from 16,808
-synthesized cells to 24,030 placed and the top from 17,668 to 24,771.
+synthesized cells to 23,996 placed and the top from 17,666 to 23,936.
 
 ## Using the repository
 
@@ -147,9 +162,9 @@ your own outside the checkout (for example under `/var/cache`).
 | `make rlp_bank-place` | the bank through synthesis, floorplan, scan and placement |
 | `make rlp_bank-gds rlp_bank-views` | the bank to GDS, its abstract and its Liberty at SS, TT and FF |
 | `make ingham_rlp-gds` | the top level to GDS on the bank's views |
-| `make signoff` | every level from a clean checkout to GDS and the hand-off set, then `signoff run` at each level and the project's own checks (`SIGNOFF_ARGS=--release` for a release, `--record` to record the figures in `runs/signoff.csv` beforehand, `SIGNOFF_JOBS` sets sign-off's parallel runs) |
-| `make handoff` | the hand-off set of both levels and the PLL in `build/handoff/` |
-| `make handoff-sdc-check` | times each hand-off SDC against the sign-off constraints, after both sign-off runs (`SIGNOFF_DIR` names their folder) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, the project's own checks and then the hand-off set (`SIGNOFF_ARGS=--release` for a release, `--record` to record the figures in `runs/signoff.csv` beforehand, `SIGNOFF_JOBS` sets sign-off's parallel runs) |
+| `make handoff` | the hand-off set of both levels and the PLL in `build/handoff/`, after both sign-off runs, whose parasitics it carries (`SIGNOFF_DIR` names their folder) |
+| `make handoff-sdc-check` | times each hand-off SDC against the sign-off constraints and the sign-off runs' own reference registers |
 | `make integration-figures` | prints the layout figures of the integration notes |
 | `make layout-picture` | draws `doc/layout.png` from the top's GDS and DEF (`scripts/draw_layout.py`) |
 | `make model` | the two Murphi models (outside CI) |
