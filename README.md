@@ -66,7 +66,7 @@ runs/2026-12-22-shift-constraints.rst. Figures below are the second run's.
   margin moves by some 40 ps with small changes of the bank. The bank's hold
   margin is +7.6 ps, 0.5 ps under 1.0's +8.1 ps, set by the flow's 8 ps
   hold repair margin (runs/2026-12-22-shift-constraints.rst).
-- A bank that carries the whole single-QP stream draws 22.59 mW, nearly
+- A bank that carries the whole single-QP stream drew 22.59 mW in the first run, nearly
   twice the 11.62 mW that the top's drop analysis takes for each bank. Four
   such banks would still draw less than release 1.0's four.
 - The top's Liberty model has no arcs on clk_core, which starts at the PLL
