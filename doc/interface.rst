@@ -72,6 +72,34 @@ clk_core is the output of the PLL (``ref_clk`` times 8 by default), replaced by
 ``test_clk`` in test mode. ``core_clk_out`` is clk_core, tapped from the clock
 tree at the level of the query and verdict registers.
 
+The PLL's model takes its setting from PLL_CTRL on clk_ring and starts its
+output low at the next step after the setting enables it. Its views give the
+output as a clock source with no arc from ``ref_clk``. The frequency of
+``core_clk_out`` is therefore fixed by ``ref_clk`` and ``cfg_div``, but its
+phase against ``ref_clk`` is set anew at every start of the PLL and can take
+any value. Treat the two as asynchronous, and time the query, verdict and
+event ports against ``core_clk_out`` alone. With ``test_mode`` at 0, the
+following holds at the pin:
+
+================================  ===============================================
+PLL state                         ``core_clk_out``
+================================  ===============================================
+stopped (before the first start,  low
+PLL_CTRL bit 4 at 0, or
+``cfg_div`` at 0)
+running                           period of ``ref_clk`` divided by ``cfg_div``,
+                                  high for half of it. The first edge after a
+                                  stop is a rising edge
+locked, core ready                the time from a rising edge of ``ref_clk`` to
+                                  the next rising edge of ``core_clk_out`` stays
+                                  as it was at the start, until the PLL stops
+                                  or relocks
+================================  ===============================================
+
+A high phase of ``core_clk_out`` never lasts longer than half a ``ref_clk``
+period, which is the longest that any ``cfg_div`` gives. A receiver that gates
+or switches the forwarded clock can therefore rely on it resting low.
+
 Query and verdict
 -----------------
 

@@ -227,6 +227,69 @@ module ingham_rlp_tb;
     forever #5.0 test_clk = ~test_clk;
   end
 
+  // Forwarded clock
+  // The PLL fixes no phase against ref_clk at a start, so the phase seen at
+  // the first edge after the core becomes ready must then hold. A gap of
+  // more than a ref_clk period between rising edges is a stop, after which
+  // the phase is taken again.
+  realtime core_clock_change = 0.0;
+  realtime core_clock_rise = -1000.0;
+  realtime reference_rise = 0.0;
+  real core_clock_phase = 0.0;
+  bit core_clock_tracking = 0;
+
+  always @(posedge ref_clk) reference_rise = $realtime;
+
+  always @(test_mode) begin
+    core_clock_change = $realtime;
+    core_clock_tracking = 0;
+  end
+
+  always @(core_clk_out) begin
+    real high_time;
+    real core_period;
+    real since_rise;
+    real phase;
+    high_time = $realtime - core_clock_change;
+    core_clock_change = $realtime;
+    core_period = period_ns / 8.0;
+
+    // Check the high phase at each falling edge
+    if (test_mode === 1'b0 && core_clk_out === 1'b0) begin
+      if (high_time > period_ns / 2.0 + 0.001)
+        fail($sformatf("core_clk_out was high for %.3f ns, the longest high phase of clk_core is %.3f ns", high_time, period_ns / 2.0));
+      if (core_clock_tracking && (high_time < core_period / 2.0 - 0.001 || high_time > core_period / 2.0 + 0.001))
+        fail($sformatf("core_clk_out high for %.3f ns after lock, expected %.3f ns", high_time, core_period / 2.0));
+    end
+
+    // Check period and phase against ref_clk at each rising edge
+    if (test_mode === 1'b0 && core_clk_out === 1'b1) begin
+      since_rise = $realtime - core_clock_rise;
+      phase = $realtime - reference_rise;
+      phase = phase - $floor(phase / core_period + 0.0005) * core_period;
+      if (!core_live || waiting_ready || since_rise > period_ns) begin
+        core_clock_tracking = 0;
+      end else if (!core_clock_tracking) begin
+        core_clock_tracking = 1;
+        core_clock_phase = phase;
+        note($sformatf("core_clk_out rises %.3f ns after each rising edge of ref_clk (modulo %.3f ns)", phase, core_period));
+      end else begin
+        if (since_rise < core_period - 0.001 || since_rise > core_period + 0.001)
+          fail($sformatf("core_clk_out period %.3f ns after lock, expected %.3f ns", since_rise, core_period));
+        if (phase < core_clock_phase - 0.001 || phase > core_clock_phase + 0.001)
+          fail($sformatf("core_clk_out phase against ref_clk moved from %.3f to %.3f ns after lock", core_clock_phase, phase));
+      end
+      core_clock_rise = $realtime;
+    end
+  end
+
+  // Check that a stopped core clock rests low
+  always begin
+    #(1.0);
+    if (test_mode === 1'b0 && core_clk_out === 1'b1 && $realtime - core_clock_change > period_ns / 2.0 + 0.001)
+      fail($sformatf("core_clk_out rests high for %.3f ns in functional mode", $realtime - core_clock_change));
+  end
+
   // Run-time options
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
