@@ -9,6 +9,9 @@ module ingham_rlp_tb;
   localparam int GUARD_AFTER = 128;
   localparam int QUIET_QP_FIRST = 8160;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam int BANK_QUEUE_DEPTH = 29;
+  localparam int FILL_QUERY_LIMITERS = 16;
+  localparam int FILL_UPDATE_LIMITERS = 104;
 
   typedef enum int {QUERY_OFF, QUERY_POOL, QUERY_SINGLE, QUERY_DIRECTED} query_mode_t;
   typedef enum int {EVENT_OFF, EVENT_SCRIPT, EVENT_RANDOM, EVENT_KEEP_RATE, EVENT_DIRECTED} event_mode_t;
@@ -1655,6 +1658,179 @@ module ingham_rlp_tb;
     quiesce();
     note($sformatf("most verdicts outstanding: %0d", outstanding_max));
     check_registers("after back-pressure");
+    note("control queue fill in every bank");
+    fill_control_queues();
+  endtask
+
+  // Fill one bank's control queue behind a query stream on the same token macro
+  // Each update goes to its own limiter, claimed at rate 0, with a rate of its
+  // own. An update lost or replaced in the queue leaves its limiter at rate 0
+  // or at another's rate, which the probe query's retry shows.
+  task automatic fill_control_queue(input int bank, input int query_set[$], input int update_set[$]);
+    event_item_t items[$];
+    int stalls;
+    int accepts;
+    int paced;
+    longint last_accept;
+    longint first_paced;
+    int guard;
+    real interval;
+
+    // Start one query per cycle on the query limiters
+    note($sformatf("bank %0d: queries on %0d limiters of one token macro", bank, query_set.size()));
+    query_pool = query_set;
+    query_percent = 100;
+    ready_mode = READY_ON;
+    query_mode = QUERY_POOL;
+    wait_core(100);
+
+    // Offer every update back to back
+    // An update accepted 8 or more cycles after the one before is taken to
+    // follow the full control queue, which lets one control op go every 9
+    // cycles. Before the queue fills the event port takes one every few cycles.
+    foreach (update_set[i]) begin
+      event_item_t item;
+      item.qp = update_set[i];
+      item.rate = 100 + 13 * ((37 * i) % update_set.size());
+      item.window = 0;
+      items.push_back(item);
+    end
+    note($sformatf("bank %0d: %0d rate updates back to back on other limiters of the same macro", bank, items.size()));
+    stalls = 0;
+    accepts = 0;
+    paced = 0;
+    last_accept = cycle;
+    first_paced = -1;
+    guard = 0;
+    event_period = 0;
+    foreach (items[i]) event_script.push_back(items[i]);
+    event_mode = EVENT_SCRIPT;
+    while (event_script.size() > 0 || event_valid) begin
+      @(posedge core_clk);
+      if (event_valid && !event_ready) stalls++;
+      if (event_valid && event_ready) begin
+        if (accepts > 0 && cycle - last_accept >= 8) begin
+          if (first_paced < 0) first_paced = last_accept;
+          paced++;
+        end
+        accepts++;
+        last_accept = cycle;
+      end
+      guard++;
+      if (guard > 20000) begin
+        fail($sformatf("bank %0d: updates are not accepted", bank));
+        break;
+      end
+    end
+    event_mode = EVENT_OFF;
+
+    // Check that the full queue held event_ready low
+    interval = (paced > 0) ? real'(last_accept - first_paced) / paced : 0.0;
+    note($sformatf("bank %0d: %0d updates accepted, event_ready low for %0d cycles, %0d accepted at the full queue's pace (one every %.2f cycles)",
+                   bank, accepts, stalls, paced, interval));
+    if (paced == 0)
+      fail($sformatf("bank %0d: event_ready never held the updates to the control queue's pace of one in 9 cycles", bank));
+    else if (paced < BANK_QUEUE_DEPTH)
+      fail($sformatf("bank %0d: the control queue stayed full for %0d pops, fewer than its %0d entries",
+                     bank, paced, BANK_QUEUE_DEPTH));
+
+    // Let the queue drain
+    query_mode = QUERY_OFF;
+    quiesce();
+    wait_core(GUARD_AFTER);
+
+    // Probe every updated limiter with a query larger than its tokens
+    note($sformatf("bank %0d: one query of 16383 bytes on each updated QP", bank));
+    single_length_low = 16383;
+    single_length_high = 16383;
+    query_percent = 100;
+    foreach (update_set[i]) begin
+      single_qp = update_set[i];
+      query_budget = 1;
+      query_mode = QUERY_SINGLE;
+      while (query_budget != 0 || query_valid) @(posedge core_clk);
+    end
+    quiesce();
+    query_budget = -1;
+    check_registers($sformatf("after the fill of bank %0d", bank));
+  endtask
+
+  task automatic fill_control_queues();
+    int claimed[$];
+    int claimed_bank[$];
+    int claimed_pop[$];
+    int pops[BANKS];
+    int start;
+    int first_bank;
+    int value;
+    bit error;
+    event_item_t items[$];
+    event_item_t item;
+
+    // Reset the core so that every bank pops its limiters in index order
+    note("core reset, which restores each bank's free list");
+    core_rst_n = 0;
+    repeat (8) @(posedge ring_clk);
+    core_rst_n = 1;
+    wait_core_ready();
+    value = 0;
+    while ((value & 2) == 0) reg_read(REG_STATUS, value, error);
+
+    // Learn the allocator's next bank from one claim
+    spread_qps(claimed, BANKS * (2 * (FILL_QUERY_LIMITERS + FILL_UPDATE_LIMITERS) - 1), 4001);
+    item.qp = claimed[0];
+    item.rate = 5000;
+    item.window = 0;
+    items.push_back(item);
+    send_events(items, 0);
+    wait_core(GUARD_AFTER);
+    check_registers("after the first claim");
+    if (model.starts_alive() != 1) fail("the free counts leave the allocator's next bank undecided");
+    start = 0;
+    while (start < BANKS - 1 && !model.start_alive[start]) start++;
+    first_bank = model.bank_of[start][claimed[0]];
+    note($sformatf("qp %0d took a limiter of bank %0d", claimed[0], first_bank));
+
+    // Claim the rest in round-robin order
+    // Pops of one bank alternate between the token macros. The even pops of
+    // each bank give the query limiters first and then the update limiters,
+    // which start at rate 0. The odd pops are not used.
+    for (int b = 0; b < BANKS; b++) pops[b] = 0;
+    pops[first_bank] = 1;
+    claimed_bank.push_back(first_bank);
+    claimed_pop.push_back(0);
+    items.delete();
+    for (int k = 1; k < claimed.size(); k++) begin
+      int bank;
+      bank = (first_bank + k) % BANKS;
+      item.qp = claimed[k];
+      if (pops[bank] % 2 == 1 || pops[bank] / 2 < FILL_QUERY_LIMITERS) item.rate = rng.range(2000, 12000);
+      else item.rate = 0;
+      items.push_back(item);
+      claimed_bank.push_back(bank);
+      claimed_pop.push_back(pops[bank]);
+      pops[bank]++;
+    end
+    note($sformatf("claiming %0d more QPs, %0d limiters of one macro in each bank", items.size(),
+                   FILL_QUERY_LIMITERS + FILL_UPDATE_LIMITERS));
+    send_events(items, 0);
+    wait_core(GUARD_AFTER);
+    check_registers("after the claims for the fill");
+    foreach (claimed[k])
+      if (model.bank_of[start][claimed[k]] != claimed_bank[k])
+        fail($sformatf("qp %0d is in bank %0d, round-robin order gives bank %0d", claimed[k], model.bank_of[start][claimed[k]], claimed_bank[k]));
+
+    // Fill each bank's control queue in turn
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int query_set[$];
+      int update_set[$];
+      foreach (claimed[k]) begin
+        if (claimed_bank[k] != bank || claimed_pop[k] % 2 == 1) continue;
+        if (claimed_pop[k] / 2 < FILL_QUERY_LIMITERS) query_set.push_back(claimed[k]);
+        else update_set.push_back(claimed[k]);
+      end
+      fill_control_queue(bank, query_set, update_set);
+    end
   endtask
 
   task automatic run_core_reset();
