@@ -30,6 +30,7 @@ module ingham_rlp_tb;
     int eligible;
     int retry_low;
     int retry_high;
+    string probe;
   } directed_item_t;
 
   // Run selection
@@ -542,6 +543,16 @@ module ingham_rlp_tb;
     // Verdict
     if (verdict_taken && core_live) begin
       expect_item = model.pending.size() > 0 ? model.pending[0] : null;
+
+      // Judge a refill probe ahead of the scoreboard, so that its own description is reported
+      if (directed_expect.exists(verdict_tag) && directed_expect[verdict_tag].probe != "") begin
+        directed_item_t entry;
+        entry = directed_expect[verdict_tag];
+        directed_expect.delete(verdict_tag);
+        if (verdict_eligible != entry.eligible || verdict_retry < entry.retry_low || verdict_retry > entry.retry_high)
+          fail($sformatf("%s: got eligible %0d retry %0d, expected eligible %0d retry %0d..%0d",
+                         entry.probe, verdict_eligible, verdict_retry, entry.eligible, entry.retry_low, entry.retry_high));
+      end
       if (!model.check_verdict(verdict_tag, verdict_eligible, verdict_retry, cycle)) begin
         fail(model.last_error);
       end else begin
@@ -1157,6 +1168,187 @@ module ingham_rlp_tb;
     if (overall != 14) note($sformatf("uncontended latency is %0d cycles, the nominal figure is 14", overall));
     if (overall > 16) fail($sformatf("latency %0d cycles exceeds the bound of 16", overall));
     $display("FIGURE latency_max_cycles %0d", overall);
+    idle_refill(qps);
+  endtask
+
+  // Check the refill after 512 idle ticks or more
+  // Only such a gap sets the high half of the refill product (rate times
+  // elapsed ticks / 512). Each rate keeps its bucket below full, so every bit
+  // of the product reaches the verdict. A burst of queries drains the bucket,
+  // asks for one byte more than it holds, then for exactly its whole bytes.
+  task automatic idle_refill(input int latency_qps[$]);
+    int qps[$];
+    int used[$];
+    int gap[$];
+    longint order[$];
+    event_item_t items[$];
+    int phase;
+    int start;
+    int count;
+    int probes;
+    int full;
+    int guard;
+    longint next_cycle;
+    int bank_limiters[BANKS];
+    int idle_low[BANKS];
+    int idle_high[BANKS];
+    int bits_set[BANKS][13];
+    qps = {};
+    used = latency_qps;
+    gap = {};
+    order = {};
+    items = {};
+    phase = -1;
+    start = -1;
+    count = 0;
+    probes = 0;
+    full = 0;
+    guard = 0;
+    next_cycle = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      bank_limiters[b] = 0;
+      idle_low[b] = TICK_MOD;
+      idle_high[b] = 0;
+      for (int bit_index = 0; bit_index < 13; bit_index++) bits_set[b][bit_index] = 0;
+    end
+
+    // Calibrate the tick phase on a fresh QP
+    fresh_qps(qps, 1, used);
+    note($sformatf("idle refill: calibrating the tick phase on qp %0d", qps[0]));
+    calibrate_phase(qps[0]);
+    used.push_back(qps[0]);
+    check_registers("after the calibration claim");
+    for (int p = TICK_CYCLES - 1; p >= 0; p--) if (model.phase_alive[p]) phase = p;
+    for (int s = BANKS - 1; s >= 0; s--) if (model.start_alive[s]) start = s;
+    if (phase < 0 || start < 0) begin
+      fail("idle refill: no tick phase or allocator start is left");
+      return;
+    end
+
+    // Claim every free limiter
+    // The index of a limiter is not seen at the ports, so the whole pool is
+    // taken, which puts limiters on both token macros of every bank.
+    count = model.free_total();
+    fresh_qps(qps, count, used);
+    foreach (qps[i]) begin
+      event_item_t item;
+      gap.push_back(512 * rng.range(1, 8) + rng.range(0, 127));
+      item.qp = qps[i];
+      item.rate = rng.range(1, int'((BUCKET - 1) / (gap[i] + 64)));
+      item.window = 0;
+      items.push_back(item);
+    end
+    note($sformatf("idle refill: claiming the %0d free limiters, each to be left idle for 512 to 4,223 ticks", count));
+    send_events(items, 0);
+    check_registers("with every limiter claimed");
+
+    // Order the limiters by the cycle at which each has been idle long enough
+    foreach (qps[i]) begin
+      longint due;
+      due = (longint'(model.last[phase][qps[i]]) + gap[i]) * TICK_CYCLES + model.anchor - phase;
+      order.push_back(due * 2048 + i);
+    end
+    order.sort();
+
+    // Plan each limiter's burst: drain, one byte over, then exactly its whole bytes
+    next_cycle = cycle + 64;
+    for (int n = 0; n < order.size(); n++) begin
+      int slot;
+      int qp;
+      int bank;
+      int rate;
+      int last;
+      int idle;
+      int product;
+      longint tokens;
+      longint at;
+      bit over_asked;
+      bit done;
+      string limiter;
+      slot = int'(order[n] % 2048);
+      qp = qps[slot];
+      bank = model.bank_of[start][qp];
+      rate = model.rate[qp];
+      last = model.last[phase][qp];
+      tokens = model.tokens[phase][qp];
+      at = order[n] / 2048;
+      if (at < next_cycle) at = next_cycle;
+      idle = (model.tick_of(phase, at) - last) & (TICK_MOD - 1);
+      refill(tokens, last, rate, model.tick_of(phase, at));
+      product = rate * (idle / 512);
+      if (tokens == BUCKET) full++;
+      bank_limiters[bank]++;
+      if (idle < idle_low[bank]) idle_low[bank] = idle;
+      if (idle > idle_high[bank]) idle_high[bank] = idle;
+      for (int bit_index = 0; bit_index < 13; bit_index++) bits_set[bank][bit_index] += (product >> bit_index) & 1;
+      limiter = $sformatf("idle refill of qp %0d in bank %0d (rate %0d, %0d ticks idle, high product %0d)",
+                          qp, bank, rate, idle, product);
+      over_asked = 0;
+      done = 0;
+      while (!done) begin
+        directed_item_t entry;
+        int low;
+        int high;
+        refill(tokens, last, rate, model.tick_of(phase, at));
+        entry.qp = qp;
+        entry.target = at;
+        entry.eligible = 1;
+        entry.retry_low = 0;
+        entry.retry_high = 0;
+        low = 0;
+        high = 0;
+        if (tokens >= 16 * 16383) begin
+          entry.value = (tokens / 16 - 8192 < 16383) ? int'(tokens / 16 - 8192) : 16383;
+          entry.probe = $sformatf("%s, draining query of length %0d against %0d tokens", limiter, entry.value, tokens);
+          tokens -= 16 * entry.value;
+        end else if (!over_asked) begin
+          entry.value = int'(tokens / 16) + 1;
+          retry_bounds(16 * longint'(entry.value), tokens, rate, low, high);
+          entry.eligible = 0;
+          entry.retry_low = low;
+          entry.retry_high = high;
+          entry.probe = $sformatf("%s, query of length %0d one byte over %0d tokens", limiter, entry.value, tokens);
+          over_asked = 1;
+        end else begin
+          entry.value = int'(tokens / 16);
+          entry.probe = $sformatf("%s, query of length %0d against %0d tokens", limiter, entry.value, tokens);
+          tokens -= 16 * entry.value;
+          done = 1;
+        end
+        if (entry.value > 0) begin
+          directed_queries.push_back(entry);
+          probes++;
+          at++;
+        end
+      end
+      next_cycle = at;
+    end
+
+    // Report how the idle ticks and high product bits spread over the banks
+    for (int b = 0; b < BANKS; b++) begin
+      string counts;
+      counts = "";
+      for (int bit_index = 0; bit_index < 13; bit_index++) counts = {counts, $sformatf(" %0d", bits_set[b][bit_index])};
+      note($sformatf("idle refill: bank %0d has %0d limiters idle %0d to %0d ticks, high product bits 0 to 12 set on%s",
+                     b, bank_limiters[b], idle_low[b], idle_high[b], counts));
+    end
+    if (full > 0) note($sformatf("idle refill: %0d limiters reach a full bucket, their queries start later than planned", full));
+
+    // Run the bursts at their planned cycles
+    note($sformatf("idle refill: %0d queries from cycle %0d to %0d", probes, directed_queries[0].target, next_cycle - 1));
+    query_mode = QUERY_DIRECTED;
+    while (directed_queries.size() > 0) begin
+      @(posedge core_clk);
+      guard++;
+      if (guard > 200000) begin
+        fail("idle refill: the planned queries do not finish");
+        break;
+      end
+    end
+    quiesce();
+    if (directed_expect.size() != 0) fail($sformatf("idle refill: %0d verdicts not seen", directed_expect.size()));
+    note($sformatf("idle refill: %0d queries on %0d limiters checked", probes, count));
+    check_registers("after the idle-refill queries");
   endtask
 
   task automatic run_claims();
