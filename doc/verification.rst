@@ -19,6 +19,18 @@ both resets, waits for ``query_ready``, and ends with ``BENCH PASS`` or
 simulated time (``+timeout_us``), and shorter ones catch a verdict that never
 comes, an offer that is never accepted and a ring that stops answering.
 
+In functional mode every run also checks ``core_clk_out`` against the rules
+for the forwarded clock in the interface. A high phase longer than half a
+``ref_clk`` period fails, and so does a clock that rests high. Once the core
+is ready, each period must be a
+``ref_clk`` period divided by 8 and each high phase half of that, within
+1 ps, and the time from a rising edge of ``ref_clk`` to the next rising edge
+of ``core_clk_out`` must stay as it was at the first ready edge. A gap of more
+than a ``ref_clk`` period between rising edges is a stop of the PLL, after
+which that time is taken again. The runs print it at each start, and it
+differs between starts (0.008 to 0.6 ns in the gate-level runs), as the
+interface allows.
+
 The scoreboard (``tb/rlp_tb_pkg.sv``) predicts each verdict when its query is
 accepted, from the contract's rules for refill, compare and debit, claims,
 releases, updates, failed claims and ``LINE_RATE``. It then checks the verdict
@@ -57,7 +69,13 @@ Plusargs                   What it checks                                       
                            per cycle.
 ``+test=latency``          One query at a time to two QPs of every bank and to    ``latency_max_cycles``
                            unmapped QPs. Every latency must be equal and at most
-                           16.
+                           16. Then, with the tick phase calibrated, every free
+                           limiter is claimed, so that both token macros of
+                           every bank are used, and left idle for 512 to about
+                           4,200 ticks at a rate that does not fill its bucket.
+                           Each is drained, then queried for one byte more than
+                           its tokens (not eligible) and for exactly its tokens
+                           (eligible, retry 0).
 ``+test=claims``           256 claims, then 256 releases, on neighbouring QPs at  ``claim_verdict_pct``,
                            one event every 4 cycles, with queries at one per      ``claim_event_interval_cycles``
                            cycle on the same map half. Verdicts must stay at one
@@ -88,7 +106,14 @@ Plusargs                   What it checks                                       
                            cycle.
 ``+test=backpressure``     Random and held ``verdict_ready``. Exactly 32
                            verdicts must be outstanding when it is held at 0,
-                           and none lost.
+                           and none lost. Then, after a core reset, each bank
+                           in turn gets queries at one per cycle on 16
+                           limiters of one token macro and 104 back-to-back
+                           rate updates on other limiters of that macro, each
+                           claimed at rate 0 and given a rate of its own. At
+                           least 29 updates (the queue's depth) must be taken
+                           at the full control queue's pace, and a query on
+                           each updated limiter must show its new rate.
 ``+test=core_reset``       Core reset in mid-traffic with a core register write
                            in flight (error status), register reads during the
                            reset and the initialization, a query and a claim
@@ -209,8 +234,11 @@ Build with Verilator from the project root and run each entry of the list::
     build/tb/obj/Vingham_rlp_tb +test=workload +seed=1 +period_ns=6.4
 
 The kit's cell models are needed because the clock wrappers instantiate kit
-cells. A run takes about a second, and the twelve runs of the sign-off list take
-about 6 seconds together.
+cells. Built with the options of the sign-off bench check, the twelve runs
+of the sign-off list took 17 seconds together, one after another beside a
+sign-off run on the same machine. The longest were ``+test=ring`` and
+``+test=latency`` at about 4 seconds each, and most others took about a
+second.
 
 Add ``+trace_ring`` to print every register access, and ``+max_errors=N`` to
 continue after a failure.
@@ -464,6 +492,96 @@ bank     110      reset term of a control queue       The entry is not cleared b
                   entry's gate stuck at 0             is written before it is read, as for bank 23 of
                                                       release 1.0.
 =======  =======  ==================================  ===================================================
+
+Release 1.2 draw
+~~~~~~~~~~~~~~~~
+
+Release 1.2 changes no RTL, so the draws are those of release 1.1. Three
+checks were added to the top bench, each written from the interface, and the
+top's counts below come from ``signoff run signoff/ingham_rlp.toml --only
+bench,coverage,mutants,gatesim`` on the release 1.1 layouts with the new
+bench (2026-12-22). The bank's bench did not change.
+
+==========  =======  ===========  ===========  ========
+Level       Draw     Release 1.1  Release 1.2  Required
+==========  =======  ===========  ===========  ========
+ingham_rlp  all      24 of 30     26 of 30     26
+ingham_rlp  control  17 of 20     18 of 20     14
+rlp_bank    all      26 of 30     26 of 30     26
+rlp_bank    control  19 of 20     19 of 20     14
+==========  =======  ===========  ===========  ========
+
+Each new check was first seen to fail on its mutant by repeating the
+mutant's run with the new bench. The lines below are from the sign-off run's
+own logs (``mutants/runs/N.log``), which name the first run that failed.
+
+* Top 14 (clk_core inverted at the clock mux) is caught by the forwarded
+  clock check in every run. Before the PLL starts, the inverted clock rests
+  high::
+
+      ERROR [workload] cycle 0 time 4000: core_clk_out rests high for 4.000 ns in functional mode
+
+  Once the PLL runs, an inverted clock differs from the true one only by its
+  phase against ``ref_clk``, which the PLL does not fix, so no check after
+  lock alone can see it.
+* Top 27 (bit 2 of stage 3's high refill product in bank 3, even pipeline)
+  is caught by ``+test=backpressure``, whose probes of bank 3 follow long idle
+  gaps too::
+
+      ERROR [backpressure] cycle 30528 time 24409000: verdict tag 297 qp 4112 length 760 accepted at cycle 30495: got eligible 0 retry 1, expected eligible 1 retry 0..0 (mapped 1 rate 4326 tokens 12282, tick phase 12)
+
+  The idle-refill part of ``+test=latency``, written for it, also fails on
+  its own when run with the mutant::
+
+      ERROR [latency] cycle 29926 time 23927000: idle refill of qp 8148 in bank 3 (rate 877, 521 ticks idle, high product 877), query of length 12174 against 194789 tokens: got eligible 0 retry 3, expected eligible 1 retry 0..0
+
+* Top control 93 (``push_valid`` stuck at 1 in the gate enable of bank 2's
+  control queue entry 24) is caught by the control-queue fill of
+  ``+test=backpressure``. The update held in entry 24 is lost while the queue
+  is full, so its limiter keeps rate 0::
+
+      ERROR [backpressure] cycle 28165 time 22518000: verdict tag 170 qp 7755 length 16383 accepted at cycle 28151: got eligible 0 retry 65535, expected eligible 0 retry 242..259 (mapped 1 rate 828 tokens 62100, tick phase 12)
+
+The idle-refill part also catches top mutant 28 (``s5_address[5]`` stuck at
+1 in bank 2), which the other runs already caught. The surviving mutants are
+these:
+
+=======  =======  ===================================================================
+Level    Number   Why it survives
+=======  =======  ===================================================================
+top      12       The gate in front of bank 1's even token read port stays open
+                  while the port is idle, which changes power only. Its gated
+                  clock is inside the bank, and a bench may not look inside the
+                  design, so no run can check that the clock stays low. Sign-off
+                  sets such a mutant aside only when its analysis of a test pin
+                  finishes, which it does not on the whole top.
+top      2, 8,    As in release 1.1 (survivor 16 is bit 5 of bank 3's tick copy,
+         16       which needs about 2^16 idle ticks).
+top      106,     As in release 1.1.
+         109
+         control
+bank     8, 22,   As in release 1.1.
+         24, 25,
+         110
+=======  =======  ===================================================================
+
+Weaknesses of the new checks:
+
+* A limiter's index is never seen at the ports, so the idle-refill part
+  relies on claiming every free limiter to use both token macros of each
+  bank. Bits 13 and above of the high product are not set, because such a
+  refill would pass the bucket size and saturate. Each limiter is probed
+  after one idle gap only, so a wrong ``last`` written back is not seen
+  there.
+* The control-queue fill learns a limiter's macro from the order in which a
+  bank pops its free list after a core reset, which the specification gives
+  and the interface does not. If that order changed, the pace check would
+  fail rather than pass. The retry of a probe is checked against the
+  interface's bound, so an update applied a few ticks late, or swapped with
+  one of a close rate, could pass.
+* The pace of the full control queue measured 9.7 to 10 cycles an update,
+  against the one in 9 that the interface gives for a queue with no refresh
+  ops. The bench reports it and does not check it.
 
 Scan shift simulation
 ---------------------
