@@ -282,6 +282,9 @@ Forwarded core clock
 query and verdict registers. Clock the scheduler's and the congestion-control
 engine's port registers from it, or from a tree balanced to it, because the
 port budgets count from the mean clock arrival at the block's port registers.
+It has no fixed phase against ``ref_clk``, because the PLL sets that phase
+anew at each start, and it rests low while the PLL is stopped (see Top-level
+ports in :doc:`interface`). Do not derive the port timing from ``ref_clk``.
 The forwarded edge must stay within 40 ps of that mean, less the clock
 uncertainty and the 5% derate on both clock paths. On the routed top, timed
 flat with the banks' own netlists and parasitics (``make

@@ -170,11 +170,13 @@ your own outside the checkout (for example under `/var/cache`).
 | `make model` | the two Murphi models (outside CI) |
 
 The landing checks (`scripts/ci.sh`) are: `signoff run --only
-lock,design,bench,mutants` at each level, the bank's flow through global
+lock,design,bench,coverage,mutants` at each level, the four-state reset
+simulation, the bank's flow through global
 placement (which fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), the equivalence check of
 that netlist against the RTL, `signoff run --early` at each level, and the
-floorplan and scan check (`scripts/check_floorplan.py`).
+floorplan and scan check (`scripts/check_floorplan.py`), with the top's
+synthesis ahead of its early run.
 
 ## Documents
 
