@@ -19,8 +19,26 @@ limiters in three SRAMs.
 | 1.0 | `30e8a77` (tag `release-1.0`) | `SIGNOFF PASS rlp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>`SIGNOFF PASS ingham_rlp: 30 passed; not applicable: frozen, antenna, rebuilt, faults` |
 | 1.1, first run | `49309bc` | `SIGNOFF PASS rlp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>`SIGNOFF FAIL ingham_rlp (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults` |
 | 1.1 | `7dcf078` (tag `release-1.1`) | `SIGNOFF PASS rlp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>`SIGNOFF FAIL ingham_rlp (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults` |
+| 1.2 | `27b10ed` (tag `release-1.2`) | `SIGNOFF PASS rlp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>`SIGNOFF PASS ingham_rlp: 30 passed; not applicable: frozen, antenna, rebuilt, faults` |
 
-Release 1.0 stays buildable: check out `30e8a77` and run the same command.
+Release 1.2 is the latest signed-off release. Releases 1.0 and 1.1 stay
+buildable: check out their commits and run the same command.
+
+**Release 1.2** keeps release 1.1's RTL, constraints and flow, and adds
+checks to the top testbench that catch three of release 1.1's surviving
+mutants (runs/2026-12-22-release-1.2.rst, doc/verification.rst). The
+interface now states how `core_clk_out` behaves against `ref_clk`, and every
+run checks it. `+test=latency` ends with a refill check after 512 to about
+4,200 idle ticks on every limiter, and `+test=backpressure` with a fill of
+each bank's control queue. The top's draw catches 26 of 30 (24 before) and
+18 of 20 in control logic. A fresh clone of `27b10ed` with an empty build
+folder ran `make signoff CPUS=0-13 THREADS=6 SIGNOFF_JOBS=8
+SIGNOFF_ARGS=--release` in 66 minutes: both levels say SIGNOFF PASS, every
+own check passes, and the hand-off set was built and passed its check. All
+timing, power and drop figures equal release 1.1's second run, and the
+figures below come from both runs. Top mutant 12, a clock gate's test enable
+held high, still survives. It changes power only and shows nowhere that a
+bench may look.
 
 **Release 1.1** gates the clocks of the bank's queue entries, pipeline stages
 and SRAM ports, and of the top's map SRAMs and verdict reorder buffer, behind
@@ -47,12 +65,9 @@ runs/2026-12-22-shift-constraints.rst. Figures below are the second run's.
   (design review CG-9), the hand-off set carries the sign-off runs' own
   parasitics, and the hand-off check compares with the registers that the
   sign-off run itself counts from. Both levels were built again.
-- Open: the top's mutant draw over all modules catches 24 of 30 against a
-  bar of 26 on the benches, which are locked at their release 1.0 contents
-  for this release. Of the three new survivors, one holds a clock gate's test
-  enable high (power only), one inverts clk_core as a whole, and one shortens
-  a refill after 512 idle ticks. The row stands in `signoff/pending`, and
-  doc/verification.rst names the tests that a later release adds.
+- Release 1.1's top mutant draw caught 24 of 30 against a bar of 26 on the
+  benches, which were locked at their release 1.0 contents for that
+  release. Release 1.2 closes that gap with new checks.
 - The project's own checks pass: flat timing across both levels in func and
   shift at SS and FF, the forwarded clock's window, the scan shift simulation
   through all 4 + 16 chains, the four-state reset simulation, the floorplan
@@ -79,9 +94,10 @@ are twice the sizes that the requirements estimate (about 24,000 and
 14,000). The size check bounds synthesis at 1.5 times them, so it passes
 with room that the requirements do not give.
 
-The picture shows the top of release 1.1 (`make layout-picture`): faint M2
-and M3 under the outlines of the four banks, the four map macros in the
-spine, the PLL inside its keep-out, and the notch.
+The picture shows the top of releases 1.1 and 1.2, whose runs drew the same
+image (`make layout-picture`): faint M2 and M3 under the outlines of the four
+banks, the four map macros in the spine, the PLL inside its keep-out, and the
+notch.
 
 ## RTL freeze
 
@@ -104,39 +120,39 @@ content gave at the freeze, and that release 1.1 keeps, is:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 0.8 ns at SS, 0.63 V, 100 C | met at both levels | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
-| Bank setup slack, func, SS | >= 0 | +21.8 ps (+15.8 ps in 1.0) | 2026-12-22-shift-constraints |
-| Bank hold slack, FF | >= 0 | +7.6 ps (+8.1 ps in 1.0) | 2026-12-22-shift-constraints |
-| Top setup slack, func, SS | >= 0 | +43.6 ps (+34.0 ps in 1.0) | 2026-12-22-shift-constraints |
-| Top hold slack, func and shift, FF | >= 0 | +8.4 ps (+9.3 ps in 1.0) | 2026-12-22-shift-constraints |
-| Flat timing, both levels, func and shift, SS and FF | >= 0 | setup +16.4 ps, hold +24.3 ps (func, SS); +26.9 and +7.8 ps (func, FF) | 2026-12-22-shift-constraints |
-| Forwarded clock `core_clk_out` within 40 ps of the top registers' mean | met | 21.7 ps late and 24.3 ps early margin at SS, 26.9 and 25.5 ps at FF | 2026-12-22-shift-constraints |
+| Core clock | 0.8 ns at SS, 0.63 V, 100 C | met at both levels | 2026-12-21-release-1.1, 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
+| Bank setup slack, func, SS | >= 0 | +21.8 ps (+15.8 ps in 1.0) | 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
+| Bank hold slack, FF | >= 0 | +7.6 ps (+8.1 ps in 1.0) | 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
+| Top setup slack, func, SS | >= 0 | +43.6 ps (+34.0 ps in 1.0) | 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
+| Top hold slack, func and shift, FF | >= 0 | +8.4 ps (+9.3 ps in 1.0) | 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
+| Flat timing, both levels, func and shift, SS and FF | >= 0 | setup +16.4 ps, hold +24.3 ps (func, SS); +26.9 and +7.8 ps (func, FF) | 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
+| Forwarded clock `core_clk_out` within 40 ps of the top registers' mean | met | 21.7 ps late and 24.3 ps early margin at SS, 26.9 and 25.5 ps at FF | 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
 | Setup and hold uncertainty | 24 ps and 8 ps | applied | constraints/ |
-| Scheduler, events, ring port budgets | 320 ps, 400 ps, 4.5 ns | sign-off sdc and slack checks pass | 2026-12-22-shift-constraints |
+| Scheduler, events, ring port budgets | 320 ps, 400 ps, 4.5 ns | sign-off sdc and slack checks pass | 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
 | Query to verdict, uncontended, every bank | <= 16 cycles | 14 | testbench `+test=latency` |
 | Sustained verdicts, update every 4 cycles | 100% | 100%, latency 14 | testbench `+test=workload` |
 | One-macro case (stated exception) | 89% | 89.4% | testbench `+test=one_macro` |
-| SLVT share | <= 28% of cells | 0% at both levels | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
-| Outline, top (locked goal) | <= 100,500 um2 | 100,448 um2 (267.84 x 375.03 um bounding box) | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
-| Outline, bank (locked goal) | <= 8,650 um2 | 8,636.6 um2 (63.72 x 135.54 um) | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
-| Outline shape | about 1.4:1, notch 35% x 20% | 1.40:1, notch 93.74 x 75.06 um | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
+| SLVT share | <= 28% of cells | 0% at both levels | 2026-12-21-release-1.1, 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
+| Outline, top (locked goal) | <= 100,500 um2 | 100,448 um2 (267.84 x 375.03 um bounding box) | 2026-12-21-release-1.1, 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
+| Outline, bank (locked goal) | <= 8,650 um2 | 8,636.6 um2 (63.72 x 135.54 um) | 2026-12-21-release-1.1, 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
+| Outline shape | about 1.4:1, notch 35% x 20% | 1.40:1, notch 93.74 x 75.06 um | 2026-12-21-release-1.1, 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
 | Bank utilization at the start | 54% | 54.0% at the freeze; 46.6% in release 1.1's kept outline | 2026-12-21-bank-first-placement, 2026-12-21-release-1.1 |
 | Plain channels | <= 12 um | 2.16 um between bank macros | 2026-12-21-bank-first-placement |
-| Static IR, bank (its share) | <= 1% | 0.23% at 11.62 mW (0.61% at 36.16 mW in 1.0) | 2026-12-22-shift-constraints |
-| Static IR, top (its share, banks' power applied) | <= 2% | 0.54% VDD, 0.48% VSS, with 11.62 mW a bank | 2026-12-22-shift-constraints |
-| VDDA drop, SS and FF | <= 2% | 0.79% and 0.53% (sign-off 0.25%) | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
-| PLL pin timing (100 ps setup, 50 ps hold to the ring clock) | met | worst hold slack 80.8 ps SS, 16.9 ps FF | 2026-12-22-shift-constraints |
-| PLL keep-out | no cell or signal wire | none | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
-| PLL output buffer | one buffer within 20 um | one BUFx4 at 6.5 um | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
+| Static IR, bank (its share) | <= 1% | 0.23% at 11.62 mW (0.61% at 36.16 mW in 1.0) | 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
+| Static IR, top (its share, banks' power applied) | <= 2% | 0.54% VDD, 0.48% VSS, with 11.62 mW a bank | 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
+| VDDA drop, SS and FF | <= 2% | 0.79% and 0.53% (sign-off 0.25%) | 2026-12-21-release-1.1, 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
+| PLL pin timing (100 ps setup, 50 ps hold to the ring clock) | met | worst hold slack 80.8 ps SS, 16.9 ps FF | 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
+| PLL keep-out | no cell or signal wire | none | 2026-12-21-release-1.1, 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
+| PLL output buffer | one buffer within 20 um | one BUFx4 at 6.5 um | 2026-12-21-release-1.1, 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
 | Power, sustained workload, SS (release 1.1 goals) | <= 156.0 mW whole design, <= 27.0 mW a bank | 87.61 mW whole design, 11.62 mW a bank; release 1.0: 194.9 and 36.16 mW | 2026-12-22-shift-constraints, 2026-12-21-release-1.0 |
-| Bank cells, synthesis | about 24,000 | 16,808 (24,275 in 1.0, before the queue entries lost their enable muxes) | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
+| Bank cells, synthesis | about 24,000 | 16,808 (24,275 in 1.0, before the queue entries lost their enable muxes) | 2026-12-21-release-1.1, 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
 | Top's own cells, synthesis | about 14,000 | 17,666 (18,692 in 1.0; 16,236 at the first synthesis) | 2026-12-22-shift-constraints, 2026-12-21-top-first-placement |
-| Cells as placed | about 110,000 | 119,920: 23,936 top and 4 x 23,996 banks | 2026-12-22-shift-constraints |
-| Bank DRC and LVS | clean | DRC and LVS pass | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
-| Top DRC and LVS | clean | DRC and LVS pass | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
-| Mutants, top (its own bench) | 26 of 30, 14 of 20 control | **24 of 30 (open)**, 17 of 20 | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
-| Mutants, bank (its own bench) | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
-| Coverage, lines and branches | 90% | 99.5% and 98.8% at the top, 99.4% and 98.6% in a bank | 2026-12-21-release-1.1, 2026-12-22-shift-constraints |
+| Cells as placed | about 110,000 | 119,920: 23,936 top and 4 x 23,996 banks | 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
+| Bank DRC and LVS | clean | DRC and LVS pass | 2026-12-21-release-1.1, 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
+| Top DRC and LVS | clean | DRC and LVS pass | 2026-12-21-release-1.1, 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
+| Mutants, top (its own bench) | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 (24 and 17 in 1.1) | 2026-12-22-release-1.2 |
+| Mutants, bank (its own bench) | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
+| Coverage, lines and branches | 90% | 99.5% and 98.8% at the top, 99.4% and 98.6% in a bank | 2026-12-21-release-1.1, 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
 
 In release 1.0, placement and repair added 19.8% to a bank's synthesized cells and 37.9% to
 the top's (runs/2026-12-21-cell-count.rst). In a bank that is mostly setup
