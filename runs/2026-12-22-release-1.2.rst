@@ -59,6 +59,21 @@ four-state reset simulation, the bank's equivalence, the floorplan and scan
 check, SLVT share, the PLL layout, pin timing and VDDA drop, and the
 hand-off SDC check.
 
+Repeat on a new build machine
+-----------------------------
+
+The build machine was replaced after the run above, with the same tool
+versions (tools/README.rst). A fresh clone of ``c2ec53e``, which adds only
+records and documents to ``27b10ed``, ran the same command with an empty
+build folder in 78 minutes and exited with 0. Both levels said SIGNOFF PASS
+with the same lines, the hand-off SDC check passed, every own check passed,
+and the mutant counts, slacks, power, drop and forwarded-clock window equal
+the figures below. Mutant 14 was caught first by ``+test=workload`` in this
+run; the sign-off command names whichever run failed first. The GDS digests
+of this run (SHA-256, first 16 digits) are ``10e45af9e3ecc471`` for the bank
+and ``1983ba322ccab3ab`` for the top; the first run's files were not kept, so
+they are not compared byte for byte.
+
 Figures
 -------
 

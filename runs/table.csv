@@ -41,3 +41,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,result,record
 2026-12-22-shift-constraints/release-ingham_rlp,ingham_rlp,signoff,43.6,0.0,8.4,0,0,3448.0,release SIGNOFF FAIL on mutants only (24 of 30); own checks and hand-off check pass,2026-12-22-shift-constraints.rst
 2026-12-22-release-1.2/release-rlp_bank,rlp_bank,signoff,21.8,0.0,7.6,0,0,3945.2,release SIGNOFF PASS from a fresh clone of 27b10ed; mutants 26 of 30,2026-12-22-release-1.2.rst
 2026-12-22-release-1.2/release-ingham_rlp,ingham_rlp,signoff,43.6,0.0,8.4,0,0,3448.0,release SIGNOFF PASS from a fresh clone of 27b10ed; mutants 26 of 30 and 18 of 20; hand-off check passes,2026-12-22-release-1.2.rst
+2026-12-22-release-1.2-repeat/release-rlp_bank,rlp_bank,signoff,21.8,0.0,7.6,0,0,3945.2,release SIGNOFF PASS from a fresh clone of c2ec53e on a new build machine; mutants 26 of 30,2026-12-22-release-1.2.rst
+2026-12-22-release-1.2-repeat/release-ingham_rlp,ingham_rlp,signoff,43.6,0.0,8.4,0,0,3448.0,release SIGNOFF PASS from a fresh clone of c2ec53e on a new build machine; mutants 26 of 30 and 18 of 20; hand-off check passes,2026-12-22-release-1.2.rst

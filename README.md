@@ -36,7 +36,9 @@ folder ran `make signoff CPUS=0-13 THREADS=6 SIGNOFF_JOBS=8
 SIGNOFF_ARGS=--release` in 66 minutes: both levels say SIGNOFF PASS, every
 own check passes, and the hand-off set was built and passed its check. All
 timing, power and drop figures equal release 1.1's second run, and the
-figures below come from both runs. Top mutant 12, a clock gate's test enable
+figures below come from both runs. The same command on a fresh clone of
+`c2ec53e`, on a replaced build machine, gave the same verdicts and figures
+in 78 minutes. Top mutant 12, a clock gate's test enable
 held high, still survives. It changes power only and shows nowhere that a
 bench may look.
 
