@@ -95,7 +95,7 @@ rlp_bank-floorplan: rlp_bank-synth
 	$(call clean_log,$(BANK)/floorplan.log)
 
 rlp_bank-place: rlp_bank-floorplan
-	$(call stage,$(BANK)/placed.odb,$(BANK)/floorplan.odb $(BANK_SDC) $(BANK_FLOW) flow/rlp_bank/place.tcl,$(BANK_SETTINGS),\
+	$(call stage,$(BANK)/placed.odb,$(BANK)/floorplan.odb $(BANK_SDC) $(BANK_FLOW) flow/rlp_bank/place.tcl scripts/spare_sites.py,$(BANK_SETTINGS),\
 	    $(call PNR,flow/rlp_bank/place.tcl,$(BANK)/place.log) > /dev/null || { tail -n 30 $(BANK)/place.log; false; })
 	$(call clean_log,$(BANK)/place.log)
 	@cat $(BANK)/place.rpt

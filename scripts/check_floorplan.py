@@ -454,9 +454,15 @@ def check_chains(design, targets, report):
     if not stitched:
         report.note("no scan flop of this level is stitched yet, so flop membership is not judged")
         return
-    missing = [f for f in scan_flops if (f, "QN") not in seen]
+    spares = sorted(f for f in scan_flops if re.match(r"spare_\d+_flop$", f))
+    missing = [f for f in scan_flops if (f, "QN") not in seen and f not in spares]
     report.check(not missing, "every scan flop is in a chain (%d left out%s)"
                  % (len(missing), ", e.g. " + missing[0] if missing else ""))
+    chained = [f for f in spares if (f, "QN") in seen]
+    report.check(not chained, "no spare flop is in a chain (%d chained%s)"
+                 % (len(chained), ", e.g. " + chained[0] if chained else ""))
+    report.note("%d spare flops are kept out of the chains, with D, SI and SE tied low and QN open until an ECO "
+                "uses them: %s" % (len(spares), ", ".join(spares) if spares else "none"))
     plain = [n for n, c in components.items() if re.match(r"^DFF", c["master"]) and not re.search(r"reset\w*_sync", n)]
     report.check(not plain, "every flop but the reset synchronizers scans (%d plain%s)"
                  % (len(plain), ", e.g. " + plain[0] if plain else ""))

@@ -65,6 +65,7 @@ proc cell_summary {} {
     set count 0
     set area 0.0
     set flops 0
+    set spares 0
     array set flavour {L 0 R 0 SL 0}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -73,6 +74,9 @@ proc cell_summary {} {
             continue
         }
         incr count
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+        }
         set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt]} {
             incr flavour($vt)
@@ -82,8 +86,8 @@ proc cell_summary {} {
         }
     }
     set share [expr {$count ? 100.0 * $flavour(SL) / $count : 0.0}]
-    format "cells %d (%d sequential), cell area %.1f um2, SLVT %.1f%% (%d), LVT %d, RVT %d" \
-        $count $flops $area $share $flavour(SL) $flavour(L) $flavour(R)
+    format "cells %d (%d sequential), cell area %.1f um2, SLVT %.1f%% (%d), LVT %d, RVT %d, spares %d, without spares %d" \
+        $count $flops $area $share $flavour(SL) $flavour(L) $flavour(R) $spares [expr {$count - $spares}]
 }
 
 # Repair slew, capacitance and length with the scan enable free

@@ -73,7 +73,7 @@ ingham_rlp-scan: ingham_rlp-floorplan
 	@grep "^scan: " $(TOP)/scan.log
 
 ingham_rlp-place: ingham_rlp-scan
-	$(call stage,$(TOP)/placed.odb,$(TOP)/scan.odb $(TOP_SDC) $(TOP_FLOW) flow/ingham_rlp/place.tcl,$(TOP_SETTINGS),\
+	$(call stage,$(TOP)/placed.odb,$(TOP)/scan.odb $(TOP_SDC) $(TOP_FLOW) flow/common/spares.tcl flow/ingham_rlp/place.tcl scripts/spare_sites.py,$(TOP_SETTINGS),\
 	    $(call PNR,flow/ingham_rlp/place.tcl,$(TOP)/place.log) > /dev/null || { tail -n 30 $(TOP)/place.log; false; })
 	$(call clean_log,$(TOP)/place.log)
 	@cat $(TOP)/place.rpt

@@ -4,6 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 set start_db $::env(BUILD_DIR)/scan.odb
 source $flow_dir/setup.tcl
 source $flow_dir/../common/checks.tcl
+source $flow_dir/../common/spares.tcl
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 
@@ -18,6 +19,12 @@ set density 0.60
 global_placement -skip_io -density $density -timing_driven
 estimate_parasitics -placement
 puts "place: global placement done"
+
+# Add spare clusters
+# A cover radius of 34 um leaves 6 um of the top's 40 um spare reach for the
+# cluster's own extent and for the cells that legalization, the tree and the
+# repairs move or add.
+spare_insert 34 2 $build/spare_cells.txt
 
 # Repair and legalize
 repair_design

@@ -5,6 +5,7 @@ set start_db $::env(BUILD_DIR)/floorplan.odb
 source $flow_dir/setup.tcl
 source $flow_dir/../common/scan.tcl
 source $flow_dir/../common/checks.tcl
+source $flow_dir/../common/spares.tcl
 read_sdc $::env(SDC_FILE)
 
 # Route on M2 to M6 only
@@ -25,6 +26,12 @@ puts "place: scan chains of $lengths flops"
 global_placement -skip_io -density $density -timing_driven -routability_driven -incremental
 estimate_parasitics -placement
 puts "place: global placement done"
+
+# Add spare clusters
+# A cover radius of 19 um leaves 11 um of the bank's 30 um spare reach for the
+# cluster's own extent and for the cells that legalization, the tree and the
+# repairs move or add.
+spare_insert 19 2 $build/spare_cells.txt
 
 # Repair and legalize
 repair_design_free_scan_enable {"" 0}
