@@ -161,6 +161,25 @@ rlp_bank-equiv: rlp_bank-place
 	$(call stage,$(BANK)/equiv.json,$(BANK)/placed.v $(BANK)/ref.v $(BANK_RTL) tools/equiv.sh,$(BANK_SETTINGS),\
 	    $(call EQUIV,rlp_bank,$(BANK),$(BANK)/placed.v,$(BANK_LIBS_SS)) && cp $(BANK)/equiv/report.json $(BANK)/equiv.json)
 
+# Spare clusters of the routed bank
+.PHONY: rlp_bank-check-spares spare-check-negative spare-tables
+rlp_bank-check-spares: rlp_bank-finish
+	python3 scripts/check_spares.py --level rlp_bank --def $(BANK)/final.def
+
+# Show the spare check failing on each level with its weakest cluster dropped
+spare-check-negative:
+	@mkdir -p build/spares
+	@for level in rlp_bank ingham_rlp; do \
+	    python3 scripts/drop_cluster.py --def build/$$level/final.def --out build/spares/$$level.def || exit 1; \
+	    if python3 scripts/check_spares.py --level $$level --def build/spares/$$level.def; then \
+	        echo "spare-check-negative: $$level passed without a cluster"; exit 1; fi; \
+	done; echo "spare-check-negative: both levels fail without their weakest cluster, as they must"
+
+# Write the cluster lists of the integration notes from the routed levels
+spare-tables:
+	python3 scripts/check_spares.py --level rlp_bank --def $(BANK)/final.def --table doc/spares_rlp_bank.rst
+	python3 scripts/check_spares.py --level ingham_rlp --def $(TOP)/final.def --table doc/spares_ingham_rlp.rst
+
 # Landing checks
 ci:
 	bash scripts/ci.sh
@@ -176,7 +195,7 @@ ci:
 .PHONY: signoff
 signoff:
 	status=0; \
-	$(MAKE) -k rlp_bank-signoff rlp_bank-shift-sim rlp_bank-equiv || status=1; \
+	$(MAKE) -k rlp_bank-signoff rlp_bank-shift-sim rlp_bank-equiv rlp_bank-check-spares || status=1; \
 	$(MAKE) -k ingham_rlp-signoff ingham_rlp-checks ingham_rlp-shift-sim reset-x-sim || status=1; \
 	$(MAKE) -k handoff || status=1; \
 	$(MAKE) -k handoff-sdc-check || status=1; \

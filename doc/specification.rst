@@ -833,6 +833,96 @@ is stuck at 0 stops its group, which the functional benches see. A queue or
 buffer gate stuck at 1 loads every push and loses unread entries, which the
 benches also see. A stage or macro gate stuck at 1 changes only power.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, placed with their logic, so that a
+late fix of a few gates and a register can be made in metal and vias alone.
+Every cluster holds the same 17 cells, all from the cells the design already
+uses.
+
+.. list-table:: Cells of one spare cluster
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Cells
+     - Master
+     - Use in a fix
+   * - ``inv_0``, ``inv_1``
+     - INVx2
+     - polarity, and the select inverter of a mux
+   * - ``buf_0``, ``buf_1``
+     - BUFx2
+     - drive a new or longer net, or add hold delay
+   * - ``nand2_0``, ``nand2_1``
+     - NAND2x1
+     - any two-input function, with the NOR2 pair
+   * - ``nor2_0``, ``nor2_1``
+     - NOR2x1
+     - any two-input function, with the NAND2 pair
+   * - ``aoi21``, ``oai21``
+     - AOI21x1, OAI21x1
+     - a qualified set or clear in one stage
+   * - ``xor2``, ``xnor2``
+     - XOR2x1, XNOR2x1
+     - a compare, a toggle or a counter bit
+   * - ``ao22``
+     - AO22x1
+     - a two-input mux with ``inv_0``, to hold or load a register
+   * - ``flop``
+     - SDFHx1
+     - one new register, the design's own scan flop
+   * - ``gate``
+     - ICGx2
+     - a new gated group, the cell behind ``rlp_clock_gate``
+   * - ``tie_hi``, ``tie_lo_0``
+     - TIEHIx1, TIELOx1
+     - constants, and the tie of every spare input
+
+Every spare input is tied low through the cluster's own TIELOx1, and no spare
+output drives a net. The gates and tie cells are kept from every repair. The
+flop is not, because a kept sink stops the clock tree builder. Its ``CLK``
+is joined to the level's main clock net before the tree is built (``clk`` in
+the bank, the core clock after its mux at the top), so the tree hangs it on a
+leaf buffer and a fix needs no new clock buffer. Its ``D``, ``SI`` and ``SE``
+are tied low, so it stays out of the scan chains. A register that a fix puts
+on a spare flop is therefore not scanned unless the fix also cuts a chain net
+and threads the flop's ``SI`` and ``QN`` into it, which metal can do. The
+scan check names every spare flop that it leaves out.
+
+A cluster is named ``spare_<CC>`` and its cells ``spare_<CC>_<cell>``. The
+clusters are placed by the placement step once the logic has a global
+placement. Cluster centres are picked greedily on a 2 um grid, among grid
+points that hold logic, until every logic cell lies within a cover radius of
+a centre. Each cluster's cells then stand in two rows about its centre, and
+the detailed placer legalizes them with the logic. The reach of a cluster is
+the Manhattan distance from a logic cell to the farthest cell of the cluster,
+and every logic cell must have a cluster within the bound below.
+
+.. list-table:: Spare reach
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Level
+     - Bound
+     - Cover radius
+     - Placed from
+   * - rlp_bank
+     - 30 um
+     - 19 um
+     - global placement, with each port pin counted as a cell because
+       repair puts its buffer there later
+   * - ingham_rlp
+     - 40 um
+     - 33 um
+     - the first repair, so that the repeaters on the long wires across the
+       spine are covered too
+
+The difference between bound and radius is left for the cluster's own extent
+(about 2.5 um) and for the cells that legalization, the clock tree and the
+later repairs move or add. At the top a radius of 35 um left one repeater
+41 um from its nearest cluster.
+
 Test
 ----
 

@@ -82,6 +82,7 @@ def main():
             pins_of.setdefault(inst, []).append((pin, net_name))
     faults = []
     tree_nets = 0
+    tree_built = any(name.startswith("clknet_") for name in nets)
     for number, cells in sorted(clusters.items()):
         tie = cells.get("tie_lo_0")
         tie_net = net_of.get((tie, "L"))
@@ -90,18 +91,26 @@ def main():
                 if pin in OUTPUT_PINS:
                     if kind != "tie_lo_0" or net_name != tie_net:
                         faults.append("%s/%s drives %s" % (name, pin, net_name))
-                elif kind == "flop" and pin == "CLK":
+                elif kind == "flop" and pin == "CLK" and not tree_built:
                     sinks = [i for i, p in nets[net_name]["terms"] if p == "CLK" and not i.startswith("spare_")]
                     if sinks:
                         tree_nets += 1
                     else:
                         faults.append("%s/CLK is on %s, which clocks no other flop" % (name, net_name))
+                elif kind == "flop" and pin == "CLK":
+                    drivers = [i for i, p in nets[net_name]["terms"]
+                               if i != "PIN" and p == "Y" and re.match(r"(BUF|INV|CKINV|HB)", components[i]["master"])]
+                    if drivers:
+                        tree_nets += 1
+                    else:
+                        faults.append("%s/CLK is on %s, which no tree buffer drives" % (name, net_name))
                 elif net_name != tie_net:
                     faults.append("%s/%s is on %s, not on the cluster's tie" % (name, pin, net_name))
     report.check(not faults, "every spare input is tied, no spare output drives a net (%d faults%s)"
                  % (len(faults), ", e.g. " + faults[0] if faults else ""))
-    report.check(tree_nets == len(clusters), "every spare flop is clocked from a leaf of the tree (%d of %d)"
-                 % (tree_nets, len(clusters)))
+    report.check(tree_nets == len(clusters), "every spare flop is clocked %s (%d of %d)"
+                 % ("from a buffer of the tree" if tree_built else "on a clock net of the logic, ahead of the tree",
+                    tree_nets, len(clusters)))
 
     # Measure the reach
     # The distance to a cluster is that to its farthest cell, so that the

@@ -39,6 +39,7 @@ step bank-equivalence make rlp_bank-equiv
 
 # Floorplan and scan targets of the placed bank
 step bank-floorplan python3 scripts/check_floorplan.py --level rlp_bank --def build/rlp_bank/placed.def
+step bank-spares python3 scripts/check_spares.py --level rlp_bank --def build/rlp_bank/placed.def
 
 # Early sign-off of each level, the top on its synthesized netlist
 step bank-early signoff run signoff/rlp_bank.toml --early build/rlp_bank/placed.def -j "$CORES" --out build/ci/signoff-bank-early

@@ -63,7 +63,7 @@ proc spare_clock_net {} {
 # The cell centres go to a file, and the sites script picks grid points
 # greedily until every cell lies within the cover radius of one, so that
 # clusters stand only where the logic lies.
-proc spare_centres {radius step file} {
+proc spare_centres {radius step file with_pins} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set stream [open $file w]
@@ -77,10 +77,10 @@ proc spare_centres {radius step file} {
     }
 
     # Count the signal pins as cells
-    # Repair puts a buffer next to every port after this placement, so the
-    # pins stand in for those buffers.
+    # Where repair has not yet put a buffer next to every port, the pins stand
+    # in for those buffers.
     foreach bterm [$block getBTerms] {
-        if {[$bterm getSigType] in {POWER GROUND}} {
+        if {!$with_pins || [$bterm getSigType] in {POWER GROUND}} {
             continue
         }
         set box [$bterm getBBox]
@@ -166,9 +166,9 @@ proc spare_cluster {index centre clock_net} {
 }
 
 # Add spare clusters over the placed logic
-proc spare_insert {radius step file} {
+proc spare_insert {radius step file with_pins} {
     set clock_net [spare_clock_net]
-    set centres [spare_centres $radius $step $file]
+    set centres [spare_centres $radius $step $file $with_pins]
     set index 0
     set total 0
     foreach centre $centres {

@@ -173,3 +173,10 @@ ingham_rlp-check-floorplan: ingham_rlp-gds
 	python3 scripts/check_floorplan.py --level ingham_rlp --def $(TOP)/final.def
 
 ingham_rlp-checks: ingham_rlp-check-floorplan
+
+# Spare clusters of the routed top
+.PHONY: ingham_rlp-check-spares
+ingham_rlp-check-spares: ingham_rlp-gds
+	python3 scripts/check_spares.py --level ingham_rlp --def $(TOP)/final.def
+
+ingham_rlp-checks: ingham_rlp-check-spares

@@ -20,14 +20,14 @@ global_placement -skip_io -density $density -timing_driven
 estimate_parasitics -placement
 puts "place: global placement done"
 
-# Add spare clusters
-# A cover radius of 34 um leaves 6 um of the top's 40 um spare reach for the
-# cluster's own extent and for the cells that legalization, the tree and the
-# repairs move or add.
-spare_insert 34 2 $build/spare_cells.txt
-
 # Repair and legalize
+# Spare clusters are added after the first repair, because the top's long
+# wires take repeaters far from any logic and those need a cluster too. A
+# cover radius of 33 um leaves 7 um of the top's 40 um spare reach for the
+# cluster's own extent and for what legalization, the tree and later repairs
+# move or add. At 35 um one repeater ended 41 um from its cluster.
 repair_design
+spare_insert 33 2 $build/spare_cells.txt 0
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap

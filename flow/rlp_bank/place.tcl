@@ -31,7 +31,7 @@ puts "place: global placement done"
 # A cover radius of 19 um leaves 11 um of the bank's 30 um spare reach for the
 # cluster's own extent and for the cells that legalization, the tree and the
 # repairs move or add.
-spare_insert 19 2 $build/spare_cells.txt
+spare_insert 19 2 $build/spare_cells.txt 1
 
 # Repair and legalize
 repair_design_free_scan_enable {"" 0}
