@@ -21,6 +21,10 @@ module rlp_bank_tb;
     int generation;
     int length;
     longint tick;
+    bit fixed;
+    bit fixed_eligible;
+    int fixed_retry;
+    int fixed_rate;
   } query_op_t;
 
   typedef struct {
@@ -32,10 +36,18 @@ module rlp_bank_tb;
     longint tick;
   } control_op_t;
 
+  typedef struct {
+    int op;
+    int qp;
+    longint drive;
+    longint credit;
+  } control_record_t;
+
   string test_name;
   int unsigned seed;
   real period_ns;
   int error_count;
+  int max_errors;
   rlp_random rng;
 
   logic clk;
@@ -122,6 +134,7 @@ module rlp_bank_tb;
   int seq_high[SEQUENCES];
   int seq_index[SEQUENCES];
   int seq_length[SEQUENCES];
+  int seq_rate[SEQUENCES];
   longint seq_tokens[SEQUENCES];
   int next_seq;
 
@@ -156,11 +169,18 @@ module rlp_bank_tb;
   int latency_min;
   int latency_max;
 
+  // Control ops from drive to credit, in queue order
+  control_record_t control_waiting[$];
+  control_record_t control_done[$];
+  longint control_drive[int];
+
   function automatic void fail(string message);
     $display("ERROR [%s] cycle %0d: %s", test_name, cycle, message);
     error_count++;
-    $display("BENCH FAIL");
-    $finish;
+    if (error_count >= max_errors) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
   endfunction
 
   function automatic void note(string message);
@@ -171,6 +191,7 @@ module rlp_bank_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8;
+    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 1;
     rng = new(seed);
     clk = 0;
     forever #(period_ns / 2.0) clk = ~clk;
@@ -192,6 +213,15 @@ module rlp_bank_tb;
     seq_busy[seq] = 1;
     seq_index[seq] = op.index;
     seq_length[seq] = op.length;
+    seq_rate[seq] = rate[op.index];
+    if (op.fixed) begin
+      seq_eligible[seq] = op.fixed_eligible;
+      seq_low[seq] = op.fixed_retry;
+      seq_high[seq] = op.fixed_retry;
+      seq_tokens[seq] = 0;
+      seq_rate[seq] = op.fixed_rate;
+      return;
+    end
     if (!allocated[op.index] || op.generation != generation[op.index]) begin
       seq_eligible[seq] = 1;
       seq_low[seq] = 0;
@@ -246,7 +276,15 @@ module rlp_bank_tb;
     // Judge the outputs only once the reset has acted, since a netlist starts in a random state
     if (outputs_live) begin
       if (qry_credit) query_credits++;
-      if (ctl_credit) control_credits++;
+      if (ctl_credit) begin
+        control_credits++;
+        if (control_waiting.size() > 0) begin
+          control_record_t record;
+          record = control_waiting.pop_front();
+          record.credit = cycle;
+          control_done.push_back(record);
+        end
+      end
       if (query_credits > QUEUE_DEPTH) fail("more query credits returned than queries sent");
       if (control_credits > QUEUE_DEPTH) fail("more control credits returned than control ops sent");
 
@@ -264,7 +302,7 @@ module rlp_bank_tb;
           end
           if (vrd_eligible != seq_eligible[seq] || vrd_retry < seq_low[seq] || vrd_retry > seq_high[seq])
             fail($sformatf("limiter %0d length %0d (tokens %0d rate %0d): got eligible %0d retry %0d, expected eligible %0d retry %0d..%0d",
-                           seq_index[seq], seq_length[seq], seq_tokens[seq], rate[seq_index[seq]],
+                           seq_index[seq], seq_length[seq], seq_tokens[seq], seq_rate[seq],
                            vrd_eligible, vrd_retry, seq_eligible[seq], seq_low[seq], seq_high[seq]));
           seq_busy[seq] = 0;
         end
@@ -355,6 +393,15 @@ module rlp_bank_tb;
       ctl_qp <= 13'(op.qp);
       ctl_tick <= 18'(op.tick % TICK_MOD);
       control_credits--;
+      control_drive[op.qp] = cycle;
+      begin
+        control_record_t record;
+        record.op = op.op;
+        record.qp = op.qp;
+        record.drive = cycle;
+        record.credit = -1;
+        control_waiting.push_back(record);
+      end
       next_control_cycle = cycle + control_period;
     end
   end
@@ -978,6 +1025,181 @@ module rlp_bank_tb;
     end
   endtask
 
+  // Window of the interface for a query after an event on its QP, and the longest wait of a
+  // control op in the bank's control queue, by which it widens
+  localparam int EVENT_WINDOW = 32;
+  localparam int CONTROL_WAIT_BOUND = 800;
+
+  // Cycles from the drive of a control op to its credit when it issues at once
+  localparam int CONTROL_PATH_CYCLES = 3;
+
+  localparam int PROBE_LENGTH = 64;
+  localparam int PROBE_RATE = 20000;
+
+  bit stream_on;
+  bit stream_hold;
+
+  // Queue releases and claims ahead of a rate update and a claim, every 4 cycles
+  task automatic back_up_control(input int released[$], input int first_qp, input int updated);
+    control_done.delete();
+    control_drive.delete();
+    control_period = 4;
+    for (int i = 0; i < 4; i++) control(OP_RELEASE, released[i], 0);
+    claim(first_qp, 0);
+    for (int i = 4; i < 8; i++) control(OP_RELEASE, released[i], 0);
+    claim(first_qp + 1, 0);
+    control(OP_UPDATE, updated, PROBE_RATE);
+    claim(first_qp + 2, 0);
+  endtask
+
+  // Report the wait of every op from drive to credit, and the spacing of the credits by kind
+  task automatic report_control_wait(input string round);
+    string names[3] = '{"claim", "release", "update"};
+    int spacing_max[3];
+    longint previous;
+    foreach (spacing_max[k]) spacing_max[k] = 0;
+    previous = -1;
+    foreach (control_done[i]) begin
+      control_record_t record;
+      longint wait_cycles;
+      record = control_done[i];
+      wait_cycles = record.credit - record.drive - CONTROL_PATH_CYCLES;
+      if (previous >= 0 && record.credit - previous > spacing_max[record.op])
+        spacing_max[record.op] = int'(record.credit - previous);
+      previous = record.credit;
+      note($sformatf("%s: %s of qp %0d driven at cycle %0d, credit after %0d cycles in the queue",
+                     round, names[record.op], record.qp, record.drive, wait_cycles));
+      if (wait_cycles > CONTROL_WAIT_BOUND)
+        fail($sformatf("%s of qp %0d waited %0d cycles in the control queue, the bound is %0d",
+                       names[record.op], record.qp, wait_cycles, CONTROL_WAIT_BOUND));
+    end
+    note($sformatf("%s: longest credit spacing %0d cycles for a claim, %0d for a release, %0d for an update",
+                   round, spacing_max[OP_CLAIM], spacing_max[OP_RELEASE], spacing_max[OP_UPDATE]));
+  endtask
+
+  // Query the updated limiter and the last claim one window after each was driven
+  task automatic probe_control_wait(input int released[$], input int first_qp, input int updated,
+                                    input int window, input bit old_window);
+    int late_qp;
+    int stacked;
+    late_qp = first_qp + 2;
+    stacked = claimed_index[released[6]];
+
+    // Query the updated limiter, holding any query stream so that the probe leaves on time
+    while (!control_drive.exists(updated)) @(posedge clk);
+    while (cycle < control_drive[updated] + window - 4) @(posedge clk);
+    stream_hold = 1;
+    while (cycle < control_drive[updated] + window - 1) @(posedge clk);
+    note($sformatf("query of %0d bytes on limiter %0d, %0d cycles after its update to rate %0d",
+                   PROBE_LENGTH, claimed_index[updated], window, PROBE_RATE));
+    next_query_cycle = control_drive[updated] + window;
+    query_script.push_front('{index: claimed_index[updated], generation: generation[claimed_index[updated]],
+                              length: PROBE_LENGTH, tick: -1, fixed: 0, fixed_eligible: 0, fixed_retry: 0,
+                              fixed_rate: 0});
+    while (query_script.size() > 0) @(posedge clk);
+
+    // Query the limiter of the last claim
+    // The claims ahead take the limiters of releases 4 and 8, so the last claim pops that of
+    // release 7. The variant with the old window queries it before the result is back.
+    stream_hold = 0;
+    while (!control_drive.exists(late_qp)) @(posedge clk);
+    while (cycle < control_drive[late_qp] + window - 4) @(posedge clk);
+    stream_hold = 1;
+    while (cycle < control_drive[late_qp] + window - 1) @(posedge clk);
+    if (old_window) begin
+      query_op_t op;
+      op.index = stacked;
+      op.generation = (generation[stacked] + 1) % 256;
+      op.length = PROBE_LENGTH;
+      op.tick = -1;
+      op.fixed = 1;
+      op.fixed_eligible = 0;
+      op.fixed_retry = RETRY_MAX;
+      op.fixed_rate = 0;
+      note($sformatf("query of %0d bytes on limiter %0d, %0d cycles after the claim of qp %0d at rate 0",
+                     PROBE_LENGTH, stacked, window, late_qp));
+      query_script.push_front(op);
+    end else begin
+      if (claimed_index[late_qp] == -1)
+        fail($sformatf("claim of qp %0d driven at cycle %0d has no result %0d cycles later",
+                       late_qp, control_drive[late_qp], window));
+      else if (claimed_index[late_qp] != stacked)
+        fail($sformatf("claim of qp %0d took limiter %0d, the top of the free list is limiter %0d",
+                       late_qp, claimed_index[late_qp], stacked));
+      note($sformatf("query of %0d bytes on limiter %0d, %0d cycles after the claim of qp %0d at rate 0",
+                     PROBE_LENGTH, stacked, window, late_qp));
+      query_script.push_front('{index: stacked, generation: generation[stacked], length: PROBE_LENGTH,
+                                tick: -1, fixed: 0, fixed_eligible: 0, fixed_retry: 0, fixed_rate: 0});
+    end
+    next_query_cycle = control_drive[late_qp] + window;
+    while (query_script.size() > 0) @(posedge clk);
+    next_query_cycle = 0;
+    stream_hold = 0;
+  endtask
+
+  // A rate update and a claim that wait in a backed-up control queue, then queries on both
+  task automatic run_control_wait();
+    bit old_window;
+    int window;
+    int released[$];
+    int pool[$];
+    int stream_qps[$];
+    int updated;
+
+    // Query at the widened window, or at the old one with +old_window
+    old_window = $test$plusargs("old_window");
+    window = old_window ? EVENT_WINDOW : EVENT_WINDOW + CONTROL_WAIT_BOUND;
+    start_up();
+
+    // Claim eight limiters to release and one at rate 0 to update
+    for (int i = 0; i < 8; i++) begin
+      claim(1100 + i, 3000);
+      released.push_back(1100 + i);
+    end
+    updated = 1108;
+    claim(updated, 0);
+    drain();
+    note($sformatf("queries %0d cycles after each event%s", window, old_window ? ", the window without the queue's wait" : ""));
+
+    // Back up the control queue with no queries
+    back_up_control(released, 1110, updated);
+    probe_control_wait(released, 1110, updated, window, old_window);
+    drain();
+    report_control_wait("alone");
+    foreach (released[i]) claimed_index.delete(released[i]);
+
+    // Repeat behind one query per cycle on other limiters of the same token macro
+    // Every op then waits the 8 cycles of the wait limit before it takes a query slot.
+    for (int i = 0; i < 32; i++) claim(1200 + i, 0);
+    drain();
+    foreach (claimed_index[qp]) if (qp >= 1200 && qp < 1232 && claimed_index[qp] % 2 == 0) pool.push_back(qp);
+    if (pool.size() < 13) fail($sformatf("%0d limiters of the even macro, 13 are needed", pool.size()));
+    released.delete();
+    for (int i = 0; i < 8; i++) released.push_back(pool[i]);
+    updated = pool[8];
+    for (int i = 9; i < 13; i++) stream_qps.push_back(pool[i]);
+    stream_on = 1;
+    fork
+      begin
+        int count;
+        count = 0;
+        while (stream_on) begin
+          if (query_script.size() < 2 && !stream_hold) begin
+            query(stream_qps[count % 4], 1 + count % 200);
+            count++;
+          end
+          @(posedge clk);
+        end
+      end
+    join_none
+    wait_cycles(50);
+    back_up_control(released, 1240, updated);
+    probe_control_wait(released, 1240, updated, window, old_window);
+    stream_on = 0;
+    drain();
+    report_control_wait("behind a query stream");
+  endtask
+
   // Queries on limiters of one macro with control ops on others of the same or the other macro
   task automatic run_one_macro();
     int even[$];
@@ -1093,12 +1315,14 @@ module rlp_bank_tb;
       "refresh_follow": run_refresh_follow();
       "stale": run_stale();
       "retry": run_retry();
+      "control_wait": run_control_wait();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
     note($sformatf("%0d queries sent, %0d verdicts checked", queries_sent, verdicts_seen));
     if (queries_sent != verdicts_seen) fail("verdicts missing");
-    $display("BENCH PASS");
+    if (error_count > 0) $display("BENCH FAIL");
+    else $display("BENCH PASS");
     $finish;
   end
 
