@@ -13,6 +13,13 @@ module ingham_rlp_tb;
   localparam int FILL_QUERY_LIMITERS = 16;
   localparam int FILL_UPDATE_LIMITERS = 104;
 
+  // Window of the interface for a query after an event on its QP, and the longest wait of a
+  // control op in a bank's control queue, by which it widens
+  localparam int EVENT_WINDOW = 32;
+  localparam int CONTROL_WAIT_BOUND = 800;
+  localparam int PROBE_LENGTH = 64;
+  localparam int PROBE_RATE = 20000;
+
   typedef enum int {QUERY_OFF, QUERY_POOL, QUERY_SINGLE, QUERY_DIRECTED} query_mode_t;
   typedef enum int {EVENT_OFF, EVENT_SCRIPT, EVENT_RANDOM, EVENT_KEEP_RATE, EVENT_DIRECTED} event_mode_t;
   typedef enum int {READY_ON, READY_RANDOM, READY_OFF} ready_mode_t;
@@ -1852,6 +1859,8 @@ module ingham_rlp_tb;
     check_registers("after back-pressure");
     note("control queue fill in every bank");
     fill_control_queues();
+    note("rate update and claim behind a backed-up control queue in bank 0");
+    control_wait();
   endtask
 
   // Fill one bank's control queue behind a query stream on the same token macro
@@ -2023,6 +2032,92 @@ module ingham_rlp_tb;
       end
       fill_control_queue(bank, query_set, update_set);
     end
+  endtask
+
+  // Queue releases and claims in bank 0 ahead of a rate update and a claim, then query both
+  // With every other bank full, each claim of the burst goes to bank 0. Each release there holds
+  // the free list for 11 cycles, so the update and the last claim wait in its control queue.
+  task automatic control_wait();
+    bit old_window;
+    int window;
+    int start;
+    int fresh[$];
+    int bank_zero[$];
+    int claims[$];
+    int updated;
+    int fails;
+    longint base;
+    longint update_cycle;
+    longint claim_cycle;
+    directed_item_t probe;
+
+    // Query at the widened window, at the old one with +old_window, or at +window=N
+    old_window = $test$plusargs("old_window");
+    window = old_window ? EVENT_WINDOW : EVENT_WINDOW + CONTROL_WAIT_BOUND;
+    void'($value$plusargs("window=%d", window));
+
+    if (model.starts_alive() != 1) fail("the allocator's next bank is undecided before the control queue wait");
+    start = 0;
+    while (start < BANKS - 1 && !model.start_alive[start]) start++;
+
+    // Fill the pool at rate 0, on QPs of distinct map words
+    for (int q = QUIET_QP_FIRST - 2; q >= 0 && fresh.size() < model.free_total() + 3; q -= 2)
+      if (!model.mapped[q]) fresh.push_back(q);
+    for (int i = 0; i < 3; i++) claims.push_back(fresh.pop_back());
+    note($sformatf("filling the pool with %0d claims at rate 0", fresh.size()));
+    fails = model.claim_fails;
+    claim_qps(fresh, 0, 0);
+    wait_core(GUARD_AFTER);
+    if (model.free_total() != 0 || model.claim_fails != fails) fail("the pool is not full after the fill");
+    foreach (fresh[i]) if (model.bank_of[start][fresh[i]] == 0) bank_zero.push_back(fresh[i]);
+    if (bank_zero.size() < 9) fail($sformatf("%0d of the fill's QPs are in bank 0, 9 are needed", bank_zero.size()));
+    updated = bank_zero[8];
+
+    // Offer the burst one event every 4 cycles and the two queries a window after their events
+    base = cycle + 8;
+    for (int k = 0; k < 12; k++) begin
+      directed_item_t entry;
+      entry.target = base + 4 * k;
+      entry.eligible = 0;
+      entry.retry_low = 0;
+      entry.retry_high = 0;
+      entry.probe = "";
+      case (k)
+        4: begin entry.qp = claims[0]; entry.value = 0; end
+        9: begin entry.qp = claims[1]; entry.value = 0; end
+        10: begin entry.qp = updated; entry.value = PROBE_RATE; end
+        11: begin entry.qp = claims[2]; entry.value = 0; end
+        default: begin entry.qp = bank_zero[(k < 4) ? k : k - 1]; entry.value = model.line_rate; end
+      endcase
+      directed_events.push_back(entry);
+    end
+    update_cycle = base + 40;
+    claim_cycle = base + 44;
+    probe.qp = updated;
+    probe.value = PROBE_LENGTH;
+    probe.target = update_cycle + window;
+    probe.eligible = 1;
+    probe.retry_low = 0;
+    probe.retry_high = 0;
+    probe.probe = $sformatf("query on qp %0d %0d cycles after its update from rate 0 to %0d behind 8 releases and 2 claims in bank 0",
+                            updated, window, PROBE_RATE);
+    directed_queries.push_back(probe);
+    probe.qp = claims[2];
+    probe.target = claim_cycle + window;
+    probe.eligible = 0;
+    probe.retry_low = RETRY_MAX;
+    probe.retry_high = RETRY_MAX;
+    probe.probe = $sformatf("query on qp %0d %0d cycles after its claim at rate 0 behind the same ops", claims[2], window);
+    directed_queries.push_back(probe);
+    note($sformatf("8 releases and claims of qp %0d and %0d in bank 0, then the update of qp %0d at cycle %0d and the claim of qp %0d at cycle %0d; queries %0d cycles after each%s",
+                   claims[0], claims[1], updated, update_cycle, claims[2], claim_cycle, window,
+                   old_window ? ", the window without the queue's wait" : ""));
+    query_mode = QUERY_DIRECTED;
+    event_mode = EVENT_DIRECTED;
+    while (directed_queries.size() > 0 || directed_events.size() > 0) @(posedge core_clk);
+    quiesce();
+    if (directed_expect.size() != 0) fail($sformatf("%0d queries of the control queue wait have no verdict", directed_expect.size()));
+    check_registers("after the control queue wait");
   endtask
 
   task automatic run_core_reset();
