@@ -2084,10 +2084,10 @@ module ingham_rlp_tb;
       entry.probe = "";
       case (k)
         4: begin entry.qp = claims[0]; entry.value = 0; end
-        9: begin entry.qp = claims[1]; entry.value = 0; end
+        5: begin entry.qp = claims[1]; entry.value = 0; end
         10: begin entry.qp = updated; entry.value = PROBE_RATE; end
         11: begin entry.qp = claims[2]; entry.value = 0; end
-        default: begin entry.qp = bank_zero[(k < 4) ? k : k - 1]; entry.value = model.line_rate; end
+        default: begin entry.qp = bank_zero[(k < 4) ? k : k - 2]; entry.value = model.line_rate; end
       endcase
       directed_events.push_back(entry);
     end
@@ -2109,7 +2109,7 @@ module ingham_rlp_tb;
     probe.retry_high = RETRY_MAX;
     probe.probe = $sformatf("query on qp %0d %0d cycles after its claim at rate 0 behind the same ops", claims[2], window);
     directed_queries.push_back(probe);
-    note($sformatf("8 releases and claims of qp %0d and %0d in bank 0, then the update of qp %0d at cycle %0d and the claim of qp %0d at cycle %0d; queries %0d cycles after each%s",
+    note($sformatf("4 releases, claims of qp %0d and %0d and 4 releases in bank 0, then the update of qp %0d at cycle %0d and the claim of qp %0d at cycle %0d; queries %0d cycles after each%s",
                    claims[0], claims[1], updated, update_cycle, claims[2], claim_cycle, window,
                    old_window ? ", the window without the queue's wait" : ""));
     query_mode = QUERY_DIRECTED;

@@ -1046,8 +1046,8 @@ module rlp_bank_tb;
     control_period = 4;
     for (int i = 0; i < 4; i++) control(OP_RELEASE, released[i], 0);
     claim(first_qp, 0);
-    for (int i = 4; i < 8; i++) control(OP_RELEASE, released[i], 0);
     claim(first_qp + 1, 0);
+    for (int i = 4; i < 8; i++) control(OP_RELEASE, released[i], 0);
     control(OP_UPDATE, updated, PROBE_RATE);
     claim(first_qp + 2, 0);
   endtask
@@ -1083,7 +1083,7 @@ module rlp_bank_tb;
     int late_qp;
     int stacked;
     late_qp = first_qp + 2;
-    stacked = claimed_index[released[6]];
+    stacked = claimed_index[released[7]];
 
     // Query the updated limiter, holding any query stream so that the probe leaves on time
     while (!control_drive.exists(updated)) @(posedge clk);
@@ -1099,8 +1099,8 @@ module rlp_bank_tb;
     while (query_script.size() > 0) @(posedge clk);
 
     // Query the limiter of the last claim
-    // The claims ahead take the limiters of releases 4 and 8, so the last claim pops that of
-    // release 7. The variant with the old window queries it before the result is back.
+    // The claims ahead take the limiters of releases 4 and 3, so the last claim pops that of
+    // release 8. The variant with the old window queries it before the result is back.
     stream_hold = 0;
     while (!control_drive.exists(late_qp)) @(posedge clk);
     while (cycle < control_drive[late_qp] + window - 4) @(posedge clk);
@@ -1192,7 +1192,7 @@ module rlp_bank_tb;
         end
       end
     join_none
-    wait_cycles(50);
+    wait_cycles(30);
     back_up_control(released, 1240, updated);
     probe_control_wait(released, 1240, updated, window, old_window);
     stream_on = 0;
