@@ -216,15 +216,19 @@ two queries on one limiter            take effect in acceptance order, one per
                                       the token macro before the write
 two events on one QP                  take effect in acceptance order
 query and event on one QP             order is free when they are accepted within
-                                      ``W = 32`` cycles of each other and the event
-                                      queue was empty. Outside that window the
-                                      earlier one takes effect first. An event that
-                                      waited in the event queue widens the window by
-                                      its wait
+                                      ``W = 32`` cycles of each other. The window
+                                      is widened by the event's wait in the event
+                                      queue and by its op's wait in the bank's
+                                      control queue, which is at most ``C`` cycles
+                                      (see `Bank arbitration`_). Outside the
+                                      widened window the earlier one takes effect
+                                      first
 events on the two QPs of a map word   both take effect, in acceptance order,
                                       however closely they follow each other
 claim while queries are in flight     queries accepted before the map write see the
-                                      QP unmapped (eligible)
+                                      QP unmapped (eligible). The map write comes
+                                      within ``W`` of the claim's acceptance,
+                                      widened in the same way
 release against queries in flight     such queries are eligible, no debit
 map write against map read            the query sees the old or the new entry,
                                       inside the window ``W``
@@ -390,8 +394,7 @@ it is a rate update on the same limiter with a tick no later than the query's
 (the query takes effect first, and the write-back carries the new rate). A
 control op that has waited 8 cycles takes the query's slot. A refresh op is
 issued like a control op, for one limiter every 64 cycles. A claim or release
-also waits for the previous free-list access to finish, because each takes 3
-or 4 cycles of the single-port free-list macro.
+also waits until the single-port free-list macro is done with the op ahead.
 
 A control op is never issued beside a query on its own macro, because both
 would need the macro's one write port in the same later cycle.
@@ -403,6 +406,29 @@ on other limiters of the same macro. Each control op then waits 8 cycles and
 takes one query slot, so 8 verdicts are given in 9 cycles (89%) and control
 ops are served at one in 9 cycles. Events arriving faster than that fill the
 control queue, and ``event_ready`` then falls.
+
+The table gives how long each op holds the free-list macro and the head of
+the control queue. A head time is the longest time from the issue of the op
+ahead to the issue of this one while the control queue is backed up.
+
+==================  ==============  ===============  ==========================
+Op                  Free list       Head time        Head time behind queries
+                                                     on its macro
+==================  ==============  ===============  ==========================
+rate update         none            1                9
+claim               4 cycles        4, or 8 after a  12, or 16 after a release
+                                    release
+release             11 cycles       11               19
+empty-list claim    none            1                1
+==================  ==============  ===============  ==========================
+
+A refresh adds at most 18 cycles to the op that it meets. A bank takes a burst
+of releases at one per 11 cycles, so a longer burst to one bank fills its
+control queue, and every op behind the releases waits for them. With the
+``QUEUE_DEPTH`` of 29, an op waits at most ``C = 800`` cycles (640 ns) in the
+control queue from its push to its issue. An update or claim takes effect at
+its issue, so you must allow for ``C`` on top of ``W`` wherever a query is to
+see an event's effect (see `Where requests meet`_).
 
 Refresh
 ~~~~~~~
