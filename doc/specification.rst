@@ -111,7 +111,8 @@ Event unit
 
 An event reads the event copy of the map and is decoded as the table in
 :doc:`interface` shows. A claim or release holds its map word until the bank's
-result returns, about 11 cycles. A table of the words in flight holds each
+result returns, about 11 cycles with an empty control queue and up to the
+control queue's wait longer. A table of the words in flight holds each
 word's current value, so a later event on the other QP of that word is applied
 there while events on other words pass it. A later event on the same QP as a
 claim in flight waits at the head of the queue, because it needs the limiter
@@ -220,6 +221,96 @@ checks owner and generation and pushes the index. The macro has a single port
 and no write mask, so every update is a read followed by a write. A release or
 update whose owner or generation does not match, and a claim on an empty list,
 set the sticky ``clm_error``, which the top shows in BANK_ERROR.
+
+Each claim or release holds the port from its start until the next one can
+start:
+
+.. list-table:: Free-list port per op
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Op
+     - Cycles
+     - Steps
+   * - claim
+     - 4
+     - issue with the cached top of stack, read the next stack entry into the
+       cache, read the owner word, write the owner
+   * - release
+     - 11
+     - start the owner check, read the owner word and compare (3 cycles),
+       issue and wait for the pipeline's generation compare in stage 2 (3
+       cycles), start the push (1 cycle), read and clear the owner word and
+       read and write the stack slot (4 cycles)
+   * - release onto an empty list
+     - 9
+     - as a release, but the limiter becomes the cached top and no stack slot
+       is read or written
+
+A rate update and a claim on an empty list do not use the port. These figures
+come from the RTL and were measured in simulation (the bank testbench's
+``+test=control_wait``, which reports each op's credit spacing).
+
+Control queue wait
+~~~~~~~~~~~~~~~~~~
+
+An update or claim takes effect when it issues, and it issues only after every
+op ahead of it in the control queue, so its wait there adds to the window in
+which a query and an event on one QP may take effect in either order. The
+query lane does not look into the control queue. A rate update at the head on
+the query's own limiter is fused query-first, and any other op waits behind
+the queries on its macro.
+
+With the control queue backed up, the time from the issue of one op to the
+issue of the next (its head time) is set by the free-list port and by the
+wait limit:
+
+.. list-table:: Head time of each op, cycles
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Op
+     - Alone
+     - Behind one query per cycle on its macro
+   * - rate update
+     - 1
+     - 9 (8 of waiting, then the query slot)
+   * - claim after a claim
+     - 4
+     - 12
+   * - claim after a release
+     - 8
+     - 16, because the release's push ends 8 cycles after its issue
+   * - release
+     - 11
+     - 19, the 3 cycles of its owner check, 8 of waiting and the 8 cycles of
+       the push of the release ahead
+
+``+test=control_wait`` of the bank testbench measured all of these, and 28
+cycles for a release that met a refresh. A refresh is pending once every 64
+cycles and takes the control lane while it waits. It costs the op behind it
+at most its own wait and issue (9 cycles) and, when a borrowed check restarts
+the wait counter, the op's wait again (8 cycles), so at most 18 cycles.
+
+The top holds 29 control credits for a bank, so an op has at most 28 ops
+ahead of it from its push. Its wait until its issue is therefore at most 29
+head times of 19 cycles, 551 cycles, plus 18 cycles for each refresh in that
+time. The bound *C* solves *C* = 551 + 18 x ceil(*C* / 64), which gives 767
+cycles. The interface states ``C = 800`` cycles (640 ns), rounded up from it.
+
+A claim's map write at the top follows its issue in the bank by the claim's
+round trip (result in stage 5, the bank's output register, the route back, the
+in-flight table and the map write), which the window ``W`` already covers when
+the queues are empty. A claim's map write is therefore bounded in the same
+way, by ``W`` widened by the event's wait in the top's event queue and by
+*C*.
+
+Keeping the uncontended window would mean matching every query against every
+older control op on its limiter, several hundred cells a bank beside the
+one-cycle refill loop. An update or claim that takes effect a few hundred
+nanoseconds late only moves the QP's change of pace by that much, and a loop
+closed over a network round trip tolerates that, so the RTL keeps the wider
+window.
 
 Refresh
 ~~~~~~~
