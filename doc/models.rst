@@ -203,11 +203,16 @@ The model also fixed two points that the interface specification leaves open.
 
 * A claim or release uses the free list for several cycles, because the
   fakeram7_256x32 has no write mask and a word holds both a stack entry and an
-  owner. A claim reads the next stack entry into the cache, reads the owner
-  word and writes it (3 cycles). A release reads and writes the owner word,
-  then reads and writes the stack slot (4 cycles). A claim or release waits
-  until the previous one has finished, and this wait does not count toward the
-  wait limit. At one control op every 4 cycles the free list keeps up.
+  owner. In the model a claim reads the next stack entry into the cache, reads
+  the owner word and writes it (3 steps), and a release reads and writes the
+  owner word, then reads and writes the stack slot (4 steps). A claim or
+  release waits until the previous one has finished, and this wait does not
+  count toward the wait limit. The RTL holds the port longer, 4 cycles for a
+  claim and 11 for a release, because a release first checks the owner and
+  then waits for the pipeline's generation compare before its push (see Free
+  list in :doc:`specification`). The model's properties do not depend on
+  these counts, but its pace does not match the RTL's. A burst of releases to
+  one bank is served at one per 11 cycles, not one per 4.
 * The wait limit counts only the cycles in which the control op was ready and
   held back by a query on its own macro. When the control op takes the slot,
   only a query on the same macro waits.
