@@ -153,6 +153,29 @@ each. The rows marked R2 come from a second reading of the fixed plan.
        reference and reports the skew at SS and FF.
      - the window of ``core_clk_out`` in the top's own timing and in flat
        timing (runs/2026-12-21-top-grid.rst)
+   * - DR-10
+     - Found after release 1.2, in simulation of the bank's control path. A
+       query and an event on one QP were to take effect in acceptance order
+       outside ``W = 32`` cycles, widened only by a wait in the top's event
+       queue. A release holds the bank's free list for 11 cycles, not the 3 or
+       4 that the interface gave, so eight releases sent to bank 0 one every 4
+       cycles hold a later rate update about 50 cycles in its control queue,
+       which the query lane does not look into. A query 32 cycles after the
+       update refills at the old rate 0 and gives eligible 0 and retry 65,535
+       where the update promised an eligible verdict. A claim held back the
+       same way leaves later queries on its QP unmapped.
+     - moderate
+     - Fixed in the interface, RTL unchanged. The window is widened by the
+       op's wait in the bank's control queue, at most ``C = 800`` cycles
+       (derived in the specification), and a claim's map write is bounded the
+       same way. Each op's free-list and head time is stated. Keeping ``W``
+       would mean matching every query against every older control op on its
+       limiter, hundreds of cells a bank beside the one-cycle refill loop,
+       while an update or claim a few hundred nanoseconds late only moves the
+       QP's change of pace by that much, which a congestion-control loop
+       closed over a network round trip tolerates.
+     - bank ``+test=control_wait``, top ``+test=backpressure`` (its last
+       part). Both fail with ``+old_window``.
 
 Clock gating
 ------------
