@@ -113,7 +113,11 @@ Plusargs                   What it checks                                       
                            claimed at rate 0 and given a rate of its own. At
                            least 29 updates (the queue's depth) must be taken
                            at the full control queue's pace, and a query on
-                           each updated limiter must show its new rate.
+                           each updated limiter must show its new rate. Last,
+                           with every other bank full, four releases, two
+                           claims and four releases in bank 0 back up its
+                           control queue ahead of a rate update and a claim
+                           (see `Control queue wait`_).
 ``+test=core_reset``       Core reset in mid-traffic with a core register write
                            in flight (error status), register reads during the
                            reset and the initialization, a query and a claim
@@ -157,8 +161,9 @@ because refresh credits exactly what a later op would have added.
 The bench drives ``clk`` at ``+period_ns`` (0.8 ns) and advances the tick once
 per cycle, except in ``+test=workload``, which advances it once every 16 cycles
 as the top does. A run that passes ends with ``BENCH PASS``. The first error
-prints ``BENCH FAIL`` and stops the run, and a watchdog stops it after 400 us
-of simulated time (``+timeout_us``). Outputs are judged from the release of
+prints ``BENCH FAIL`` and stops the run (the ``+max_errors=N``-th with that
+plusarg), and a watchdog stops it after 400 us of simulated time
+(``+timeout_us``). Outputs are judged from the release of
 ``rst_n`` on, because a netlist in gate simulation starts in a random state.
 In ``+test=workload`` a limiter is not updated within 40 cycles of a query on
 it, nor queried within 128 cycles of an update, so that the arbitration
@@ -208,6 +213,13 @@ Plusargs                  What it checks                                        
                           check the retry bound at every rate. The rates of 2^15 and
                           above then refill past the bucket size, once from a full
                           and once from an empty bucket, and queries pin the tokens.
+``+test=control_wait``    Four releases, two claims and four releases, one every 4
+                          cycles, ahead of a rate update and a claim, first alone and
+                          then behind one query per cycle on the same token macro.
+                          Each op's wait from drive to credit must stay within the
+                          bound ``C``, and queries on the updated limiter and the
+                          last claim's limiter one widened window after their ops
+                          must show both (see `Control queue wait`_).
 ========================  ============================================================  ===================================
 
 Reference model
@@ -244,7 +256,7 @@ Add ``+trace_ring`` to print every register access, and ``+max_errors=N`` to
 continue after a failure.
 
 The bank bench is the bank level's sign-off bench, and
-``signoff run signoff/rlp_bank.toml`` runs the eight entries of its list. Build
+``signoff run signoff/rlp_bank.toml`` runs the nine entries of its list. Build
 and run it alone with::
 
     verilator --binary --timing -j 4 -Wno-fatal --top-module rlp_bank_tb -Mdir build/tb/bank \
@@ -252,8 +264,10 @@ and run it alone with::
         rtl/rlp_sram_256x32.sv models/fakeregfile_128x64.sv models/fakeram7_256x32.sv
     build/tb/bank/Vrlp_bank_tb +test=workload +period_ns=0.8
 
-In the sign-off runs the eight runs took 0.7 to 1.3 seconds together, more
-than half of it in ``+test=refresh``.
+In the sign-off runs the nine runs took 2.1 seconds together (1.9 seconds
+for the eight before ``+test=control_wait`` on the same machine), more than
+half of it in ``+test=refresh``. ``+test=control_wait`` takes about 0.01
+seconds.
 
 Readings of the specification
 -----------------------------
@@ -582,6 +596,142 @@ Weaknesses of the new checks:
 * The pace of the full control queue measured 9.7 to 10 cycles an update,
   against the one in 9 that the interface gives for a queue with no refresh
   ops. The bench reports it and does not check it.
+
+Control queue wait
+------------------
+
+The interface lets a query and an event on one QP take effect in either order
+only within ``W = 32`` cycles, widened by the event's wait in the top's event
+queue and by its op's wait in the bank's control queue, which is at most
+``C = 800`` cycles. A claim's map write is bounded the same way. Until release
+1.2 the interface left out the control queue's wait, and the checks below
+show that the RTL needs it. Both are written from the interface.
+
+Checks
+~~~~~~
+
+``+test=control_wait`` of the bank testbench claims eight limiters to release
+and one at rate 0, then drives four releases, two claims, four releases, a
+rate update of the rate-0 limiter to 20,000 and a claim at rate 0, one op every
+4 cycles. Each release holds the free list for 11 cycles, so the update and the
+last claim wait in the control queue. A query of 64 bytes on the updated
+limiter ``W + C`` cycles after the update's drive must be eligible with retry
+0, as the reference model gives it. By ``W + C`` cycles after the last claim's
+drive its result must be back, it must hold the limiter of the eighth release
+(the top of the free list), and a query of 64 bytes on it must give eligible 0
+and retry 65,535, which is exact at rate 0. The round is then repeated behind
+one query per cycle on four other limiters of the even macro, with every op of
+the round on that macro. Each op's wait in the queue, from its drive to its
+credit less the 3 cycles of the path, must stay within ``C``. The run reports
+each op's wait and the credit spacing by kind:
+
+==========================  ===========  ============  ==================================
+Round                       Update wait  Claim wait    Longest spacing (claim, release,
+                                                       update)
+==========================  ===========  ============  ==================================
+alone                       49           52            8, 11, 1
+behind a query stream       157          163           16, 28, 9
+==========================  ===========  ============  ==================================
+
+The spacing of 28 cycles is a release that met a refresh. The credit spacing of
+the other ops in the log gives the remaining head times of the interface's
+table (4 and 12 cycles for a claim behind a claim, 19 for a release behind a
+release).
+
+The last part of the top bench's ``+test=backpressure`` does the same at the
+ports. After the control-queue fills, 68 claims at rate 0 fill the pool, so
+that every claim goes to bank 0 once releases there free its limiters. Twelve
+events, one every 4 cycles, then release four QPs of bank 0, claim two QPs,
+release four more, update a QP of bank 0 that was claimed at rate 0 to rate
+20,000, and claim one more QP at rate 0. A query of 64 bytes on the updated QP
+and one on the last claimed QP are offered ``W + C`` = 832 cycles after their
+events. Each is checked exactly against its own expectation (eligible with
+retry 0, and eligible 0 with retry 65,535) and by the scoreboard. The event
+queue stays empty, because the events come 4 cycles apart, bank 0 receives 12
+ops against its 29 credits and the in-flight table holds at most three claims
+waiting for bank 0.
+
+Failure with the old window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``+old_window`` each check queries 32 cycles after the event instead, as
+the interface promised before, and both fail. Build the benches with the
+sign-off runs, then repeat each run from its command file with the plusargs
+added::
+
+    signoff run signoff/rlp_bank.toml --only bench -j 4 --out build/signoff-bench-bank
+    signoff run signoff/ingham_rlp.toml --only bench -j 4 --out build/signoff-bench-top
+    bash -c "$(cat 'build/signoff-bench-bank/bench/run.test=control_wait.log.cmd') +old_window +max_errors=2"
+    bash -c "$(cat 'build/signoff-bench-top/bench/run.test=backpressure.log.cmd') +old_window +max_errors=4"
+
+The bank run fails on both queries. The updated limiter still has rate 0, and
+the claim's limiter still has the generation of its release::
+
+    ERROR [control_wait] cycle 426: limiter 8 length 64 (tokens 640000 rate 20000): got eligible 0 retry 65535, expected eligible 1 retry 0..0
+    ERROR [control_wait] cycle 430: limiter 7 length 64 (tokens 0 rate 0): got eligible 1 retry 0, expected eligible 0 retry 65535..65535
+
+The top run fails the same way on both QPs, each in its own check and in the
+scoreboard::
+
+    ERROR [backpressure] cycle 33354 time 26700000: query on qp 8086 32 cycles after its update from rate 0 to 20000 behind 8 releases and 2 claims in bank 0: got eligible 0 retry 65535, expected eligible 1 retry 0..0
+    ERROR [backpressure] cycle 33354 time 26700000: verdict tag 34 qp 8086 length 64 accepted at cycle 33340: got eligible 0 retry 65535, expected eligible 1 retry 0..0 (mapped 1 rate 20000 tokens 40000, tick phase 12)
+    ERROR [backpressure] cycle 33358 time 26703000: query on qp 8006 32 cycles after its claim at rate 0 behind the same ops: got eligible 1 retry 0, expected eligible 0 retry 65535..65535
+    ERROR [backpressure] cycle 33358 time 26703000: verdict tag 35 qp 8006 length 64 accepted at cycle 33344: got eligible 1 retry 0, expected eligible 0 retry 65535..65535 (mapped 1 rate 0 tokens 0, tick phase 12)
+
+``+window=N`` sets the top's query offset to any value. With 48 cycles both
+queries fail, with 56 and 64 only the claim's, and with 72 the run passes, so
+in this case the update takes effect 49 to 56 cycles after its acceptance and
+the claim's map write lands 65 to 72 cycles after. No listed run sets
+``+old_window`` or ``+window``, and without them both runs pass.
+
+Run times
+~~~~~~~~~
+
+The times are the simulator's own wall times in the sign-off bench runs on
+one machine, before and after the checks were added.
+
+===============================  ==============  ===============  =========
+Run                              Before          After            Limit
+===============================  ==============  ===============  =========
+bank ``+test=control_wait``      (new)           0.014 s          2 s
+bank, all runs together          1.9 s (eight)   2.1 s (nine)
+top ``+test=backpressure``       1.5 s, 27 us    1.4 to 2.0 s,    40 s
+                                 simulated       29 us simulated
+===============================  ==============  ===============  =========
+
+The top run's time varied between 1.4 and 2.0 seconds over four runs with the
+machine's load, against 1.3 to 1.5 seconds before.
+
+Weaknesses
+~~~~~~~~~~
+
+* Both checks query at ``W + C``, far beyond the waits that they build (about
+  50 to 160 cycles). They show that the widened window holds in these cases,
+  but they would not catch a wait that grew up to ``C``. The bank run checks
+  every op's wait against ``C`` directly, while the top cannot see a bank's
+  queue. The worst case behind ``C`` (29 releases behind a query stream, with
+  refreshes) is not built, and the bound rests on the derivation in the
+  specification and on the head times measured here.
+* The top's event-queue wait is taken as zero in this case, which the bench
+  cannot see.
+* The bank run names the last claim's limiter from the free list's stack
+  order, which the specification gives. In the ``+old_window`` variant that
+  query's verdict is fixed from the interface, because the reference model
+  learns a claimed limiter only from the claim's result.
+* The other runs of the top bench keep queries off a QP for 128 cycles after
+  an event, which is less than ``W + C``. They pass because their control
+  queues stay short when a QP is queried again. A run that backs up a bank's
+  control queue with releases and queries the updated QP 128 cycles later
+  could report a failure that the interface allows.
+* The checks use releases and claims ahead of the update. An update behind
+  other updates waits only 1 or 9 cycles each, so it is covered by the bound
+  but not built.
+
+``signoff run signoff/rlp_bank.toml --only mutants`` with the new run still
+catches 26 of 30 in the draw over all modules and 19 of 20 in control logic,
+with the survivors of release 1.1 (bank 8, 22, 24, 25 and 110). No mutant
+changes the free list's or the arbiter's timing in a way that these checks
+alone catch. The top's mutant check was not run again.
 
 Scan shift simulation
 ---------------------
