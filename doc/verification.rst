@@ -729,9 +729,9 @@ Weaknesses
 
 ``signoff run signoff/rlp_bank.toml --only mutants`` with the new run still
 catches 26 of 30 in the draw over all modules and 19 of 20 in control logic,
-with the survivors of release 1.1 (bank 8, 22, 24, 25 and 110). No mutant
-changes the free list's or the arbiter's timing in a way that these checks
-alone catch. The top's mutant check was not run again.
+with the survivors of release 1.1 (bank 8, 22, 24, 25 and 110), so the draw
+neither grew nor shrank. Whether the new run alone catches any drawn mutant
+was not checked, and the top's mutant check was not run again.
 
 Scan shift simulation
 ---------------------
