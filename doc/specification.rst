@@ -247,9 +247,10 @@ start:
      - as a release, but the limiter becomes the cached top and no stack slot
        is read or written
 
-A rate update and a claim on an empty list do not use the port. These figures
-come from the RTL and were measured in simulation (the bank testbench's
-``+test=control_wait``, which reports each op's credit spacing).
+A rate update and a claim on an empty list do not use the port. The claim and
+release figures were also measured in simulation (the bank testbench's
+``+test=control_wait``, which reports each op's credit spacing). The figure
+for a release onto an empty list is read from the RTL alone.
 
 Control queue wait
 ~~~~~~~~~~~~~~~~~~
