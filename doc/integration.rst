@@ -773,6 +773,33 @@ output only, so a chain inverts when it passes an odd number of inversions.
 Every chain is shortest at 1,650 flops (chains 0, 4, 8 and 12) and longest at
 1,652 (chains 1, 3, 5, 7, 9, 11, 13, 14 and 15).
 
+Spare cells
+-----------
+
+Each level holds clusters of spare cells for a later fix in metal and vias
+only. A cluster is named ``spare_<CC>``, and holds two INVx2, two BUFx2, two
+NAND2x1 and two NOR2x1, one each of AOI21x1, OAI21x1, XOR2x1, XNOR2x1 and
+AO22x1, one SDFHx1 scan flop, one ICGx2 clock gate, one TIEHIx1 and one
+TIELOx1. Every spare input is tied to its cluster's TIELOx1, and no spare
+output drives a net. The flop's clock pin is on a leaf of the level's main
+clock tree, so a fix joins only ``D`` and ``QN``. Spare flops are in no scan
+chain. The specification's physical design part gives the reasons for the
+mix and the reach.
+
+Every logic cell of the bank has a whole cluster within 30 um (Manhattan),
+and every logic cell of the top within 40 um. ``make rlp_bank-check-spares``
+and ``make ingham_rlp-check-spares`` measure this on the final DEF, and also
+check the ties and the flop clocks. Keep the spares when you merge the
+partition or the top into the chip, and keep them out of any netlist
+optimization, because nothing reads their outputs.
+
+The two lists below are written by ``make spare-tables`` from the final DEFs
+of the release build.
+
+.. include:: spares_rlp_bank.rst
+
+.. include:: spares_ingham_rlp.rst
+
 Hand-off views
 --------------
 

@@ -984,7 +984,7 @@ scan check names every spare flop that it leaves out.
 
 A cluster is named ``spare_<CC>`` and its cells ``spare_<CC>_<cell>``. The
 clusters are placed by the placement step once the logic has a global
-placement. Cluster centres are picked greedily on a 2 um grid, among grid
+placement (bank) or has been repaired (top). Cluster centres are picked greedily on a 2 um grid, among grid
 points that hold logic, until every logic cell lies within a cover radius of
 a centre. Each cluster's cells then stand in two rows about its centre, and
 the detailed placer legalizes them with the logic. The reach of a cluster is
@@ -1006,14 +1006,14 @@ and every logic cell must have a cluster within the bound below.
        repair puts its buffer there later
    * - ingham_rlp
      - 40 um
-     - 33 um
-     - the first repair, so that the repeaters on the long wires across the
-       spine are covered too
+     - 35 um
+     - the end of the placement step's repairs, so that the repeaters on the
+       long wires across the spine are covered too
 
 The difference between bound and radius is left for the cluster's own extent
 (about 2.5 um) and for the cells that legalization, the clock tree and the
-later repairs move or add. At the top a radius of 35 um left one repeater
-41 um from its nearest cluster.
+later repairs move or add. Placed after the top's first repair alone, at the
+same radius, one repeater ended 41 um from its nearest cluster.
 
 Test
 ----

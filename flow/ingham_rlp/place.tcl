@@ -21,16 +21,20 @@ estimate_parasitics -placement
 puts "place: global placement done"
 
 # Repair and legalize
-# Spare clusters are added after the first repair, because the top's long
-# wires take repeaters far from any logic and those need a cluster too. A
-# cover radius of 33 um leaves 7 um of the top's 40 um spare reach for the
-# cluster's own extent and for what legalization, the tree and later repairs
-# move or add. At 35 um one repeater ended 41 um from its cluster.
 repair_design
-spare_insert 33 2 $build/spare_cells.txt 0
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
+detailed_placement
+
+# Add spare clusters
+# The clusters go in once the repairs are done, because the top's long wires
+# take repeaters far from any logic and those need a cluster too. A cover
+# radius of 35 um leaves 5 um of the top's 40 um spare reach for the
+# cluster's own extent and for what the tree and the later repairs move or
+# add. Added after the first repair alone, at 35 um, one repeater ended 41 um
+# from its cluster.
+spare_insert 35 2 $build/spare_cells.txt 1
 detailed_placement
 check_placement
 estimate_parasitics -placement
