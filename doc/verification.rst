@@ -237,16 +237,14 @@ scoreboard, so a difference between the two models fails the run.
 Running
 -------
 
-Build with Verilator from the project root and run each entry of the list::
+Run the list with ``signoff run signoff/ingham_rlp.toml --only bench --out
+build/signoff-bench-top``. The sign-off command builds the bench in Verilator
+with a model of every kit cell that the wrappers instantiate, the ICGx2 clock
+gate among them, which the kit's own Verilog lacks in the L flavour. Each run
+leaves its command line in ``build/signoff-bench-top/bench/run.*.log.cmd``,
+and ``bash -c "$(cat FILE) +seed=2"`` repeats it with other plusargs.
 
-    cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
-    verilator --binary --timing -j 4 -Wno-fatal --top-module ingham_rlp_tb -Mdir build/tb/obj \
-        tb/rlp_tb_pkg.sv tb/ingham_rlp_tb.sv rtl/*.sv models/*.sv \
-        -v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v -v $cells/asap7sc7p5t_AO_RVT_TT_201020.v
-    build/tb/obj/Vingham_rlp_tb +test=workload +seed=1 +period_ns=6.4
-
-The kit's cell models are needed because the clock wrappers instantiate kit
-cells. Built with the options of the sign-off bench check, the twelve runs
+Built with the options of the sign-off bench check, the twelve runs
 of the sign-off list took 17 seconds together, one after another beside a
 sign-off run on the same machine. The longest were ``+test=ring`` and
 ``+test=latency`` at about 4 seconds each, and most others took about a
@@ -256,13 +254,9 @@ Add ``+trace_ring`` to print every register access, and ``+max_errors=N`` to
 continue after a failure.
 
 The bank bench is the bank level's sign-off bench, and
-``signoff run signoff/rlp_bank.toml`` runs the nine entries of its list. Build
-and run it alone with::
-
-    verilator --binary --timing -j 4 -Wno-fatal --top-module rlp_bank_tb -Mdir build/tb/bank \
-        tb/rlp_tb_pkg.sv tb/rlp_bank_tb.sv rtl/rlp_bank*.sv rtl/rlp_sram_128x64.sv \
-        rtl/rlp_sram_256x32.sv models/fakeregfile_128x64.sv models/fakeram7_256x32.sv
-    build/tb/bank/Vrlp_bank_tb +test=workload +period_ns=0.8
+``signoff run signoff/rlp_bank.toml --only bench --out build/signoff-bench-bank``
+runs the nine entries of its list, with the same ``.cmd`` files in
+``build/signoff-bench-bank/bench/``.
 
 In the sign-off runs the nine runs took 2.1 seconds together (1.9 seconds
 for the eight before ``+test=control_wait`` on the same machine), more than
