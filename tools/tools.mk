@@ -27,3 +27,7 @@ SIM = poppy sim
 # $(SIM_CHECK) FILE_LIST TOP SEED, read by the check scripts from the
 # environment
 SIM_CHECK = $(PIN) tools/sim_check.sh
+
+# Patch cones on spare cells: the command that scripts/eco_patch.py runs,
+# with {top}, {source}, {out} and {cells} filled in
+MAP_CONE = $(PIN) gatesyn tools/map_cone.tcl {top} {source} {out} {cells}
