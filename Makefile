@@ -161,6 +161,67 @@ rlp_bank-equiv: rlp_bank-place
 	$(call stage,$(BANK)/equiv.json,$(BANK)/placed.v $(BANK)/ref.v $(BANK_RTL) tools/equiv.sh,$(BANK_SETTINGS),\
 	    $(call EQUIV,rlp_bank,$(BANK),$(BANK)/placed.v,$(BANK_LIBS_SS)) && cp $(BANK)/equiv/report.json $(BANK)/equiv.json)
 
+# Metal-only ECO on spare cells
+# The RTL change of a level's eco/ folder is applied to a copy of rtl/ in the
+# build folder and synthesized on its own. The patch script then finds the
+# registers whose next state changed and maps their cones onto free spares,
+# and eco.tcl rewires those spares in the routed database and routes the
+# touched nets again. ECO_REPAIR=1 adds a repair round, which adds and
+# resizes cells, so the layout is then no longer metal-only.
+ECO_REPAIR ?= 0
+ECO_PATCHER = python3 scripts/eco_patch.py
+ECO_SIGNOFF_GROUPS := logic,layout,decks,timing
+
+# $(call eco_rtl,LEVEL_DIR,LEVEL)
+define eco_rtl
+$(call stage,$(1)/eco/rtl/.patched,$(sort $(wildcard rtl/*.sv)) $(sort $(wildcard eco/$(2)/*.patch)),,\
+    rm -rf $(1)/eco/rtl && mkdir -p $(1)/eco/rtl && cp rtl/*.sv $(1)/eco/rtl/ && \
+    for patch in $(sort $(wildcard eco/$(2)/*.patch)); do patch -s -d $(1)/eco/rtl -p1 < $$patch || exit 1; done && \
+    touch $(1)/eco/rtl/.patched)
+endef
+
+# $(call eco_patch,LEVEL_DIR,LIBERTY FILES)
+define eco_patch
+$(call stage,$(1)/eco/patch.tcl,$(1)/synth.v $(1)/eco/synth.v $(1)/final.v $(1)/final.def scripts/eco_patch.py tools/map_cone.tcl,$(2),\
+    $(ECO_PATCHER) --release $(1)/synth.v --patched $(1)/eco/synth.v --layout $(1)/final.v --def $(1)/final.def \
+        --lib $(2) --mapper '$(MAP_CONE)' --out $(1)/eco)
+endef
+
+# rlp_bank ECO
+.PHONY: rlp_bank-eco-synth rlp_bank-eco rlp_bank-eco-gds rlp_bank-eco-sim rlp_bank-eco-signoff
+BANK_ECO := $(BANK)/eco
+BANK_ECO_RTL = $(patsubst rtl/%,$(BANK_ECO)/rtl/%,$(BANK_RTL))
+
+rlp_bank-eco%: export RTL_FILES = $(BANK_ECO_RTL)
+rlp_bank-eco%: export ECO_DIR := $(BANK_ECO)
+rlp_bank-eco%: export ECO_REPAIR := $(ECO_REPAIR)
+
+rlp_bank-eco-synth:
+	$(call eco_rtl,$(BANK),rlp_bank)
+	$(call stage,$(BANK_ECO)/synth.v,$(BANK_ECO)/rtl/.patched tools/synth.tcl $(SDC_FILE),$(BANK_SETTINGS) | $(RTL_FILES),\
+	    $(call SYNTH,rlp_bank,$(BANK_ECO)) > $(BANK_ECO)/synth.log 2>&1 || { tail -n 30 $(BANK_ECO)/synth.log; false; })
+	@$(call SYNTH_SUMMARY,$(BANK_ECO)/synth.log)
+
+rlp_bank-eco: rlp_bank-eco-synth rlp_bank-finish
+	$(call eco_patch,$(BANK),$(BANK_LIBS_SS))
+	$(call stage,$(BANK_ECO)/final.odb,$(BANK)/final.odb $(BANK)/final.spef $(BANK_ECO)/patch.tcl $(BANK_SDC) $(BANK_BACKEND) flow/rlp_bank/eco.tcl,$(BANK_SETTINGS) | repair $(ECO_REPAIR),\
+	    $(call PNR,flow/rlp_bank/eco.tcl,$(BANK_ECO)/eco.log) > /dev/null || { tail -n 30 $(BANK_ECO)/eco.log; false; })
+	$(call clean_log,$(BANK_ECO)/eco.log)
+	@cat $(BANK_ECO)/eco.rpt
+
+rlp_bank-eco-gds: rlp_bank-eco
+	$(call stage,$(BANK_ECO)/final.gds,$(BANK_ECO)/final.def flow/common/gds.py,$(BANK_LEFS) | $(BANK_GDS),\
+	    python3 flow/common/gds.py --def $(BANK_ECO)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	        --lef $(abspath $(BANK_LEFS)) --gds $(BANK_GDS) --allow-empty $(BANK_MACROS) --out $(BANK_ECO)/final.gds)
+
+# Directed simulation of the patched netlist, and of the release's, which must fail
+rlp_bank-eco-sim: rlp_bank-eco
+	$(CHECK_ENV) python3 scripts/eco_sim.py rlp_bank --netlist $(BANK_ECO)/final.v --out $(BANK_ECO)/sim
+	$(CHECK_ENV) python3 scripts/eco_sim.py rlp_bank --netlist $(BANK)/final.v --out $(BANK_ECO)/sim_release --expect-fail
+
+rlp_bank-eco-signoff: rlp_bank-eco-gds
+	$(PIN) signoff run signoff/rlp_bank_eco.toml --only $(ECO_SIGNOFF_GROUPS) --out build/signoff/rlp_bank_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
 # Landing checks
 ci:
 	bash scripts/ci.sh

@@ -173,3 +173,38 @@ ingham_rlp-check-floorplan: ingham_rlp-gds
 	python3 scripts/check_floorplan.py --level ingham_rlp --def $(TOP)/final.def
 
 ingham_rlp-checks: ingham_rlp-check-floorplan
+
+# Metal-only ECO of the routed top onto its spare cells, on the banks' views
+.PHONY: ingham_rlp-eco-synth ingham_rlp-eco ingham_rlp-eco-gds ingham_rlp-eco-sim ingham_rlp-eco-signoff
+TOP_ECO := $(TOP)/eco
+TOP_ECO_RTL = $(patsubst rtl/%,$(TOP_ECO)/rtl/%,$(TOP_RTL))
+
+ingham_rlp-eco%: export RTL_FILES = $(TOP_ECO_RTL)
+ingham_rlp-eco%: export ECO_DIR := $(TOP_ECO)
+ingham_rlp-eco%: export ECO_REPAIR := $(ECO_REPAIR)
+
+ingham_rlp-eco-synth: ingham_rlp-views
+	$(call eco_rtl,$(TOP),ingham_rlp)
+	$(call stage,$(TOP_ECO)/synth.v,$(TOP_ECO)/rtl/.patched $(BANK_ABSTRACT_SS) views/rlp_pll_ss.lib tools/synth.tcl $(SDC_FILE),$(TOP_SETTINGS) | $(RTL_FILES),\
+	    $(call SYNTH,ingham_rlp,$(TOP_ECO)) > $(TOP_ECO)/synth.log 2>&1 || { tail -n 30 $(TOP_ECO)/synth.log; false; })
+	@$(call SYNTH_SUMMARY,$(TOP_ECO)/synth.log) | tail -n 3
+
+ingham_rlp-eco: ingham_rlp-eco-synth ingham_rlp-finish
+	$(call eco_patch,$(TOP),$(TOP_LIBS_SS))
+	$(call stage,$(TOP_ECO)/final.odb,$(TOP)/final.odb $(TOP)/final.spef $(TOP_ECO)/patch.tcl $(TOP_SDC) $(TOP_BACKEND) flow/ingham_rlp/eco.tcl,$(TOP_BACKEND_SETTINGS) | repair $(ECO_REPAIR),\
+	    $(call PNR,flow/ingham_rlp/eco.tcl,$(TOP_ECO)/eco.log) > /dev/null || { tail -n 30 $(TOP_ECO)/eco.log; false; })
+	$(call clean_log,$(TOP_ECO)/eco.log)
+	@cat $(TOP_ECO)/eco.rpt
+
+ingham_rlp-eco-gds: ingham_rlp-eco
+	$(call stage,$(TOP_ECO)/final.gds,$(TOP_ECO)/final.def flow/common/gds.py $(BANK)/final.gds,$(TOP_LEFS) | $(TOP_GDS),\
+	    python3 flow/common/gds.py --def $(TOP_ECO)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	        --lef $(abspath $(TOP_LEFS)) --gds $(TOP_GDS) --allow-empty $(TOP_MACROS) rlp_pll --out $(TOP_ECO)/final.gds)
+
+# Directed simulation of the patched netlist, and of the release's, which must fail
+ingham_rlp-eco-sim: ingham_rlp-eco
+	$(CHECK_ENV) python3 scripts/eco_sim.py ingham_rlp --netlist $(BANK)/final.v $(TOP_ECO)/final.v --out $(TOP_ECO)/sim
+	$(CHECK_ENV) python3 scripts/eco_sim.py ingham_rlp --netlist $(BANK)/final.v $(TOP)/final.v --out $(TOP_ECO)/sim_release --expect-fail
+
+ingham_rlp-eco-signoff: ingham_rlp-eco-gds
+	$(PIN) signoff run signoff/ingham_rlp_eco.toml --only $(ECO_SIGNOFF_GROUPS) --out build/signoff/ingham_rlp_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
