@@ -192,9 +192,11 @@ endef
 BANK_ECO := $(BANK)/eco
 BANK_ECO_RTL = $(patsubst rtl/%,$(BANK_ECO)/rtl/%,$(BANK_RTL))
 
-rlp_bank-eco%: export RTL_FILES = $(BANK_ECO_RTL)
-rlp_bank-eco%: export ECO_DIR := $(BANK_ECO)
-rlp_bank-eco%: export ECO_REPAIR := $(ECO_REPAIR)
+# The patched RTL is set on the synthesis target alone, since target
+# variables reach every prerequisite and the release must keep its own.
+rlp_bank-eco-synth: export RTL_FILES = $(BANK_ECO_RTL)
+rlp_bank-eco rlp_bank-eco-gds rlp_bank-eco-sim rlp_bank-eco-signoff: export ECO_DIR := $(BANK_ECO)
+rlp_bank-eco rlp_bank-eco-gds rlp_bank-eco-sim rlp_bank-eco-signoff: export ECO_REPAIR := $(ECO_REPAIR)
 
 rlp_bank-eco-synth:
 	$(call eco_rtl,$(BANK),rlp_bank)

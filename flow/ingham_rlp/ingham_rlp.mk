@@ -179,9 +179,11 @@ ingham_rlp-checks: ingham_rlp-check-floorplan
 TOP_ECO := $(TOP)/eco
 TOP_ECO_RTL = $(patsubst rtl/%,$(TOP_ECO)/rtl/%,$(TOP_RTL))
 
-ingham_rlp-eco%: export RTL_FILES = $(TOP_ECO_RTL)
-ingham_rlp-eco%: export ECO_DIR := $(TOP_ECO)
-ingham_rlp-eco%: export ECO_REPAIR := $(ECO_REPAIR)
+# The patched RTL is set on the synthesis target alone, since target
+# variables reach every prerequisite and the release must keep its own.
+ingham_rlp-eco-synth: export RTL_FILES = $(TOP_ECO_RTL)
+ingham_rlp-eco ingham_rlp-eco-gds ingham_rlp-eco-sim ingham_rlp-eco-signoff: export ECO_DIR := $(TOP_ECO)
+ingham_rlp-eco ingham_rlp-eco-gds ingham_rlp-eco-sim ingham_rlp-eco-signoff: export ECO_REPAIR := $(ECO_REPAIR)
 
 ingham_rlp-eco-synth: ingham_rlp-views
 	$(call eco_rtl,$(TOP),ingham_rlp)

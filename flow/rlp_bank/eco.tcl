@@ -27,6 +27,8 @@ foreach inst [$block getInsts] {
 }
 
 # Rewire pins, keeping a list of the nets they leave and join
+# The spares' tie nets are dont_touch, which blocks every pin change, so the
+# flag is lifted around each change and then set again.
 set touched {}
 
 proc patch_new_net {name} {
@@ -65,9 +67,15 @@ proc patch_hook {inst_name pin net} {
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         lappend ::touched $old
+        set kept [$old isDoNotTouch]
+        $old setDoNotTouch 0
         $iterm disconnect
+        $old setDoNotTouch $kept
     }
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm connect $net
+    $net setDoNotTouch $kept
     lappend ::touched $net
     puts "patch: $inst_name/$pin to [$net getName]"
 }
