@@ -34,6 +34,7 @@ class Cell:
         self.name = name
         self.outputs = {}
         self.inputs = []
+        self.output_pins = set()
         self.sequential = False
 
 
@@ -70,6 +71,8 @@ def read_liberty(paths):
                         break
                     kind = stack.pop()
                     if kind == "pin" and pin is not None and len(stack) == 2:
+                        if pin.get("direction") == "output":
+                            cell.output_pins.add(pin["name"])
                         if pin.get("direction") == "output" and "function" in pin:
                             cell.outputs[pin["name"]] = parse_function(pin["function"])
                         elif pin.get("direction") == "input":
@@ -326,6 +329,7 @@ class Logic:
         self.netlist = netlist
         self.cells = cells
         self.driver = {}
+        self.loads = defaultdict(list)
         self.registers = {}
         self.leaf = {}
         boxes = []
@@ -336,10 +340,14 @@ class Logic:
             for pin, bits in pins.items():
                 for bit_pin, net in pin_bits(pin, bits):
                     net = netlist.resolve(net)
+                    if cell is not None and bit_pin in cell.inputs:
+                        self.loads[net].append((name, bit_pin))
                     if cell is None:
                         boxes.append((net, f"box:{name}:{bit_pin}"))
                     elif not cell.sequential and bit_pin in cell.outputs:
                         self.driver[net] = (name, bit_pin)
+                    elif not cell.sequential and bit_pin in cell.output_pins:
+                        self.leaf[net] = f"box:{name}:{bit_pin}"
                     elif cell.sequential and bit_pin not in cell.inputs:
                         kind = "reg" if "D" in cell.inputs else "box"
                         label = register_key(name) if kind == "reg" else name
@@ -400,6 +408,20 @@ class Logic:
 
 
 # Patch search
+
+def buffered_copies(logic, net):
+    """The net and every net that buffers repeat from it, with their drivers"""
+    copies = [(net, None, 0)]
+    index = 0
+    while index < len(copies):
+        for instance, pin in logic.loads.get(copies[index][0], []):
+            master = logic.netlist.instances[instance][0]
+            outputs = logic.cells[master].outputs
+            if list(outputs.values()) == [("pin", pin)]:
+                copies.append((logic.pin_net(instance, next(iter(outputs))), instance, copies[index][2] + 1))
+        index += 1
+    return copies
+
 
 def changed_registers(old, new):
     changed = []
@@ -544,6 +566,22 @@ def main():
             place_names.add(parts[1])
     for key in changed:
         place_names.add(layout.registers[key])
+
+    # Find the buffered copies of every port and macro pin in the cone
+    # A spare input on a port's own net loads the port's first stage, whose
+    # budget is the tightest, so each such leaf is taken from a copy behind
+    # the fewest buffers instead, the one nearest to the spares among those.
+    cone_names = set(place_names)
+    taps = {}
+    for net, key in leaves.items():
+        parts = key.split(":")
+        if parts[0] == "port" and parts[1] in layout.leaf:
+            taps[key] = buffered_copies(layout, parts[1])
+        elif parts[0] == "box" and parts[1] in layout_netlist.instances:
+            taps[key] = buffered_copies(layout, layout.pin_net(parts[1], parts[2]))
+        for _, instance, _ in taps.get(key, []):
+            if instance:
+                place_names.add(instance)
     places, spares = read_def_places(arguments.spares or arguments.def_file, place_names)
     if not spares:
         sys.exit("eco_patch: the layout has no spare cells")
@@ -583,7 +621,7 @@ def main():
     clusters = defaultdict(list)
     for name, (master, number, point) in spares.items():
         clusters[number].append(name)
-    points = [places[name] for name in place_names if name in places]
+    points = [places[name] for name in cone_names if name in places]
     centre = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
     def cluster_distance(number):
@@ -614,8 +652,27 @@ def main():
         flops[key] = take(flop_masters[0])
 
     # Resolve each mapped net to a layout net
+    used_points = [spares[name][2] for name in list(assignment.values()) + list(flops.values())]
+    spare_centre = (sum(x for x, _ in used_points) / len(used_points), sum(y for _, y in used_points) / len(used_points))
+    tap_notes = []
+
+    def nearest_tap(key):
+        best = None
+        for net, instance, depth in taps.get(key, []):
+            if instance is None or instance not in places:
+                continue
+            x, y = places[instance]
+            distance = abs(x - spare_centre[0]) + abs(y - spare_centre[1])
+            if best is None or (depth, distance) < (best[3], best[0]):
+                best = (distance, instance, net, depth)
+        return best
+
     def layout_leaf(key):
         kind, *rest = key.split(":")
+        tap = nearest_tap(key) if kind in ("port", "box") else None
+        if tap:
+            tap_notes.append(f"  {key} from {tap[1]}/Y ({tap[2]}), {tap[3]} buffers deep, {tap[0]:.1f} um from the spares")
+            return ("pin", tap[1], "Y")
         if kind == "port":
             return ("port", rest[0])
         if kind == "reg":
@@ -706,10 +763,14 @@ def main():
     report.append("")
     report.append("leaves:")
     for net, key in sorted(leaves.items(), key=lambda item: names[item[0]]):
-        report.append(f"  {names[net]:<10} {key}")
+        report.append(f"  {names[net]:<10} {key:<56} {net}")
     if tie_inputs:
         report.append("")
         report.append("inputs left on the tie net: " + " ".join(tie_inputs))
+    if tap_notes:
+        report.append("")
+        report.append("taps on buffered copies:")
+        report.extend(tap_notes)
     report.append("")
     report.append("pin moves:")
     report.extend(f"  {hook}" for hook in hooks)
