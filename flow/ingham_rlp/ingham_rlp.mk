@@ -198,7 +198,7 @@ ingham_rlp-eco: ingham_rlp-eco-synth ingham_rlp-finish
 	$(call clean_log,$(TOP_ECO)/eco.log)
 	@cat $(TOP_ECO)/eco.rpt
 
-ingham_rlp-eco-gds: ingham_rlp-eco
+ingham_rlp-eco-gds: ingham_rlp-eco rlp_bank-gds
 	$(call stage,$(TOP_ECO)/final.gds,$(TOP_ECO)/final.def flow/common/gds.py $(BANK)/final.gds,$(TOP_LEFS) | $(TOP_GDS),\
 	    python3 flow/common/gds.py --def $(TOP_ECO)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	        --lef $(abspath $(TOP_LEFS)) --gds $(TOP_GDS) --allow-empty $(TOP_MACROS) rlp_pll --out $(TOP_ECO)/final.gds)
