@@ -186,6 +186,9 @@ your own outside the checkout (for example under `/var/cache`).
 | `make integration-figures` | prints the layout figures of the integration notes |
 | `make layout-picture` | draws `doc/layout.png` from the top's GDS and DEF (`scripts/draw_layout.py`) |
 | `make model` | the two Murphi models (outside CI) |
+| `make rlp_bank-eco` (`ingham_rlp-eco`) | the level's metal-only ECO: the RTL change in `eco/<level>/` synthesized on its own and patched onto free spare cells of the routed release, in `build/<level>/eco/` (`ECO_REPAIR=1` adds a repair round, which is no longer metal-only) |
+| `make rlp_bank-eco-sim` (`ingham_rlp-eco-sim`) | the directed bench of the ECO on the patched netlist, and on the release netlist, where it must miss |
+| `make rlp_bank-eco-signoff` (`ingham_rlp-eco-signoff`) | `signoff run signoff/<level>_eco.toml --only logic,layout,decks,timing` on the patched layout |
 
 The landing checks (`scripts/ci.sh`) are: `signoff run --only
 lock,design,bench,coverage,mutants` at each level, the four-state reset
