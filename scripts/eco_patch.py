@@ -4,9 +4,7 @@
 import argparse
 import gzip
 import hashlib
-import math
 import re
-import shlex
 import subprocess
 import sys
 from collections import defaultdict
@@ -527,7 +525,6 @@ def main():
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--mapper", required=True, help="command with {top}, {source}, {cells} and {out}")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--spares", help="DEF of a layout with spares, in place of --def")
     arguments = parser.parse_args()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -582,7 +579,7 @@ def main():
         for _, instance, _ in taps.get(key, []):
             if instance:
                 place_names.add(instance)
-    places, spares = read_def_places(arguments.spares or arguments.def_file, place_names)
+    places, spares = read_def_places(arguments.def_file, place_names)
     if not spares:
         sys.exit("eco_patch: the layout has no spare cells")
     masters = sorted({master for master, _, _ in spares.values() if not master.startswith("TIE")})
@@ -750,7 +747,7 @@ def main():
     (out / "patch.tcl").write_text("\n".join(lines) + "\n")
 
     # Write the review file
-    report = [f"Patch of {arguments.patched} onto the spares of {arguments.spares or arguments.def_file}", ""]
+    report = [f"Patch of {arguments.patched} onto the spares of {arguments.def_file}", ""]
     report.append(f"changed registers: {' '.join(changed) or 'none'}")
     report.append(f"new registers: {' '.join(added) or 'none'}")
     report.append(f"cone: {len(gates)} gates on {len(leaves)} leaves; mapped: {len(assignment)} cells, {len(flops)} flops")
