@@ -180,25 +180,102 @@ spare-tables:
 	python3 scripts/check_spares.py --level rlp_bank --def $(BANK)/final.def --table doc/spares_rlp_bank.rst
 	python3 scripts/check_spares.py --level ingham_rlp --def $(TOP)/final.def --table doc/spares_ingham_rlp.rst
 
+# Metal-only ECO on spare cells
+# The RTL change of a level's eco/ folder is applied to a copy of rtl/ in the
+# build folder and synthesized on its own. The patch script then finds the
+# registers whose next state changed and maps their cones onto free spares,
+# and eco.tcl rewires those spares in the routed database and routes the
+# touched nets again. ECO_REPAIR=1 adds a repair round, which adds and
+# resizes cells, so the layout is then no longer metal-only.
+ECO_REPAIR ?= 0
+ECO_PATCHER = python3 scripts/eco_patch.py
+ECO_SIGNOFF_GROUPS := logic,layout,decks,timing
+
+# $(call eco_rtl,LEVEL_DIR,LEVEL)
+define eco_rtl
+$(call stage,$(1)/eco/rtl/.patched,$(sort $(wildcard rtl/*.sv)) $(sort $(wildcard eco/$(2)/*.patch)),,\
+    rm -rf $(1)/eco/rtl && mkdir -p $(1)/eco/rtl && cp rtl/*.sv $(1)/eco/rtl/ && \
+    for patch in $(sort $(wildcard eco/$(2)/*.patch)); do patch -s -d $(1)/eco/rtl -p1 < $$patch || exit 1; done && \
+    touch $(1)/eco/rtl/.patched)
+endef
+
+# $(call eco_patch,LEVEL_DIR,LIBERTY FILES)
+define eco_patch
+$(call stage,$(1)/eco/patch.tcl,$(1)/synth.v $(1)/eco/synth.v $(1)/final.v $(1)/final.def scripts/eco_patch.py tools/map_cone.tcl,$(2),\
+    $(ECO_PATCHER) --release $(1)/synth.v --patched $(1)/eco/synth.v --layout $(1)/final.v --def $(1)/final.def \
+        --lib $(2) --mapper '$(MAP_CONE)' --out $(1)/eco)
+endef
+
+# rlp_bank ECO
+.PHONY: rlp_bank-eco-synth rlp_bank-eco rlp_bank-eco-gds rlp_bank-eco-sim rlp_bank-eco-signoff
+BANK_ECO := $(BANK)/eco
+BANK_ECO_RTL = $(patsubst rtl/%,$(BANK_ECO)/rtl/%,$(BANK_RTL))
+
+# The patched RTL is set on the synthesis target alone, since target
+# variables reach every prerequisite and the release must keep its own.
+rlp_bank-eco-synth: export RTL_FILES = $(BANK_ECO_RTL)
+rlp_bank-eco rlp_bank-eco-gds rlp_bank-eco-sim rlp_bank-eco-signoff: export ECO_DIR := $(BANK_ECO)
+rlp_bank-eco rlp_bank-eco-gds rlp_bank-eco-sim rlp_bank-eco-signoff: export ECO_REPAIR := $(ECO_REPAIR)
+
+rlp_bank-eco-synth:
+	$(call eco_rtl,$(BANK),rlp_bank)
+	$(call stage,$(BANK_ECO)/synth.v,$(BANK_ECO)/rtl/.patched tools/synth.tcl $(SDC_FILE),$(BANK_SETTINGS) | $(RTL_FILES),\
+	    $(call SYNTH,rlp_bank,$(BANK_ECO)) > $(BANK_ECO)/synth.log 2>&1 || { tail -n 30 $(BANK_ECO)/synth.log; false; })
+	@$(call SYNTH_SUMMARY,$(BANK_ECO)/synth.log)
+
+rlp_bank-eco: rlp_bank-eco-synth rlp_bank-finish
+	$(call eco_patch,$(BANK),$(BANK_LIBS_SS))
+	$(call stage,$(BANK_ECO)/final.odb,$(BANK)/final.odb $(BANK)/final.spef $(BANK_ECO)/patch.tcl $(BANK_SDC) $(BANK_BACKEND) flow/rlp_bank/eco.tcl,$(BANK_SETTINGS) | repair $(ECO_REPAIR),\
+	    $(call PNR,flow/rlp_bank/eco.tcl,$(BANK_ECO)/eco.log) > /dev/null || { tail -n 30 $(BANK_ECO)/eco.log; false; })
+	$(call clean_log,$(BANK_ECO)/eco.log)
+	@cat $(BANK_ECO)/eco.rpt
+
+rlp_bank-eco-gds: rlp_bank-eco
+	$(call stage,$(BANK_ECO)/final.gds,$(BANK_ECO)/final.def flow/common/gds.py,$(BANK_LEFS) | $(BANK_GDS),\
+	    python3 flow/common/gds.py --def $(BANK_ECO)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	        --lef $(abspath $(BANK_LEFS)) --gds $(BANK_GDS) --allow-empty $(BANK_MACROS) --out $(BANK_ECO)/final.gds)
+
+# Directed simulation of the patched netlist, and of the release's, which must fail
+rlp_bank-eco-sim: rlp_bank-eco
+	$(CHECK_ENV) python3 scripts/eco_sim.py rlp_bank --netlist $(BANK_ECO)/final.v --out $(BANK_ECO)/sim
+	$(CHECK_ENV) python3 scripts/eco_sim.py rlp_bank --netlist $(BANK)/final.v --out $(BANK_ECO)/sim_release --expect-fail
+
+rlp_bank-eco-signoff: rlp_bank-eco-gds
+	$(PIN) signoff run signoff/rlp_bank_eco.toml --only $(ECO_SIGNOFF_GROUPS) --out build/signoff/rlp_bank_eco -j $(SIGNOFF_JOBS)
+
 # Landing checks
 ci:
 	bash scripts/ci.sh
 
 # Full sign-off from a clean checkout
-# The top is made in a later call, so that it is built on the bank's own
-# views once they exist rather than on the provisional abstract. Every step
-# runs even when an earlier one fails, and the call fails if any did. A
+# The bank is built first, so that the top is built on the bank's own views
+# rather than on the provisional abstract. The bank's sign-off and ECO then
+# run beside the top's build and ECO, and the top's sign-off starts once the
+# bank's has judged the bank's GDS, which the top's levels check reads. Every
+# step runs even when an earlier one fails, and the call fails if any did. A
 # release passes SIGNOFF_ARGS=--release, and figures are recorded beforehand
 # in a run of their own, because a release compares them with the record.
-# The hand-off set follows both sign-off runs, whose parasitics it carries,
-# and its SDCs are checked last, against both runs.
+# The ECO runs judge their own layouts with --only, which a release flag
+# would refuse, so they never take SIGNOFF_ARGS. The hand-off set follows
+# both sign-off runs, whose parasitics it carries, and its SDCs are checked
+# last, against both runs.
 .PHONY: signoff
 signoff:
-	status=0; \
-	$(MAKE) -k rlp_bank-signoff rlp_bank-shift-sim rlp_bank-equiv rlp_bank-check-spares || status=1; \
+	status=0; mkdir -p build/logs; \
+	$(MAKE) -k rlp_bank-gds rlp_bank-views || status=1; \
+	{ $(MAKE) -k rlp_bank-signoff rlp_bank-shift-sim rlp_bank-equiv rlp_bank-check-spares \
+	    > build/logs/bank.log 2>&1; echo $$? > build/logs/bank.status; } & bank=$$!; \
+	{ $(MAKE) -k rlp_bank-eco-signoff rlp_bank-eco-sim \
+	    > build/logs/bank-eco.log 2>&1; echo $$? > build/logs/bank-eco.status; } & bank_eco=$$!; \
+	$(MAKE) -k ingham_rlp-gds || status=1; \
+	{ $(MAKE) -k ingham_rlp-eco-signoff ingham_rlp-eco-sim \
+	    > build/logs/top-eco.log 2>&1; echo $$? > build/logs/top-eco.status; } & top_eco=$$!; \
+	wait $$bank; cat build/logs/bank.log; [ "$$(cat build/logs/bank.status)" = 0 ] || status=1; \
 	$(MAKE) -k ingham_rlp-signoff ingham_rlp-checks ingham_rlp-shift-sim reset-x-sim || status=1; \
 	$(MAKE) -k handoff || status=1; \
 	$(MAKE) -k handoff-sdc-check || status=1; \
+	wait $$bank_eco; cat build/logs/bank-eco.log; [ "$$(cat build/logs/bank-eco.status)" = 0 ] || status=1; \
+	wait $$top_eco; cat build/logs/top-eco.log; [ "$$(cat build/logs/top-eco.status)" = 0 ] || status=1; \
 	exit $$status
 
 # Picture of the top's layout for the README
