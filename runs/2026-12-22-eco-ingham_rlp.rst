@@ -131,8 +131,9 @@ Sign-off
 compares the patched layout with ``build/ingham_rlp/eco/synth.v``, the patched
 RTL and the release DEF, on the bank's own views.
 
-Every check of the four groups that had ended passed but slack, which failed
-on one hold path of the new register:
+The run took 96 minutes on four cores, beside the bank's run for its first
+37, and most of it in the DRC deck. Every check of the four groups passed but
+slack, which failed on one hold path of the new register:
 
 .. code-block:: text
 
@@ -141,9 +142,8 @@ on one hold path of the new register:
     PASS  rtl          6 of 6 items passed, 628 s
     FAIL  slack        44 of 45 items passed, 1960 s
             fail hold/shift/FF: -0.000939 ns (at least 0), core_rst_n to spare_25_flop/D; 1 of 8852 endpoints miss, by 0.000939 ns in all
-
-The DRC deck was still running on its windows when this record was
-written, so ``drc`` has no verdict here yet.
+    PASS  drc          3 of 3 items passed, 5773 s
+    SIGNOFF FAIL ingham_rlp_eco (not signed off): 21 passed; failed: slack; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
 
 ``[frozen]`` found no change to base layers, pins, ports or outline (0 cells
 added, removed, resized or moved, 25 nets rerouted), and equiv and rtl passed
