@@ -15,6 +15,9 @@ MASK = (1 << WIDTH) - 1
 SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
 
 
+HOLD_BUFFER = "BUFx2_ASAP7_75t_L"
+
+
 def say(text):
     print(f"eco_patch: {text}", flush=True)
 
@@ -735,7 +738,18 @@ def main():
         if variable is None:
             sys.exit(f"eco_patch: the next state of {key} is constant")
         if key in flops:
+            # Delay a new register's D by one spare buffer
+            # A spare flop stands apart from the hold buffers that the
+            # release put on the paths into its neighbours, and the top's
+            # first patch missed hold by 0.9 ps at its D.
             spare = flops[key]
+            delay = take(HOLD_BUFFER)
+            delayed = f"eco_{plain(key)}_d_delayed"
+            lines.append(f"set patch_net({delayed}) [patch_new_net {delayed}]")
+            hooks.append(f"patch_hook {delay} A $patch_net({variable})")
+            hooks.append(f"patch_hook {delay} Y $patch_net({delayed})")
+            report_cells.append((delay, HOLD_BUFFER, f"hold delay ahead of {key}", spares[delay][1], spares[delay][2]))
+            variable = delayed
             hooks.append(f"patch_hook {spare} D $patch_net({variable})")
             hooks.append(f"patch_hook {spare} QN $patch_net(eco_{plain(key)}_qn)")
             report_cells.append((spare, spares[spare][0], f"register {key}", spares[spare][1], spares[spare][2]))
