@@ -19,6 +19,7 @@ STYLES = {
     "memory": (0xfde2c4, 0xb45309, 5, 2),
     "pll": (0xf9c4c4, 0xb91c1c, 0, 2),
     "keep-out": (0xb91c1c, 0xb91c1c, 1, 2),
+    "spare": (0x15803d, 0x15803d, 0, 1),
     "notch": (0x9ca3af, 0x6b7280, 9, 1),
     "die": (0x111827, 0x111827, 1, 2),
     "mark": (0x111827, 0x111827, 0, 1),
@@ -29,10 +30,11 @@ SHADES = [0xdfe2e6, 0xe9ebee, 0xf0f1f3]
 
 
 def read_def(path):
-    """Die outline, fixed components and placement blockages of a DEF, in um."""
+    """Die outline, fixed components, spare clusters and placement blockages of a DEF, in um."""
     units = 1000.0
     die = []
     fixed = []
+    spares = {}
     blockages = []
     section = None
     with open(path) as stream:
@@ -58,10 +60,17 @@ def read_def(path):
                 fixed.append({"name": words[1].replace("\\", ""), "master": words[2],
                               "x": int(words[at + 2]) / units, "y": int(words[at + 3]) / units,
                               "orient": words[at + 5]})
+            elif section == "COMPONENTS" and words[0] == "-" and words[1].startswith("spare_") and "PLACED" in words:
+                at = words.index("PLACED")
+                point = (int(words[at + 2]) / units, int(words[at + 3]) / units)
+                spares.setdefault(words[1].split("_")[1], []).append(point)
             elif section == "BLOCKAGES" and "PLACEMENT" in words:
                 (x1, y1), (x2, y2) = [(int(x) / units, int(y) / units) for x, y in POINT.findall(line)]
                 blockages.append(db.DBox(x1, y1, x2, y2))
-    return die, fixed, blockages
+    clusters = [db.DBox(min(x for x, _ in points), min(y for _, y in points),
+                        max(x for x, _ in points) + 1.0, max(y for _, y in points) + 0.27)
+                for _, points in sorted(spares.items())]
+    return die, fixed, clusters, blockages
 
 
 def kind(master):
@@ -113,7 +122,7 @@ def main():
 
     # Read the outlines
     print(f"draw: reading {args.def_file}")
-    die, fixed, blockages = read_def(args.def_file)
+    die, fixed, clusters, blockages = read_def(args.def_file)
     sizes = read_lef_sizes(args.lef)
     macros = [component for component in fixed if kind(component["master"])]
     unsized = sorted({macro["master"] for macro in macros if macro["master"] not in sizes})
@@ -178,6 +187,14 @@ def main():
     for box in blockages:
         add("keep-out", box)
         add("small label", text("keep-out", 4.0, db.DPoint(box.center().x, box.top + 4.0)))
+
+    # Mark the spare clusters
+    # Each cluster is drawn at least 3 um wide so that it shows at the
+    # picture's scale.
+    for box in clusters:
+        add("spare", box.enlarged(max(0.0, (3.0 - box.width()) / 2), max(0.0, (3.0 - box.height()) / 2)))
+    if clusters:
+        print(f"draw: {len(clusters)} spare clusters")
 
     # Show the background faintly and the overlay over it
     view.clear_layers()
