@@ -131,5 +131,14 @@ repeater ``max_length998`` near the north edge. The same inputs at the same
 thread count give the same layout, so the release build repeats it, but any
 change to the top's placement can move that cell.
 
-Not checked here: the sign-off command's own verdict on these layouts, which
-the release run gives.
+``make spare-check-negative`` on the release 1.3 build drops each level's
+weakest cluster and runs the check again, which must fail, and does:
+
+.. code-block:: text
+
+   drop_cluster: without cluster 23 the farthest logic cell is 79.5 um from a whole cluster
+     MISS  every logic cell has a whole cluster within 40 um (worst 79.5 um, max_length1107 to cluster 19)
+   check_spares: FAIL, 1 misses
+
+The sign-off command's verdict on the kept layouts is in the release 1.3
+record.

@@ -157,7 +157,14 @@ def trace_level(level, modules, inner):
     chained = [flop for chain in chains for flop in chain["flops"]]
     if len(chained) != len(set(chained)):
         raise ChainError(f"{level}: a scan flop sits on two chains")
-    left_out = sorted(scan_flops - set(chained))
+    # Name the spare flops, which stay off the chains until an ECO uses them
+    spares = sorted(flop for flop in scan_flops if re.match(r"spare_\d+_flop$", flop))
+    chained_spares = sorted(set(spares) & set(chained))
+    if chained_spares:
+        raise ChainError(f"{level}: spare flop {chained_spares[0]} sits on a chain")
+    print(f"scan_shift: {level}: {len(spares)} spare flops kept off the chains, with D, SI and SE tied low: "
+          + (", ".join(spares) if spares else "none"))
+    left_out = sorted(scan_flops - set(chained) - set(spares))
     if left_out:
         raise ChainError(f"{level}: {len(left_out)} scan flops on no chain, first {left_out[0]}")
     return chains

@@ -180,12 +180,15 @@ your own outside the checkout (for example under `/var/cache`).
 | `make rlp_bank-place` | the bank through synthesis, floorplan, scan and placement |
 | `make rlp_bank-gds rlp_bank-views` | the bank to GDS, its abstract and its Liberty at SS, TT and FF |
 | `make ingham_rlp-gds` | the top level to GDS on the bank's views |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, the project's own checks and then the hand-off set (`SIGNOFF_ARGS=--release` for a release, `--record` to record the figures in `runs/signoff.csv` beforehand, `SIGNOFF_JOBS` sets sign-off's parallel runs) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, the project's own checks, each level's ECO with its own sign-off and bench, and then the hand-off set (`SIGNOFF_ARGS=--release` for a release, `--record` to record the figures in `runs/signoff.csv` beforehand, `SIGNOFF_JOBS` sets sign-off's parallel runs; the ECO runs never take `SIGNOFF_ARGS`) |
 | `make handoff` | the hand-off set of both levels and the PLL in `build/handoff/`, after both sign-off runs, whose parasitics it carries (`SIGNOFF_DIR` names their folder) |
 | `make handoff-sdc-check` | times each hand-off SDC against the sign-off constraints and the sign-off runs' own reference registers |
 | `make integration-figures` | prints the layout figures of the integration notes |
 | `make layout-picture` | draws `doc/layout.png` from the top's GDS and DEF (`scripts/draw_layout.py`) |
 | `make model` | the two Murphi models (outside CI) |
+| `make rlp_bank-check-spares` (`ingham_rlp-check-spares`) | the spare clusters of the final DEF: their cells, ties and flop clocks, and a whole cluster within 30 um (40 um at the top) of every logic cell (`scripts/check_spares.py`) |
+| `make spare-check-negative` | the same check on each final DEF with its weakest cluster dropped, which must fail |
+| `make spare-tables` | writes the cluster lists `doc/spares_*.rst` of the integration notes from the final DEFs |
 | `make rlp_bank-eco` (`ingham_rlp-eco`) | the level's metal-only ECO: the RTL change in `eco/<level>/` synthesized on its own and patched onto free spare cells of the routed release, in `build/<level>/eco/` (`ECO_REPAIR=1` adds a repair round, which is no longer metal-only) |
 | `make rlp_bank-eco-sim` (`ingham_rlp-eco-sim`) | the directed bench of the ECO on the patched netlist, and on the release netlist, where it must miss |
 | `make rlp_bank-eco-signoff` (`ingham_rlp-eco-signoff`) | `signoff run signoff/<level>_eco.toml --only logic,layout,decks,timing` on the patched layout |
@@ -196,8 +199,9 @@ simulation, the bank's flow through global
 placement (which fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), the equivalence check of
 that netlist against the RTL, `signoff run --early` at each level, and the
-floorplan and scan check (`scripts/check_floorplan.py`), with the top's
-synthesis ahead of its early run.
+floorplan and scan check (`scripts/check_floorplan.py`) and the spare check
+(`scripts/check_spares.py`) of the placed bank, with the top's synthesis
+ahead of its early run.
 
 ## Documents
 
