@@ -793,6 +793,17 @@ check the ties and the flop clocks. Keep the spares when you merge the
 partition or the top into the chip, and keep them out of any netlist
 optimization, because nothing reads their outputs.
 
+A late logic fix goes in through each level's ECO stage. You put the RTL
+change as a patch in ``eco/<level>/``, and ``make rlp_bank-eco`` (or
+``ingham_rlp-eco``) synthesizes the patched copy, finds the registers whose
+next state changed, maps their cones onto the spare masters, assigns the
+cells to the free spares of the nearest clusters, and rewires and routes
+them on the release's routed database, with every cell and fill cell left in
+place. Each new register's ``D`` gets one spare buffer ahead of it, for
+hold. ``make rlp_bank-eco-signoff`` then judges the patched layout against
+the release's with the sign-off command's frozen check. The patch in the
+repository is the stage's own test, and is not part of the release.
+
 The two lists below are written by ``make spare-tables`` from the final DEFs
 of the release build.
 

@@ -213,3 +213,37 @@ Open points
 * 0.5 ps of setup is left at the slow corner of the metal-only layout.
 * The new register keeps the spare's name (``spare_25_flop``) and is on no
   scan chain.
+
+Release 1.3 run
+---------------
+
+The hold miss came from the new register's ``D``, which stands apart from the
+hold buffers that the release put on the reset paths into its neighbours.
+The patch script now puts one spare buffer of the nearest cluster ahead of
+every new register's ``D``. The release run of ``8775415`` built the top with
+its spares placed after both repairs (31 clusters) and ran the stage on it.
+The patch used twelve spares, eight of cluster 03 (``flop``, ``buf_0`` as the
+hold delay, ``inv_0``, ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``,
+``aoi21``), three of cluster 00 (``nor2_0``, ``nor2_1``, ``aoi21``) and one
+of cluster 29 (``nor2_0``), and routed 26 nets again. The ports came from
+their first buffered copies, 62 to 115 um from the spares. The flow's report
+read +5.4 ps of setup at SS after the patch (+22.8 ps before), with hold
+unchanged.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 610 s
+   PASS  equiv        6 of 6 items passed, 176 s
+   PASS  rtl          6 of 6 items passed, 260 s
+   PASS  slack        45 of 45 items passed, 1369 s
+   PASS  drc          3 of 3 items passed, 3244 s
+   SIGNOFF PARTIAL ingham_rlp_eco (not signed off): 22 passed; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
+
+Every check of the four groups passed, ``[frozen]`` among them with no change
+to base layers, pins, ports or outline (0 cells added, removed, resized or
+moved, 26 nets rerouted). Sign-off read +1.2 ps of setup at SS on
+``event_valid`` into ``u_event_unit.used[3]``, whose tapped buffer now also
+drives a spare input, and +5.7 ps of hold at FF in the shift mode. The
+setup margin is thin: a patch that loads a port path further would need the
+tap rule above. ``make ingham_rlp-eco-sim`` passed on the patched netlist
+and missed on the release's, as it must. The repair round was not needed.

@@ -170,3 +170,30 @@ Open points
   changed, added or removed cells"), and a cone mapping with NOR2 swapped for
   NAND2 stopped the patch script ("mapped target_0 differs from the patched
   netlist").
+
+Release 1.3 run
+---------------
+
+The release run of ``8775415`` built the same bank layout and ran the stage
+with one change to the patch script: each new register's ``D`` now takes one
+spare buffer of its cluster ahead of it, for hold (the top's first patch
+missed hold there). The patch used eight spares of cluster 05
+(``spare_05_flop``, ``buf_0``, ``inv_0``, ``ao22``, ``aoi21``, ``nand2_0``,
+``nor2_0`` and ``nor2_1``) and routed 16 nets again. The flow's report read
++0.9 ps of setup at SS after the patch (+6.9 ps before) and unchanged hold.
+``signoff run signoff/rlp_bank_eco.toml --only logic,layout,decks,timing``
+passed every check of the four groups:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 153 s
+   PASS  equiv        6 of 6 items passed, 205 s
+   PASS  slack        36 of 36 items passed, 217 s
+   PASS  rtl          7 of 7 items passed, 583 s
+   PASS  drc          3 of 3 items passed, 1112 s
+   SIGNOFF PARTIAL rlp_bank_eco (not signed off): 22 passed; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
+
+Its figures: 0 cells added, removed, resized or moved, 16 nets rerouted,
+setup +7.3 ps at SS, hold +11.7 ps at FF, 11.67 mW. ``make
+rlp_bank-eco-sim`` passed on the patched netlist and missed its two
+post-error checks on the release netlist, as it must.

@@ -43,3 +43,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,result,record
 2026-12-22-release-1.2/release-ingham_rlp,ingham_rlp,signoff,43.6,0.0,8.4,0,0,3448.0,release SIGNOFF PASS from a fresh clone of 27b10ed; mutants 26 of 30 and 18 of 20; hand-off check passes,2026-12-22-release-1.2.rst
 2026-12-22-release-1.2-repeat/release-rlp_bank,rlp_bank,signoff,21.8,0.0,7.6,0,0,3945.2,release SIGNOFF PASS from a fresh clone of c2ec53e on a new build machine; mutants 26 of 30,2026-12-22-release-1.2.rst
 2026-12-22-release-1.2-repeat/release-ingham_rlp,ingham_rlp,signoff,43.6,0.0,8.4,0,0,3448.0,release SIGNOFF PASS from a fresh clone of c2ec53e on a new build machine; mutants 26 of 30 and 18 of 20; hand-off check passes,2026-12-22-release-1.2.rst
+2026-12-22-spare-cells/bank-r21,rlp_bank,finish,21.1,0.0,1.8,,,3997.0,14 clusters (238 spares); reach 36.0 um misses 30; hold lost 7.7 ps in detailed routing,2026-12-22-spare-cells.rst
+2026-12-22-spare-cells/bank-r21-pins,rlp_bank,finish,21.5,0.0,11.0,,,4067.5,17 clusters (289 spares); reach 28.9 um; hold repaired to 14 ps,2026-12-22-spare-cells.rst
+2026-12-22-spare-cells/bank-r19-pins,rlp_bank,finish,6.9,0.0,11.9,,,4054.7,23 clusters (391 spares); reach 22.7 um; kept,2026-12-22-spare-cells.rst
+2026-12-22-spare-cells/top-gpl-r34,ingham_rlp,finish,19.3,0.0,9.0,,,3666.4,27 clusters (459 spares); reach 99.5 um misses 40,2026-12-22-spare-cells.rst
+2026-12-22-spare-cells/top-repair1-r35,ingham_rlp,finish,25.5,0.0,9.6,,,3623.6,33 clusters (561 spares); reach 41.1 um misses 40,2026-12-22-spare-cells.rst
+2026-12-22-spare-cells/top-repair1-r33,ingham_rlp,finish,4.5,0.0,-4.9,,,3591.8,37 clusters (629 spares); reach 53.8 um misses 40; forwarded clock window -4.9 ps,2026-12-22-spare-cells.rst
+2026-12-22-spare-cells/top-repair1-r34-pins,ingham_rlp,finish,17.0,0.0,9.0,,,3582.8,34 clusters (578 spares); reach 40.7 um misses 40,2026-12-22-spare-cells.rst
+2026-12-22-spare-cells/top-repair2-r35-pins,ingham_rlp,finish,22.8,0.0,9.3,,,3594.9,31 clusters (527 spares); reach 39.9 um; kept,2026-12-22-spare-cells.rst

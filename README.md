@@ -20,9 +20,27 @@ limiters in three SRAMs.
 | 1.1, first run | `49309bc` | `SIGNOFF PASS rlp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>`SIGNOFF FAIL ingham_rlp (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults` |
 | 1.1 | `7dcf078` | `SIGNOFF PASS rlp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>`SIGNOFF FAIL ingham_rlp (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults` |
 | 1.2 | `27b10ed` | `SIGNOFF PASS rlp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>`SIGNOFF PASS ingham_rlp: 30 passed; not applicable: frozen, antenna, rebuilt, faults` |
+| 1.3 | `8775415` | `SIGNOFF PASS rlp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>TOP13 |
 
-Release 1.2 is the latest signed-off release. Releases 1.0 and 1.1 stay
-buildable: check out their commits and run the same command.
+Release 1.3 is the latest release. Releases 1.0 to 1.2 stay buildable:
+check out their commits and run the same command. The repository carries no
+release tags, so the table names commits.
+
+**Release 1.3** places spare cells with the logic of both levels, adds an
+ECO stage to each, and states the ordering window of a query and an event
+with the wait in the bank's control queue (runs/2026-12-22-release-1.3.rst).
+The bank holds 23 clusters of 17 cells (391 cells, 1.56% of its placed
+cells) and the top 31 (527, 2.08%), and every logic cell has a whole cluster
+within 22.7 um in the bank and 39.9 um at the top, against bounds of 30 and
+40 um (runs/2026-12-22-spare-cells.rst). Each level's ECO patches a small
+RTL change from `eco/<level>/` onto free spares of the routed release in
+metal alone, and the sign-off command's frozen check finds no cell added,
+moved or resized and the base layers unchanged (runs/2026-12-22-eco-*.rst).
+The interface now widens the window by at most 800 cycles of control-queue
+wait and gives each control op's free-list time as the RTL has it. A new
+bank run and the end of the top's back-pressure run cover the case, and
+both failed against the old window. RTL and constraints are release 1.2's.
+RELEASE13_RUN
 
 **Release 1.2** keeps release 1.1's RTL, constraints and flow, and adds
 checks to the top testbench that catch three of release 1.1's surviving
