@@ -247,3 +247,5 @@ drives a spare input, and +5.7 ps of hold at FF in the shift mode. The
 setup margin is thin: a patch that loads a port path further would need the
 tap rule above. ``make ingham_rlp-eco-sim`` passed on the patched netlist
 and missed on the release's, as it must. The repair round was not needed.
+
+The sign-off run took 54 minutes at eight jobs beside the release run, most of it in the DRC deck.

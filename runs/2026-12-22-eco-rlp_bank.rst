@@ -197,3 +197,5 @@ Its figures: 0 cells added, removed, resized or moved, 16 nets rerouted,
 setup +7.3 ps at SS, hold +11.7 ps at FF, 11.67 mW. ``make
 rlp_bank-eco-sim`` passed on the patched netlist and missed its two
 post-error checks on the release netlist, as it must.
+
+The sign-off run took 19 minutes at eight jobs beside the release run, most of it in the DRC deck.

@@ -37,16 +37,40 @@ A fresh clone of ``8775415`` with an empty build folder ran::
 
     make signoff CPUS=0-11 THREADS=6 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release
 
-from 22:26 to TOP_END, beside a CI run on three other cores. The layouts are
+from 22:26 to about 23:55, beside a CI run on three other cores. The layouts are
 byte-identical to the ones that recorded the figures beforehand (the same
 inputs at six threads).
 
 .. code-block:: text
 
    SIGNOFF PASS rlp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   TOP_VERDICT
+   SIGNOFF PASS ingham_rlp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PARTIAL rlp_bank_eco (not signed off): 22 passed; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
+   SIGNOFF PARTIAL ingham_rlp_eco (not signed off): 22 passed; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
 
-TOP_CHECKS
+Both levels say SIGNOFF PASS at release. The mutant draws are release 1.2's:
+26 of 30 and 19 of 20 in control logic in the bank, 26 of 30 and 18 of 20 at
+the top. The project's own checks gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Bank equivalence of the placed netlist, spare checks of both levels,
+       floorplan and scan check, SLVT share, PLL keep-out and pin timing,
+       VDDA drop (0.79% SS, 0.53% FF), four-state reset simulation, both ECO
+       benches
+     - pass
+   * - Scan shift simulation, bank and top
+     - fail in the run, pass after ``ef4e51e`` (below)
+   * - Flat timing across both levels
+     - func passes at SS and FF, and shift at FF. Shift at SS misses hold
+       by 1.8 and 1.1 ps on two paths (below)
+   * - Forwarded clock window, flat
+     - SS 31.3 ps late and 34.5 ps early, FF 29.7 and 28.8 ps
+   * - Hand-off set and its SDC check
+     - HANDOFF_RESULT
 
 Figures
 -------
@@ -87,7 +111,12 @@ release run.
    * - Placed cells, top and four banks
      - 119,920
      - 125,487 (123,396 without spares)
-TOP_FIGURES
+   * - Flat timing, func, SS
+     - setup +16.4 ps, hold +24.3 ps
+     - setup +6.9 ps, hold +29.5 ps
+   * - Static IR, bank and top (VDD)
+     - 0.23%, 0.54%
+     - 0.28%, 0.64%
 
 Power stays well inside release 1.1's goals (156.0 mW for the whole design
 and 27.0 mW a bank). Three margins of release 1.2 are not held:
@@ -112,7 +141,31 @@ and 27.0 mW a bank). Three margins of release 1.2 are not held:
 ECOs
 ----
 
-TOP_ECO
+Both ECO stages ran on the release's own databases and both patched layouts
+passed every check of the logic, layout, decks and timing groups, the frozen
+check with base layers, pins, ports and outline unchanged among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Spares used
+     - Nets rerouted
+     - Setup, SS, before and after
+     - Hold, FF, after
+   * - rlp_bank
+     - 8 of cluster 05
+     - 16
+     - +13.6 and +7.3 ps
+     - +11.7 ps
+   * - ingham_rlp
+     - 12 of clusters 03, 00 and 29
+     - 26
+     - +18.7 and +1.2 ps
+     - +5.7 ps
+
+The records are runs/2026-12-22-eco-rlp_bank.rst and
+runs/2026-12-22-eco-ingham_rlp.rst.
 
 What failed in the run
 ----------------------
@@ -125,11 +178,43 @@ one sits on a chain, and still fail on any other unchained scan flop. The
 shift simulations were then run again on the release run's own netlists,
 at ``ef4e51e`` in the same clone, and passed:
 
-SHIFT_RERUN
+.. code-block:: text
+
+   scan_shift: rlp_bank: 23 spare flops kept off the chains, with D, SI and SE tied low: spare_00_flop, ...
+   scan_shift: chain  3 length 1404 inverting 0,  113 bits checked, 0 wrong, 0 early
+   scan_shift: rlp_bank PASS
+   scan_shift: ingham_rlp: 31 spare flops kept off the chains, with D, SI and SE tied low: spare_00_flop, ...
+   scan_shift: chain 15 length 1652 inverting 0,  161 bits checked, 0 wrong, 0 early
+   scan_shift: ingham_rlp PASS
+
+The netlists were the release run's (``final.v`` of both levels, the same
+SHA-256 as the run's).
 
 No other file that the run reads changed, so the layouts and every other
 verdict stand. The whole run was not repeated at ``ef4e51e`` in the time
 given.
+
+Flat timing across both levels missed hold in the shift mode at SS:
+
+.. code-block:: text
+
+   shift  ss          357.9       -1.8        0        2  MISS
+   Startpoint: ring_in_data[1] (input port clocked by clk_test)
+   Endpoint: u_ring_unit.command_data[9]$_SDFFE_PN0P_
+    465.9  465.9   clock network delay (propagated)
+    553.3  553.3   clock network delay (propagated)
+            -1.8   slack (VIOLATED)
+
+The input delay counts from the mean clock arrival over every register of
+both levels (465.9 ps), and the ring unit's registers take ``clk_test``
+87 ps after it. The top's own sign-off, which counts from the top's
+registers, passes the same path with +5.7 ps at FF. The top's flow repairs
+hold to 8 ps on its global routes, and its final report read +4.0 ps of
+shift hold at SS. It stands in ``signoff/pending`` as
+``flat_timing``. A fix is hold repair of the ring inputs in the shift mode
+against the flat mean, or a spare buffer ahead of the two ring unit
+registers as a metal-only ECO. Release 1.3 is therefore not signed off in
+full: both levels pass sign-off, and one own check misses.
 
 Not run or not judged
 ---------------------

@@ -51,3 +51,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,result,record
 2026-12-22-spare-cells/top-repair1-r33,ingham_rlp,finish,4.5,0.0,-4.9,,,3591.8,37 clusters (629 spares); reach 53.8 um misses 40; forwarded clock window -4.9 ps,2026-12-22-spare-cells.rst
 2026-12-22-spare-cells/top-repair1-r34-pins,ingham_rlp,finish,17.0,0.0,9.0,,,3582.8,34 clusters (578 spares); reach 40.7 um misses 40,2026-12-22-spare-cells.rst
 2026-12-22-spare-cells/top-repair2-r35-pins,ingham_rlp,finish,22.8,0.0,9.3,,,3594.9,31 clusters (527 spares); reach 39.9 um; kept,2026-12-22-spare-cells.rst
+2026-12-22-release-1.3/record-rlp_bank,rlp_bank,signoff,13.6,0.0,11.7,0,0,4054.7,SIGNOFF PASS with --record; spares in; 11.67 mW,2026-12-22-release-1.3.rst
+2026-12-22-release-1.3/record-ingham_rlp,ingham_rlp,signoff,18.7,0.0,5.7,0,0,3594.9,SIGNOFF PASS with --record; spares in; 88.02 mW,2026-12-22-release-1.3.rst
+2026-12-22-release-1.3/release-rlp_bank,rlp_bank,signoff,13.6,0.0,11.7,0,0,4054.7,release SIGNOFF PASS from a fresh clone of 8775415; mutants 26 of 30 and 19 of 20,2026-12-22-release-1.3.rst
+2026-12-22-release-1.3/release-ingham_rlp,ingham_rlp,signoff,18.7,0.0,5.7,0,0,3594.9,release SIGNOFF PASS from a fresh clone of 8775415; mutants 26 of 30 and 18 of 20; flat shift hold -1.8 ps pending,2026-12-22-release-1.3.rst
+2026-12-22-release-1.3/eco-rlp_bank,rlp_bank,signoff,7.3,0.0,11.7,0,0,4054.7,ECO PARTIAL: logic layout decks timing pass; frozen 0 cells changed; 16 nets rerouted,2026-12-22-eco-rlp_bank.rst
+2026-12-22-release-1.3/eco-ingham_rlp,ingham_rlp,signoff,1.2,0.0,5.7,0,0,3594.9,ECO PARTIAL: logic layout decks timing pass; frozen 0 cells changed; 26 nets rerouted,2026-12-22-eco-ingham_rlp.rst

@@ -20,7 +20,7 @@ limiters in three SRAMs.
 | 1.1, first run | `49309bc` | `SIGNOFF PASS rlp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>`SIGNOFF FAIL ingham_rlp (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults` |
 | 1.1 | `7dcf078` | `SIGNOFF PASS rlp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>`SIGNOFF FAIL ingham_rlp (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults` |
 | 1.2 | `27b10ed` | `SIGNOFF PASS rlp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>`SIGNOFF PASS ingham_rlp: 30 passed; not applicable: frozen, antenna, rebuilt, faults` |
-| 1.3 | `8775415` | `SIGNOFF PASS rlp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>TOP13 |
+| 1.3 | `8775415` | `SIGNOFF PASS rlp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>`SIGNOFF PASS ingham_rlp: 30 passed; not applicable: frozen, antenna, rebuilt, faults` |
 
 Release 1.3 is the latest release. Releases 1.0 to 1.2 stay buildable:
 check out their commits and run the same command. The repository carries no
@@ -40,7 +40,20 @@ The interface now widens the window by at most 800 cycles of control-queue
 wait and gives each control op's free-list time as the RTL has it. A new
 bank run and the end of the top's back-pressure run cover the case, and
 both failed against the old window. RTL and constraints are release 1.2's.
-RELEASE13_RUN
+A fresh clone of `8775415` with an empty build folder ran `make signoff
+CPUS=0-11 THREADS=6 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` in about 90
+minutes: both levels say SIGNOFF PASS, and both ECO layouts pass the logic,
+layout, decks and timing groups of their own configurations. Two own checks
+failed in that run. The scan shift simulation did not yet know the spare
+flops, and passed on the run's own netlists after `ef4e51e`. Flat timing
+across both levels misses hold by 1.8 ps in the shift mode at SS, on two
+paths from `ring_in_data[1]` into the ring unit, and stands in
+`signoff/pending`, so **release 1.3 is not signed off in full**. Release
+1.2's margins are not all held: bank setup +13.6 ps (+21.8), top setup
++18.7 ps (+43.6) and top hold +5.8 ps (+8.4), while bank hold rose to +11.7
+ps (+7.6). The record gives each cause. Power is 88.02 mW for the whole
+design and 11.67 mW a bank. The figures in the table below are release
+1.2's unless a row names release 1.3.
 
 **Release 1.2** keeps release 1.1's RTL, constraints and flow, and adds
 checks to the top testbench that catch three of release 1.1's surviving
@@ -114,10 +127,10 @@ are twice the sizes that the requirements estimate (about 24,000 and
 14,000). The size check bounds synthesis at 1.5 times them, so it passes
 with room that the requirements do not give.
 
-The picture shows the top of releases 1.1 and 1.2, whose runs drew the same
-image (`make layout-picture`): faint M2 and M3 under the outlines of the four
-banks, the four map macros in the spine, the PLL inside its keep-out, and the
-notch.
+The picture shows the top of release 1.3 (`make layout-picture`): faint M2
+and M3 under the outlines of the four banks, the four map macros in the
+spine, the PLL inside its keep-out, the notch, and the 31 spare clusters in
+green.
 
 ## RTL freeze
 
@@ -141,10 +154,10 @@ content gave at the freeze, and that release 1.1 keeps, is:
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock | 0.8 ns at SS, 0.63 V, 100 C | met at both levels | 2026-12-21-release-1.1, 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
-| Bank setup slack, func, SS | >= 0 | +21.8 ps (+15.8 ps in 1.0) | 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
-| Bank hold slack, FF | >= 0 | +7.6 ps (+8.1 ps in 1.0) | 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
-| Top setup slack, func, SS | >= 0 | +43.6 ps (+34.0 ps in 1.0) | 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
-| Top hold slack, func and shift, FF | >= 0 | +8.4 ps (+9.3 ps in 1.0) | 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
+| Bank setup slack, func, SS | >= 0 | +13.6 ps in 1.3 (+21.8 ps in 1.2, +15.8 ps in 1.0) | 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
+| Bank hold slack, FF | >= 0 | +11.7 ps in 1.3 (+7.6 ps in 1.2, +8.1 ps in 1.0) | 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
+| Top setup slack, func, SS | >= 0 | +18.7 ps in 1.3 (+43.6 ps in 1.2, +34.0 ps in 1.0) | 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
+| Top hold slack, func and shift, FF | >= 0 | +5.8 ps in 1.3 (+8.4 ps in 1.2, +9.3 ps in 1.0) | 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
 | Flat timing, both levels, func and shift, SS and FF | >= 0 | setup +16.4 ps, hold +24.3 ps (func, SS); +26.9 and +7.8 ps (func, FF) | 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
 | Forwarded clock `core_clk_out` within 40 ps of the top registers' mean | met | 21.7 ps late and 24.3 ps early margin at SS, 26.9 and 25.5 ps at FF | 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
 | Setup and hold uncertainty | 24 ps and 8 ps | applied | constraints/ |
@@ -164,12 +177,16 @@ content gave at the freeze, and that release 1.1 keeps, is:
 | PLL pin timing (100 ps setup, 50 ps hold to the ring clock) | met | worst hold slack 80.8 ps SS, 16.9 ps FF | 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
 | PLL keep-out | no cell or signal wire | none | 2026-12-21-release-1.1, 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
 | PLL output buffer | one buffer within 20 um | one BUFx4 at 6.5 um | 2026-12-21-release-1.1, 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
-| Power, sustained workload, SS (release 1.1 goals) | <= 156.0 mW whole design, <= 27.0 mW a bank | 87.61 mW whole design, 11.62 mW a bank; release 1.0: 194.9 and 36.16 mW | 2026-12-22-shift-constraints, 2026-12-21-release-1.0 |
+| Power, sustained workload, SS (release 1.1 goals) | <= 156.0 mW whole design, <= 27.0 mW a bank | 88.02 mW whole design, 11.67 mW a bank in 1.3 (87.61 and 11.62 mW in 1.2); release 1.0: 194.9 and 36.16 mW | 2026-12-22-shift-constraints, 2026-12-21-release-1.0 |
 | Bank cells, synthesis | about 24,000 | 16,808 (24,275 in 1.0, before the queue entries lost their enable muxes) | 2026-12-21-release-1.1, 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
 | Top's own cells, synthesis | about 14,000 | 17,666 (18,692 in 1.0; 16,236 at the first synthesis) | 2026-12-22-shift-constraints, 2026-12-21-top-first-placement |
-| Cells as placed | about 110,000 | 119,920: 23,936 top and 4 x 23,996 banks | 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
+| Cells as placed | about 110,000 | 125,487 in 1.3: 25,327 top and 4 x 25,040 banks, of which 527 and 4 x 391 spares (119,920 in 1.2) | 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
 | Bank DRC and LVS | clean | DRC and LVS pass | 2026-12-21-release-1.1, 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
 | Top DRC and LVS | clean | DRC and LVS pass | 2026-12-21-release-1.1, 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
+| Spare reach, bank (release 1.3) | whole cluster within 30 um of every logic cell | 22.7 um, 23 clusters, 391 cells (1.56%) | 2026-12-22-spare-cells, 2026-12-22-release-1.3 |
+| Spare reach, top (release 1.3) | whole cluster within 40 um of every logic cell | 39.9 um, 31 clusters, 527 cells (2.08%) | 2026-12-22-spare-cells, 2026-12-22-release-1.3 |
+| Metal-only ECO, each level (release 1.3) | frozen check passes with base layers kept | bank 8 spares, 16 nets; top 12 spares, 26 nets; both pass logic, layout, decks and timing | 2026-12-22-eco-rlp_bank, 2026-12-22-eco-ingham_rlp, 2026-12-22-release-1.3 |
+| Flat timing, shift, SS (release 1.3) | >= 0 | hold -1.8 ps on two ring input paths (pending) | 2026-12-22-release-1.3 |
 | Mutants, top (its own bench) | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 (24 and 17 in 1.1) | 2026-12-22-release-1.2 |
 | Mutants, bank (its own bench) | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
 | Coverage, lines and branches | 90% | 99.5% and 98.8% at the top, 99.4% and 98.6% in a bank | 2026-12-21-release-1.1, 2026-12-22-shift-constraints, 2026-12-22-release-1.2 |
