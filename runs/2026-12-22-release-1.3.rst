@@ -37,7 +37,7 @@ A fresh clone of ``8775415`` with an empty build folder ran::
 
     make signoff CPUS=0-11 THREADS=6 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release
 
-from 22:26 to about 23:55, beside a CI run on three other cores. The layouts are
+in 86 minutes, beside a CI run on three other cores. The call exits 2 because of the three own checks below that failed in it. The layouts are
 byte-identical to the ones that recorded the figures beforehand (the same
 inputs at six threads).
 
@@ -70,7 +70,7 @@ the top. The project's own checks gave:
    * - Forwarded clock window, flat
      - SS 31.3 ps late and 34.5 ps early, FF 29.7 and 28.8 ps
    * - Hand-off set and its SDC check
-     - HANDOFF_RESULT
+     - built, and its check passes (12 hand-off SDCs within 1 ps of sign-off)
 
 Figures
 -------

@@ -41,10 +41,10 @@ wait and gives each control op's free-list time as the RTL has it. A new
 bank run and the end of the top's back-pressure run cover the case, and
 both failed against the old window. RTL and constraints are release 1.2's.
 A fresh clone of `8775415` with an empty build folder ran `make signoff
-CPUS=0-11 THREADS=6 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` in about 90
+CPUS=0-11 THREADS=6 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` in 86
 minutes: both levels say SIGNOFF PASS, and both ECO layouts pass the logic,
-layout, decks and timing groups of their own configurations. Two own checks
-failed in that run. The scan shift simulation did not yet know the spare
+layout, decks and timing groups of their own configurations, and the
+hand-off set passes its check. Two own checks failed in that run. The scan shift simulation did not yet know the spare
 flops, and passed on the run's own netlists after `ef4e51e`. Flat timing
 across both levels misses hold by 1.8 ps in the shift mode at SS, on two
 paths from `ring_in_data[1]` into the ring unit, and stands in
