@@ -143,3 +143,38 @@ Not run or left open:
   typical-only views with a 10% derate and are estimates.
 * The forwarded clock's early margin at SS stays at 3.3 ps (see the run
   record "Release closure of both levels").
+
+Summary as first published
+--------------------------
+
+The RTL was frozen at commit ``c9f4936``. A later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, named in its
+commit. One such change came before this release: ``7dc0e19`` builds the
+reset synchronizers' test-mode mux from a kit cell, because the top's
+crossings check found the raw reset pins reaching registers through the
+synthesized mux.
+
+The outline follows from the banks' 54% starting utilization and the top's
+content at the freeze, and later releases keep it:
+
+==========  ==========================================  =======================
+Level       Outline                                     Area
+==========  ==========================================  =======================
+ingham_rlp  267.84 x 375.03 um, notched at the          93,412 um2 (100,448 um2
+            south-east corner by 93.74 x 75.06 um       bounding box)
+rlp_bank    63.72 x 135.54 um, four instances, two in   8,637 um2 each
+            R0 and two in MY
+==========  ==========================================  =======================
+
+Plain channels are 2.16 um between the bank's macros, against at most 12 um
+(runs/2026-12-21-bank-first-placement.rst).
+
+Placement and repair added 19.8% to a bank's synthesized cells and 37.9% to
+the top's (runs/2026-12-21-cell-count.rst). In a bank that is mostly setup
+repair (2,007 buffers, and 2,948 cells of rebuilt logic for 2,101 removed)
+and 1,030 hold buffers. At the top, 5,814 of the 7,089 added cells are
+repair buffers on long wires, because its 3,652 um2 of cells are spread over
+a core of 99,064 um2 around the macros (``scan_en`` alone takes 469). Hold
+buffers add 977, the clock trees 230 and the port buffers 61. Tap cells and
+endcaps are not counted. The top's own cells at synthesis were 18,692 in
+this release and 16,236 at its first synthesis.

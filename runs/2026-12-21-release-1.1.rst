@@ -183,3 +183,53 @@ hand-off set holds 41 files and its manifest.
 Release 1.1 is therefore signed off for the bank alone. The top misses the
 mutant bar of the bench that this release had to keep unchanged, and every
 other bar and target is met.
+
+Second release run
+------------------
+
+Between the two runs the shift constraints changed
+(runs/2026-12-22-shift-constraints.rst). They held ``scan_en`` at 1 at the
+port, and a clock gate whose test pin is held high passes no rising edge in
+a plain timer. The first run's hand-off shift SDCs, read in ``sta``, clocked
+393 of the bank's 5,615 registers and counted the port budgets from those
+alone. ``scan_en`` is now held at the scan flops only (design review CG-9),
+the hand-off set carries the sign-off runs' own parasitics, and the hand-off
+check compares with the registers that the sign-off run itself counts from.
+Both levels were built again.
+
+A fresh clone of ``7dcf078`` with an empty build folder then ran the same
+command in 63 minutes and exited with 2. The bank says SIGNOFF PASS at
+release. The top passes every check but the mutant draw (24 of 30), and so
+says SIGNOFF FAIL. Every own check passed, and the hand-off SDC check found
+every port and register slack within 0.001 ps of the sign-off run's, counted
+from the same registers. Release 1.1 was published with this run's figures,
+which release 1.2 keeps:
+
+==================================  ==================  ==================
+Figure                              First run           Second run
+==================================  ==================  ==================
+Bank setup, func, SS                +22.4 ps            +21.8 ps
+Bank hold, FF                       +8.1 ps             +7.6 ps
+Bank cells, synthesized and placed  16,808 and 24,030   16,808 and 23,996
+Top setup, func, SS                 +3.2 ps             +43.6 ps
+Top hold, FF                        +8.5 ps             +8.4 ps
+Top cells, synthesized and placed   17,668 and 24,771   17,666 and 23,936
+Whole design power                  87.75 mW            87.61 mW
+==================================  ==================  ==================
+
+The top's synthesis reads the bank's timing views, and each time they
+changed it mapped the event unit's credit paths differently, so the top's
+setup margin moves by some 40 ps with small changes of the bank (+34.0 ps in
+release 1.0). The bank's hold margin, 0.5 ps under release 1.0's +8.1 ps, is
+set by the flow's 8 ps hold repair margin.
+
+Summary as first published
+--------------------------
+
+The gates are instances of ``rlp_clock_gate``, added to the frozen RTL by
+commits ``3742f51``, ``a0defbe``, ``ddb61c8`` and ``3d70c12`` and the fixes
+after them, with release 1.0's power report as the reason. The hand-off SDCs
+carry the clock arrivals as numbers. Four banks at the full single-QP rate
+(22.59 mW each) would still draw less than release 1.0's four (144.6 mW).
+The top's Liberty model has no arcs on clk_core, which starts at the PLL
+inside the block (doc/integration.rst).

@@ -110,3 +110,26 @@ What stays open
 * The new checks' weaknesses are listed in doc/verification.rst.
 * The fakeram and fakeregfile figures rest on typical-only views with a 10%
   derate, and the DRC deck ran on sampled windows (206 of 1,026 at the top).
+
+Summary as first published
+--------------------------
+
+Release 1.2 was published with these figures beside the table above, from
+release 1.1's second run (runs/2026-12-22-shift-constraints.rst) and this
+release's run. The PLL pins need 100 ps of setup and 50 ps of hold to the
+ring clock.
+
+==========================================  ==========================================
+Figure                                      Release 1.2
+==========================================  ==========================================
+Flat timing, func                           hold +24.3 ps at SS, setup +26.9 ps at FF
+PLL pin timing, worst hold slack            80.8 ps at SS, 16.9 ps at FF
+VDDA drop                                   0.79% at SS, 0.53% at FF (sign-off 0.25%)
+Coverage, lines and branches                99.5% and 98.8% at the top, 99.4% and
+                                            98.6% in a bank
+Cells at synthesis                          16,808 in a bank, 17,666 at the top
+Cells placed                                119,920 (23,936 at the top, 23,996 in
+                                            each bank)
+Bank utilization at the start               46.6% in the outline kept from release 1.0
+SLVT share                                  0% at both levels
+==========================================  ==========================================
