@@ -42,7 +42,8 @@
       "+test=refresh_follow",
       "+test=stale",
       "+test=retry",
-      "+test=control_wait"
+      "+test=control_wait",
+      "+test=control_worst"
     ],
     "timescale": "1ns/1ps"
   },

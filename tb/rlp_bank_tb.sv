@@ -151,6 +151,7 @@ module rlp_bank_tb;
   int tick_count;
   int query_credits;
   int control_credits;
+  int control_depth;
   int control_period;
   longint next_control_cycle;
   longint next_query_cycle;
@@ -286,7 +287,7 @@ module rlp_bank_tb;
         end
       end
       if (query_credits > QUEUE_DEPTH) fail("more query credits returned than queries sent");
-      if (control_credits > QUEUE_DEPTH) fail("more control credits returned than control ops sent");
+      if (control_credits > control_depth) fail("more control credits returned than control ops sent");
 
       // Verdicts
       if (vrd_valid) begin
@@ -1033,6 +1034,12 @@ module rlp_bank_tb;
   // Cycles from the drive of a control op to its credit when it issues at once
   localparam int CONTROL_PATH_CYCLES = 3;
 
+  // Bound of the wait check, lowered with +wait_bound=N to see the check fail
+  int wait_bound;
+
+  // Most ops ahead of one at its push in the last report
+  int ahead_max;
+
   localparam int PROBE_LENGTH = 64;
   localparam int PROBE_RATE = 20000;
 
@@ -1057,24 +1064,41 @@ module rlp_bank_tb;
     string names[3] = '{"claim", "release", "update"};
     int spacing_max[3];
     longint previous;
+    longint longest;
+    int longest_op;
+    int longest_qp;
     foreach (spacing_max[k]) spacing_max[k] = 0;
     previous = -1;
+    longest = -1;
+    ahead_max = 0;
     foreach (control_done[i]) begin
       control_record_t record;
       longint wait_cycles;
+      int ahead;
       record = control_done[i];
       wait_cycles = record.credit - record.drive - CONTROL_PATH_CYCLES;
       if (previous >= 0 && record.credit - previous > spacing_max[record.op])
         spacing_max[record.op] = int'(record.credit - previous);
       previous = record.credit;
-      note($sformatf("%s: %s of qp %0d driven at cycle %0d, credit after %0d cycles in the queue",
-                     round, names[record.op], record.qp, record.drive, wait_cycles));
-      if (wait_cycles > CONTROL_WAIT_BOUND)
+      if (wait_cycles > longest) begin
+        longest = wait_cycles;
+        longest_op = record.op;
+        longest_qp = record.qp;
+      end
+      ahead = 0;
+      for (int j = 0; j < i; j++) if (control_done[j].credit > record.drive + CONTROL_PATH_CYCLES) ahead++;
+      if (ahead > ahead_max) ahead_max = ahead;
+      note($sformatf("%s: %s of qp %0d driven at cycle %0d with %0d ahead, credit after %0d cycles in the queue",
+                     round, names[record.op], record.qp, record.drive, ahead, wait_cycles));
+      if (wait_cycles > wait_bound)
         fail($sformatf("%s of qp %0d waited %0d cycles in the control queue, the bound is %0d",
-                       names[record.op], record.qp, wait_cycles, CONTROL_WAIT_BOUND));
+                       names[record.op], record.qp, wait_cycles, wait_bound));
     end
     note($sformatf("%s: longest credit spacing %0d cycles for a claim, %0d for a release, %0d for an update",
                    round, spacing_max[OP_CLAIM], spacing_max[OP_RELEASE], spacing_max[OP_UPDATE]));
+    if (longest >= 0)
+      note($sformatf("%s: longest wait %0d cycles (%s of qp %0d), at most %0d ops ahead, bound %0d",
+                     round, longest, names[longest_op], longest_qp, ahead_max, wait_bound));
   endtask
 
   // Query the updated limiter and the last claim one window after each was driven
@@ -1200,6 +1224,161 @@ module rlp_bank_tb;
     report_control_wait("behind a query stream");
   endtask
 
+  // Credits of the top for each bank queue, the RTL's QUEUE_DEPTH
+  localparam int FULL_QUEUE_DEPTH = 29;
+
+  // Cycle after the release of rst_n at which a control op would get its credit had it issued in the
+  // first pending cycle of refresh 0. Refresh n starts 64 * n cycles later and visits limiter n.
+  localparam int REFRESH_CREDIT_OFFSET = 323;
+
+  // Idle ticks after which a limiter is due for refresh
+  localparam int REFRESH_DUE_TICKS = (1 << 16) + (1 << 6);
+
+  // Longest head time of an op behind one query per cycle on its macro, with no refresh
+  function automatic int plain_head_time(int op, int previous);
+    case (op)
+      OP_RELEASE: return 19;
+      OP_CLAIM: return (previous == OP_RELEASE) ? 16 : 12;
+      default: return 9;
+    endcase
+  endfunction
+
+  // Match each refresh to the op at the head of the backed-up queue when it started
+  // A head time above the plain one must have a refresh in it, and some refresh must lengthen one.
+  task automatic report_refresh_hits(input string round);
+    string names[3] = '{"claim", "release", "update"};
+    int periods;
+    int hits;
+    int extra_max;
+    periods = 0;
+    hits = 0;
+    extra_max = 0;
+    for (int i = 1; i < control_done.size(); i++) begin
+      control_record_t record;
+      longint start;
+      longint refresh;
+      int head;
+      int extra;
+      int met;
+      record = control_done[i];
+      start = control_done[i - 1].credit;
+      if (record.drive + CONTROL_PATH_CYCLES >= start) continue;
+
+      // Count the refreshes that started while this op was at the head
+      head = int'(record.credit - start);
+      extra = head - plain_head_time(record.op, control_done[i - 1].op);
+      met = 0;
+      refresh = reset_cycle + REFRESH_CREDIT_OFFSET;
+      if (start >= refresh) refresh += 64 * ((start - refresh) / 64 + 1);
+      for (; refresh <= record.credit; refresh += 64) begin
+        met++;
+        note($sformatf("%s: refresh of limiter %0d from cycle %0d met the %s of qp %0d, head time %0d cycles (%0d over plain)",
+                       round, ((refresh - reset_cycle - REFRESH_CREDIT_OFFSET) / 64) % BANK_LIMITERS, refresh,
+                       names[record.op], record.qp, head, extra));
+      end
+      periods += met;
+      if (met > 0 && extra > 0) hits++;
+      if (extra > extra_max) extra_max = extra;
+      if (met == 0 && extra > 0)
+        fail($sformatf("%s of qp %0d took %0d cycles at the head with no refresh, %0d over plain",
+                       names[record.op], record.qp, head, extra));
+    end
+    note($sformatf("%s: %0d refreshes met the backed-up queue, %0d lengthened the op at the head, by up to %0d cycles",
+                   round, periods, hits, extra_max));
+    if (hits == 0) fail($sformatf("%s: no refresh lengthened an op at the head of the backed-up queue", round));
+  endtask
+
+  // Owned limiters of the even macro other than those listed
+  function automatic void even_owned(ref int qps[$], input int skip[$]);
+    qps.delete();
+    foreach (claimed_index[qp]) begin
+      int found[$];
+      found = skip.find_index() with (item == qp);
+      if (claimed_index[qp] >= 0 && claimed_index[qp] % 2 == 0 && found.size() == 0) qps.push_back(qp);
+    end
+  endfunction
+
+  // Release every other owned limiter of the even macro, then update one and claim, behind queries on the given ones
+  // The bench pushes an op for each credit, so every op after the first 29 has 28 ahead of it.
+  task automatic worst_round(input string round, input int stream_qps[$], input int updated, input int late_qp);
+    int released[$];
+    int skip[$];
+    skip = stream_qps;
+    skip.push_back(updated);
+    even_owned(released, skip);
+    note($sformatf("%s: %0d releases, an update and a claim", round, released.size()));
+
+    // Stream one query per cycle over the given limiters
+    stream_on = 1;
+    fork
+      begin
+        int count;
+        count = 0;
+        while (stream_on) begin
+          if (query_script.size() < 2) begin
+            query(stream_qps[count % stream_qps.size()], 1 + count % 200);
+            count++;
+          end
+          @(posedge clk);
+        end
+      end
+    join_none
+    wait_cycles(30);
+
+    // Push the ops as fast as the credits come back
+    control_done.delete();
+    control_drive.delete();
+    control_period = 0;
+    foreach (released[i]) control(OP_RELEASE, released[i], 0);
+    control(OP_UPDATE, updated, PROBE_RATE);
+    claim(late_qp, 0);
+    measure_start();
+    while (control_script.size() > 0 || control_waiting.size() > 0) @(posedge clk);
+    measure_on = 0;
+    stream_on = 0;
+    foreach (released[i]) claimed_index.delete(released[i]);
+    drain();
+    note($sformatf("%s: %0d queries and %0d verdicts in the %0d cycles of the backed-up queue",
+                   round, measure_queries, measure_verdicts, measure_cycles));
+
+    // Check the waits and the refreshes
+    report_control_wait(round);
+    if (ahead_max != FULL_QUEUE_DEPTH - 1)
+      fail($sformatf("%s: %0d ops ahead at most, the queue holds %0d", round, ahead_max, FULL_QUEUE_DEPTH));
+    report_refresh_hits(round);
+  endtask
+
+  // A full control queue of releases behind a query stream on their macro, across refreshes
+  task automatic run_control_worst();
+    int even[$];
+    int none[$];
+    int next_qp;
+    control_depth = FULL_QUEUE_DEPTH;
+    control_credits = FULL_QUEUE_DEPTH;
+    start_up();
+
+    // Claim every limiter, so that the macro of each is known
+    for (int i = 0; i < BANK_LIMITERS; i++) claim(3000 + i, 1000 + 4 * i);
+    drain();
+    even_owned(even, none);
+    note($sformatf("%0d limiters claimed, %0d of them on the even macro", BANK_LIMITERS, even.size()));
+    if (even.size() != BANK_LIMITERS / 2) fail("the even macro does not hold half of the limiters");
+    next_qp = 3000 + BANK_LIMITERS;
+
+    // Stream on four limiters, so that no refresh can borrow a read and each takes a slot
+    worst_round("four-limiter stream", '{even[0], even[1], even[2], even[3]}, even[4], next_qp++);
+
+    // Claim the released limiters again, and leave every limiter idle until it is due for refresh
+    repeat (free_limiters) claim(next_qp++, 2000);
+    drain();
+    if (free_limiters != 0) fail($sformatf("%0d limiters free after claiming them again", free_limiters));
+    tick_now += REFRESH_DUE_TICKS;
+    note($sformatf("tick advanced by %0d, so every limiter is due at its next refresh", REFRESH_DUE_TICKS));
+
+    // Stream on one limiter, whose read each refresh on its macro borrows before it takes a slot
+    worst_round("one-limiter stream", '{even[0]}, even[1], next_qp++);
+  endtask
+
   // Queries on limiters of one macro with control ops on others of the same or the other macro
   task automatic run_one_macro();
     int even[$];
@@ -1273,6 +1452,7 @@ module rlp_bank_tb;
     tick_count = 0;
     query_credits = QUEUE_DEPTH;
     control_credits = QUEUE_DEPTH;
+    control_depth = QUEUE_DEPTH;
     control_period = 0;
     next_control_cycle = 0;
     next_query_cycle = 0;
@@ -1305,6 +1485,7 @@ module rlp_bank_tb;
       generation_known[i] = 0;
     end
     for (int s = 0; s < SEQUENCES; s++) seq_busy[s] = 0;
+    if (!$value$plusargs("wait_bound=%d", wait_bound)) wait_bound = CONTROL_WAIT_BOUND;
     #1;
     case (test_name)
       "workload": run_workload();
@@ -1316,6 +1497,7 @@ module rlp_bank_tb;
       "stale": run_stale();
       "retry": run_retry();
       "control_wait": run_control_wait();
+      "control_worst": run_control_worst();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
