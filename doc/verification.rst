@@ -156,7 +156,9 @@ Bank testbench
 
 ``rlp_bank_tb`` holds the queue credits as the top does and keeps each
 limiter's state with unwrapped ticks. This is what refresh must reproduce,
-because refresh credits exactly what a later op would have added.
+because refresh credits exactly what a later op would have added. The runs
+hold 16 credits for each queue, except ``+test=control_worst``, which holds all
+29 control credits that the top holds for a bank.
 
 The bench drives ``clk`` at ``+period_ns`` (0.8 ns) and advances the tick once
 per cycle, except in ``+test=workload``, which advances it once every 16 cycles
@@ -220,6 +222,14 @@ Plusargs                  What it checks                                        
                           bound ``C``, and queries on the updated limiter and the
                           last claim's limiter one widened window after their ops
                           must show both (see `Control queue wait`_).
+``+test=control_worst``   With all 29 control credits, 123 and then 126 releases on
+                          the even macro, each driven as soon as a credit returns,
+                          then a rate update and a claim, first behind one query per
+                          cycle on four limiters and then on one limiter with every
+                          limiter due for refresh. Each op's wait must stay within
+                          ``C``, 28 ops must be ahead at a push, and a head time
+                          longer than the specification's must contain a refresh
+                          (see `Control queue wait`_).
 ========================  ============================================================  ===================================
 
 Reference model
@@ -255,13 +265,12 @@ continue after a failure.
 
 The bank bench is the bank level's sign-off bench, and
 ``signoff run signoff/rlp_bank.toml --only bench --out build/signoff-bench-bank``
-runs the nine entries of its list, with the same ``.cmd`` files in
+runs the ten entries of its list, with the same ``.cmd`` files in
 ``build/signoff-bench-bank/bench/``.
 
-In the sign-off runs the nine runs took 2.1 seconds together (1.9 seconds
-for the eight before ``+test=control_wait`` on the same machine), more than
-half of it in ``+test=refresh``. ``+test=control_wait`` takes about 0.01
-seconds.
+In the sign-off runs the ten runs took 2.3 seconds together, more than half of
+it in ``+test=refresh``. ``+test=control_wait`` takes about 0.04 seconds and
+``+test=control_worst`` about 0.08 seconds.
 
 Readings of the specification
 -----------------------------
@@ -617,24 +626,65 @@ and retry 65,535, which is exact at rate 0. The round is then repeated behind
 one query per cycle on four other limiters of the even macro, with every op of
 the round on that macro. Each op's wait in the queue, from its drive to its
 credit less the 3 cycles of the path, must stay within ``C``. The run reports
-each op's wait and the credit spacing by kind:
+each op's wait, the number of ops ahead of it at its drive, the longest wait
+and the credit spacing by kind. These rounds build at most 9 ops ahead.
 
-==========================  ===========  ============  ==================================
-Round                       Update wait  Claim wait    Longest spacing (claim, release,
-                                                       update)
-==========================  ===========  ============  ==================================
-alone                       49           52            8, 11, 1
-behind a query stream       157          163           16, 28, 9
-==========================  ===========  ============  ==================================
+``+test=control_worst`` builds the case from which the specification derives
+``C``. The bench holds the top's 29 control credits, claims all 256 limiters
+and then releases every limiter of the even macro that it owns, except the
+queried ones and one kept for a rate update. It drives a new op as soon as a
+credit returns, so every op after the first 29 has 28 ops ahead of it, which
+the run checks. The update to rate 20,000 and a claim follow the last
+release. Releases fill the queue because they hold its head longest (19 cycles
+behind queries, against 16 for a claim after a release and 9 for an update).
+There are two rounds:
+
+* The queries go to four limiters in turn. No refresh can borrow a query's
+  read, so each refresh is issued as an op, and one on the even macro waits
+  for a slot of its own.
+* The tick is first advanced by 2^16 + 2^6, so that every limiter is due, and
+  the queries go to one limiter. Each refresh on the even macro then borrows a
+  read, finds its limiter due and waits for a slot of its own, which restarts
+  the wait of the op at the head.
+
+The verdict count shows a query at the head in every cycle that no op or
+refresh took (2,480 verdicts in the 2,625 cycles of the first round, in which
+125 ops and 20 refreshes took a slot on the even macro). Each round spans 41
+or 42 refresh periods. The bench knows from the cycles since reset when each
+refresh starts and matches it to the op at the head at that time. A head time
+longer than the specification's with no refresh in it fails the run, and so
+does a round in which no refresh lengthened an op.
+
+=============================================  ===========  ==========  ============  ==================================
+Run and round                                  Update wait  Claim wait  Longest wait  Longest spacing (claim, release,
+                                                                                      update)
+=============================================  ===========  ==========  ============  ==================================
+``+test=control_wait``, alone                  49           52          52            8, 11, 1
+``+test=control_wait``, behind a query stream  157          163         163           16, 28, 9
+``+test=control_worst``, four limiters         603          599         618           15, 28, 9
+``+test=control_worst``, one limiter           615          605         621           9, 36, 16
+=============================================  ===========  ==========  ============  ==================================
 
 The spacing of 28 cycles is a release that met a refresh. The credit spacing of
 the other ops in the log gives the remaining head times of the interface's
 table (4 and 12 cycles for a claim behind a claim, 19 for a release behind a
 release).
 
-The last part of the top bench's ``+test=backpressure`` does the same at the
-ports. After the control-queue fills, 68 claims at rate 0 fill the pool, so
-that every claim goes to bank 0 once releases there free its limiters. Twelve
+The longest wait, 621 cycles, was a release with 28 ops ahead in the round on
+one limiter, so ``C`` held with 179 cycles to spare, and 146 below the 767
+cycles of the derivation. The head times without a refresh never exceeded the
+specification's. The margin lies in the refreshes. The derivation charges 18
+cycles for every refresh. In the first round the refreshes lengthened 39 of
+the 41 ops that they met, by 5 or 9 cycles (9 is the most that a refresh
+without a borrowed check can cost). In the second they lengthened 22 of 42,
+20 of them by 14 cycles and one by 17. A refresh of an odd limiter there
+issues at once on the other macro, while the release at the head is still in
+its owner check, and costs nothing.
+
+The last part of the top bench's ``+test=backpressure`` repeats
+``+test=control_wait`` at the ports. After the control-queue fills, 68 claims
+at rate 0 fill the pool, so that every claim goes to bank 0 once releases
+there free its limiters. Twelve
 events, one every 4 cycles, then release four QPs of bank 0, claim two QPs,
 release four more, update a QP of bank 0 that was claimed at rate 0 to rate
 20,000, and claim one more QP at rate 0. A query of 64 bytes on the updated QP
@@ -678,6 +728,27 @@ in this case the update takes effect 49 to 56 cycles after its acceptance and
 the claim's map write lands 65 to 72 cycles after. No listed run sets
 ``+old_window`` or ``+window``, and without them both runs pass.
 
+Failure of the wait check
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``+wait_bound=N`` sets the bound of the bank bench's wait check in place of
+``C``. With 620 cycles, one below the longest measured wait,
+``+test=control_worst`` fails on the two releases that waited 621 cycles::
+
+    bash -c "$(cat 'build/signoff-bench-bank/bench/run.test=control_worst.log.cmd') +wait_bound=620 +max_errors=2"
+
+    ERROR [control_worst] cycle 7389: release of qp 3283 waited 621 cycles in the control queue, the bound is 620
+    ERROR [control_worst] cycle 7389: release of qp 3284 waited 621 cycles in the control queue, the bound is 620
+
+The refresh check fails on a copy of the bench whose refresh schedule is
+moved by half a period (``REFRESH_CREDIT_OFFSET`` of 355 instead of 323). The
+refreshes then fall outside the head times that they lengthened::
+
+    ERROR [control_worst] cycle 4052: release of qp 3022 took 28 cycles at the head with no refresh, 9 over plain
+
+With offsets from 318 to 328 the run passes, because each refresh falls well
+inside the head time that it lengthens. No listed run sets ``+wait_bound``.
+
 Run times
 ~~~~~~~~~
 
@@ -688,24 +759,39 @@ one machine, before and after the checks were added.
 Run                              Before          After            Limit
 ===============================  ==============  ===============  =========
 bank ``+test=control_wait``      (new)           0.014 s          2 s
+bank ``+test=control_worst``     (new)           0.081 s          2 s
 bank, all runs together          1.9 s (eight)   2.1 s (nine)
 top ``+test=backpressure``       1.5 s, 27 us    1.4 to 2.0 s,    40 s
                                  simulated       29 us simulated
 ===============================  ==============  ===============  =========
 
 The top run's time varied between 1.4 and 2.0 seconds over four runs with the
-machine's load, against 1.3 to 1.5 seconds before.
+machine's load, against 1.3 to 1.5 seconds before. With ``+test=control_worst``
+the ten bank runs took 2.3 seconds together, against 1.9 seconds for the nine
+in a run just before on the same machine. Most of that difference is load,
+because ``+test=refresh`` alone went from 1.22 to 1.32 seconds.
 
 Weaknesses
 ~~~~~~~~~~
 
-* Both checks query at ``W + C``, far beyond the waits that they build (about
-  50 to 160 cycles). They show that the widened window holds in these cases,
-  but they would not catch a wait that grew up to ``C``. The bank run checks
-  every op's wait against ``C`` directly, while the top cannot see a bank's
-  queue. The worst case behind ``C`` (29 releases behind a query stream, with
-  refreshes) is not built, and the bound rests on the derivation in the
-  specification and on the head times measured here.
+* Both window checks query at ``W + C``, far beyond the waits that they build
+  (about 50 to 160 cycles). They show that the widened window holds in these
+  cases, but they would not catch a wait that grew up to ``C``. The bank runs
+  check every op's wait against ``C`` directly, while the top cannot see a
+  bank's queue, and ``+test=control_worst`` checks no query at ``W + C``.
+* In ``+test=control_worst`` the refreshes settle into a fixed phase against
+  the releases (three releases and a refresh in 64 cycles, or six and a
+  refresh that costs 14 cycles in 128), so the alignment at which a refresh
+  with a borrowed check costs 18 cycles was not met, and the closest, at 17
+  cycles, only once. The queries stay on the even macro, so a refresh of an
+  odd limiter never waits for a slot. A stream that moved to the odd macro
+  while such a refresh waits could make it cost as much as an even one, which
+  the derivation allows for but no run builds. ``C`` therefore rests on the
+  derivation, and the run shows that the head times and refresh costs that it
+  assumes are not exceeded.
+* The refresh check takes each refresh's start from the cycles since reset,
+  because the bench cannot see the arbiter. It would not notice a refresh
+  that started a few cycles off.
 * The top's event-queue wait is taken as zero in this case, which the bench
   cannot see.
 * The bank run names the last claim's limiter from the free list's stack
@@ -726,6 +812,12 @@ catches 26 of 30 in the draw over all modules and 19 of 20 in control logic,
 with the survivors of release 1.1 (bank 8, 22, 24, 25 and 110), so the draw
 neither grew nor shrank. Whether the new run alone catches any drawn mutant
 was not checked, and the top's mutant check was not run again.
+
+With ``+test=control_worst`` added, the bank's function groups of CI (lock,
+design, bench, coverage and mutants, 3 minutes with ``-j 6``) pass with the
+same 26 of 30 and 19 of 20 and the same survivors. Survivor 110, a lost
+reset of a control-queue entry's enable, still survives although the run
+fills every entry, because an entry is always written before it is read.
 
 Scan shift simulation
 ---------------------
