@@ -54,7 +54,6 @@ module rlp_event_unit #(
   logic                    ready;
   logic                    accept;
   logic [POINTER_BITS:0]   used;
-  logic [POINTER_BITS:0]   used_kept;
   logic                    ready_idle;
   logic                    ready_busy;
   logic                    input_valid;
@@ -190,17 +189,18 @@ module rlp_event_unit #(
   end
 
   // Count events held in the port register and queue
-  // The late event_valid only selects between sums formed beforehand.
-  assign used_kept = used - (POINTER_BITS+1)'(launch);
+  // The count is formed from registers alone, so that the late event_valid
+  // only selects between two compares. Counted in a register of its own, the
+  // accept went into an adder with the launch, and the port path's depth
+  // then followed the mapping.
+  assign used = queue_count + (POINTER_BITS+1)'(input_valid);
   assign ready_idle = init_done && used < (POINTER_BITS+1)'(EVENT_DEPTH);
   assign ready_busy = init_done && used < (POINTER_BITS+1)'(EVENT_DEPTH - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      used <= '0;
       ready <= 1'b0;
     end else begin
-      used <= accept ? used_kept + 1'b1 : used_kept;
       ready <= accept ? ready_busy : ready_idle;
     end
   end
