@@ -1,6 +1,6 @@
 --- rtl/rlp_event_unit.sv
 +++ rtl/rlp_event_unit.sv
-@@ -189,11 +189,24 @@
+@@ -188,14 +188,27 @@
      end
    end
  
@@ -18,8 +18,11 @@
 +  end
 +
    // Count events held in the port register and queue
-   // The late event_valid only selects between sums formed beforehand.
-   assign used_kept = used - (POINTER_BITS+1)'(launch);
+   // The count is formed from registers alone, so that the late event_valid
+   // only selects between two compares. Counted in a register of its own, the
+   // accept went into an adder with the launch, and the port path's depth
+   // then followed the mapping.
+   assign used = queue_count + (POINTER_BITS+1)'(input_valid);
 -  assign ready_idle = init_done && used < (POINTER_BITS+1)'(EVENT_DEPTH);
 -  assign ready_busy = init_done && used < (POINTER_BITS+1)'(EVENT_DEPTH - 1);
 +  assign ready_idle = init_settled && used < (POINTER_BITS+1)'(EVENT_DEPTH);
