@@ -29,7 +29,17 @@ macro_libs = $(foreach macro,$(1),$(LIB_DIR)/$(macro).lib)
 # in the chains, and the scan flops come only from the scan swap. The top's
 # clock buffer and clock mux are RVT cells, so both levels read the RVT
 # sequential views as well, with every RVT cell barred from new use.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDF* ICG* *_ASAP7_75t_R
+BARRED_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDF* ICG* *_ASAP7_75t_R
+
+# Threshold flavours
+# Synthesis, scan and placement map to LVT alone. From the clock tree on,
+# setup repair may swap a cell on a late path to its SLVT twin, which has the
+# same footprint and pins. With LVT alone the repair ran out of moves about
+# 15 ps short of its margin in the bank (release 1.3). The requirements allow
+# up to 28% SLVT, and scripts/check_vt_share.py counts it.
+REPAIR_VT := SLVT
+EARLY_STAGES := synth floorplan scan place
+early_dont_use = $(BARRED_CELLS)$(if $(filter $(addprefix $(1)-,$(EARLY_STAGES)),$@), *_ASAP7_75t_SL)
 CLOCK_GATE_LIB = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
 CLOCK_GATE_LEF := $(call cell_lef,RVT)
 
@@ -57,7 +67,7 @@ endef
 # rlp_bank
 BANK := build/rlp_bank
 BANK_MACROS := fakeregfile_128x64 fakeram7_256x32
-BANK_VT := LVT
+BANK_VT := LVT $(REPAIR_VT)
 BANK_RTL = $(sort $(wildcard rtl/rlp_bank*.sv)) \
            $(addprefix rtl/,rlp_clock_gate.sv rlp_sram_128x64.sv rlp_sram_256x32.sv)
 BANK_SDC := constraints/rlp_bank.func.sdc constraints/rlp_bank.shift.sdc
@@ -73,7 +83,7 @@ rlp_bank-%: export PLATFORM_DIR := $(PLATFORM_DIR)
 rlp_bank-%: export LIB_FILES = $(BANK_LIBS_SS)
 rlp_bank-%: export FAST_LIB_FILES = $(BANK_LIBS_FF)
 rlp_bank-%: export LEF_FILES = $(BANK_LEFS)
-rlp_bank-%: export DONT_USE := $(DONT_USE)
+rlp_bank-%: export DONT_USE = $(call early_dont_use,rlp_bank)
 rlp_bank-%: export THREADS := $(THREADS)
 rlp_bank-%: export SDC_FILE := constraints/rlp_bank.func.sdc
 rlp_bank-%: export SHIFT_SDC_FILE := constraints/rlp_bank.shift.sdc
@@ -84,6 +94,8 @@ rlp_bank-%: export EQUIV_RESETS := rst_n=0
 
 BANK_SETTINGS = $(LIB_FILES) | $(FAST_LIB_FILES) | $(LEF_FILES) | $(DONT_USE) | threads $(THREADS)
 
+# Synthesis reads the LVT views alone
+rlp_bank-synth: export LIB_FILES = $(call cell_libs,LVT,SS) $(call CLOCK_GATE_LIB,SS) $(call macro_libs,$(BANK_MACROS))
 rlp_bank-synth:
 	$(call stage,$(BANK)/synth.v,$(BANK_RTL) tools/synth.tcl $(SDC_FILE),$(BANK_SETTINGS) | $(RTL_FILES),\
 	    $(call SYNTH,rlp_bank,$(BANK)) > $(BANK)/synth.log 2>&1 || { tail -n 30 $(BANK)/synth.log; false; })

@@ -26,7 +26,7 @@ def main():
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
 
-    # Write the kit's RVT cell models with LVT copies, for the clock gates
+    # Write the kit's RVT cell models with LVT and SLVT copies
     cells = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/verilog/stdcell")
     cell_file = os.path.join(out, "cells.v")
     with open(cell_file, "w") as output:
@@ -34,8 +34,9 @@ def main():
             with open(os.path.join(cells, name)) as stream:
                 text = stream.read()
             output.write(text + "\n")
-            lvt = re.sub(r"\bprimitive\b.*?\bendprimitive\b", "", text, flags=re.S)
-            output.write(lvt.replace("_ASAP7_75t_R", "_ASAP7_75t_L") + "\n")
+            copy = re.sub(r"\bprimitive\b.*?\bendprimitive\b", "", text, flags=re.S)
+            for flavour in ("_ASAP7_75t_L", "_ASAP7_75t_SL"):
+                output.write(copy.replace("_ASAP7_75t_R", flavour) + "\n")
 
     # List the sources
     files = [cell_file]

@@ -171,15 +171,16 @@ def trace_level(level, modules, inner):
 
 
 def cell_models(path):
-    """Write LVT copies of the kit's RVT cell models beside the originals."""
+    """Write LVT and SLVT copies of the kit's RVT cell models beside the originals."""
     source = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/verilog/stdcell")
     with open(path, "w") as output:
         for name in CELL_MODELS:
             with open(os.path.join(source, name)) as stream:
                 text = stream.read()
             output.write(text + "\n")
-            lvt = re.sub(r"\bprimitive\b.*?\bendprimitive\b", "", text, flags=re.S)
-            output.write(lvt.replace("_ASAP7_75t_R", "_ASAP7_75t_L") + "\n")
+            copy = re.sub(r"\bprimitive\b.*?\bendprimitive\b", "", text, flags=re.S)
+            for flavour in ("_ASAP7_75t_L", "_ASAP7_75t_SL"):
+                output.write(copy.replace("_ASAP7_75t_R", flavour) + "\n")
 
 
 def write_wrapper(path, level, module, chains):

@@ -10,8 +10,9 @@ source $flow_dir/modes.tcl
 # Fill the rows
 # Only plain fillers are used. Decap cells carry M1 shapes that can break
 # spacing to wires that are already routed. The clock muxes and the PLL
-# output buffer are RVT cells, whose implant needs RVT fillers beside them.
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# output buffer are RVT cells, and repair swaps some cells to SLVT, so each
+# flavour's fillers are given for the implant beside it.
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 filler_placement $fillers
 global_connect
 check_placement

@@ -8,7 +8,7 @@ source $flow_dir/../common/checks.tcl
 source $flow_dir/modes.tcl
 set eco $::env(ECO_DIR)
 set block [ord::get_db_block]
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # Time the release layout

@@ -9,8 +9,9 @@ source $flow_dir/modes.tcl
 
 # Fill the rows
 # Only plain fillers are used. Decap cells carry M1 shapes that can break
-# spacing to wires that are already routed.
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# spacing to wires that are already routed. Each threshold flavour needs
+# fillers of its own implant beside it.
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 filler_placement $fillers
 global_connect
 check_placement
