@@ -112,6 +112,75 @@ foreach gate $macro_gates {
     $gate_inst setPlacementStatus PLACED
     puts "cts: [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName] on [$parent_net getName] through [$gate_inst getName]"
 }
+# Hang each pipeline's stage gates on a branch of their own
+# The stage paths of a pipeline run between registers behind different stage
+# gates. With each gate on the leaf nearest it, the two clock paths parted at
+# the second level of the tree, and the derates on the rest (about 140 ps on
+# each side at SS) took 33 ps from the worst path of release 1.3, although
+# the two registers' latencies differed by under 2 ps. One buffer at the
+# gates' centre, fed from the net above the leaf of the gate nearest it,
+# keeps the clock of a pipeline's stages common down to the gates.
+set branch_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+foreach pipe {0 1} {
+    set gates {}
+    foreach inst [$block getInsts] {
+        set plain [string map [list "\\" ""] [$inst getName]]
+        if {[string match "g_pipe\\\[$pipe\\\].u_pipe.g_stage_gate*" $plain]
+            && [string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    if {[llength $gates] == 0} {
+        error "cts: no stage gates in pipeline $pipe"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach gate $gates {
+        lassign [$gate getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $gates]}]
+    set centre_y [expr {$sum_y / [llength $gates]}]
+    set best_distance inf
+    set parent_net NULL
+    foreach gate $gates {
+        lassign [$gate getLocation] x y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        set leaf_driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+        if {$distance >= $best_distance || $leaf_driver eq "NULL"} {
+            continue
+        }
+        set candidate [[[$leaf_driver getInst] findITerm A] getNet]
+        if {$candidate ne "NULL" && [ungated_clock_net $candidate]} {
+            set best_distance $distance
+            set parent_net $candidate
+        }
+    }
+    if {$parent_net eq "NULL"} {
+        error "cts: no ungated net above the stage gates of pipeline $pipe"
+    }
+    set branch [odb::dbInst_create $block $branch_master clkbuf_pipe_$pipe]
+    set branch_net [odb::dbNet_create $block clknet_pipe_$pipe]
+    $branch_net setSigType CLOCK
+    [$branch findITerm A] connect $parent_net
+    [$branch findITerm Y] connect $branch_net
+    $branch setLocation $centre_x $centre_y
+    $branch setPlacementStatus PLACED
+    foreach gate $gates {
+        set clock_pin [$gate findITerm CLK]
+        set old_net [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect $branch_net
+        # Take out a leaf buffer that drove this gate alone
+        if {[llength [$old_net getITerms]] == 1} {
+            set old_driver [[$old_net getFirstOutput] getInst]
+            odb::dbInst_destroy $old_driver
+            odb::dbNet_destroy $old_net
+        }
+    }
+    puts "cts: [llength $gates] stage gates of pipeline $pipe on [$branch_net getName] from [$parent_net getName]"
+}
 global_connect
 detailed_placement
 
@@ -123,9 +192,11 @@ estimate_parasitics -placement
 lift_macro_gates $macro_gates
 
 # Repair setup and hold
-# Hold is repaired in both modes at both corners, with a margin for the
-# wires still to come and for the top's view of the block.
-repair_timing -setup -setup_margin 10
+# Setup is repaired to 20 ps, since sign-off must keep 20 ps and the stage
+# paths of the pipes lose up to 33 ps to the derates on the tree below their
+# stage gates. Hold is repaired in both modes at both corners, with a margin
+# for the wires still to come and for the top's view of the block.
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
