@@ -38,6 +38,7 @@ proc scan_swap {enable exclude} {
         set orient [$inst getOrient]
         set status [$inst getPlacementStatus]
         set location [$inst getLocation]
+        set group [$inst getGroup]
         odb::dbInst_destroy $inst
 
         set twin [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$vt] $name]
@@ -50,6 +51,10 @@ proc scan_swap {enable exclude} {
         $twin setOrient $orient
         $twin setLocation {*}$location
         $twin setPlacementStatus $status
+        # Keep the flop in its placement group, which the new instance would lose
+        if {$group ne "NULL"} {
+            $group addInst $twin
+        }
         incr count
     }
     return $count

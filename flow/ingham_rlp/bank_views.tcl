@@ -211,5 +211,10 @@ foreach {corner condition volts temperature scale} {
     puts $lib "  }"
     puts $lib "}"
     close $lib
+
+    # Write the registers' mean latency, none beyond the pin here
+    set stream [open $out/rlp_bank_$corner.latency w]
+    puts $stream "0.0 5615"
+    close $stream
 }
 puts "bank_views: wrote $out/rlp_bank.lef and its Liberty views"

@@ -189,10 +189,11 @@ lift_macro_gates $macro_gates
 
 # Centre the forwarded clock in its window
 # The edge at core_clk_out moves with the size of its buffer and with the
-# net that feeds it. Every pairing is timed, and the one that leaves the most
-# slack on its worse side is kept, so that routing can move the edge either
-# way.
+# net that feeds it. Every pairing is timed against the registers nearest
+# the mean (forward_margin), and the one that leaves the most slack on its
+# worse side is kept, so that routing can move the edge either way.
 set feeds [list $parent_net $::nearest_leaf]
+set references [forward_references 8]
 set best {}
 set best_margin -inf
 foreach feed $feeds {
@@ -201,9 +202,8 @@ foreach feed $feeds {
     foreach size {12 8 6f 4 3 2} {
         replace_cell [get_cells [$forward_buffer getName]] BUFx${size}_ASAP7_75t_L
         estimate_parasitics -placement
-        set port [get_ports core_clk_out]
-        set margin [expr {min([get_property $port slack_max], [get_property $port slack_min])}]
-        puts [format "cts: core_clk_out from %s through BUFx%s, worse side %.1f ps" [$feed getName] $size $margin]
+        set margin [forward_margin $references]
+        puts [format "cts: core_clk_out from %s through BUFx%s, worse side %.1f" [$feed getName] $size $margin]
         if {$margin > $best_margin} {
             set best_margin $margin
             set best [list $feed $size]
@@ -216,17 +216,21 @@ lassign $best feed size
 replace_cell [get_cells [$forward_buffer getName]] BUFx${size}_ASAP7_75t_L
 detailed_placement
 estimate_parasitics -placement
-puts [format "cts: core_clk_out kept on %s through BUFx%s, worse side %.1f ps" [$feed getName] $size $best_margin]
+puts [format "cts: core_clk_out kept on %s through BUFx%s, worse side %.1f" [$feed getName] $size $best_margin]
 set stream [open $build/cts.rpt w]
 puts $stream "clock tree, before repair"
 write_scene_slacks $stream
 close $stream
 
 # Repair setup and hold
-# Hold is repaired in both modes at both corners, with a margin for the
-# wires still to come.
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+# Setup is repaired to 35 ps, as sign-off must keep 30 ps and the routed top
+# reads about 4 ps less than the flow's own report. Hold is repaired in both
+# modes at both corners where it misses, and its margin later on the global
+# routes and on the extracted layout. In a trial with a 10 ps margin here,
+# three hold buffers on query_valid took 69 ps from its setup, and the
+# extracted layout then had 59 ps of hold to spare on every path from it.
+repair_timing -setup -setup_margin 35
+repair_timing -hold
 detailed_placement
 check_placement
 estimate_parasitics -placement

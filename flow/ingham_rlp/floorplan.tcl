@@ -148,23 +148,48 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
         [expr {round(($pll_x2 - 0.3) * $dbu)}] [expr {round(($pll_y2 - 0.3) * $dbu)}]
 }
 
-# Hold the ring domain in the foot
-# The ring unit, the core register file and the reset synchronizers talk to
-# the south-edge pins and the PLL's configuration pins, and would otherwise
-# be drawn into the spine between the bank ports. Their registers are held
-# in the foot west of the PLL, and their gates follow.
+# Hold the reset synchronizers in the foot
+# They take the south-edge reset pins and the PLL's lock. Up to release 1.3
+# the group also named the ring unit and the core register file, but the scan
+# swap made new instances of those flops, outside any group, so only the
+# synchronizers, which stay plain, were ever held. A trial that held the
+# ring domain as well, with the event port box below, left the query_valid
+# port path 34 ps worse, so the group names the synchronizers alone.
 set foot [odb::dbRegion_create $block foot]
 odb::dbBox_create $foot [expr {round($edge * $dbu)}] [expr {round($edge * $dbu)}] \
     [expr {round(($pll_x - $keep_out - 2.0) * $dbu)}] [expr {round($notch_y * $dbu)}]
 set foot_group [odb::dbGroup_create $foot foot]
 set foot_count 0
 foreach inst [$block getInsts] {
-    if {[regexp {^u_(ring_unit|core_registers|reset_control)\.} [$inst getName]]} {
+    if {[regexp {^u_reset_control\.u_\w*reset\w*_sync\.} [$inst getName]]} {
         $foot_group addInst $inst
         incr foot_count
     }
 }
-puts "floorplan: $foot_count registers held in the foot"
+puts "floorplan: $foot_count reset synchronizer registers held in the foot"
+
+# Hold the event port registers at the event pins
+# event_valid selects the event unit's ready and port registers, and the
+# event pins sit on the west edge of the foot, over 100 um from the rest of
+# the event unit. Placed with the unit, the port path's wire and buffers
+# moved its slack by tens of ps between builds. Held in a box beside the
+# pins with the queue count that ready is formed from, the port path stays
+# short, and the long wire falls on register-to-register paths into and out
+# of the queue.
+set event_low [expr {$bank_south / 2.0 - 15.0}]
+set event_high [expr {$bank_south / 2.0 + 15.0}]
+set event_port [odb::dbRegion_create $block event_port]
+odb::dbBox_create $event_port [expr {round($edge * $dbu)}] [expr {round($event_low * $dbu)}] \
+    [expr {round(($edge + 20.0) * $dbu)}] [expr {round($event_high * $dbu)}]
+set event_group [odb::dbGroup_create $event_port event_port]
+set event_count 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_event_unit\.(ready|input_valid|input_qp|input_rate|queue_count)} [$inst getName]]} {
+        $event_group addInst $inst
+        incr event_count
+    }
+}
+puts "floorplan: $event_count event port registers held beside the event pins"
 
 # Clear the rows from the PLL keep-out
 # Row cutting takes one halo for every macro, so each row that crosses the

@@ -5,7 +5,7 @@
 
 TOP := build/ingham_rlp
 TOP_MACROS := fakeram7_2048x39
-TOP_VT := LVT
+TOP_VT := LVT $(REPAIR_VT)
 TOP_RTL = rtl/ingham_rlp.sv $(filter-out rtl/rlp_bank% rtl/rlp_sram_128x64.sv rtl/rlp_sram_256x32.sv,$(sort $(wildcard rtl/rlp_*.sv)))
 TOP_SDC := constraints/ingham_rlp.func.sdc constraints/ingham_rlp.shift.sdc
 TOP_FLOW = $(wildcard flow/common/*.tcl) flow/ingham_rlp/setup.tcl
@@ -40,12 +40,13 @@ ingham_rlp-%: export PLATFORM_DIR := $(PLATFORM_DIR)
 ingham_rlp-%: export LIB_FILES = $(TOP_LIBS_SS)
 ingham_rlp-%: export FAST_LIB_FILES = $(TOP_LIBS_FF)
 ingham_rlp-%: export LEF_FILES = $(TOP_LEFS)
-ingham_rlp-%: export DONT_USE := $(DONT_USE)
+ingham_rlp-%: export DONT_USE = $(call early_dont_use,ingham_rlp)
 ingham_rlp-%: export THREADS := $(THREADS)
 ingham_rlp-%: export SDC_FILE := constraints/ingham_rlp.func.sdc
 ingham_rlp-%: export SHIFT_SDC_FILE := constraints/ingham_rlp.shift.sdc
 ingham_rlp-%: export RTL_FILES = $(TOP_RTL)
 ingham_rlp-%: export RESET_INPUTS := core_rst_n ring_rst_n
+ingham_rlp-%: export BANK_LATENCY_FILES = ss $(BANK_ABSTRACT)/rlp_bank_ss.latency ff $(BANK_ABSTRACT)/rlp_bank_ff.latency
 
 TOP_SETTINGS = $(LIB_FILES) | $(LEF_FILES) | $(DONT_USE) | threads $(THREADS)
 TOP_BACKEND_SETTINGS = $(TOP_SETTINGS) | $(FAST_LIB_FILES)
@@ -55,6 +56,9 @@ $(TOP)/provisional/rlp_bank.lef: flow/ingham_rlp/bank_views.tcl
 
 ingham_rlp-views: $(BANK_ABSTRACT_LEF)
 
+# Synthesis reads the LVT views alone
+ingham_rlp-synth: export LIB_FILES = $(call cell_libs,LVT,SS) $(call cell_libs,RVT,SS) $(call macro_libs,$(TOP_MACROS)) \
+    views/rlp_pll_ss.lib $(BANK_ABSTRACT_SS)
 ingham_rlp-synth: ingham_rlp-views
 	$(call stage,$(TOP)/synth.v,$(TOP_RTL) $(BANK_ABSTRACT_SS) views/rlp_pll_ss.lib tools/synth.tcl $(SDC_FILE),$(TOP_SETTINGS) | $(RTL_FILES),\
 	    $(call SYNTH,ingham_rlp,$(TOP)) > $(TOP)/synth.log 2>&1 || { tail -n 30 $(TOP)/synth.log; false; })
@@ -87,7 +91,7 @@ ingham_rlp-cts: ingham_rlp-place
 	@cat $(TOP)/cts.rpt
 
 ingham_rlp-route: ingham_rlp-cts
-	$(call stage,$(TOP)/route.odb,$(TOP)/cts.odb $(TOP_SDC) $(TOP_BACKEND) flow/ingham_rlp/route.tcl,$(TOP_BACKEND_SETTINGS),\
+	$(call stage,$(TOP)/route.odb,$(TOP)/cts.odb $(TOP_SDC) $(TOP_BACKEND) flow/ingham_rlp/route.tcl $(BANK_ABSTRACT)/rlp_bank_ss.latency $(BANK_ABSTRACT)/rlp_bank_ff.latency,$(TOP_BACKEND_SETTINGS),\
 	    $(call PNR,flow/ingham_rlp/route.tcl,$(TOP)/route.log) > /dev/null || { tail -n 30 $(TOP)/route.log; false; })
 	$(call clean_log,$(TOP)/route.log)
 	@cat $(TOP)/route.rpt

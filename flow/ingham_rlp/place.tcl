@@ -30,11 +30,12 @@ detailed_placement
 # Add spare clusters
 # The clusters go in once the repairs are done, because the top's long wires
 # take repeaters far from any logic and those need a cluster too. A cover
-# radius of 35 um leaves 5 um of the top's 40 um spare reach for the
+# radius of 33 um leaves 7 um of the top's 40 um spare reach for the
 # cluster's own extent and for what the tree and the later repairs move or
 # add. Added after the first repair alone, at 35 um, one repeater ended 41 um
-# from its cluster.
-spare_insert 35 2 $build/spare_cells.txt 1
+# from its cluster, and at 35 um after both, a hold buffer that the last
+# repair put among the event port registers ended 41.3 um from one.
+spare_insert 33 2 $build/spare_cells.txt 1
 detailed_placement
 check_placement
 estimate_parasitics -placement

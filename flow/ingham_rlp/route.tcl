@@ -94,7 +94,7 @@ close $stream
 
 # Repair on the global routes
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 35
 repair_timing -hold -hold_margin 8
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route.congestion
@@ -134,11 +134,12 @@ puts [format "route: core_clk_out window keeps %.1f ps on its late side and %.1f
 # The routed tree reaches the registers later than its estimate, which
 # leaves the edge at core_clk_out early in its window. Delay buffers go
 # ahead of the port's buffer one at a time, and each stays only if it leaves
-# more slack on the worse side of the window. The buffers are then sized and
-# the changed nets routed again.
+# more slack on the worse side of the window, timed against the registers
+# nearest the mean (forward_margin). The buffers are then sized and the
+# changed nets routed again.
+set references [forward_references 8]
 proc window_margin {} {
-    set port [get_ports core_clk_out]
-    expr {min([get_property $port slack_max], [get_property $port slack_min])}
+    forward_margin $::references
 }
 set forward_buffer [$block findInst clkbuf_forward]
 set feed [[$forward_buffer findITerm A] getNet]
@@ -152,7 +153,7 @@ while {$delays < 3} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins clkbuf_forward/A] \
         -location $location -buffer_name clkbuf_forward_delay -net_name clknet_forward_delay
     set after [window_margin]
-    puts [format "route: %d delay buffers ahead of core_clk_out, worse side of the window %.1f ps, before %.1f ps" \
+    puts [format "route: %d delay buffers ahead of core_clk_out, worse side of the window %.1f, before %.1f ps" \
         [expr {$delays + 1}] $after $before]
     if {$after > $before} {
         incr delays
@@ -192,19 +193,120 @@ foreach inst $tuned {
         }
     }
     replace_cell [get_cells [$inst getName]] $best_size
-    puts [format "route: %s kept as %s, worse side of the window %.1f ps" [$inst getName] $best_size [window_margin]]
+    puts [format "route: %s kept as %s, worse side of the window %.1f" [$inst getName] $best_size [window_margin]]
     if {$best_size ne $original} {
         incr resized
     }
 }
 
-if {$delays > 0 || $resized > 0} {
-    # Legalize the new cells alone
+# Note each cell's master and each net's pins
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+}
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins {}
+foreach net [$block getNets] {
+    dict set pins [$net getName] [net_pins $net]
+}
+
+# Count the port budgets from the flat check's reference
+# The flat check takes the mean clock arrival over the registers of both
+# levels, and this run over the top's alone (the specification's port budget
+# references). The banks' registers are counted here at each bank pin's
+# arrival plus the bank's mean latency from its views, and the ports' min
+# delays move by the gap between the two references for the hold repair
+# below, so that it holds against the flat check's reference too.
+proc mid_arrival {pin scene clock} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "route: no arrival of $clock at [get_full_name $pin] in $scene"
+    }
+    expr {($early + $late) / 2.0}
+}
+set bank_latency {}
+foreach {corner path} $::env(BANK_LATENCY_FILES) {
+    set stream [open $path]
+    dict set bank_latency $corner [split [string trim [read $stream]]]
+    close $stream
+}
+set scene_corner {slow ss fast ff shift_slow ss shift_fast ff}
+set port_groups {
+    func clk_core
+        {query_valid query_qp* query_length* query_tag* verdict_ready event_valid event_qp* event_rate* scan_in*}
+        {query_ready verdict_valid verdict_tag* verdict_eligible verdict_retry* event_ready scan_out*}
+    shift clk_test
+        {query_valid query_qp* query_length* query_tag* verdict_ready event_valid event_qp* event_rate*
+         ring_in_valid ring_in_data* ring_out_ready core_rst_n ring_rst_n scan_in* scan_en}
+        {query_ready verdict_valid verdict_tag* verdict_eligible verdict_retry* event_ready
+         ring_in_ready ring_out_valid ring_out_data* scan_out*}
+}
+set bank_pins [lmap bank [get_cells -filter "ref_name == rlp_bank" *] { get_pins [get_full_name $bank]/clk }]
+set gap_lines {}
+foreach {mode clock inputs outputs} $port_groups {
+    set_mode $mode
+    set edge [at_mean_arrival $clock]
+    set reference [lindex $edge end]
+    set early_gap 0.0
+    set late_gap 0.0
+    dict for {scene arrivals} [::clock_arrival::sinks $clock] {
+        lassign [dict get $bank_latency [dict get $scene_corner $scene]] latency count
+        set total [tcl::mathop::+ {*}[dict values $arrivals]]
+        set registers [dict size $arrivals]
+        foreach pin $bank_pins {
+            set total [expr {$total + $count * ([mid_arrival $pin $scene $clock] + $latency)}]
+            incr registers $count
+        }
+        set gap [expr {[dict get $arrivals $reference] - $total / $registers}]
+        set early_gap [expr {max($early_gap, $gap)}]
+        set late_gap [expr {max($late_gap, -$gap)}]
+        lappend gap_lines [format "flat reference %.1f ps before this run's in %s at %s" $gap $mode $scene]
+    }
+    set_input_delay {*}$edge -min [expr {-$early_gap}] [get_ports $inputs]
+    set_output_delay {*}$edge -min [expr {-$late_gap}] [get_ports $outputs]
+}
+foreach line $gap_lines {
+    puts "route: $line"
+}
+
+# Repair the extracted layout
+# In release 1.3 hold fell by 7 ps at the fast corner from the global routes
+# to the extracted layout, and by 26 ps in shift at the slow corner on the
+# ring inputs, whose test clock runs through a long branch of its own that
+# the global routes placed early against the core's. Hold is therefore
+# repaired once more here, on the extracted wires, to 8 ps beyond the flat
+# reference. Setup is repaired first, without moving cells, so that hold
+# buffers that the estimates asked for and the extracted layout does not
+# need can go from late paths; the hold repair then keeps 30 ps of setup.
+repair_timing -setup -setup_margin 35 -skip_cell_moves -skip_placing_again
+repair_timing -hold -hold_margin 8 -setup_margin 30 -skip_cell_moves -skip_placing_again
+set added 0
+set new_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        lappend new_cells $inst
+        if {![dict exists $masters $name]} {
+            incr added
+        }
+    }
+}
+puts "route: repair on the extracted layout changed or added [llength $new_cells] cells, $added of them new"
+read_modes_after_tree
+
+if {$delays > 0 || $resized > 0 || [llength $new_cells] > 0} {
+    # Legalize the new and resized cells alone
     set held {}
     set changed [list $feed]
     foreach inst [$block getInsts] {
         if {[string match clkbuf_forward* [$inst getName]]} {
             lappend changed [[$inst findITerm Y] getNet]
+        } elseif {$inst in $new_cells} {
+            continue
         } elseif {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
@@ -217,6 +319,21 @@ if {$delays > 0 || $resized > 0} {
     check_placement
 
     # Route the changed nets again
+    foreach inst $new_cells {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+                lappend changed [$iterm getNet]
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+            lappend changed $net
+        }
+    }
+    set changed [lsort -unique $changed]
+    puts "route: [llength $changed] nets to route again"
     foreach net $changed {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]

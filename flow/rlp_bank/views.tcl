@@ -39,6 +39,16 @@ set_propagated_clock [all_clocks]
 read_spef $spef
 puts [format "views: %s setup %.1f ps, hold %.1f ps" $corner [sta::worst_slack -max] [sta::worst_slack -min]]
 
+# Write the registers' mean latency
+# The Liberty view gives only the earliest and latest register. The top's
+# flow needs the mean, which the flat check's port budgets count from.
+set arrivals [lindex [::clock_arrival::sinks clk_core] 1]
+set mean [::clock_arrival::mean $arrivals]
+set stream [open $views/${level}_$corner.latency w]
+puts $stream [format "%.3f %d" $mean [dict size $arrivals]]
+close $stream
+puts [format "views: %s mean latency %.1f ps over %d registers" $corner $mean [dict size $arrivals]]
+
 # Write the timing model
 # Each session loads one corner alone. With several corners loaded, every
 # model got the slow corner's clock-to-output, which hides hold misses at the
