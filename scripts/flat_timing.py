@@ -13,6 +13,9 @@ import sys
 RESULT = re.compile(r"^flat_timing: result (\w+) (\w+) setup (\S+) ps hold (\S+) ps, (\d+) setup and (\d+) hold")
 PIN = re.compile(r"^flat_timing: pin (\w+) (\w+) (\S+) setup (\S+) hold (\S+)")
 FORWARD = re.compile(r"^flat_timing: forward (\w+) (.*)$")
+PORTS = re.compile(r"^flat_timing: ports (\w+) (\w+) (\w+) setup (\S+) hold (\S+)$")
+REFERENCE = re.compile(r"^flat_timing: reference (\w+) (\w+) (.*)$")
+GROUPS = ("scheduler", "events", "ring", "pll", "test")
 
 
 def run(args, mode, corner):
@@ -65,6 +68,8 @@ def main():
     rows = []
     pins = []
     forwards = []
+    ports = {}
+    references = []
     for mode in args.modes:
         for corner in args.corners:
             text = run(args, mode, corner)
@@ -80,6 +85,12 @@ def main():
                 forward = FORWARD.match(line)
                 if forward:
                     forwards.append("%s: %s" % forward.groups())
+                group = PORTS.match(line)
+                if group:
+                    ports[group.group(1, 2, 3)] = (float(group.group(4)), float(group.group(5)))
+                reference = REFERENCE.match(line)
+                if reference:
+                    references.append("%s %s: %s" % reference.groups())
                 match = PIN.match(line)
                 if match:
                     pins.append((match.group(1), match.group(2), match.group(3), float(match.group(4)), float(match.group(5))))
@@ -94,6 +105,21 @@ def main():
                                                              "ok" if ok else "MISS"))
             if not ok:
                 misses.append("%s %s setup %.1f ps, hold %.1f ps" % (mode, corner, setup, hold))
+
+        print("port groups, worst slack in ps")
+        print("  %-10s %-6s %-6s %10s %10s" % ("group", "mode", "corner", "setup", "hold"))
+        for group in GROUPS:
+            for mode, corner, *_ in rows:
+                if (mode, corner, group) not in ports:
+                    misses.append("no slack of the %s ports in %s at %s" % (group, mode, corner))
+                    print("  MISS  %s in %s at %s: not reported" % (group, mode, corner))
+                    continue
+                setup, hold = ports[(mode, corner, group)]
+                print("  %-10s %-6s %-6s %10.1f %10.1f" % (group, mode, corner, setup, hold))
+
+        print("references of the port budgets, flat and the top's own")
+        for line in references:
+            print("  " + line)
 
         print("forwarded clock against the top's own registers")
         if "func" in args.modes and not forwards:

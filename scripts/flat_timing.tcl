@@ -90,6 +90,76 @@ if {$mode eq "func"} {
         $corner [get_property $port slack_max] [get_property $port slack_min]]
 }
 
+# Report the references of both runs
+# The port budgets count from the register nearest the mean clock arrival.
+# Here that mean runs over the registers of both levels. The top's own run
+# sees the banks as macros and takes the top's registers alone.
+set mode_clock [expr {$mode eq "func" ? "clk_core" : "clk_test"}]
+set bank_prefixes [lmap bank $banks { string cat [get_full_name $bank] / }]
+set sinks [::clock_arrival::sinks $mode_clock]
+set arrivals [lindex $sinks 1]
+set own {}
+dict for {pin time} $arrivals {
+    set name [get_full_name $pin]
+    set in_bank 0
+    foreach prefix $bank_prefixes {
+        if {[string first $prefix $name] == 0} {
+            set in_bank 1
+        }
+    }
+    if {!$in_bank} {
+        dict set own $pin $time
+    }
+}
+proc nearest_to_mean {arrivals} {
+    set mean [::clock_arrival::mean $arrivals]
+    set best {}
+    set gap inf
+    dict for {pin time} $arrivals {
+        if {abs($time - $mean) < $gap} {
+            set gap [expr {abs($time - $mean)}]
+            set best [list $pin $time]
+        }
+    }
+    return [list $mean {*}$best]
+}
+lassign [nearest_to_mean $arrivals] all_mean all_pin all_time
+lassign [nearest_to_mean $own] own_mean own_pin own_time
+puts [format "flat_timing: reference %s %s all %.1f ps (%s), top %.1f ps (%s), gap %.1f ps" \
+    $mode $corner $all_time [get_full_name $all_pin] $own_time [get_full_name $own_pin] [expr {$own_time - $all_time}]]
+
+# Report each port group
+set groups [dict create \
+    scheduler {query_valid query_qp* query_length* query_tag* verdict_ready query_ready verdict_valid verdict_tag* verdict_eligible verdict_retry*} \
+    events {event_valid event_qp* event_rate* event_ready} \
+    ring {ring_in_valid ring_in_data* ring_out_ready ring_in_ready ring_out_valid ring_out_data*} \
+    test {scan_in* scan_out* scan_en core_rst_n ring_rst_n}]
+set pll_name [get_full_name [get_cells -filter "ref_name == rlp_pll" *]]
+dict for {group patterns} $groups {
+    set setup inf
+    set hold inf
+    foreach port [get_ports $patterns] {
+        foreach {kind property} {setup slack_max hold slack_min} {
+            set value [get_property $port $property]
+            if {[string is double -strict $value] && abs($value) < 1e6 && $value < [set $kind]} {
+                set $kind $value
+            }
+        }
+    }
+    puts [format "flat_timing: ports %s %s %s setup %s hold %s" $mode $corner $group $setup $hold]
+}
+set setup inf
+set hold inf
+foreach pin [get_pins "$pll_name/cfg_div* $pll_name/cfg_enable"] {
+    foreach {kind property} {setup slack_max hold slack_min} {
+        set value [get_property $pin $property]
+        if {[string is double -strict $value] && abs($value) < 1e6 && $value < [set $kind]} {
+            set $kind $value
+        }
+    }
+}
+puts [format "flat_timing: ports %s %s pll setup %s hold %s" $mode $corner $setup $hold]
+
 # Report worst slack and failing endpoints
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
