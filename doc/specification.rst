@@ -813,7 +813,81 @@ from the mean clock arrival at the port registers, so the skew between
 exists.
 
 The ring clock has its own small tree in the foot after the clk_ring test
-mux, which also drives the PLL's ``cfg_clk``.
+mux, which also drives the PLL's ``cfg_clk``. In shift both muxes pass
+``test_clk``. The tree builder balances the ring's short tree against the
+core tree by a branch of about 13 buffers (350 ps at SS) between the
+``test_clk`` root and the ring mux, so the ring registers meet the core
+registers' latency within about 16 ps, but share only the root buffer with
+them.
+
+Port budget references
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every port budget counts from the register nearest the mean clock arrival of
+its clock (``at_mean_arrival``). The top's own run and sign-off see the banks
+as macros and take the mean over the top's registers alone. The flat check
+reads both levels' netlists and takes it over every register, of which the
+banks hold *f* = 86% (about 22,560 of 26,270). If the banks' registers reach
+their mean *e* earlier than the top's, the flat reference lies about *f* x
+*e* earlier than the top's own. An input's hold and an output's setup then
+read that much less in the flat check than in the top's run, and an input's
+setup and an output's hold that much more.
+
+The top's tree meets each bank pin at the latency that the bank's view gives
+for its registers. The view gives only the earliest and the latest register
+(``min_clock_tree_path`` and ``max_clock_tree_path``, 31 ps apart at SS in
+release 1.4), so *e* follows where the tree builder aims between them, and
+with it the gap:
+
+.. list-table:: Flat reference before the top's own
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - Layouts
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - release 1.3, by the flat check
+     - 3.4 ps
+     - 0.0 ps
+     - 4.5 ps
+     - 0.1 ps
+   * - release 1.4 trials, by the top's route script
+     - up to 12.4 ps
+     - up to 5.9 ps
+     - up to 13.7 ps
+     - up to 7.1 ps
+
+The gap is therefore not bounded in advance, and the top's flow measures it
+instead. Each bank view writes its registers' mean latency and count
+(``rlp_bank_<corner>.latency``). After detailed routing the top's route
+script adds, for each bank, the count times its pin's arrival plus that
+latency to the top's own registers, takes the mean as the flat check does,
+and moves the ports' min input and output delays by the gap in each mode for
+its last hold repair. That repair works on the extracted layout and keeps
+8 ps beyond the flat reference, so the flat check keeps 8 ps on every port
+and the top's sign-off 8 ps plus the gap. ``make ingham_rlp-flat`` reports the
+gap in both modes at both corners with the worst slack of each port group
+(scheduler, events, ring, PLL pins, test and resets).
+
+The ring inputs are where the gap met the least margin in release 1.3. In
+shift at SS their registers took ``test_clk`` at 553 ps (late edge), the
+core registers at 537 ps on average, and the flat reference at 466 ps (early
+edge). Apart from the gap and the 16 ps of skew, the difference is the
+derates on the two clock paths, which have only the root buffer in common.
+On the global routes the same ring registers had been estimated 19 ps
+earlier than the core registers' mean instead of 16 ps later, so the repair
+there read at least +30 ps of hold where the extracted layout read +4 ps.
+
+The forwarded clock's window counts from the same kind of reference, and
+the derates it pays depend on how much clock path that one register shares
+with ``core_clk_out``. In one release 1.4 trial the registers nearest the
+mean stood in the north of the spine and left under 4 ps between the two
+sides of the window, where registers in the south of the spine left over
+60 ps. The top's flow therefore tunes the forwarded clock against the eight
+registers nearest the mean and keeps the edge that leaves the most on the
+worse side for the worst of them.
 
 Clock gating
 ~~~~~~~~~~~~
