@@ -7,6 +7,18 @@ source $flow_dir/setup.tcl
 source $flow_dir/../common/checks.tcl
 source $flow_dir/modes.tcl
 
+# Drop the placement regions
+# The foot and event port regions steer global placement alone. Left in the
+# layout, they bar from their boxes every cell that the later repairs put
+# there without joining the groups, which sign-off's legality check then
+# counts (128 hold buffers in a trial).
+foreach group [[ord::get_db_block] getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # Fill the rows
 # Only plain fillers are used. Decap cells carry M1 shapes that can break
 # spacing to wires that are already routed. The clock muxes and the PLL

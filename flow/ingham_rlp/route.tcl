@@ -284,6 +284,33 @@ foreach line $gap_lines {
 # need can go from late paths; the hold repair then keeps 30 ps of setup.
 repair_timing -setup -setup_margin 35 -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin 8 -setup_margin 30 -skip_cell_moves -skip_placing_again
+# Put back the port buffers that repair took out
+# Sign-off wants a buffer between every switching port and the logic. The
+# setup repair to 35 ps after the tree took the buffers off five event_qp
+# inputs as buffers on a late path, so each input port that no longer meets
+# a single buffer gets one again beside its pin.
+set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    if {[$bterm getIoType] ne "INPUT"} {
+        error "route: output [$bterm getName] is not driven by a buffer"
+    }
+    set pins [lmap iterm $loads { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}] \
+        [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]]
+    insert_buffer -buffer_cell [$port_master getName] -load_pins $pins -location $location \
+        -buffer_name port_buffer -net_name port_buffer_net
+    puts "route: buffer put back on port [$bterm getName]"
+}
+
 set added 0
 set new_cells {}
 foreach inst [$block getInsts] {
