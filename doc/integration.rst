@@ -286,23 +286,28 @@ It has no fixed phase against ``ref_clk``, because the PLL sets that phase
 anew at each start, and it rests low while the PLL is stopped (see Top-level
 ports in :doc:`interface`). Do not derive the port timing from ``ref_clk``.
 The forwarded edge must stay within 40 ps of that mean, less the clock
-uncertainty and the 5% derate on both clock paths. On the routed top, timed
-flat with the banks' own netlists and parasitics (``make
-ingham_rlp-flat``), the edge and the margins of that window are:
+uncertainty and the 5% derate on both clock paths. On the routed top of
+release 1.4, timed flat with the banks' own netlists and parasitics (``make
+ingham_rlp-flat`` in its release run), the edge and the margins of that
+window are:
 
 ======  ===================  ==================  ===============  ===============
 Corner  Mean at the top's    Edge at             Late margin      Early margin
         registers            ``core_clk_out``
 ======  ===================  ==================  ===============  ===============
-SS      462.2 ps             434.2 to 492.1 ps   21.7 ps          24.3 ps
-FF      273.0 ps             256.0 to 289.5 ps   26.9 ps          25.5 ps
+SS      463.7 ps             434.9 to 491.6 ps   15.7 ps          17.0 ps
+FF      270.6 ps             254.8 to 287.7 ps   35.8 ps          37.1 ps
 ======  ===================  ==================  ===============  ===============
 
 The edge ranges span the early and late derates. The mean counts the top's
-3,674 registers and leaves out the banks', as the port budgets do. In test
+3,707 registers and leaves out the banks', as the port budgets do. In test
 mode ``core_clk_out`` carries ``test_clk``. The clock tree also drives the
 map macros' clock pins, whose views exist at the typical corner only, so
-these arrivals are estimates.
+these arrivals are estimates. The margins are counted from the one register
+nearest the mean, and depend on how much clock path it shares with
+``core_clk_out``. They moved by tens of ps between builds of this release
+(the specification's port budget references), so check them again on any
+rebuilt top.
 
 Port budgets
 ------------
