@@ -6,19 +6,19 @@ ingham_rlp,bench_latency_max_cycles,14
 ingham_rlp,bench_one_macro_verdict_pct,89.4
 ingham_rlp,bench_sustained_verdict_pct,100
 ingham_rlp,bench_workload_latency_max_cycles,14
-ingham_rlp,cell_area_um2,3594.92
+ingham_rlp,cell_area_um2,3664.86
 ingham_rlp,core_area_um2,99064.1
 ingham_rlp,die_area_um2,100448
 ingham_rlp,excepted_endpoints,242
 ingham_rlp,exceptions,23
-ingham_rlp,hold_slack_ns,0.00571
+ingham_rlp,hold_slack_ns,0.012157
 ingham_rlp,max_delays_ns,10.8
 ingham_rlp,period_ns,6.4
-ingham_rlp,power_mw,88.0229
-ingham_rlp,setup_slack_ns,0.01872
-ingham_rlp,synth_cells,17760
-ingham_rlp,timed_endpoints,17760
-ingham_rlp,wire_length_um,256793
+ingham_rlp,power_mw,88.4126
+ingham_rlp,setup_slack_ns,0.044436
+ingham_rlp,synth_cells,17808
+ingham_rlp,timed_endpoints,17744
+ingham_rlp,wire_length_um,261955
 rlp_bank,bench_bank_one_macro_verdict_pct,89
 rlp_bank,bench_bank_other_macro_verdict_pct,99.2
 rlp_bank,bench_bank_stream_verdict_pct,100
@@ -26,15 +26,15 @@ rlp_bank,bench_cycles,11912
 rlp_bank,bench_workload_latency_max_cycles,9
 rlp_bank,bench_workload_query_rate,0.2453
 rlp_bank,bench_workload_update_rate,0.065
-rlp_bank,cell_area_um2,4054.68
+rlp_bank,cell_area_um2,3958.67
 rlp_bank,core_area_um2,8210.87
 rlp_bank,die_area_um2,8636.61
 rlp_bank,excepted_endpoints,0
 rlp_bank,exceptions,4
-rlp_bank,hold_slack_ns,0.011686
+rlp_bank,hold_slack_ns,0.010448
 rlp_bank,period_ns,0.8
-rlp_bank,power_mw,11.6742
-rlp_bank,setup_slack_ns,0.013638
+rlp_bank,power_mw,11.6792
+rlp_bank,setup_slack_ns,0.033586
 rlp_bank,synth_cells,16808
 rlp_bank,timed_endpoints,23193
-rlp_bank,wire_length_um,118240
+rlp_bank,wire_length_um,115525
