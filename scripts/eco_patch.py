@@ -4,6 +4,7 @@
 import argparse
 import gzip
 import hashlib
+import os
 import re
 import subprocess
 import sys
@@ -639,9 +640,33 @@ def main():
                     return name
         sys.exit(f"eco_patch: no free spare {master}")
 
+    # Find the cells behind the timed ports
+    # A port's budget leaves the cone a fraction of the cycle, so the cells
+    # that such a port drives take the nearest spares first. The rest, timed
+    # from registers over a whole cycle, and the resets take what is left.
+    # Taken in name order, the event port's path of the top's patch ran
+    # through three clusters up to 59 um apart and missed setup by 47 ps.
+    untimed = set(os.environ.get("RESET_INPUTS", "").split()) | {"test_mode", "scan_en"}
+    driven = {mapped.resolve(name) for name, key in mapped_logic.leaf.items()
+              if key.startswith("port:") and key.split(":")[1] not in untimed}
+    port_cells = set()
+    grown = True
+    while grown:
+        grown = False
+        for instance, (master, pins) in mapped.instances.items():
+            cell = cells.get(master)
+            if instance in port_cells or cell is None:
+                continue
+            inputs = [mapped.resolve(bit) for pin, bits in pins.items() if pin in cell.inputs for bit in bits]
+            if any(net in driven for net in inputs):
+                port_cells.add(instance)
+                driven.update(mapped.resolve(bit) for pin, bits in pins.items() if pin in cell.outputs for bit in bits)
+                grown = True
+    say(f"{len(port_cells)} cells behind timed ports take the nearest spares first")
+
     # Assign the cells and the new registers
     assignment = {}
-    for instance in sorted(mapped.instances):
+    for instance in sorted(mapped.instances, key=lambda name: (name not in port_cells, name)):
         master, pins = mapped.instances[instance]
         if master.startswith("TIE"):
             continue
