@@ -57,8 +57,14 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,result,record
 2026-12-22-release-1.3/release-ingham_rlp,ingham_rlp,signoff,18.7,0.0,5.7,0,0,3594.9,release SIGNOFF PASS from a fresh clone of 8775415; mutants 26 of 30 and 18 of 20; flat shift hold -1.8 ps pending,2026-12-22-release-1.3.rst
 2026-12-22-release-1.3/eco-rlp_bank,rlp_bank,signoff,7.3,0.0,11.7,0,0,4054.7,ECO PARTIAL: logic layout decks timing pass; frozen 0 cells changed; 16 nets rerouted,2026-12-22-eco-rlp_bank.rst
 2026-12-22-release-1.3/eco-ingham_rlp,ingham_rlp,signoff,1.2,0.0,5.7,0,0,3594.9,ECO PARTIAL: logic layout decks timing pass; frozen 0 cells changed; 26 nets rerouted,2026-12-22-eco-ingham_rlp.rst
-2026-12-23-release-1.4/bank-slvt,rlp_bank,route,36.3,0.0,9.3,0,,3973.4,flow report; SLVT repair and setup margins 20 and 15 ps without the stage gate branch; SLVT 4.5%,2026-12-23-release-1.4.rst
-2026-12-23-release-1.4/bank-branch,rlp_bank,route,15.5,0.0,12.4,0,,4022.7,flow report; stage gate branch alone with LVT and release 1.3 margins,2026-12-23-release-1.4.rst
-2026-12-23-release-1.4/bank-both,rlp_bank,route,27.6,0.0,11.0,0,,3958.7,flow report; stage gate branch with SLVT repair and margins (the release bank); SLVT 2.5%,2026-12-23-release-1.4.rst
-2026-12-23-release-1.4/top-release-views,ingham_rlp,route,27.4,0.0,12.6,0,,3664.9,flow report; worst setup is the forwarded clock's window and data paths keep +44.2 ps; event port path +88.9 ps; SLVT 5.1%,2026-12-23-release-1.4.rst
-2026-12-23-release-1.4/top-1.2-views,ingham_rlp,route,9.4,0.0,12.6,0,,3656.2,flow report; same top sources on release 1.2's bank views; worst is the forwarded clock's window and data paths keep +34.4 ps; event port path +93.3 ps,2026-12-23-release-1.4.rst
+release-1.4/trial-bank-slvt,rlp_bank,route,36.3,0.0,9.3,0,,3973.4,flow report; SLVT repair and setup margins 20 and 15 ps without the stage gate branch; SLVT 4.5%,2026-12-23-release-1.4.rst
+release-1.4/trial-bank-branch,rlp_bank,route,15.5,0.0,12.4,0,,4022.7,flow report; stage gate branch alone with LVT and release 1.3 margins,2026-12-23-release-1.4.rst
+release-1.4/trial-bank-both,rlp_bank,route,27.6,0.0,11.0,0,,3958.7,flow report; stage gate branch with SLVT repair and margins (the release bank); SLVT 2.5%,2026-12-23-release-1.4.rst
+release-1.4/trial-top-release-views,ingham_rlp,route,27.4,0.0,12.6,0,,3664.9,flow report; worst setup is the forwarded clock's window and data paths keep +44.2 ps; event port path +88.9 ps; SLVT 5.1%,2026-12-23-release-1.4.rst
+release-1.4/trial-top-1.2-views,ingham_rlp,route,9.4,0.0,12.6,0,,3656.2,flow report; same top sources on release 1.2's bank views; worst is the forwarded clock's window and data paths keep +34.4 ps; event port path +93.3 ps,2026-12-23-release-1.4.rst
+release-1.4/record-rlp_bank,rlp_bank,signoff,33.6,0.0,10.4,0,0,3958.7,SIGNOFF PASS with --record on a build of c07ca64; 11.68 mW,2026-12-23-release-1.4.rst
+release-1.4/record-ingham_rlp,ingham_rlp,signoff,44.4,0.0,12.2,0,0,3664.9,SIGNOFF PASS with --record on a build of 0ff1561 beside the bank's own run; 88.41 mW,2026-12-23-release-1.4.rst
+release-1.4/release-rlp_bank,rlp_bank,signoff,33.6,0.0,10.4,0,0,3958.7,release SIGNOFF PASS from a fresh clone of a745b65; mutants 26 of 30 and 19 of 20; 11.68 mW,2026-12-23-release-1.4.rst
+release-1.4/release-ingham_rlp,ingham_rlp,signoff,44.4,0.0,12.2,0,0,3664.9,release SIGNOFF PASS from a fresh clone of a745b65; mutants 26 of 30 and 18 of 20; 88.41 mW; flat timing passes,2026-12-23-release-1.4.rst
+release-1.4/eco-rlp_bank,rlp_bank,signoff,6.7,0.0,10.5,0,0,3958.7,ECO PARTIAL: logic layout decks timing pass; frozen 0 cells changed; 8 spares; 17 nets rerouted,2026-12-23-release-1.4.rst
+release-1.4/eco-ingham_rlp,ingham_rlp,signoff,-46.6,0.0,12.2,0,0,3664.9,ECO FAIL on slack: event_valid to ready through spares in three clusters; frozen passes; 16 spares; 32 nets,2026-12-23-release-1.4.rst

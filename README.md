@@ -8,9 +8,9 @@ buffer, the register ring and the clock PLL (a black box). Four hardened
 `rlp_bank` partitions each hold 256 limiters in three SRAMs. The core clock
 runs at 1.25 GHz from the PLL, and the register ring and scan have 100 MHz
 clocks of their own. In ASAP7 the top is 267.84 x 375.03 um, notched at the
-south-east corner, and a bank is 63.72 x 135.54 um.
+south-east, and a bank 63.72 x 135.54 um.
 
-![Top level of release 1.3, spare clusters in green](doc/layout.png)
+![Top level of release 1.4, spare clusters in green](doc/layout.png)
 
 ## Releases
 
@@ -20,43 +20,43 @@ south-east corner, and a bank is 63.72 x 135.54 um.
 | 1.1 | `7dcf078` (first run `49309bc`) | `SIGNOFF PASS rlp_bank`<br>`SIGNOFF FAIL ingham_rlp` (mutants only) | [release 1.1](runs/2026-12-21-release-1.1.rst) |
 | 1.2 | `27b10ed` | `SIGNOFF PASS rlp_bank`<br>`SIGNOFF PASS ingham_rlp` | [release 1.2](runs/2026-12-22-release-1.2.rst) |
 | 1.3 | `8775415` | `SIGNOFF PASS rlp_bank`<br>`SIGNOFF PASS ingham_rlp`<br>`SIGNOFF PARTIAL rlp_bank_eco`<br>`SIGNOFF PARTIAL ingham_rlp_eco` | [release 1.3](runs/2026-12-22-release-1.3.rst) |
+| 1.4 | `a745b65` | `SIGNOFF PASS rlp_bank`<br>`SIGNOFF PASS ingham_rlp`<br>`SIGNOFF PARTIAL rlp_bank_eco`<br>`SIGNOFF FAIL ingham_rlp_eco` (slack) | [release 1.4](runs/2026-12-23-release-1.4.rst) |
 
 Each verdict is from `make signoff SIGNOFF_ARGS=--release` on a fresh clone of
-the commit with an empty build folder. The repository carries no release tags,
-so you rebuild a release from its commit with the same command. Release 1.1 is
-signed off for the bank alone, and release 1.3 is not signed off in full. The
-RTL is frozen at `c9f4936`, and a later change to `rtl/` names its reason (a
-report, review finding or failing test) in its commit.
+the commit with an empty build folder, which rebuilds it (there are no tags). Release 1.1 is signed off for the bank alone and release 1.3 not in full
+(its flat shift hold). The ECO layouts are judged by the logic, layout,
+decks and timing groups alone; release 1.4's top ECO failed its timing. The RTL is frozen at `c9f4936`, and a
+later change to `rtl/` names its reason in its commit.
 
 ## Targets and results
 
-Every figure is release 1.3's, from commit `8775415`. The release run is
-`2026-12-22-release-1.3/release-*` in [runs/table.csv](runs/table.csv), and the
-record run `2026-12-22-release-1.3/record-*` wrote
-[runs/signoff.csv](runs/signoff.csv). The release record was completed at
-`82df715`.
+Every figure is release 1.4's, from commit `a745b65`. The release run is
+`release-1.4/release-*` in [runs/table.csv](runs/table.csv), and the record
+run that wrote [runs/signoff.csv](runs/signoff.csv) beforehand is
+`release-1.4/record-*`. The release record was completed at `{REC_COMMIT}`.
 
-| Target | Limit | Release 1.3 | Run |
+| Target | Limit | Release 1.4 | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 0.8 ns | met | release run |
-| Setup, func, SS, bank and top | >= 0 | +13.6 and +18.7 ps | release run |
-| Hold, bank and top | >= 0 | +11.7 and +5.7 ps (top func +8.8 ps) | release run |
-| Flat timing, func | >= 0 | setup +6.9 ps and hold +29.5 ps at SS, FF passes | release run |
-| Flat timing, shift | >= 0 | hold -1.8 ps at SS (pending), FF passes | release run |
-| `core_clk_out` to the registers' mean | within 40 ps | late and early margins 31.3 and 34.5 ps at SS, 29.7 and 28.8 ps at FF | release run |
-| Query to verdict, uncontended | <= 16 cycles | 14 | record run |
-| Sustained verdicts, update every 4 cycles | 100% | 100% | record run |
-| One-macro case (stated exception) | 89% | 89.4% | record run |
-| Power, sustained workload, SS | <= 156.0 mW design, <= 27.0 mW a bank | 88.02 mW and 11.67 mW | release run |
-| Static IR on VDD, bank and top | <= 1% and <= 2% | 0.28% and 0.64% | release run |
+| Setup at 0.8 ns, func, SS, bank and top | >= 0 (bars +20 and +30 ps) | +33.6 and +44.4 ps | release run |
+| Hold at FF, both modes, bank and top | >= 0 (bar +8 ps) | +10.4 and +12.2 ps | release run |
+| Flat timing, func | >= 0 | setup +15.7 ps at SS (the forwarded clock), hold +11.0 ps at FF | release run |
+| Flat timing, shift | >= 0 | hold +29.3 ps at SS and +11.0 ps at FF | release run |
+| `core_clk_out` to the registers' mean | within 40 ps | late and early margins 15.7 and 17.0 ps at SS, 35.8 and 37.1 ps at FF | release run |
+| Query to verdict, uncontended | <= 16 cycles | 14 | release run |
+| Sustained verdicts, update every 4 cycles | 100% | 100% | release run |
+| One-macro case (stated exception) | 89% | 89.4% | release run |
+| Control-queue wait | <= C = 800 cycles | 621 at the worst case built | release run (bank bench) |
+| Power, sustained workload, SS | <= 156.0 mW design, <= 27.0 mW a bank | 88.41 mW and 11.68 mW | release run |
+| Static IR on VDD, bank and top | <= 1% and <= 2% | 0.23% and 0.45% | release run |
 | VDDA drop, SS and FF | <= 2% | 0.79% and 0.53% | release run |
-| Outline, top and bank | <= 100,500 and <= 8,650 um2 | 100,448 and 8,636.6 um2 | record run |
-| Cells at synthesis, bank and top | about 24,000 and 14,000 | 16,808 and 17,760 | record run |
-| Cells as placed | about 110,000 | 125,487, of which 527 + 4 x 391 spares | release run |
-| Spare reach, bank and top | a whole cluster within 30 and 40 um | 22.7 and 39.9 um | [spare cells](runs/2026-12-22-spare-cells.rst) |
-| Metal-only ECO, bank and top | frozen check passes | 8 spares and 16 nets, 12 spares and 26 nets | [bank](runs/2026-12-22-eco-rlp_bank.rst), [top](runs/2026-12-22-eco-ingham_rlp.rst) |
+| Outline, top and bank | <= 100,500 and <= 8,650 um2 | 100,448 and 8,636.6 um2 | release run |
+| Cells at synthesis, bank and top | about 24,000 and 14,000 | 16,808 and 17,808 | release run |
+| Cells as placed | about 110,000 | 121,309, of which 629 + 4 x 391 spares | release run |
+| SLVT share, bank and top | <= 28% | 2.5% and 5.1% | release run |
+| Spare reach, bank and top | a whole cluster within 30 and 40 um | 22.3 and 39.6 um | release run |
+| Metal-only ECO, bank and top | frozen check passes | frozen checks pass; bank +6.7 ps, top -46.6 ps at release, +27.4 ps in the flow after `23be26e` | release run |
 | Mutants, bank and top | 26 of 30, 14 of 20 control | 26 and 19, 26 and 18 | release run |
-| Coverage, SLVT share, PLL keep-out and pins, DRC, LVS | met | pass | release run |
+| Coverage, PLL keep-out and pins, DRC, LVS | met | pass | release run |
 
 ## Building and sign-off
 
@@ -79,11 +79,9 @@ under `/var/cache`).
 | `make layout-picture` | draws `doc/layout.png` from the top's GDS and DEF |
 
 The landing checks (`scripts/ci.sh`) are `signoff run --only
-lock,design,bench,coverage,mutants` at each level, the four-state reset
-simulation, the bank's flow through global placement (which fails on an
-unconstrained endpoint, an unmatched constraint, an illegal macro or an
-unconnected supply) and its equivalence with the RTL, the floorplan, scan
-and spare checks of the placed bank, and `signoff run --early` at each level.
+lock,design,bench,coverage,mutants` and `--early` at each level, the
+four-state reset simulation, and the bank's flow through global placement
+with its equivalence, floorplan, scan and spare checks.
 
 ## Documents
 
@@ -98,28 +96,24 @@ and spare checks of the placed bank, and `signoff run --early` at each level.
 
 ## Not signed off or not checked
 
-- Flat timing across both levels misses hold in the shift mode at SS by 1.8 ps,
-  from `ring_in_data[1]` into the ring unit, and stands as `flat_timing` in
-  [signoff/pending](signoff/pending). Release 1.3 is therefore not signed off
-  in full.
-- The release run's scan shift simulation failed on the spare flops and
-  passed on the same netlists after `ef4e51e`. The run was not repeated.
-- The ECO layouts are judged by the logic, layout, decks and timing groups
-  alone (PARTIAL).
-- Bank setup, top setup and top hold are below release 1.2's margins, for
-  the causes in the release record.
+- The forwarded clock's window is counted from the one register nearest the
+  mean arrival, and moved by tens of ps between builds of release 1.4. The
+  release keeps 15.7 ps at SS in the flat check; any rebuilt top must be
+  checked again.
+- The top's spare reach (39.6 um) has no room left under its 40 um bound.
+- Release 1.4's top ECO missed setup by 46.6 ps in its release run. The
+  fix (`23be26e`) came after the run, which was not repeated; run on the
+  release databases at that commit, the ECO keeps +44.5 ps.
 - Figures that touch the fakeram and fakeregfile macros are estimates on
   typical-only views with a 10% derate. DRC covers sampled windows (bank
   36 of 98, top 206 of 1,026).
-- The top's Liberty model has no arcs on clk_core, which starts at the PLL
-  inside the block.
-- Top mutant 12 survives, as it changes power only. Survivors and the checks'
-  weaknesses are in doc/verification.rst.
+- The top's Liberty model has no arcs on clk_core, which starts inside it.
+- Mutant survivors and the checks' weaknesses are in doc/verification.rst
+  and the release records.
 - The locked cell figures (48,000 for a bank, 28,000 for the top) are twice
   the requirements' estimates of about 24,000 and 14,000. The size check
   bounds synthesis at 1.5 times the locked figures, so it passes with room
   that the requirements do not give.
 - The top's `[power]` table in `signoff/ingham_rlp.limits.toml` has no
   `rlp_bank` entry, so each bank counts with its own run's power on its own
-  workload (11.67 mW). A bank that carries the whole single-QP stream drew
-  22.59 mW in release 1.1.
+  workload (a bank carrying the whole single-QP stream drew 22.59 mW in 1.1).
