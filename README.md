@@ -33,7 +33,7 @@ later change to `rtl/` names its reason in its commit.
 Every figure is release 1.4's, from commit `a745b65`. The release run is
 `release-1.4/release-*` in [runs/table.csv](runs/table.csv), and the record
 run that wrote [runs/signoff.csv](runs/signoff.csv) beforehand is
-`release-1.4/record-*`. The release record was completed at `{REC_COMMIT}`.
+`release-1.4/record-*`. The release record was completed at `38add26`.
 
 | Target | Limit | Release 1.4 | Run |
 |---|---|---|---|
