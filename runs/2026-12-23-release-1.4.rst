@@ -454,9 +454,10 @@ the data paths keep more). Its sign-off (``signoff/ingham_rlp_eco.toml``, the sa
 groups) passed slack there: setup +44.5 ps at SS, on ``query_valid`` as in
 the release top, and hold +10.1 ps at FF.
 Its size, structure, equivalence, placement, crossings, RTL, frozen, grid,
-power, LVS, electrical, parasitics, slack, corners and macros checks had
-passed when this record was written; the rest of that run is listed in the
-closing section if it finished.
+power, LVS, electrical, parasitics, slack, corners, macros, IR, clocks,
+exceptions, SDC and routing checks passed; its DRC check had not finished
+when this record was written, and its bench (``make ingham_rlp-eco-sim``)
+had not run, so the fixed top ECO has no verdict yet.
 
 Spares
 ------
@@ -474,6 +475,9 @@ further cut of the radius would raise the share above 2.4%.
 Not closed or not checked
 -------------------------
 
+* The top ECO failed its timing group in the release run. Its fix
+  (``23be26e``) was run on the release databases only, and not through a
+  whole release run; that run's DRC and bench were still to finish.
 * The forwarded clock's window is counted from one register and moves by
   tens of ps with any change of the top (above). The release keeps 15.7 ps
   in the flat check at SS.
