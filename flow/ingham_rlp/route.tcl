@@ -207,9 +207,9 @@ set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-set pins {}
+set pin_lists {}
 foreach net [$block getNets] {
-    dict set pins [$net getName] [net_pins $net]
+    dict set pin_lists [$net getName] [net_pins $net]
 }
 
 # Count the port budgets from the flat check's reference
@@ -302,11 +302,11 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT"} {
         error "route: output [$bterm getName] is not driven by a buffer"
     }
-    set pins [lmap iterm $loads { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    set port_loads [lmap iterm $loads { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
     set location [list [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}] \
         [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]]
-    insert_buffer -buffer_cell [$port_master getName] -load_pins $pins -location $location \
+    insert_buffer -buffer_cell [$port_master getName] -load_pins $port_loads -location $location \
         -buffer_name port_buffer -net_name port_buffer_net
     puts "route: buffer put back on port [$bterm getName]"
 }
@@ -353,14 +353,15 @@ if {$delays > 0 || $resized > 0 || [llength $new_cells] > 0} {
             }
         }
     }
+    set touching [llength [lsort -unique $changed]]
     foreach net [$block getNets] {
         set name [$net getName]
-        if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+        if {![dict exists $pin_lists $name] || [dict get $pin_lists $name] ne [net_pins $net]} {
             lappend changed $net
         }
     }
     set changed [lsort -unique $changed]
-    puts "route: [llength $changed] nets to route again"
+    puts "route: [llength $changed] nets to route again, $touching of them on changed or added cells"
     foreach net $changed {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
