@@ -18,6 +18,8 @@ set_clock_uncertainty -setup 24 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 create_generated_clock -name core_clk_out -source [get_pins $pll/clk_out] -master_clock clk_core -divide_by 1 \
     [get_ports core_clk_out]
+set_clock_uncertainty -setup 24 [get_clocks core_clk_out]
+set_clock_uncertainty -hold 8 [get_clocks core_clk_out]
 
 # clk_ring
 create_clock -name clk_ring -period 10000 [get_ports ring_clk]
@@ -53,19 +55,21 @@ set core_edge [at_mean_arrival clk_core]
 set ring_edge [at_mean_arrival clk_ring]
 
 # Scheduler
+# The scheduler and the congestion-control engine clock their port registers
+# from core_clk_out, so their budgets count from its edge at that pin.
 set scheduler_inputs [get_ports {query_valid query_qp* query_length* query_tag* verdict_ready}]
 set scheduler_outputs [get_ports {query_ready verdict_valid verdict_tag* verdict_eligible verdict_retry*}]
-set_input_delay {*}$core_edge -max 320 $scheduler_inputs
-set_input_delay {*}$core_edge -min 0 $scheduler_inputs
-set_output_delay {*}$core_edge -max 320 $scheduler_outputs
-set_output_delay {*}$core_edge -min 0 $scheduler_outputs
+set_input_delay -clock core_clk_out -max 320 $scheduler_inputs
+set_input_delay -clock core_clk_out -min 0 $scheduler_inputs
+set_output_delay -clock core_clk_out -max 320 $scheduler_outputs
+set_output_delay -clock core_clk_out -min 0 $scheduler_outputs
 
 # Congestion control
 set event_inputs [get_ports {event_valid event_qp* event_rate*}]
-set_input_delay {*}$core_edge -max 400 $event_inputs
-set_input_delay {*}$core_edge -min 0 $event_inputs
-set_output_delay {*}$core_edge -max 400 [get_ports event_ready]
-set_output_delay {*}$core_edge -min 0 [get_ports event_ready]
+set_input_delay -clock core_clk_out -max 400 $event_inputs
+set_input_delay -clock core_clk_out -min 0 $event_inputs
+set_output_delay -clock core_clk_out -max 400 [get_ports event_ready]
+set_output_delay -clock core_clk_out -min 0 [get_ports event_ready]
 
 # Register ring
 set ring_inputs [get_ports {ring_in_valid ring_in_data* ring_out_ready}]
@@ -83,18 +87,6 @@ set_input_delay {*}$core_edge -max 80 [get_ports scan_in*]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_edge -max 80 [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
-
-# Forwarded clock
-# The scheduler and the congestion-control engine clock their port
-# registers from core_clk_out, so each of its edges must stay within 40 ps
-# (5% of the period) of the mean arrival at the block's own port registers.
-# A late edge fails setup against the next register edge and an early one
-# fails hold against the same edge: 736 ps is the period less the window and
-# the setup uncertainty, and 48 ps the window plus the hold uncertainty.
-set_output_delay {*}$core_edge -rise -max 736 [get_ports core_clk_out]
-set_output_delay {*}$core_edge -rise -min 48 [get_ports core_clk_out]
-set_output_delay {*}$core_edge -clock_fall -fall -max 736 -add_delay [get_ports core_clk_out]
-set_output_delay {*}$core_edge -clock_fall -fall -min 48 -add_delay [get_ports core_clk_out]
 
 # Crossings
 # Every crossing ends at an rlp_sync first stage, or at held data that the

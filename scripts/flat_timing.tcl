@@ -11,19 +11,29 @@ foreach lib $::env(FLAT_LIBS) {
 }
 
 # Link the top with the bank's own netlist
-foreach netlist $::env(FLAT_NETLISTS) {
-    read_verilog $netlist
+# For the top's own timing the banks are macros of their timing views
+# instead, as in the top's sign-off.
+set own [expr {[info exists ::env(FLAT_OWN)] && $::env(FLAT_OWN) eq "1"}]
+if {$own} {
+    read_liberty $::env(FLAT_BANK_VIEW)
+    read_verilog $::env(FLAT_TOP_NETLIST)
+} else {
+    foreach netlist $::env(FLAT_NETLISTS) {
+        read_verilog $netlist
+    }
 }
 link_design ingham_rlp
 set banks [get_cells -filter "ref_name == rlp_bank" *]
-puts "flat_timing: linked ingham_rlp with [llength $banks] bank instances"
+puts "flat_timing: linked ingham_rlp with [llength $banks] bank instances[expr {$own ? " as macros" : ""}]"
 
 # Read the constraints and the extracted parasitics
 # The constraints are read between the two reads of the top's parasitics,
 # so that the port budgets count from the extracted tree.
 read_spef $::env(FLAT_TOP_SPEF)
-foreach bank $banks {
-    read_spef -path [get_full_name $bank] $::env(FLAT_BANK_SPEF)
+if {!$own} {
+    foreach bank $banks {
+        read_spef -path [get_full_name $bank] $::env(FLAT_BANK_SPEF)
+    }
 }
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
@@ -31,63 +41,106 @@ set_propagated_clock [all_clocks]
 read_spef $::env(FLAT_TOP_SPEF)
 puts "flat_timing: read the parasitics of the top and of each bank"
 
-# Time the forwarded clock against the top's own registers
-# The port budgets count from the register nearest the mean clock arrival.
-# The top's own run leaves the banks' registers out of that mean, because
-# the banks are macros there, and the window of core_clk_out is defined
-# against the top's port registers. Read flat, the banks' registers move the
-# mean later by about a bank's insertion. So the SDC's delays on
-# core_clk_out are set again, with the reference that the top's own run
-# takes, and both skews are reported.
-if {$mode eq "func"} {
-    set bank_prefixes [lmap bank $banks { string cat [get_full_name $bank] / }]
-    set all_arrivals [lindex [::clock_arrival::sinks clk_core] 1]
-    set top_arrivals {}
-    dict for {pin time} $all_arrivals {
-        set name [get_full_name $pin]
-        set in_bank 0
-        foreach prefix $bank_prefixes {
-            if {[string first $prefix $name] == 0} {
-                set in_bank 1
+# Report the forwarded clock's tap
+# The scheduler and event ports count from the edge at core_clk_out, so each
+# port register's skew to that edge is inside its port paths, and so are the
+# derates on the clock path that the two do not share. For every port
+# register the shared path ends where its clock path and that of
+# core_clk_out part, and each setup or hold check pays half the early to
+# late spread of both clock paths less the spread up to that point.
+proc clock_drivers {pin} {
+    set drivers {}
+    while {1} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            break
+        }
+        lappend drivers [get_full_name $driver]
+        set cell [get_cells -of_objects $driver]
+        if {[get_property $cell ref_name] eq "rlp_pll"} {
+            break
+        }
+        set next {}
+        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[llength [get_property $input clocks]]} {
+                lappend next $input
             }
         }
-        if {!$in_bank} {
-            dict set top_arrivals $pin $time
+        if {[llength $next] != 1} {
+            break
         }
+        set pin [lindex $next 0]
     }
-    set all_mean [::clock_arrival::mean $all_arrivals]
-    set top_mean [::clock_arrival::mean $top_arrivals]
-    set reference {}
-    set reference_gap inf
-    dict for {pin time} $top_arrivals {
-        if {abs($time - $top_mean) < $reference_gap} {
-            set reference_gap [expr {abs($time - $top_mean)}]
-            set reference $pin
-        }
+    lreverse $drivers
+}
+proc rising_arrival {pin clock} {
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "flat_timing: no rising arrival of $clock at [get_full_name $pin]"
     }
-    set core_edge [list -clock clk_core -reference_pin $reference]
-    unset_output_delay -clock clk_core [get_ports core_clk_out]
-    unset_output_delay -clock clk_core -clock_fall [get_ports core_clk_out]
-    set stream [open $::env(FLAT_SDC)]
-    foreach line [split [read $stream] \n] {
-        if {[string match "set_output_delay*core_clk_out*" $line]} {
-            eval $line
-        }
-    }
-    close $stream
+    list $early $late
+}
+if {$mode eq "func"} {
     set port [get_ports core_clk_out]
-    with_output_to_variable text {
-        report_arrival -digits 3 $port
+    lassign [rising_arrival $port core_clk_out] port_early port_late
+    set port_drivers [clock_drivers $port]
+    set tap [lindex $port_drivers end]
+    puts [format "flat_timing: forward %s core_clk_out rises at %.1f to %.1f ps through %s" $corner $port_early $port_late $tap]
+    set tap_groups [dict create \
+        scheduler_inputs {query_valid query_qp* query_length* query_tag* verdict_ready} \
+        scheduler_outputs {query_ready verdict_valid verdict_tag* verdict_eligible verdict_retry*} \
+        event_inputs {event_valid event_qp* event_rate*} \
+        event_outputs {event_ready}]
+    dict for {group patterns} $tap_groups {
+        set registers {}
+        if {[string match *_inputs $group]} {
+            foreach pin [get_fanout -from [get_ports $patterns] -endpoints_only -flat] {
+                set cell [get_cells -quiet -of_objects $pin]
+                if {[llength $cell] && [get_property $cell is_sequential]} {
+                    lappend registers [get_full_name $cell]
+                }
+            }
+        } else {
+            foreach pin [get_fanin -to [get_ports $patterns] -startpoints_only -flat] {
+                if {![get_property $pin is_port] && [llength [get_property $pin clocks]]} {
+                    lappend registers [get_full_name [get_cells -of_objects $pin]]
+                }
+            }
+        }
+        set registers [lsort -unique $registers]
+        if {![llength $registers]} {
+            error "flat_timing: no port registers found for $group"
+        }
+        set skew_low inf
+        set skew_high -inf
+        set shared_low inf
+        set shared_high -inf
+        set pessimism 0.0
+        foreach register $registers {
+            set clock_pin [get_pins -of_objects [get_cells $register] -filter "is_clock"]
+            lassign [rising_arrival $clock_pin clk_core] early late
+            set drivers [clock_drivers $clock_pin]
+            set common 0
+            while {$common < [llength $drivers] && $common < [llength $port_drivers] &&
+                   [lindex $drivers $common] eq [lindex $port_drivers $common]} {
+                incr common
+            }
+            if {$common == 0} {
+                error "flat_timing: $register shares no clock path with core_clk_out"
+            }
+            lassign [rising_arrival [get_pins [lindex $drivers [expr {$common - 1}]]] clk_core] part_early part_late
+            set skew [expr {($early + $late - $port_early - $port_late) / 2.0}]
+            set shared [expr {($part_early + $part_late) / 2.0}]
+            set unshared [expr {(($late - $early) + ($port_late - $port_early)) / 2.0 - ($part_late - $part_early)}]
+            set skew_low [expr {min($skew_low, $skew)}]
+            set skew_high [expr {max($skew_high, $skew)}]
+            set shared_low [expr {min($shared_low, $shared)}]
+            set shared_high [expr {max($shared_high, $shared)}]
+            set pessimism [expr {max($pessimism, $unshared)}]
+        }
+        puts [format "flat_timing: tap %s %s registers %d skew %.1f %.1f shared %.1f %.1f pessimism %.1f" \
+            $corner $group [llength $registers] $skew_low $skew_high $shared_low $shared_high $pessimism]
     }
-    if {![regexp {\(core_clk_out \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "flat_timing: no rising arrival at core_clk_out"
-    }
-    puts [format "flat_timing: forward %s core_clk_out rises at %.1f to %.1f ps, %.1f to %.1f ps from the top registers' mean" \
-        $corner $early $late [expr {$early - $top_mean}] [expr {$late - $top_mean}]]
-    puts [format "flat_timing: forward %s mean arrival %.1f ps over %d top registers, %.1f ps over all %d, reference %s" \
-        $corner [expr {$top_mean}] [dict size $top_arrivals] [expr {$all_mean}] [dict size $all_arrivals] [get_full_name $reference]]
-    puts [format "flat_timing: forward %s window of core_clk_out keeps %.1f ps late and %.1f ps early" \
-        $corner [get_property $port slack_max] [get_property $port slack_min]]
 }
 
 # Report the references of both runs

@@ -34,6 +34,8 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.024]
 
 # Transmit scheduler
+# The scheduler and the congestion-control engine take clk_core from
+# core_clk_out, so their budgets count from that pin
 [[timing.port]]
 name = "query_*"
 modes = ["func"]
@@ -41,6 +43,7 @@ input_ns = [0.0, 0.32]
 output_ns = [0.0, 0.32]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+against = "pin"
 
 [[timing.port]]
 name = "verdict_*"
@@ -49,6 +52,7 @@ input_ns = [0.0, 0.32]
 output_ns = [0.0, 0.32]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+against = "pin"
 
 # Congestion-control engine
 [[timing.port]]
@@ -58,6 +62,7 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+against = "pin"
 
 # Register ring
 [[timing.port]]

@@ -42,18 +42,19 @@ sdc = ["constraints/ingham_rlp.func.sdc"]
 name = "shift"
 sdc = ["constraints/ingham_rlp.shift.sdc"]
 
-# Port budgets of the pins that the limits leave out
-# The forwarded clock keeps its edge within 40 ps of the mean register
-# arrival (its window, less the uncertainties). The scan ports carry a token
-# 80 ps in the functional mode, where the tester never samples the chains.
-# While shifting, every data pin is a tester pin of clk_test with 4.5 ns.
-[[timing.port]]
+# Forwarded core clock
+# The scheduler and event budgets count from it, so it carries clk_core's
+# period and uncertainty.
+[[timing.clock]]
 name = "core_clk_out"
 modes = ["func"]
-output_ns = [0.048, 0.736]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 4.0
+period_ns = 0.8
+uncertainty_ns = [0.008, 0.024]
 
+# Port budgets of the pins that the limits leave out
+# The scan ports carry a token 80 ps in the functional mode, where the
+# tester never samples the chains. While shifting, every data pin is a
+# tester pin of clk_test with 4.5 ns.
 [[timing.port]]
 name = "*"
 modes = ["func"]

@@ -5,8 +5,30 @@ proc check_constrained {} {
     with_output_to_variable text {
         check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
     }
-    if {[string trim $text] ne ""} {
-        puts $text
+
+    # Leave out outputs that carry a generated clock
+    # Such a port is the source of its clock, and no data ends there.
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[llength [get_ports -quiet -filter "direction == output" [get_full_name $source]]]} {
+                lappend clock_ports [get_full_name $source]
+            }
+        }
+    }
+    set kept {}
+    set endpoints 0
+    foreach line [split $text \n] {
+        if {[string trim $line] in $clock_ports} {
+            continue
+        }
+        if {![regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} [string trim $line]] && [string trim $line] ne ""} {
+            incr endpoints
+        }
+        lappend kept $line
+    }
+    if {$endpoints} {
+        puts [join $kept \n]
         error "check_constrained: the constraints leave paths out"
     }
     puts "check_constrained: every endpoint is timed"

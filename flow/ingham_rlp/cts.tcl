@@ -103,7 +103,6 @@ proc ungated_clock_net {net root_name} {
 proc parent_of_nearest_leaf {x y} {
     set root_name [$::core_net getName]
     set best_distance inf
-    set leaf_net NULL
     set parent_net NULL
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
@@ -126,14 +125,12 @@ proc parent_of_nearest_leaf {x y} {
         set candidate [[[$driver getInst] findITerm A] getNet]
         if {$candidate ne "NULL" && [ungated_clock_net $candidate $root_name]} {
             set best_distance $distance
-            set leaf_net [$clock_pin getNet]
             set parent_net $candidate
         }
     }
     if {$parent_net eq "NULL"} {
         error "parent_of_nearest_leaf: no register with an ungated leaf"
     }
-    set ::nearest_leaf $leaf_net
     return $parent_net
 }
 
@@ -159,15 +156,17 @@ foreach gate $macro_gates {
 }
 
 # Drive the forwarded clock from a leaf at the notch
-# The scheduler samples its port registers' outputs with core_clk_out, so
-# its edge must fall within 40 ps of the mean arrival at those registers. A
-# buffer beside the port, fed from the net above the leaf of the nearest
-# register, gives it about a leaf's latency.
+# The scheduler and the congestion-control engine time their ports against
+# the edge at core_clk_out, so the skew between that edge and the port
+# registers is inside every port path. A leaf-sized buffer beside the port,
+# fed from the net above the leaf of the nearest register, leaves the tree
+# where the scheduler's own registers do. Its size is fixed, so that the
+# edge follows the tree and is not tuned to any one register.
 set forward_box [[lindex [$forward_port getBPins] 0] getBBox]
 set port_x [expr {([$forward_box xMin] + [$forward_box xMax]) / 2}]
 set port_y [expr {([$forward_box yMin] + [$forward_box yMax]) / 2}]
 set parent_net [parent_of_nearest_leaf $port_x $port_y]
-set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set forward_buffer [odb::dbInst_create $block $leaf_master clkbuf_forward]
 set forward_net [odb::dbNet_create $block core_clk_out]
 $forward_net setSigType CLOCK
@@ -187,36 +186,6 @@ estimate_parasitics -placement
 # Bring the macro clocks to the registers' latency
 lift_macro_gates $macro_gates
 
-# Centre the forwarded clock in its window
-# The edge at core_clk_out moves with the size of its buffer and with the
-# net that feeds it. Every pairing is timed against the registers nearest
-# the mean (forward_margin), and the one that leaves the most slack on its
-# worse side is kept, so that routing can move the edge either way.
-set feeds [list $parent_net $::nearest_leaf]
-set references [forward_references 8]
-set best {}
-set best_margin -inf
-foreach feed $feeds {
-    [$forward_buffer findITerm A] disconnect
-    [$forward_buffer findITerm A] connect $feed
-    foreach size {12 8 6f 4 3 2} {
-        replace_cell [get_cells [$forward_buffer getName]] BUFx${size}_ASAP7_75t_L
-        estimate_parasitics -placement
-        set margin [forward_margin $references]
-        puts [format "cts: core_clk_out from %s through BUFx%s, worse side %.1f" [$feed getName] $size $margin]
-        if {$margin > $best_margin} {
-            set best_margin $margin
-            set best [list $feed $size]
-        }
-    }
-}
-lassign $best feed size
-[$forward_buffer findITerm A] disconnect
-[$forward_buffer findITerm A] connect $feed
-replace_cell [get_cells [$forward_buffer getName]] BUFx${size}_ASAP7_75t_L
-detailed_placement
-estimate_parasitics -placement
-puts [format "cts: core_clk_out kept on %s through BUFx%s, worse side %.1f" [$feed getName] $size $best_margin]
 set stream [open $build/cts.rpt w]
 puts $stream "clock tree, before repair"
 write_scene_slacks $stream
@@ -249,7 +218,8 @@ foreach scene $scenes {
 }
 report_checks -path_delay max -scenes {slow shift_slow} -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/cts.paths
 report_checks -path_delay min -group_path_count 10 -digits 1 > $build/cts.hold
-report_checks -through [get_ports core_clk_out] -path_delay min_max -scenes {slow fast} -digits 1 > $build/cts.forward
+report_checks -from [get_ports {query_valid query_qp* query_length* query_tag* verdict_ready event_valid event_qp* event_rate*}] -path_delay min_max -scenes {slow fast} -digits 1 > $build/cts.ports
+report_checks -to [get_ports {query_ready verdict_valid verdict_tag* verdict_eligible verdict_retry* event_ready}] -path_delay min_max -scenes {slow fast} -digits 1 >> $build/cts.ports
 
 write_db $build/cts.odb
 write_def $build/cts.def

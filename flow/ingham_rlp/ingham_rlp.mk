@@ -129,6 +129,8 @@ flat_libs = $(foreach vt,$(TOP_VT) RVT,$(call cell_libs,$(vt),$(1))) $(call macr
 FLAT_RUN = FLAT_LIBS_SS="$(call flat_libs,SS)" FLAT_LIBS_FF="$(call flat_libs,FF)" \
            FLAT_NETLISTS="$(BANK)/final.v $(TOP)/final.v" FLAT_TOP_SPEF=$(TOP)/final.spef FLAT_BANK_SPEF=$(BANK)/final.spef \
            FLAT_SDC_FUNC=constraints/ingham_rlp.func.sdc FLAT_SDC_SHIFT=constraints/ingham_rlp.shift.sdc \
+           FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_BANK_VIEW_SS=$(BANK_ABSTRACT)/rlp_bank_ss.lib \
+           FLAT_BANK_VIEW_FF=$(BANK_ABSTRACT)/rlp_bank_ff.lib \
            python3 scripts/flat_timing.py --timer '$(call PNR,scripts/flat_timing.tcl,{log})'
 
 ingham_rlp-flat:

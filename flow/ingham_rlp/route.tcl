@@ -126,78 +126,7 @@ puts "route: detailed route done"
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/route.spef
 read_parasitics $build/route.spef
-set port [get_ports core_clk_out]
-puts [format "route: core_clk_out window keeps %.1f ps on its late side and %.1f ps on its early side" \
-    [get_property $port slack_max] [get_property $port slack_min]]
-
-# Centre the forwarded clock on the routed tree
-# The routed tree reaches the registers later than its estimate, which
-# leaves the edge at core_clk_out early in its window. Delay buffers go
-# ahead of the port's buffer one at a time, and each stays only if it leaves
-# more slack on the worse side of the window, timed against the registers
-# nearest the mean (forward_margin). The buffers are then sized and the
-# changed nets routed again.
-set references [forward_references 8]
-proc window_margin {} {
-    forward_margin $::references
-}
-set forward_buffer [$block findInst clkbuf_forward]
-set feed [[$forward_buffer findITerm A] getNet]
-set delays 0
 global_route -start_incremental
-while {$delays < 3} {
-    set before [window_margin]
-    lassign [$forward_buffer getLocation] x y
-    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 0.27 * ($delays + 1)}]]
-    set previous [[$forward_buffer findITerm A] getNet]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins clkbuf_forward/A] \
-        -location $location -buffer_name clkbuf_forward_delay -net_name clknet_forward_delay
-    set after [window_margin]
-    puts [format "route: %d delay buffers ahead of core_clk_out, worse side of the window %.1f, before %.1f ps" \
-        [expr {$delays + 1}] $after $before]
-    if {$after > $before} {
-        incr delays
-        continue
-    }
-
-    # Take the last buffer out again
-    set added_net [[$forward_buffer findITerm A] getNet]
-    set added [[$added_net getFirstOutput] getInst]
-    [$forward_buffer findITerm A] disconnect
-    odb::dbInst_destroy $added
-    odb::dbNet_destroy $added_net
-    [$forward_buffer findITerm A] connect $previous
-    break
-}
-
-# Size the port's buffer and its delay buffers
-# A size moves the edge by a few ps, finer than a whole delay buffer.
-set tuned {}
-foreach inst [$block getInsts] {
-    if {[string match clkbuf_forward* [$inst getName]]} {
-        lappend tuned $inst
-    }
-}
-set resized 0
-foreach inst $tuned {
-    set sizes [expr {[$inst getName] eq "clkbuf_forward" ? {12 8 6f 4 3 2} : {2 3 4}}]
-    set original [[$inst getMaster] getName]
-    set best_size $original
-    set best_margin [window_margin]
-    foreach size $sizes {
-        replace_cell [get_cells [$inst getName]] BUFx${size}_ASAP7_75t_L
-        set margin [window_margin]
-        if {$margin > $best_margin + 0.5} {
-            set best_margin $margin
-            set best_size BUFx${size}_ASAP7_75t_L
-        }
-    }
-    replace_cell [get_cells [$inst getName]] $best_size
-    puts [format "route: %s kept as %s, worse side of the window %.1f" [$inst getName] $best_size [window_margin]]
-    if {$best_size ne $original} {
-        incr resized
-    }
-}
 
 # Note each cell's master and each net's pins
 proc net_pins {net} {
@@ -218,7 +147,10 @@ foreach net [$block getNets] {
 # references). The banks' registers are counted here at each bank pin's
 # arrival plus the bank's mean latency from its views, and the ports' min
 # delays move by the gap between the two references for the hold repair
-# below, so that it holds against the flat check's reference too.
+# below, so that it holds against the flat check's reference too. In the
+# functional mode only the scan ports count from a mean. The scheduler and
+# event ports count from core_clk_out there, the same pin in both runs, and
+# the ring ports from the ring clock, which reaches no bank.
 proc mid_arrival {pin scene clock} {
     with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
     set head "($clock ^) r "
@@ -236,9 +168,7 @@ foreach {corner path} $::env(BANK_LATENCY_FILES) {
 }
 set scene_corner {slow ss fast ff shift_slow ss shift_fast ff}
 set port_groups {
-    func clk_core
-        {query_valid query_qp* query_length* query_tag* verdict_ready event_valid event_qp* event_rate* scan_in*}
-        {query_ready verdict_valid verdict_tag* verdict_eligible verdict_retry* event_ready scan_out*}
+    func clk_core {scan_in*} {scan_out*}
     shift clk_test
         {query_valid query_qp* query_length* query_tag* verdict_ready event_valid event_qp* event_rate*
          ring_in_valid ring_in_data* ring_out_ready core_rst_n ring_rst_n scan_in* scan_en}
@@ -325,14 +255,12 @@ foreach inst [$block getInsts] {
 puts "route: repair on the extracted layout changed or added [llength $new_cells] cells, $added of them new"
 read_modes_after_tree
 
-if {$delays > 0 || $resized > 0 || [llength $new_cells] > 0} {
+if {[llength $new_cells] > 0} {
     # Legalize the new and resized cells alone
     set held {}
-    set changed [list $feed]
+    set changed {}
     foreach inst [$block getInsts] {
-        if {[string match clkbuf_forward* [$inst getName]]} {
-            lappend changed [[$inst findITerm Y] getNet]
-        } elseif {$inst in $new_cells} {
+        if {$inst in $new_cells} {
             continue
         } elseif {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
@@ -375,8 +303,6 @@ if {$delays > 0 || $resized > 0 || [llength $new_cells] > 0} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build/route.spef
     read_parasitics $build/route.spef
-    puts [format "route: core_clk_out window keeps %.1f ps on its late side and %.1f ps on its early side" \
-        [get_property $port slack_max] [get_property $port slack_min]]
 } else {
     global_route -end_incremental
 }
@@ -385,7 +311,7 @@ puts "route: wrote $build/route.odb and $build/route.def"
 # Report
 set antenna_count [check_antennas -report_file $build/route.antenna]
 set stream [open $build/route.rpt a]
-puts $stream "detailed route, extracted, $delays delay buffers ahead of core_clk_out"
+puts $stream "detailed route, extracted"
 write_scene_slacks $stream
 puts $stream [cell_summary]
 puts $stream "antenna violations: $antenna_count"
