@@ -145,14 +145,12 @@ each. The rows marked R2 come from a second reading of the fixed plan.
    * - R2-5
      - ``core_clk_out`` has no defined phase relative to the port delays.
      - serious
-     - Fixed. ``core_clk_out`` is tapped at the level of the query and
-       verdict registers, and the budgets count from the mean clock arrival at
-       the top's registers. The forwarded edge is held within 40 ps of that
-       mean by output delays on the port, which the flow tunes after the
-       tree and after routing. Flat timing times the port against the same
-       reference and reports the skew at SS and FF.
-     - the window of ``core_clk_out`` in the top's own timing and in flat
-       timing (runs/2026-12-21-top-grid.rst)
+     - Fixed. From release 1.0 to 1.4 the budgets counted from the mean
+       clock arrival at the top's registers, and the forwarded edge was held
+       within 40 ps of it. Since release 1.5 (R14-1) the scheduler and event
+       budgets count from a generated clock on ``core_clk_out`` itself.
+     - the scheduler and event port groups and the tap report of
+       ``make ingham_rlp-flat``
    * - DR-10
      - Found after release 1.2, in simulation of the bank's control path. A
        query and an event on one QP were to take effect in acceptance order
@@ -275,9 +273,10 @@ change and each reset alone passed. The faults are listed below.
      - ``core_clk_out`` could drift from the port registers' mean arrival
        once gated groups change the tree.
      - minor
-     - None needed. The notch's port registers are not gated, and the
-       forwarded clock's window is timed as before.
-     - the window of ``core_clk_out`` in flat timing at SS and FF
+     - None needed. The scheduler and event port registers are not gated.
+       Since release 1.5 their skew to ``core_clk_out`` is inside every port
+       path.
+     - the tap report of ``make ingham_rlp-flat`` at SS and FF
    * - CG-9
      - Found after the plan review, by a timing probe of the hand-off
        constraints. The shift mode held ``scan_en`` at 1 at the port, so
@@ -295,3 +294,211 @@ change and each reset alone passed. The faults are listed below.
        the sign-off run's own reference register, and it failed on the
        earlier constraints.
      - ``make handoff-sdc-check``, runs/2026-12-22-shift-constraints.rst
+
+Releases 1.3 and 1.4
+--------------------
+
+The release 1.3 and 1.4 records, the README, the ECO scripts and patches,
+the ordering sections of the interface and specification, the top's route
+stage, its func constraints and ECO configuration, and the layout picture
+were read. No flow was run for these readings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - R13-1
+     - Flat timing in shift at SS: ``ring_in_data[1]`` into
+       ``u_ring_unit.command_data[9]`` missed hold by 1.8 ps. The top's
+       sign-off counts the ring budget from the top's registers, the flat
+       check from both levels', and the ring registers take ``test_clk`` late
+       through a branch that shares only the root with the core.
+     - serious
+     - Fixed in release 1.4. The route stage repairs hold once more on the
+       extracted layout with the ports' min delays moved by the measured gap
+       between the references (the specification's port budget references).
+     - flat timing of every port group in both modes at SS and FF, in the
+       release 1.4 and 1.5 runs
+   * - R13-2
+     - No single run at one commit passed every own check. The scan shift
+       simulation failed on the spare flops in the release run and passed
+       only after a later script fix.
+     - serious
+     - Fixed. A release is one run from a fresh clone at one commit, and is
+       repeated whenever a script changes after it starts.
+     - the release 1.4 and 1.5 runs
+   * - R13-3
+     - The top's setup margin on ``event_valid`` into the event unit's
+       credit counter moved by tens of ps in three releases whenever the
+       bank's views changed, and the top ECO that taps the event port kept
+       +1.2 ps.
+     - moderate
+     - Fixed in release 1.4. The count is the queue count plus the port
+       register's valid (RTL, no interface change), and the event port
+       registers are placed beside the event pins.
+     - the top built on release 1.2's bank views in release 1.4 (path
+       within 4.4 ps) and again in release 1.5
+   * - R13-4
+     - ``C = 800`` cycles is derived from 29 control ops, but the longest wait
+       that any run built was 163 cycles.
+     - moderate
+     - Fixed. The bank bench builds the derived case.
+     - ``+test=control_worst``: longest wait 621 cycles, and its bound check
+       fails with ``+wait_bound=620``
+   * - R13-5
+     - The README was about 20,600 characters of release history with
+       targets of two releases.
+     - minor
+     - Fixed. A short hand-off page with one release's figures, the history
+       in the release records.
+     - README
+   * - R14-1
+     - The scheduler and event budgets counted from the register nearest the
+       mean arrival, and ``core_clk_out`` was held to it by a window counted
+       from one register, whose two sides moved between 2 and 60 ps apart
+       across builds of release 1.4.
+     - serious
+     - Fixed in release 1.5. A generated clock on ``core_clk_out`` is the
+       reference of every scheduler and event budget, so the skew to each
+       port register is inside its paths. The window, its check and the
+       delay buffers are gone, and the tap is a fixed buffer (the
+       specification's forwarded clock part).
+     - the top built on release 1.2's and release 1.5's bank views, the
+       scheduler and event groups' worst setup and hold within 9.0 ps; the
+       flat check's agreement within 5 ps and its tap report, in the release
+       1.5 run
+   * - R14-2
+     - The top ECO failed its timing group in the release 1.4 run (-46.6 ps,
+       ``event_valid`` to ``u_event_unit.ready``) with its spares in three
+       clusters up to 59 um apart.
+     - serious
+     - Fixed. Cells behind timed ports take the nearest spares first
+       (``23be26e``).
+     - both ECO configurations and both ECO benches in the release 1.5 run
+   * - R14-3
+     - The repair on the extracted layout rerouted 26,484 nets for 635
+       changed cells once port buffers were put back.
+     - moderate
+     - Fixed. The put-back loop overwrote the snapshot of every net's pins
+       with its own load list, so every net compared as new. The two have
+       names of their own.
+     - the top's route log in the release 1.5 run: 1,431 nets rerouted,
+       1,429 of them on the 791 changed or added cells
+   * - R14-4
+     - doc/integration.rst gave release 1.1 figures beside release 1.4's.
+     - minor
+     - Fixed. Every figure is release 1.5's or names its source release and
+       why it holds.
+     - doc/integration.rst
+
+Forwarded clock at release 1.5
+------------------------------
+
+The change that counts the scheduler and event budgets from
+``core_clk_out`` was reviewed against the requirements before the release,
+by working cases through a trial layout of it: hold at FF on every
+scheduler and event input with the tree's skew, the outputs' setup at SS,
+the shift mode, the PLL's stop and restart, each reset, and what the
+documents tell an integrator. The reading covered the constraints, the
+clock tree and route scripts, the flat check, the reset, port and PLL-model
+RTL, and own timing sessions on the trial layout at SS and FF in both modes,
+with a load sweep on the pin. Hold at FF held on all 71 inputs (worst
+``event_qp[12]``, +53.0 ps, with 19.1 ps of reconvergence credit), output
+setup at SS held (worst ``verdict_tag[1]``, +136.8 ps, the data valid 319 ps
+after the pin's edge), and the shift constraints left nothing untimed or
+counted twice. The faults are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - R15-1
+     - Every budget counts from the pin's edge, which moves with the load on
+       the tap (BUFx4). The pin is timed at 4 fF, and no document said so.
+       20 fF delays the edge by 21.8 ps at SS, and 100 fF fails input setup
+       at SS and output hold at FF. One net to both receivers, about 290 um
+       apart, would carry far more.
+     - serious
+     - Fixed in the documents. The interface and integration notes give the
+       4 fF load and ask for the receiver's first buffer at the pin, and
+       the specification gives the cost of a heavier load.
+     - the load sweep of this review (own timing at 4, 20, 50 and 100 fF,
+       SS and FF)
+   * - R15-2
+     - Shift times the same inputs from the mean register arrival, which
+       gets no reconvergence credit, so shift hold is 12.8 to 29.1 ps below
+       func on every scheduler and event input and sets their hold buffers.
+     - moderate
+     - None in release 1.5. Shift keeps the tester's references, as every
+       port in that mode does. The cost is hold buffers on paths with
+       4.5 ns of budget. The specification states it.
+     - flat timing, scheduler and event groups in shift at FF
+   * - R15-3
+     - Lock low asserts the core reset synchronizer at once, but its hold
+       stages pass it only on clock edges. After a PLL stop the two ready
+       outputs keep their last value through the stop and at the first two
+       edges after the restart, and a transfer there is dropped without a
+       verdict. The interface said that lock low resets the core without an
+       edge, and the bench stops the PLL only after quiescing.
+     - moderate
+     - Fixed in the interface, RTL unchanged. The interface states the
+       behaviour and asks the scheduler and engine to hold valid at 0 from
+       before a stop or relock until both ready outputs have fallen and
+       risen again. A bench run with a transfer at the first edge after a
+       restart is not written.
+     - none; listed as open in the README
+   * - R15-4
+     - The PLL model gives one zero-width high pulse when a stop falls in a
+       low phase, and the pin's duty cycle is 55% at SS, not the half that
+       the interface gave.
+     - minor
+     - The duty cycle at the pin is in the interface. The model is
+       unchanged and the pulse is listed as open.
+     - own timing of the pin's edges at SS and FF
+   * - R15-5
+     - The last stage of the core reset synchronizer gates both ready
+       outputs and starts the worst setup path of ``event_ready``, and the
+       specification said that no reset changes the port timing.
+     - minor
+     - Fixed in the specification and the interface.
+     - flat timing, scheduler and event groups
+   * - R15-6
+     - The integrator's rule left out the pin's place, the engine's clock
+       wire of about 290 um from the notch corner to the event pins, and
+       that the receivers pay all of their own clock delay in hold, and it
+       gave the block's 8 ps of hold uncertainty as a promise.
+     - moderate
+     - Fixed in the integration notes. *L* is defined once from the block's
+       pin, both pins' places are given, the block promises no change
+       before the edge, and its uncertainties are spent on its own side.
+     - doc/integration.rst
+   * - R15-7
+     - The verdict merge's 54 output and skid registers stand 158 to 193 um
+       north of the notch, so their clocks part from ``core_clk_out`` at
+       the third level and pay 37.7 ps of pessimism at SS, while the
+       specification placed every port register at the notch.
+     - moderate
+     - Corrected in the specification. A placement region for them would
+       move the parting point to the ninth level but moves the reorder
+       buffer's logic too, and is not done in release 1.5. Setup on these
+       paths keeps over 100 ps.
+     - the tap report of ``make ingham_rlp-flat``
+   * - R15-8
+     - The specification called BUFx4 the leaf buffers' size (the leaves are
+       mostly BUFx8), gave the scheduler's 456 ps of setup for events too,
+       and gave the first trial's FF tap figures. The port table gave
+       clk_core as the scheduler and event ports' clock with no pointer to
+       the pin.
+     - minor
+     - Fixed.
+     - doc/specification.rst, doc/interface.rst

@@ -30,7 +30,11 @@ Top-level ports
 
 Every transfer on a valid/ready port takes place at a rising edge of its
 clock where both valid and ready are 1. Ready never depends combinationally
-on valid. Every output is driven from a register.
+on valid. Every output is driven from a register, and ``query_ready`` and
+``event_ready`` pass an AND with the core reset synchronizer's last stage.
+The clock column gives each port's domain. The query, verdict and event
+ports are timed against ``core_clk_out``, the forwarded clk_core, at the
+pin.
 
 =================  ====  =====  =========  ==========================================
 Port               Dir   Bits   Clock      Meaning
@@ -69,8 +73,14 @@ scan_out           out   16     clk_test   chain outputs
 
 clk_core is the output of the PLL (``ref_clk`` times 8 by default), replaced by
 ``test_clk`` when ``test_mode`` is 1. clk_ring is ``ring_clk``, also replaced by
-``test_clk`` in test mode. ``core_clk_out`` is clk_core, tapped from the clock
-tree at the level of the query and verdict registers.
+``test_clk`` in test mode. ``core_clk_out`` is clk_core, taken from the
+block's clock tree by a buffer beside the pin at the notch. The query,
+verdict and event budgets (320 ps and 400 ps in and out, each with a minimum
+of 0) count from the edge of ``core_clk_out`` at that pin, loaded with at
+most 4 fF. The skew between the pin and each of the block's port registers
+is inside the block's own timing, so the budgets hold at the pin whatever
+the block's tree does, and the receiver's side depends only on its own
+clock path from the pin (see the integration notes).
 
 The PLL's model takes its setting from PLL_CTRL on clk_ring and starts its
 output low at the next step after the setting enables it. Its views give the
@@ -88,8 +98,10 @@ stopped (before the first start,  low
 PLL_CTRL bit 4 at 0, or
 ``cfg_div`` at 0)
 running                           period of ``ref_clk`` divided by ``cfg_div``,
-                                  high for half of it. The first edge after a
-                                  stop is a rising edge
+                                  high for half of it at the PLL (441 ps of
+                                  800 ps at SS and 412 ps at FF at the pin,
+                                  release 1.5). The first edge after a stop
+                                  is a rising edge
 locked, core ready                the time from a rising edge of ``ref_clk`` to
                                   the next rising edge of ``core_clk_out`` stays
                                   as it was at the start, until the PLL stops
@@ -261,10 +273,17 @@ Ring reset alone
   a gap. A core register access in flight is dropped, and the core half of its
   handshake is cleared, so it is never repeated.
 PLL lock low
-  Lock low asserts the core reset at once, without a clock edge, because the
-  PLL may have stopped clk_core. The core reset is released after lock has
-  been high through its synchronizer. The ring side treats lock low as a core
-  reset: a core register access is answered with the error status.
+  Lock low asserts the core reset synchronizer at once, without a clock
+  edge, but the core registers see the reset two edges of clk_core later,
+  as for ``core_rst_n``. When lock falls because the PLL stopped, those
+  edges come only after the restart, so ``query_ready`` and ``event_ready``
+  keep their last value through the stop and at the first two rising edges
+  of ``core_clk_out`` after it, and a query or event taken there is dropped
+  without a verdict. Hold ``query_valid`` and ``event_valid`` at 0 from
+  before you stop or relock the PLL until both ready outputs have been 0
+  and risen again. The core reset is released after lock has been high
+  through its synchronizer. The ring side treats lock low as a core reset:
+  a core register access is answered with the error status.
 
 A reset reaches the registers through its synchronizer and two plain flops,
 so it takes effect a few edges after the pin falls. ``query_ready`` and

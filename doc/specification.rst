@@ -806,11 +806,8 @@ clock pins hang on the register tree.
      - 5% OCV on it costs about 20 ps of every top-to-bank path
 
 The measured insertion of each bank's tree replaces the 200 ps allowance in
-the top's tree once the bank is built. ``core_clk_out`` is tapped from the
-tree at the level of the query and verdict registers. The port budgets count
-from the mean clock arrival at the port registers, so the skew between
-``core_clk_out`` and that mean is reported at both corners once the tree
-exists.
+the top's tree once the bank is built. ``core_clk_out`` leaves the tree at
+the notch (see Forwarded clock below).
 
 The ring clock has its own small tree in the foot after the clk_ring test
 mux, which also drives the PLL's ``cfg_clk``. In shift both muxes pass
@@ -820,11 +817,135 @@ core tree by a branch of about 13 buffers (350 ps at SS) between the
 registers' latency within about 16 ps, but share only the root buffer with
 them.
 
+Forwarded clock
+~~~~~~~~~~~~~~~
+
+The scheduler and the congestion-control engine clock their port registers
+from ``core_clk_out``. The func constraints therefore put a generated clock
+of clk_core on that pin and count every query, verdict and event budget from
+it (320 ps and 400 ps). The timer carries the edge through the tree to the
+pin, so each port path holds the skew between the pin and its register and
+the derates on the clock path that the two do not share, less the clock
+reconvergence credit of the part they share. No separate check on the pin is
+needed.
+
+After the tree is built, the flow places a BUFx4 beside the pin and feeds it
+from the net above the leaf of the register nearest the pin, a ninth-level
+net of the core tree at the notch corner. Its size is fixed, and the pin is
+timed with the 4 fF load of every port. ``core_clk_out`` therefore arrives
+one lightly loaded buffer after that net, about as the registers on the
+leaves of that net do (41 to 47 ps after it at SS, against 41 to 49 ps), and
+the edge follows the tree as built rather than any one register.
+
+The query unit's port registers stand at the notch, but the verdict merge's
+output and skid registers (``verdict_*``, ``spare_*``) stand in the spine
+about 160 to 190 um north of the notch, beside the reorder buffer that feeds
+them, and the event unit's port registers stand at the event pins on the
+west edge. The last stage of the core reset synchronizer
+(``u_core_reset_sync.hold_stage[1]``) is a port register too, because it
+gates both ready outputs. Their clock paths therefore leave that of
+``core_clk_out`` at different levels. For every port register the flat check
+finds where the two paths part and reports, for each group:
+
+* the skew, the register's mid arrival less the pin's,
+* the latency at the last shared buffer,
+* the pessimism, the derate that each setup or hold check pays on the clock
+  paths. It is half the early-to-late spread of both paths less the spread
+  up to the last shared buffer.
+
+.. list-table:: Tap of ``core_clk_out`` (release 1.5, ``make ingham_rlp-flat``)
+   :header-rows: 1
+   :widths: 22 8 12 18 20 20
+
+   * - Group
+     - Corner
+     - Registers
+     - Skew
+     - Shared to
+     - Pessimism
+   * - scheduler inputs
+     - SS
+     - 125
+     - -1.2 to 5.8 ps
+     - 180 to 422 ps
+     - up to 37.7 ps
+   * - scheduler outputs
+     - SS
+     - 29
+     - -0.7 to 5.7 ps
+     - 180 to 276 ps
+     - up to 37.7 ps
+   * - event inputs
+     - SS
+     - 34
+     - -3.6 to -1.4 ps
+     - 276 ps
+     - up to 24.3 ps
+   * - event output
+     - SS
+     - 2
+     - -1.7 to 1.9 ps
+     - 276 ps
+     - up to 24.5 ps
+   * - scheduler, all
+     - FF
+     - 154
+     - 0.1 to 5.9 ps
+     - 103 to 244 ps
+     - up to 21.6 ps
+   * - events, all
+     - FF
+     - 36
+     - 0.2 to 2.4 ps
+     - 158 ps
+     - up to 14.3 ps
+
+With the minimum delays at 0, an input's hold needs its shortest data path to
+exceed the skew, the pessimism and the 8 ps of hold uncertainty, and an
+output's hold needs clock-to-output and data beyond the pessimism and the
+uncertainty less the skew. The skew stays within a few ps, because the tap
+and the registers hang on the same tree at the same depth. The pessimism is
+the larger term. It grows with the distance between a port register and the
+notch corner, so the event unit, whose clock parts at the fifth level, pays
+about 24 ps at SS, and the registers that part at the third level (the
+verdict merge's and about half of the query inputs') about 38 ps. Hold
+repair covers both with buffers on the port paths. An input's setup keeps
+the period less its budget and the 24 ps of setup uncertainty (456 ps for
+the scheduler, 376 ps for events), less the data path, the skew and the
+pessimism, and an output's setup the same less clock-to-output.
+
+The edge at the pin moves with the load on it, and every budget moves with
+the edge. Timed at SS on the release 1.5 layout, 20 fF on the pin delays the
+edge by 21.8 ps, and the event inputs' setup falls from 108.7 to 84.7 ps and
+the event output's hold from 92.6 to 68.6 ps. 100 fF fails input setup at SS
+(-27.3 ps) and output hold at FF (-15.5 ps). The integration notes therefore give the pin's load as
+part of the interface.
+
+Release 1.4 held ``core_clk_out`` within 40 ps of the register nearest the
+mean arrival instead, and tuned its edge after routing with delay buffers.
+That window depended on how much clock path one register shared with the
+pin, and its two sides moved between 2 and 60 ps apart between builds. The
+window, its check and the delay buffers are gone. The integrator times
+both interfaces against the pin (see the integration notes).
+
+In shift, ``core_clk_out`` carries ``test_clk`` and the scheduler and event
+ports are tester pins of clk_test with 4.5 ns, counted from the mean arrival
+like every other port in that mode. That reference gets no reconvergence
+credit, so shift, not func, sets the hold buffering of these inputs (12.8 to
+29.1 ps less hold at FF than in func on the release 1.5 layout). The buffers
+cost setup that the 4.5 ns leave in plenty. While the PLL is stopped
+``core_clk_out`` rests low and no port edge is timed. The resets assert
+their synchronizers at the pin, but the core domain sees the assertion only
+after two more edges of its clock (the synchronizer's hold stages), so the
+two ready outputs keep their value through a PLL stop (see the PLL states in
+:doc:`interface`).
+
 Port budget references
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every port budget counts from the register nearest the mean clock arrival of
-its clock (``at_mean_arrival``). The top's own run and sign-off see the banks
+Every other port budget counts from the register nearest the mean clock
+arrival of its clock (``at_mean_arrival``): the ring ports, the scan ports in
+func and every port in shift. The top's own run and sign-off see the banks
 as macros and take the mean over the top's registers alone. The flat check
 reads both levels' netlists and takes it over every register, of which the
 banks hold *f* = 86% (about 22,560 of 26,270). If the banks' registers reach
@@ -880,14 +1001,12 @@ On the global routes the same ring registers had been estimated 19 ps
 earlier than the core registers' mean instead of 16 ps later, so the repair
 there read at least +30 ps of hold where the extracted layout read +4 ps.
 
-The forwarded clock's window counts from the same kind of reference, and
-the derates it pays depend on how much clock path that one register shares
-with ``core_clk_out``. In one release 1.4 trial the registers nearest the
-mean stood in the north of the spine and left under 4 ps between the two
-sides of the window, where registers in the south of the spine left over
-60 ps. The top's flow therefore tunes the forwarded clock against the eight
-registers nearest the mean and keeps the edge that leaves the most on the
-worse side for the worst of them.
+The shift of the min delays covers the scan ports in func and every port in
+shift. The scheduler and event ports in func count from ``core_clk_out``,
+the same pin in the flat check and in the top's own run, and the ring clock
+reaches no bank, so neither needs it. For the two pin-timed groups the flat
+check also times the top with the banks as macros and requires both slacks
+to agree within 5 ps.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -949,8 +1068,8 @@ value or a value that no later cycle reads.
        and retry, a verdict from a bank or the unmapped path at that
        sequence number. The done bits are not gated.
 
-Not gated: the port registers at the notch, against which ``core_clk_out`` is
-timed, the bank's input and output registers, every valid, count and pointer,
+Not gated: the scheduler and event port registers, which are timed against
+``core_clk_out`` and would take a gate's delay as skew, the bank's input and output registers, every valid, count and pointer,
 the synchronizers and reset flops, the tick counter and Gray counters, which
 change on most cycles, the event unit's slot table, whose write conditions
 hold a compare per bank, and the ring unit, which runs at 100 MHz and drew

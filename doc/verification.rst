@@ -901,3 +901,32 @@ Run it with::
 The last run passed with 68,362 samples and none unknown. A copy of the RTL
 without the reset of ``ring_out_valid`` fails with 8 unknown samples, and one
 without the reset of the bank pipeline's verdict flag fails on ``vrd_valid``.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.py`` times the routed top with each bank's own netlist
+and parasitics (``make ingham_rlp-flat``), in both modes at SS and FF. It
+fails on any setup or hold miss, on a port group or a PLL pin that is not
+reported, and on a run that does not reach its end. It reports each port
+group's worst slack (scheduler, events, ring, PLL pins, test and resets) and
+the gap between the flat mean reference and the top's own.
+
+The scheduler and event groups count from ``core_clk_out`` in func. For them
+the script also times the top with the banks as macros of their timing
+views, as the top's sign-off does, and fails when either slack differs from
+the flat one by more than 5 ps. It also reports the tap of ``core_clk_out``:
+for each port register group, the skew to the pin, the latency where the two
+clock paths part and the derate that each check pays (the specification's
+forwarded clock part).
+
+Run it with::
+
+    make ingham_rlp-flat CPUS=12-14 THREADS=3
+
+The port group report fails on the logs of release 1.3, whose flat check did
+not yet report the groups. The agreement check fails when the run with the
+banks as macros is given an event input budget of 420 ps in place of 400 ps
+(``--own-sdc``): on a release 1.5 trial built on release 1.2's bank views
+the event setup at SS then read 96.5 ps with the banks as macros against
+116.5 ps flat.
