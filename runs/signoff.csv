@@ -6,19 +6,19 @@ ingham_rlp,bench_latency_max_cycles,14
 ingham_rlp,bench_one_macro_verdict_pct,89.4
 ingham_rlp,bench_sustained_verdict_pct,100
 ingham_rlp,bench_workload_latency_max_cycles,14
-ingham_rlp,cell_area_um2,3664.86
+ingham_rlp,cell_area_um2,3764.61
 ingham_rlp,core_area_um2,99064.1
 ingham_rlp,die_area_um2,100448
-ingham_rlp,excepted_endpoints,242
+ingham_rlp,excepted_endpoints,252
 ingham_rlp,exceptions,23
-ingham_rlp,hold_slack_ns,0.012157
+ingham_rlp,hold_slack_ns,0.012205
 ingham_rlp,max_delays_ns,10.8
 ingham_rlp,period_ns,6.4
-ingham_rlp,power_mw,88.4126
-ingham_rlp,setup_slack_ns,0.044436
-ingham_rlp,synth_cells,17808
+ingham_rlp,power_mw,88.5247
+ingham_rlp,setup_slack_ns,0.111067
+ingham_rlp,synth_cells,17900
 ingham_rlp,timed_endpoints,17744
-ingham_rlp,wire_length_um,261955
+ingham_rlp,wire_length_um,270339
 rlp_bank,bench_bank_one_macro_verdict_pct,89
 rlp_bank,bench_bank_other_macro_verdict_pct,99.2
 rlp_bank,bench_bank_stream_verdict_pct,100
