@@ -1,19 +1,19 @@
 Integration notes
 =================
 
-Ingham-RLP is a hard block of about 110,000 placed cells, 16 SRAMs and the
-clock PLL, in ASAP7 at 1.25 GHz. It is delivered as the top level
+Ingham-RLP is a hard block of 121,177 placed cells (26,389 in the top and
+23,697 in each bank, release 1.5's final reports), 16 SRAMs and the clock PLL,
+in ASAP7 at 1.25 GHz. It is delivered as the top level
 ``ingham_rlp`` with four hardened ``rlp_bank`` instances inside, and it sits
 against the transmit scheduler at its notched south-east corner. The port
 behaviour is specified in :doc:`interface`, and the block's structure in
 :doc:`specification`.
 
 The layout figures below are printed by ``make integration-figures`` from the
-routed top's DEF, both final netlists and the top's bump list of release 1.1
-(its second run, run record 2026-12-22-shift-constraints), unless a figure
-names another source. Release 1.1 keeps release 1.0's outline, pins, bumps
-and straps. All coordinates are in microns from the die's lower-left corner,
-with the block in its own orientation.
+routed top's DEF, both final netlists and the top's bump list of release 1.5,
+unless a figure names another source. Release 1.5 keeps release 1.0's outline,
+pins, bumps and straps. All coordinates are in microns from the die's
+lower-left corner, with the block in its own orientation.
 
 Outline
 -------
@@ -278,43 +278,71 @@ default of 8 only, so you must not program another value in operation.
 Forwarded core clock
 ~~~~~~~~~~~~~~~~~~~~
 
-``core_clk_out`` is clk_core tapped from the block's tree at the level of the
-query and verdict registers. Clock the scheduler's and the congestion-control
-engine's port registers from it, or from a tree balanced to it, because the
-port budgets count from the mean clock arrival at the block's port registers.
-It has no fixed phase against ``ref_clk``, because the PLL sets that phase
-anew at each start, and it rests low while the PLL is stopped (see Top-level
-ports in :doc:`interface`). Do not derive the port timing from ``ref_clk``.
-The forwarded edge must stay within 40 ps of that mean, less the clock
-uncertainty and the 5% derate on both clock paths. On the routed top of
-release 1.4, timed flat with the banks' own netlists and parasitics (``make
-ingham_rlp-flat`` in its release run), the edge and the margins of that
-window are:
+``core_clk_out`` is clk_core, taken from the block's tree by a buffer beside
+the pin, which stands on the notch's north-facing edge at (175.6, 75.1).
+Clock the scheduler's and the congestion-control engine's port registers
+from it. It has no fixed phase against ``ref_clk``, because the PLL sets
+that phase anew at each start, and it rests low while the PLL is stopped
+(see Top-level ports in :doc:`interface`). Do not derive the port timing
+from ``ref_clk``. In test mode ``core_clk_out`` carries ``test_clk``.
 
-======  ===================  ==================  ===============  ===============
-Corner  Mean at the top's    Edge at             Late margin      Early margin
-        registers            ``core_clk_out``
-======  ===================  ==================  ===============  ===============
-SS      463.7 ps             434.9 to 491.6 ps   15.7 ps          17.0 ps
-FF      270.6 ps             254.8 to 287.7 ps   35.8 ps          37.1 ps
-======  ===================  ==================  ===============  ===============
+The query, verdict and event budgets count from the edge at the
+``core_clk_out`` pin. The block's own timing covers the skew from that pin to
+each of its port registers, the derate on the clock path they do not share,
+and its own 24 ps of setup and 8 ps of hold uncertainty, so nothing about the
+block's tree reaches you. The pin is timed with a load of 4 fF, as every
+port is. Put the first buffer of your clock network at the pin and keep the
+load there within 4 fF: each fF beyond it delays the edge by about 1.3 ps at
+SS and takes as much from the block's input setup and output hold
+(specification, forwarded clock part). The edge at the pin is
+(``make ingham_rlp-flat``, release 1.5):
 
-The edge ranges span the early and late derates. The mean counts the top's
-3,707 registers and leaves out the banks', as the port budgets do. In test
-mode ``core_clk_out`` carries ``test_clk``. The clock tree also drives the
-map macros' clock pins, whose views exist at the typical corner only, so
-these arrivals are estimates. The margins are counted from the one register
-nearest the mean, and depend on how much clock path it shares with
-``core_clk_out``. They moved by tens of ps between builds of this release
-(the specification's port budget references), so check them again on any
-rebuilt top.
+======  ==================  =======================================
+Corner  Edge at             Skew to the block's port registers
+        ``core_clk_out``
+======  ==================  =======================================
+SS      437.6 to 494.0 ps   -3.6 to 5.8 ps
+FF      254.5 to 287.0 ps   0.1 to 5.9 ps
+======  ==================  =======================================
+
+The edge ranges span the early and late derates and count from the PLL's
+output. You need them only to place your own network against other clocks
+of clk_core's family.
+
+Your side of each interface counts from the same pin. Let *L* be the delay
+from the ``core_clk_out`` pin to the clock pins of your port registers,
+through your wire and tree, with its early and late values at each corner.
+The scheduler's port registers sit at the notch, next to the pin. The
+event pins are on the west edge around (0, 41.5), so the engine's *L*
+includes about 290 um of wire from the notch corner round the block's south
+edge, unless the engine takes its clock from a tree that starts at the pin.
+
+* Your outputs into the block (``query_valid``, ``query_qp``,
+  ``query_length``, ``query_tag``, ``verdict_ready``, ``event_valid``,
+  ``event_qp``, ``event_rate``) must be valid at the block's pins within
+  320 ps (scheduler) or 400 ps (events) after the edge at ``core_clk_out``,
+  counting *L* (late), your clock-to-output and the wire. They may change
+  at the edge itself, because the minimum is 0, so the block needs no hold
+  time from you.
+* The block's outputs (``query_ready``, ``verdict_*``, ``event_ready``) are
+  valid at the pin 480 ps (scheduler) or 400 ps (events) after the edge, and
+  change no earlier than the next edge at the pin. For setup, your wire from
+  the block's pin and your setup time must fit in 320 ps (or 400 ps) plus
+  *L* (early), less your own uncertainty. For hold, *L* (late) plus your
+  hold time and uncertainty must stay under your shortest wire from the
+  block's pin, because the block promises nothing beyond the edge. Every
+  ps of *L* therefore comes out of your hold margin on these inputs: with
+  the engine's 290 um of clock wire, its registers on ``event_ready`` need
+  that much data delay on their inputs, or a clock that starts at the pin.
 
 Port budgets
 ------------
 
 The budgets below are the specification's limits. An input budget is the
 latest time after the clock edge at which the input is valid, and an output
-budget is the time the outside needs before the next edge. The minimum is 0
+budget is the time the outside needs before the next edge. The scheduler and
+event budgets count from the edge at the ``core_clk_out`` pin, and the ring
+budgets from the mean clk_ring arrival at the block's registers. The minimum is 0
 in each case, so an input may begin to change at the edge, and the outside
 must need no hold time on outputs. Each port is timed with a
 BUFx2_ASAP7_75t_L driver and a 4 fF load.
@@ -330,12 +358,12 @@ BUFx2_ASAP7_75t_L driver and a 4 fF load.
      - Out
    * - transmit scheduler
      - ``query_*``, ``verdict_*``
-     - clk_core
+     - ``core_clk_out``
      - 320 ps
      - 320 ps
    * - congestion control
      - ``event_*``
-     - clk_core
+     - ``core_clk_out``
      - 400 ps
      - 400 ps
    * - register ring
@@ -410,15 +438,16 @@ and selects on-chip variation itself, and it reads without the sign-off
 command. Sign-off also times recovery, removal and clock-gating checks, which
 are settings of the timer and not of the SDC.
 
-The sign-off constraints count every port budget from the mean clock arrival
-at the block's registers, which the sign-off command finds on the routed
-tree. A hand-off file carries that arrival as numbers. For each clock it
+The sign-off constraints count the scheduler and event budgets in func from
+the generated clock on ``core_clk_out``, and a hand-off file keeps those
+lines as they are. Every other budget counts from the mean clock arrival at
+the block's registers, which the sign-off command finds on the routed tree,
+and a hand-off file carries that arrival as numbers. For each clock it
 names the register nearest the mean and gives the clock's early and late
 arrival there. An input delay is the budget plus the late arrival for
 ``-max`` and plus the early arrival for ``-min``. An output delay is the
-budget less the same arrivals. The forwarded clock's falling-edge delays
-count from the falling edge's arrival at the same register. The set of
-release 1.1 gives these arrivals of the rising edge:
+budget less the same arrivals. The set of
+release 1.5 (``make handoff``) gives these arrivals of the rising edge:
 
 .. list-table::
    :header-rows: 1
@@ -433,33 +462,33 @@ release 1.1 gives these arrivals of the rising edge:
    * - ``ingham_rlp``
      - func
      - clk_core
-     - 436.0 to 495.4 ps
-     - 322.8 to 368.6 ps
-     - 259.0 to 293.5 ps
+     - 447.4 to 508.7 ps
+     - 329.8 to 375.0 ps
+     - 262.5 to 297.7 ps
    * - ``ingham_rlp``
      - func
      - clk_ring
-     - 167.0 to 195.1 ps
-     - 122.3 to 142.2 ps
-     - 96.7 to 112.1 ps
+     - 169.2 to 197.6 ps
+     - 123.6 to 143.5 ps
+     - 97.4 to 112.7 ps
    * - ``ingham_rlp``
      - shift
      - clk_test
-     - 479.8 to 546.1 ps
-     - 355.1 to 403.7 ps
-     - 282.0 to 321.6 ps
+     - 489.4 to 557.7 ps
+     - 360.1 to 409.5 ps
+     - 285.3 to 323.9 ps
    * - ``rlp_bank``
      - func
      - clk_core
-     - 178.8 to 208.7 ps
-     - 132.4 to 153.4 ps
-     - 105.7 to 122.2 ps
+     - 193.3 to 223.5 ps
+     - 141.0 to 164.3 ps
+     - 111.9 to 130.1 ps
    * - ``rlp_bank``
      - shift
      - clk_test
-     - 178.8 to 208.7 ps
-     - 132.4 to 153.4 ps
-     - 105.7 to 122.2 ps
+     - 193.3 to 223.5 ps
+     - 141.0 to 164.3 ps
+     - 111.9 to 130.1 ps
 
 The numbers belong to one layout. They are measured on the final database
 that each file names in its first lines, with the corner's parasitics from
@@ -482,7 +511,7 @@ port and register input, every port delay and every other constraint, and it
 fails on a difference over 1 ps, on a line that errors or matches nothing and
 on a file that still sources or calls the sign-off procedures. Both sign-off
 runs must exist and must have judged the GDS of the set. On the set of
-release 1.1 every file counts from the sign-off run's own registers, and the
+release 1.5 every file counts from the sign-off run's own registers, and the
 largest difference was 0.001 ps.
 
 Power
@@ -585,15 +614,18 @@ static IR limit on ``VDDA`` is 2% (12.6 mV at 0.63 V), which allows about
 Power at the sustained workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from the top's sign-off report of release 1.1 (its
-second run, run record 2026-12-22-shift-constraints). The power check ran the bench's sustained workload
-(``test=workload``, 10,556 ns) in the functional mode at SS, with every
-clock gate in place. Each bank counts with 11.62 mW from the bank's own
-sign-off run, whose workload is bank 0's share of the top's (see the
-specification, Arbitration). A bank that carries the whole single-QP stream
-draws 22.59 mW, because its gates then open on most cycles. The SRAM
-macros' power is only what their typical-only Liberty states, and the PLL's
-is what its view states, so every figure here is an estimate.
+The figures below come from the top's sign-off report of release 1.5
+(``make ingham_rlp-signoff``, also printed by ``make integration-figures``).
+The power check ran the bench's sustained workload (``test=workload``,
+10,556 ns) in the functional mode at SS, with every clock gate in place. Each
+bank counts with 11.68 mW from the bank's own sign-off run, whose workload is
+bank 0's share of the top's (see the specification, Arbitration). That run is
+release 1.4's, and it holds for release 1.5 because the bank's final DEF is
+the same file. A bank that carries the whole single-QP stream drew 22.59 mW
+in release 1.1, the last run of that stream, because its gates then open on
+most cycles. The SRAM macros' power is only what their typical-only Liberty
+states, and the PLL's is what its view states, so every figure here is an
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -602,11 +634,11 @@ is what its view states, so every figure here is an estimate.
    * - Part
      - Power
    * - whole block
-     - 87.6 mW (194.9 mW in release 1.0)
+     - 88.5 mW (194.9 mW in release 1.0)
    * - macros: the four banks, the four 2048x39 map macros and the PLL
-     - 80.6 mW
-   * - the top's own cells (clock 2.2, sequential 3.9, combinational 0.9)
-     - 7.0 mW
+     - 80.9 mW
+   * - the top's own cells (clock 2.3, sequential 4.0, combinational 1.4)
+     - 7.7 mW
 
 The digital rails are limited to 3% static IR drop, 1% in a bank and 2% in
 the top. The same run's static drops in the top, with ideal supplies at the
@@ -621,13 +653,13 @@ bump points above, are also estimates for the same reason.
      - Limit
      - Worst place
    * - ``VDD``
-     - 0.54% (3.40 mV)
+     - 0.45% (2.82 mV)
+     - 2%
+     - in ``u_bank2``
+   * - ``VSS``
+     - 0.50% (3.15 mV)
      - 2%
      - at a clock buffer of the core tree
-   * - ``VSS``
-     - 0.48% (3.03 mV)
-     - 2%
-     - at the same clock buffer
    * - ``VDDA``
      - 0.25% (1.60 mV)
      - 2%
@@ -750,24 +782,24 @@ output only, so a chain inverts when it passes an odd number of inversions.
      - 247
      - 1,650
      - no
-   * - 1, 5, 9, 13
-     - chain 1 of bank 0, 1, 2, 3
-     - 1,404
-     - 248
-     - 1,652
-     - no
-   * - 2, 6, 10
-     - chain 2 of bank 0, 1, 2
+   * - 1, 5, 9
+     - chain 1 of bank 0, 1, 2
      - 1,404
      - 247
      - 1,651
      - yes
-   * - 14
-     - chain 2 of bank 3
+   * - 13
+     - chain 1 of bank 3
      - 1,404
      - 248
      - 1,652
      - no
+   * - 2, 6, 10, 14
+     - chain 2 of bank 0, 1, 2, 3
+     - 1,404
+     - 247
+     - 1,651
+     - yes
    * - 3, 7, 11, 15
      - chain 3 of bank 0, 1, 2, 3
      - 1,404
@@ -775,8 +807,9 @@ output only, so a chain inverts when it passes an odd number of inversions.
      - 1,652
      - no
 
-Every chain is shortest at 1,650 flops (chains 0, 4, 8 and 12) and longest at
-1,652 (chains 1, 3, 5, 7, 9, 11, 13, 14 and 15).
+In release 1.5 (``make integration-figures``) the chains are shortest at
+1,650 flops (chains 0, 4, 8 and 12) and longest at 1,652 (chains 3, 7, 11, 13
+and 15).
 
 Spare cells
 -----------
@@ -909,14 +942,16 @@ The SPEF files are the sign-off runs' own extraction, the parasitics that
 each level was signed off with. The kit has one extraction rule set for every
 corner, so the three files of a level carry the same parasitics and the
 corners differ only in the cells' Liberty. The flow's own extraction, from
-which the timing models below are written, holds more capacitance (18.58
-against 16.59 pF in the bank and 39.80 against 37.01 pF in the top of the
-first set of release 1.1, ``scripts/spef_totals.py``). Timed on it, the
-hand-off SDCs moved port delays by up to 7 ps against the sign-off run, so
-the set carries sign-off's files instead.
+which the timing models below are written, holds more capacitance (18.45
+against 16.50 pF in the bank and 42.05 against 39.12 pF in the top of
+release 1.5, ``scripts/spef_totals.py`` on each level's ``final.spef`` and
+its sign-off run's ``SS.spef``). Timed on it, the hand-off SDCs of release
+1.1 moved port delays by up to 7 ps against the sign-off run, so the set
+carries sign-off's files instead.
 
 The sessions that write the timing models also time each level at their
-corner, on the flow's extraction. In the set of release 1.1 they gave:
+corner, on the flow's extraction. For the set of release 1.5 (``make
+rlp_bank-views`` and ``make ingham_rlp-handoff``) they gave:
 
 .. list-table::
    :header-rows: 1
@@ -928,12 +963,12 @@ corner, on the flow's extraction. In the set of release 1.1 they gave:
      - Worst hold slack
    * - ``rlp_bank``
      - SS, TT, FF
-     - 16.3, 181.0, 221.4 ps
-     - 26.3, 14.6, 7.8 ps
+     - 27.6, 192.0, 223.5 ps
+     - 27.2, 17.0, 11.0 ps
    * - ``ingham_rlp``
      - SS, TT, FF
-     - 21.7, 23.1, 26.9 ps
-     - 24.3, 13.1, 6.9 ps
+     - 127.0, 204.5, 238.6 ps
+     - 30.0, 20.0, 12.9 ps
 
 The fakeram and fakeregfile macros inside have typical views only, so the
 Liberty models of both levels and these slacks rest on them, and their timing
