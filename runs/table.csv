@@ -68,3 +68,10 @@ release-1.4/release-rlp_bank,rlp_bank,signoff,33.6,0.0,10.4,0,0,3958.7,release S
 release-1.4/release-ingham_rlp,ingham_rlp,signoff,44.4,0.0,12.2,0,0,3664.9,release SIGNOFF PASS from a fresh clone of a745b65; mutants 26 of 30 and 18 of 20; 88.41 mW; flat timing passes,2026-12-23-release-1.4.rst
 release-1.4/eco-rlp_bank,rlp_bank,signoff,6.7,0.0,10.5,0,0,3958.7,ECO PARTIAL: logic layout decks timing pass; frozen 0 cells changed; 8 spares; 17 nets rerouted,2026-12-23-release-1.4.rst
 release-1.4/eco-ingham_rlp,ingham_rlp,signoff,-46.6,0.0,12.2,0,0,3664.9,ECO FAIL on slack: event_valid to ready through spares in three clusters; frozen passes; 16 spares; 32 nets,2026-12-23-release-1.4.rst
+release-1.5/trial-top,ingham_rlp,route,108.7,0.0,12.9,0,,3764.6,flow report; ports timed against core_clk_out on release 1.4's bank; the release layout; SLVT 11.9%,2026-12-23-release-1.5.rst
+release-1.5/trial-top-1.2-views,ingham_rlp,route,113.3,0.0,12.4,0,,3692.2,flow report; same top sources on release 1.2's bank views; scheduler and event groups within 9.0 ps of the release layout in the flat check,2026-12-23-release-1.5.rst
+release-1.5/record-ingham_rlp,ingham_rlp,signoff,111.1,0.0,12.2,0,0,3764.6,SIGNOFF PASS with --record on a build of dfa023a beside release 1.4's bank run; 88.52 mW,2026-12-23-release-1.5.rst
+release-1.5/release-rlp_bank,rlp_bank,signoff,33.6,0.0,10.4,0,0,3958.7,release SIGNOFF PASS from a fresh clone of ec78feb; mutants 26 of 30 and 19 of 20; 11.68 mW,2026-12-23-release-1.5.rst
+release-1.5/release-ingham_rlp,ingham_rlp,signoff,111.1,0.0,12.2,0,0,3764.6,release SIGNOFF PASS from a fresh clone of ec78feb; mutants 26 of 30 and 18 of 20; 88.52 mW; flat timing passes; 1431 nets rerouted for 791 changed cells,2026-12-23-release-1.5.rst
+release-1.5/eco-rlp_bank,rlp_bank,signoff,6.7,0.0,10.5,0,0,3958.7,ECO PARTIAL: logic layout decks timing pass; 8 spares; 17 nets rerouted; limited by s6_verdict to vrd_retry[0],2026-12-23-release-1.5.rst
+release-1.5/eco-ingham_rlp,ingham_rlp,signoff,65.9,0.0,7.1,0,0,3764.6,ECO PARTIAL: logic layout decks timing pass; 16 spares nearest first behind timed ports; 32 nets rerouted,2026-12-23-release-1.5.rst

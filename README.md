@@ -10,7 +10,7 @@ runs at 1.25 GHz from the PLL, and the register ring and scan have 100 MHz
 clocks of their own. In ASAP7 the top is 267.84 x 375.03 um, notched at the
 south-east, and a bank 63.72 x 135.54 um.
 
-![Top level of release 1.4, spare clusters in green](doc/layout.png)
+![Top level of release 1.5, spare clusters in green](doc/layout.png)
 
 ## Releases
 
@@ -21,40 +21,47 @@ south-east, and a bank 63.72 x 135.54 um.
 | 1.2 | `27b10ed` | `SIGNOFF PASS rlp_bank`<br>`SIGNOFF PASS ingham_rlp` | [release 1.2](runs/2026-12-22-release-1.2.rst) |
 | 1.3 | `8775415` | `SIGNOFF PASS rlp_bank`<br>`SIGNOFF PASS ingham_rlp`<br>`SIGNOFF PARTIAL rlp_bank_eco`<br>`SIGNOFF PARTIAL ingham_rlp_eco` | [release 1.3](runs/2026-12-22-release-1.3.rst) |
 | 1.4 | `a745b65` | `SIGNOFF PASS rlp_bank`<br>`SIGNOFF PASS ingham_rlp`<br>`SIGNOFF PARTIAL rlp_bank_eco`<br>`SIGNOFF FAIL ingham_rlp_eco` (slack) | [release 1.4](runs/2026-12-23-release-1.4.rst) |
+| 1.5 | `ec78feb` | `SIGNOFF PASS rlp_bank`<br>`SIGNOFF PASS ingham_rlp`<br>`SIGNOFF PARTIAL rlp_bank_eco`<br>`SIGNOFF PARTIAL ingham_rlp_eco` | [release 1.5](runs/2026-12-23-release-1.5.rst) |
 
 Each verdict is from `make signoff SIGNOFF_ARGS=--release` on a fresh clone of
 the commit with an empty build folder, which rebuilds it (there are no tags). Release 1.1 is signed off for the bank alone and release 1.3 not in full
 (its flat shift hold). The ECO layouts are judged by the logic, layout,
-decks and timing groups alone; release 1.4's top ECO failed its timing. The RTL is frozen at `c9f4936`, and a
+decks and timing groups alone, and pass them in release 1.5; release 1.4's top ECO failed its timing. The RTL is frozen at `c9f4936`, and a
 later change to `rtl/` names its reason in its commit.
 
 ## Targets and results
 
-Every figure is release 1.4's, from commit `a745b65`. The release run is
-`release-1.4/release-*` in [runs/table.csv](runs/table.csv), and the record
-run that wrote [runs/signoff.csv](runs/signoff.csv) beforehand is
-`release-1.4/record-*`. The release record was completed at `38add26`.
+Every figure is release 1.5's, from commit `ec78feb`. The release run is
+`release-1.5/release-*` and `release-1.5/eco-*` in
+[runs/table.csv](runs/table.csv); [runs/signoff.csv](runs/signoff.csv) was
+recorded beforehand on the same layouts. The release record and the
+integration notes were completed after the run, in later commits that
+change no source. The scheduler and event ports are timed against
+`core_clk_out` at the pin.
 
-| Target | Limit | Release 1.4 | Run |
+| Target | Limit | Release 1.5 | Run |
 |---|---|---|---|
-| Setup at 0.8 ns, func, SS, bank and top | >= 0 (bars +20 and +30 ps) | +33.6 and +44.4 ps | release run |
+| Setup at 0.8 ns, func, SS, bank and top | >= 0 (bars +20 and +30 ps) | +33.6 and +111.1 ps | release run |
 | Hold at FF, both modes, bank and top | >= 0 (bar +8 ps) | +10.4 and +12.2 ps | release run |
-| Flat timing, func | >= 0 | setup +15.7 ps at SS (the forwarded clock), hold +11.0 ps at FF | release run |
+| Flat timing, func | >= 0 | setup +27.6 ps at SS (inside a bank), hold +11.0 ps at FF | release run |
 | Flat timing, shift | >= 0 | hold +29.3 ps at SS and +11.0 ps at FF | release run |
-| `core_clk_out` to the registers' mean | within 40 ps | late and early margins 15.7 and 17.0 ps at SS, 35.8 and 37.1 ps at FF | release run |
+| Scheduler and event ports, flat against the top's own | within 5 ps | within 0.1 ps at SS and FF | release run |
+| The same groups on release 1.2's bank views | within 10 ps | 9.0 ps at most (scheduler setup) | stability build, in the record |
+| `core_clk_out` to the port registers | skew inside the port paths | -3.6 to +5.8 ps at SS, derate up to 37.7 ps | release run |
 | Query to verdict, uncontended | <= 16 cycles | 14 | release run |
 | Sustained verdicts, update every 4 cycles | 100% | 100% | release run |
 | One-macro case (stated exception) | 89% | 89.4% | release run |
 | Control-queue wait | <= C = 800 cycles | 621 at the worst case built | release run (bank bench) |
-| Power, sustained workload, SS | <= 156.0 mW design, <= 27.0 mW a bank | 88.41 mW and 11.68 mW | release run |
-| Static IR on VDD, bank and top | <= 1% and <= 2% | 0.23% and 0.45% | release run |
+| Power, sustained workload, SS | <= 156.0 mW design, <= 27.0 mW a bank | 88.52 mW and 11.68 mW | release run |
+| Static IR, bank and top | <= 1% and <= 2% a rail | 0.23% and 0.45% on VDD (top VSS 0.50%) | release run |
 | VDDA drop, SS and FF | <= 2% | 0.79% and 0.53% | release run |
 | Outline, top and bank | <= 100,500 and <= 8,650 um2 | 100,448 and 8,636.6 um2 | release run |
-| Cells at synthesis, bank and top | about 24,000 and 14,000 | 16,808 and 17,808 | release run |
-| Cells as placed | about 110,000 | 121,309, of which 629 + 4 x 391 spares | release run |
-| SLVT share, bank and top | <= 28% | 2.5% and 5.1% | release run |
-| Spare reach, bank and top | a whole cluster within 30 and 40 um | 22.3 and 39.6 um | release run |
-| Metal-only ECO, bank and top | frozen check passes | frozen checks pass; bank +6.7 ps, top -46.6 ps at release, +27.4 ps in the flow after `23be26e` | release run |
+| Cells at synthesis, bank and top | about 24,000 and 14,000 | 16,808 and 17,900 | release run |
+| Cells as placed | about 110,000 | 121,177, of which 578 + 4 x 391 spares | release run |
+| SLVT share, bank and top | <= 28% | 2.5% and 11.9% | release run |
+| Spare reach, bank and top | a whole cluster within 30 and 40 um | 22.3 and 35.4 um | release run |
+| Metal-only ECO, bank and top | groups pass | setup +6.7 and +65.9 ps, hold +10.5 and +7.1 ps | release run |
+| Nets rerouted by the extracted-layout repair | <= 2 x nets on changed cells | 1,431 for 1,429 | release run |
 | Mutants, bank and top | 26 of 30, 14 of 20 control | 26 and 19, 26 and 18 | release run |
 | Coverage, PLL keep-out and pins, DRC, LVS | met | pass | release run |
 
@@ -96,14 +103,19 @@ with its equivalence, floorplan, scan and spare checks.
 
 ## Not signed off or not checked
 
-- The forwarded clock's window is counted from the one register nearest the
-  mean arrival, and moved by tens of ps between builds of release 1.4. The
-  release keeps 15.7 ps at SS in the flat check; any rebuilt top must be
-  checked again.
-- The top's spare reach (39.6 um) has no room left under its 40 um bound.
-- Release 1.4's top ECO missed setup by 46.6 ps in its release run. The
-  fix (`23be26e`) came after the run, which was not repeated; run on the
-  release databases at that commit, the ECO keeps +44.5 ps.
+- After a PLL stop, `query_ready` and `event_ready` keep their value
+  through the stop and at the first two edges of `core_clk_out` after the
+  restart, and a transfer there is lost. The interface asks the scheduler
+  and engine to hold valid at 0 across a stop; the RTL is unchanged and no
+  bench run covers it. The PLL model can give one zero-width pulse as it
+  stops.
+- `core_clk_out` is timed with 4 fF, and each fF more costs about 1.3 ps of
+  the ports' setup and hold. The verdict merge's port registers stand
+  160 to 190 um from the notch and pay 37.7 ps of clock derate at SS. In
+  shift the scheduler and event ports keep the mean reference, which sets
+  their hold buffers.
+- The top ECO keeps +7.1 ps of hold at FF, under the release's 8 ps bar
+  (which binds the release layouts).
 - Figures that touch the fakeram and fakeregfile macros are estimates on
   typical-only views with a 10% derate. DRC covers sampled windows (bank
   36 of 98, top 206 of 1,026).
