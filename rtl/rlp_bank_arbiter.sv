@@ -56,10 +56,13 @@ module rlp_bank_arbiter (
   localparam logic [2:0] KIND_REFRESH = 3'd4;
 
   localparam logic [3:0] WAIT_LIMIT = 4'd8;
-  localparam logic [16:0] REFRESH_LIMIT = 17'd65600;
+  localparam logic [17:0] REFRESH_SLACK = 18'd64;
 
-  // Refresh one limiter every 64 cycles
-  logic [5:0] refresh_timer;
+  // Refresh one limiter each time the tick passes a multiple of 256
+  // Each limiter is then visited once every 2**16 ticks. A refresh op refills
+  // its limiter up to 64 ticks before the current tick, which keeps the last
+  // refill behind the tick of every op still in flight.
+  logic       refresh_phase;
   logic       refresh_pending;
   logic       refresh_required;
   logic       refresh_checking;
@@ -69,19 +72,20 @@ module rlp_bank_arbiter (
   logic       borrow;
   logic [17:0] refresh_elapsed;
 
-  // A borrowed read shows the refresh is not due, so the op can be skipped
+  // A borrowed read that shows fewer than 2**15 ticks since the last refill skips the op
+  // The limiter is then still within 2**15 + 2**16 ticks at its next visit.
   assign refresh_elapsed = tick - read_last[refresh_index[0]];
-  assign refresh_check_due = !refresh_elapsed[17] && (refresh_elapsed[16:0] >= REFRESH_LIMIT);
+  assign refresh_check_due = !refresh_elapsed[17] && (refresh_elapsed[16:15] != 2'd0);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      refresh_timer    <= '0;
+      refresh_phase    <= 1'b0;
       refresh_pending  <= 1'b0;
       refresh_required <= 1'b0;
       refresh_checking <= 1'b0;
       refresh_index    <= '0;
     end else if (enable) begin
-      refresh_timer    <= refresh_timer + 1'b1;
+      refresh_phase    <= tick[8];
       refresh_checking <= borrow;
       if (refresh_issue || (refresh_checking && !refresh_check_due)) begin
         refresh_pending  <= 1'b0;
@@ -89,7 +93,7 @@ module rlp_bank_arbiter (
         refresh_index    <= refresh_index + 1'b1;
       end else if (refresh_checking) begin
         refresh_required <= 1'b1;
-      end else if (refresh_timer == 6'd63) begin
+      end else if (refresh_phase != tick[8]) begin
         refresh_pending <= 1'b1;
       end
     end
@@ -222,7 +226,7 @@ module rlp_bank_arbiter (
         issue_index[m] = candidate_index;
         issue_generation[m] = control_generation;
         issue_need[m] = '0;
-        issue_tick[m] = candidate_is_control ? control_tick : tick;
+        issue_tick[m] = candidate_is_control ? control_tick : tick - REFRESH_SLACK;
         issue_fused[m] = 1'b0;
       end
       if (query_issue && query_index[0] == 1'(m)) begin

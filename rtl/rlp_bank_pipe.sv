@@ -49,7 +49,6 @@ module rlp_bank_pipe #(
   localparam logic [2:0] KIND_REFRESH = 3'd4;
 
   localparam logic [21:0] BUCKET = 22'h3fffff;
-  localparam logic [16:0] REFRESH_LIMIT = 17'd65600;
 
   // Issued op
   logic        s1_valid;
@@ -222,14 +221,12 @@ module rlp_bank_pipe #(
 
   // Next state of the op in stage 2, for forwarding and write-back
   logic        s2_positive;
-  logic        s2_due;
   logic        s2_write;
   logic [15:0] s2_next_rate;
   logic [17:0] s2_next_last;
   logic [7:0]  s2_next_generation;
 
   assign s2_positive = !s2_elapsed[17] && (s2_elapsed != '0);
-  assign s2_due = !s2_elapsed[17] && (s2_elapsed[16:0] >= REFRESH_LIMIT);
 
   always_comb begin
     case (s2_kind)
@@ -237,7 +234,7 @@ module rlp_bank_pipe #(
       KIND_UPDATE:  s2_write = s2_valid && s2_generation_match;
       KIND_CLAIM:   s2_write = s2_valid;
       KIND_RELEASE: s2_write = s2_valid && s2_generation_match && s2_owner_ok;
-      default:      s2_write = s2_valid && s2_due;
+      default:      s2_write = s2_valid && s2_positive;
     endcase
   end
 
@@ -269,7 +266,9 @@ module rlp_bank_pipe #(
         s2_next_generation = s2_state_generation + 1'b1;
       end
       default: begin
-        s2_next_last = {s2_state_last[17:16] + 2'd1, s2_state_last[15:0]};
+        if (s2_positive) begin
+          s2_next_last = s2_tick;
+        end
       end
     endcase
   end
@@ -306,7 +305,7 @@ module rlp_bank_pipe #(
   logic [17:0] current_elapsed;
 
   assign s1_follows = s2_write && (s2_address == s1_address);
-  assign follows_tick = (s2_kind == KIND_CLAIM) || (s2_kind != KIND_REFRESH && s2_kind != KIND_RELEASE && s2_positive);
+  assign follows_tick = (s2_kind == KIND_CLAIM) || (s2_kind != KIND_RELEASE && s2_positive);
   assign elapsed_after_tick = s1_tick - s2_tick;
   assign elapsed_after_last = s1_tick - s2_state_last;
   assign elapsed_after_older = s1_tick - older_last;
@@ -316,8 +315,6 @@ module rlp_bank_pipe #(
       current_elapsed = elapsed_after_older;
     end else if (follows_tick) begin
       current_elapsed = elapsed_after_tick;
-    end else if (s2_kind == KIND_REFRESH) begin
-      current_elapsed = {elapsed_after_last[17:16] - 2'd1, elapsed_after_last[15:0]};
     end else begin
       current_elapsed = elapsed_after_last;
     end
@@ -421,7 +418,7 @@ module rlp_bank_pipe #(
     case (s2_kind)
       KIND_QUERY:   refill_ticks = s2_positive ? s2_elapsed[16:0] : '0;
       KIND_UPDATE:  refill_ticks = s2_positive ? s2_elapsed[16:0] : '0;
-      KIND_REFRESH: refill_ticks = 17'h10000;
+      KIND_REFRESH: refill_ticks = s2_positive ? s2_elapsed[16:0] : '0;
       default:      refill_ticks = '0;
     endcase
   end

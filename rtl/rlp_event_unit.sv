@@ -46,6 +46,8 @@ module rlp_event_unit #(
 
   localparam int POINTER_BITS = $clog2(EVENT_DEPTH);
 
+  localparam int SLOT_BITS = $clog2(SLOTS);
+
   localparam logic [1:0] OP_CLAIM = 2'd0;
   localparam logic [1:0] OP_RELEASE = 2'd1;
   localparam logic [1:0] OP_UPDATE = 2'd2;
@@ -152,6 +154,8 @@ module rlp_event_unit #(
   logic [SLOTS-1:0]  free_now;
   logic [SLOTS-1:0]  write_candidate;
   logic [SLOTS-1:0]  write_slot;
+  logic [SLOT_BITS-1:0] write_index;
+  logic [SLOT_BITS-1:0] write_start;
   logic              write_choose;
   logic              write_valid;
   logic [11:0]       write_word;
@@ -422,18 +426,31 @@ module rlp_event_unit #(
   // Choose the next dirty slot to write
   // A write is started only while an event reads the map or none is
   // about to, so the write and its query-copy cycle never meet a read.
+  // Dirty slots are written in turn from the one after the slot written
+  // last, so each waits for at most SLOTS - 1 other writes however the
+  // slots are reused. SLOTS is a power of two, so the slot numbers wrap.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       write_candidate[slot] = slot_valid[slot] && slot_dirty[slot];
     end
     write_slot = '0;
-    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (write_candidate[slot]) begin
+    write_index = '0;
+    for (int step = SLOTS - 1; step >= 0; step--) begin
+      if (write_candidate[SLOT_BITS'(write_start + SLOT_BITS'(step))]) begin
         write_slot = '0;
-        write_slot[slot] = 1'b1;
+        write_slot[SLOT_BITS'(write_start + SLOT_BITS'(step))] = 1'b1;
+        write_index = SLOT_BITS'(write_start + SLOT_BITS'(step));
       end
     end
     write_choose = !write_valid && (lookup_valid || (!fetch_valid && !launch)) && |write_candidate;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_start <= '0;
+    end else if (write_choose) begin
+      write_start <= write_index + 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
