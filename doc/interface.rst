@@ -412,7 +412,7 @@ the same cycle to the other macro's pipeline, or is fused into the query when
 it is a rate update on the same limiter with a tick no later than the query's
 (the query takes effect first, and the write-back carries the new rate). A
 control op that has waited 8 cycles takes the query's slot. A refresh op is
-issued like a control op, for one limiter every 64 cycles. A claim or release
+issued like a control op (see `Refresh`_). A claim or release
 also waits until the single-port free-list macro is done with the op ahead.
 
 A control op is never issued beside a query on its own macro, because both
@@ -452,10 +452,17 @@ see an event's effect (see `Where requests meet`_).
 Refresh
 ~~~~~~~
 
-When a limiter's elapsed ticks reach ``2**16 + 2**6``, refresh credits exactly
-``2**16`` ticks (``tokens = min(BUCKET, tokens + rate * 2**16)``,
-``last += 2**16``). Every limiter is visited at least every ``2**15`` ticks.
-Refresh changes no verdict. A pending refresh first borrows the read of a
-query whose state comes wholly from the op ahead of it, and is issued as an
-op only when that read shows the limiter due, so on a gapless stream refresh
-takes a query slot at most once per ``2**16`` ticks per limiter.
+Each time the tick passes a multiple of 256, a bank visits the next of its
+256 limiters in turn, so every limiter is visited once every ``2**16`` ticks.
+A visit first borrows the read of a query whose state comes wholly from the
+op ahead of it, and skips the limiter when that read shows fewer than
+``2**15`` ticks since its last refill. Otherwise a refresh op refills the
+limiter up to 64 ticks before the current tick
+(``tokens = min(BUCKET, tokens + rate * (tick - 64 - last))``,
+``last = tick - 64``, nothing when ``last`` is later). A refresh op issues
+like a control op, ahead of the control queue, and takes a query slot on its
+macro after 8 cycles of waiting. Refresh changes no verdict, and every
+limiter's ``last`` stays within ``2**15 + 2**16`` ticks of the tick. On a
+gapless stream refresh takes at most one query slot in a bank every 256
+ticks, which is once per ``2**16`` ticks per limiter. A visit that a
+borrowed read skips takes no slot.

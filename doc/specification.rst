@@ -110,13 +110,21 @@ Event unit
 ~~~~~~~~~~
 
 An event reads the event copy of the map and is decoded as the table in
-:doc:`interface` shows. A claim or release holds its map word until the bank's
-result returns, about 11 cycles with an empty control queue and up to the
-control queue's wait longer. A table of the words in flight holds each
-word's current value, so a later event on the other QP of that word is applied
-there while events on other words pass it. A later event on the same QP as a
-claim in flight waits at the head of the queue, because it needs the limiter
-index that only the claim's result gives.
+:doc:`interface` shows. A table of eight words in flight holds each word's
+current value, so a later event on the other QP of that word is applied there
+while events on other words pass it. A claim holds its entry pending in the
+table until the bank's result returns, about 11 cycles with an empty control
+queue and up to the control queue's wait longer. A release gets no result
+from the bank and writes its cleared entry into the table at once. A later
+event on the same QP as a claim in flight waits at the head of the queue,
+because it needs the limiter index that only the claim's result gives.
+
+A table entry that is newer than the map is written back to it in turn with
+the others, starting after the entry written last. A write starts in an
+event's map-read cycle or while no event is about to read, which is at least
+once every three cycles, so a claim's result or a release reaches the map
+after at most seven other writes (about 24 cycles) however fast events
+arrive.
 
 A map write goes to the event copy first and to the query copy one cycle
 later. In that later cycle a query on the macro being written reads the event
@@ -194,7 +202,7 @@ head of the control queue issues in the same cycle in one of these cases:
 A control op is never issued beside a query on its own macro, because both
 would need that macro's single write port in the same later cycle. After 8
 cycles of waiting it takes the query lane's slot instead. A refresh op is
-issued like a control op, for one limiter every 64 cycles.
+issued like a control op, once every 256 ticks (see `Refresh`_).
 
 The bank testbench's ``+test=workload``, from which the bank's power figure is
 taken, repeats what bank 0 receives at its ports in the top-level
@@ -288,16 +296,18 @@ wait limit:
        the push of the release ahead
 
 ``+test=control_wait`` of the bank testbench measured all of these, and 28
-cycles for a release that met a refresh. A refresh is pending once every 64
-cycles and takes the control lane while it waits. It costs the op behind it
+cycles for a release that met a refresh. A refresh is pending once every 256
+ticks (4,096 cycles) and takes the control lane while it waits. It costs the op behind it
 at most its own wait and issue (9 cycles) and, when a borrowed check restarts
 the wait counter, the op's wait again (8 cycles), so at most 18 cycles.
 
 The top holds 29 control credits for a bank, so an op has at most 28 ops
 ahead of it from its push. Its wait until its issue is therefore at most 29
 head times of 19 cycles, 551 cycles, plus 18 cycles for each refresh in that
-time. The bound *C* solves *C* = 551 + 18 x ceil(*C* / 64), which gives 767
-cycles. The interface states ``C = 800`` cycles (640 ns), rounded up from it.
+time. The bound *C* solves *C* = 551 + 18 x ceil(*C* / 4,096), which gives
+569 cycles. At one tick a cycle, as most bank bench runs drive it, the
+same sum over 256 cycles gives 605. The interface states ``C = 800`` cycles
+(640 ns), above both.
 
 A claim's map write at the top follows its issue in the bank by the claim's
 round trip (result in stage 5, the bank's output register, the route back, the
@@ -316,18 +326,23 @@ window.
 Refresh
 ~~~~~~~
 
-Refresh keeps the 18-bit last-refill field from wrapping. When a limiter's
-elapsed ticks reach 2^16 + 2^6 (65,600), refresh credits exactly 2^16 ticks of
-refill and advances its last refill by 2^16. That is the refill any later op
-would have made, since the bucket saturates the same way in one step or two.
-The 2^6 ticks of slack keep the new last refill behind the tick of every op
-still in flight, so refresh changes no verdict and the reference model needs
-no knowledge of it.
+Refresh keeps the 18-bit last-refill field from wrapping. Each time the tick
+passes a multiple of 256 the arbiter visits the next limiter in turn, so each
+of the 256 once every 2^16 ticks (1,048,576 cycles). A refresh op refills its
+limiter up to 64 ticks before the current tick. That is the refill any later
+op would have made, since the bucket saturates the same way in one step or
+two. The 64 ticks of slack keep the new last refill behind the tick of every
+op still in flight, so refresh changes no verdict and the reference model
+needs no knowledge of it.
 
-One limiter is visited every 64 cycles, so each of the 256 is visited every
-16,384 cycles (1,024 ticks), well inside the 2^15 ticks that the design
-needs. Elapsed therefore stays below 2^17, and a signed 18-bit difference
-tells an overtaken op (no refill) from a later one.
+A visit first borrows the read of a query whose state comes wholly from the
+query ahead, as a stream on one limiter offers, and skips the op when that
+read shows fewer than 2^15 ticks since the last refill. Every limiter is
+therefore refilled at least every 2^15 + 2^16 ticks plus the visit's wait,
+elapsed stays below 2^17, and a signed 18-bit difference tells an overtaken
+op (no refill) from a later one. Without a borrowed read the op takes the
+query slot after 8 cycles, so a gapless stream over several limiters loses
+at most one slot in 4,096 cycles in each bank.
 
 Initialization
 ~~~~~~~~~~~~~~
