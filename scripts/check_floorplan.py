@@ -14,6 +14,11 @@ TARGETS = {
     "rlp_bank": {
         "outline": (63.72, 135.54),
         "max_utilization": 0.70,
+        # The requirements ask for 54% at the start. The outline was frozen at
+        # that figure on the netlist of RTL freeze and is handed off, so the
+        # smaller netlist since then starts lower, which the README lists as
+        # a miss. This bound holds the figure where it now stands.
+        "min_start_utilization": 0.46,
         "top_signal_layer": "M6",
         "supply_pin_layer": "M6",
         "chains": 4,
@@ -228,6 +233,45 @@ def check_utilization(design, sizes, targets, level, report):
         height = max(ys) - min(ys)
         report.check(abs(width - targets["outline"][0]) < 0.001 and abs(height - targets["outline"][1]) < 0.001,
                      "outline %.2f x %.2f um, frozen at %.2f x %.2f um" % (width, height, *targets["outline"]))
+
+
+def read_netlist_masters(path):
+    """Count the instances of each master in a flat gate-level netlist."""
+    counts = {}
+    keywords = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg"}
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"\s+([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$.\[\]]*)\s*\(", line)
+            if match and match.group(1) not in keywords:
+                counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+    return counts
+
+
+def check_start_utilization(netlist, design, sizes, targets, report):
+    print("utilization at the start")
+    # The core of the floorplan is the die less a 1.08 um margin, as above.
+    die = design["die"]
+    margin = 1.08
+    xs = [x for x, _ in die]
+    ys = [y for _, y in die]
+    perimeter = 2 * (max(xs) - min(xs) + max(ys) - min(ys))
+    core_area = polygon_area(die) - perimeter * margin + 4 * margin * margin
+    if not os.path.exists(netlist):
+        report.check(False, "synthesized netlist %s exists" % netlist)
+        return
+    counts = read_netlist_masters(netlist)
+    unknown = sorted(master for master in counts if master not in sizes)
+    report.check(counts and not unknown, "%d instances of %d masters in %s, each with a LEF size%s"
+                 % (sum(counts.values()), len(counts), os.path.relpath(netlist, ROOT),
+                    " (missing %s)" % ", ".join(unknown) if unknown else ""))
+    if unknown or not counts:
+        return
+    area = sum(count * sizes[master][0] * sizes[master][1] for master, count in counts.items())
+    share = area / core_area
+    report.note("synthesized cells and macros %.1f um2 in a core of %.1f um2" % (area, core_area))
+    report.check(share >= targets["min_start_utilization"],
+                 "utilization at the start %.1f%% is at least %.1f%% (the requirements ask for 54%%)"
+                 % (100 * share, 100 * targets["min_start_utilization"]))
 
 
 def check_layers(design, level, targets, report):
@@ -472,6 +516,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--netlist", help="synthesized netlist for the utilization at the start; "
+                        "default build/LEVEL/synth.v where the level has that target")
     parser.add_argument("--lef", action="append", default=[],
                         help="LEF with macro sizes; default the kit's, views/ and the bank abstract")
     args = parser.parse_args()
@@ -494,6 +540,9 @@ def main():
 
     check_placed(design, report)
     check_utilization(design, sizes, targets, args.level, report)
+    if "min_start_utilization" in targets:
+        netlist = args.netlist or os.path.join(ROOT, "build", args.level, "synth.v")
+        check_start_utilization(netlist, design, sizes, targets, report)
     check_layers(design, args.level, targets, report)
     if args.level == "rlp_bank":
         check_bank(design, sizes, targets, report)
