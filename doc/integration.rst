@@ -265,7 +265,8 @@ Clocks
      - 100 MHz
      - The register ring clock, asynchronous to ``ref_clk``. It must run
        while ``core_rst_n`` is asserted, because the PLL's divider and enable
-       are reset in the ring domain.
+       are reset in the ring domain. It may stop, low, while no ring access
+       is in flight and ``core_rst_n`` is high.
    * - ``test_clk``
      - 100 MHz
      - The scan clock, used only with ``test_mode`` at 1. It replaces both
@@ -719,8 +720,10 @@ Reset sequencing
    the slower of the two.
 #. Release ``ring_rst_n``. ``ring_in_ready`` rises a few ring cycles later.
 #. Release ``core_rst_n``. The core reset stays asserted inside the block
-   until the PLL reports lock. The block then initializes its SRAMs for
-   2,048 core cycles (1.64 us).
+   until the PLL reports lock, 1.02 us after the PLL starts in its model.
+   The block then initializes its SRAMs. With the PLL locked,
+   ``query_ready`` rises 2,053 or 2,054 cycles of clk_core (1.64 us) after
+   ``core_rst_n`` rises.
 #. Wait for ``query_ready`` and ``event_ready``, or poll STATUS bit 1 over the
    ring. The first transfer offered once ready is 1 is accepted normally.
 
@@ -839,8 +842,9 @@ cells to the free spares of the nearest clusters, and rewires and routes
 them on the release's routed database, with every cell and fill cell left in
 place. Each new register's ``D`` gets one spare buffer ahead of it, for
 hold. ``make rlp_bank-eco-signoff`` then judges the patched layout against
-the release's with the sign-off command's frozen check. The patch in the
-repository is the stage's own test, and is not part of the release.
+the release's with the sign-off command's frozen check. The block that is
+handed off is built from ``rtl/`` alone. The patches in ``eco/`` are the ECO
+stage's own tests and reach no hand-off view.
 
 The two lists below are written by ``make spare-tables`` from the final DEFs
 of the release build.

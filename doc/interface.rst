@@ -22,8 +22,10 @@ line rate          20,480 (register LINE_RATE, reset value)
 retry              ticks, saturating at 65,535
 =================  ==================================================
 
-The tick counter is 18 bits wide, counts ticks from the end of the core reset
-and wraps. The bucket size is fixed at ``BUCKET = 2**22 - 1`` tokens.
+The tick counter is 18 bits wide and wraps. Counting as edge 1 the first
+rising edge of ``core_clk_out`` at which ``query_ready`` is 1 after a reset, a
+query or event accepted at edge *n* takes tick ``128 + floor(n / 16)``. The
+bucket size is fixed at ``BUCKET = 2**22 - 1`` tokens.
 
 Top-level ports
 ---------------
@@ -127,10 +129,14 @@ A query is looked up in the query copy of the map. Each QP has a map entry
 Refill of a limiter to tick ``t`` (the tick at which its query or event was
 accepted at the top-level port)::
 
-    elapsed = (t - last) mod 2**18, read as a signed 18-bit number
+    elapsed = t - last, in ticks, however long the limiter was idle
     if elapsed > 0:
         tokens = min(BUCKET, tokens + rate * elapsed)
         last   = t
+
+Refresh keeps the stored 18-bit ``last`` within ``2**17`` ticks of the tick,
+where a signed 18-bit difference gives ``elapsed``. An op overtaken by a
+later one on its limiter has ``elapsed <= 0``.
 
 Compare and debit, with ``need = 16 * length``::
 
@@ -171,7 +177,8 @@ Events
 ------
 
 An event is decoded with the event copy of the map, as seen after every
-earlier event:
+earlier event. It is compared with LINE_RATE when it reads the map, after its
+wait in the event queue:
 
 ===========================  ============  ==========================================
 event_rate                   QP mapped     Action
@@ -250,6 +257,11 @@ pool exhausted                        failed claim, counted, QP stays unmapped
 verdict back-pressure                 queries stop at the port, order kept
 ====================================  ==============================================
 
+The event queue holds 8 events, the port register included, and starts at
+most one every 3 cycles into the map read. An event at its head that waits for
+its bank's control credit, for its own QP's claim or for a free entry of the
+table of words in flight holds the events behind it.
+
 Reset and initialization
 ------------------------
 
@@ -261,11 +273,18 @@ Core reset alone
   Every core register returns to its reset value, the tick counter to 0, the
   Gray counters to 0 (and their receivers in the ring domain with them). After
   release the top clears all four map macros and each bank rewrites its free
-  list and token state, which takes 2,048 core cycles. ``query_ready`` and
-  ``event_ready`` stay 0 until that ends. Queries and events in flight are
-  lost, verdicts not yet taken are lost. A register access to a core register
-  in flight is answered with the error status. PLL_CTRL returns to its
-  default. Ring registers keep their values.
+  list and token state. With the PLL locked, ``query_ready`` and
+  ``event_ready`` rise together 2,053 or 2,054 cycles of clk_core after
+  ``core_rst_n`` rises, and stay 0 until then. Queries and events in flight
+  are lost, verdicts not yet taken are lost. A register access to a core
+  register in flight is answered with the error status when the reset reaches
+  the ring side before the core's answer. When the answer reaches it first,
+  the access completes without error and a write is undone by the reset. A
+  read then returns the value from before the reset when ``core_rst_n`` fell
+  more than 26 ns (2.6 ring cycles) after the core answered, and 0 when it
+  fell sooner, because the reset clears the answer before the ring side
+  takes it. PLL_CTRL returns to its default. Ring registers keep their
+  values.
 Ring reset alone
   Ring registers (SCRATCH_RING) return to reset values and a partly received
   or partly sent frame is dropped. ``ring_in_ready`` is 0 during the reset.
@@ -291,10 +310,14 @@ so it takes effect a few edges after the pin falls. ``query_ready`` and
 the fall of ``core_rst_n`` (or of lock), and ``verdict_valid`` is 0 after the
 third. A verdict taken before then is a normal transfer. ``ring_in_ready`` is
 0 after the second rising edge of clk_ring that follows the fall of
-``ring_rst_n``, and stays 0 for six ring cycles after the reset ends while the
-core status passes its synchronizers. Hold each reset pin low for at least
+``ring_rst_n``, and 1 again after the tenth or eleventh rising edge of
+clk_ring that follows its rise. Hold each reset pin low for at least
 four cycles of the slower of the two clocks, so that both halves of every
 crossing are cleared together.
+
+At power-up ``query_ready`` and ``event_ready`` are unknown until the second
+rising edge of ``core_clk_out`` and 0 after it. You must hold ``query_valid``
+and ``event_valid`` at 0 until both have risen.
 
 After each reset ends, a transfer offered in the first cycle in which ready is
 1 is accepted normally.
@@ -317,15 +340,17 @@ response     ``{error, addr[6:0]}``, then for a read ``data[15:8]``,
 
 ``error`` is 1 for an unknown address, a write to a read-only register, or an
 access to a core register while the core is in reset, initializing, or its PLL
-is unlocked, or when the access meets a reset of either domain.
+is unlocked, or when a reset of either domain reaches the ring side before the
+core's answer. An access that the core answered before a core reset is
+completed as `Reset and initialization`_ describes.
 
 =======  ===============  ======  ======  =========================================
 Address  Name             Domain  Access  Reset value and meaning
 =======  ===============  ======  ======  =========================================
 0x00     ID               ring    RO      0x524C
 0x01     PLL_CTRL         ring    RW      0x0018: bits 3:0 cfg_div (8), bit 4
-                                          cfg_enable (1). Reset by core_rst_n
-                                          only
+                                          cfg_enable (1), bits 15:5 read as 0.
+                                          Reset by core_rst_n only
 0x02     STATUS           ring    RO      bit 0 PLL lock, bit 1 core ready (out
                                           of reset and initialized)
 0x03     SCRATCH_RING     ring    RW      0
@@ -346,8 +371,9 @@ is released (the map is cleared).
 
 Core registers at 0x10 to 0x16 are reached by a toggle handshake. The counters
 at 0x20 to 0x23 are kept in Gray code in the core domain and read from their
-synchronized copies in the ring domain, so a read returns a value the counter
-held within the last few ring cycles.
+synchronized copies in the ring domain, so a read returns a value that the
+counter held within the 3 ring cycles before the last byte of the request is
+taken.
 
 Bank partition ports
 --------------------
@@ -365,7 +391,8 @@ test_mode         in    1
 scan_en           in    1
 scan_in           in    4
 scan_out          out   4
-tick              in    18     current tick
+tick              in    18     current tick, any value when ``rst_n`` rises,
+                               because the bank uses only differences
 qry_valid         in    1      query op
 qry_index         in    8      limiter index
 qry_generation    in    8      generation from the map
@@ -385,11 +412,12 @@ vrd_valid         out   1      verdict
 vrd_seq           out   5
 vrd_eligible      out   1
 vrd_retry         out   16
-clm_valid         out   1      claim result
+clm_valid         out   1      claim result (none for a release)
 clm_qp            out   13
 clm_index         out   8
 clm_generation    out   8      new generation
 clm_error         out   1      sticky: a release whose owner or generation
+                               did not match, an update whose generation
                                did not match, or a claim on an empty list
 ================  ====  =====  ==============================================
 
@@ -398,7 +426,7 @@ sends an op only with a credit in hand. A bank accepts ops from the first
 cycle after ``rst_n`` rises but starts them only after its 256-cycle
 initialization. An op whose generation does not match the limiter's is a
 stale query (eligible, no change), or a stale release or update (ignored,
-``clm_error`` set). A claim on an empty free list completes at once with
+``clm_error`` set). ``clm_error`` changes no later verdict. A claim on an empty free list completes at once with
 ``clm_error`` set and no ``clm_valid``, which the top's free counts never
 allow in normal operation.
 
@@ -423,7 +451,8 @@ control queue, ready and not issued. The case with less than one verdict per cyc
 queries at one per cycle on limiters of one macro together with control ops
 on other limiters of the same macro. Each control op then waits 8 cycles and
 takes one query slot, so 8 verdicts are given in 9 cycles (89%) and control
-ops are served at one in 9 cycles. Events arriving faster than that fill the
+ops are served at one in 9 cycles, less the control-lane cycles that refresh
+takes, at most 18 in every 4,096. Events arriving faster than that fill the
 control queue, and ``event_ready`` then falls.
 
 The table gives how long each op holds the free-list macro and the head of

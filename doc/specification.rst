@@ -226,9 +226,10 @@ Free list
 Word *i* of the free-list macro holds stack slot *i* and the owner of limiter
 *i*. A claim pops the cached top of stack and writes the owner, and a release
 checks owner and generation and pushes the index. The macro has a single port
-and no write mask, so every update is a read followed by a write. A release or
-update whose owner or generation does not match, and a claim on an empty list,
-set the sticky ``clm_error``, which the top shows in BANK_ERROR.
+and no write mask, so every update is a read followed by a write. A release
+whose owner or generation does not match, an update whose generation does not
+match, and a claim on an empty list set the sticky ``clm_error``, which the
+top shows in BANK_ERROR.
 
 Each claim or release holds the port from its start until the next one can
 start:
