@@ -41,6 +41,21 @@ set_propagated_clock [all_clocks]
 read_spef $::env(FLAT_TOP_SPEF)
 puts "flat_timing: read the parasitics of the top and of each bank"
 
+# Derate the banks' macros as the bank's own constraints do
+# Their views exist at the typical corner only. The top's constraints see
+# only the bank views, so they cannot name these cells.
+if {!$own} {
+    foreach macro {fakeregfile_128x64 fakeram7_256x32} {
+        set cells [get_lib_cells -quiet */$macro]
+        if {[llength $cells] == 0} {
+            error "flat_timing: no library cell $macro to derate"
+        }
+        set_timing_derate -early 0.90 -cell_delay $cells
+        set_timing_derate -late 1.10 -cell_delay $cells
+    }
+    puts "flat_timing: derated the banks' typical-only macros by 10%"
+}
+
 # Report the forwarded clock's tap
 # The scheduler and event ports count from the edge at core_clk_out, so each
 # port register's skew to that edge is inside its port paths, and so are the
