@@ -56,12 +56,12 @@ module rlp_bank_arbiter (
   localparam logic [2:0] KIND_REFRESH = 3'd4;
 
   localparam logic [3:0] WAIT_LIMIT = 4'd8;
-  localparam logic [17:0] REFRESH_SLACK = 18'd64;
+  localparam logic [17:0] REFRESH_SLACK = 18'd4096;
 
   // Refresh one limiter each time the tick passes a multiple of 256
   // Each limiter is then visited once every 2**16 ticks. A refresh op refills
-  // its limiter up to 64 ticks before the current tick, which keeps the last
-  // refill behind the tick of every op still in flight.
+  // its limiter up to 4,096 ticks before the current tick, which keeps the last
+  // refill behind the tick of every op still in flight, also at one tick a cycle.
   logic       refresh_phase;
   logic       refresh_pending;
   logic       refresh_required;
@@ -133,14 +133,19 @@ module rlp_bank_arbiter (
     candidate_macro = candidate_index[0];
   end
 
-  // Fuse a rate update into a query on the same limiter when the update is not later
+  // Fuse a rate update into a query on the same limiter
+  // The fused op refills at the old rate to the later of the two ticks, so an
+  // update stamped after the query takes effect first, as it would issued
+  // alone ahead of it. Updates behind a query queue that is backed up across
+  // a tick boundary are then still fused instead of each taking a slot.
   logic [17:0] tick_difference;
+  logic        update_later;
   logic        fusable;
 
   assign tick_difference = query_tick - control_tick;
+  assign update_later = tick_difference[17];
   assign fusable = query_valid && control_valid && (control_op == OP_UPDATE)
-                && (control_index == query_index) && (control_generation == query_generation)
-                && !tick_difference[17];
+                && (control_index == query_index) && (control_generation == query_generation);
 
   // Let a control op that has waited long enough take the query slot
   logic [3:0] wait_count;
@@ -213,7 +218,7 @@ module rlp_bank_arbiter (
       issue_index[m] = query_index;
       issue_generation[m] = query_generation;
       issue_need[m] = {query_length, 4'd0};
-      issue_tick[m] = query_tick;
+      issue_tick[m] = (fuse && update_later) ? control_tick : query_tick;
       issue_seq[m] = query_seq;
       issue_fused[m] = fuse;
       issue_rate[m] = control_rate;
