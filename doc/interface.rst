@@ -162,7 +162,7 @@ Latency
 
 Without contention a query accepted at edge ``k`` gives ``verdict_valid`` = 1
 from edge ``k + L`` on, with ``L = 14`` for every bank and for unmapped QPs.
-The bound is 16. Contention (a control op taking a query slot, verdict
+The bound is 16. Contention (a control or refresh op taking a query slot, verdict
 back-pressure) can add to it.
 
 Throughput
@@ -247,8 +247,13 @@ events on the two QPs of a map word   both take effect, in acceptance order,
 claim while queries are in flight     queries accepted before the map write see the
                                       QP unmapped (eligible). The map write comes
                                       within ``W`` of the claim's acceptance,
-                                      widened in the same way
-release against queries in flight     such queries are eligible, no debit
+                                      widened in the same way and by up to 21
+                                      cycles while the words of up to seven
+                                      other events in flight are written first
+release against queries in flight     queries that reach the bank after the
+                                      release has issued are eligible, no debit.
+                                      Earlier ones are served normally (see
+                                      query and event on one QP)
 map write against map read            the query sees the old or the new entry,
                                       inside the window ``W``
 claim burst                           one event per 4 cycles is accepted while
@@ -437,8 +442,10 @@ Limiters are split by index bit 0 over two token macros, each with its own
 pipeline. Each cycle the query at the head of the query queue issues to its
 macro's pipeline. The control op at the head of the control queue issues in
 the same cycle to the other macro's pipeline, or is fused into the query when
-it is a rate update on the same limiter with a tick no later than the query's
-(the query takes effect first, and the write-back carries the new rate). A
+it is a rate update on the same limiter. The fused op refills at the old rate
+to the later of the two ticks, compares and debits, and writes back the new
+rate, so the query takes effect first when its tick is not earlier than the
+update's, and after the update otherwise. A
 control op that has waited 8 cycles takes the query's slot. A refresh op is
 issued like a control op (see `Refresh`_). A claim or release
 also waits until the single-port free-list macro is done with the op ahead.
@@ -483,15 +490,16 @@ Refresh
 
 Each time the tick passes a multiple of 256, a bank visits the next of its
 256 limiters in turn, so every limiter is visited once every ``2**16`` ticks.
-A visit first borrows the read of a query whose state comes wholly from the
-op ahead of it, and skips the limiter when that read shows fewer than
-``2**15`` ticks since its last refill. Otherwise a refresh op refills the
-limiter up to 64 ticks before the current tick
-(``tokens = min(BUCKET, tokens + rate * (tick - 64 - last))``,
-``last = tick - 64``, nothing when ``last`` is later). A refresh op issues
+A visit first borrows the read of a query that issues in the cycle after a
+query on the same limiter, and skips the limiter when that read shows fewer
+than ``2**15`` ticks since its last refill. Otherwise a refresh op refills
+the limiter up to 4,096 ticks before the current tick
+(``tokens = min(BUCKET, tokens + rate * (tick - 4096 - last))``,
+``last = tick - 4096``, nothing when ``last`` is later). A refresh op issues
 like a control op, ahead of the control queue, and takes a query slot on its
 macro after 8 cycles of waiting. Refresh changes no verdict, and every
-limiter's ``last`` stays within ``2**15 + 2**16`` ticks of the tick. On a
-gapless stream refresh takes at most one query slot in a bank every 256
-ticks, which is once per ``2**16`` ticks per limiter. A visit that a
-borrowed read skips takes no slot.
+limiter's ``last`` stays below ``2**17`` ticks behind the tick
+(``2**15 + 2**16`` and the visit's wait). On a gapless stream refresh takes
+at most one query slot in a bank every 256 ticks, which is once per
+``2**16`` ticks per limiter. A visit that a borrowed read skips takes no
+slot.

@@ -195,9 +195,12 @@ head of the query queue issues to its macro's pipeline. The control op at the
 head of the control queue issues in the same cycle in one of these cases:
 
 * its limiter is on the other token macro,
-* it is a rate update on the query's own limiter with a tick no later than the
-  query's, in which case it is fused into the query's op and the write-back
-  carries the new rate.
+* it is a rate update on the query's own limiter, in which case it is fused
+  into the query's op. The fused op refills at the old rate to the later of
+  the two ticks, and its write-back carries the new rate. An update stamped
+  after the query so takes effect first, as it would issued alone ahead of
+  it, and a query queue backed up across a tick boundary still fuses every
+  update instead of losing a slot to each.
 
 A control op is never issued beside a query on its own macro, because both
 would need that macro's single write port in the same later cycle. After 8
@@ -315,7 +318,8 @@ round trip (result in stage 5, the bank's output register, the route back, the
 in-flight table and the map write), which the window ``W`` already covers when
 the queues are empty. A claim's map write is therefore bounded in the same
 way, by ``W`` widened by the event's wait in the top's event queue and by
-*C*.
+*C*, and further by up to 21 cycles when the table holds the results of up
+to seven other events to write first (see `Event unit`_).
 
 Keeping the uncontended window would mean matching every query against every
 older control op on its limiter, several hundred cells a bank beside the
@@ -330,20 +334,24 @@ Refresh
 Refresh keeps the 18-bit last-refill field from wrapping. Each time the tick
 passes a multiple of 256 the arbiter visits the next limiter in turn, so each
 of the 256 once every 2^16 ticks (1,048,576 cycles). A refresh op refills its
-limiter up to 64 ticks before the current tick. That is the refill any later
-op would have made, since the bucket saturates the same way in one step or
-two. The 64 ticks of slack keep the new last refill behind the tick of every
-op still in flight, so refresh changes no verdict and the reference model
-needs no knowledge of it.
+limiter up to 4,096 ticks before the current tick. That is the refill any
+later op would have made, since the bucket saturates the same way in one step
+or two. The slack keeps the new last refill behind the tick of every op still
+in flight, so refresh changes no verdict and the reference model needs no
+knowledge of it. An op waits at most the control queue's *C* from its stamp
+to its issue, which 4,096 ticks cover both at the top's rate (65,536 cycles)
+and at one tick a cycle (4,096 cycles).
 
-A visit first borrows the read of a query whose state comes wholly from the
-query ahead, as a stream on one limiter offers, and skips the op when that
-read shows fewer than 2^15 ticks since the last refill. Every limiter is
-therefore refilled at least every 2^15 + 2^16 ticks plus the visit's wait,
-elapsed stays below 2^17, and a signed 18-bit difference tells an overtaken
-op (no refill) from a later one. Without a borrowed read the op takes the
-query slot after 8 cycles, so a gapless stream over several limiters loses
-at most one slot in 4,096 cycles in each bank.
+A visit first borrows the read of a query that issues in the cycle after a
+query on the same limiter, as a stream on one limiter offers, and skips the
+op when that read shows fewer than 2^15 ticks since the last refill. Every
+limiter is therefore refilled at least every 2^15 + 2^16 ticks plus the
+visit's wait, elapsed stays below 2^17, and a signed 18-bit difference tells
+an overtaken op (no refill) from a later one. Without a borrowed read the op
+takes the query slot after 8 cycles, so a gapless stream over several
+limiters loses at most one slot in 4,096 cycles in each bank. On a gapless
+stream on one limiter, every idle limiter of the stream's macro still needs
+its op once every 2^16 ticks, which costs one slot in about 8,256 cycles.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -450,9 +458,9 @@ update is fused into a query on the same limiter. A claim burst of one event
 every four cycles costs no query cycle, because of the map write order
 described above.
 
-There is one exception. When queries at one per cycle go to more limiters of
-one token macro than the pipeline holds, and control ops go to other limiters
-of the same macro, no control op can issue beside a query. Each control op
+There is one exception. When queries at one per cycle go to one token macro,
+and control ops go to other limiters of the same macro, no control op can
+issue beside a query. Each control op
 then waits 8 cycles at the head of the control queue and takes one query
 slot. A bank that issues *c* such control ops per cycle gives 1 - *c*
 verdicts per cycle, and because the wait starts again for every op, *c* is at
