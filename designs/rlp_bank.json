@@ -43,7 +43,8 @@
       "+test=stale",
       "+test=retry",
       "+test=control_wait",
-      "+test=control_worst"
+      "+test=control_worst",
+      "+test=stream_refresh"
     ],
     "timescale": "1ns/1ps"
   },

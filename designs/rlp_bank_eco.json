@@ -41,7 +41,8 @@
       "+test=free_list",
       "+test=refresh_follow",
       "+test=stale",
-      "+test=retry"
+      "+test=retry",
+      "+test=stream_refresh"
     ],
     "timescale": "1ns/1ps"
   },

@@ -162,6 +162,7 @@ module rlp_bank_tb;
   bit measure_on;
   longint measure_cycles;
   longint measure_verdicts;
+  longint measure_eligible;
   longint measure_queries;
   longint measure_controls[3];
   longint measure_ticks;
@@ -337,6 +338,7 @@ module rlp_bank_tb;
     if (measure_on) begin
       measure_cycles++;
       if (vrd_valid) measure_verdicts++;
+      if (vrd_valid && vrd_eligible) measure_eligible++;
       if (qry_valid) measure_queries++;
       if (ctl_valid && ctl_op <= 2'd2) measure_controls[ctl_op]++;
       if (tick != tick_seen) measure_ticks++;
@@ -527,6 +529,7 @@ module rlp_bank_tb;
   task automatic measure_start();
     measure_cycles = 0;
     measure_verdicts = 0;
+    measure_eligible = 0;
     measure_queries = 0;
     measure_ticks = 0;
     for (int op = 0; op < 3; op++) measure_controls[op] = 0;
@@ -1444,6 +1447,65 @@ module rlp_bank_tb;
     $display("FIGURE bank_stream_verdict_pct %.1f", (pct_stream[0] < pct_stream[1]) ? pct_stream[0] : pct_stream[1]);
   endtask
 
+  // Refresh on a gapless query stream over one token macro, with the tick at the top's pace
+  // No query can lend its read to a refresh check, so every visit to the queried macro takes a slot.
+  localparam int STREAM_CLAIMS = 32;
+  localparam int STREAM_LIMITERS = 8;
+  localparam int STREAM_CYCLES = 24000;
+  localparam int REFRESH_PERIOD_TICKS = 256;
+
+  task automatic run_stream_refresh();
+    int even[$];
+    longint first_tick;
+    longint last_tick;
+    longint lost;
+    int allowed;
+    int starved;
+    real verdict_rate;
+    tick_period = TICK_CYCLES;
+    start_up();
+    for (int i = 0; i < STREAM_CLAIMS; i++) claim(500 + i, rng.range(2000, 8000));
+    drain();
+    foreach (claimed_index[qp]) if (claimed_index[qp] % 2 == 0 && even.size() < STREAM_LIMITERS) even.push_back(qp);
+    if (even.size() < STREAM_LIMITERS) fail($sformatf("%0d limiters of the even macro, %0d are needed", even.size(), STREAM_LIMITERS));
+    note($sformatf("%0d limiters claimed; queries rotate over %0d of the even macro with a tick every %0d cycles",
+                   STREAM_CLAIMS, even.size(), tick_period));
+
+    // Queue more queries than the measured cycles, so that the stream never runs dry
+    // Each limiter gets two queries a tick, which ask on average for a third more than its refill,
+    // so that both verdicts stay common.
+    for (int i = 0; i < STREAM_CYCLES + 400; i++) begin
+      int qp;
+      qp = even[i % even.size()];
+      query(qp, rng.range(1, rate[claimed_index[qp]] / 12 + 2));
+    end
+    wait_cycles(100);
+
+    // Count verdicts and cycles while the stream runs
+    measure_start();
+    first_tick = tick_now;
+    starved = 0;
+    repeat (STREAM_CYCLES) begin
+      @(posedge clk);
+      if (query_credits == 0) starved++;
+    end
+    measure_on = 0;
+    last_tick = tick_now;
+    drain();
+
+    // Allow one slot for each multiple of 256 that the tick passed, and one for a visit pending at the start
+    lost = measure_cycles - measure_verdicts;
+    allowed = int'(last_tick / REFRESH_PERIOD_TICKS - first_tick / REFRESH_PERIOD_TICKS) + 1;
+    verdict_rate = real'(measure_verdicts) / measure_cycles;
+    note($sformatf("%0d verdicts in %0d cycles (%.4f per cycle) over ticks %0d to %0d: %0d slots lost, refresh may take %0d",
+                   measure_verdicts, measure_cycles, verdict_rate, first_tick, last_tick, lost, allowed));
+    note($sformatf("%0d of the verdicts eligible, query credits ran out in %0d cycles of the stream", measure_eligible, starved));
+    $display("FIGURE bank_refresh_stream_verdict_rate %.4f", verdict_rate);
+    if (lost > allowed)
+      fail($sformatf("%0d query slots lost in %0d ticks of a gapless stream, refresh may take one every %0d ticks (%0d)",
+                     lost, last_tick - first_tick, REFRESH_PERIOD_TICKS, allowed));
+  endtask
+
   initial begin
     cycle = 0;
     tick_now = 0;
@@ -1498,6 +1560,7 @@ module rlp_bank_tb;
       "retry": run_retry();
       "control_wait": run_control_wait();
       "control_worst": run_control_worst();
+      "stream_refresh": run_stream_refresh();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
