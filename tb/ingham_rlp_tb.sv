@@ -163,6 +163,9 @@ module ingham_rlp_tb;
   longint first_event_accept;
   longint last_event_accept;
   longint event_max_wait;
+  bit accept_log_on;
+  longint accept_log[$];
+  int accepts_before_refusal;
 
   ready_mode_t ready_mode;
   int ready_percent;
@@ -542,10 +545,13 @@ module ingham_rlp_tb;
         qp_block_until[event_qp] = cycle + GUARD_AFTER;
       end
       if (directed_event_due) void'(directed_events.pop_front());
+      if (accept_log_on) accept_log.push_back(cycle);
     end else if (directed_event_due && core_live) begin
       fail($sformatf("directed event on qp %0d not accepted at cycle %0d", event_qp, cycle));
     end
     directed_event_due = 0;
+    if (accept_log_on && event_valid && !event_ready && accepts_before_refusal < 0)
+      accepts_before_refusal = accept_log.size();
 
     // Verdict
     if (verdict_taken && core_live) begin
@@ -1479,6 +1485,129 @@ module ingham_rlp_tb;
       qp_ghost[qp] = 0;
     end
     check_registers("after the bursts");
+    claims_before_releases();
+  endtask
+
+  // Claim burst and then a release stream, both offered every cycle
+  // Each release writes its map entry at once and each claim when its result
+  // returns, so the release stream competes with the claims for map writes.
+  // The last claims must still be mapped one widened window after their
+  // acceptance, while the releases go on.
+  localparam int STREAM_SETTLED = 340;
+  localparam int STREAM_CLAIMS = 120;
+  localparam int STREAM_RELEASES = 330;
+  localparam int STREAM_SETTLED_RATE = 2000;
+  localparam int STREAM_CLAIM_RATE = 1500;
+  localparam int STREAM_PROBES = 4;
+
+  task automatic claims_before_releases();
+    int settled[$];
+    int claimed[$];
+    event_item_t items[$];
+    longint last_claim;
+    longint probe_base;
+    longint probe_end;
+    real claim_pace;
+    real release_pace;
+
+    // Settle the QPs to be released
+    for (int q = 4096; settled.size() < STREAM_SETTLED; q++) if (!model.mapped[q]) settled.push_back(q);
+    for (int q = 0; claimed.size() < STREAM_CLAIMS; q++) if (!model.mapped[q]) claimed.push_back(q);
+    note($sformatf("claim and release stream: settling qp %0d to %0d at rate %0d",
+                   settled[0], settled[STREAM_SETTLED - 1], STREAM_SETTLED_RATE));
+    claim_qps(settled, STREAM_SETTLED_RATE, STREAM_SETTLED_RATE);
+    wait_core(GUARD_AFTER);
+    if (model.free_total() < STREAM_CLAIMS) fail($sformatf("%0d limiters free, the stream claims %0d", model.free_total(), STREAM_CLAIMS));
+
+    // Offer the claims and then the releases, one per cycle until accepted
+    foreach (claimed[i]) begin
+      event_item_t item;
+      item.qp = claimed[i];
+      item.rate = STREAM_CLAIM_RATE;
+      item.window = 0;
+      items.push_back(item);
+    end
+    for (int i = 0; i < STREAM_RELEASES; i++) begin
+      event_item_t item;
+      item.qp = settled[i];
+      item.rate = 30000;
+      item.window = 0;
+      items.push_back(item);
+    end
+    note($sformatf("claim and release stream: %0d claims on qp %0d to %0d, then %0d releases, offered every cycle",
+                   STREAM_CLAIMS, claimed[0], claimed[STREAM_CLAIMS - 1], STREAM_RELEASES));
+    accept_log.delete();
+    accepts_before_refusal = -1;
+    accept_log_on = 1;
+    query_mode = QUERY_DIRECTED;
+    fork
+      send_events(items, 0);
+      plan_stream_probes(claimed, probe_base);
+    join
+    accept_log_on = 0;
+
+    // Wait for the probes, then check that the releases outlasted them
+    while (directed_queries.size() > 0) @(posedge core_clk);
+    probe_end = probe_base + STREAM_PROBES - 1;
+    quiesce();
+    if (directed_expect.size() != 0) fail($sformatf("%0d probes of the claim and release stream have no verdict", directed_expect.size()));
+    last_claim = accept_log[STREAM_CLAIMS - 1];
+    claim_pace = real'(last_claim - accept_log[0]) / (STREAM_CLAIMS - 1);
+    release_pace = real'(accept_log[accept_log.size() - 1] - accept_log[STREAM_CLAIMS]) / (STREAM_RELEASES - 1);
+    note($sformatf("claim and release stream: claims accepted from cycle %0d to %0d (one every %.2f cycles), releases to cycle %0d (one every %.2f cycles)",
+                   accept_log[0], last_claim, claim_pace, accept_log[accept_log.size() - 1], release_pace));
+    if (accept_log[accept_log.size() - 1] <= probe_end)
+      fail($sformatf("the release stream ended at cycle %0d, before the last probe at cycle %0d",
+                     accept_log[accept_log.size() - 1], probe_end));
+    check_registers("after the claim and release stream");
+  endtask
+
+  // Query the last claims one widened window after their acceptance
+  // The port refuses an event only with its queue full, so the queue holds at
+  // most the events accepted before the first refusal. Events leave it in
+  // order, so the last claim has left it once that many more are accepted,
+  // and its map write follows within W + C of that acceptance.
+  task automatic plan_stream_probes(input int claimed[$], output longint base);
+    int capacity;
+    while (accepts_before_refusal < 0 || accept_log.size() < STREAM_CLAIMS + accepts_before_refusal) @(posedge core_clk);
+    capacity = accepts_before_refusal;
+    base = accept_log[STREAM_CLAIMS - 1 + capacity] + EVENT_WINDOW + CONTROL_WAIT_BOUND;
+    note($sformatf("claim and release stream: last claim accepted at cycle %0d, %0d events before the first refusal, the %0dth after it at cycle %0d; probes from cycle %0d",
+                   accept_log[STREAM_CLAIMS - 1], capacity, capacity, accept_log[STREAM_CLAIMS - 1 + capacity], base));
+    for (int k = 0; k < STREAM_PROBES; k++) begin
+      directed_item_t probe;
+      int qp;
+      int low;
+      int high;
+      qp = claimed[STREAM_CLAIMS - STREAM_PROBES + k];
+      probe.qp = qp;
+      probe.value = 16383;
+      probe.target = base + k;
+      probe.eligible = 0;
+      low = RETRY_MAX;
+      high = 0;
+
+      // Take the retry bounds of every tick phase left
+      for (int p = 0; p < TICK_CYCLES; p++) begin
+        longint tokens;
+        int last;
+        int phase_low;
+        int phase_high;
+        if (!model.phase_alive[p]) continue;
+        tokens = model.tokens[p][qp];
+        last = model.last[p][qp];
+        refill(tokens, last, model.rate[qp], model.tick_of(p, probe.target));
+        if (tokens >= 16 * 16383) fail($sformatf("qp %0d would hold %0d tokens at its probe", qp, tokens));
+        retry_bounds(16 * 16383, tokens, model.rate[qp], phase_low, phase_high);
+        if (phase_low < low) low = phase_low;
+        if (phase_high > high) high = phase_high;
+      end
+      probe.retry_low = low;
+      probe.retry_high = high;
+      probe.probe = $sformatf("query on qp %0d claimed at rate %0d, %0d cycles after its acceptance with releases still offered",
+                              qp, model.rate[qp], probe.target - accept_log[STREAM_CLAIMS - STREAM_PROBES + k]);
+      directed_queries.push_back(probe);
+    end
   endtask
 
   task automatic run_exhaust();
@@ -2701,6 +2830,8 @@ module ingham_rlp_tb;
     measure_on = 0;
     gap_watch = 0;
     first_event_accept = -1;
+    accept_log_on = 0;
+    accepts_before_refusal = -1;
     query_budget = -1;
     power_up = 1;
     pll_restart = 0;
