@@ -11,10 +11,12 @@ module rlp_bank_tb;
   localparam int OP_RELEASE = 1;
   localparam int OP_UPDATE = 2;
 
-  // Cycles from the release of rst_n to the drive of a query that issues right behind the refresh of
-  // limiter 0: 256 of initialization, the 64 of the refresh timer and the input registers. The refresh
-  // of limiter k comes 64 * k cycles later, and every limiter again 16,384 cycles on.
-  localparam int REFRESH_FOLLOW_OFFSET = 321;
+  // Ticks after the visit's multiple of 256 at which to drive a query that issues right behind the
+  // refresh op: one edge each for the tick's input register and the visit's pending flag, then the
+  // query's input register. Visit n starts at tick 256 * (n + 1) and goes to limiter n mod 256, except
+  // that the first comes at the end of the initialization.
+  localparam int REFRESH_FOLLOW_DELAY = 2;
+  localparam int REFRESH_ROUND_TICKS = 1 << 16;
 
   typedef struct {
     int index;
@@ -167,6 +169,8 @@ module rlp_bank_tb;
   longint measure_controls[3];
   longint measure_ticks;
   logic [17:0] tick_seen;
+  longint tick_driven;
+  longint refresh_ticks[longint];
   longint seq_sent[SEQUENCES];
   int latency_min;
   int latency_max;
@@ -352,6 +356,8 @@ module rlp_bank_tb;
       tick_now = tick_now + tick_step;
     end
     tick <= 18'(tick_now % TICK_MOD);
+    if (tick_now / 256 != tick_driven / 256) refresh_ticks[cycle] = tick_now;
+    tick_driven = tick_now;
 
     // Next query
     qry_valid <= 0;
@@ -855,24 +861,27 @@ module rlp_bank_tb;
     end
   endtask
 
-  // Cycle at which to drive a query that issues right behind a refresh of the limiter
+  // Cycle at which to drive a query that issues right behind a refresh of the limiter, with the tick
+  // at one per cycle
   function automatic longint refresh_launch(int index, longint earliest);
-    longint launch;
-    launch = reset_cycle + REFRESH_FOLLOW_OFFSET + 64 * index;
-    while (launch < earliest) launch += 64 * BANK_LIMITERS;
-    return launch;
+    longint launch_tick;
+    launch_tick = 256 * (index + 1) + REFRESH_FOLLOW_DELAY;
+    while (cycle + launch_tick - tick_now < earliest) launch_tick += REFRESH_ROUND_TICKS;
+    return cycle + launch_tick - tick_now;
   endfunction
 
-  // A query in the cycle after the refresh that finds its limiter due, on each macro
+  // A query in the cycle after the refresh op of its limiter, on each macro
+  // Limiter 0 is left out, because its first visit comes during the initialization.
   task automatic run_refresh_follow();
     int qps[$];
     start_up();
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 17; i++) begin
       qps.push_back(600 + i);
       claim(600 + i, 1 + i % 3);
     end
     drain();
     qps.sort() with (claimed_index[item]);
+    void'(qps.pop_front());
     note($sformatf("%0d limiters claimed at rates 1 to 3; the tick runs one per cycle", qps.size()));
 
     foreach (qps[i]) begin
@@ -882,24 +891,25 @@ module rlp_bank_tb;
       query_op_t op;
       index = claimed_index[qps[i]];
 
-      // Find the first visit at which the limiter is due
+      // Find the first visit whose refresh op refills the limiter
       launch = refresh_launch(index, cycle + 8);
-      while (tick_now + (launch - cycle) < last[index] + (1 << 16) + (1 << 6) + 8)
-        launch += 64 * BANK_LIMITERS;
+      while (tick_now + (launch - cycle) < last[index] + 64 + 8) launch += REFRESH_ROUND_TICKS;
       while (cycle < launch - 4) @(posedge clk);
 
-      // Ask for every token, more than the refresh alone credits
-      // The query is queued 4 cycles ahead to fix its length, so its tick trails by 4, well inside
-      // the 64 ticks of refresh slack.
+      // Ask for every token, more than the refresh alone credits, then for one byte
+      // The queries are queued 4 cycles ahead to fix their lengths, so their tick trails by 4, well
+      // inside the 64 ticks of refresh slack. The refresh credits up to 64 ticks before its own tick.
       op.index = index;
       op.generation = generation[index];
       op.tick = tick_now;
       held = tokens[index] + longint'(rate[index]) * (op.tick - last[index]);
       op.length = int'(held / 16);
-      if (16 * longint'(op.length) <= longint'(rate[index]) << 16)
+      if (16 * longint'(op.length) <= tokens[index] + longint'(rate[index]) * (op.tick + 4 - 64 - last[index]))
         fail($sformatf("limiter %0d: a query of %0d bytes would pass on the refresh credit alone", index, op.length));
-      note($sformatf("limiter %0d at rate %0d: query of %0d bytes sent at cycle %0d", index, rate[index], op.length, launch));
+      note($sformatf("limiter %0d at rate %0d: queries of %0d bytes and 1 byte sent from cycle %0d", index, rate[index], op.length, launch));
       next_query_cycle = launch;
+      query_script.push_back(op);
+      op.length = 1;
       query_script.push_back(op);
       while (query_script.size() > 0) @(posedge clk);
     end
@@ -1230,9 +1240,10 @@ module rlp_bank_tb;
   // Credits of the top for each bank queue, the RTL's QUEUE_DEPTH
   localparam int FULL_QUEUE_DEPTH = 29;
 
-  // Cycle after the release of rst_n at which a control op would get its credit had it issued in the
-  // first pending cycle of refresh 0. Refresh n starts 64 * n cycles later and visits limiter n.
-  localparam int REFRESH_CREDIT_OFFSET = 323;
+  // Cycles from the drive of a tick that passes a multiple of 256 to the credit of a control op that
+  // issued in the first cycle of the refresh visit: the tick's input register, the pending flag and
+  // the 3 cycles of the control path.
+  localparam int REFRESH_CREDIT_DELAY = 5;
 
   // Idle ticks after which a limiter is due for refresh
   localparam int REFRESH_DUE_TICKS = (1 << 16) + (1 << 6);
@@ -1271,13 +1282,12 @@ module rlp_bank_tb;
       head = int'(record.credit - start);
       extra = head - plain_head_time(record.op, control_done[i - 1].op);
       met = 0;
-      refresh = reset_cycle + REFRESH_CREDIT_OFFSET;
-      if (start >= refresh) refresh += 64 * ((start - refresh) / 64 + 1);
-      for (; refresh <= record.credit; refresh += 64) begin
+      foreach (refresh_ticks[cycle_driven]) begin
+        refresh = cycle_driven + REFRESH_CREDIT_DELAY;
+        if (refresh <= start || refresh > record.credit) continue;
         met++;
-        note($sformatf("%s: refresh of limiter %0d from cycle %0d met the %s of qp %0d, head time %0d cycles (%0d over plain)",
-                       round, ((refresh - reset_cycle - REFRESH_CREDIT_OFFSET) / 64) % BANK_LIMITERS, refresh,
-                       names[record.op], record.qp, head, extra));
+        note($sformatf("%s: refresh at tick %0d from cycle %0d met the %s of qp %0d, head time %0d cycles (%0d over plain)",
+                       round, refresh_ticks[cycle_driven], refresh, names[record.op], record.qp, head, extra));
       end
       periods += met;
       if (met > 0 && extra > 0) hits++;
@@ -1509,6 +1519,7 @@ module rlp_bank_tb;
   initial begin
     cycle = 0;
     tick_now = 0;
+    tick_driven = 0;
     tick_step = 1;
     tick_period = 1;
     tick_count = 0;
