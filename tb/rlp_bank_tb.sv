@@ -938,6 +938,25 @@ module rlp_bank_tb;
     if (!clm_error) fail("clm_error not set by a second release of the same limiter");
     note("second release of a limiter set clm_error");
 
+    // Release an odd limiter in the name of another QP, then query it
+    // The stale release must leave the limiter as it was, so the query finds its rate of 0 and no
+    // tokens. The query follows the release closely, before another op passes the odd pipeline.
+    begin
+      control_op_t op;
+      op.op = OP_RELEASE;
+      op.index = claimed_index[qps[1][0]];
+      op.generation = generation[op.index];
+      op.rate = 0;
+      op.qp = qps[1][0] + 100;
+      op.tick = -1;
+      note($sformatf("release of limiter %0d by qp %0d, which does not own it, then a query on it", op.index, op.qp));
+      control_script.push_back(op);
+      next_query_cycle = cycle + 30;
+      query(qps[1][0], 1);
+      drain();
+      next_query_cycle = 0;
+    end
+
     // Release one limiter of each macro and query it with the old generation and no tokens
     for (int m = 0; m < 2; m++) begin
       released[m] = claimed_index[qps[m][1]];
