@@ -1936,23 +1936,32 @@ module ingham_rlp_tb;
     quiesce();
     check_registers("after the one-macro stream");
 
-    // Stream queries on one QP of each bank with no events
-    // No limiter can be due for refresh within 2**16 ticks of the reset, so a
-    // refresh op never takes a query slot and every cycle must give a verdict.
-    for (int k = 0; k < BANKS; k++) begin
-      single_qp = qps[k];
-      single_length_low = 1;
-      single_length_high = 2 * (model.rate[single_qp] / 256) + 2;
-      query_percent = 100;
-      query_mode = QUERY_SINGLE;
-      wait_core(100);
-      measure_start();
-      wait_core(1500);
-      measure_on = 0;
-      pct = measure_pct();
-      note($sformatf("one QP %0d without events: %0d verdicts in %0d cycles (%.1f%%)", single_qp, measure_verdicts, measure_cycles, pct));
-      if (pct < 100.0) fail($sformatf("verdict rate %.1f%% on one QP without events", pct));
-      quiesce();
+    // Stream queries on one QP of each bank, first alone and then with a rate update every 4 cycles
+    // A stream on one limiter lends its read to each refresh check, which then finds the limiter
+    // recently refilled and takes no slot. Each update keeps the rate and fuses into a query, so
+    // every cycle must give a verdict.
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < BANKS; k++) begin
+        string events;
+        events = (pass == 0) ? "without events" : "with its own updates";
+        single_qp = qps[k];
+        single_length_low = 1;
+        single_length_high = 2 * (model.rate[single_qp] / 256) + 2;
+        query_percent = 100;
+        query_mode = QUERY_SINGLE;
+        if (pass == 1) begin
+          event_period = 4;
+          event_mode = EVENT_KEEP_RATE;
+        end
+        wait_core(100);
+        measure_start();
+        wait_core(1500);
+        measure_on = 0;
+        pct = measure_pct();
+        note($sformatf("one QP %0d %s: %0d verdicts in %0d cycles (%.1f%%)", single_qp, events, measure_verdicts, measure_cycles, pct));
+        if (pct < 100.0) fail($sformatf("verdict rate %.1f%% on one QP %s", pct, events));
+        quiesce();
+      end
     end
   endtask
 
