@@ -1999,6 +1999,8 @@ module ingham_rlp_tb;
     fill_control_queues();
     note("rate update and claim behind a backed-up control queue in bank 0");
     control_wait();
+    note("rate update behind releases in bank 3 while refresh visits its limiter");
+    refresh_behind_old_update();
   endtask
 
   // Fill one bank's control queue behind a query stream on the same token macro
@@ -2256,6 +2258,166 @@ module ingham_rlp_tb;
     quiesce();
     if (directed_expect.size() != 0) fail($sformatf("%0d queries of the control queue wait have no verdict", directed_expect.size()));
     check_registers("after the control queue wait");
+  endtask
+
+  // Rate update that waits in bank 3's control queue while refresh visits its limiter
+  // After a core reset a bank visits limiter n when the tick passes 256 * (n + 1)
+  // and pops its limiters in index order, so bank 3's second claim holds
+  // limiter 1, which is visited at tick 512. Releases on the queried macro hold
+  // the update behind them for more than 32 ticks. A refresh refills only up to
+  // 64 ticks before the tick, so the update must still refill to its own tick
+  // at the old rate, and a query on its QP must see exactly that.
+  localparam int OLD_UPDATE_BANK = 3;
+  localparam int OLD_UPDATE_STREAM = 16;
+  localparam int OLD_UPDATE_RELEASES = 48;
+  localparam int OLD_UPDATE_NO_OPS = 16;
+  localparam int OLD_UPDATE_RATE = 2000;
+  localparam int OLD_UPDATE_VISIT_TICK = 512;
+  localparam int OLD_UPDATE_LEAD = 774;
+
+  task automatic refresh_behind_old_update();
+    int start;
+    int calibration_bank;
+    int pops[BANKS];
+    int claimed[$];
+    int stream[$];
+    int released[$];
+    int updated;
+    int value;
+    int phase;
+    int capacity;
+    bit error;
+    longint visit;
+    longint update_accept;
+    longint probe_cycle;
+    event_item_t items[$];
+    event_item_t item;
+
+    // Reset the core, so that bank 3 visits and pops its limiters from limiter 0
+    note("core reset, which restarts the refresh visits and the free lists");
+    core_rst_n = 0;
+    repeat (8) @(posedge ring_clk);
+    core_rst_n = 1;
+    wait_core_ready();
+    value = 0;
+    while ((value & 2) == 0) reg_read(REG_STATUS, value, error);
+
+    // Find the tick phase and the allocator's next bank
+    calibrate_phase(QUIET_QP_FIRST - 1);
+    check_registers("after the calibration claim");
+    if (model.starts_alive() != 1) fail("the free counts leave the allocator's next bank undecided");
+    start = 0;
+    while (start < BANKS - 1 && !model.start_alive[start]) start++;
+    phase = 0;
+    while (phase < TICK_CYCLES - 1 && !model.phase_alive[phase]) phase++;
+    calibration_bank = model.bank_of[start][QUIET_QP_FIRST - 1];
+
+    // Claim in round-robin order until bank 3 holds the limiters of the stream, the releases and the update
+    // Even pops are on the even macro. The second pop of bank 3 is limiter 1, claimed at rate 0.
+    for (int b = 0; b < BANKS; b++) pops[b] = 0;
+    pops[calibration_bank] = 1;
+    items.delete();
+    item.window = 0;
+    for (int k = 0; stream.size() + released.size() < OLD_UPDATE_STREAM + OLD_UPDATE_RELEASES || pops[OLD_UPDATE_BANK] < 2; k++) begin
+      int bank;
+      bank = (calibration_bank + 1 + k) % BANKS;
+      item.qp = 5000 + k;
+      item.rate = 3000 + 7 * k;
+      if (bank == OLD_UPDATE_BANK && pops[bank] == 1) begin
+        item.rate = 0;
+        updated = item.qp;
+      end else if (bank == OLD_UPDATE_BANK && pops[bank] >= 2 && pops[bank] % 2 == 0) begin
+        if (stream.size() < OLD_UPDATE_STREAM) stream.push_back(item.qp);
+        else released.push_back(item.qp);
+      end
+      items.push_back(item);
+      claimed.push_back(item.qp);
+      pops[bank]++;
+    end
+    note($sformatf("claiming %0d QPs: in bank %0d, qp %0d holds limiter 1, %0d even limiters take queries and %0d are released",
+                   items.size(), OLD_UPDATE_BANK, updated, stream.size(), released.size()));
+    send_events(items, 0);
+    wait_core(GUARD_AFTER);
+    check_registers("after the claims for the old update");
+    foreach (stream[i])
+      if (model.bank_of[start][stream[i]] != OLD_UPDATE_BANK) fail($sformatf("qp %0d is not in bank %0d", stream[i], OLD_UPDATE_BANK));
+    if (model.bank_of[start][updated] != OLD_UPDATE_BANK) fail($sformatf("qp %0d is not in bank %0d", updated, OLD_UPDATE_BANK));
+
+    // Stream queries on the even limiters
+    visit = model.anchor + longint'(TICK_CYCLES) * OLD_UPDATE_VISIT_TICK - phase;
+    if (cycle + 200 > visit - OLD_UPDATE_LEAD) fail($sformatf("setup ends at cycle %0d, after the releases were due", cycle));
+    query_pool = stream;
+    query_percent = 100;
+    ready_mode = READY_ON;
+    query_mode = QUERY_POOL;
+    while (cycle < visit - OLD_UPDATE_LEAD) @(posedge core_clk);
+
+    // Offer the releases, the update and no-op events back to back
+    items.delete();
+    foreach (released[i]) begin
+      item.qp = released[i];
+      item.rate = 30000;
+      items.push_back(item);
+    end
+    item.qp = updated;
+    item.rate = OLD_UPDATE_RATE;
+    items.push_back(item);
+    for (int i = 0; i < OLD_UPDATE_NO_OPS; i++) begin
+      item.qp = QUIET_QP_FIRST + i;
+      item.rate = 70000;
+      items.push_back(item);
+    end
+    note($sformatf("%0d releases in bank %0d, the update of qp %0d from rate 0 to %0d and %0d no-op events, offered every cycle; bank %0d visits limiter 1 at cycle %0d",
+                   released.size(), OLD_UPDATE_BANK, updated, OLD_UPDATE_RATE, OLD_UPDATE_NO_OPS, OLD_UPDATE_BANK, visit));
+    accept_log.delete();
+    accepts_before_refusal = -1;
+    accept_log_on = 1;
+    send_events(items, 0);
+    accept_log_on = 0;
+    update_accept = accept_log[released.size()];
+    capacity = accepts_before_refusal;
+    if (capacity < 0 || capacity > OLD_UPDATE_NO_OPS) fail($sformatf("%0d events accepted before the first refusal", capacity));
+
+    // Probe the updated QP once the update has certainly taken effect
+    // One byte over its tokens must not be eligible, and exactly its whole bytes must be.
+    probe_cycle = accept_log[released.size() + capacity] + EVENT_WINDOW + CONTROL_WAIT_BOUND;
+    note($sformatf("update accepted at cycle %0d (%0d cycles before the visit), queries on it from cycle %0d",
+                   update_accept, visit - update_accept, probe_cycle));
+    while (cycle < probe_cycle - 400) @(posedge core_clk);
+    quiesce();
+    if (cycle + 8 > probe_cycle) probe_cycle = cycle + 8;
+    begin
+      longint tokens;
+      int last;
+      directed_item_t probe;
+      int low;
+      int high;
+      tokens = model.tokens[phase][updated];
+      last = model.last[phase][updated];
+      probe.qp = updated;
+      probe.target = probe_cycle;
+      refill(tokens, last, model.rate[updated], model.tick_of(phase, probe.target));
+      probe.value = int'(tokens / 16) + 1;
+      retry_bounds(16 * longint'(probe.value), tokens, model.rate[updated], low, high);
+      probe.eligible = 0;
+      probe.retry_low = low;
+      probe.retry_high = high;
+      probe.probe = $sformatf("query of %0d bytes on qp %0d, one byte over its %0d tokens after its update", probe.value, updated, tokens);
+      directed_queries.push_back(probe);
+      probe.target = probe_cycle + 1;
+      refill(tokens, last, model.rate[updated], model.tick_of(phase, probe.target));
+      probe.value = int'(tokens / 16);
+      probe.eligible = 1;
+      probe.retry_low = 0;
+      probe.retry_high = 0;
+      probe.probe = $sformatf("query of %0d bytes on qp %0d, all of its %0d tokens after its update", probe.value, updated, tokens);
+      directed_queries.push_back(probe);
+    end
+    query_mode = QUERY_DIRECTED;
+    while (directed_queries.size() > 0) @(posedge core_clk);
+    quiesce();
+    if (directed_expect.size() != 0) fail($sformatf("%0d queries on the updated QP have no verdict", directed_expect.size()));
+    check_registers("after the old update");
   endtask
 
   task automatic run_core_reset();
