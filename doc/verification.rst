@@ -80,7 +80,11 @@ Plusargs                   What it checks                                       
                            one event every 4 cycles, with queries at one per      ``claim_event_interval_cycles``
                            cycle on the same map half. Verdicts must stay at one
                            per cycle and events at one per 4 cycles. Then claims
-                           and releases with queries in their window.
+                           and releases with queries in their window. Last, 120
+                           claims and then 330 releases offered every cycle, and
+                           queries on the last four claimed QPs one widened
+                           window after their claims, while the releases go on
+                           (see `Map writes behind a release stream`_).
 ``+test=exhaust``          1,064 claims back to back (40 fail), releases and
                            claims alternating at a full pool, queries on mapped
                            and failed QPs, register reads. A limiter is then
@@ -101,9 +105,10 @@ Plusargs                   What it checks                                       
                            mapped, and the releases of both must count.
 ``+test=one_macro``        Queries on 16 limiters of one bank with updates on 16  ``one_macro_verdict_pct``
                            others of the same bank. At least 80% must pass.
-                           Then 1,500 cycles of queries on one QP of each bank
-                           with no events, which must give one verdict per
-                           cycle.
+                           Then 1,500 cycles of queries on one QP of each bank,
+                           first with no events and then with a rate update of
+                           that QP every 4 cycles that keeps its rate, which
+                           must give one verdict per cycle.
 ``+test=backpressure``     Random and held ``verdict_ready``. Exactly 32
                            verdicts must be outstanding when it is held at 0,
                            and none lost. Then, after a core reset, each bank
@@ -117,7 +122,11 @@ Plusargs                   What it checks                                       
                            with every other bank full, four releases, two
                            claims and four releases in bank 0 back up its
                            control queue ahead of a rate update and a claim
-                           (see `Control queue wait`_).
+                           (see `Control queue wait`_). Then, after another
+                           core reset, a rate update waits 42 ticks behind 48
+                           releases in bank 3 while refresh visits its
+                           limiter, and two queries must show its exact
+                           effect (see `Rate update against a refresh`_).
 ``+test=core_reset``       Core reset in mid-traffic with a core register write
                            in flight (error status), register reads during the
                            reset and the initialization, a query and a claim
@@ -161,10 +170,11 @@ hold 16 credits for each queue, except ``+test=control_worst``, which holds all
 29 control credits that the top holds for a bank.
 
 The bench drives ``clk`` at ``+period_ns`` (0.8 ns) and advances the tick once
-per cycle, except in ``+test=workload``, which advances it once every 16 cycles
-as the top does. A run that passes ends with ``BENCH PASS``. The first error
-prints ``BENCH FAIL`` and stops the run (the ``+max_errors=N``-th with that
-plusarg), and a watchdog stops it after 400 us of simulated time
+per cycle, except in ``+test=workload`` and ``+test=stream_refresh``, which
+advance it once every 16 cycles as the top does. A run that passes ends with
+``BENCH PASS``. The first error prints ``BENCH FAIL`` and stops the run (the
+``+max_errors=N``-th with that plusarg), and a watchdog stops it after 400 us
+of simulated time
 (``+timeout_us``). Outputs are judged from the release of
 ``rst_n`` on, because a netlist in gate simulation starts in a random state.
 In ``+test=workload`` a limiter is not updated within 40 cycles of a query on
@@ -190,7 +200,7 @@ Plusargs                  What it checks                                        
 ``+test=one_macro``       Queries on 16 even limiters with updates every 4 cycles on    ``bank_one_macro_verdict_pct``,
                           16 other even limiters (at least 80%), then on odd limiters   ``bank_other_macro_verdict_pct``,
                           (at least 99%, since a refresh of the queried macro can       ``bank_stream_verdict_pct``
-                          take a query slot once in 128 cycles). Last, one query per
+                          take a query slot). Last, one query per
                           cycle on one limiter of each macro, with an update of that
                           limiter every 4 cycles that keeps its rate, which must give
                           one verdict per cycle.
@@ -204,9 +214,12 @@ Plusargs                  What it checks                                        
                           ``clm_valid``.
 ``+test=refresh_follow``  16 limiters at rates 1 to 3 with the tick at one per cycle,
                           each queried for all its tokens in the cycle after the
-                          refresh that finds it due.
+                          refresh op that visits it, and then for one byte, which
+                          must not be eligible.
 ``+test=stale``           A release repeated with the new generation (must set
-                          ``clm_error``), stale queries on released limiters without
+                          ``clm_error``), a release of an odd limiter by a QP that
+                          does not own it, after which a query must find the limiter
+                          unchanged, stale queries on released limiters without
                           tokens (eligible), and a burst of 17 stale queries whose
                           reads the refresh check borrows.
 ``+test=retry``           17 limiters of each macro at rate 0 and at one rate of each
@@ -230,6 +243,11 @@ Plusargs                  What it checks                                        
                           ``C``, 28 ops must be ahead at a push, and a head time
                           longer than the specification's must contain a refresh
                           (see `Control queue wait`_).
+``+test=stream_refresh``  One query per cycle for 24,000 cycles, in turn on 8           ``bank_refresh_stream_verdict_rate``
+                          limiters of the even macro, with no control op and the tick
+                          once every 16 cycles. Every cycle must give a verdict, less
+                          the query slots that refresh may take (see `Refresh slots on
+                          a gapless stream`_).
 ========================  ============================================================  ===================================
 
 Reference model
@@ -265,12 +283,13 @@ continue after a failure.
 
 The bank bench is the bank level's sign-off bench, and
 ``signoff run signoff/rlp_bank.toml --only bench --out build/signoff-bench-bank``
-runs the ten entries of its list, with the same ``.cmd`` files in
+runs the eleven entries of its list, with the same ``.cmd`` files in
 ``build/signoff-bench-bank/bench/``.
 
-In the sign-off runs the ten runs took 2.3 seconds together, more than half of
-it in ``+test=refresh``. ``+test=control_wait`` takes about 0.04 seconds and
-``+test=control_worst`` about 0.08 seconds.
+In the sign-off runs the eleven runs took 1.1 seconds together, more than
+half of it in ``+test=refresh``. ``+test=control_wait`` takes about 0.01
+seconds, ``+test=control_worst`` about 0.05 seconds and
+``+test=stream_refresh`` about 0.13 seconds.
 
 Readings of the specification
 -----------------------------
@@ -288,8 +307,6 @@ Where the specification leaves a choice, the bench takes the reading below.
   in :doc:`integration`), and the ring domain runs on ``test_clk``. The bench
   then drives ``ring_clk`` as a copy of ``test_clk`` so that its ring agent
   samples on the edges that the design uses.
-* Within the first 2^16 ticks after a core reset no limiter can be due for
-  refresh, so a refresh op never takes a query slot there.
 * Bits of ``STATUS`` other than 0 and 1 read 0. ``PLL_CTRL`` is only written
   with its reset value, because another value would stop or retune the PLL.
 
@@ -363,13 +380,18 @@ These tests were added for survivors:
   pipeline.
 * ``+test=refresh_follow`` of the bank bench claims 16 limiters at rates 1 to
   3, lets the tick run at one per cycle, and sends each limiter one query that
-  issues in the cycle after the refresh that finds it due. The query asks for
-  every token, which is more than the refresh alone credits, so it catches a
-  pipeline that takes the refresh for an op that moves ``last`` to its own
-  tick and then skips the refill past the refreshed ``last``. The bench
-  places the query from the refresh schedule (256 cycles of initialization,
-  then one limiter every 64 cycles), so you must derive
-  ``REFRESH_FOLLOW_OFFSET`` again if that schedule changes.
+  issues in the cycle after its refresh op. The query asks for every token,
+  which is more than the refresh alone credits, so it catches a pipeline that
+  takes the refresh for an op that moves ``last`` to its own tick and then
+  skips the refill past the refreshed ``last``. A query of one byte follows,
+  which must not be eligible, so a refill counted twice fails as well. The
+  bench places the query from the refresh schedule (visit *n* when the tick
+  passes 256 (*n* + 1), with limiter *n*, the first at the end of the
+  initialization), so you must derive ``REFRESH_FOLLOW_DELAY`` again if that
+  schedule changes. The stale burst of ``+test=stale`` and the refresh
+  matching of ``+test=control_worst`` take their refreshes from the same
+  schedule. Until the refresh by tick these followed a visit every 64
+  cycles.
 * ``+test=stale`` of the bank bench releases one limiter twice back to back,
   the second time with its new generation, which must set ``clm_error``. This
   catches an owner check that starts before the first release has cleared the
@@ -600,6 +622,94 @@ Weaknesses of the new checks:
   against the one in 9 that the interface gives for a queue with no refresh
   ops. The bench reports it and does not check it.
 
+Draw after the refresh and map-write mends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mends of `Refresh slots and map writes`_ changed the expressions of the
+bank's arbiter and pipeline and of the event unit, so the sign-off command
+drew both levels' mutants anew, with the usual seed. The counts come from
+``signoff run signoff/<level>.toml --only lock,design,bench,coverage,mutants
+-j 6``, first with the two new checks alone (``build/ci-bank`` and
+``build/ci-top``) and then with the tests below (``build/ci-bank-2`` and
+``build/ci-top-2``). The bank's runs took about 2 minutes and the top's
+about 7.
+
+==========  =======  =================  ==============  ========
+Level       Draw     New checks alone   With the tests  Required
+==========  =======  =================  ==============  ========
+ingham_rlp  all      25 of 30           27 of 30        26
+ingham_rlp  control  19 of 20           19 of 20        14
+rlp_bank    all      26 of 30           26 of 30        26
+rlp_bank    control  17 of 20           19 of 20        14
+==========  =======  =================  ==============  ========
+
+With the two new checks alone the top missed its bar over all modules by
+one. Four survivors were answered with checks written from the interface.
+Each check was seen to fail by repeating the mutant's run from its command
+file (``mutants/runs/N.log.cmd``), and the lines below are from those runs.
+
+* Bank 92 (control), the borrowed-read guard of stage 2 lost on the even
+  pipeline, survived because the stale burst of ``+test=stale`` no longer met
+  a refresh visit. With the bench's refreshes placed by the tick, the
+  borrowing query takes the lent word of the holder limiter::
+
+      ERROR [stale] cycle 1290: limiter 2 length 16286 (tokens -1 rate 0): got eligible 0 retry 65535, expected eligible 1 retry 0..0
+
+* Bank 104 (control), stage 6's write flag stuck at 1 on the odd pipeline,
+  forwards the state of an op that did not write. ``+test=stale`` now sends
+  a release of an odd limiter by a QP that does not own it, which the
+  interface ignores, and queries the limiter before another op passes the
+  pipeline. The query takes the stale release's new generation::
+
+      ERROR [stale] cycle 421: limiter 1 length 1 (tokens 0 rate 0): got eligible 1 retry 0, expected eligible 0 retry 65535..65535
+
+* Top 7, bank 2's fuse condition inverted on ``query_valid``, never fuses an
+  update into a query. Each update then waits 8 cycles and takes a query
+  slot. The top workload's single QP lies in bank 1, so the single-QP
+  streams of ``+test=one_macro`` now take a rate update every 4 cycles in
+  every bank::
+
+      ERROR [one_macro] cycle 23023 time 18406000: verdict rate 89.0% on one QP with its own updates
+
+* Top 16, bit 5 of bank 3's tick copy inverted, is caught by the update
+  against a refresh (see `Rate update against a refresh`_). Before the
+  refresh by tick, a bank used its tick only to decide that a limiter was due.
+
+The survivors are these:
+
+=======  =======  ==================================  ===================================================
+Level    Number   Change                              Why it survives
+=======  =======  ==================================  ===================================================
+top      2        reset value of the ring's request   As top 2 of release 1.0.
+                  address
+top      8        push onto an empty free list of     As top 8 of release 1.0. The bank bench catches the
+                  bank 2 leaves the push pending      same fault.
+top      12       ``scan_en`` stuck at 1 at the test  As top 12 of release 1.2. It changes power only.
+                  enable of bank 1's even token read
+                  gate
+top      106      core reset synchronizer releases    As top 103 of release 1.0.
+control           one edge early
+bank     8        bit 28 of the owner macro's write   An unused bit of the free-list word, as bank 7 of
+                  data                                release 1.0.
+bank     20       refresh pending dropped after a     The refresh stays required, and the limiter is
+                  borrowed check shows it due         visited again when the tick passes the next multiple
+                                                      of 256, by an op that refills it to 64 ticks before
+                                                      that tick. The visits after it move by 256 ticks,
+                                                      which the interface does not fix, and no slot bound
+                                                      is broken. A limiter's last refill could pass 2^17
+                                                      ticks only if a borrowed read found its limiter due
+                                                      at every visit of a round. That needs a stream on
+                                                      one limiter that changes macro with the visits, and
+                                                      a delayed visit no longer lines up with it.
+bank     22       release decode with bit 1 of the    As bank 24 of release 1.0. The interface defines no
+                  op stuck at 0                       op code 3.
+bank     23       the need of a control op or         As bank 25 of release 1.1. Stage 3 takes the need
+                  refresh on the odd pipeline is not  of any kind but a query as 0.
+                  0
+bank     109      reset term of a control queue       As bank 110 of release 1.1. Every entry is written
+control           entry's gate stuck at 0             before it is read.
+=======  =======  ==================================  ===================================================
+
 Control queue wait
 ------------------
 
@@ -648,38 +758,41 @@ There are two rounds:
   the wait of the op at the head.
 
 The verdict count shows a query at the head in every cycle that no op or
-refresh took (2,480 verdicts in the 2,625 cycles of the first round, in which
-125 ops and 20 refreshes took a slot on the even macro). Each round spans 41
-or 42 refresh periods. The bench knows from the cycles since reset when each
-refresh starts and matches it to the op at the head at that time. A head time
-longer than the specification's with no refresh in it fails the run, and so
-does a round in which no refresh lengthened an op.
+refresh took (2,296 verdicts in the 2,424 cycles of the first round, in which
+125 ops and 3 refreshes took a slot on the even macro). Each round spans 9 or
+10 refresh visits. The bench takes each visit from the tick that it drives,
+when the tick passes a multiple of 256, and matches it to the op at the head
+at that time. A head time longer than the specification's with no refresh in
+it fails the run, and so does a round in which no refresh lengthened an op.
 
 =============================================  ===========  ==========  ============  ==================================
 Run and round                                  Update wait  Claim wait  Longest wait  Longest spacing (claim, release,
                                                                                       update)
 =============================================  ===========  ==========  ============  ==================================
 ``+test=control_wait``, alone                  49           52          52            8, 11, 1
-``+test=control_wait``, behind a query stream  157          163         163           16, 28, 9
-``+test=control_worst``, four limiters         603          599         618           15, 28, 9
-``+test=control_worst``, one limiter           615          605         621           9, 36, 16
+``+test=control_wait``, behind a query stream  141          146         146           16, 23, 9
+``+test=control_worst``, four limiters         556          546         575           9, 28, 9
+``+test=control_worst``, one limiter           574          546         584           9, 37, 9
 =============================================  ===========  ==========  ============  ==================================
 
-The spacing of 28 cycles is a release that met a refresh. The credit spacing of
-the other ops in the log gives the remaining head times of the interface's
-table (4 and 12 cycles for a claim behind a claim, 19 for a release behind a
-release).
+The spacings of 28 and 37 cycles are releases that met a refresh. The credit
+spacing of the other ops in the log gives the remaining head times of the
+interface's table (4 and 12 cycles for a claim behind a claim, 19 for a
+release behind a release). The figures are those of the RTL with the refresh
+by tick. With a visit every 64 cycles, as before, the same runs gave 157 and
+163 cycles behind the query stream and up to 621 cycles in
+``+test=control_worst``.
 
-The longest wait, 621 cycles, was a release with 28 ops ahead in the round on
-one limiter, so ``C`` held with 179 cycles to spare, and 146 below the 767
-cycles of the derivation. The head times without a refresh never exceeded the
-specification's. The margin lies in the refreshes. The derivation charges 18
-cycles for every refresh. In the first round the refreshes lengthened 39 of
-the 41 ops that they met, by 5 or 9 cycles (9 is the most that a refresh
-without a borrowed check can cost). In the second they lengthened 22 of 42,
-20 of them by 14 cycles and one by 17. A refresh of an odd limiter there
-issues at once on the other macro, while the release at the head is still in
-its owner check, and costs nothing.
+The longest wait, 584 cycles, was a release with 28 ops ahead in the round on
+one limiter, so ``C`` held with 216 cycles to spare, and 21 below the 605
+cycles of the derivation at one tick a cycle. The head times without a
+refresh never exceeded the specification's. The derivation charges 18 cycles
+for every refresh. In the first round the refreshes lengthened all 9 ops that
+they met, 8 of them by 9 cycles (the most that a refresh without a borrowed
+check can cost) and one by 3. In the second they lengthened 5 of 10, four by
+the full 18 cycles and one by 17. The other five were visits to odd
+limiters, which issue at once on the other macro, while the release at the
+head is still in its owner check, and cost nothing.
 
 The last part of the top bench's ``+test=backpressure`` repeats
 ``+test=control_wait`` at the ports. After the control-queue fills, 68 claims
@@ -732,22 +845,23 @@ Failure of the wait check
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``+wait_bound=N`` sets the bound of the bank bench's wait check in place of
-``C``. With 620 cycles, one below the longest measured wait,
-``+test=control_worst`` fails on the two releases that waited 621 cycles::
+``C``. With 583 cycles, one below the longest measured wait,
+``+test=control_worst`` fails on the releases that waited 584 cycles::
 
-    bash -c "$(cat 'build/signoff-bench-bank/bench/run.test=control_worst.log.cmd') +wait_bound=620 +max_errors=2"
+    bash -c "$(cat 'build/signoff-bench-bank/bench/run.test=control_worst.log.cmd') +wait_bound=583 +max_errors=2"
 
-    ERROR [control_worst] cycle 7389: release of qp 3283 waited 621 cycles in the control queue, the bound is 620
-    ERROR [control_worst] cycle 7389: release of qp 3284 waited 621 cycles in the control queue, the bound is 620
+    ERROR [control_worst] cycle 6972: release of qp 3325 waited 584 cycles in the control queue, the bound is 583
+    ERROR [control_worst] cycle 6972: release of qp 3326 waited 584 cycles in the control queue, the bound is 583
 
 The refresh check fails on a copy of the bench whose refresh schedule is
-moved by half a period (``REFRESH_CREDIT_OFFSET`` of 355 instead of 323). The
+moved by half a period (``REFRESH_CREDIT_DELAY`` of 133 instead of 5). The
 refreshes then fall outside the head times that they lengthened::
 
-    ERROR [control_worst] cycle 4052: release of qp 3022 took 28 cycles at the head with no refresh, 9 over plain
+    ERROR [control_worst] cycle 3850: release of qp 3028 took 22 cycles at the head with no refresh, 3 over plain
 
-With offsets from 318 to 328 the run passes, because each refresh falls well
-inside the head time that it lengthens. No listed run sets ``+wait_bound``.
+With delays from -8 to 13 cycles the run passes, because each refresh falls
+well inside the head time that it lengthens. No listed run sets
+``+wait_bound``.
 
 Run times
 ~~~~~~~~~
@@ -779,21 +893,21 @@ Weaknesses
   cases, but they would not catch a wait that grew up to ``C``. The bank runs
   check every op's wait against ``C`` directly, while the top cannot see a
   bank's queue, and ``+test=control_worst`` checks no query at ``W + C``.
-* In ``+test=control_worst`` the refreshes settle into a fixed phase against
-  the releases (three releases and a refresh in 64 cycles, or six and a
-  refresh that costs 14 cycles in 128), so the alignment at which a refresh
-  with a borrowed check costs 18 cycles was not met, and the closest, at 17
-  cycles, only once. The queries stay on the even macro, so a refresh of an
-  odd limiter never waits for a slot. A stream that moved to the odd macro
-  while such a refresh waits could make it cost as much as an even one, which
-  the derivation allows for but no run builds. ``C`` therefore rests on the
+* In ``+test=control_worst`` a refresh with a borrowed check costs the full
+  18 cycles in four of the ten visits of the second round, as the derivation
+  allows. The queries stay on the even macro, so a refresh of an odd limiter
+  never waits for a slot. A stream that moved to the odd macro while such a
+  refresh waits could make it cost as much as an even one, which the
+  derivation allows for but no run builds. ``C`` therefore rests on the
   derivation, and the run shows that the head times and refresh costs that it
   assumes are not exceeded.
-* The refresh check takes each refresh's start from the cycles since reset,
-  because the bench cannot see the arbiter. It would not notice a refresh
-  that started a few cycles off.
+* The refresh check takes each refresh's start from the tick that the bench
+  drives, because the bench cannot see the arbiter. It would not notice a
+  refresh that started a few cycles off.
 * The top's event-queue wait is taken as zero in this case, which the bench
-  cannot see.
+  cannot see. The stream of claims and releases in ``+test=claims`` covers a
+  claim that waits in a full event queue, with the wait bounded at the port
+  (see `Map writes behind a release stream`_).
 * The bank run names the last claim's limiter from the free list's stack
   order, which the specification gives. In the ``+old_window`` variant that
   query's verdict is fixed from the interface, because the reference model
@@ -818,6 +932,180 @@ design, bench, coverage and mutants, 3 minutes with ``-j 6``) pass with the
 same 26 of 30 and 19 of 20 and the same survivors. Survivor 110, a lost
 reset of a control-queue entry's enable, still survives although the run
 fills every entry, because an entry is always written before it is read.
+
+Refresh slots and map writes
+----------------------------
+
+Two faults of release 1.5's RTL were mended together. Refresh visited a
+limiter every 64 cycles and took a query slot at each visit to a streamed
+macro, and the event unit's in-flight table wrote its dirty slots lowest
+index first, so a stream of releases could hold back a claim's map write.
+The two checks below are written from the interface as it now stands. Each
+failed before the mend, on release 1.5's RTL, and passes after it.
+
+Refresh slots on a gapless stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``+test=stream_refresh`` of the bank testbench claims 32 limiters at rates of
+2,000 to 8,000 and then sends one query per cycle for 24,000 cycles, in turn to
+8 limiters of the even macro, with no control op. The tick advances once every
+16 cycles, as at the top. No query takes its state from the query ahead of
+it, so no refresh check can borrow a read, and every visit to the even macro
+waits for a query slot of its own. The lengths ask on average for a third
+more than the refill, so about one verdict in six is not eligible, and the
+reference model checks every verdict.
+
+The interface lets refresh take at most one query slot in a bank every 256
+ticks on a gapless stream. The run counts the cycles without a verdict while
+the stream runs and allows one for each multiple of 256 that the tick passes
+in that time, and one more for a visit that was already pending when the
+count started. The bench holds 16 query credits, more than the stream needs,
+so the query queue never runs dry, and the run reports the cycles in which
+the credits ran out. It prints the verdict rate as
+``bank_refresh_stream_verdict_rate``.
+
+======================  =========================  =======  ==========  =======  ===================
+RTL                     Verdicts in 24,000 cycles  Rate     Slots lost  Allowed  Credits ran out
+======================  =========================  =======  ==========  =======  ===================
+before the mend         23,812                     0.9922   188         6        in 22,535 cycles
+after the mend          23,997                     0.9999   3           6        never
+======================  =========================  =======  ==========  =======  ===================
+
+Before the mend, on release 1.5's RTL, the run fails::
+
+    [stream_refresh] cycle 25078 tick 1568: 23812 verdicts in 24000 cycles (0.9922 per cycle) over ticks 34 to 1534: 188 slots lost, refresh may take 6
+    ERROR [stream_refresh] cycle 25078: 188 query slots lost in 1500 ticks of a gapless stream, refresh may take one every 256 ticks (6)
+
+After the mend the three lost slots are the visits to limiters 0, 2 and 4.
+The visits to limiters 1 and 3 issue at once on the odd macro.
+
+Map writes behind a release stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last part of ``+test=claims`` of the top testbench settles 340 QPs (4096
+up) at rate 2,000. It then offers 120 claims at rate 1,500 on QPs 0 to 119,
+followed by releases of 330 of the settled QPs, each event in the cycle after
+the one before was accepted. The event port takes the first 11 at once and
+then one every 3 cycles, so the claims are accepted over 337 cycles and the
+releases over the next 990. Each release writes its cleared entry into the
+in-flight table at once and each claim writes its entry when its result
+returns, so the claims' results and the releases compete for the map writes.
+
+The last four claimed QPs, one in each bank, are then queried for 16,383
+bytes one widened window after their claims, while the releases go on. The
+interface widens ``W`` by the event's wait in the event queue and by its op's
+wait in the control queue (at most ``C``), and it gives no depth for the
+event queue, so the bench bounds that wait at the port. The port refuses an
+event only with its queue full, so the queue holds no more than the events
+accepted before the first refusal (11 here). Events leave the queue in
+order, so the last claim has left it once that many later events have been
+accepted, and its map write follows within ``W + C`` of that acceptance.
+The queries are offered then (874 to 877 cycles after the claims), and the
+run fails if the releases end before them. Each query must find its QP
+mapped, so it must not be eligible, and its retry must lie within the bound
+that the model gives for the QP's tokens over the tick phases still open
+(120 to 129 ticks). The scoreboard checks it as well. The run prints the pace of the claims and the
+releases.
+
+This extends the widened-window check of ``+test=backpressure`` (see
+`Control queue wait`_), whose events come 4 cycles apart with the event
+queue empty, to a claim that waits in a full event queue.
+
+Before the mend, on release 1.5's RTL, the first query fails in its own check
+and in the scoreboard::
+
+    ERROR [claims] cycle 17694 time 14172000: query on qp 116 claimed at rate 1500, 874 cycles after its acceptance with releases still offered: got eligible 1 retry 0, expected eligible 0 retry 120..129
+    ERROR [claims] cycle 17694 time 14172000: verdict tag 123 qp 116 length 16383 accepted at cycle 17680: got eligible 1 retry 0, expected eligible 0 retry 120..129 (mapped 1 rate 1500 tokens 82500, tick phase 12)
+
+The releases kept taking the lowest slots of the table, so the claim's result
+in a higher slot stayed unwritten for as long as the stream lasted. After the
+mend the run passes. With the benches at the end of this round, the other
+top runs pass on both RTLs. At the bank, ``+test=control_worst`` also fails
+on release 1.5's RTL, because its refresh matching now follows the tick and
+that RTL refreshed every 64 cycles.
+
+To repeat a failure, check out release 1.5's RTL in a scratch worktree with a
+``build`` link of its own, copy ``tb/`` and the designs' plusargs lists of
+this branch into it, and run ``signoff run signoff/rlp_bank.toml --only
+design,bench`` (or ``signoff/ingham_rlp.toml``) there.
+
+Rate update against a refresh
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A refresh op refills its limiter only up to 64 ticks before the tick, so that
+an op that still waits with an older tick refills the rest itself. The last
+part of the top's ``+test=backpressure`` builds an update that waits long
+enough for this to matter. A core reset restarts each bank's visits at
+limiter 0 and its free list in index order. One claim then gives the tick
+phase and the allocator's next bank, and claims in round-robin order give
+bank 3's limiter 1, which the bank visits when the tick passes 512, to a QP
+at rate 0, and 16 and 48 even limiters of bank 3 to a query stream and to
+releases. With the stream running, the 48 releases, the update of the QP to
+rate 2,000 and 16 no-op events are offered back to back, so that the update
+is accepted 574 cycles before the visit. Each release holds the head of the
+control queue for 19 cycles behind the stream. In a scratch copy of the RTL
+that printed each issue, the update issued 42 ticks after its acceptance and
+5 ticks after the visit.
+
+Once the update has taken effect, by the bound of `Map writes behind a
+release stream`_ with the no-op events as the later acceptances, the QP is
+queried for one byte more than its tokens and then for all of them. The
+model gives both verdicts, because refresh changes none. The alignment of
+the update with the visit follows the specification's schedule and pop
+order. On another schedule the check still holds but proves less.
+
+A refresh that refilled past the update's tick would credit the ticks between
+at rate 0. Top mutant 16 of the new draw, bit 5 of bank 3's tick copy
+inverted, does that, because the refresh then refills to 32 ticks before the
+tick. The first query fails::
+
+    ERROR [backpressure] cycle 44346 time 35463000: query of 8251 bytes on qp 5006, one byte over its 132000 tokens after its update: got eligible 0 retry 6, expected eligible 0 retry 1..3
+
+Run times
+~~~~~~~~~
+
+The times are the simulator's own wall times in ``signoff run ... --only
+bench`` with ``-j 6``, before this round and at its end, with the tests for
+the new draw's survivors (see `Draw after the refresh and map-write
+mends`_). The machine carried layout runs at the same time, and the top's
+runs varied by up to 0.5 seconds each between two runs.
+
+====================================  =============  ================
+Run                                   Before         After
+====================================  =============  ================
+bank ``+test=stream_refresh``         (new)          0.13 s
+bank ``+test=refresh_follow``         0.32 s         0.03 s
+bank, all eleven runs together        1.47 s (ten)   1.06 to 1.16 s
+top ``+test=claims``                  0.47 s, 13 us  0.61 to 0.70 s,
+                                                     16 us
+top ``+test=one_macro``               0.36 s, 14 us  0.62 to 1.06 s,
+                                                     21 us
+top ``+test=backpressure``            0.70 s, 29 us  1.19 to 1.66 s,
+                                                     37 us
+top, all twelve runs together         10.5 s         11.9 s
+====================================  =============  ================
+
+``+test=refresh_follow`` became shorter because each limiter is now visited
+within the first 4,400 ticks. The bench check itself, which also builds the
+bench, reported 18 seconds at the bank and 47 seconds at the top at a load
+of 13 to 16 on 15 cores. Most of the top's figure is the build, and the same
+check reported 42 seconds before this round, so the top's check already took
+more than 40 seconds with its build.
+
+Weaknesses
+~~~~~~~~~~
+
+* The bank run allows a slot for every multiple of 256, although only the
+  visits to the even macro take one. A refresh that visited twice as often
+  would lose about 6 slots in this run and still pass, because the interface
+  bounds the slots and not the visits.
+* The bound on the event queue's wait rests on the port refusing events only
+  when the queue is full. The interface states no depth for that queue, so a
+  bench cannot bound the wait from the documents alone.
+* The top queries come ``W + C`` after the bound on the event queue's wait,
+  about 860 cycles after the claims, because the interface allows no less. A table that wrote a claim
+  result late but within that time would pass. Only the last four claims are
+  queried.
 
 Scan shift simulation
 ---------------------
