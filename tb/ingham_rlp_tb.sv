@@ -2264,15 +2264,20 @@ module ingham_rlp_tb;
   // After a core reset a bank visits limiter n when the tick passes 256 * (n + 1)
   // and pops its limiters in index order, so bank 3's second claim holds
   // limiter 1, which is visited at tick 512. Releases on the queried macro hold
-  // the update behind them for more than 32 ticks. A refresh refills only up to
-  // 64 ticks before the tick, so the update must still refill to its own tick
-  // at the old rate, and a query on its QP must see exactly that.
+  // the update behind them for about 40 ticks, across the visit. A refresh
+  // refills only up to 64 ticks before the tick, so the update must still
+  // refill to its own tick at the old rate, and a query on its QP must see
+  // exactly that.
   localparam int OLD_UPDATE_BANK = 3;
   localparam int OLD_UPDATE_STREAM = 16;
   localparam int OLD_UPDATE_RELEASES = 48;
   localparam int OLD_UPDATE_NO_OPS = 16;
   localparam int OLD_UPDATE_RATE = 2000;
   localparam int OLD_UPDATE_VISIT_TICK = 512;
+
+  // Offer the releases this many cycles before the visit
+  // The update is then accepted about 36 ticks before the visit and issues about 5
+  // ticks after it, as a scratch copy of the RTL that printed its issues showed.
   localparam int OLD_UPDATE_LEAD = 774;
 
   task automatic refresh_behind_old_update();
