@@ -163,6 +163,9 @@ module ingham_rlp_tb;
   longint first_event_accept;
   longint last_event_accept;
   longint event_max_wait;
+  bit accept_log_on;
+  longint accept_log[$];
+  int accepts_before_refusal;
 
   ready_mode_t ready_mode;
   int ready_percent;
@@ -542,10 +545,13 @@ module ingham_rlp_tb;
         qp_block_until[event_qp] = cycle + GUARD_AFTER;
       end
       if (directed_event_due) void'(directed_events.pop_front());
+      if (accept_log_on) accept_log.push_back(cycle);
     end else if (directed_event_due && core_live) begin
       fail($sformatf("directed event on qp %0d not accepted at cycle %0d", event_qp, cycle));
     end
     directed_event_due = 0;
+    if (accept_log_on && event_valid && !event_ready && accepts_before_refusal < 0)
+      accepts_before_refusal = accept_log.size();
 
     // Verdict
     if (verdict_taken && core_live) begin
@@ -1479,6 +1485,129 @@ module ingham_rlp_tb;
       qp_ghost[qp] = 0;
     end
     check_registers("after the bursts");
+    claims_before_releases();
+  endtask
+
+  // Claim burst and then a release stream, both offered every cycle
+  // Each release writes its map entry at once and each claim when its result
+  // returns, so the release stream competes with the claims for map writes.
+  // The last claims must still be mapped one widened window after their
+  // acceptance, while the releases go on.
+  localparam int STREAM_SETTLED = 340;
+  localparam int STREAM_CLAIMS = 120;
+  localparam int STREAM_RELEASES = 330;
+  localparam int STREAM_SETTLED_RATE = 2000;
+  localparam int STREAM_CLAIM_RATE = 1500;
+  localparam int STREAM_PROBES = 4;
+
+  task automatic claims_before_releases();
+    int settled[$];
+    int claimed[$];
+    event_item_t items[$];
+    longint last_claim;
+    longint probe_base;
+    longint probe_end;
+    real claim_pace;
+    real release_pace;
+
+    // Settle the QPs to be released
+    for (int q = 4096; settled.size() < STREAM_SETTLED; q++) if (!model.mapped[q]) settled.push_back(q);
+    for (int q = 0; claimed.size() < STREAM_CLAIMS; q++) if (!model.mapped[q]) claimed.push_back(q);
+    note($sformatf("claim and release stream: settling qp %0d to %0d at rate %0d",
+                   settled[0], settled[STREAM_SETTLED - 1], STREAM_SETTLED_RATE));
+    claim_qps(settled, STREAM_SETTLED_RATE, STREAM_SETTLED_RATE);
+    wait_core(GUARD_AFTER);
+    if (model.free_total() < STREAM_CLAIMS) fail($sformatf("%0d limiters free, the stream claims %0d", model.free_total(), STREAM_CLAIMS));
+
+    // Offer the claims and then the releases, one per cycle until accepted
+    foreach (claimed[i]) begin
+      event_item_t item;
+      item.qp = claimed[i];
+      item.rate = STREAM_CLAIM_RATE;
+      item.window = 0;
+      items.push_back(item);
+    end
+    for (int i = 0; i < STREAM_RELEASES; i++) begin
+      event_item_t item;
+      item.qp = settled[i];
+      item.rate = 30000;
+      item.window = 0;
+      items.push_back(item);
+    end
+    note($sformatf("claim and release stream: %0d claims on qp %0d to %0d, then %0d releases, offered every cycle",
+                   STREAM_CLAIMS, claimed[0], claimed[STREAM_CLAIMS - 1], STREAM_RELEASES));
+    accept_log.delete();
+    accepts_before_refusal = -1;
+    accept_log_on = 1;
+    query_mode = QUERY_DIRECTED;
+    fork
+      send_events(items, 0);
+      plan_stream_probes(claimed, probe_base);
+    join
+    accept_log_on = 0;
+
+    // Wait for the probes, then check that the releases outlasted them
+    while (directed_queries.size() > 0) @(posedge core_clk);
+    probe_end = probe_base + STREAM_PROBES - 1;
+    quiesce();
+    if (directed_expect.size() != 0) fail($sformatf("%0d probes of the claim and release stream have no verdict", directed_expect.size()));
+    last_claim = accept_log[STREAM_CLAIMS - 1];
+    claim_pace = real'(last_claim - accept_log[0]) / (STREAM_CLAIMS - 1);
+    release_pace = real'(accept_log[accept_log.size() - 1] - accept_log[STREAM_CLAIMS]) / (STREAM_RELEASES - 1);
+    note($sformatf("claim and release stream: claims accepted from cycle %0d to %0d (one every %.2f cycles), releases to cycle %0d (one every %.2f cycles)",
+                   accept_log[0], last_claim, claim_pace, accept_log[accept_log.size() - 1], release_pace));
+    if (accept_log[accept_log.size() - 1] <= probe_end)
+      fail($sformatf("the release stream ended at cycle %0d, before the last probe at cycle %0d",
+                     accept_log[accept_log.size() - 1], probe_end));
+    check_registers("after the claim and release stream");
+  endtask
+
+  // Query the last claims one widened window after their acceptance
+  // The port refuses an event only with its queue full, so the queue holds at
+  // most the events accepted before the first refusal. Events leave it in
+  // order, so the last claim has left it once that many more are accepted,
+  // and its map write follows within W + C of that acceptance.
+  task automatic plan_stream_probes(input int claimed[$], output longint base);
+    int capacity;
+    while (accepts_before_refusal < 0 || accept_log.size() < STREAM_CLAIMS + accepts_before_refusal) @(posedge core_clk);
+    capacity = accepts_before_refusal;
+    base = accept_log[STREAM_CLAIMS - 1 + capacity] + EVENT_WINDOW + CONTROL_WAIT_BOUND;
+    note($sformatf("claim and release stream: last claim accepted at cycle %0d, %0d events before the first refusal, the %0dth after it at cycle %0d; probes from cycle %0d",
+                   accept_log[STREAM_CLAIMS - 1], capacity, capacity, accept_log[STREAM_CLAIMS - 1 + capacity], base));
+    for (int k = 0; k < STREAM_PROBES; k++) begin
+      directed_item_t probe;
+      int qp;
+      int low;
+      int high;
+      qp = claimed[STREAM_CLAIMS - STREAM_PROBES + k];
+      probe.qp = qp;
+      probe.value = 16383;
+      probe.target = base + k;
+      probe.eligible = 0;
+      low = RETRY_MAX;
+      high = 0;
+
+      // Take the retry bounds of every tick phase left
+      for (int p = 0; p < TICK_CYCLES; p++) begin
+        longint tokens;
+        int last;
+        int phase_low;
+        int phase_high;
+        if (!model.phase_alive[p]) continue;
+        tokens = model.tokens[p][qp];
+        last = model.last[p][qp];
+        refill(tokens, last, model.rate[qp], model.tick_of(p, probe.target));
+        if (tokens >= 16 * 16383) fail($sformatf("qp %0d would hold %0d tokens at its probe", qp, tokens));
+        retry_bounds(16 * 16383, tokens, model.rate[qp], phase_low, phase_high);
+        if (phase_low < low) low = phase_low;
+        if (phase_high > high) high = phase_high;
+      end
+      probe.retry_low = low;
+      probe.retry_high = high;
+      probe.probe = $sformatf("query on qp %0d claimed at rate %0d, %0d cycles after its acceptance with releases still offered",
+                              qp, model.rate[qp], probe.target - accept_log[STREAM_CLAIMS - STREAM_PROBES + k]);
+      directed_queries.push_back(probe);
+    end
   endtask
 
   task automatic run_exhaust();
@@ -1807,23 +1936,32 @@ module ingham_rlp_tb;
     quiesce();
     check_registers("after the one-macro stream");
 
-    // Stream queries on one QP of each bank with no events
-    // No limiter can be due for refresh within 2**16 ticks of the reset, so a
-    // refresh op never takes a query slot and every cycle must give a verdict.
-    for (int k = 0; k < BANKS; k++) begin
-      single_qp = qps[k];
-      single_length_low = 1;
-      single_length_high = 2 * (model.rate[single_qp] / 256) + 2;
-      query_percent = 100;
-      query_mode = QUERY_SINGLE;
-      wait_core(100);
-      measure_start();
-      wait_core(1500);
-      measure_on = 0;
-      pct = measure_pct();
-      note($sformatf("one QP %0d without events: %0d verdicts in %0d cycles (%.1f%%)", single_qp, measure_verdicts, measure_cycles, pct));
-      if (pct < 100.0) fail($sformatf("verdict rate %.1f%% on one QP without events", pct));
-      quiesce();
+    // Stream queries on one QP of each bank, first alone and then with a rate update every 4 cycles
+    // A stream on one limiter lends its read to each refresh check, which then finds the limiter
+    // recently refilled and takes no slot. Each update keeps the rate and fuses into a query, so
+    // every cycle must give a verdict.
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < BANKS; k++) begin
+        string events;
+        events = (pass == 0) ? "without events" : "with its own updates";
+        single_qp = qps[k];
+        single_length_low = 1;
+        single_length_high = 2 * (model.rate[single_qp] / 256) + 2;
+        query_percent = 100;
+        query_mode = QUERY_SINGLE;
+        if (pass == 1) begin
+          event_period = 4;
+          event_mode = EVENT_KEEP_RATE;
+        end
+        wait_core(100);
+        measure_start();
+        wait_core(1500);
+        measure_on = 0;
+        pct = measure_pct();
+        note($sformatf("one QP %0d %s: %0d verdicts in %0d cycles (%.1f%%)", single_qp, events, measure_verdicts, measure_cycles, pct));
+        if (pct < 100.0) fail($sformatf("verdict rate %.1f%% on one QP %s", pct, events));
+        quiesce();
+      end
     end
   endtask
 
@@ -1861,6 +1999,8 @@ module ingham_rlp_tb;
     fill_control_queues();
     note("rate update and claim behind a backed-up control queue in bank 0");
     control_wait();
+    note("rate update behind releases in bank 3 while refresh visits its limiter");
+    refresh_behind_old_update();
   endtask
 
   // Fill one bank's control queue behind a query stream on the same token macro
@@ -2118,6 +2258,171 @@ module ingham_rlp_tb;
     quiesce();
     if (directed_expect.size() != 0) fail($sformatf("%0d queries of the control queue wait have no verdict", directed_expect.size()));
     check_registers("after the control queue wait");
+  endtask
+
+  // Rate update that waits in bank 3's control queue while refresh visits its limiter
+  // After a core reset a bank visits limiter n when the tick passes 256 * (n + 1)
+  // and pops its limiters in index order, so bank 3's second claim holds
+  // limiter 1, which is visited at tick 512. Releases on the queried macro hold
+  // the update behind them for about 40 ticks, across the visit. A refresh
+  // refills only up to 64 ticks before the tick, so the update must still
+  // refill to its own tick at the old rate, and a query on its QP must see
+  // exactly that.
+  localparam int OLD_UPDATE_BANK = 3;
+  localparam int OLD_UPDATE_STREAM = 16;
+  localparam int OLD_UPDATE_RELEASES = 48;
+  localparam int OLD_UPDATE_NO_OPS = 16;
+  localparam int OLD_UPDATE_RATE = 2000;
+  localparam int OLD_UPDATE_VISIT_TICK = 512;
+
+  // Offer the releases this many cycles before the visit
+  // The update is then accepted about 36 ticks before the visit and issues about 5
+  // ticks after it, as a scratch copy of the RTL that printed its issues showed.
+  localparam int OLD_UPDATE_LEAD = 774;
+
+  task automatic refresh_behind_old_update();
+    int start;
+    int calibration_bank;
+    int pops[BANKS];
+    int claimed[$];
+    int stream[$];
+    int released[$];
+    int updated;
+    int value;
+    int phase;
+    int capacity;
+    bit error;
+    longint visit;
+    longint update_accept;
+    longint probe_cycle;
+    event_item_t items[$];
+    event_item_t item;
+
+    // Reset the core, so that bank 3 visits and pops its limiters from limiter 0
+    note("core reset, which restarts the refresh visits and the free lists");
+    core_rst_n = 0;
+    repeat (8) @(posedge ring_clk);
+    core_rst_n = 1;
+    wait_core_ready();
+    value = 0;
+    while ((value & 2) == 0) reg_read(REG_STATUS, value, error);
+
+    // Find the tick phase and the allocator's next bank
+    calibrate_phase(QUIET_QP_FIRST - 1);
+    check_registers("after the calibration claim");
+    if (model.starts_alive() != 1) fail("the free counts leave the allocator's next bank undecided");
+    start = 0;
+    while (start < BANKS - 1 && !model.start_alive[start]) start++;
+    phase = 0;
+    while (phase < TICK_CYCLES - 1 && !model.phase_alive[phase]) phase++;
+    calibration_bank = model.bank_of[start][QUIET_QP_FIRST - 1];
+
+    // Claim in round-robin order until bank 3 holds the limiters of the stream, the releases and the update
+    // Even pops are on the even macro. The second pop of bank 3 is limiter 1, claimed at rate 0.
+    for (int b = 0; b < BANKS; b++) pops[b] = 0;
+    pops[calibration_bank] = 1;
+    items.delete();
+    item.window = 0;
+    for (int k = 0; stream.size() + released.size() < OLD_UPDATE_STREAM + OLD_UPDATE_RELEASES || pops[OLD_UPDATE_BANK] < 2; k++) begin
+      int bank;
+      bank = (calibration_bank + 1 + k) % BANKS;
+      item.qp = 5000 + k;
+      item.rate = 3000 + 7 * k;
+      if (bank == OLD_UPDATE_BANK && pops[bank] == 1) begin
+        item.rate = 0;
+        updated = item.qp;
+      end else if (bank == OLD_UPDATE_BANK && pops[bank] >= 2 && pops[bank] % 2 == 0) begin
+        if (stream.size() < OLD_UPDATE_STREAM) stream.push_back(item.qp);
+        else released.push_back(item.qp);
+      end
+      items.push_back(item);
+      claimed.push_back(item.qp);
+      pops[bank]++;
+    end
+    note($sformatf("claiming %0d QPs: in bank %0d, qp %0d holds limiter 1, %0d even limiters take queries and %0d are released",
+                   items.size(), OLD_UPDATE_BANK, updated, stream.size(), released.size()));
+    send_events(items, 0);
+    wait_core(GUARD_AFTER);
+    check_registers("after the claims for the old update");
+    foreach (stream[i])
+      if (model.bank_of[start][stream[i]] != OLD_UPDATE_BANK) fail($sformatf("qp %0d is not in bank %0d", stream[i], OLD_UPDATE_BANK));
+    if (model.bank_of[start][updated] != OLD_UPDATE_BANK) fail($sformatf("qp %0d is not in bank %0d", updated, OLD_UPDATE_BANK));
+
+    // Stream queries on the even limiters
+    visit = model.anchor + longint'(TICK_CYCLES) * OLD_UPDATE_VISIT_TICK - phase;
+    if (cycle + 200 > visit - OLD_UPDATE_LEAD) fail($sformatf("setup ends at cycle %0d, after the releases were due", cycle));
+    query_pool = stream;
+    query_percent = 100;
+    ready_mode = READY_ON;
+    query_mode = QUERY_POOL;
+    while (cycle < visit - OLD_UPDATE_LEAD) @(posedge core_clk);
+
+    // Offer the releases, the update and no-op events back to back
+    items.delete();
+    foreach (released[i]) begin
+      item.qp = released[i];
+      item.rate = 30000;
+      items.push_back(item);
+    end
+    item.qp = updated;
+    item.rate = OLD_UPDATE_RATE;
+    items.push_back(item);
+    for (int i = 0; i < OLD_UPDATE_NO_OPS; i++) begin
+      item.qp = QUIET_QP_FIRST + i;
+      item.rate = 70000;
+      items.push_back(item);
+    end
+    note($sformatf("%0d releases in bank %0d, the update of qp %0d from rate 0 to %0d and %0d no-op events, offered every cycle; bank %0d visits limiter 1 at cycle %0d",
+                   released.size(), OLD_UPDATE_BANK, updated, OLD_UPDATE_RATE, OLD_UPDATE_NO_OPS, OLD_UPDATE_BANK, visit));
+    accept_log.delete();
+    accepts_before_refusal = -1;
+    accept_log_on = 1;
+    send_events(items, 0);
+    accept_log_on = 0;
+    update_accept = accept_log[released.size()];
+    capacity = accepts_before_refusal;
+    if (capacity < 0 || capacity > OLD_UPDATE_NO_OPS) fail($sformatf("%0d events accepted before the first refusal", capacity));
+
+    // Probe the updated QP once the update has certainly taken effect
+    // One byte over its tokens must not be eligible, and exactly its whole bytes must be.
+    probe_cycle = accept_log[released.size() + capacity] + EVENT_WINDOW + CONTROL_WAIT_BOUND;
+    note($sformatf("update accepted at cycle %0d (%0d cycles before the visit), queries on it from cycle %0d",
+                   update_accept, visit - update_accept, probe_cycle));
+    while (cycle < probe_cycle - 400) @(posedge core_clk);
+    quiesce();
+    if (cycle + 8 > probe_cycle) probe_cycle = cycle + 8;
+    begin
+      longint tokens;
+      int last;
+      directed_item_t probe;
+      int low;
+      int high;
+      tokens = model.tokens[phase][updated];
+      last = model.last[phase][updated];
+      probe.qp = updated;
+      probe.target = probe_cycle;
+      refill(tokens, last, model.rate[updated], model.tick_of(phase, probe.target));
+      probe.value = int'(tokens / 16) + 1;
+      retry_bounds(16 * longint'(probe.value), tokens, model.rate[updated], low, high);
+      probe.eligible = 0;
+      probe.retry_low = low;
+      probe.retry_high = high;
+      probe.probe = $sformatf("query of %0d bytes on qp %0d, one byte over its %0d tokens after its update", probe.value, updated, tokens);
+      directed_queries.push_back(probe);
+      probe.target = probe_cycle + 1;
+      refill(tokens, last, model.rate[updated], model.tick_of(phase, probe.target));
+      probe.value = int'(tokens / 16);
+      probe.eligible = 1;
+      probe.retry_low = 0;
+      probe.retry_high = 0;
+      probe.probe = $sformatf("query of %0d bytes on qp %0d, all of its %0d tokens after its update", probe.value, updated, tokens);
+      directed_queries.push_back(probe);
+    end
+    query_mode = QUERY_DIRECTED;
+    while (directed_queries.size() > 0) @(posedge core_clk);
+    quiesce();
+    if (directed_expect.size() != 0) fail($sformatf("%0d queries on the updated QP have no verdict", directed_expect.size()));
+    check_registers("after the old update");
   endtask
 
   task automatic run_core_reset();
@@ -2701,6 +3006,8 @@ module ingham_rlp_tb;
     measure_on = 0;
     gap_watch = 0;
     first_event_accept = -1;
+    accept_log_on = 0;
+    accepts_before_refusal = -1;
     query_budget = -1;
     power_up = 1;
     pll_restart = 0;

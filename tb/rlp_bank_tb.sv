@@ -11,10 +11,12 @@ module rlp_bank_tb;
   localparam int OP_RELEASE = 1;
   localparam int OP_UPDATE = 2;
 
-  // Cycles from the release of rst_n to the drive of a query that issues right behind the refresh of
-  // limiter 0: 256 of initialization, the 64 of the refresh timer and the input registers. The refresh
-  // of limiter k comes 64 * k cycles later, and every limiter again 16,384 cycles on.
-  localparam int REFRESH_FOLLOW_OFFSET = 321;
+  // Ticks after the visit's multiple of 256 at which to drive a query that issues right behind the
+  // refresh op: one edge each for the tick's input register and the visit's pending flag, then the
+  // query's input register. Visit n starts at tick 256 * (n + 1) and goes to limiter n mod 256, except
+  // that the first comes at the end of the initialization.
+  localparam int REFRESH_FOLLOW_DELAY = 2;
+  localparam int REFRESH_ROUND_TICKS = 1 << 16;
 
   typedef struct {
     int index;
@@ -162,10 +164,13 @@ module rlp_bank_tb;
   bit measure_on;
   longint measure_cycles;
   longint measure_verdicts;
+  longint measure_eligible;
   longint measure_queries;
   longint measure_controls[3];
   longint measure_ticks;
   logic [17:0] tick_seen;
+  longint tick_driven;
+  longint refresh_ticks[longint];
   longint seq_sent[SEQUENCES];
   int latency_min;
   int latency_max;
@@ -337,6 +342,7 @@ module rlp_bank_tb;
     if (measure_on) begin
       measure_cycles++;
       if (vrd_valid) measure_verdicts++;
+      if (vrd_valid && vrd_eligible) measure_eligible++;
       if (qry_valid) measure_queries++;
       if (ctl_valid && ctl_op <= 2'd2) measure_controls[ctl_op]++;
       if (tick != tick_seen) measure_ticks++;
@@ -350,6 +356,8 @@ module rlp_bank_tb;
       tick_now = tick_now + tick_step;
     end
     tick <= 18'(tick_now % TICK_MOD);
+    if (tick_now / 256 != tick_driven / 256) refresh_ticks[cycle] = tick_now;
+    tick_driven = tick_now;
 
     // Next query
     qry_valid <= 0;
@@ -527,6 +535,7 @@ module rlp_bank_tb;
   task automatic measure_start();
     measure_cycles = 0;
     measure_verdicts = 0;
+    measure_eligible = 0;
     measure_queries = 0;
     measure_ticks = 0;
     for (int op = 0; op < 3; op++) measure_controls[op] = 0;
@@ -852,24 +861,27 @@ module rlp_bank_tb;
     end
   endtask
 
-  // Cycle at which to drive a query that issues right behind a refresh of the limiter
+  // Cycle at which to drive a query that issues right behind a refresh of the limiter, with the tick
+  // at one per cycle
   function automatic longint refresh_launch(int index, longint earliest);
-    longint launch;
-    launch = reset_cycle + REFRESH_FOLLOW_OFFSET + 64 * index;
-    while (launch < earliest) launch += 64 * BANK_LIMITERS;
-    return launch;
+    longint launch_tick;
+    launch_tick = 256 * (index + 1) + REFRESH_FOLLOW_DELAY;
+    while (cycle + launch_tick - tick_now < earliest) launch_tick += REFRESH_ROUND_TICKS;
+    return cycle + launch_tick - tick_now;
   endfunction
 
-  // A query in the cycle after the refresh that finds its limiter due, on each macro
+  // A query in the cycle after the refresh op of its limiter, on each macro
+  // Limiter 0 is left out, because its first visit comes during the initialization.
   task automatic run_refresh_follow();
     int qps[$];
     start_up();
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 17; i++) begin
       qps.push_back(600 + i);
       claim(600 + i, 1 + i % 3);
     end
     drain();
     qps.sort() with (claimed_index[item]);
+    void'(qps.pop_front());
     note($sformatf("%0d limiters claimed at rates 1 to 3; the tick runs one per cycle", qps.size()));
 
     foreach (qps[i]) begin
@@ -879,24 +891,25 @@ module rlp_bank_tb;
       query_op_t op;
       index = claimed_index[qps[i]];
 
-      // Find the first visit at which the limiter is due
+      // Find the first visit whose refresh op refills the limiter
       launch = refresh_launch(index, cycle + 8);
-      while (tick_now + (launch - cycle) < last[index] + (1 << 16) + (1 << 6) + 8)
-        launch += 64 * BANK_LIMITERS;
+      while (tick_now + (launch - cycle) < last[index] + 64 + 8) launch += REFRESH_ROUND_TICKS;
       while (cycle < launch - 4) @(posedge clk);
 
-      // Ask for every token, more than the refresh alone credits
-      // The query is queued 4 cycles ahead to fix its length, so its tick trails by 4, well inside
-      // the 64 ticks of refresh slack.
+      // Ask for every token, more than the refresh alone credits, then for one byte
+      // The queries are queued 4 cycles ahead to fix their lengths, so their tick trails by 4, well
+      // inside the 64 ticks of refresh slack. The refresh credits up to 64 ticks before its own tick.
       op.index = index;
       op.generation = generation[index];
       op.tick = tick_now;
       held = tokens[index] + longint'(rate[index]) * (op.tick - last[index]);
       op.length = int'(held / 16);
-      if (16 * longint'(op.length) <= longint'(rate[index]) << 16)
+      if (16 * longint'(op.length) <= tokens[index] + longint'(rate[index]) * (op.tick + 4 - 64 - last[index]))
         fail($sformatf("limiter %0d: a query of %0d bytes would pass on the refresh credit alone", index, op.length));
-      note($sformatf("limiter %0d at rate %0d: query of %0d bytes sent at cycle %0d", index, rate[index], op.length, launch));
+      note($sformatf("limiter %0d at rate %0d: queries of %0d bytes and 1 byte sent from cycle %0d", index, rate[index], op.length, launch));
       next_query_cycle = launch;
+      query_script.push_back(op);
+      op.length = 1;
       query_script.push_back(op);
       while (query_script.size() > 0) @(posedge clk);
     end
@@ -924,6 +937,25 @@ module rlp_bank_tb;
     if (!error_expected) fail("the second release was not predicted as an error");
     if (!clm_error) fail("clm_error not set by a second release of the same limiter");
     note("second release of a limiter set clm_error");
+
+    // Release an odd limiter in the name of another QP, then query it
+    // The stale release must leave the limiter as it was, so the query finds its rate of 0 and no
+    // tokens. The query follows the release closely, before another op passes the odd pipeline.
+    begin
+      control_op_t op;
+      op.op = OP_RELEASE;
+      op.index = claimed_index[qps[1][0]];
+      op.generation = generation[op.index];
+      op.rate = 0;
+      op.qp = qps[1][0] + 100;
+      op.tick = -1;
+      note($sformatf("release of limiter %0d by qp %0d, which does not own it, then a query on it", op.index, op.qp));
+      control_script.push_back(op);
+      next_query_cycle = cycle + 30;
+      query(qps[1][0], 1);
+      drain();
+      next_query_cycle = 0;
+    end
 
     // Release one limiter of each macro and query it with the old generation and no tokens
     for (int m = 0; m < 2; m++) begin
@@ -1227,9 +1259,10 @@ module rlp_bank_tb;
   // Credits of the top for each bank queue, the RTL's QUEUE_DEPTH
   localparam int FULL_QUEUE_DEPTH = 29;
 
-  // Cycle after the release of rst_n at which a control op would get its credit had it issued in the
-  // first pending cycle of refresh 0. Refresh n starts 64 * n cycles later and visits limiter n.
-  localparam int REFRESH_CREDIT_OFFSET = 323;
+  // Cycles from the drive of a tick that passes a multiple of 256 to the credit of a control op that
+  // issued in the first cycle of the refresh visit: the tick's input register, the pending flag and
+  // the 3 cycles of the control path.
+  localparam int REFRESH_CREDIT_DELAY = 5;
 
   // Idle ticks after which a limiter is due for refresh
   localparam int REFRESH_DUE_TICKS = (1 << 16) + (1 << 6);
@@ -1268,13 +1301,12 @@ module rlp_bank_tb;
       head = int'(record.credit - start);
       extra = head - plain_head_time(record.op, control_done[i - 1].op);
       met = 0;
-      refresh = reset_cycle + REFRESH_CREDIT_OFFSET;
-      if (start >= refresh) refresh += 64 * ((start - refresh) / 64 + 1);
-      for (; refresh <= record.credit; refresh += 64) begin
+      foreach (refresh_ticks[cycle_driven]) begin
+        refresh = cycle_driven + REFRESH_CREDIT_DELAY;
+        if (refresh <= start || refresh > record.credit) continue;
         met++;
-        note($sformatf("%s: refresh of limiter %0d from cycle %0d met the %s of qp %0d, head time %0d cycles (%0d over plain)",
-                       round, ((refresh - reset_cycle - REFRESH_CREDIT_OFFSET) / 64) % BANK_LIMITERS, refresh,
-                       names[record.op], record.qp, head, extra));
+        note($sformatf("%s: refresh at tick %0d from cycle %0d met the %s of qp %0d, head time %0d cycles (%0d over plain)",
+                       round, refresh_ticks[cycle_driven], refresh, names[record.op], record.qp, head, extra));
       end
       periods += met;
       if (met > 0 && extra > 0) hits++;
@@ -1444,9 +1476,69 @@ module rlp_bank_tb;
     $display("FIGURE bank_stream_verdict_pct %.1f", (pct_stream[0] < pct_stream[1]) ? pct_stream[0] : pct_stream[1]);
   endtask
 
+  // Refresh on a gapless query stream over one token macro, with the tick at the top's pace
+  // No query can lend its read to a refresh check, so every visit to the queried macro takes a slot.
+  localparam int STREAM_CLAIMS = 32;
+  localparam int STREAM_LIMITERS = 8;
+  localparam int STREAM_CYCLES = 24000;
+  localparam int REFRESH_PERIOD_TICKS = 256;
+
+  task automatic run_stream_refresh();
+    int even[$];
+    longint first_tick;
+    longint last_tick;
+    longint lost;
+    int allowed;
+    int starved;
+    real verdict_rate;
+    tick_period = TICK_CYCLES;
+    start_up();
+    for (int i = 0; i < STREAM_CLAIMS; i++) claim(500 + i, rng.range(2000, 8000));
+    drain();
+    foreach (claimed_index[qp]) if (claimed_index[qp] % 2 == 0 && even.size() < STREAM_LIMITERS) even.push_back(qp);
+    if (even.size() < STREAM_LIMITERS) fail($sformatf("%0d limiters of the even macro, %0d are needed", even.size(), STREAM_LIMITERS));
+    note($sformatf("%0d limiters claimed; queries rotate over %0d of the even macro with a tick every %0d cycles",
+                   STREAM_CLAIMS, even.size(), tick_period));
+
+    // Queue more queries than the measured cycles, so that the stream never runs dry
+    // Each limiter gets two queries a tick, which ask on average for a third more than its refill,
+    // so that both verdicts stay common.
+    for (int i = 0; i < STREAM_CYCLES + 400; i++) begin
+      int qp;
+      qp = even[i % even.size()];
+      query(qp, rng.range(1, rate[claimed_index[qp]] / 12 + 2));
+    end
+    wait_cycles(100);
+
+    // Count verdicts and cycles while the stream runs
+    measure_start();
+    first_tick = tick_now;
+    starved = 0;
+    repeat (STREAM_CYCLES) begin
+      @(posedge clk);
+      if (query_credits == 0) starved++;
+    end
+    measure_on = 0;
+    last_tick = tick_now;
+    drain();
+
+    // Allow one slot for each multiple of 256 that the tick passed, and one for a visit pending at the start
+    lost = measure_cycles - measure_verdicts;
+    allowed = int'(last_tick / REFRESH_PERIOD_TICKS - first_tick / REFRESH_PERIOD_TICKS) + 1;
+    verdict_rate = real'(measure_verdicts) / measure_cycles;
+    note($sformatf("%0d verdicts in %0d cycles (%.4f per cycle) over ticks %0d to %0d: %0d slots lost, refresh may take %0d",
+                   measure_verdicts, measure_cycles, verdict_rate, first_tick, last_tick, lost, allowed));
+    note($sformatf("%0d of the verdicts eligible, query credits ran out in %0d cycles of the stream", measure_eligible, starved));
+    $display("FIGURE bank_refresh_stream_verdict_rate %.4f", verdict_rate);
+    if (lost > allowed)
+      fail($sformatf("%0d query slots lost in %0d ticks of a gapless stream, refresh may take one every %0d ticks (%0d)",
+                     lost, last_tick - first_tick, REFRESH_PERIOD_TICKS, allowed));
+  endtask
+
   initial begin
     cycle = 0;
     tick_now = 0;
+    tick_driven = 0;
     tick_step = 1;
     tick_period = 1;
     tick_count = 0;
@@ -1498,6 +1590,7 @@ module rlp_bank_tb;
       "retry": run_retry();
       "control_wait": run_control_wait();
       "control_worst": run_control_worst();
+      "stream_refresh": run_stream_refresh();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
