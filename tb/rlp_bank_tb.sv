@@ -913,6 +913,9 @@ module rlp_bank_tb;
       query_script.push_back(op);
       while (query_script.size() > 0) @(posedge clk);
     end
+    next_query_cycle = 0;
+    drain();
+    run_refresh_lead();
   endtask
 
   // Stale ops: a second release of a limiter, stale queries on empty limiters, and a burst of
@@ -1533,6 +1536,116 @@ module rlp_bank_tb;
     if (lost > allowed)
       fail($sformatf("%0d query slots lost in %0d ticks of a gapless stream, refresh may take one every %0d ticks (%0d)",
                      lost, last_tick - first_tick, REFRESH_PERIOD_TICKS, allowed));
+  endtask
+
+  // Update stamped ahead of a refresh visit and issued after it, at one tick a cycle
+  // The releases ahead hold the update past the visit. A refresh that refilled closer to the tick than
+  // the update's stamp would credit the limiter at its old rate for ticks that the update set to rate 0.
+  localparam int LEAD_CLAIMS = 40;
+  localparam int LEAD_RELEASES = 12;
+  localparam int LEAD_TICKS = 80;
+  localparam int LEAD_EMPTY_TICKS = 300;
+  localparam int LEAD_RATE = 100;
+  localparam int OLD_REFRESH_SLACK = 64;
+
+  task automatic run_refresh_lead();
+    int even[$];
+    int stream_qps[$];
+    int released[$];
+    int lead_qp;
+    int index;
+    int length;
+    longint visit;
+    longint visit_cycle;
+    longint update_tick;
+    longint update_credit;
+    longint held;
+    longint old_held;
+
+    // Claim limiters at the lead rate and take the even one visited next
+    for (int i = 0; i < LEAD_CLAIMS; i++) claim(650 + i, LEAD_RATE);
+    drain();
+    for (int i = 0; i < LEAD_CLAIMS; i++) if (claimed_index[650 + i] % 2 == 0) even.push_back(650 + i);
+    if (even.size() < LEAD_RELEASES + 5) begin
+      fail($sformatf("%0d limiters of the even macro, %0d are needed", even.size(), LEAD_RELEASES + 5));
+      return;
+    end
+    lead_qp = -1;
+    visit = 0;
+    foreach (even[i]) begin
+      longint next;
+      next = 256 * (longint'(claimed_index[even[i]]) + 1);
+      while (next < tick_now + 2 * LEAD_EMPTY_TICKS) next += REFRESH_ROUND_TICKS;
+      if (lead_qp < 0 || next < visit) begin
+        lead_qp = even[i];
+        visit = next;
+      end
+    end
+    foreach (even[i]) begin
+      if (even[i] == lead_qp) continue;
+      if (stream_qps.size() < 4) stream_qps.push_back(even[i]);
+      else if (released.size() < LEAD_RELEASES) released.push_back(even[i]);
+    end
+    index = claimed_index[lead_qp];
+    note($sformatf("lead check on limiter %0d at rate %0d, visited at tick %0d", index, LEAD_RATE, visit));
+
+    // Empty the limiter, leaving less than one byte
+    while (tick_now < visit - LEAD_EMPTY_TICKS) @(posedge clk);
+    held = tokens_at_tick(index);
+    while (held >= 16) begin
+      length = (held / 16 > 16383) ? 16383 : int'(held / 16);
+      query(lead_qp, length, visit - LEAD_EMPTY_TICKS);
+      held -= 16 * longint'(length);
+    end
+
+    // Stream over four other limiters of the macro, so that no visit borrows a read
+    stream_on = 1;
+    fork
+      begin
+        int count;
+        count = 0;
+        while (stream_on) begin
+          if (query_script.size() < 2) begin
+            query(stream_qps[count % 4], 1 + count % 200);
+            count++;
+          end
+          @(posedge clk);
+        end
+      end
+    join_none
+
+    // Queue the releases, then the update to rate 0 stamped LEAD_TICKS before the visit
+    while (tick_now < visit - LEAD_TICKS - LEAD_RELEASES) @(posedge clk);
+    control_done.delete();
+    control_period = 0;
+    foreach (released[i]) control(OP_RELEASE, released[i], 0);
+    control(OP_UPDATE, lead_qp, 0);
+    while (control_script.size() > 0 || control_waiting.size() > 0) @(posedge clk);
+    stream_on = 0;
+    foreach (released[i]) claimed_index.delete(released[i]);
+    drain();
+
+    // Confirm that the update issued after the refresh visit had started
+    update_tick = last[index];
+    update_credit = control_done[control_done.size() - 1].credit;
+    visit_cycle = -1;
+    foreach (refresh_ticks[driven]) if (refresh_ticks[driven] == visit) visit_cycle = driven;
+    note($sformatf("update stamped at tick %0d, %0d ticks before the visit; visit from cycle %0d, update credit at cycle %0d",
+                   update_tick, visit - update_tick, visit_cycle + REFRESH_CREDIT_DELAY, update_credit));
+    if (visit_cycle < 0 || update_credit <= visit_cycle + REFRESH_CREDIT_DELAY)
+      fail("the update issued before the refresh visit of its limiter");
+
+    // Ask for one byte more than the update left
+    // A refresh that refilled to 64 ticks before the visit would have made this query eligible.
+    held = tokens[index];
+    old_held = held + longint'(LEAD_RATE) * (visit - OLD_REFRESH_SLACK - update_tick);
+    length = int'(held / 16) + 1;
+    if (16 * longint'(length) > old_held)
+      fail($sformatf("a query of %0d bytes does not pass on a refill to %0d ticks before the visit", length, OLD_REFRESH_SLACK));
+    note($sformatf("query of %0d bytes on limiter %0d, which holds %0d tokens at rate 0 (%0d with a refill to %0d ticks before the visit)",
+                   length, index, held, old_held, OLD_REFRESH_SLACK));
+    query(lead_qp, length);
+    drain();
   endtask
 
   initial begin
