@@ -129,6 +129,12 @@ module rlp_bank_tb;
   int free_limiters;
   bit error_expected;
 
+  // Tokens that a query may see beyond its own tick, and the rates it may see, while its order
+  // against nearby updates on its limiter is free
+  longint order_band;
+  int order_rate_low;
+  int order_rate_high;
+
   // Verdicts in flight, by sequence number
   bit seq_busy[SEQUENCES];
   bit seq_eligible[SEQUENCES];
@@ -152,6 +158,7 @@ module rlp_bank_tb;
   int tick_period;
   int tick_count;
   int query_credits;
+  int query_depth;
   int control_credits;
   int control_depth;
   int control_period;
@@ -246,6 +253,18 @@ module rlp_bank_tb;
     end else begin
       seq_eligible[seq] = 0;
       retry_bounds(need, tokens[op.index], rate[op.index], seq_low[seq], seq_high[seq]);
+      if (order_band > 0) begin
+        int low;
+        int high;
+        int unused;
+        if (need <= tokens[op.index] + order_band)
+          fail($sformatf("limiter %0d: a query of %0d bytes is within %0d tokens of its %0d, so either verdict is allowed",
+                         op.index, op.length, order_band, tokens[op.index]));
+        retry_bounds(need, tokens[op.index] + order_band, order_rate_high, low, unused);
+        retry_bounds(need, tokens[op.index], order_rate_low, unused, high);
+        if (low < seq_low[seq]) seq_low[seq] = low;
+        if (high > seq_high[seq]) seq_high[seq] = high;
+      end
     end
   endfunction
 
@@ -291,7 +310,7 @@ module rlp_bank_tb;
           control_done.push_back(record);
         end
       end
-      if (query_credits > QUEUE_DEPTH) fail("more query credits returned than queries sent");
+      if (query_credits > query_depth) fail("more query credits returned than queries sent");
       if (control_credits > control_depth) fail("more control credits returned than control ops sent");
 
       // Verdicts
@@ -1477,6 +1496,7 @@ module rlp_bank_tb;
         fail($sformatf("%.1f%% verdicts on one limiter with its own updates", pct_stream[pass]));
     end
     $display("FIGURE bank_stream_verdict_pct %.1f", (pct_stream[0] < pct_stream[1]) ? pct_stream[0] : pct_stream[1]);
+    run_fused_backlog(even);
   endtask
 
   // Refresh on a gapless query stream over one token macro, with the tick at the top's pace
@@ -1648,6 +1668,121 @@ module rlp_bank_tb;
     drain();
   endtask
 
+  // Own updates fused into one limiter's stream behind a backed-up query queue, one tick per 16 cycles
+  // Updates every 4 cycles then arrive stamped a tick after the query at the head. The first updates
+  // keep the rate, because some wait behind the other limiters' ops and may take effect after later
+  // queries. The later ones alternate between two rates.
+  localparam int BACKLOG_OPS = 16;
+  localparam int BACKLOG_MIN = 12;
+  localparam int BACKLOG_RATE = 1024;
+  localparam int BACKLOG_RATE_STEP = 512;
+  localparam int BACKLOG_ORDER_TICKS = 4;
+  localparam int BACKLOG_CYCLES = 1500;
+
+  task automatic run_fused_backlog(input int even[$]);
+    int qp;
+    int index;
+    int first_rate;
+    int base_latency;
+    int backlog;
+    real pct;
+    qp = even[2];
+    index = claimed_index[qp];
+    first_rate = BACKLOG_RATE;
+    tick_period = TICK_CYCLES;
+
+    // Lower the rate and empty the bucket, so that the band of free order stays small
+    control(OP_UPDATE, qp, first_rate);
+    drain();
+    begin
+      longint held;
+      int length;
+      held = tokens_at_tick(index);
+      while (held >= 16) begin
+        length = (held / 16 > 16383) ? 16383 : int'(held / 16);
+        query(qp, length);
+        held -= 16 * longint'(length);
+      end
+      drain();
+    end
+
+    query_depth = FULL_QUEUE_DEPTH;
+    query_credits += FULL_QUEUE_DEPTH - QUEUE_DEPTH;
+    order_rate_low = first_rate;
+    order_rate_high = first_rate + BACKLOG_RATE_STEP;
+    order_band = BACKLOG_ORDER_TICKS * longint'(order_rate_high);
+    note($sformatf("limiter %0d: stream with its own updates and a tick every %0d cycles, then %0d updates of other limiters of its macro",
+                   index, tick_period, BACKLOG_OPS));
+
+    // Updates on the stream's limiter, others' updates, then own updates that change the rate
+    control_period = 4;
+    for (int i = 0; i < 60; i++) control(OP_UPDATE, qp, first_rate);
+    for (int i = 0; i < BACKLOG_OPS; i++) control(OP_UPDATE, even[16 + i], rate[claimed_index[even[16 + i]]]);
+    for (int i = 0; i < 60; i++) control(OP_UPDATE, qp, first_rate);
+    for (int i = 0; i < 450; i++) control(OP_UPDATE, qp, first_rate + (i % 2) * BACKLOG_RATE_STEP);
+
+    // Stream queries that are eligible or not whichever nearby update goes first
+    stream_on = 1;
+    fork
+      begin
+        while (stream_on) begin
+          if (query_script.size() < 2) begin
+            longint pending;
+            longint spare;
+            longint least;
+            int length;
+            pending = 0;
+            foreach (query_script[i])
+              if (16 * longint'(query_script[i].length) <= tokens_at_tick(index)) pending += 16 * longint'(query_script[i].length);
+            spare = tokens_at_tick(index) - pending;
+            least = (tokens_at_tick(index) + order_band + order_rate_high) / 16 + 1;
+            if (spare >= 16 && (rng.chance(50) || least + 200 > 16383))
+              length = rng.range(1, int'((spare / 16 > 4096) ? 4096 : spare / 16));
+            else
+              length = int'(least) + rng.range(0, 200);
+            query(qp, length);
+          end
+          @(posedge clk);
+        end
+      end
+    join_none
+
+    // Take the uncontended latency before the others' ops arrive
+    wait_cycles(40);
+    measure_start();
+    wait_cycles(150);
+    measure_on = 0;
+    base_latency = latency_min;
+
+    // Measure once the rate-changing updates have started
+    while (control_script.size() > 440) @(posedge clk);
+    wait_cycles(40);
+    measure_start();
+    wait_cycles(BACKLOG_CYCLES);
+    measure_on = 0;
+    backlog = latency_min - base_latency;
+    pct = 100.0 * measure_verdicts / measure_cycles;
+    note($sformatf("limiter %0d: %0d verdicts (%0d eligible) in %0d cycles with %0d own updates, latency %0d to %0d cycles against %0d alone",
+                   index, measure_verdicts, measure_eligible, measure_cycles, measure_controls[OP_UPDATE],
+                   latency_min, latency_max, base_latency));
+    if (backlog < BACKLOG_MIN)
+      fail($sformatf("a backlog of %0d queries, at least %0d are needed", backlog, BACKLOG_MIN));
+    if (measure_verdicts != measure_cycles)
+      fail($sformatf("%.1f%% verdicts on limiter %0d with its own updates behind a backlog of %0d queries",
+                     pct, index, backlog));
+    if (measure_eligible == 0 || measure_eligible == measure_verdicts)
+      fail($sformatf("%0d of %0d verdicts eligible, both kinds are needed", measure_eligible, measure_verdicts));
+
+    // Stop the stream and return to the bench's credits
+    stream_on = 0;
+    control_script.delete();
+    drain();
+    control_period = 0;
+    order_band = 0;
+    query_depth = QUEUE_DEPTH;
+    query_credits -= FULL_QUEUE_DEPTH - QUEUE_DEPTH;
+  endtask
+
   initial begin
     cycle = 0;
     tick_now = 0;
@@ -1656,6 +1791,7 @@ module rlp_bank_tb;
     tick_period = 1;
     tick_count = 0;
     query_credits = QUEUE_DEPTH;
+    query_depth = QUEUE_DEPTH;
     control_credits = QUEUE_DEPTH;
     control_depth = QUEUE_DEPTH;
     control_period = 0;
@@ -1664,6 +1800,7 @@ module rlp_bank_tb;
     next_seq = 0;
     free_limiters = BANK_LIMITERS;
     error_expected = 0;
+    order_band = 0;
     error_count = 0;
     outputs_live = 0;
     measure_on = 0;
