@@ -167,11 +167,13 @@ Bank testbench
 limiter's state with unwrapped ticks. This is what refresh must reproduce,
 because refresh credits exactly what a later op would have added. The runs
 hold 16 credits for each queue, except ``+test=control_worst``, which holds all
-29 control credits that the top holds for a bank.
+29 control credits that the top holds for a bank, and the last part of
+``+test=one_macro``, which holds all 29 query credits.
 
 The bench drives ``clk`` at ``+period_ns`` (0.8 ns) and advances the tick once
-per cycle, except in ``+test=workload`` and ``+test=stream_refresh``, which
-advance it once every 16 cycles as the top does. A run that passes ends with
+per cycle, except in ``+test=workload``, ``+test=stream_refresh`` and the
+last part of ``+test=one_macro``, which advance it once every 16 cycles as the
+top does. A run that passes ends with
 ``BENCH PASS``. The first error prints ``BENCH FAIL`` and stops the run (the
 ``+max_errors=N``-th with that plusarg), and a watchdog stops it after 400 us
 of simulated time
@@ -203,7 +205,9 @@ Plusargs                  What it checks                                        
                           take a query slot). Last, one query per
                           cycle on one limiter of each macro, with an update of that
                           limiter every 4 cycles that keeps its rate, which must give
-                          one verdict per cycle.
+                          one verdict per cycle. Then the same on one even limiter
+                          with the tick every 16 cycles behind a backlog of 16
+                          queries (see `Fused updates behind a query backlog`_).
 ``+test=free_list``       All 256 limiters claimed, then twice a release into the
                           empty free list and a claim that must get the released
                           limiter back. A release and a claim back to back must give
@@ -215,7 +219,9 @@ Plusargs                  What it checks                                        
 ``+test=refresh_follow``  16 limiters at rates 1 to 3 with the tick at one per cycle,
                           each queried for all its tokens in the cycle after the
                           refresh op that visits it, and then for one byte, which
-                          must not be eligible.
+                          must not be eligible. Last, a rate update to 0 that waits
+                          past the refresh visit of its limiter (see `Rate update
+                          held past a refresh visit`_).
 ``+test=stale``           A release repeated with the new generation (must set
                           ``clm_error``), a release of an odd limiter by a QP that
                           does not own it, after which a query must find the limiter
@@ -1032,8 +1038,9 @@ design,bench`` (or ``signoff/ingham_rlp.toml``) there.
 Rate update against a refresh
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A refresh op refills its limiter only up to 64 ticks before the tick, so that
-an op that still waits with an older tick refills the rest itself. The last
+A refresh op refills its limiter only up to some ticks before the tick (64
+before the mend of `Refresh slack and fused updates`_, 4,096 after it), so
+that an op that still waits with an older tick refills the rest itself. The last
 part of the top's ``+test=backpressure`` builds an update that waits long
 enough for this to matter. A core reset restarts each bank's visits at
 limiter 0 and its free list in index order. One claim then gives the tick
@@ -1106,6 +1113,143 @@ Weaknesses
   about 860 cycles after the claims, because the interface allows no less. A table that wrote a claim
   result late but within that time would pass. Only the last four claims are
   queried.
+
+Refresh slack and fused updates
+-------------------------------
+
+A review found two counterexamples in the bank's arbiter of release 1.5, and
+both were mended in ``rtl/rlp_bank_arbiter.sv``. A refresh op refilled its
+limiter up to 64 ticks before the tick, which an update that waits longer
+than that in the control queue can overtake at one tick per cycle. A rate
+update was fused into the head query only when its tick was not later than
+the query's, so behind a backed-up query queue the updates stamped in a later
+tick each waited 8 cycles and took a query slot. The two checks below are
+added to existing bank runs and print no figure. Each fails before the mend
+and passes after it.
+
+Rate update held past a refresh visit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last part of ``+test=refresh_follow`` claims 40 more limiters at rate
+100, with the tick at one per cycle. It takes the even limiter whose refresh
+visit comes first at least 600 ticks ahead (limiter 20, visited when the tick
+passes 5,376), four other even limiters for a query stream and 12 more for
+releases. The limiter is emptied by queries 300 ticks before the visit. The
+stream then sends one query per cycle over the four limiters in turn, so no
+visit can borrow a read. Ninety-two ticks before the visit the 12 releases are
+driven back to back, followed by an update of the limiter to rate 0, which is
+stamped 79 ticks before the visit. Each release holds the free list for 11
+cycles, so the update issues after the visit has started, and the run fails
+if its credit returns earlier.
+
+The limiter then holds the tokens of 221 ticks at rate 100 (22,100), and a
+query asks for one byte more (1,382 bytes). The model gives not eligible with
+a retry of exactly 65,535. A refresh that refilled to 64 ticks before the
+visit would credit 15 more ticks at the old rate (23,600 tokens), and the
+query would be eligible.
+
+Before the mend, on commit 56b6564, the run fails::
+
+    [refresh_follow] cycle 5584 tick 5584: update stamped at tick 5297, 79 ticks before the visit; visit from cycle 5381, update credit at cycle 5520
+    [refresh_follow] cycle 5584 tick 5584: query of 1382 bytes on limiter 20, which holds 22100 tokens at rate 0 (23600 with a refill to 64 ticks before the visit)
+    ERROR [refresh_follow] cycle 5594: limiter 20 length 1382 (tokens 22100 rate 0): got eligible 1 retry 0, expected eligible 0 retry 65535..65535
+
+After the mend the query is not eligible with a retry of 65,535 and the run
+passes.
+
+Fused updates behind a query backlog
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last part of ``+test=one_macro`` runs one query per cycle on one even
+limiter (limiter 4) with an update of that limiter every 4 cycles, and the
+tick once every 16 cycles. The bench holds all 29 query credits for this
+part. The limiter is first set to rate 1,024 and emptied. After 60 updates,
+updates of 16 other limiters of the even macro follow, and each waits 8
+cycles and takes one query slot, so the query queue is left with a backlog of
+16. Sixty more updates keep the rate, because some of them wait behind the
+other limiters' ops and can take effect after later queries. The updates after
+them alternate between rates 1,024 and 1,536.
+
+The run then measures 1,500 cycles. Every cycle must give a verdict, so no
+update may take a slot. The backlog is taken from the verdict latency, which
+must be at least 12 cycles over the latency measured before the backlog
+(9 cycles). Both eligible and not eligible verdicts must occur.
+
+An update fused into a query with an earlier tick takes effect first, and the
+queries between the head and the update's drive are also served after it. A
+query may therefore see the tokens of up to 4 ticks more at the higher rate
+than the model, which applies the ops in drive order, and its retry may be
+computed at either rate. The run chooses each length so that the verdict is
+the same either way (at most the tokens left by the queries ahead, or more
+than the tokens plus 5 ticks at 1,536) and widens the retry bound to cover
+both rates and the extra ticks. The model fails a query whose length falls
+inside that band.
+
+==================  ==================  ========  ================  =======
+RTL                 Verdicts in 1,500   Eligible  Latency (cycles)  Backlog
+                    cycles
+==================  ==================  ========  ================  =======
+before the mend     1,407               467       34 to 35          25
+after the mend      1,500               455       25                16
+==================  ==================  ========  ================  =======
+
+Before the mend, on commit 56b6564, the run fails::
+
+    [one_macro] cycle 17170 tick 15060: limiter 4: 1407 verdicts (467 eligible) in 1500 cycles with 375 own updates, latency 34 to 35 cycles against 9 alone
+    ERROR [one_macro] cycle 17170: 93.8% verdicts on limiter 4 with its own updates behind a backlog of 25 queries
+
+The updates that took slots grew the backlog from 16 to 25 queries. No
+verdict differed from the model on either RTL.
+
+Run times and mutants
+~~~~~~~~~~~~~~~~~~~~~
+
+The simulator's wall times in ``signoff run signoff/rlp_bank.toml --only
+lock,design,bench,coverage,mutants -j 6`` (``build/ci-bank``) are below, with
+those of a bench run on this branch's base on the same machine. The load
+varied between the runs, so the totals show little more than that the new
+parts add no measurable time. The bench check, which also builds the bench,
+reported 37 seconds in that run and 19 to 33 seconds in bench-only runs.
+
+=================================  ===========  ===========
+Run                                Base         New checks
+=================================  ===========  ===========
+bank ``+test=refresh_follow``      0.028 s      0.021 s
+bank ``+test=one_macro``           0.087 s      0.085 s
+bank, all eleven runs together     1.20 s       0.81 s
+=================================  ===========  ===========
+
+``+test=refresh_follow`` now ends at cycle 5,674 instead of 4,404, and
+``+test=one_macro`` at cycle 17,276 instead of 14,960.
+
+The RTL did not change in this round, so the draw is the one of `Draw after
+the refresh and map-write mends`_. The same run catches 26 of 30 over all
+modules (2 more proved equivalent, 1 set aside) and 19 of 20 in control
+logic, against bars of 26 and 14. The survivors are bank 8, 19, 21 and 22
+over all modules and bank 109 in control logic. Whether the new checks alone
+catch any drawn mutant was not checked.
+
+Weaknesses
+~~~~~~~~~~
+
+* The refresh check builds a lead of 79 ticks. It catches a slack below that,
+  but not one between 79 and the longest wait ``C`` plus ``W``, which would
+  also be wrong at one tick per cycle.
+* The refresh check takes the visit of its limiter from the specification's
+  schedule and the limiter from the free list's order. If either changes the
+  update may issue before the visit, and the run then fails rather than
+  passing without a check.
+* The backlog check avoids the lengths whose verdict depends on the order of
+  a query and a nearby update, and widens the retry bound. A fused op that
+  refilled to the query's tick instead of the later one would shift the
+  tokens by the rate step of 512 for each tick between the two, and could
+  pass.
+* The backlog is read from the latency at the ports, because the bench cannot
+  see the query queue.
+* The earlier part of ``+test=refresh_follow`` places its queries for a slack
+  of 64 ticks. With 4,096 its limiters were refilled less than 4,096 ticks
+  before their visits, so those refresh ops credit nothing, and that part no
+  longer checks a refresh that refills. It was not changed in this round.
 
 Scan shift simulation
 ---------------------
