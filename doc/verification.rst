@@ -1117,8 +1117,9 @@ Weaknesses
 Refresh slack and fused updates
 -------------------------------
 
-A review found two counterexamples in the bank's arbiter of release 1.5, and
-both were mended in ``rtl/rlp_bank_arbiter.sv``. A refresh op refilled its
+A review found two counterexamples in the bank's arbiter as it stood after
+the mends of `Refresh slots and map writes`_ (commit 56b6564), and both were
+mended in ``rtl/rlp_bank_arbiter.sv``. A refresh op refilled its
 limiter up to 64 ticks before the tick, which an update that waits longer
 than that in the control queue can overtake at one tick per cycle. A rate
 update was fused into the head query only when its tick was not later than
