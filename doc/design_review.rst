@@ -502,3 +502,117 @@ counted twice. The faults are listed below.
      - minor
      - Fixed.
      - doc/specification.rst, doc/interface.rst
+
+Refresh, fused updates and the in-flight table at release 1.6
+-------------------------------------------------------------
+
+Release 1.6 mends two faults of the RTL that runs at both levels showed:
+dirty words of the event unit's table written lowest slot first, which
+starved a claim's map write behind a release stream, and a refresh that took
+a query slot at every visit on a gapless stream over several limiters. The
+new refresh and write order were reviewed against the requirements and the
+specification alone, by working ranges of elapsed ticks, ops in flight
+across a refresh, the throughput rules and the table's write-back through
+them and recomputing the derived figures (the control-queue bound *C* at both
+tick rates, 569 and 605 cycles, the refresh cost, the 24-cycle write-back).
+The interface was also read point by point against the RTL, with short
+simulations of the top level for every cycle count it gives at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - R16-1
+     - 120 claims offered every cycle, then 250 releases of other QPs every
+       cycle: the table wrote its dirty words lowest slot first, the
+       releases reused the low slots, and a claim result in a higher slot
+       stayed unwritten for over 430 cycles. Queries on the claimed QPs 509
+       cycles after the claim were eligible with retry 0.
+     - serious
+     - Fixed. Dirty words are written in turn from the slot after the one
+       written last, so each waits for at most seven other writes.
+     - ``+test=claims`` of the top bench (claim burst, release stream, queries on the last four claimed QPs)
+   * - R16-2
+     - Queries at one per cycle over eight limiters of one token macro: no
+       refresh could borrow a read, so every visit to that macro (one in
+       128 cycles) took a query slot, 0.992 verdicts per cycle.
+     - moderate
+     - Fixed. Refresh visits one limiter each time the tick passes a
+       multiple of 256, so each limiter once every 2^16 ticks, and a
+       refresh op refills to a fixed slack before the tick.
+     - ``+test=stream_refresh`` of the bank bench (24,000 cycles over eight even limiters)
+   * - R16-3
+     - The flat check read only the top's constraints, so the banks'
+       typical-only macros kept the global 5% derate against the bank's
+       own 10%.
+     - moderate
+     - Fixed. The flat script sets 10% on both bank macros and fails when
+       it finds neither.
+     - ``make ingham_rlp-flat``
+   * - R16-4
+     - The bank starts at 46.1% utilization in its frozen outline against
+       the requirements' 54%, and the floorplan check bounded utilization
+       only from above.
+     - minor
+     - Listed as a miss in the README: the outline is handed off, and
+       meeting 54% needs a smaller bank and a new top floorplan. The check
+       now fails below 46.0% at the start.
+     - ``scripts/check_floorplan.py`` in CI
+   * - R16-5
+     - Seven claim results from backed-up banks arrive just before the
+       result of a claim K that waited in no queue, while events keep the
+       port saturated. K's word is written after the other seven, about 35
+       cycles after its acceptance, past ``W``.
+     - major
+     - No write order avoids it, since one word is written per event
+       started. The interface widens the claim's map write by up to 21
+       cycles for the other words written first.
+     - none at its worst case. ``+test=claims`` checks the window with the event queue full
+   * - R16-6
+     - At one tick a cycle a control op can wait 605 cycles, so a refresh
+       that refilled to 64 ticks before the tick could overtake a queued
+       rate update on its limiter and change a later verdict.
+     - major
+     - Fixed. The slack is 4,096 ticks, which covers any wait at one tick a
+       cycle and at the top's rate.
+     - ``+test=refresh_follow`` of the bank bench (an update held past its limiter's visit at one tick a cycle)
+   * - R16-7
+     - A gapless stream on one limiter loses a slot at each refresh op of an
+       idle limiter on its macro (about one in 8,256 cycles). Once the
+       query queue's backlog spans a tick boundary by more than 8 cycles,
+       an update stamped after the head query was no longer fused and took
+       a slot itself, and the bank settled near 14 or 15 verdicts in 16.
+       This was so from release 1.0.
+     - major
+     - Fixed. Every update on the head query's limiter is fused, and the
+       fused op refills to the later of the two ticks, which is the
+       update-first result that the window allows. The refresh cost stays
+       within the interface's once per 2^16 ticks per limiter.
+     - ``+test=one_macro`` of the bank bench (a stream on one limiter with its own updates behind a backlog of 16 queries)
+   * - R16-8
+     - A query accepted one cycle before a release of its QP reaches the
+       bank first and is served normally, while the interface said that
+       queries in flight against a release are eligible with no debit.
+     - minor
+     - Fixed in the interface.
+     - doc/interface.rst
+   * - R16-9
+     - The interface bounded ``last`` by 2^15 + 2^16 ticks, leaving out the
+       visit's wait, and the two documents named different borrowed reads.
+     - minor
+     - Fixed in both documents.
+     - doc/interface.rst, doc/specification.rst
+   * - R16-10
+     - A core register read whose ``core_rst_n`` falls 7 to 26 ns after the
+       core answered completes without error and returns 0, because the
+       reset clears the answer before the ring side takes it. The
+       interface said that such an access is answered with the error
+       status.
+     - moderate
+     - Stated in the interface. The RTL is unchanged in this release.
+     - own simulation of the top level at three ring phases; no bench run
