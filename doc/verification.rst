@@ -633,7 +633,9 @@ Draw after the refresh and map-write mends
 
 The mends of `Refresh slots and map writes`_ changed the expressions of the
 bank's arbiter and pipeline and of the event unit, so the sign-off command
-drew both levels' mutants anew, with the usual seed. The counts come from
+drew both levels' mutants anew, with the usual seed. This draw was made on
+the RTL of ``56b6564``, before the fused-update change, which drew them
+again (see `Run times and mutants`_). The counts come from
 ``signoff run signoff/<level>.toml --only lock,design,bench,coverage,mutants
 -j 6``, first with the two new checks alone (``build/ci-bank`` and
 ``build/ci-top``) and then with the tests below (``build/ci-bank-2`` and
@@ -1223,12 +1225,27 @@ bank, all eleven runs together     1.20 s       0.81 s
 ``+test=refresh_follow`` now ends at cycle 5,674 instead of 4,404, and
 ``+test=one_macro`` at cycle 17,276 instead of 14,960.
 
-The RTL did not change in this round, so the draw is the one of `Draw after
-the refresh and map-write mends`_. The same run catches 26 of 30 over all
-modules (2 more proved equivalent, 1 set aside) and 19 of 20 in control
-logic, against bars of 26 and 14. The survivors are bank 8, 19, 21 and 22
-over all modules and bank 109 in control logic. Whether the new checks alone
-catch any drawn mutant was not checked.
+The fused-update change of the arbiter came before these checks, so the
+draw is no longer the one of `Draw after the refresh and map-write mends`_,
+which was made on the RTL of ``56b6564``. On the release RTL the same run
+catches 26 of 30 over all modules (2 more proved equivalent, 1 set aside)
+and 19 of 20 in control logic, against bars of 26 and 14. The survivors are
+bank 8 (bit 28 of the owner macro's write data, unused), 19 (the refresh's
+pending flag inverted where it becomes required, which only delays a visit
+by 256 ticks), 21 (release decode with bit 1 of the op stuck at 0, as
+bank 24 of release 1.0) and 22 (the need of a non-query op on the odd
+pipeline, which stage 3 ignores) over all modules, and bank 109 (a control
+queue entry's reset, as bank 110 of release 1.1) in control logic. Whether
+the new checks alone catch any drawn mutant was not checked.
+
+The top's draw on the release RTL, with the benches before these two bank
+checks (``--only lock,design,bench,coverage,mutants -j 7``), catches 26 of
+30 over all modules and 18 of 20 in control logic. The survivors are top 2,
+8 and 12 with the causes above, top 16 (bit 5 of bank 3's tick copy), which
+the update against a refresh caught only while the refresh slack was 64
+ticks, top 106 (as above), and top 109 (bank 2's arbiter enable stuck at 0
+in the refresh phase register, which makes refresh visit often while tick
+bit 8 is 1 and changes no verdict).
 
 Weaknesses
 ~~~~~~~~~~
