@@ -295,15 +295,17 @@ block's tree reaches you. The pin is timed with a load of 4 fF, as every
 port is. Put the first buffer of your clock network at the pin and keep the
 load there within 4 fF: each fF beyond it delays the edge by about 1.3 ps at
 SS and takes as much from the block's input setup and output hold
-(specification, forwarded clock part). The edge at the pin is
-(``make ingham_rlp-flat``, release 1.5):
+(specification, forwarded clock part). That slope was measured on release
+1.5's layout. It holds for release 1.6 because the pin is unchanged and the
+unchanged flow still drives it from one BUFx4 placed beside it. The edge at
+the pin is (``make ingham_rlp-flat``, release 1.6):
 
 ======  ==================  =======================================
 Corner  Edge at             Skew to the block's port registers
         ``core_clk_out``
 ======  ==================  =======================================
-SS      437.6 to 494.0 ps   -3.6 to 5.8 ps
-FF      254.5 to 287.0 ps   0.1 to 5.9 ps
+SS      455.9 to 517.0 ps   -10.8 to 0.9 ps
+FF      269.7 to 305.2 ps   -7.7 to 2.4 ps
 ======  ==================  =======================================
 
 The edge ranges span the early and late derates and count from the PLL's
