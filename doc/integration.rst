@@ -10,8 +10,8 @@ behaviour is specified in :doc:`interface`, and the block's structure in
 :doc:`specification`.
 
 The layout figures below are printed by ``make integration-figures`` from the
-routed top's DEF, both final netlists and the top's bump list of release 1.5,
-unless a figure names another source. Release 1.5 keeps release 1.0's outline,
+routed top's DEF, both final netlists and the top's bump list of release 1.6,
+unless a figure names another source. Release 1.6 keeps release 1.0's outline,
 pins, bumps and straps. All coordinates are in microns from the die's
 lower-left corner, with the block in its own orientation.
 
