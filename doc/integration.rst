@@ -944,15 +944,15 @@ The SPEF files are the sign-off runs' own extraction, the parasitics that
 each level was signed off with. The kit has one extraction rule set for every
 corner, so the three files of a level carry the same parasitics and the
 corners differ only in the cells' Liberty. The flow's own extraction, from
-which the timing models below are written, holds more capacitance (18.45
-against 16.50 pF in the bank and 42.05 against 39.12 pF in the top of
-release 1.5, ``scripts/spef_totals.py`` on each level's ``final.spef`` and
+which the timing models below are written, holds more capacitance (19.23
+against 17.21 pF in the bank and 41.41 against 38.46 pF in the top of
+release 1.6, ``scripts/spef_totals.py`` on each level's ``final.spef`` and
 its sign-off run's ``SS.spef``). Timed on it, the hand-off SDCs of release
 1.1 moved port delays by up to 7 ps against the sign-off run, so the set
 carries sign-off's files instead.
 
 The sessions that write the timing models also time each level at their
-corner, on the flow's extraction. For the set of release 1.5 (``make
+corner, on the flow's extraction. For the set of release 1.6 (``make
 rlp_bank-views`` and ``make ingham_rlp-handoff``) they gave:
 
 .. list-table::
@@ -965,12 +965,12 @@ rlp_bank-views`` and ``make ingham_rlp-handoff``) they gave:
      - Worst hold slack
    * - ``rlp_bank``
      - SS, TT, FF
-     - 27.6, 192.0, 223.5 ps
-     - 27.2, 17.0, 11.0 ps
+     - 37.4, 177.9, 221.6 ps
+     - 29.1, 20.2, 11.8 ps
    * - ``ingham_rlp``
      - SS, TT, FF
-     - 127.0, 204.5, 238.6 ps
-     - 30.0, 20.0, 12.9 ps
+     - 76.7, 194.4, 235.2 ps
+     - 34.5, 20.4, 13.0 ps
 
 The fakeram and fakeregfile macros inside have typical views only, so the
 Liberty models of both levels and these slacks rest on them, and their timing
