@@ -450,7 +450,7 @@ names the register nearest the mean and gives the clock's early and late
 arrival there. An input delay is the budget plus the late arrival for
 ``-max`` and plus the early arrival for ``-min``. An output delay is the
 budget less the same arrivals. The set of
-release 1.5 (``make handoff``) gives these arrivals of the rising edge:
+release 1.6 (``make handoff``) gives these arrivals of the rising edge:
 
 .. list-table::
    :header-rows: 1
@@ -465,33 +465,33 @@ release 1.5 (``make handoff``) gives these arrivals of the rising edge:
    * - ``ingham_rlp``
      - func
      - clk_core
-     - 447.4 to 508.7 ps
-     - 329.8 to 375.0 ps
-     - 262.5 to 297.7 ps
+     - 456.5 to 520.3 ps
+     - 339.3 to 386.4 ps
+     - 272.5 to 308.6 ps
    * - ``ingham_rlp``
      - func
      - clk_ring
-     - 169.2 to 197.6 ps
-     - 123.6 to 143.5 ps
-     - 97.4 to 112.7 ps
+     - 168.3 to 197.0 ps
+     - 123.2 to 143.3 ps
+     - 97.3 to 112.8 ps
    * - ``ingham_rlp``
      - shift
      - clk_test
-     - 489.4 to 557.7 ps
-     - 360.1 to 409.5 ps
-     - 285.3 to 323.9 ps
+     - 499.4 to 567.9 ps
+     - 369.5 to 420.6 ps
+     - 295.2 to 334.7 ps
    * - ``rlp_bank``
      - func
      - clk_core
-     - 193.3 to 223.5 ps
-     - 141.0 to 164.3 ps
-     - 111.9 to 130.1 ps
+     - 178.8 to 210.5 ps
+     - 131.2 to 153.6 ps
+     - 104.0 to 121.2 ps
    * - ``rlp_bank``
      - shift
      - clk_test
-     - 193.3 to 223.5 ps
-     - 141.0 to 164.3 ps
-     - 111.9 to 130.1 ps
+     - 178.8 to 210.5 ps
+     - 131.2 to 153.6 ps
+     - 104.0 to 121.2 ps
 
 The numbers belong to one layout. They are measured on the final database
 that each file names in its first lines, with the corner's parasitics from
