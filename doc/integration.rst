@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-Ingham-RLP is a hard block of 121,177 placed cells (26,389 in the top and
-23,697 in each bank, release 1.5's final reports), 16 SRAMs and the clock PLL,
+Ingham-RLP is a hard block of 123,787 placed cells (26,451 in the top and
+24,334 in each bank, release 1.6's final reports), 16 SRAMs and the clock PLL,
 in ASAP7 at 1.25 GHz. It is delivered as the top level
 ``ingham_rlp`` with four hardened ``rlp_bank`` instances inside, and it sits
 against the transmit scheduler at its notched south-east corner. The port
@@ -10,8 +10,8 @@ behaviour is specified in :doc:`interface`, and the block's structure in
 :doc:`specification`.
 
 The layout figures below are printed by ``make integration-figures`` from the
-routed top's DEF, both final netlists and the top's bump list of release 1.5,
-unless a figure names another source. Release 1.5 keeps release 1.0's outline,
+routed top's DEF, both final netlists and the top's bump list of release 1.6,
+unless a figure names another source. Release 1.6 keeps release 1.0's outline,
 pins, bumps and straps. All coordinates are in microns from the die's
 lower-left corner, with the block in its own orientation.
 
@@ -295,15 +295,17 @@ block's tree reaches you. The pin is timed with a load of 4 fF, as every
 port is. Put the first buffer of your clock network at the pin and keep the
 load there within 4 fF: each fF beyond it delays the edge by about 1.3 ps at
 SS and takes as much from the block's input setup and output hold
-(specification, forwarded clock part). The edge at the pin is
-(``make ingham_rlp-flat``, release 1.5):
+(specification, forwarded clock part). That slope was measured on release
+1.5's layout. It holds for release 1.6 because the pin is unchanged and the
+unchanged flow still drives it from one BUFx4 placed beside it. The edge at
+the pin is (``make ingham_rlp-flat``, release 1.6):
 
 ======  ==================  =======================================
 Corner  Edge at             Skew to the block's port registers
         ``core_clk_out``
 ======  ==================  =======================================
-SS      437.6 to 494.0 ps   -3.6 to 5.8 ps
-FF      254.5 to 287.0 ps   0.1 to 5.9 ps
+SS      455.9 to 517.0 ps   -10.8 to 0.9 ps
+FF      269.7 to 305.2 ps   -7.7 to 2.4 ps
 ======  ==================  =======================================
 
 The edge ranges span the early and late derates and count from the PLL's
@@ -448,7 +450,7 @@ names the register nearest the mean and gives the clock's early and late
 arrival there. An input delay is the budget plus the late arrival for
 ``-max`` and plus the early arrival for ``-min``. An output delay is the
 budget less the same arrivals. The set of
-release 1.5 (``make handoff``) gives these arrivals of the rising edge:
+release 1.6 (``make handoff``) gives these arrivals of the rising edge:
 
 .. list-table::
    :header-rows: 1
@@ -463,33 +465,33 @@ release 1.5 (``make handoff``) gives these arrivals of the rising edge:
    * - ``ingham_rlp``
      - func
      - clk_core
-     - 447.4 to 508.7 ps
-     - 329.8 to 375.0 ps
-     - 262.5 to 297.7 ps
+     - 456.5 to 520.3 ps
+     - 339.3 to 386.4 ps
+     - 272.5 to 308.6 ps
    * - ``ingham_rlp``
      - func
      - clk_ring
-     - 169.2 to 197.6 ps
-     - 123.6 to 143.5 ps
-     - 97.4 to 112.7 ps
+     - 168.3 to 197.0 ps
+     - 123.2 to 143.3 ps
+     - 97.3 to 112.8 ps
    * - ``ingham_rlp``
      - shift
      - clk_test
-     - 489.4 to 557.7 ps
-     - 360.1 to 409.5 ps
-     - 285.3 to 323.9 ps
+     - 499.4 to 567.9 ps
+     - 369.5 to 420.6 ps
+     - 295.2 to 334.7 ps
    * - ``rlp_bank``
      - func
      - clk_core
-     - 193.3 to 223.5 ps
-     - 141.0 to 164.3 ps
-     - 111.9 to 130.1 ps
+     - 178.8 to 210.5 ps
+     - 131.2 to 153.6 ps
+     - 104.0 to 121.2 ps
    * - ``rlp_bank``
      - shift
      - clk_test
-     - 193.3 to 223.5 ps
-     - 141.0 to 164.3 ps
-     - 111.9 to 130.1 ps
+     - 178.8 to 210.5 ps
+     - 131.2 to 153.6 ps
+     - 104.0 to 121.2 ps
 
 The numbers belong to one layout. They are measured on the final database
 that each file names in its first lines, with the corner's parasitics from
@@ -512,7 +514,7 @@ port and register input, every port delay and every other constraint, and it
 fails on a difference over 1 ps, on a line that errors or matches nothing and
 on a file that still sources or calls the sign-off procedures. Both sign-off
 runs must exist and must have judged the GDS of the set. On the set of
-release 1.5 every file counts from the sign-off run's own registers, and the
+release 1.6 every file counts from the sign-off run's own registers, and the
 largest difference was 0.001 ps.
 
 Power
@@ -615,14 +617,13 @@ static IR limit on ``VDDA`` is 2% (12.6 mV at 0.63 V), which allows about
 Power at the sustained workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from the top's sign-off report of release 1.5
+The figures below come from the top's sign-off report of release 1.6
 (``make ingham_rlp-signoff``, also printed by ``make integration-figures``).
 The power check ran the bench's sustained workload (``test=workload``,
 10,556 ns) in the functional mode at SS, with every clock gate in place. Each
-bank counts with 11.68 mW from the bank's own sign-off run, whose workload is
-bank 0's share of the top's (see the specification, Arbitration). That run is
-release 1.4's, and it holds for release 1.5 because the bank's final DEF is
-the same file. A bank that carries the whole single-QP stream drew 22.59 mW
+bank counts with 11.54 mW from the bank's own sign-off run of release 1.6,
+whose workload is bank 0's share of the top's (see the specification,
+Arbitration). A bank that carries the whole single-QP stream drew 22.59 mW
 in release 1.1, the last run of that stream, because its gates then open on
 most cycles. The SRAM macros' power is only what their typical-only Liberty
 states, and the PLL's is what its view states, so every figure here is an
@@ -635,11 +636,11 @@ estimate.
    * - Part
      - Power
    * - whole block
-     - 88.5 mW (194.9 mW in release 1.0)
+     - 87.6 mW (194.9 mW in release 1.0)
    * - macros: the four banks, the four 2048x39 map macros and the PLL
-     - 80.9 mW
-   * - the top's own cells (clock 2.3, sequential 4.0, combinational 1.4)
-     - 7.7 mW
+     - 80.3 mW
+   * - the top's own cells (clock 2.3, sequential 4.0, combinational 1.0)
+     - 7.3 mW
 
 The digital rails are limited to 3% static IR drop, 1% in a bank and 2% in
 the top. The same run's static drops in the top, with ideal supplies at the
@@ -654,11 +655,11 @@ bump points above, are also estimates for the same reason.
      - Limit
      - Worst place
    * - ``VDD``
-     - 0.45% (2.82 mV)
+     - 0.46% (2.90 mV)
      - 2%
-     - in ``u_bank2``
+     - at a repair buffer of the top between the map macros
    * - ``VSS``
-     - 0.50% (3.15 mV)
+     - 0.41% (2.61 mV)
      - 2%
      - at a clock buffer of the core tree
    * - ``VDDA``
@@ -750,7 +751,7 @@ Scan access
    * - capture
      - ``test_mode`` = 1, ``scan_en`` = 0
    * - chain length
-     - 1,650 to 1,652 flops
+     - 1,649 to 1,651 flops
 
 ``scan_en`` is also the test enable of every clock gate. The shift mode
 times it to the gates' test pins with the tester's 4.5 ns, and no mode times
@@ -766,7 +767,7 @@ PLL_CTRL then holds shifted data.
 Each chain enters at its scan input, runs through its bank's chain and then
 through a segment of the top's registers to its scan output. The lengths were
 counted by tracing the scan connections through both final netlists. Shift at
-least 1,652 cycles to load every chain. The scan flops have an inverted
+least 1,651 cycles to load every chain. The scan flops have an inverted
 output only, so a chain inverts when it passes an odd number of inversions.
 
 .. list-table::
@@ -781,38 +782,32 @@ output only, so a chain inverts when it passes an odd number of inversions.
      - Inverts
    * - 0, 4, 8, 12
      - chain 0 of bank 0, 1, 2, 3
+     - 1,402
+     - 247
+     - 1,649
+     - yes
+   * - 1, 5, 9, 13
+     - chain 1 of bank 0, 1, 2, 3
      - 1,403
-     - 247
-     - 1,650
-     - no
-   * - 1, 5, 9
-     - chain 1 of bank 0, 1, 2
-     - 1,404
-     - 247
+     - 248
      - 1,651
      - yes
-   * - 13
-     - chain 1 of bank 3
-     - 1,404
-     - 248
-     - 1,652
-     - no
    * - 2, 6, 10, 14
      - chain 2 of bank 0, 1, 2, 3
-     - 1,404
+     - 1,402
      - 247
-     - 1,651
+     - 1,649
      - yes
    * - 3, 7, 11, 15
      - chain 3 of bank 0, 1, 2, 3
-     - 1,404
+     - 1,403
      - 248
-     - 1,652
-     - no
+     - 1,651
+     - yes
 
-In release 1.5 (``make integration-figures``) the chains are shortest at
-1,650 flops (chains 0, 4, 8 and 12) and longest at 1,652 (chains 3, 7, 11, 13
-and 15).
+In release 1.6 (``make integration-figures``) the chains are shortest at
+1,649 flops (the even chains) and longest at 1,651 (the odd chains), and
+every chain inverts.
 
 Spare cells
 -----------
@@ -827,12 +822,15 @@ clock tree, so a fix joins only ``D`` and ``QN``. Spare flops are in no scan
 chain. The specification's physical design part gives the reasons for the
 mix and the reach.
 
-Every logic cell of the bank has a whole cluster within 30 um (Manhattan),
-and every logic cell of the top within 40 um. ``make rlp_bank-check-spares``
-and ``make ingham_rlp-check-spares`` measure this on the final DEF, and also
-check the ties and the flop clocks. Keep the spares when you merge the
-partition or the top into the chip, and keep them out of any netlist
-optimization, because nothing reads their outputs.
+Every logic cell of the bank must have a whole cluster within 30 um
+(Manhattan), and every logic cell of the top within 40 um. ``make
+rlp_bank-check-spares`` and ``make ingham_rlp-check-spares`` measure this on
+the final DEF, and also check the ties and the flop clocks. In release 1.6
+the top meets its reach, but one cell of the bank does not. The bank's check
+reports ``load_slew135`` at 37.1 um from cluster ``spare_09`` and fails on
+it. Keep the spares when you merge the partition or the top into the chip,
+and keep them out of any netlist optimization, because nothing reads their
+outputs.
 
 A late logic fix goes in through each level's ECO stage. You put the RTL
 change as a patch in ``eco/<level>/``, and ``make rlp_bank-eco`` (or
@@ -946,15 +944,15 @@ The SPEF files are the sign-off runs' own extraction, the parasitics that
 each level was signed off with. The kit has one extraction rule set for every
 corner, so the three files of a level carry the same parasitics and the
 corners differ only in the cells' Liberty. The flow's own extraction, from
-which the timing models below are written, holds more capacitance (18.45
-against 16.50 pF in the bank and 42.05 against 39.12 pF in the top of
-release 1.5, ``scripts/spef_totals.py`` on each level's ``final.spef`` and
+which the timing models below are written, holds more capacitance (19.23
+against 17.21 pF in the bank and 41.41 against 38.46 pF in the top of
+release 1.6, ``scripts/spef_totals.py`` on each level's ``final.spef`` and
 its sign-off run's ``SS.spef``). Timed on it, the hand-off SDCs of release
 1.1 moved port delays by up to 7 ps against the sign-off run, so the set
 carries sign-off's files instead.
 
 The sessions that write the timing models also time each level at their
-corner, on the flow's extraction. For the set of release 1.5 (``make
+corner, on the flow's extraction. For the set of release 1.6 (``make
 rlp_bank-views`` and ``make ingham_rlp-handoff``) they gave:
 
 .. list-table::
@@ -967,12 +965,12 @@ rlp_bank-views`` and ``make ingham_rlp-handoff``) they gave:
      - Worst hold slack
    * - ``rlp_bank``
      - SS, TT, FF
-     - 27.6, 192.0, 223.5 ps
-     - 27.2, 17.0, 11.0 ps
+     - 37.4, 177.9, 221.6 ps
+     - 29.1, 20.2, 11.8 ps
    * - ``ingham_rlp``
      - SS, TT, FF
-     - 127.0, 204.5, 238.6 ps
-     - 30.0, 20.0, 12.9 ps
+     - 76.7, 194.4, 235.2 ps
+     - 34.5, 20.4, 13.0 ps
 
 The fakeram and fakeregfile macros inside have typical views only, so the
 Liberty models of both levels and these slacks rest on them, and their timing
