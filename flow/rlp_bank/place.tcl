@@ -27,14 +27,19 @@ global_placement -skip_io -density $density -timing_driven -routability_driven -
 estimate_parasitics -placement
 puts "place: global placement done"
 
+# Repair the design rules
+repair_design_free_scan_enable {"" 0}
+
 # Add spare clusters
+# They are placed after the design repair, so that they also cover its
+# buffers. On long scan-in nets, from a pin to a chain's first flop across the
+# bank, that repair put a buffer 37 um from the clusters placed on the logic.
 # A cover radius of 19 um leaves 11 um of the bank's 30 um spare reach for the
 # cluster's own extent and for the cells that legalization, the tree and the
-# repairs move or add.
+# later repairs move or add.
 spare_insert 19 2 $build/spare_cells.txt 1
 
-# Repair and legalize
-repair_design_free_scan_enable {"" 0}
+# Repair timing and legalize
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
