@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-Ingham-RLP is a hard block of 123,787 placed cells (26,451 in the top and
-24,334 in each bank, release 1.6's final reports), 16 SRAMs and the clock PLL,
+Ingham-RLP is a hard block of 120,201 placed cells (27,097 in the top and
+23,276 in each bank, release 1.6's final reports), 16 SRAMs and the clock PLL,
 in ASAP7 at 1.25 GHz. It is delivered as the top level
 ``ingham_rlp`` with four hardened ``rlp_bank`` instances inside, and it sits
 against the transmit scheduler at its notched south-east corner. The port
