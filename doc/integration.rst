@@ -304,8 +304,8 @@ the pin is (``make ingham_rlp-flat``, release 1.6):
 Corner  Edge at             Skew to the block's port registers
         ``core_clk_out``
 ======  ==================  =======================================
-SS      455.9 to 517.0 ps   -10.8 to 0.9 ps
-FF      269.7 to 305.2 ps   -7.7 to 2.4 ps
+SS      458.5 to 519.1 ps   -9.7 to 2.0 ps
+FF      270.4 to 305.8 ps   -9.1 to 1.5 ps
 ======  ==================  =======================================
 
 The edge ranges span the early and late derates and count from the PLL's
