@@ -826,11 +826,10 @@ Every logic cell of the bank must have a whole cluster within 30 um
 (Manhattan), and every logic cell of the top within 40 um. ``make
 rlp_bank-check-spares`` and ``make ingham_rlp-check-spares`` measure this on
 the final DEF, and also check the ties and the flop clocks. In release 1.6
-the top meets its reach, but one cell of the bank does not. The bank's check
-reports ``load_slew135`` at 37.1 um from cluster ``spare_09`` and fails on
-it. Keep the spares when you merge the partition or the top into the chip,
-and keep them out of any netlist optimization, because nothing reads their
-outputs.
+both levels meet their reach, the bank at worst 22.7 um and the top at worst
+36.3 um. Keep the spares when you merge the partition or the top into the
+chip, and keep them out of any netlist optimization, because nothing reads
+their outputs.
 
 A late logic fix goes in through each level's ECO stage. You put the RTL
 change as a patch in ``eco/<level>/``, and ``make rlp_bank-eco`` (or
