@@ -943,8 +943,8 @@ The SPEF files are the sign-off runs' own extraction, the parasitics that
 each level was signed off with. The kit has one extraction rule set for every
 corner, so the three files of a level carry the same parasitics and the
 corners differ only in the cells' Liberty. The flow's own extraction, from
-which the timing models below are written, holds more capacitance (19.23
-against 17.21 pF in the bank and 41.41 against 38.46 pF in the top of
+which the timing models below are written, holds more capacitance (18.95
+against 16.97 pF in the bank and 42.43 against 39.52 pF in the top of
 release 1.6, ``scripts/spef_totals.py`` on each level's ``final.spef`` and
 its sign-off run's ``SS.spef``). Timed on it, the hand-off SDCs of release
 1.1 moved port delays by up to 7 ps against the sign-off run, so the set
@@ -964,12 +964,12 @@ rlp_bank-views`` and ``make ingham_rlp-handoff``) they gave:
      - Worst hold slack
    * - ``rlp_bank``
      - SS, TT, FF
-     - 37.4, 177.9, 221.6 ps
-     - 29.1, 20.2, 11.8 ps
+     - 29.1, 174.8, 219.6 ps
+     - -4.2, -2.8, -4.2 ps
    * - ``ingham_rlp``
      - SS, TT, FF
-     - 76.7, 194.4, 235.2 ps
-     - 34.5, 20.4, 13.0 ps
+     - 94.1, 189.2, 233.3 ps
+     - 34.0, 19.4, 12.5 ps
 
 The fakeram and fakeregfile macros inside have typical views only, so the
 Liberty models of both levels and these slacks rest on them, and their timing
