@@ -465,33 +465,33 @@ release 1.6 (``make handoff``) gives these arrivals of the rising edge:
    * - ``ingham_rlp``
      - func
      - clk_core
-     - 456.5 to 520.3 ps
-     - 339.3 to 386.4 ps
-     - 272.5 to 308.6 ps
+     - 459.2 to 522.0 ps
+     - 339.4 to 387.1 ps
+     - 271.3 to 308.1 ps
    * - ``ingham_rlp``
      - func
      - clk_ring
-     - 168.3 to 197.0 ps
-     - 123.2 to 143.3 ps
-     - 97.3 to 112.8 ps
+     - 170.0 to 199.0 ps
+     - 124.0 to 144.3 ps
+     - 97.6 to 113.1 ps
    * - ``ingham_rlp``
      - shift
      - clk_test
-     - 499.4 to 567.9 ps
-     - 369.5 to 420.6 ps
-     - 295.2 to 334.7 ps
+     - 503.7 to 574.2 ps
+     - 371.3 to 423.6 ps
+     - 295.4 to 335.6 ps
    * - ``rlp_bank``
      - func
      - clk_core
-     - 178.8 to 210.5 ps
-     - 131.2 to 153.6 ps
-     - 104.0 to 121.2 ps
+     - 184.2 to 217.4 ps
+     - 134.3 to 157.7 ps
+     - 105.9 to 124.0 ps
    * - ``rlp_bank``
      - shift
      - clk_test
-     - 178.8 to 210.5 ps
-     - 131.2 to 153.6 ps
-     - 104.0 to 121.2 ps
+     - 184.2 to 217.4 ps
+     - 134.3 to 157.7 ps
+     - 105.9 to 124.0 ps
 
 The numbers belong to one layout. They are measured on the final database
 that each file names in its first lines, with the corner's parasitics from
