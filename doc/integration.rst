@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-Ingham-RLP is a hard block of 123,787 placed cells (26,451 in the top and
-24,334 in each bank, release 1.6's final reports), 16 SRAMs and the clock PLL,
+Ingham-RLP is a hard block of 120,201 placed cells (27,097 in the top and
+23,276 in each bank, release 1.6's final reports), 16 SRAMs and the clock PLL,
 in ASAP7 at 1.25 GHz. It is delivered as the top level
 ``ingham_rlp`` with four hardened ``rlp_bank`` instances inside, and it sits
 against the transmit scheduler at its notched south-east corner. The port
@@ -304,8 +304,8 @@ the pin is (``make ingham_rlp-flat``, release 1.6):
 Corner  Edge at             Skew to the block's port registers
         ``core_clk_out``
 ======  ==================  =======================================
-SS      455.9 to 517.0 ps   -10.8 to 0.9 ps
-FF      269.7 to 305.2 ps   -7.7 to 2.4 ps
+SS      458.5 to 519.1 ps   -9.7 to 2.0 ps
+FF      270.4 to 305.8 ps   -9.1 to 1.5 ps
 ======  ==================  =======================================
 
 The edge ranges span the early and late derates and count from the PLL's
@@ -465,33 +465,33 @@ release 1.6 (``make handoff``) gives these arrivals of the rising edge:
    * - ``ingham_rlp``
      - func
      - clk_core
-     - 456.5 to 520.3 ps
-     - 339.3 to 386.4 ps
-     - 272.5 to 308.6 ps
+     - 459.2 to 522.0 ps
+     - 339.4 to 387.1 ps
+     - 271.3 to 308.1 ps
    * - ``ingham_rlp``
      - func
      - clk_ring
-     - 168.3 to 197.0 ps
-     - 123.2 to 143.3 ps
-     - 97.3 to 112.8 ps
+     - 170.0 to 199.0 ps
+     - 124.0 to 144.3 ps
+     - 97.6 to 113.1 ps
    * - ``ingham_rlp``
      - shift
      - clk_test
-     - 499.4 to 567.9 ps
-     - 369.5 to 420.6 ps
-     - 295.2 to 334.7 ps
+     - 503.7 to 574.2 ps
+     - 371.3 to 423.6 ps
+     - 295.4 to 335.6 ps
    * - ``rlp_bank``
      - func
      - clk_core
-     - 178.8 to 210.5 ps
-     - 131.2 to 153.6 ps
-     - 104.0 to 121.2 ps
+     - 184.2 to 217.4 ps
+     - 134.3 to 157.7 ps
+     - 105.9 to 124.0 ps
    * - ``rlp_bank``
      - shift
      - clk_test
-     - 178.8 to 210.5 ps
-     - 131.2 to 153.6 ps
-     - 104.0 to 121.2 ps
+     - 184.2 to 217.4 ps
+     - 134.3 to 157.7 ps
+     - 105.9 to 124.0 ps
 
 The numbers belong to one layout. They are measured on the final database
 that each file names in its first lines, with the corner's parasitics from
@@ -621,7 +621,7 @@ The figures below come from the top's sign-off report of release 1.6
 (``make ingham_rlp-signoff``, also printed by ``make integration-figures``).
 The power check ran the bench's sustained workload (``test=workload``,
 10,556 ns) in the functional mode at SS, with every clock gate in place. Each
-bank counts with 11.54 mW from the bank's own sign-off run of release 1.6,
+bank counts with 11.46 mW from the bank's own sign-off run of release 1.6,
 whose workload is bank 0's share of the top's (see the specification,
 Arbitration). A bank that carries the whole single-QP stream drew 22.59 mW
 in release 1.1, the last run of that stream, because its gates then open on
@@ -636,11 +636,11 @@ estimate.
    * - Part
      - Power
    * - whole block
-     - 87.6 mW (194.9 mW in release 1.0)
+     - 87.5 mW (194.9 mW in release 1.0)
    * - macros: the four banks, the four 2048x39 map macros and the PLL
-     - 80.3 mW
-   * - the top's own cells (clock 2.3, sequential 4.0, combinational 1.0)
-     - 7.3 mW
+     - 80.0 mW
+   * - the top's own cells (clock 2.4, sequential 4.0, combinational 1.2)
+     - 7.5 mW
 
 The digital rails are limited to 3% static IR drop, 1% in a bank and 2% in
 the top. The same run's static drops in the top, with ideal supplies at the
@@ -655,11 +655,11 @@ bump points above, are also estimates for the same reason.
      - Limit
      - Worst place
    * - ``VDD``
-     - 0.46% (2.90 mV)
+     - 0.50% (3.15 mV)
      - 2%
-     - at a repair buffer of the top between the map macros
+     - at a clock buffer of the core tree
    * - ``VSS``
-     - 0.41% (2.61 mV)
+     - 0.56% (3.50 mV)
      - 2%
      - at a clock buffer of the core tree
    * - ``VDDA``
@@ -826,11 +826,10 @@ Every logic cell of the bank must have a whole cluster within 30 um
 (Manhattan), and every logic cell of the top within 40 um. ``make
 rlp_bank-check-spares`` and ``make ingham_rlp-check-spares`` measure this on
 the final DEF, and also check the ties and the flop clocks. In release 1.6
-the top meets its reach, but one cell of the bank does not. The bank's check
-reports ``load_slew135`` at 37.1 um from cluster ``spare_09`` and fails on
-it. Keep the spares when you merge the partition or the top into the chip,
-and keep them out of any netlist optimization, because nothing reads their
-outputs.
+both levels meet their reach, the bank at worst 22.7 um and the top at worst
+36.3 um. Keep the spares when you merge the partition or the top into the
+chip, and keep them out of any netlist optimization, because nothing reads
+their outputs.
 
 A late logic fix goes in through each level's ECO stage. You put the RTL
 change as a patch in ``eco/<level>/``, and ``make rlp_bank-eco`` (or
@@ -944,8 +943,8 @@ The SPEF files are the sign-off runs' own extraction, the parasitics that
 each level was signed off with. The kit has one extraction rule set for every
 corner, so the three files of a level carry the same parasitics and the
 corners differ only in the cells' Liberty. The flow's own extraction, from
-which the timing models below are written, holds more capacitance (19.23
-against 17.21 pF in the bank and 41.41 against 38.46 pF in the top of
+which the timing models below are written, holds more capacitance (18.95
+against 16.97 pF in the bank and 42.43 against 39.52 pF in the top of
 release 1.6, ``scripts/spef_totals.py`` on each level's ``final.spef`` and
 its sign-off run's ``SS.spef``). Timed on it, the hand-off SDCs of release
 1.1 moved port delays by up to 7 ps against the sign-off run, so the set
@@ -965,12 +964,12 @@ rlp_bank-views`` and ``make ingham_rlp-handoff``) they gave:
      - Worst hold slack
    * - ``rlp_bank``
      - SS, TT, FF
-     - 37.4, 177.9, 221.6 ps
-     - 29.1, 20.2, 11.8 ps
+     - 29.1, 174.8, 219.6 ps
+     - -4.2, -2.8, -4.2 ps
    * - ``ingham_rlp``
      - SS, TT, FF
-     - 76.7, 194.4, 235.2 ps
-     - 34.5, 20.4, 13.0 ps
+     - 94.1, 189.2, 233.3 ps
+     - 34.0, 19.4, 12.5 ps
 
 The fakeram and fakeregfile macros inside have typical views only, so the
 Liberty models of both levels and these slacks rest on them, and their timing
