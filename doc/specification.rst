@@ -1200,8 +1200,8 @@ and threads the flop's ``SI`` and ``QN`` into it, which metal can do. The
 scan check names every spare flop that it leaves out.
 
 A cluster is named ``spare_<CC>`` and its cells ``spare_<CC>_<cell>``. The
-clusters are placed by the placement step once the logic has a global
-placement (bank) or has been repaired (top). Cluster centres are picked greedily on a 2 um grid, among grid
+clusters are placed by the placement step once the logic's design rules
+(bank) or all of its placement repairs (top) have been repaired. Cluster centres are picked greedily on a 2 um grid, among grid
 points that hold logic, until every logic cell lies within a cover radius of
 a centre. Each cluster's cells then stand in two rows about its centre, and
 the detailed placer legalizes them with the logic. The reach of a cluster is
@@ -1219,8 +1219,10 @@ and every logic cell must have a cluster within the bound below.
    * - rlp_bank
      - 30 um
      - 19 um
-     - global placement, with each port pin counted as a cell because
-       repair puts its buffer there later
+     - the design repair after global placement, with each port pin
+       counted as a cell because the timing repair puts its buffer there
+       later. Placed before the design repair, one buffer on a scan-in net
+       ended 37.1 um from its nearest cluster
    * - ingham_rlp
      - 40 um
      - 35 um

@@ -75,3 +75,11 @@ release-1.5/release-rlp_bank,rlp_bank,signoff,33.6,0.0,10.4,0,0,3958.7,release S
 release-1.5/release-ingham_rlp,ingham_rlp,signoff,111.1,0.0,12.2,0,0,3764.6,release SIGNOFF PASS from a fresh clone of ec78feb; mutants 26 of 30 and 18 of 20; 88.52 mW; flat timing passes; 1431 nets rerouted for 791 changed cells,2026-12-23-release-1.5.rst
 release-1.5/eco-rlp_bank,rlp_bank,signoff,6.7,0.0,10.5,0,0,3958.7,ECO PARTIAL: logic layout decks timing pass; 8 spares; 17 nets rerouted; limited by s6_verdict to vrd_retry[0],2026-12-23-release-1.5.rst
 release-1.5/eco-ingham_rlp,ingham_rlp,signoff,65.9,0.0,7.1,0,0,3764.6,ECO PARTIAL: logic layout decks timing pass; 16 spares nearest first behind timed ports; 32 nets rerouted,2026-12-23-release-1.5.rst
+release-1.6/trial-1-rlp_bank,rlp_bank,signoff,41.4,0.0,7.6,0,0,3882.0,SIGNOFF PASS on the RTL of 56b6564 (hold margin 14 ps at route); hold 0.4 ps under the 8 ps bar on scan_in[1],2026-12-24-release-1.6.rst
+release-1.6/trial-1-ingham_rlp,ingham_rlp,signoff,62.2,0.0,12.3,0,0,3714.1,SIGNOFF FAIL on mutants (25 of 30 before the new bench checks) levels and record; RTL of 56b6564,2026-12-24-release-1.6.rst
+release-1.6/trial-3-rlp_bank,rlp_bank,signoff,44.9,0.0,13.7,0,0,4156.3,RTL of d3f4260 with hold margin 17 ps; 3433 hold buffers; only record failed,2026-12-24-release-1.6.rst
+release-1.6/trial-4-rlp_bank,rlp_bank,signoff,45.2,0.0,13.1,,,4051.7,--only slack; hold margin 15 ps; 2203 hold buffers,2026-12-24-release-1.6.rst
+release-1.6/trial-5-rlp_bank,rlp_bank,signoff,45.0,0.0,11.2,0,0,4019.1,SIGNOFF PASS with --record at 822cf75 (4e745b9 and the benches of 5f377c8); 1824 hold buffers; 11.54 mW; CI then failed its spare reach (37.1 um),2026-12-24-release-1.6.rst
+release-1.6/trial-5-ingham_rlp,ingham_rlp,signoff,78.0,0.0,12.5,0,0,3671.1,SIGNOFF PASS with --record at 822cf75; 87.58 mW; flat func SS +37.4 ps with the banks' macros at 10%,2026-12-24-release-1.6.rst
+release-1.6/record-rlp_bank,rlp_bank,signoff,35.5,0.0,4.1,0,0,3927.3,SIGNOFF PASS with --record on the layout of 70f2455 (spares after the design repair); 795 hold buffers; hold under the 8 ps bar on scan_in[3]; 11.46 mW,2026-12-24-release-1.6.rst
+release-1.6/record-ingham_rlp,ingham_rlp,signoff,89.5,0.0,12.3,0,0,3778.3,SIGNOFF PASS with --record on the layout of 70f2455; 87.50 mW; flat func SS +29.1 ps with the banks' macros at 10%,2026-12-24-release-1.6.rst

@@ -10,7 +10,7 @@ runs at 1.25 GHz from the PLL, and the register ring and scan have 100 MHz
 clocks of their own. In ASAP7 the top is 267.84 x 375.03 um, notched at the
 south-east, and a bank 63.72 x 135.54 um.
 
-![Top level of release 1.5, spare clusters in green](doc/layout.png)
+![Top level of release 1.6, spare clusters in green](doc/layout.png)
 
 ## Releases
 
@@ -22,46 +22,52 @@ south-east, and a bank 63.72 x 135.54 um.
 | 1.3 | `8775415` | `SIGNOFF PASS rlp_bank`<br>`SIGNOFF PASS ingham_rlp`<br>`SIGNOFF PARTIAL rlp_bank_eco`<br>`SIGNOFF PARTIAL ingham_rlp_eco` | [release 1.3](runs/2026-12-22-release-1.3.rst) |
 | 1.4 | `a745b65` | `SIGNOFF PASS rlp_bank`<br>`SIGNOFF PASS ingham_rlp`<br>`SIGNOFF PARTIAL rlp_bank_eco`<br>`SIGNOFF FAIL ingham_rlp_eco` (slack) | [release 1.4](runs/2026-12-23-release-1.4.rst) |
 | 1.5 | `ec78feb` | `SIGNOFF PASS rlp_bank`<br>`SIGNOFF PASS ingham_rlp`<br>`SIGNOFF PARTIAL rlp_bank_eco`<br>`SIGNOFF PARTIAL ingham_rlp_eco` | [release 1.5](runs/2026-12-23-release-1.5.rst) |
+| 1.6 | `83a969a` | RELEASE16 | [release 1.6](runs/2026-12-24-release-1.6.rst) |
 
 Each verdict is from `make signoff SIGNOFF_ARGS=--release` on a fresh clone of
 the commit with an empty build folder, which rebuilds it (there are no tags). Release 1.1 is signed off for the bank alone and release 1.3 not in full
 (its flat shift hold). The ECO layouts are judged by the logic, layout,
-decks and timing groups alone, and pass them in release 1.5; release 1.4's top ECO failed its timing. The RTL is frozen at `c9f4936`, and a
-later change to `rtl/` names its reason in its commit.
+decks and timing groups alone, and pass them in releases 1.5 and 1.6; release 1.4's top ECO failed its timing. The RTL is frozen at `c9f4936`, and a
+later change to `rtl/` names its reason in its commit. The block that is
+handed off is built from `rtl/` alone; the patches in `eco/` are the ECO
+stage's own tests.
 
 ## Targets and results
 
-Every figure is release 1.5's, from commit `ec78feb`. The release run is
-`release-1.5/release-*` and `release-1.5/eco-*` in
+Every figure is release 1.6's, from commit `83a969a`. The release run is
+`release-1.6/release-*` and `release-1.6/eco-*` in
 [runs/table.csv](runs/table.csv); [runs/signoff.csv](runs/signoff.csv) was
-recorded beforehand on the same layouts. The release record and the
-integration notes were completed after the run, in later commits that
+recorded beforehand on the same layouts. The release record, the README and
+the integration notes were completed after the run, in later commits that
 change no source. The scheduler and event ports are timed against
 `core_clk_out` at the pin.
 
-| Target | Limit | Release 1.5 | Run |
+| Target | Limit | Release 1.6 | Run |
 |---|---|---|---|
-| Setup at 0.8 ns, func, SS, bank and top | >= 0 (bars +20 and +30 ps) | +33.6 and +111.1 ps | release run |
-| Hold at FF, both modes, bank and top | >= 0 (bar +8 ps) | +10.4 and +12.2 ps | release run |
-| Flat timing, func | >= 0 | setup +27.6 ps at SS (inside a bank), hold +11.0 ps at FF | release run |
-| Flat timing, shift | >= 0 | hold +29.3 ps at SS and +11.0 ps at FF | release run |
+| Setup at 0.8 ns, func, SS, bank and top | >= 0 (bars +20 and +30 ps) | +35.5 and +89.5 ps | release run |
+| Hold at FF, both modes, bank and top | >= 0 (bar +8 ps) | +4.1 ps (a miss of the bar, below) and +12.3 ps | release run |
+| Flat timing, func | >= 0 | setup +29.1 ps at SS, hold +11.3 ps at FF | release run |
+| Flat timing, shift | >= 0 | hold +29.5 ps at SS and +11.3 ps at FF | release run |
+| Banks' typical-only macros in the flat check | 10% derate | 10% | release run |
 | Scheduler and event ports, flat against the top's own | within 5 ps | within 0.1 ps at SS and FF | release run |
-| The same groups on release 1.2's bank views | within 10 ps | 9.0 ps at most (scheduler setup) | stability build, in the record |
-| `core_clk_out` to the port registers | skew inside the port paths | -3.6 to +5.8 ps at SS, derate up to 37.7 ps | release run |
+| The same groups on release 1.2's bank views | within 10 ps | 9.0 ps at most (release 1.5) | release 1.5's stability build |
+| `core_clk_out` to the port registers | skew inside the port paths | -9.7 to +2.0 ps at SS, derate up to 29.2 ps | release run |
 | Query to verdict, uncontended | <= 16 cycles | 14 | release run |
 | Sustained verdicts, update every 4 cycles | 100% | 100% | release run |
-| One-macro case (stated exception) | 89% | 89.4% | release run |
-| Control-queue wait | <= C = 800 cycles | 621 at the worst case built | release run (bank bench) |
-| Power, sustained workload, SS | <= 156.0 mW design, <= 27.0 mW a bank | 88.52 mW and 11.68 mW | release run |
-| Static IR, bank and top | <= 1% and <= 2% a rail | 0.23% and 0.45% on VDD (top VSS 0.50%) | release run |
+| One-macro case (stated exception) | 89% | 88.9% | release run |
+| Refresh on a gapless stream over one macro | one slot per 256 ticks | 3 slots in 1,500 ticks (0.9999 a cycle) | release run (bank bench) |
+| Control-queue wait | <= C = 800 cycles | 584 at the worst case built | release run (bank bench) |
+| Power, sustained workload, SS | <= 156.0 mW design, <= 27.0 mW a bank | 87.50 mW and 11.46 mW | release run |
+| Static IR, bank and top | <= 1% and <= 2% a rail | 0.24% and 0.50% on VDD (top VSS 0.56%) | release run |
 | VDDA drop, SS and FF | <= 2% | 0.79% and 0.53% | release run |
 | Outline, top and bank | <= 100,500 and <= 8,650 um2 | 100,448 and 8,636.6 um2 | release run |
-| Cells at synthesis, bank and top | about 24,000 and 14,000 | 16,808 and 17,900 | release run |
-| Cells as placed | about 110,000 | 121,177, of which 578 + 4 x 391 spares | release run |
-| SLVT share, bank and top | <= 28% | 2.5% and 11.9% | release run |
-| Spare reach, bank and top | a whole cluster within 30 and 40 um | 22.3 and 35.4 um | release run |
-| Metal-only ECO, bank and top | groups pass | setup +6.7 and +65.9 ps, hold +10.5 and +7.1 ps | release run |
-| Nets rerouted by the extracted-layout repair | <= 2 x nets on changed cells | 1,431 for 1,429 | release run |
+| Utilization at the start, bank | 54% | 46.1%, a miss (the outline is frozen) | release run |
+| Cells at synthesis, bank and top | about 24,000 and 14,000 | 16,601 and 18,127 | release run |
+| Cells as placed | about 110,000 | 120,201, of which 578 + 4 x 340 spares | release run |
+| SLVT share, bank and top | <= 28% | 2.1% and 7.0% | release run |
+| Spare reach, bank and top | a whole cluster within 30 and 40 um | 22.7 and 36.3 um | release run |
+| Metal-only ECO, bank and top | groups pass | setup +35.4 and +28.1 ps, hold +11.3 and +11.8 ps | release run |
+| Nets rerouted by the extracted-layout repair | <= 2 x nets on changed cells | 1,636 for 1,634 | release run |
 | Mutants, bank and top | 26 of 30, 14 of 20 control | 26 and 19, 26 and 18 | release run |
 | Coverage, PLL keep-out and pins, DRC, LVS | met | pass | release run |
 
@@ -114,8 +120,23 @@ with its equivalence, floorplan, scan and spare checks.
   160 to 190 um from the notch and pay 37.7 ps of clock derate at SS. In
   shift the scheduler and event ports keep the mean reference, which sets
   their hold buffers.
-- The top ECO keeps +7.1 ps of hold at FF, under the release's 8 ps bar
-  (which binds the release layouts).
+- The bank keeps +4.1 ps of hold at FF, under the release's 8 ps bar, on
+  `scan_in[3]` into the first flop of its chain in func mode (where
+  `scan_en` is 0). The chain's first flop stands about 144 um from its pin,
+  and that port path loses about 10 ps from the global routes to the
+  extracted layout, more than the route stage's 14 ps margin allows for.
+  The bank's own view sessions, without the pins' driving cell, read -4.2
+  ps there; the top's sign-off and the flat check time the path through
+  the top's chain and pass (flat hold +11.3 ps).
+- The bank starts at 46.1% utilization in its frozen outline, against the
+  requirements' 54%. The outline was set at 54% on release 1.0's netlist
+  and is handed off; meeting 54% needs a smaller bank and a new top
+  floorplan. The floorplan check fails below 46.0%.
+- A core register read whose `core_rst_n` falls 7 to 26 ns after the core
+  answered returns 0 without error. The interface states it; the RTL is
+  unchanged.
+- A claim's map write can wait up to 21 cycles behind the writes of seven
+  other words, which the interface adds to its window.
 - Figures that touch the fakeram and fakeregfile macros are estimates on
   typical-only views with a 10% derate. DRC covers sampled windows (bank
   36 of 98, top 206 of 1,026).
