@@ -204,11 +204,11 @@ flat check on the same layout.
      - inside the port paths
    * - Bank ECO setup, hold
      - +6.7, +10.5 ps
-     - +35.4, +11.3 ps
+     - +11.1, +4.6 ps
      - groups pass
    * - Top ECO setup, hold
      - +65.9, +7.1 ps
-     - +28.1, +11.8 ps
+     - +39.2, +3.4 ps; slew fails on 5 pins
      - groups pass
    * - Nets rerouted on the extracted layout
      - 1,431 for 791 cells
@@ -243,10 +243,47 @@ The top's setup fell from +111.1 to +89.5 ps and its repair used less SLVT
 (7.0% of its cells against 11.9%), and the top's synthesis gave 18,127
 cells against 17,900. Both ECO patches
 are the ones of release 1.5; each took the same spares and rerouted the
-same nets (bank 8 spares and 17 nets, top 16 spares and 32 nets), and the
-top ECO's hold is back above the 8 ps bar.
+same nets (bank 17 nets, top 32 nets). On trial 5 both ECO configurations
+passed their groups (bank +35.4 / +11.3 ps, top +28.1 / +11.8 ps). On the
+release layout the bank ECO passes, and the top ECO fails its electrical
+group: 5 pins of the patched nets see up to 355 ps of slew at SS against
+320 ps (``spare_10_nor2_1/A``, ``load_slew757/A``), since its spare gates
+hang on long nets and the ECO stage does not repair slew. Its timing groups
+pass (+39.2 ps setup, +3.4 ps hold).
 
-RELEASERUN
+Release run
+-----------
+
+A fresh clone of ``83a969a`` with an empty build folder ran::
+
+    make signoff CPUS=0-9 THREADS=6 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release
+
+from 01:37 to 02:26 UTC on 2026-12-24 and exited 2, on the top ECO's
+sign-off alone. Both layouts are byte for byte those that recorded
+``runs/signoff.csv`` (the same ``final.def`` and ``final.v`` at both
+levels), and both record checks passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS rlp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ingham_rlp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PARTIAL rlp_bank_eco (not signed off): 22 passed; not applicable: antenna; not run: ...
+   SIGNOFF FAIL ingham_rlp_eco (not signed off): 21 passed; failed: electrical; not applicable: antenna; not run: ...
+
+The project's own checks in the same run all passed: the bank's
+equivalence, the spare checks of both levels (22.7 and 36.3 um), the
+floorplan and scan check with the new lower bound on the bank's
+utilization at the start, the SLVT share (2.1% and 7.0%), the PLL keep-out
+and pin timing, the four-state reset simulation, the scan shift simulation
+through every chain of both levels, flat timing in both modes at SS and FF
+with the banks' macros at 10% and the scheduler and event groups agreeing
+with the banks-as-macros run, the VDDA drop (0.79% at SS, 0.53% at FF), the
+hand-off set (41 files) and its SDC check (12 SDCs within 1 ps of
+sign-off), and both ECO benches on the patched netlists. The mutant draws
+are bank 26 of 30 and 19 of 20, top 26 of 30 and 18 of 20. CI
+(``.ci/run``) passed on a clean clone of ``65f91d2`` with an empty HOME,
+10 passed and 0 failed; the commits after it change only documents and
+records.
 
 What was not run or did not pass
 --------------------------------
@@ -255,6 +292,7 @@ What was not run or did not pass
   flop in func mode, under the 8 ps bar. The bank's own view sessions, which
   leave out the pins' driving cell, read -4.2 ps on it.
 * The bank starts at 46.1% utilization against the requirements' 54%.
+* The top ECO fails slew on 5 pins (355 ps against 320 ps at SS).
 * A core register read whose ``core_rst_n`` falls 7 to 26 ns after the core
   answered returns 0 without error (R16-10); documented, RTL unchanged.
 * Unchanged: the ready outputs across a PLL stop (R15-3), the PLL model's

@@ -83,3 +83,7 @@ release-1.6/trial-5-rlp_bank,rlp_bank,signoff,45.0,0.0,11.2,0,0,4019.1,SIGNOFF P
 release-1.6/trial-5-ingham_rlp,ingham_rlp,signoff,78.0,0.0,12.5,0,0,3671.1,SIGNOFF PASS with --record at 822cf75; 87.58 mW; flat func SS +37.4 ps with the banks' macros at 10%,2026-12-24-release-1.6.rst
 release-1.6/record-rlp_bank,rlp_bank,signoff,35.5,0.0,4.1,0,0,3927.3,SIGNOFF PASS with --record on the layout of 70f2455 (spares after the design repair); 795 hold buffers; hold under the 8 ps bar on scan_in[3]; 11.46 mW,2026-12-24-release-1.6.rst
 release-1.6/record-ingham_rlp,ingham_rlp,signoff,89.5,0.0,12.3,0,0,3778.3,SIGNOFF PASS with --record on the layout of 70f2455; 87.50 mW; flat func SS +29.1 ps with the banks' macros at 10%,2026-12-24-release-1.6.rst
+release-1.6/release-rlp_bank,rlp_bank,signoff,35.5,0.0,4.1,0,0,3927.3,release SIGNOFF PASS from a fresh clone of 83a969a; mutants 26 of 30 and 19 of 20; 11.46 mW; hold under the 8 ps bar on scan_in[3],2026-12-24-release-1.6.rst
+release-1.6/release-ingham_rlp,ingham_rlp,signoff,89.5,0.0,12.3,0,0,3778.3,release SIGNOFF PASS from a fresh clone of 83a969a; mutants 26 of 30 and 18 of 20; 87.50 mW; flat timing passes; 1636 nets rerouted for 889 changed cells,2026-12-24-release-1.6.rst
+release-1.6/eco-rlp_bank,rlp_bank,signoff,11.1,0.0,4.6,0,0,3927.3,ECO PARTIAL: logic layout decks timing pass; 17 nets rerouted,2026-12-24-release-1.6.rst
+release-1.6/eco-ingham_rlp,ingham_rlp,signoff,39.2,0.0,3.4,0,0,3778.3,ECO FAIL on electrical: 5 pins over the 320 ps slew limit (355 ps at spare_10_nor2_1/A); 32 nets rerouted,2026-12-24-release-1.6.rst

@@ -22,12 +22,12 @@ south-east, and a bank 63.72 x 135.54 um.
 | 1.3 | `8775415` | `SIGNOFF PASS rlp_bank`<br>`SIGNOFF PASS ingham_rlp`<br>`SIGNOFF PARTIAL rlp_bank_eco`<br>`SIGNOFF PARTIAL ingham_rlp_eco` | [release 1.3](runs/2026-12-22-release-1.3.rst) |
 | 1.4 | `a745b65` | `SIGNOFF PASS rlp_bank`<br>`SIGNOFF PASS ingham_rlp`<br>`SIGNOFF PARTIAL rlp_bank_eco`<br>`SIGNOFF FAIL ingham_rlp_eco` (slack) | [release 1.4](runs/2026-12-23-release-1.4.rst) |
 | 1.5 | `ec78feb` | `SIGNOFF PASS rlp_bank`<br>`SIGNOFF PASS ingham_rlp`<br>`SIGNOFF PARTIAL rlp_bank_eco`<br>`SIGNOFF PARTIAL ingham_rlp_eco` | [release 1.5](runs/2026-12-23-release-1.5.rst) |
-| 1.6 | `83a969a` | RELEASE16 | [release 1.6](runs/2026-12-24-release-1.6.rst) |
+| 1.6 | `83a969a` | `SIGNOFF PASS rlp_bank`<br>`SIGNOFF PASS ingham_rlp`<br>`SIGNOFF PARTIAL rlp_bank_eco`<br>`SIGNOFF FAIL ingham_rlp_eco` (slew) | [release 1.6](runs/2026-12-24-release-1.6.rst) |
 
 Each verdict is from `make signoff SIGNOFF_ARGS=--release` on a fresh clone of
 the commit with an empty build folder, which rebuilds it (there are no tags). Release 1.1 is signed off for the bank alone and release 1.3 not in full
 (its flat shift hold). The ECO layouts are judged by the logic, layout,
-decks and timing groups alone, and pass them in releases 1.5 and 1.6; release 1.4's top ECO failed its timing. The RTL is frozen at `c9f4936`, and a
+decks and timing groups alone, and pass them in release 1.5; release 1.4's top ECO failed its timing, and release 1.6's its slew. The RTL is frozen at `c9f4936`, and a
 later change to `rtl/` names its reason in its commit. The block that is
 handed off is built from `rtl/` alone; the patches in `eco/` are the ECO
 stage's own tests.
@@ -66,7 +66,7 @@ change no source. The scheduler and event ports are timed against
 | Cells as placed | about 110,000 | 120,201, of which 578 + 4 x 340 spares | release run |
 | SLVT share, bank and top | <= 28% | 2.1% and 7.0% | release run |
 | Spare reach, bank and top | a whole cluster within 30 and 40 um | 22.7 and 36.3 um | release run |
-| Metal-only ECO, bank and top | groups pass | setup +35.4 and +28.1 ps, hold +11.3 and +11.8 ps | release run |
+| Metal-only ECO, bank and top | groups pass | bank passes (setup +11.1, hold +4.6 ps); top fails slew on 5 pins (355 ps against 320), setup +39.2, hold +3.4 ps | release run |
 | Nets rerouted by the extracted-layout repair | <= 2 x nets on changed cells | 1,636 for 1,634 | release run |
 | Mutants, bank and top | 26 of 30, 14 of 20 control | 26 and 19, 26 and 18 | release run |
 | Coverage, PLL keep-out and pins, DRC, LVS | met | pass | release run |
@@ -128,6 +128,10 @@ with its equivalence, floorplan, scan and spare checks.
   The bank's own view sessions, without the pins' driving cell, read -4.2
   ps there; the top's sign-off and the flat check time the path through
   the top's chain and pass (flat hold +11.3 ps).
+- The top ECO fails its electrical group in release 1.6: its patch hangs
+  spare gates on long nets, and 5 pins see up to 355 ps of slew at SS
+  against 320 ps (`spare_10_nor2_1/A`, `load_slew757/A`). The ECO stage
+  has no slew repair of its own. Its timing groups pass.
 - The bank starts at 46.1% utilization in its frozen outline, against the
   requirements' 54%. The outline was set at 54% on release 1.0's netlist
   and is handed off; meeting 54% needs a smaller bank and a new top
