@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size of the top's own logic (banks are hardened blocks)
-cells = 28000
+# Planned size of the top's own logic, about 14,000 cells (requirements, Size; banks are hardened blocks)
+cells = 14000
 
 # Core clock from the PLL, 8 x 156.25 MHz
 [[timing.clock]]

@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size of one bank
-cells = 48000
+# Planned size of one bank: about 24,000 cells (requirements, Size)
+cells = 24000
 
 # Core clock at the partition's clock port
 [[timing.clock]]
