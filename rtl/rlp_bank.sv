@@ -156,6 +156,7 @@ module rlp_bank #(
   logic [17:0] issue_tick [2];
   logic [4:0]  issue_seq [2];
   logic [1:0]  issue_fused;
+  logic [1:0]  issue_update_first;
   logic [15:0] issue_rate [2];
   logic [12:0] issue_qp [2];
   logic [1:0]  issue_owner_ok;
@@ -210,6 +211,7 @@ module rlp_bank #(
     .issue_tick        (issue_tick),
     .issue_seq         (issue_seq),
     .issue_fused       (issue_fused),
+    .issue_update_first(issue_update_first),
     .issue_rate        (issue_rate),
     .issue_qp          (issue_qp),
     .issue_owner_ok    (issue_owner_ok),
@@ -255,6 +257,7 @@ module rlp_bank #(
       .issue_tick        (issue_tick[m]),
       .issue_seq         (issue_seq[m]),
       .issue_fused       (issue_fused[m]),
+      .issue_update_first(issue_update_first[m]),
       .issue_rate        (issue_rate[m]),
       .issue_qp          (issue_qp[m]),
       .issue_owner_ok    (issue_owner_ok[m]),

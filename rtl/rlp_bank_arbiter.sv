@@ -39,6 +39,7 @@ module rlp_bank_arbiter (
   output logic [17:0] issue_tick [2],
   output logic [4:0]  issue_seq [2],
   output logic [1:0]  issue_fused,
+  output logic [1:0]  issue_update_first,
   output logic [15:0] issue_rate [2],
   output logic [12:0] issue_qp [2],
   output logic [1:0]  issue_owner_ok,
@@ -136,7 +137,7 @@ module rlp_bank_arbiter (
   // Fuse a rate update into a query on the same limiter
   // The fused op refills at the old rate to the later of the two ticks, so an
   // update stamped after the query takes effect first, as it would issued
-  // alone ahead of it. Updates behind a query queue that is backed up across
+  // alone ahead of it, and the query's retry is then formed at the new rate. Updates behind a query queue that is backed up across
   // a tick boundary are then still fused instead of each taking a slot.
   logic [17:0] tick_difference;
   logic        update_later;
@@ -221,6 +222,7 @@ module rlp_bank_arbiter (
       issue_tick[m] = (fuse && update_later) ? control_tick : query_tick;
       issue_seq[m] = query_seq;
       issue_fused[m] = fuse;
+      issue_update_first[m] = fuse && update_later;
       issue_rate[m] = control_rate;
       issue_qp[m] = control_qp;
       issue_owner_ok[m] = release_owner_ok;
@@ -233,6 +235,7 @@ module rlp_bank_arbiter (
         issue_need[m] = '0;
         issue_tick[m] = candidate_is_control ? control_tick : tick - REFRESH_SLACK;
         issue_fused[m] = 1'b0;
+        issue_update_first[m] = 1'b0;
       end
       if (query_issue && query_index[0] == 1'(m)) begin
         issue_valid[m] = 1'b1;

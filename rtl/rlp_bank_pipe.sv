@@ -17,6 +17,7 @@ module rlp_bank_pipe #(
   input  logic [17:0] issue_tick,
   input  logic [4:0]  issue_seq,
   input  logic        issue_fused,
+  input  logic        issue_update_first,
   input  logic [15:0] issue_rate,
   input  logic [12:0] issue_qp,
   input  logic        issue_owner_ok,
@@ -59,6 +60,7 @@ module rlp_bank_pipe #(
   logic [17:0] s1_tick;
   logic [4:0]  s1_seq;
   logic        s1_fused;
+  logic        s1_update_first;
   logic [15:0] s1_rate;
   logic [12:0] s1_qp;
   logic        s1_owner_ok;
@@ -72,6 +74,7 @@ module rlp_bank_pipe #(
   logic [17:0] s2_tick;
   logic [4:0]  s2_seq;
   logic        s2_fused;
+  logic        s2_update_first;
   logic [15:0] s2_rate;
   logic [12:0] s2_qp;
   logic        s2_owner_ok;
@@ -201,6 +204,7 @@ module rlp_bank_pipe #(
       s1_tick       <= '0;
       s1_seq        <= '0;
       s1_fused      <= 1'b0;
+      s1_update_first <= 1'b0;
       s1_rate       <= '0;
       s1_qp         <= '0;
       s1_owner_ok   <= 1'b0;
@@ -212,6 +216,7 @@ module rlp_bank_pipe #(
       s1_tick       <= issue_tick;
       s1_seq        <= issue_seq;
       s1_fused      <= issue_fused;
+      s1_update_first <= issue_update_first;
       s1_rate       <= issue_rate;
       s1_qp         <= issue_qp;
       s1_owner_ok   <= issue_owner_ok;
@@ -369,6 +374,7 @@ module rlp_bank_pipe #(
       s2_tick             <= '0;
       s2_seq              <= '0;
       s2_fused            <= 1'b0;
+      s2_update_first     <= 1'b0;
       s2_rate             <= '0;
       s2_qp               <= '0;
       s2_owner_ok         <= 1'b0;
@@ -384,6 +390,7 @@ module rlp_bank_pipe #(
       s2_tick             <= s1_tick;
       s2_seq              <= s1_seq;
       s2_fused            <= s1_fused;
+      s2_update_first     <= s1_update_first;
       s2_rate             <= s1_rate;
       s2_qp               <= s1_qp;
       s2_owner_ok         <= s1_owner_ok;
@@ -423,6 +430,14 @@ module rlp_bank_pipe #(
     endcase
   end
 
+  // Choose the rate of the retry
+  // The refill always runs at the stored rate. A query fused with an update
+  // stamped after it takes effect after the update, so its retry is formed at
+  // the update's rate.
+  logic [15:0] retry_rate;
+
+  assign retry_rate = s2_update_first ? s2_rate : s2_state_rate;
+
   // Normalize the rate for the reciprocal table
   logic [3:0]  rate_exponent;
   logic [15:0] rate_normalized;
@@ -430,13 +445,13 @@ module rlp_bank_pipe #(
   always_comb begin
     rate_exponent = '0;
     for (int i = 0; i < 16; i++) begin
-      if (s2_state_rate[i]) begin
+      if (retry_rate[i]) begin
         rate_exponent = 4'(i);
       end
     end
   end
 
-  assign rate_normalized = s2_state_rate << (4'd15 - rate_exponent);
+  assign rate_normalized = retry_rate << (4'd15 - rate_exponent);
 
   // Take the tokens of an op three ahead that has just finished
   logic [21:0] s2_tokens_forwarded;
@@ -485,7 +500,7 @@ module rlp_bank_pipe #(
       s3_product_low     <= s2_state_rate * refill_ticks[8:0];
       s3_mantissa        <= rate_normalized[14:9];
       s3_exponent        <= rate_exponent;
-      s3_rate_zero       <= (s2_state_rate == '0);
+      s3_rate_zero       <= (retry_rate == '0);
     end
   end
 
