@@ -55,6 +55,7 @@ module ingham_rlp (
   logic core_crossing_reset_n;
   logic ring_reset_n;
   logic ring_crossing_reset_n;
+  logic ring_crossing_core_reset_n;
   logic pll_control_reset_n;
   logic lock_ring;
   logic [17:0] tick;
@@ -175,6 +176,7 @@ module ingham_rlp (
     .core_crossing_reset_n(core_crossing_reset_n),
     .ring_reset_n         (ring_reset_n),
     .ring_crossing_reset_n(ring_crossing_reset_n),
+    .ring_crossing_core_reset_n(ring_crossing_core_reset_n),
     .pll_control_reset_n  (pll_control_reset_n),
     .lock_ring            (lock_ring)
   );
@@ -244,6 +246,7 @@ module ingham_rlp (
   rlp_verdict_merge u_verdict_merge (
     .clk             (clk_core),
     .rst_n           (core_reset_n),
+    .crossing_rst_n  (ring_crossing_core_reset_n),
     .scan_en         (scan_en),
     .tag_write       (tag_write),
     .tag_seq         (tag_seq),
@@ -308,6 +311,7 @@ module ingham_rlp (
   rlp_allocator u_allocator (
     .clk             (clk_core),
     .rst_n           (core_reset_n),
+    .crossing_rst_n  (ring_crossing_core_reset_n),
     .claim           (claim),
     .claim_failed    (claim_failed),
     .release_valid   (release_valid),
@@ -325,6 +329,7 @@ module ingham_rlp (
     .clk                 (clk_core),
     .rst_n               (core_reset_n),
     .crossing_rst_n      (core_crossing_reset_n),
+    .answer_rst_n        (ring_crossing_core_reset_n),
     .init_done           (init_done),
     .free_count          (free_count),
     .bank_error          (clm_error),

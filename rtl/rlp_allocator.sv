@@ -3,6 +3,7 @@
 module rlp_allocator (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            crossing_rst_n,
   input  logic            claim,
   input  logic            claim_failed,
   input  logic            release_valid,
@@ -93,6 +94,7 @@ module rlp_allocator (
   rlp_gray_counter u_claims_counter (
     .clk      (clk),
     .rst_n    (rst_n),
+    .crossing_rst_n(crossing_rst_n),
     .increment(claim_seen),
     .gray     (claims_gray)
   );
@@ -100,6 +102,7 @@ module rlp_allocator (
   rlp_gray_counter u_releases_counter (
     .clk      (clk),
     .rst_n    (rst_n),
+    .crossing_rst_n(crossing_rst_n),
     .increment(release_seen),
     .gray     (releases_gray)
   );
@@ -107,6 +110,7 @@ module rlp_allocator (
   rlp_gray_counter u_claim_fails_counter (
     .clk      (clk),
     .rst_n    (rst_n),
+    .crossing_rst_n(crossing_rst_n),
     .increment(claim_failed_seen),
     .gray     (claim_fails_gray)
   );

@@ -4,6 +4,7 @@ module rlp_core_registers (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            crossing_rst_n,
+  input  logic            answer_rst_n,
   input  logic            init_done,
   input  logic [3:0][8:0] free_count,
   input  logic [3:0]      bank_error,
@@ -102,8 +103,12 @@ module rlp_core_registers (
   end
 
   // Answer with held data and a toggle
+  // The answer is cleared only once the ring side is in its crossing reset,
+  // so a core reset never changes an answer that the ring side may still
+  // take. A request is taken only outside the core reset, so the answer
+  // holds through it.
   always_ff @(posedge clk) begin
-    if (!crossing_rst_n) begin
+    if (!answer_rst_n) begin
       core_ack_toggle <= 1'b0;
       core_read_data <= '0;
       core_read_error <= 1'b0;

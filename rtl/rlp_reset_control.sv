@@ -11,6 +11,7 @@ module rlp_reset_control (
   output logic core_crossing_reset_n,
   output logic ring_reset_n,
   output logic ring_crossing_reset_n,
+  output logic ring_crossing_core_reset_n,
   output logic pll_control_reset_n,
   output logic lock_ring
 );
@@ -68,12 +69,24 @@ module rlp_reset_control (
   // Hold the core in reset until lock
   assign core_reset_n = core_pin_core_n;
 
-  // Clear the core half of each crossing on either reset
+  // Clear the core half of the ring-to-core request on either reset
   assign core_crossing_reset_n = core_reset_n & ring_pin_core_n;
 
   // Clear the ring half of each crossing on either reset
   // Lock low counts as a core reset on the ring side.
   assign ring_crossing_reset_n = ring_reset_n & core_pin_ring_n & (lock_ring | test_mode);
+
+  // Bring the ring half's crossing reset back into the core domain
+  // It clears the core's sources of the core-to-ring crossings (the register
+  // answer and the Gray counters) only once the ring side is in its own
+  // crossing reset, so a reset of either domain never changes a value that
+  // the ring side may still take.
+  rlp_reset_sync u_ring_crossing_core_sync (
+    .clk       (clk_core),
+    .rst_n     (ring_crossing_reset_n),
+    .test_mode (test_mode),
+    .rst_n_sync(ring_crossing_core_reset_n)
+  );
 
   // Reset the PLL settings from the core reset pin alone
   // Neither a ring reset nor a relock may change the PLL settings.

@@ -3,6 +3,7 @@
 module rlp_verdict_merge (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             crossing_rst_n,
   input  logic             scan_en,
   input  logic             tag_write,
   input  logic [4:0]       tag_seq,
@@ -243,6 +244,7 @@ module rlp_verdict_merge (
   rlp_gray_counter u_verdicts_counter (
     .clk      (clk),
     .rst_n    (rst_n),
+    .crossing_rst_n(crossing_rst_n),
     .increment(taken_seen),
     .gray     (verdicts_gray)
   );
