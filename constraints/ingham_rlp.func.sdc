@@ -153,3 +153,11 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n] -to $core
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_ring
 set_max_delay 800 -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_core
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
+# Bound the ring side's crossing reset into the core by one core period
+# It asserts the core's synchronizer of the ring half's crossing reset, which
+# clears the register answer and the Gray counters only once the ring side is
+# held, and is retimed there like a reset pin.
+set ring_crossing_core [get_cells {*u_ring_crossing_reset_core_sync.release_stage*}]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_ring] -to $ring_crossing_core
+set_false_path -hold -from [get_clocks clk_ring] -to $ring_crossing_core

@@ -81,7 +81,7 @@ module rlp_reset_control (
   // answer and the Gray counters) only once the ring side is in its own
   // crossing reset, so a reset of either domain never changes a value that
   // the ring side may still take.
-  rlp_reset_sync u_ring_crossing_core_sync (
+  rlp_reset_sync u_ring_crossing_reset_core_sync (
     .clk       (clk_core),
     .rst_n     (ring_crossing_reset_n),
     .test_mode (test_mode),
