@@ -110,7 +110,14 @@ period.
    * - X12
      - ``ring_rst_n``
      - clk_core
-     - core half of every crossing
+     - core half of the request (X1, X2)
+     - reset synchronizer, then two flops
+     - 0.8 ns
+     - one core period
+   * - X13
+     - clk_ring, its crossing reset
+     - clk_core
+     - held answer (X3, X4) and the Gray registers (X5)
      - reset synchronizer, then two flops
      - 0.8 ns
      - one core period
@@ -137,10 +144,23 @@ that is timed on both edges. In the func mode the reset synchronizers are the
 only registers that the raw reset pins and the PLL lock reach.
 
 Each reset is also synchronized into the other domain (X11, X12), so both
-halves of every crossing are reset together. A ring reset alone would
-otherwise leave the core's last-seen toggle at 1 while the ring's request is
-back at 0, and the core would repeat the access. A core reset alone would take
-a Gray count from, say, 4 to 0 in one step that changes two bits.
+halves of every crossing are reset. A ring reset alone would otherwise leave
+the core's last-seen toggle at 1 while the ring's request is back at 0, and
+the core would repeat the access.
+
+The receiving half of a crossing must be cleared before its sending half.
+For the request (X1, X2) that holds by itself, because the core domain sees a
+reset two core edges after its pin falls and the ring domain two or three ring
+edges after it. The core's answer (X3, X4) and the Gray registers (X5) send
+the other way, so they are cleared by the ring half's crossing reset
+synchronized back into the core domain (X13), which asserts only once the
+ring side is held. A core reset clears the counts at once, and each Gray
+register follows its count only while X13 is asserted. Cleared by the core
+reset itself, the answer could change while the ring side still took it
+(data 0 without error, or a toggle that looks like an answer), and a Gray
+count could go from, say, 4 to 0 in one step that changes two bits. Outside a
+core reset a Gray register already equals its count's code, so a ring reset
+alone leaves it unchanged.
 
 The PLL lock is synchronized into both domains. In the core domain lock low
 asserts the core reset synchronizer asynchronously, because ``clk_out`` may
@@ -226,7 +246,8 @@ it.
      - no, every bit of a bus changes at one instant in simulation
      - the crossings check (held data must follow a listed synchronizer)
    * - an encoding that is not Gray
-     - Gray counts on X5 and the 0.8 ns bound
+     - Gray counts on X5 and the 0.8 ns bound, and a Gray register that is
+       cleared only while its receiver is held (X13)
      - no, for the same reason
      - review of the encoder (one bit per step)
    * - asynchronous reset release

@@ -284,11 +284,11 @@ Core reset alone
   are lost, verdicts not yet taken are lost. A register access to a core
   register in flight is answered with the error status when the reset reaches
   the ring side before the core's answer. When the answer reaches it first,
-  the access completes without error and a write is undone by the reset. A
-  read then returns the value from before the reset when ``core_rst_n`` fell
-  more than 26 ns (2.6 ring cycles) after the core answered, and 0 when it
-  fell sooner, because the reset clears the answer before the ring side
-  takes it. PLL_CTRL returns to its default. Ring registers keep their
+  the access completes without error, a read returns the value from before
+  the reset, and a write is undone by the reset. The core keeps its answer
+  and the Gray counters' values until the ring side has seen the reset, so
+  a counter read that completes without error returns the count from before
+  the reset or 0. PLL_CTRL returns to its default. Ring registers keep their
   values.
 Ring reset alone
   Ring registers (SCRATCH_RING) return to reset values and a partly received
@@ -445,7 +445,9 @@ the same cycle to the other macro's pipeline, or is fused into the query when
 it is a rate update on the same limiter. The fused op refills at the old rate
 to the later of the two ticks, compares and debits, and writes back the new
 rate, so the query takes effect first when its tick is not earlier than the
-update's, and after the update otherwise. A
+update's, and after the update otherwise. The query's retry is computed at
+the rate in force when it takes effect: the old rate when it goes first, the
+new rate when it goes after the update. A
 control op that has waited 8 cycles takes the query's slot. A refresh op is
 issued like a control op (see `Refresh`_). A claim or release
 also waits until the single-port free-list macro is done with the op ahead.

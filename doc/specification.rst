@@ -200,7 +200,9 @@ head of the control queue issues in the same cycle in one of these cases:
   the two ticks, and its write-back carries the new rate. An update stamped
   after the query so takes effect first, as it would issued alone ahead of
   it, and a query queue backed up across a tick boundary still fuses every
-  update instead of losing a slot to each.
+  update instead of losing a slot to each. The arbiter marks such an op, and
+  the pipeline then forms the query's retry from the new rate instead of the
+  stored one.
 
 A control op is never issued beside a query on its own macro, because both
 would need that macro's single write port in the same later cycle. After 8
@@ -271,8 +273,8 @@ An update or claim takes effect when it issues, and it issues only after every
 op ahead of it in the control queue, so its wait there adds to the window in
 which a query and an event on one QP may take effect in either order. The
 query lane does not look into the control queue. A rate update at the head on
-the query's own limiter is fused query-first, and any other op waits behind
-the queries on its macro.
+the query's own limiter is fused into the query, and any other op waits
+behind the queries on its macro.
 
 With the control queue backed up, the time from the issue of one op to the
 issue of the next (its head time) is set by the free-list port and by the
@@ -532,12 +534,17 @@ ordinary synchronous path on both edges.
      - Clears
    * - core reset
      - ``core_rst_n``, or PLL lock low
-     - every core register, the tick counter, the Gray counters, the core
-       half of every handshake, and starts the 2,048-cycle initialization
+     - every core register, the tick counter, the counts behind the Gray
+       counters, the core half of the request handshake, and starts the
+       2,048-cycle initialization
    * - core reset in the ring domain
      - ``core_rst_n``, or PLL lock low
      - the ring half of every handshake and the Gray receivers. An access in
        flight is answered with the error status.
+   * - ring crossing reset in the core domain
+     - either reset, once it has reached the ring domain
+     - the core's held answer, and the Gray registers, which take their
+       counts' code (0 after a core reset)
    * - PLL_CTRL reset
      - ``core_rst_n`` only, synchronized into the ring domain
      - ``cfg_div`` and ``cfg_enable`` (divide by 8, enabled)
@@ -547,7 +554,8 @@ ordinary synchronous path on both edges.
        frame
    * - ring reset in the core domain
      - ``ring_rst_n``
-     - the core half of every handshake, so an access is never repeated
+     - the core half of the request handshake, so an access is never
+       repeated
 
 Lock low clears the core reset synchronizer asynchronously, like
 ``core_rst_n``, because ``clk_out`` may stop while the PLL is disabled or
@@ -555,6 +563,10 @@ relocking. The release then waits until lock has passed its own synchronizer.
 PLL_CTRL must not be reset by lock low, because a write that changes
 ``cfg_div`` or ``cfg_enable`` drops lock and would otherwise undo itself. A
 ring reset alone never stops the PLL for the same reason.
+
+The core's answer and Gray registers send to the ring domain, so they are
+cleared only once the ring side is held. Cleared by the core reset itself,
+an answer could change while the ring side still took it. See :doc:`cdc`.
 
 In ``test_mode`` each domain's reset comes straight from its pin through a mux
 after the two flops, with the lock qualifier forced to 1, so shifting through
@@ -685,9 +697,10 @@ are the one part whose size is free, so the depth was set to the value within
 The top's own logic synthesized to 16,236 cells (3,974 registers) at its
 first synthesis, and its netlist in the signed-off layout has 18,692 (see the
 run record "Cell count of both levels"), against the estimate of 14,000. Most
-of the difference is the reorder buffer and the in-flight table. Note that the limits of the sign-off configurations plan
-48,000 cells for a bank and 28,000 for the top, twice these estimates, and
-hold the synthesized netlist to 1.5 times those figures.
+of the difference is the reorder buffer and the in-flight table. The limits
+of the sign-off configurations plan 24,000 cells for a bank and 14,000 for
+the top, these estimates, and hold the synthesized netlist to 1.5 times those
+figures.
 
 Channels and pins
 ~~~~~~~~~~~~~~~~~
