@@ -114,6 +114,12 @@ from = ["core_rst_n", "ring_rst_n", "u_pll.lock"]
 reason = "asynchronous resets and the lock qualifier, each released through a reset synchronizer of every domain it clears"
 
 [[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_reset_control.u_core_reset_ring_sync.hold_stage[1]", "u_reset_control.u_ring_reset_sync.hold_stage[1]", "u_reset_control.u_lock_ring_sync.data_out"]
+reason = "the ring half's crossing reset, asserting the core's reset synchronizer of it, which clears the register answer and the Gray registers only once the ring side is held"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_unit.ring_request_toggle", "u_core_registers.core_ack_toggle", "u_core_registers.core_ready"]
 gated_by = ["u_reset_control.u_lock_ring_sync.data_out"]
