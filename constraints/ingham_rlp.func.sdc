@@ -133,10 +133,11 @@ if {[llength $ring_scan_inputs] > 0} {
 
 # Bound the PLL lock into each domain by that domain's period
 # Lock leaves the PLL on ref_clk, which is asynchronous to both domains. In
-# the core domain it asserts the core reset synchronizer directly, and in
-# the ring domain it passes an rlp_sync.
+# the core domain it asserts the core reset synchronizer directly. In the
+# ring domain it passes an rlp_sync for STATUS and asserts a reset
+# synchronizer for the ring half of each crossing.
 set lock_core [get_cells *u_core_reset_sync.release_stage*]
-set lock_ring [get_cells *u_lock_ring_sync.stage*]
+set lock_ring [get_cells {*u_lock_ring_sync.stage* *u_lock_reset_ring_sync.release_stage*}]
 set_max_delay 800 -ignore_clock_latency -through [get_pins $pll/lock] -to $lock_core
 set_max_delay 10000 -ignore_clock_latency -through [get_pins $pll/lock] -to $lock_ring
 set_false_path -hold -through [get_pins $pll/lock]

@@ -137,8 +137,9 @@ module rlp_bank_arbiter (
   // Fuse a rate update into a query on the same limiter
   // The fused op refills at the old rate to the later of the two ticks, so an
   // update stamped after the query takes effect first, as it would issued
-  // alone ahead of it, and the query's retry is then formed at the new rate. Updates behind a query queue that is backed up across
-  // a tick boundary are then still fused instead of each taking a slot.
+  // alone ahead of it, and the query's retry is then formed at the new rate.
+  // Updates behind a query queue that is backed up across a tick boundary are
+  // then still fused instead of each taking a slot.
   logic [17:0] tick_difference;
   logic        update_later;
   logic        fusable;

@@ -20,6 +20,7 @@ module rlp_reset_control (
   logic ring_pin_core_n;
   logic core_pin_ring_n;
   logic core_locked_rst_n;
+  logic lock_held_ring_n;
 
   // Qualify the core reset with lock
   // Lock low must reset the core without a clock edge, because the PLL may
@@ -56,6 +57,17 @@ module rlp_reset_control (
     .rst_n_sync(core_pin_ring_n)
   );
 
+  // Hold the ring half of each crossing on any lock low
+  // Lock low resets the core at once, however short, so the ring side must
+  // see it too. A plain synchronizer can miss a pulse shorter than a ring
+  // cycle, so lock asserts a reset synchronizer here as well.
+  rlp_reset_sync u_lock_reset_ring_sync (
+    .clk       (clk_ring),
+    .rst_n     (lock),
+    .test_mode (test_mode),
+    .rst_n_sync(lock_held_ring_n)
+  );
+
   // Synchronize the PLL lock into the ring domain
   rlp_sync #(
     .WIDTH(1)
@@ -70,11 +82,13 @@ module rlp_reset_control (
   assign core_reset_n = core_pin_core_n;
 
   // Clear the core half of the ring-to-core request on either reset
-  assign core_crossing_reset_n = core_reset_n & ring_pin_core_n;
+  // It is held until the ring side's crossing reset has come back, so the
+  // request receiver never takes the ring's toggle as the ring clears it.
+  assign core_crossing_reset_n = core_reset_n & ring_pin_core_n & ring_crossing_core_reset_n;
 
   // Clear the ring half of each crossing on either reset
   // Lock low counts as a core reset on the ring side.
-  assign ring_crossing_reset_n = ring_reset_n & core_pin_ring_n & (lock_ring | test_mode);
+  assign ring_crossing_reset_n = ring_reset_n & core_pin_ring_n & (lock_held_ring_n | test_mode);
 
   // Bring the ring half's crossing reset back into the core domain
   // It clears the core's sources of the core-to-ring crossings (the register

@@ -116,20 +116,20 @@ reason = "asynchronous resets and the lock qualifier, each released through a re
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["u_reset_control.u_core_reset_ring_sync.hold_stage[1]", "u_reset_control.u_ring_reset_sync.hold_stage[1]", "u_reset_control.u_lock_ring_sync.data_out"]
+from = ["u_reset_control.u_core_reset_ring_sync.hold_stage[1]", "u_reset_control.u_ring_reset_sync.hold_stage[1]", "u_reset_control.u_lock_reset_ring_sync.hold_stage[1]"]
 reason = "the ring half's crossing reset, asserting the core's reset synchronizer of it, which clears the register answer and the Gray registers only once the ring side is held"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_unit.ring_request_toggle", "u_core_registers.core_ack_toggle", "u_core_registers.core_ready"]
-gated_by = ["u_reset_control.u_lock_ring_sync.data_out"]
-reason = "toggle handshake of register access and the core-ready level; the ring half is cleared while the synchronized lock is low"
+gated_by = ["u_reset_control.u_lock_reset_ring_sync.hold_stage[1]"]
+reason = "toggle handshake of register access and the core-ready level; the ring half is cleared while lock low holds its reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_verdict_merge.u_verdicts_counter.gray", "u_allocator.u_claims_counter.gray", "u_allocator.u_releases_counter.gray", "u_allocator.u_claim_fails_counter.gray"]
-gated_by = ["u_reset_control.u_lock_ring_sync.data_out"]
-reason = "Gray-coded counters, one bit changing per core cycle, sampled by the ring domain and cleared while the synchronized lock is low"
+gated_by = ["u_reset_control.u_lock_reset_ring_sync.hold_stage[1]"]
+reason = "Gray-coded counters, one bit changing per core cycle, sampled by the ring domain and cleared while lock low holds its reset synchronizer"
 
 [[crossing]]
 scheme = "qualified"
