@@ -76,13 +76,13 @@ period.
      - rlp_pll ``lock``
      - clk_core
      - lock qualifier of the core reset
-     - asserts the core reset synchronizer, released through rlp_sync
+     - asserts the core reset synchronizer, then two flops
      - 0.8 ns
      - one core period
    * - X8
      - rlp_pll ``lock``
      - clk_ring
-     - PLL lock (STATUS bit 0), core unavailable
+     - PLL lock (STATUS bit 0)
      - level, rlp_sync
      - 10 ns
      - one ring period
@@ -117,10 +117,18 @@ period.
    * - X13
      - clk_ring, its crossing reset
      - clk_core
-     - held answer (X3, X4) and the Gray registers (X5)
+     - held answer (X3, X4), the Gray registers (X5), and the core half of
+       the request (X1, X2) until it ends
      - reset synchronizer, then two flops
      - 0.8 ns
      - one core period
+   * - X14
+     - rlp_pll ``lock``
+     - clk_ring
+     - ring half of every crossing, core unavailable
+     - reset synchronizer, then two flops
+     - 10 ns
+     - one ring period
 
 A register access is one round of a two-phase handshake. The ring
 unit sets up the request (X2), then flips its request toggle (X1), and keeps
@@ -148,13 +156,12 @@ halves of every crossing are reset. A ring reset alone would otherwise leave
 the core's last-seen toggle at 1 while the ring's request is back at 0, and
 the core would repeat the access.
 
-The receiving half of a crossing must be cleared before its sending half.
-For the request (X1, X2) that holds by itself, because the core domain sees a
-reset two core edges after its pin falls and the ring domain two or three ring
-edges after it. The core's answer (X3, X4) and the Gray registers (X5) send
-the other way, so they are cleared by the ring half's crossing reset
-synchronized back into the core domain (X13), which asserts only once the
-ring side is held. A core reset clears the counts at once, and each Gray
+The receiving half of a crossing must be held while its sending half is
+cleared. The core's answer (X3, X4) and the Gray registers (X5) are cleared by
+the ring half's crossing reset synchronized back into the core domain (X13),
+which asserts only once the ring side is held. The core's request receiver
+(X1, X2) is cleared by either reset and held until X13 ends, so it never
+takes the ring's request toggle as the ring side clears it. A core reset clears the counts at once, and each Gray
 register follows its count only while X13 is asserted. Cleared by the core
 reset itself, the answer could change while the ring side still took it
 (data 0 without error, or a toggle that looks like an answer), and a Gray
@@ -166,7 +173,9 @@ The PLL lock is synchronized into both domains. In the core domain lock low
 asserts the core reset synchronizer asynchronously, because ``clk_out`` may
 stop while the PLL is disabled or relocking. The core reset is released only
 after lock has passed its own synchronizer. In the ring domain lock low is
-treated like a core reset. The ring half of every crossing is cleared and a
+treated like a core reset. It asserts a reset synchronizer there too (X14),
+because a pulse shorter than a ring cycle still resets the core and a plain
+synchronizer could miss it. The ring half of every crossing is cleared and a
 core register access is answered with the error status at once, without
 waiting on a core edge, so disabling the PLL cannot hang the ring.
 

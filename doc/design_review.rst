@@ -614,5 +614,58 @@ simulations of the top level for every cycle count it gives at the ports.
        interface said that such an access is answered with the error
        status.
      - moderate
-     - Stated in the interface. The RTL is unchanged in this release.
-     - own simulation of the top level at three ring phases; no bench run
+     - Stated in the interface at release 1.6. Mended at release 1.7 (see
+       R17-2).
+     - own simulation of the top level at three ring phases; the bench run
+       of R17-2
+
+Fused retries and core-to-ring resets at release 1.7
+----------------------------------------------------
+
+Release 1.7 mends two faults of the RTL. Each mend was checked for the same
+cause elsewhere: every path of the bank pipeline that forms a refill, a
+compare, a debit or a retry, and every value that the ring side takes from
+the core domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - R17-1
+     - A query fused with a rate update stamped after it takes effect after
+       the update, but its retry was formed at the old rate. Limiter 14 at
+       rate 355 with 43,155 tokens at tick 126, a query of 5,551 bytes at
+       tick 135 and an update to 2,840 at tick 138 gave retry 118, against
+       15 to 17. This came with release 1.6's fusing of later updates.
+     - major
+     - Fixed. The arbiter marks an op whose update goes first, and the
+       pipeline forms the reciprocal, its exponent and the zero-rate flag
+       from the update's rate for it. The refill, the compare and the debit
+       never depend on the new rate, and ops behind the fused op read it
+       through the forwarding paths.
+     - TBD
+   * - R17-2
+     - A core register read whose ``core_rst_n`` falls 7 to 26 ns after the
+       core answered completes without error and returns 0 (R16-10). The
+       clearing of the answer toggle can also look like an answer to the
+       ring side.
+     - moderate
+     - Fixed. The core's answer is cleared by the ring half's crossing
+       reset synchronized back into the core domain, so it changes only
+       once the ring side is held. A request is taken only outside the core
+       reset, so the answer holds through it.
+     - TBD
+   * - R17-3
+     - A core reset cleared each Gray counter in one step of several bits
+       while the ring side still sampled it, so a counter read near a core
+       reset could decode a value that the counter never held.
+     - moderate
+     - Fixed with R17-2. Each Gray register follows its count only while
+       the ring half's crossing reset is asserted in the core domain.
+     - TBD
+

@@ -294,8 +294,9 @@ Ring reset alone
   Ring registers (SCRATCH_RING) return to reset values and a partly received
   or partly sent frame is dropped. ``ring_in_ready`` is 0 during the reset.
   PLL_CTRL keeps its value, the PLL keeps running and verdicts continue without
-  a gap. A core register access in flight is dropped, and the core half of its
-  handshake is cleared, so it is never repeated.
+  a gap. A core register access in flight loses its response, and the core
+  half of its handshake is cleared, so it is never repeated. A write whose
+  request reached the core before the reset still takes effect.
 PLL lock low
   Lock low asserts the core reset synchronizer at once, without a clock
   edge, but the core registers see the reset two edges of clk_core later,
@@ -306,8 +307,8 @@ PLL lock low
   without a verdict. Hold ``query_valid`` and ``event_valid`` at 0 from
   before you stop or relock the PLL until both ready outputs have been 0
   and risen again. The core reset is released after lock has been high
-  through its synchronizer. The ring side treats lock low as a core reset:
-  a core register access is answered with the error status.
+  through its synchronizer. The ring side treats lock low, however short, as
+  a core reset: a core register access is answered with the error status.
 
 A reset reaches the registers through its synchronizer and two plain flops,
 so it takes effect a few edges after the pin falls. ``query_ready`` and
@@ -317,8 +318,7 @@ third. A verdict taken before then is a normal transfer. ``ring_in_ready`` is
 0 after the second rising edge of clk_ring that follows the fall of
 ``ring_rst_n``, and 1 again after the tenth or eleventh rising edge of
 clk_ring that follows its rise. Hold each reset pin low for at least
-four cycles of the slower of the two clocks, so that both halves of every
-crossing are cleared together.
+four cycles of the slower of the two clocks.
 
 At power-up ``query_ready`` and ``event_ready`` are unknown until the second
 rising edge of ``core_clk_out`` and 0 after it. You must hold ``query_valid``

@@ -542,9 +542,11 @@ ordinary synchronous path on both edges.
      - the ring half of every handshake and the Gray receivers. An access in
        flight is answered with the error status.
    * - ring crossing reset in the core domain
-     - either reset, once it has reached the ring domain
+     - either reset or PLL lock low, once it has reached the ring domain,
+       and released two core edges after it ends there
      - the core's held answer, and the Gray registers, which take their
-       counts' code (0 after a core reset)
+       counts' code (0 after a core reset). It also holds the core half of
+       the request handshake.
    * - PLL_CTRL reset
      - ``core_rst_n`` only, synchronized into the ring domain
      - ``cfg_div`` and ``cfg_enable`` (divide by 8, enabled)
@@ -560,6 +562,9 @@ ordinary synchronous path on both edges.
 Lock low clears the core reset synchronizer asynchronously, like
 ``core_rst_n``, because ``clk_out`` may stop while the PLL is disabled or
 relocking. The release then waits until lock has passed its own synchronizer.
+Lock low also clears a reset synchronizer in the ring domain, which holds the
+ring half of every crossing. A plain synchronizer could miss a pulse shorter
+than a ring cycle that still resets the core.
 PLL_CTRL must not be reset by lock low, because a write that changes
 ``cfg_div`` or ``cfg_enable`` drops lock and would otherwise undo itself. A
 ring reset alone never stops the PLL for the same reason.
