@@ -283,7 +283,7 @@ signoff:
 	{ $(MAKE) -k ingham_rlp-eco-signoff ingham_rlp-eco-sim \
 	    > build/logs/top-eco.log 2>&1; echo $$? > build/logs/top-eco.status; } & top_eco=$$!; \
 	wait $$bank; cat build/logs/bank.log; [ "$$(cat build/logs/bank.status)" = 0 ] || status=1; \
-	$(MAKE) -k ingham_rlp-signoff ingham_rlp-checks ingham_rlp-shift-sim reset-x-sim || status=1; \
+	$(MAKE) -k ingham_rlp-signoff ingham_rlp-checks ingham_rlp-shift-sim reset-x-sim crossing-reset-sim || status=1; \
 	$(MAKE) -k handoff || status=1; \
 	$(MAKE) -k handoff-sdc-check || status=1; \
 	wait $$bank_eco; cat build/logs/bank-eco.log; [ "$$(cat build/logs/bank-eco.status)" = 0 ] || status=1; \

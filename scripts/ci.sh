@@ -33,6 +33,9 @@ step top-function signoff run signoff/ingham_rlp.toml --only lock,design,bench,c
 # Reset with every register unknown
 step reset-x make reset-x-sim
 
+# Resets and lock drops across a register access
+step crossing-reset make crossing-reset-sim
+
 # Flow of the bank through global placement, then equivalence with the RTL
 step bank-place make rlp_bank-place
 step bank-equivalence make rlp_bank-equiv
