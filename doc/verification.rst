@@ -1352,6 +1352,177 @@ The last run passed with 68,362 samples and none unknown. A copy of the RTL
 without the reset of ``ring_out_valid`` fails with 8 unknown samples, and one
 without the reset of the bank pipeline's verdict flag fails on ``vrd_valid``.
 
+Crossing reset simulation
+-------------------------
+
+The top-level bench cannot reach inside the block, and the PLL model holds
+lock low for at least 1 us, so two cases of the register crossing are tested
+in a bench of their own: a lock drop shorter than a ring cycle, and the Gray
+counters' steps around a reset. ``tb/crossing_reset_tb.sv`` holds the RTL's
+``rlp_reset_control``, ``rlp_core_registers``, ``rlp_ring_unit`` and two
+``rlp_gray_counter`` instances (CLAIMS and VERDICTS), wired as the top wires
+them. RELEASES and CLAIM_FAILS are tied to 0. The bench drives clk_core
+(0.8 ns) and clk_ring (10 ns) as free-running clocks of its own, together with
+``lock``, ``core_rst_n`` and ``ring_rst_n``, and keeps ``test_mode`` at 0. The
+test muxes in ``rlp_reset_sync`` run on the kit's own models of
+INVx2_ASAP7_75t_R and AO22x2_ASAP7_75t_R, read from the platform folder. No
+clock gate or clock mux is instantiated.
+
+The rest of the core is replaced by stand-ins:
+
+* ``init_done`` rises 128 core cycles after the core reset ends, in place of
+  the 2,048 cycles of the real initialization.
+* Every free count is 256 and no bank reports an error.
+* Counter increments pass a register that the core reset clears, and start
+  only once ``init_done`` is 1. CLAIMS steps when the bench asks. VERDICTS
+  steps on a pseudo-random pattern, often in consecutive cycles, from the start
+  of each case until the checks after its reset.
+
+Stimulus
+~~~~~~~~
+
+Each case prepares the registers, sends one access as a ring frame, pulls one
+reset pin or ``lock`` low at an offset from the frame's first byte, waits
+until STATUS shows a ready core again, and then reads the registers back.
+Before each access the bench writes LINE_RATE to 5,817 (its reset value is
+20,480) and SCRATCH_CORE to a new value, steps CLAIMS 3 to 13 times, and
+sends one more read when needed so that the request toggle is at the wanted
+parity. Four accesses are swept, each after an even and an odd number of
+earlier core accesses: reads of LINE_RATE (0x10), SCRATCH_CORE (0x11) and
+CLAIMS (0x20), and a write of SCRATCH_CORE. The offsets run in steps of
+0.7 ns from 12 ns before the first byte to 12 ns after the response's first
+byte, which comes 60 ns after the first byte for a core register read, 80 ns
+for a write and 20 ns for CLAIMS.
+
+==========  ==========================  ===========  =====================
+Sweep       Pulse                       Step         Cases at one phase
+==========  ==========================  ===========  =====================
+core reset  ``core_rst_n`` low 40,      0.7 ns       about 900
+            47 or 54 ns
+ring reset  ``ring_rst_n`` low 40,      0.7 ns       about 900
+            47 or 54 ns
+short lock  ``lock`` low 1 to 30 ns,    0.7 ns       about 900
+            12 widths in turn
+long lock   ``lock`` low 1.0 or 1.1 us  3.1 ns       about 200
+==========  ==========================  ===========  =====================
+
+The four sweeps run at four phases of clk_ring against clk_core, 0.1 ns
+apart. Ten ring periods are 12.5 core periods, so each phase also gives the
+one 0.4 ns away. The seed sets the first phase, and the script runs seeds 1
+and 2.
+
+Checks
+~~~~~~
+
+The bench keeps its own model of LINE_RATE, SCRATCH_CORE and the two counts.
+It records each request that the ring sends (a change of the request toggle
+while the ring's crossing reset is off) and each request that the core takes
+(``request_pending`` and the held request inside ``u_core_registers``). A
+write changes the model only when the core performs it after initialization,
+and a core reset restores the reset values.
+
+=====================  ====================================================
+Rule                   A failure is
+=====================  ====================================================
+value held             a read answered without the error status that
+                       returns a value which its register did not hold
+                       from the start of the access to its response
+counts after a reset   once STATUS shows a ready core after a core reset or
+                       a lock drop, a read of CLAIMS that is not 0, or any
+                       read of LINE_RATE, SCRATCH_CORE, CLAIMS or VERDICTS
+                       that differs from the model (before and after three
+                       more claims)
+Gray step              a change of more than one bit of either Gray
+                       register at a core edge at which
+                       ``ring_crossing_reset_n`` is 1
+no lost access         a core access answered without the error status that
+                       the core did not perform exactly once
+no hung access         no response 40 ring cycles after the request, or
+                       ``ring_in_ready`` low for 600 cycles
+no repeated access     the core performing a request that the ring did not
+                       send, that the ring's crossing reset has withdrawn,
+                       that it already performed, or with another address,
+                       flag or data
+answers                the error status with no reset before the response,
+                       read data other than 0 with the error status, a
+                       dropped frame without a ring reset, a response byte
+                       that no access waits for, or a wrong address in the
+                       response
+=====================  ====================================================
+
+A request that the core takes during its initialization is refused. It is
+answered with the error status and changes no register, so the bench counts
+it but does not fail on it. On the current RTL a lock drop of 13 ns or less
+can end the core reset before the ring crossing reset reaches the core (X13).
+In that gap the request receiver is out of reset and takes the ring's toggle,
+which the ring has not yet cleared, a second time. The log gives the count
+for each sweep (about 275 in each short lock sweep, with widths of 1 to
+13 ns). Such a take is harmless only because the initialization outlasts the
+gap.
+
+Running
+~~~~~~~
+
+Run it with::
+
+    make crossing-reset-sim CPUS=12-14 THREADS=3
+
+Both seeds together take about 17 s and simulate 11.7 ms each. The script
+prints the bench's progress, keeps a log for each seed in
+``build/crossing_reset/``, and fails on any failing line, a missing pass
+line, a simulator error or a run of more than five minutes.
+
+Results
+~~~~~~~
+
+=====================  ==============================================  ========
+RTL                    Failures with seed 1                            Result
+=====================  ==============================================  ========
+0f49d64 (release 1.6)  15,030: 14,618 Gray steps, 412 reads of         fails
+                       LINE_RATE that return 0 without error
+cdb1537 (first mend)   3,802, all in the short lock sweeps: 2,456      fails
+                       Gray steps, 1,346 reads of CLAIMS that return
+                       the count from before the reset
+ef1f1af (current)      none, in 11,652 cases                           passes
+=====================  ==============================================  ========
+
+Before the mend (release 1.6's RTL, 0f49d64), the core reset clears the
+answer and the Gray registers while the ring side still samples them::
+
+    crossing_reset: FAIL core_rst_n low 40.0 ns at +30.1 ns, read LINE_RATE
+    after an even number of core accesses (ring edges 0.227 ns after
+    clk_core): read of LINE_RATE returned 0 without error, a value it never
+    held (held 5817, 20480)
+
+On the first form of the mend (cdb1537), a plain synchronizer misses a short
+lock drop, so the ring side keeps its count while the core's is cleared::
+
+    crossing_reset: FAIL lock low 3.0 ns at -9.8 ns, read LINE_RATE after an
+    even number of core accesses (ring edges 0.227 ns after clk_core), after
+    it: CLAIMS Gray register steps 000d -> 0001 (2 bits) while the ring side
+    samples it
+
+The same case also reads CLAIMS as 9 instead of 0 once the core is ready.
+
+Weaknesses
+~~~~~~~~~~
+
+* clk_core keeps running through every lock drop. A PLL that stops its
+  clock while unlocked is not modelled here.
+* The initialization is 128 cycles long, not 2,048. The refused takes above
+  depend on it outlasting the gap before X13, which both lengths do.
+* A simulated flop never goes metastable and every bit of a bus changes at
+  one instant, so a Gray step is judged from the register's bits at each core
+  edge, not from what the ring side captured.
+* The ring takes every response byte at once and receives request bytes back
+  to back. Only SCRATCH_CORE is written during a reset, and PLL_CTRL, the
+  ring registers and test mode are not covered.
+* The bench reads ``request_pending`` and the held request inside
+  ``rlp_core_registers`` by name, and a renamed register breaks the build.
+* The register model follows the requests that the core performs, so a fault
+  that drops a write and also reports it as not performed is found only when
+  the write was answered without the error status.
+
 Flat timing
 -----------
 
