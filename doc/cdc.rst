@@ -160,8 +160,12 @@ The receiving half of a crossing must be held while its sending half is
 cleared. The core's answer (X3, X4) and the Gray registers (X5) are cleared by
 the ring half's crossing reset synchronized back into the core domain (X13),
 which asserts only once the ring side is held. The core's request receiver
-(X1, X2) is cleared by either reset and held until X13 ends, so it never
-takes the ring's request toggle as the ring side clears it. A core reset clears the counts at once, and each Gray
+(X1, X2) is cleared by either reset and also held while X13 is asserted, so
+after a reset it takes no request until the ring side has cleared its toggle.
+A lock drop of 13 ns or less can end the core reset before X13 begins, and
+the receiver can then take the ring's last request again. That request meets
+the initialization, which refuses it with the error status and changes no
+register, and X13 then clears the answer. A core reset clears the counts at once, and each Gray
 register follows its count only while X13 is asserted. Cleared by the core
 reset itself, the answer could change while the ring side still took it
 (data 0 without error, or a toggle that looks like an answer), and a Gray

@@ -659,7 +659,8 @@ the core domain.
        reset synchronized back into the core domain, so it changes only
        once the ring side is held. A request is taken only outside the core
        reset, so the answer holds through it.
-     - TBD
+     - ``make crossing-reset-sim`` (core reset, ring reset and lock drops
+       swept across reads and writes); TBD
    * - R17-3
      - A core reset cleared each Gray counter in one step of several bits
        while the ring side still sampled it, so a counter read near a core
@@ -667,5 +668,27 @@ the core domain.
      - moderate
      - Fixed with R17-2. Each Gray register follows its count only while
        the ring half's crossing reset is asserted in the core domain.
-     - TBD
+     - ``make crossing-reset-sim`` (Gray steps while the ring side samples)
+   * - R17-4
+     - On the first form of R17-2, a lock drop shorter than a ring cycle
+       reset the core but could pass unseen through the plain synchronizer
+       of lock into the ring domain. The ring crossing reset then never came
+       back into the core, a Gray register kept its old code while its
+       count restarted at 0, CLAIMS read the count from before the reset,
+       and its next step changed two bits.
+     - moderate
+     - Fixed. Lock also asserts a reset synchronizer in the ring domain,
+       which stretches any pulse, and the core's request receiver is also
+       held while the ring crossing reset is asserted in the core domain.
+     - ``make crossing-reset-sim`` (lock low 1 to 30 ns)
+   * - R17-5
+     - After a lock drop of 13 ns or less the core reset can end before the
+       ring crossing reset reaches the core, and the request receiver can
+       take the ring's last request a second time.
+     - minor
+     - None. The request meets the initialization, which refuses it with the
+       error status and changes no register, and the ring crossing reset
+       then clears the answer. Stated in doc/cdc.rst.
+     - ``make crossing-reset-sim`` counts such takes and fails on any after
+       the initialization
 

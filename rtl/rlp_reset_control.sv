@@ -82,8 +82,10 @@ module rlp_reset_control (
   assign core_reset_n = core_pin_core_n;
 
   // Clear the core half of the ring-to-core request on either reset
-  // It is held until the ring side's crossing reset has come back, so the
-  // request receiver never takes the ring's toggle as the ring clears it.
+  // It is also held while the ring side's crossing reset is seen here, so it
+  // takes no request until the ring side has cleared its toggle. A lock drop
+  // of a few ns can end the core reset before that, and a request taken in
+  // between meets the initialization, which refuses it.
   assign core_crossing_reset_n = core_reset_n & ring_pin_core_n & ring_crossing_core_reset_n;
 
   // Clear the ring half of each crossing on either reset

@@ -136,9 +136,6 @@ with its equivalence, floorplan, scan and spare checks.
   requirements' 54%. The outline was set at 54% on release 1.0's netlist
   and is handed off; meeting 54% needs a smaller bank and a new top
   floorplan. The floorplan check fails below 46.0%.
-- A core register read whose `core_rst_n` falls 7 to 26 ns after the core
-  answered returns 0 without error. The interface states it; the RTL is
-  unchanged.
 - A claim's map write can wait up to 21 cycles behind the writes of seven
   other words, which the interface adds to its window.
 - Figures that touch the fakeram and fakeregfile macros are estimates on
@@ -147,10 +144,6 @@ with its equivalence, floorplan, scan and spare checks.
 - The top's Liberty model has no arcs on clk_core, which starts inside it.
 - Mutant survivors and the checks' weaknesses are in doc/verification.rst
   and the release records.
-- The locked cell figures (48,000 for a bank, 28,000 for the top) are twice
-  the requirements' estimates of about 24,000 and 14,000. The size check
-  bounds synthesis at 1.5 times the locked figures, so it passes with room
-  that the requirements do not give.
 - The top's `[power]` table in `signoff/ingham_rlp.limits.toml` has no
   `rlp_bank` entry, so each bank counts with its own run's power on its own
   workload (a bank carrying the whole single-QP stream drew 22.59 mW in 1.1).
