@@ -193,6 +193,9 @@ spare-tables:
 	python3 scripts/check_spares.py --level ingham_rlp --def $(TOP)/final.def --table doc/spares_ingham_rlp.rst
 
 # Metal-only ECO on spare cells
+# The patches of eco/ were made for release 1.6's layout and run at its
+# commit, 83a969a. No later layout needs them, so neither make signoff nor CI
+# runs them.
 # The RTL change of a level's eco/ folder is applied to a copy of rtl/ in the
 # build folder and synthesized on its own. The patch script then finds the
 # registers whose next state changed and maps their cones onto free spares,
@@ -261,33 +264,26 @@ ci:
 
 # Full sign-off from a clean checkout
 # The bank is built first, so that the top is built on the bank's own views
-# rather than on the provisional abstract. The bank's sign-off and ECO then
-# run beside the top's build and ECO, and the top's sign-off starts once the
-# bank's has judged the bank's GDS, which the top's levels check reads. Every
-# step runs even when an earlier one fails, and the call fails if any did. A
-# release passes SIGNOFF_ARGS=--release, and figures are recorded beforehand
-# in a run of their own, because a release compares them with the record.
-# The ECO runs judge their own layouts with --only, which a release flag
-# would refuse, so they never take SIGNOFF_ARGS. The hand-off set follows
-# both sign-off runs, whose parasitics it carries, and its SDCs are checked
-# last, against both runs.
+# rather than on the provisional abstract. The bank's sign-off then runs
+# beside the top's build, and the top's sign-off starts once the bank's has
+# judged the bank's GDS, which the top's levels check reads. Every step runs
+# even when an earlier one fails, and the call fails if any did. A release
+# passes SIGNOFF_ARGS=--release, and figures are recorded beforehand in a run
+# of their own, because a release compares them with the record. The hand-off
+# set follows both sign-off runs, whose parasitics it carries, and its SDCs
+# are checked last, against both runs. The ECO stages of eco/ are not part of
+# it: their patches were made for release 1.6's layout.
 .PHONY: signoff
 signoff:
 	status=0; mkdir -p build/logs; \
 	$(MAKE) -k rlp_bank-gds rlp_bank-views || status=1; \
 	{ $(MAKE) -k rlp_bank-signoff rlp_bank-shift-sim rlp_bank-equiv rlp_bank-check-spares \
 	    > build/logs/bank.log 2>&1; echo $$? > build/logs/bank.status; } & bank=$$!; \
-	{ $(MAKE) -k rlp_bank-eco-signoff rlp_bank-eco-sim \
-	    > build/logs/bank-eco.log 2>&1; echo $$? > build/logs/bank-eco.status; } & bank_eco=$$!; \
 	$(MAKE) -k ingham_rlp-gds || status=1; \
-	{ $(MAKE) -k ingham_rlp-eco-signoff ingham_rlp-eco-sim \
-	    > build/logs/top-eco.log 2>&1; echo $$? > build/logs/top-eco.status; } & top_eco=$$!; \
 	wait $$bank; cat build/logs/bank.log; [ "$$(cat build/logs/bank.status)" = 0 ] || status=1; \
 	$(MAKE) -k ingham_rlp-signoff ingham_rlp-checks ingham_rlp-shift-sim reset-x-sim crossing-reset-sim || status=1; \
 	$(MAKE) -k handoff || status=1; \
 	$(MAKE) -k handoff-sdc-check || status=1; \
-	wait $$bank_eco; cat build/logs/bank-eco.log; [ "$$(cat build/logs/bank-eco.status)" = 0 ] || status=1; \
-	wait $$top_eco; cat build/logs/top-eco.log; [ "$$(cat build/logs/top-eco.status)" = 0 ] || status=1; \
 	exit $$status
 
 # Picture of the top's layout for the README
