@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-Ingham-RLP is a hard block of 120,201 placed cells (27,097 in the top and
-23,276 in each bank, release 1.6's final reports), 16 SRAMs and the clock PLL,
+Ingham-RLP is a hard block of 120,947 placed cells (26,803 in the top and
+23,536 in each bank, release 1.7's final reports), 16 SRAMs and the clock PLL,
 in ASAP7 at 1.25 GHz. It is delivered as the top level
 ``ingham_rlp`` with four hardened ``rlp_bank`` instances inside, and it sits
 against the transmit scheduler at its notched south-east corner. The port
@@ -10,8 +10,8 @@ behaviour is specified in :doc:`interface`, and the block's structure in
 :doc:`specification`.
 
 The layout figures below are printed by ``make integration-figures`` from the
-routed top's DEF, both final netlists and the top's bump list of release 1.6,
-unless a figure names another source. Release 1.6 keeps release 1.0's outline,
+routed top's DEF, both final netlists and the top's bump list of release 1.7,
+unless a figure names another source. Release 1.7 keeps release 1.0's outline,
 pins, bumps and straps. All coordinates are in microns from the die's
 lower-left corner, with the block in its own orientation.
 
