@@ -296,16 +296,16 @@ port is. Put the first buffer of your clock network at the pin and keep the
 load there within 4 fF: each fF beyond it delays the edge by about 1.3 ps at
 SS and takes as much from the block's input setup and output hold
 (specification, forwarded clock part). That slope was measured on release
-1.5's layout. It holds for release 1.6 because the pin is unchanged and the
+1.5's layout. It holds for release 1.7 because the pin is unchanged and the
 unchanged flow still drives it from one BUFx4 placed beside it. The edge at
-the pin is (``make ingham_rlp-flat``, release 1.6):
+the pin is (``make ingham_rlp-flat``, release 1.7):
 
 ======  ==================  =======================================
 Corner  Edge at             Skew to the block's port registers
         ``core_clk_out``
 ======  ==================  =======================================
-SS      458.5 to 519.1 ps   -9.7 to 2.0 ps
-FF      270.4 to 305.8 ps   -9.1 to 1.5 ps
+SS      456.5 to 516.6 ps   -10.0 to 5.8 ps
+FF      264.4 to 298.7 ps   -1.3 to 11.2 ps
 ======  ==================  =======================================
 
 The edge ranges span the early and late derates and count from the PLL's
