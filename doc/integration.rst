@@ -450,7 +450,7 @@ names the register nearest the mean and gives the clock's early and late
 arrival there. An input delay is the budget plus the late arrival for
 ``-max`` and plus the early arrival for ``-min``. An output delay is the
 budget less the same arrivals. The set of
-release 1.6 (``make handoff``) gives these arrivals of the rising edge:
+release 1.7 (``make handoff``) gives these arrivals of the rising edge:
 
 .. list-table::
    :header-rows: 1
@@ -465,33 +465,33 @@ release 1.6 (``make handoff``) gives these arrivals of the rising edge:
    * - ``ingham_rlp``
      - func
      - clk_core
-     - 459.2 to 522.0 ps
-     - 339.4 to 387.1 ps
-     - 271.3 to 308.1 ps
+     - 460.2 to 524.2 ps
+     - 338.6 to 388.0 ps
+     - 271.2 to 307.8 ps
    * - ``ingham_rlp``
      - func
      - clk_ring
-     - 170.0 to 199.0 ps
-     - 124.0 to 144.3 ps
-     - 97.6 to 113.1 ps
+     - 170.8 to 199.2 ps
+     - 124.4 to 144.3 ps
+     - 97.8 to 113.0 ps
    * - ``ingham_rlp``
      - shift
      - clk_test
-     - 503.7 to 574.2 ps
-     - 371.3 to 423.6 ps
-     - 295.4 to 335.6 ps
+     - 502.0 to 570.7 ps
+     - 369.6 to 420.1 ps
+     - 293.9 to 332.6 ps
    * - ``rlp_bank``
      - func
      - clk_core
-     - 184.2 to 217.4 ps
-     - 134.3 to 157.7 ps
-     - 105.9 to 124.0 ps
+     - 210.6 to 244.8 ps
+     - 157.0 to 181.7 ps
+     - 126.1 to 145.5 ps
    * - ``rlp_bank``
      - shift
      - clk_test
-     - 184.2 to 217.4 ps
-     - 134.3 to 157.7 ps
-     - 105.9 to 124.0 ps
+     - 210.6 to 244.8 ps
+     - 157.0 to 181.7 ps
+     - 126.1 to 145.5 ps
 
 The numbers belong to one layout. They are measured on the final database
 that each file names in its first lines, with the corner's parasitics from
