@@ -617,11 +617,11 @@ static IR limit on ``VDDA`` is 2% (12.6 mV at 0.63 V), which allows about
 Power at the sustained workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from the top's sign-off report of release 1.6
+The figures below come from the top's sign-off report of release 1.7
 (``make ingham_rlp-signoff``, also printed by ``make integration-figures``).
 The power check ran the bench's sustained workload (``test=workload``,
 10,556 ns) in the functional mode at SS, with every clock gate in place. Each
-bank counts with 11.46 mW from the bank's own sign-off run of release 1.6,
+bank counts with 11.52 mW from the bank's own sign-off run of release 1.7,
 whose workload is bank 0's share of the top's (see the specification,
 Arbitration). A bank that carries the whole single-QP stream drew 22.59 mW
 in release 1.1, the last run of that stream, because its gates then open on
@@ -638,9 +638,9 @@ estimate.
    * - whole block
      - 87.5 mW (194.9 mW in release 1.0)
    * - macros: the four banks, the four 2048x39 map macros and the PLL
-     - 80.0 mW
-   * - the top's own cells (clock 2.4, sequential 4.0, combinational 1.2)
-     - 7.5 mW
+     - 80.2 mW
+   * - the top's own cells (clock 2.3, sequential 4.0, combinational 1.1)
+     - 7.3 mW
 
 The digital rails are limited to 3% static IR drop, 1% in a bank and 2% in
 the top. The same run's static drops in the top, with ideal supplies at the
