@@ -655,11 +655,11 @@ bump points above, are also estimates for the same reason.
      - Limit
      - Worst place
    * - ``VDD``
-     - 0.50% (3.15 mV)
+     - 0.50% (3.16 mV)
      - 2%
      - at a clock buffer of the core tree
    * - ``VSS``
-     - 0.56% (3.50 mV)
+     - 0.45% (2.84 mV)
      - 2%
      - at a clock buffer of the core tree
    * - ``VDDA``
