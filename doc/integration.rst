@@ -751,7 +751,7 @@ Scan access
    * - capture
      - ``test_mode`` = 1, ``scan_en`` = 0
    * - chain length
-     - 1,649 to 1,651 flops
+     - 1,650 to 1,652 flops
 
 ``scan_en`` is also the test enable of every clock gate. The shift mode
 times it to the gates' test pins with the tester's 4.5 ns, and no mode times
@@ -767,7 +767,7 @@ PLL_CTRL then holds shifted data.
 Each chain enters at its scan input, runs through its bank's chain and then
 through a segment of the top's registers to its scan output. The lengths were
 counted by tracing the scan connections through both final netlists. Shift at
-least 1,651 cycles to load every chain. The scan flops have an inverted
+least 1,652 cycles to load every chain. The scan flops have an inverted
 output only, so a chain inverts when it passes an odd number of inversions.
 
 .. list-table::
@@ -782,32 +782,32 @@ output only, so a chain inverts when it passes an odd number of inversions.
      - Inverts
    * - 0, 4, 8, 12
      - chain 0 of bank 0, 1, 2, 3
-     - 1,402
+     - 1,403
      - 247
-     - 1,649
-     - yes
+     - 1,650
+     - no
    * - 1, 5, 9, 13
      - chain 1 of bank 0, 1, 2, 3
-     - 1,403
+     - 1,404
      - 248
-     - 1,651
-     - yes
+     - 1,652
+     - no
    * - 2, 6, 10, 14
      - chain 2 of bank 0, 1, 2, 3
-     - 1,402
+     - 1,403
      - 247
-     - 1,649
-     - yes
+     - 1,650
+     - no
    * - 3, 7, 11, 15
      - chain 3 of bank 0, 1, 2, 3
-     - 1,403
+     - 1,404
      - 248
-     - 1,651
-     - yes
+     - 1,652
+     - no
 
-In release 1.6 (``make integration-figures``) the chains are shortest at
-1,649 flops (the even chains) and longest at 1,651 (the odd chains), and
-every chain inverts.
+In release 1.7 (``make integration-figures``) the chains are shortest at
+1,650 flops (the even chains) and longest at 1,652 (the odd chains), and
+no chain inverts.
 
 Spare cells
 -----------
