@@ -825,9 +825,9 @@ mix and the reach.
 Every logic cell of the bank must have a whole cluster within 30 um
 (Manhattan), and every logic cell of the top within 40 um. ``make
 rlp_bank-check-spares`` and ``make ingham_rlp-check-spares`` measure this on
-the final DEF, and also check the ties and the flop clocks. In release 1.6
-both levels meet their reach, the bank at worst 22.7 um and the top at worst
-36.3 um. Keep the spares when you merge the partition or the top into the
+the final DEF, and also check the ties and the flop clocks. In release 1.7
+both levels meet their reach, the bank at worst 21.9 um and the top at worst
+38.2 um. Keep the spares when you merge the partition or the top into the
 chip, and keep them out of any netlist optimization, because nothing reads
 their outputs.
 
