@@ -841,7 +841,9 @@ place. Each new register's ``D`` gets one spare buffer ahead of it, for
 hold. ``make rlp_bank-eco-signoff`` then judges the patched layout against
 the release's with the sign-off command's frozen check. The block that is
 handed off is built from ``rtl/`` alone. The patches in ``eco/`` are the ECO
-stage's own tests and reach no hand-off view.
+stage's own tests and reach no hand-off view. They were made for release
+1.6's layout, and ``make signoff`` no longer runs them. They run at release
+1.6's commit, 83a969a.
 
 The two lists below are written by ``make spare-tables`` from the final DEFs
 of the release build.
