@@ -945,9 +945,9 @@ The SPEF files are the sign-off runs' own extraction, the parasitics that
 each level was signed off with. The kit has one extraction rule set for every
 corner, so the three files of a level carry the same parasitics and the
 corners differ only in the cells' Liberty. The flow's own extraction, from
-which the timing models below are written, holds more capacitance (18.95
-against 16.97 pF in the bank and 42.43 against 39.52 pF in the top of
-release 1.6, ``scripts/spef_totals.py`` on each level's ``final.spef`` and
+which the timing models below are written, holds more capacitance (18.92
+against 16.95 pF in the bank and 43.51 against 40.59 pF in the top of
+release 1.7, ``scripts/spef_totals.py`` on each level's ``final.spef`` and
 its sign-off run's ``SS.spef``). Timed on it, the hand-off SDCs of release
 1.1 moved port delays by up to 7 ps against the sign-off run, so the set
 carries sign-off's files instead.
