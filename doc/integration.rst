@@ -953,7 +953,7 @@ its sign-off run's ``SS.spef``). Timed on it, the hand-off SDCs of release
 carries sign-off's files instead.
 
 The sessions that write the timing models also time each level at their
-corner, on the flow's extraction. For the set of release 1.6 (``make
+corner, on the flow's extraction. For the set of release 1.7 (``make
 rlp_bank-views`` and ``make ingham_rlp-handoff``) they gave:
 
 .. list-table::
@@ -966,12 +966,12 @@ rlp_bank-views`` and ``make ingham_rlp-handoff``) they gave:
      - Worst hold slack
    * - ``rlp_bank``
      - SS, TT, FF
-     - 29.1, 174.8, 219.6 ps
-     - -4.2, -2.8, -4.2 ps
+     - 26.6, 179.2, 220.2 ps
+     - 3.4, 3.7, 3.8 ps
    * - ``ingham_rlp``
      - SS, TT, FF
-     - 94.1, 189.2, 233.3 ps
-     - 34.0, 19.4, 12.5 ps
+     - 101.7, 190.3, 229.6 ps
+     - 33.0, 20.8, 12.7 ps
 
 The fakeram and fakeregfile macros inside have typical views only, so the
 Liberty models of both levels and these slacks rest on them, and their timing
