@@ -514,7 +514,7 @@ port and register input, every port delay and every other constraint, and it
 fails on a difference over 1 ps, on a line that errors or matches nothing and
 on a file that still sources or calls the sign-off procedures. Both sign-off
 runs must exist and must have judged the GDS of the set. On the set of
-release 1.6 every file counts from the sign-off run's own registers, and the
+release 1.7 every file counts from the sign-off run's own registers, and the
 largest difference was 0.001 ps.
 
 Power
