@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-Ingham-RLP is a hard block of 120,201 placed cells (27,097 in the top and
-23,276 in each bank, release 1.6's final reports), 16 SRAMs and the clock PLL,
+Ingham-RLP is a hard block of 120,947 placed cells (26,803 in the top and
+23,536 in each bank, release 1.7's final reports), 16 SRAMs and the clock PLL,
 in ASAP7 at 1.25 GHz. It is delivered as the top level
 ``ingham_rlp`` with four hardened ``rlp_bank`` instances inside, and it sits
 against the transmit scheduler at its notched south-east corner. The port
@@ -10,8 +10,8 @@ behaviour is specified in :doc:`interface`, and the block's structure in
 :doc:`specification`.
 
 The layout figures below are printed by ``make integration-figures`` from the
-routed top's DEF, both final netlists and the top's bump list of release 1.6,
-unless a figure names another source. Release 1.6 keeps release 1.0's outline,
+routed top's DEF, both final netlists and the top's bump list of release 1.7,
+unless a figure names another source. Release 1.7 keeps release 1.0's outline,
 pins, bumps and straps. All coordinates are in microns from the die's
 lower-left corner, with the block in its own orientation.
 
@@ -296,16 +296,16 @@ port is. Put the first buffer of your clock network at the pin and keep the
 load there within 4 fF: each fF beyond it delays the edge by about 1.3 ps at
 SS and takes as much from the block's input setup and output hold
 (specification, forwarded clock part). That slope was measured on release
-1.5's layout. It holds for release 1.6 because the pin is unchanged and the
+1.5's layout. It holds for release 1.7 because the pin is unchanged and the
 unchanged flow still drives it from one BUFx4 placed beside it. The edge at
-the pin is (``make ingham_rlp-flat``, release 1.6):
+the pin is (``make ingham_rlp-flat``, release 1.7):
 
 ======  ==================  =======================================
 Corner  Edge at             Skew to the block's port registers
         ``core_clk_out``
 ======  ==================  =======================================
-SS      458.5 to 519.1 ps   -9.7 to 2.0 ps
-FF      270.4 to 305.8 ps   -9.1 to 1.5 ps
+SS      456.5 to 516.6 ps   -10.0 to 5.8 ps
+FF      264.4 to 298.7 ps   -1.3 to 11.2 ps
 ======  ==================  =======================================
 
 The edge ranges span the early and late derates and count from the PLL's
@@ -450,7 +450,7 @@ names the register nearest the mean and gives the clock's early and late
 arrival there. An input delay is the budget plus the late arrival for
 ``-max`` and plus the early arrival for ``-min``. An output delay is the
 budget less the same arrivals. The set of
-release 1.6 (``make handoff``) gives these arrivals of the rising edge:
+release 1.7 (``make handoff``) gives these arrivals of the rising edge:
 
 .. list-table::
    :header-rows: 1
@@ -465,33 +465,33 @@ release 1.6 (``make handoff``) gives these arrivals of the rising edge:
    * - ``ingham_rlp``
      - func
      - clk_core
-     - 459.2 to 522.0 ps
-     - 339.4 to 387.1 ps
-     - 271.3 to 308.1 ps
+     - 460.2 to 524.2 ps
+     - 338.6 to 388.0 ps
+     - 271.2 to 307.8 ps
    * - ``ingham_rlp``
      - func
      - clk_ring
-     - 170.0 to 199.0 ps
-     - 124.0 to 144.3 ps
-     - 97.6 to 113.1 ps
+     - 170.8 to 199.2 ps
+     - 124.4 to 144.3 ps
+     - 97.8 to 113.0 ps
    * - ``ingham_rlp``
      - shift
      - clk_test
-     - 503.7 to 574.2 ps
-     - 371.3 to 423.6 ps
-     - 295.4 to 335.6 ps
+     - 502.0 to 570.7 ps
+     - 369.6 to 420.1 ps
+     - 293.9 to 332.6 ps
    * - ``rlp_bank``
      - func
      - clk_core
-     - 184.2 to 217.4 ps
-     - 134.3 to 157.7 ps
-     - 105.9 to 124.0 ps
+     - 210.6 to 244.8 ps
+     - 157.0 to 181.7 ps
+     - 126.1 to 145.5 ps
    * - ``rlp_bank``
      - shift
      - clk_test
-     - 184.2 to 217.4 ps
-     - 134.3 to 157.7 ps
-     - 105.9 to 124.0 ps
+     - 210.6 to 244.8 ps
+     - 157.0 to 181.7 ps
+     - 126.1 to 145.5 ps
 
 The numbers belong to one layout. They are measured on the final database
 that each file names in its first lines, with the corner's parasitics from
@@ -514,7 +514,7 @@ port and register input, every port delay and every other constraint, and it
 fails on a difference over 1 ps, on a line that errors or matches nothing and
 on a file that still sources or calls the sign-off procedures. Both sign-off
 runs must exist and must have judged the GDS of the set. On the set of
-release 1.6 every file counts from the sign-off run's own registers, and the
+release 1.7 every file counts from the sign-off run's own registers, and the
 largest difference was 0.001 ps.
 
 Power
@@ -617,11 +617,11 @@ static IR limit on ``VDDA`` is 2% (12.6 mV at 0.63 V), which allows about
 Power at the sustained workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from the top's sign-off report of release 1.6
+The figures below come from the top's sign-off report of release 1.7
 (``make ingham_rlp-signoff``, also printed by ``make integration-figures``).
 The power check ran the bench's sustained workload (``test=workload``,
 10,556 ns) in the functional mode at SS, with every clock gate in place. Each
-bank counts with 11.46 mW from the bank's own sign-off run of release 1.6,
+bank counts with 11.52 mW from the bank's own sign-off run of release 1.7,
 whose workload is bank 0's share of the top's (see the specification,
 Arbitration). A bank that carries the whole single-QP stream drew 22.59 mW
 in release 1.1, the last run of that stream, because its gates then open on
@@ -638,9 +638,9 @@ estimate.
    * - whole block
      - 87.5 mW (194.9 mW in release 1.0)
    * - macros: the four banks, the four 2048x39 map macros and the PLL
-     - 80.0 mW
-   * - the top's own cells (clock 2.4, sequential 4.0, combinational 1.2)
-     - 7.5 mW
+     - 80.2 mW
+   * - the top's own cells (clock 2.3, sequential 4.0, combinational 1.1)
+     - 7.3 mW
 
 The digital rails are limited to 3% static IR drop, 1% in a bank and 2% in
 the top. The same run's static drops in the top, with ideal supplies at the
@@ -655,11 +655,11 @@ bump points above, are also estimates for the same reason.
      - Limit
      - Worst place
    * - ``VDD``
-     - 0.50% (3.15 mV)
+     - 0.50% (3.16 mV)
      - 2%
      - at a clock buffer of the core tree
    * - ``VSS``
-     - 0.56% (3.50 mV)
+     - 0.45% (2.84 mV)
      - 2%
      - at a clock buffer of the core tree
    * - ``VDDA``
@@ -751,7 +751,7 @@ Scan access
    * - capture
      - ``test_mode`` = 1, ``scan_en`` = 0
    * - chain length
-     - 1,649 to 1,651 flops
+     - 1,650 to 1,652 flops
 
 ``scan_en`` is also the test enable of every clock gate. The shift mode
 times it to the gates' test pins with the tester's 4.5 ns, and no mode times
@@ -767,7 +767,7 @@ PLL_CTRL then holds shifted data.
 Each chain enters at its scan input, runs through its bank's chain and then
 through a segment of the top's registers to its scan output. The lengths were
 counted by tracing the scan connections through both final netlists. Shift at
-least 1,651 cycles to load every chain. The scan flops have an inverted
+least 1,652 cycles to load every chain. The scan flops have an inverted
 output only, so a chain inverts when it passes an odd number of inversions.
 
 .. list-table::
@@ -782,32 +782,32 @@ output only, so a chain inverts when it passes an odd number of inversions.
      - Inverts
    * - 0, 4, 8, 12
      - chain 0 of bank 0, 1, 2, 3
-     - 1,402
+     - 1,403
      - 247
-     - 1,649
-     - yes
+     - 1,650
+     - no
    * - 1, 5, 9, 13
      - chain 1 of bank 0, 1, 2, 3
-     - 1,403
+     - 1,404
      - 248
-     - 1,651
-     - yes
+     - 1,652
+     - no
    * - 2, 6, 10, 14
      - chain 2 of bank 0, 1, 2, 3
-     - 1,402
+     - 1,403
      - 247
-     - 1,649
-     - yes
+     - 1,650
+     - no
    * - 3, 7, 11, 15
      - chain 3 of bank 0, 1, 2, 3
-     - 1,403
+     - 1,404
      - 248
-     - 1,651
-     - yes
+     - 1,652
+     - no
 
-In release 1.6 (``make integration-figures``) the chains are shortest at
-1,649 flops (the even chains) and longest at 1,651 (the odd chains), and
-every chain inverts.
+In release 1.7 (``make integration-figures``) the chains are shortest at
+1,650 flops (the even chains) and longest at 1,652 (the odd chains), and
+no chain inverts.
 
 Spare cells
 -----------
@@ -825,9 +825,9 @@ mix and the reach.
 Every logic cell of the bank must have a whole cluster within 30 um
 (Manhattan), and every logic cell of the top within 40 um. ``make
 rlp_bank-check-spares`` and ``make ingham_rlp-check-spares`` measure this on
-the final DEF, and also check the ties and the flop clocks. In release 1.6
-both levels meet their reach, the bank at worst 22.7 um and the top at worst
-36.3 um. Keep the spares when you merge the partition or the top into the
+the final DEF, and also check the ties and the flop clocks. In release 1.7
+both levels meet their reach, the bank at worst 21.9 um and the top at worst
+38.2 um. Keep the spares when you merge the partition or the top into the
 chip, and keep them out of any netlist optimization, because nothing reads
 their outputs.
 
@@ -841,7 +841,9 @@ place. Each new register's ``D`` gets one spare buffer ahead of it, for
 hold. ``make rlp_bank-eco-signoff`` then judges the patched layout against
 the release's with the sign-off command's frozen check. The block that is
 handed off is built from ``rtl/`` alone. The patches in ``eco/`` are the ECO
-stage's own tests and reach no hand-off view.
+stage's own tests and reach no hand-off view. They were made for release
+1.6's layout, and ``make signoff`` no longer runs them. They run at release
+1.6's commit, 83a969a.
 
 The two lists below are written by ``make spare-tables`` from the final DEFs
 of the release build.
@@ -943,15 +945,15 @@ The SPEF files are the sign-off runs' own extraction, the parasitics that
 each level was signed off with. The kit has one extraction rule set for every
 corner, so the three files of a level carry the same parasitics and the
 corners differ only in the cells' Liberty. The flow's own extraction, from
-which the timing models below are written, holds more capacitance (18.95
-against 16.97 pF in the bank and 42.43 against 39.52 pF in the top of
-release 1.6, ``scripts/spef_totals.py`` on each level's ``final.spef`` and
+which the timing models below are written, holds more capacitance (18.92
+against 16.95 pF in the bank and 43.51 against 40.59 pF in the top of
+release 1.7, ``scripts/spef_totals.py`` on each level's ``final.spef`` and
 its sign-off run's ``SS.spef``). Timed on it, the hand-off SDCs of release
 1.1 moved port delays by up to 7 ps against the sign-off run, so the set
 carries sign-off's files instead.
 
 The sessions that write the timing models also time each level at their
-corner, on the flow's extraction. For the set of release 1.6 (``make
+corner, on the flow's extraction. For the set of release 1.7 (``make
 rlp_bank-views`` and ``make ingham_rlp-handoff``) they gave:
 
 .. list-table::
@@ -964,12 +966,12 @@ rlp_bank-views`` and ``make ingham_rlp-handoff``) they gave:
      - Worst hold slack
    * - ``rlp_bank``
      - SS, TT, FF
-     - 29.1, 174.8, 219.6 ps
-     - -4.2, -2.8, -4.2 ps
+     - 26.6, 179.2, 220.2 ps
+     - 3.4, 3.7, 3.8 ps
    * - ``ingham_rlp``
      - SS, TT, FF
-     - 94.1, 189.2, 233.3 ps
-     - 34.0, 19.4, 12.5 ps
+     - 101.7, 190.3, 229.6 ps
+     - 33.0, 20.8, 12.7 ps
 
 The fakeram and fakeregfile macros inside have typical views only, so the
 Liberty models of both levels and these slacks rest on them, and their timing
