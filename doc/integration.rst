@@ -716,10 +716,10 @@ Reset sequencing
 
 #. Hold ``core_rst_n`` and ``ring_rst_n`` low with ``test_mode`` and
    ``scan_en`` at 0, and start ``ref_clk`` and ``ring_clk``.
-#. Keep both resets low for at least 4 ring cycles (40 ns). Each reset also
-   clears the other domain's half of every crossing, and the ring domain is
-   the slower of the two.
-#. Release ``ring_rst_n``. ``ring_in_ready`` rises a few ring cycles later.
+#. Keep both resets low for at least 4 ring cycles (40 ns), as the
+   interface asks of each reset pin.
+#. Release ``ring_rst_n``. ``ring_in_ready`` rises after the tenth or
+   eleventh rising edge of ``ring_clk`` that follows.
 #. Release ``core_rst_n``. The core reset stays asserted inside the block
    until the PLL reports lock, 1.02 us after the PLL starts in its model.
    The block then initializes its SRAMs. With the PLL locked,
