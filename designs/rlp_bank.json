@@ -44,7 +44,8 @@
       "+test=retry",
       "+test=control_wait",
       "+test=control_worst",
-      "+test=stream_refresh"
+      "+test=stream_refresh",
+      "+test=fused_order"
     ],
     "timescale": "1ns/1ps"
   },

@@ -42,7 +42,8 @@
       "+test=refresh_follow",
       "+test=stale",
       "+test=retry",
-      "+test=stream_refresh"
+      "+test=stream_refresh",
+      "+test=fused_order"
     ],
     "timescale": "1ns/1ps"
   },

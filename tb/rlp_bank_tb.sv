@@ -129,11 +129,14 @@ module rlp_bank_tb;
   int free_limiters;
   bit error_expected;
 
-  // Tokens that a query may see beyond its own tick, and the rates it may see, while its order
-  // against nearby updates on its limiter is free
-  longint order_band;
-  int order_rate_low;
-  int order_rate_high;
+  // Pairs driven together are fused in the order that the bank gives them
+  bit fuse_pairs;
+
+  // Limiter whose queries are checked against every order of its updates that the bank can give
+  bit order_on;
+  int order_index;
+  bit order_phases[TICK_CYCLES];
+  rlp_order_model order;
 
   // Verdicts in flight, by sequence number
   bit seq_busy[SEQUENCES];
@@ -144,6 +147,8 @@ module rlp_bank_tb;
   int seq_length[SEQUENCES];
   int seq_rate[SEQUENCES];
   longint seq_tokens[SEQUENCES];
+  bit seq_ordered[SEQUENCES];
+  longint seq_tick[SEQUENCES];
   int next_seq;
 
   query_op_t query_script[$];
@@ -227,6 +232,8 @@ module rlp_bank_tb;
     seq_index[seq] = op.index;
     seq_length[seq] = op.length;
     seq_rate[seq] = rate[op.index];
+    seq_tick[seq] = op.tick;
+    seq_ordered[seq] = 0;
     if (op.fixed) begin
       seq_eligible[seq] = op.fixed_eligible;
       seq_low[seq] = op.fixed_retry;
@@ -242,6 +249,7 @@ module rlp_bank_tb;
       seq_tokens[seq] = -1;
       return;
     end
+    seq_ordered[seq] = order_on && op.index == order_index;
     refill_to(op.index, op.tick);
     need = 16 * longint'(op.length);
     seq_tokens[seq] = tokens[op.index];
@@ -253,18 +261,6 @@ module rlp_bank_tb;
     end else begin
       seq_eligible[seq] = 0;
       retry_bounds(need, tokens[op.index], rate[op.index], seq_low[seq], seq_high[seq]);
-      if (order_band > 0) begin
-        int low;
-        int high;
-        int unused;
-        if (need <= tokens[op.index] + order_band)
-          fail($sformatf("limiter %0d: a query of %0d bytes is within %0d tokens of its %0d, so either verdict is allowed",
-                         op.index, op.length, order_band, tokens[op.index]));
-        retry_bounds(need, tokens[op.index] + order_band, order_rate_high, low, unused);
-        retry_bounds(need, tokens[op.index], order_rate_low, unused, high);
-        if (low < seq_low[seq]) seq_low[seq] = low;
-        if (high > seq_high[seq]) seq_high[seq] = high;
-      end
     end
   endfunction
 
@@ -288,6 +284,11 @@ module rlp_bank_tb;
         end else begin
           refill_to(op.index, op.tick);
           rate[op.index] = op.rate;
+          if (order_on && op.index == order_index) begin
+            int ticks[TICK_CYCLES];
+            ticks[0] = int'(op.tick % TICK_MOD);
+            order.add_update(cycle, op.rate, ticks);
+          end
         end
       end
       default: ;
@@ -296,7 +297,14 @@ module rlp_bank_tb;
 
   // Drive, sample and check
   always @(posedge clk) begin : bank_side
+    query_op_t driven_query;
+    control_op_t driven_control;
+    int driven_seq;
+    bit query_driven;
+    bit control_driven;
     cycle = cycle + 1;
+    query_driven = 0;
+    control_driven = 0;
 
     // Judge the outputs only once the reset has acted, since a netlist starts in a random state
     if (outputs_live) begin
@@ -325,7 +333,13 @@ module rlp_bank_tb;
             if (cycle - seq_sent[seq] > latency_max) latency_max = int'(cycle - seq_sent[seq]);
             if (cycle - seq_sent[seq] < latency_min) latency_min = int'(cycle - seq_sent[seq]);
           end
-          if (vrd_eligible != seq_eligible[seq] || vrd_retry < seq_low[seq] || vrd_retry > seq_high[seq])
+          if (seq_ordered[seq]) begin
+            int ticks[TICK_CYCLES];
+            ticks[0] = int'(seq_tick[seq] % TICK_MOD);
+            if (!order.check(seq_sent[seq], ticks, 16 * longint'(seq_length[seq]), vrd_eligible, vrd_retry, cycle, order_phases))
+              fail($sformatf("limiter %0d length %0d sent at cycle %0d tick %0d: %s", seq_index[seq], seq_length[seq],
+                             seq_sent[seq], seq_tick[seq], order.last_error));
+          end else if (vrd_eligible != seq_eligible[seq] || vrd_retry < seq_low[seq] || vrd_retry > seq_high[seq])
             fail($sformatf("limiter %0d length %0d (tokens %0d rate %0d): got eligible %0d retry %0d, expected eligible %0d retry %0d..%0d",
                            seq_index[seq], seq_length[seq], seq_tokens[seq], seq_rate[seq],
                            vrd_eligible, vrd_retry, seq_eligible[seq], seq_low[seq], seq_high[seq]));
@@ -386,7 +400,9 @@ module rlp_bank_tb;
       if (op.tick < 0) op.tick = tick_now;
       if (op.index < 0) op.index = claimed_index[-op.index - 1];
       if (op.generation < 0) op.generation = generation[op.index];
-      predict_query(next_seq, op);
+      driven_query = op;
+      driven_seq = next_seq;
+      query_driven = 1;
       seq_sent[next_seq] = cycle;
       qry_valid <= 1;
       qry_index <= 8'(op.index);
@@ -411,7 +427,8 @@ module rlp_bank_tb;
         claimed_index[op.qp] = -1;
         pending_tick[op.qp] = op.tick;
       end else begin
-        predict_control(op);
+        driven_control = op;
+        control_driven = 1;
       end
       ctl_valid <= 1;
       ctl_op <= 2'(op.op);
@@ -431,6 +448,16 @@ module rlp_bank_tb;
         control_waiting.push_back(record);
       end
       next_control_cycle = cycle + control_period;
+    end
+
+    // Predict this cycle's ops, a query and an update of its limiter in the order of their fused op
+    if (query_driven && control_driven && fuse_pairs && driven_control.op == OP_UPDATE
+        && driven_control.index == driven_query.index && driven_control.tick > driven_query.tick) begin
+      predict_control(driven_control);
+      predict_query(driven_seq, driven_query);
+    end else begin
+      if (query_driven) predict_query(driven_seq, driven_query);
+      if (control_driven) predict_control(driven_control);
     end
   end
 
@@ -1668,15 +1695,142 @@ module rlp_bank_tb;
     drain();
   endtask
 
+  // A query and a rate update of its limiter that reach the heads of both queues together
+  // Every limiter is claimed at tick 81 at rate 959 and set to rate 355 at tick 126, which leaves
+  // 43,155 tokens. The ticks lie in the past of the bank's tick, which only their differences reach.
+  localparam int FUSED_CLAIM_TICK = 81;
+  localparam int FUSED_CLAIM_RATE = 959;
+  localparam int FUSED_SET_TICK = 126;
+  localparam int FUSED_SET_RATE = 355;
+  localparam int FUSED_LIMITERS = 20;
+  localparam int FUSED_PROBE_TICK = 150;
+
+  typedef struct {
+    int index;
+    int length;
+    int query_tick;
+    int update_tick;
+    int new_rate;
+    string what;
+  } fused_case_t;
+
+  // Drive a query and an update of one limiter in the same cycle, with ticks of their own
+  task automatic fused_pair(input int qp, input int length, input longint query_tick,
+                            input int new_rate, input longint update_tick);
+    query_op_t op;
+    control_op_t update;
+    op.index = -qp - 1;
+    op.generation = -1;
+    op.length = length;
+    op.tick = query_tick;
+    op.fixed = 0;
+    update.op = OP_UPDATE;
+    update.index = -qp - 1;
+    update.generation = -1;
+    update.rate = new_rate;
+    update.qp = qp;
+    update.tick = update_tick;
+    next_query_cycle = cycle + 2;
+    next_control_cycle = cycle + 2;
+    query_script.push_back(op);
+    control_script.push_back(update);
+    drain();
+  endtask
+
+  task automatic run_fused_order();
+    fused_case_t cases[$];
+    int qp_of[int];
+    start_up();
+    fuse_pairs = 1;
+
+    // Claim the limiters and give them the rate of the case
+    for (int i = 0; i < FUSED_LIMITERS; i++) begin
+      control_op_t op;
+      op.op = OP_CLAIM;
+      op.index = 0;
+      op.generation = 0;
+      op.rate = FUSED_CLAIM_RATE;
+      op.qp = 600 + i;
+      op.tick = FUSED_CLAIM_TICK;
+      pending_rate[op.qp] = FUSED_CLAIM_RATE;
+      control_script.push_back(op);
+    end
+    drain();
+    foreach (claimed_index[qp]) qp_of[claimed_index[qp]] = qp;
+    for (int i = 0; i < FUSED_LIMITERS; i++) begin
+      control_op_t op;
+      op.op = OP_UPDATE;
+      op.index = i;
+      op.generation = -1;
+      op.rate = FUSED_SET_RATE;
+      op.qp = qp_of[i];
+      op.tick = FUSED_SET_TICK;
+      control_script.push_back(op);
+    end
+    drain();
+
+    // Cases: the failing input, then variants of its ticks, rates and limiter
+    cases.push_back('{14, 5551, 135, 138, 2840, "update 3 ticks later"});
+    cases.push_back('{16, 5551, 135, 136, 2840, "update 1 tick later"});
+    cases.push_back('{18, 5551, 135, 138, 90, "update 3 ticks later to a lower rate"});
+    cases.push_back('{10, 5551, 135, 138, 12000, "update 3 ticks later to a higher rate"});
+    cases.push_back('{12, 5551, 135, 135, 2840, "update at the query's tick"});
+    cases.push_back('{8, 5551, 135, 133, 2840, "update 2 ticks earlier"});
+    cases.push_back('{6, 2900, 135, 138, 2840, "update 3 ticks later, eligible only on its refill"});
+    cases.push_back('{15, 5551, 135, 138, 2840, "update 3 ticks later, odd limiter"});
+    cases.push_back('{17, 5551, 135, 138, 90, "update 3 ticks later to a lower rate, odd limiter"});
+    cases.push_back('{13, 5551, 135, 135, 90, "update at the query's tick, odd limiter"});
+
+    foreach (cases[i]) begin
+      int index;
+      int qp;
+      int low;
+      int high;
+      longint need;
+      longint held;
+      int in_force;
+      bit update_first;
+      string order_text;
+      index = cases[i].index;
+      qp = qp_of[index];
+      need = 16 * longint'(cases[i].length);
+      update_first = cases[i].update_tick > cases[i].query_tick;
+
+      // State the order and the verdict that the model gives
+      held = tokens[index] + longint'(rate[index]) * ((update_first ? cases[i].update_tick : cases[i].query_tick) - last[index]);
+      in_force = update_first ? cases[i].new_rate : rate[index];
+      order_text = update_first ? "update first" : "query first";
+      if (held >= need) begin
+        note($sformatf("limiter %0d, %s: query of %0d bytes at tick %0d, update to rate %0d at tick %0d: %s, %0d tokens, eligible",
+                       index, cases[i].what, cases[i].length, cases[i].query_tick, cases[i].new_rate, cases[i].update_tick,
+                       order_text, held));
+      end else begin
+        retry_bounds(need, held, in_force, low, high);
+        note($sformatf("limiter %0d, %s: query of %0d bytes at tick %0d, update to rate %0d at tick %0d: %s, %0d tokens at rate %0d, retry %0d..%0d",
+                       index, cases[i].what, cases[i].length, cases[i].query_tick, cases[i].new_rate, cases[i].update_tick,
+                       order_text, held, in_force, low, high));
+      end
+      fused_pair(qp, cases[i].length, cases[i].query_tick, cases[i].new_rate, cases[i].update_tick);
+
+      // Read back the rate and the tokens that the fused op left
+      held = tokens[index] + longint'(rate[index]) * (FUSED_PROBE_TICK - last[index]);
+      query(qp, int'(held / 16) + 300, FUSED_PROBE_TICK);
+      query(qp, int'(held / 16), FUSED_PROBE_TICK);
+      query(qp, 1, FUSED_PROBE_TICK);
+      drain();
+    end
+    fuse_pairs = 0;
+  endtask
+
   // Own updates fused into one limiter's stream behind a backed-up query queue, one tick per 16 cycles
-  // Updates every 4 cycles then arrive stamped a tick after the query at the head. The first updates
-  // keep the rate, because some wait behind the other limiters' ops and may take effect after later
-  // queries. The later ones alternate between two rates.
+  // Updates every 4 cycles then arrive stamped a tick after the query at the head, so the update of
+  // each fused op takes effect first. Own updates wait until the other limiters' ops have left the
+  // control queue, because an update queued behind them meets a query that the ports do not show.
   localparam int BACKLOG_OPS = 16;
   localparam int BACKLOG_MIN = 12;
   localparam int BACKLOG_RATE = 1024;
-  localparam int BACKLOG_RATE_STEP = 512;
-  localparam int BACKLOG_ORDER_TICKS = 4;
+  localparam int BACKLOG_RATE_LOW = 384;
+  localparam int BACKLOG_RATE_HIGH = 2816;
   localparam int BACKLOG_CYCLES = 1500;
 
   task automatic run_fused_backlog(input int even[$]);
@@ -1685,17 +1839,23 @@ module rlp_bank_tb;
     int first_rate;
     int base_latency;
     int backlog;
+    int low;
+    int high;
+    int shifts;
+    longint held;
+    int held_last;
+    int held_rate;
+    int held_fused;
     real pct;
     qp = even[2];
     index = claimed_index[qp];
     first_rate = BACKLOG_RATE;
     tick_period = TICK_CYCLES;
 
-    // Lower the rate and empty the bucket, so that the band of free order stays small
+    // Lower the rate and empty the bucket
     control(OP_UPDATE, qp, first_rate);
     drain();
     begin
-      longint held;
       int length;
       held = tokens_at_tick(index);
       while (held >= 16) begin
@@ -1708,20 +1868,15 @@ module rlp_bank_tb;
 
     query_depth = FULL_QUEUE_DEPTH;
     query_credits += FULL_QUEUE_DEPTH - QUEUE_DEPTH;
-    order_rate_low = first_rate;
-    order_rate_high = first_rate + BACKLOG_RATE_STEP;
-    order_band = BACKLOG_ORDER_TICKS * longint'(order_rate_high);
     note($sformatf("limiter %0d: stream with its own updates and a tick every %0d cycles, then %0d updates of other limiters of its macro",
                    index, tick_period, BACKLOG_OPS));
 
-    // Updates on the stream's limiter, others' updates, then own updates that change the rate
+    // Own updates that keep the rate, then the others' updates
     control_period = 4;
     for (int i = 0; i < 60; i++) control(OP_UPDATE, qp, first_rate);
     for (int i = 0; i < BACKLOG_OPS; i++) control(OP_UPDATE, even[16 + i], rate[claimed_index[even[16 + i]]]);
-    for (int i = 0; i < 60; i++) control(OP_UPDATE, qp, first_rate);
-    for (int i = 0; i < 450; i++) control(OP_UPDATE, qp, first_rate + (i % 2) * BACKLOG_RATE_STEP);
 
-    // Stream queries that are eligible or not whichever nearby update goes first
+    // Stream queries, about half of them eligible
     stream_on = 1;
     fork
       begin
@@ -1729,17 +1884,16 @@ module rlp_bank_tb;
           if (query_script.size() < 2) begin
             longint pending;
             longint spare;
-            longint least;
             int length;
             pending = 0;
             foreach (query_script[i])
               if (16 * longint'(query_script[i].length) <= tokens_at_tick(index)) pending += 16 * longint'(query_script[i].length);
             spare = tokens_at_tick(index) - pending;
-            least = (tokens_at_tick(index) + order_band + order_rate_high) / 16 + 1;
-            if (spare >= 16 && (rng.chance(50) || least + 200 > 16383))
+            if (spare >= 16 && rng.chance(50))
               length = rng.range(1, int'((spare / 16 > 4096) ? 4096 : spare / 16));
             else
-              length = int'(least) + rng.range(0, 200);
+              length = int'(tokens_at_tick(index) / 16) + rng.range(1, 2000);
+            if (length > 16383) length = 16383;
             query(qp, length);
           end
           @(posedge clk);
@@ -1754,9 +1908,27 @@ module rlp_bank_tb;
     measure_on = 0;
     base_latency = latency_min;
 
-    // Measure once the rate-changing updates have started
-    while (control_script.size() > 440) @(posedge clk);
-    wait_cycles(40);
+    // Hand the limiter to the order model once the control queue is empty
+    while (control_script.size() > 0 || control_credits < control_depth) @(posedge clk);
+    begin
+      longint start_tokens[TICK_CYCLES];
+      int start_last[TICK_CYCLES];
+      for (int p = 0; p < TICK_CYCLES; p++) begin
+        start_tokens[p] = tokens[index];
+        start_last[p] = int'(last[index] % TICK_MOD);
+        order_phases[p] = (p == 0);
+      end
+      order.start(start_tokens, start_last, rate[index], order_phases);
+    end
+    order_index = index;
+    order_on = 1;
+    note($sformatf("limiter %0d handed to the order model: %0d tokens, last refill at tick %0d, rate %0d",
+                   index, tokens[index], last[index], rate[index]));
+    wait_cycles(-SHIFT_LOW + 8);
+
+    // Own updates that alternate between a low and a high rate
+    for (int i = 0; i < 450; i++) control(OP_UPDATE, qp, (i % 2 == 0) ? BACKLOG_RATE_LOW : BACKLOG_RATE_HIGH);
+    wait_cycles(80);
     measure_start();
     wait_cycles(BACKLOG_CYCLES);
     measure_on = 0;
@@ -1777,8 +1949,17 @@ module rlp_bank_tb;
     stream_on = 0;
     control_script.delete();
     drain();
+    shifts = order.shifts_alive(low, high);
+    order.state_of(0, held, held_last, held_rate, held_fused);
+    note($sformatf("limiter %0d: %0d update offsets left (%0d to %0d cycles), %0d queries fused behind an update with a later tick",
+                   index, shifts, low, high, held_fused));
+    if (held_fused < 100)
+      fail($sformatf("only %0d queries fused behind an update with a later tick", held_fused));
+    order_on = 0;
+    tokens[index] = held;
+    last[index] = tick_now - ((tick_now - held_last) % TICK_MOD);
+    rate[index] = held_rate;
     control_period = 0;
-    order_band = 0;
     query_depth = QUEUE_DEPTH;
     query_credits -= FULL_QUEUE_DEPTH - QUEUE_DEPTH;
   endtask
@@ -1800,7 +1981,10 @@ module rlp_bank_tb;
     next_seq = 0;
     free_limiters = BANK_LIMITERS;
     error_expected = 0;
-    order_band = 0;
+    fuse_pairs = 0;
+    order_on = 0;
+    order_index = -1;
+    order = new();
     error_count = 0;
     outputs_live = 0;
     measure_on = 0;
@@ -1841,6 +2025,7 @@ module rlp_bank_tb;
       "control_wait": run_control_wait();
       "control_worst": run_control_worst();
       "stream_refresh": run_stream_refresh();
+      "fused_order": run_fused_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

@@ -104,6 +104,204 @@ package rlp_tb_pkg;
     high = int'(upper);
   endfunction
 
+  // Whether tick a is later than tick b, with ticks kept modulo 2**18
+  function automatic bit tick_later(int a, int b);
+    int difference;
+    difference = (a - b) & (TICK_MOD - 1);
+    return difference != 0 && difference < TICK_MOD / 2;
+  endfunction
+
+  // Offsets, in cycles of acceptance, from an update to the query that it is fused with
+  localparam int SHIFT_LOW = -56;
+  localparam int SHIFT_HIGH = 24;
+  localparam int SHIFTS = SHIFT_HIGH - SHIFT_LOW + 1;
+
+  typedef struct {
+    longint cycle;
+    int rate;
+    int tick[TICK_CYCLES];
+  } order_update_t;
+
+  // One limiter whose rate updates meet a stream of its own queries in the bank
+  // An update accepted at cycle c is fused with the query accepted at c + shift, and the shift
+  // holds while the query queue keeps its backlog. In a fused pair the query takes effect first
+  // when its tick is not earlier than the update's, else after it. Each shift and tick phase is
+  // a hypothesis with its own state, and a verdict that a hypothesis does not give ends it.
+  class rlp_order_model;
+    bit alive[TICK_CYCLES][SHIFTS];
+    longint tokens[TICK_CYCLES][SHIFTS];
+    int last[TICK_CYCLES][SHIFTS];
+    int rate[TICK_CYCLES][SHIFTS];
+    int applied[TICK_CYCLES][SHIFTS];
+    int fused[TICK_CYCLES][SHIFTS];
+    order_update_t updates[$];
+    string last_error;
+
+    // Take the state of the limiter, with no update of it still in flight
+    function void start(longint start_tokens[TICK_CYCLES], int start_last[TICK_CYCLES], int start_rate,
+                        bit phases[TICK_CYCLES]);
+      updates.delete();
+      for (int p = 0; p < TICK_CYCLES; p++)
+        for (int s = 0; s < SHIFTS; s++) begin
+          alive[p][s] = phases[p];
+          tokens[p][s] = start_tokens[p];
+          last[p][s] = start_last[p];
+          rate[p][s] = start_rate;
+          applied[p][s] = 0;
+          fused[p][s] = 0;
+        end
+    endfunction
+
+    function void add_update(longint cycle, int new_rate, int tick[TICK_CYCLES]);
+      order_update_t update;
+      update.cycle = cycle;
+      update.rate = new_rate;
+      update.tick = tick;
+      updates.push_back(update);
+    endfunction
+
+    // Refill through local copies, since the simulator mishandles a member element passed by reference
+    function void refill_to(int p, int s, int to_tick);
+      longint held;
+      int held_last;
+      held = tokens[p][s];
+      held_last = last[p][s];
+      refill(held, held_last, rate[p][s], to_tick);
+      tokens[p][s] = held;
+      last[p][s] = held_last;
+    endfunction
+
+    function int shifts_alive(output int low, output int high);
+      int count = 0;
+      low = SHIFT_HIGH;
+      high = SHIFT_LOW;
+      for (int s = 0; s < SHIFTS; s++) begin
+        bit any = 0;
+        for (int p = 0; p < TICK_CYCLES; p++) any |= alive[p][s];
+        if (!any) continue;
+        count++;
+        if (SHIFT_LOW + s < low) low = SHIFT_LOW + s;
+        if (SHIFT_LOW + s > high) high = SHIFT_LOW + s;
+      end
+      return count;
+    endfunction
+
+    // Check the verdict of a query accepted at cycle, seen at cycle now; return 0 when no
+    // hypothesis gives it. Phases that no longer hold a live hypothesis are cleared in phases.
+    function bit check(longint cycle, int tick[TICK_CYCLES], longint need, bit eligible, int retry,
+                       longint now, ref bit phases[TICK_CYCLES]);
+      int survivors;
+      int shown;
+      longint shown_tokens[4];
+      int shown_rate[4];
+      int shown_shift[4];
+      bit shown_behind[4];
+      survivors = 0;
+      shown = 0;
+      for (int p = 0; p < TICK_CYCLES; p++) begin
+        bit phase_kept;
+        phase_kept = 0;
+        if (!phases[p]) continue;
+        for (int s = 0; s < SHIFTS; s++) begin
+          int shift;
+          int low;
+          int high;
+          bit expect_eligible;
+          bit behind;
+          bit known;
+          if (!alive[p][s]) continue;
+          shift = SHIFT_LOW + s;
+
+          // Drop shifts that need an update accepted after the verdict
+          if (cycle - shift >= now) begin
+            alive[p][s] = 0;
+            continue;
+          end
+
+          // Apply the updates that take effect ahead of this query
+          behind = 0;
+          while (applied[p][s] < updates.size()) begin
+            order_update_t update;
+            update = updates[applied[p][s]];
+            if (update.cycle + shift > cycle) break;
+            if (update.cycle + shift == cycle) begin
+              if (!tick_later(update.tick[p], tick[p])) break;
+              behind = 1;
+            end
+            refill_to(p, s, update.tick[p]);
+            rate[p][s] = update.rate;
+            applied[p][s]++;
+          end
+
+          // Compare and debit
+          refill_to(p, s, tick[p]);
+          expect_eligible = tokens[p][s] >= need;
+          low = 0;
+          high = 0;
+          if (!expect_eligible) retry_bounds(need, tokens[p][s], rate[p][s], low, high);
+          known = 0;
+          for (int k = 0; k < shown; k++)
+            if (shown_tokens[k] == tokens[p][s] && shown_rate[k] == rate[p][s]) known = 1;
+          if (!known && shown < 4) begin
+            shown_tokens[shown] = tokens[p][s];
+            shown_rate[shown] = rate[p][s];
+            shown_shift[shown] = shift;
+            shown_behind[shown] = behind;
+            shown++;
+          end
+          if (eligible != expect_eligible || retry < low || retry > high) begin
+            alive[p][s] = 0;
+            continue;
+          end
+          if (behind) fused[p][s]++;
+          if (expect_eligible) tokens[p][s] -= need;
+          phase_kept = 1;
+          survivors++;
+        end
+        if (!phase_kept) phases[p] = 0;
+      end
+      if (survivors == 0) begin
+        last_error = $sformatf("got eligible %0d retry %0d, which no order of its updates gives; expected", eligible, retry);
+        for (int k = 0; k < shown; k++) begin
+          int low;
+          int high;
+          bit expect_eligible;
+          string joint;
+          string place;
+          expect_eligible = shown_tokens[k] >= need;
+          low = 0;
+          high = 0;
+          if (!expect_eligible) retry_bounds(need, shown_tokens[k], shown_rate[k], low, high);
+          joint = (k == 0) ? " " : " or ";
+          place = "";
+          if (shown_behind[k]) place = ", behind an update with a later tick";
+          last_error = {last_error, joint,
+                        $sformatf("eligible %0d retry %0d..%0d (tokens %0d rate %0d, shift %0d%s)", expect_eligible, low, high,
+                                  shown_tokens[k], shown_rate[k], shown_shift[k], place)};
+        end
+        return 0;
+      end
+      return 1;
+    endfunction
+
+    // State of the first surviving hypothesis, with the queries it fused behind a later update
+    function void state_of(int phase, output longint held, output int held_last, output int held_rate,
+                           output int held_fused);
+      held = -1;
+      held_last = 0;
+      held_rate = 0;
+      held_fused = 0;
+      for (int s = 0; s < SHIFTS; s++)
+        if (alive[phase][s]) begin
+          held = tokens[phase][s];
+          held_last = last[phase][s];
+          held_rate = rate[phase][s];
+          held_fused = fused[phase][s];
+          return;
+        end
+    endfunction
+  endclass
+
   // One expected verdict, predicted for every tick phase
   class rlp_expect;
     int tag;
