@@ -1963,6 +1963,92 @@ module ingham_rlp_tb;
         quiesce();
       end
     end
+    fused_behind_backlog(same);
+  endtask
+
+  // Rate updates of one QP fused into its own stream behind a backlog of queries
+  // Updates of other limiters on the same token macro each take a query slot and leave a backlog.
+  // Own updates then reach the bank stamped up to a tick after the query at the head of its queue,
+  // and take effect first. Each verdict is checked under every offset between an update and the
+  // query it meets, and the run needs one offset to explain them all.
+  localparam int FUSED_OTHER_UPDATES = 40;
+  localparam int FUSED_OWN_UPDATES = 300;
+  localparam int FUSED_START_RATE = 600;
+
+  task automatic fused_behind_backlog(input int same[$]);
+    event_item_t items[$];
+    event_item_t item;
+    int qp;
+    int base_latency;
+    int low;
+    int high;
+    int shifts;
+    longint held;
+    int held_last;
+    int held_rate;
+    int held_fused;
+    int phase;
+    qp = same[0];
+    note($sformatf("qp %0d: own updates behind a backlog of queries, after %0d updates of other QPs on its macro",
+                   qp, FUSED_OTHER_UPDATES));
+
+    // Lower the rate, then stream 500 to 2,000 bytes a cycle, which keeps the bucket nearly empty
+    item.qp = qp;
+    item.rate = FUSED_START_RATE;
+    item.window = 0;
+    items.push_back(item);
+    send_events(items, 0);
+    wait_core(GUARD_AFTER);
+    single_qp = qp;
+    single_length_low = 500;
+    single_length_high = 2000;
+    query_percent = 100;
+    query_mode = QUERY_SINGLE;
+    wait_core(300);
+    measure_start();
+    wait_core(100);
+    measure_on = 0;
+    base_latency = latency_min;
+
+    // Build the backlog with updates of other QPs that keep their rates
+    items.delete();
+    for (int i = 0; i < FUSED_OTHER_UPDATES; i++) begin
+      item.qp = same[16 + i % 16];
+      item.rate = model.rate[item.qp];
+      items.push_back(item);
+    end
+    send_events(items, 4);
+
+    // Hand the QP to the order model once those updates have left the control queue
+    wait_core(EVENT_WINDOW + CONTROL_WAIT_BOUND);
+    model.order_start(qp);
+    wait_core(-SHIFT_LOW + 8);
+
+    // Own updates at rates of about 350 and 2,800 in turn
+    items.delete();
+    for (int i = 0; i < FUSED_OWN_UPDATES; i++) begin
+      item.qp = qp;
+      item.rate = (i % 2 == 0) ? rng.range(300, 400) : rng.range(2600, 3000);
+      items.push_back(item);
+    end
+    measure_start();
+    send_events(items, 4);
+    measure_on = 0;
+    wait_core(80);
+    quiesce();
+    shifts = model.order.shifts_alive(low, high);
+    phase = -1;
+    for (int p = 0; p < TICK_CYCLES; p++) if (model.phase_alive[p] && phase < 0) phase = p;
+    model.order.state_of(phase, held, held_last, held_rate, held_fused);
+    model.order_stop();
+    note($sformatf("qp %0d: %0d verdicts in %0d cycles, latency %0d to %0d cycles against %0d alone",
+                   qp, measure_verdicts, measure_cycles, latency_min, latency_max, base_latency));
+    note($sformatf("qp %0d: %0d update offsets left (%0d to %0d cycles), %0d queries fused behind an update with a later tick",
+                   qp, shifts, low, high, held_fused));
+    if (latency_min < base_latency + 12)
+      fail($sformatf("latency of %0d cycles against %0d alone, the updates of other QPs left no backlog", latency_min, base_latency));
+    if (held_fused < 50)
+      fail($sformatf("only %0d queries fused behind an update with a later tick", held_fused));
   endtask
 
   task automatic run_backpressure();

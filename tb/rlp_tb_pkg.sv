@@ -315,6 +315,8 @@ package rlp_tb_pkg;
     int retry_high[TICK_CYCLES];
     longint tokens_before[TICK_CYCLES];
     int rate;
+    bit ordered;
+    int ticks[TICK_CYCLES];
   endclass
 
   // Port-level model of the pool, with the unknown tick phase and
@@ -339,7 +341,12 @@ package rlp_tb_pkg;
     rlp_expect pending[$];
     string last_error;
 
+    // QP whose queries are checked against every order of its updates that the bank can give
+    int order_qp;
+    rlp_order_model order;
+
     function new();
+      order = new();
       clear(0);
     endfunction
 
@@ -362,7 +369,39 @@ package rlp_tb_pkg;
       releases = 0;
       claim_fails = 0;
       verdicts = 0;
+      order_qp = -1;
       pending.delete();
+    endfunction
+
+    // Hand a mapped QP to the order model, with no update of it in flight
+    function void order_start(int qp);
+      longint start_tokens[TICK_CYCLES];
+      int start_last[TICK_CYCLES];
+      bit phases[TICK_CYCLES];
+      for (int p = 0; p < TICK_CYCLES; p++) begin
+        start_tokens[p] = tokens[p][qp];
+        start_last[p] = last[p][qp];
+        phases[p] = phase_alive[p];
+      end
+      order.start(start_tokens, start_last, rate[qp], phases);
+      order_qp = qp;
+    endfunction
+
+    // Take the QP back, with the state of the first surviving order in each phase
+    function void order_stop();
+      int fused;
+      if (order_qp < 0) return;
+      for (int p = 0; p < TICK_CYCLES; p++) begin
+        longint held;
+        int held_last;
+        int held_rate;
+        if (!phase_alive[p]) continue;
+        order.state_of(p, held, held_last, held_rate, fused);
+        tokens[p][order_qp] = held;
+        last[p][order_qp] = held_last;
+        rate[order_qp] = held_rate;
+      end
+      order_qp = -1;
     endfunction
 
     function int tick_of(int phase, longint cycle);
@@ -407,6 +446,11 @@ package rlp_tb_pkg;
           for (int p = 0; p < TICK_CYCLES; p++)
             refill(tokens[p][qp], last[p][qp], rate[qp], tick_of(p, cycle));
           rate[qp] = event_rate & 'hFFFF;
+          if (qp == order_qp) begin
+            int ticks[TICK_CYCLES];
+            for (int p = 0; p < TICK_CYCLES; p++) ticks[p] = tick_of(p, cycle);
+            order.add_update(cycle, event_rate & 'hFFFF, ticks);
+          end
         end
         EVENT_CLAIM: begin
           mapped[qp] = 1;
@@ -451,6 +495,8 @@ package rlp_tb_pkg;
       item.mapped = use_state;
       item.free_allowed = free_allowed;
       item.rate = rate[qp];
+      item.ordered = use_state && qp == order_qp;
+      for (int p = 0; p < TICK_CYCLES; p++) item.ticks[p] = tick_of(p, cycle);
       need = 16 * longint'(length);
       for (int p = 0; p < TICK_CYCLES; p++) begin
         if (!use_state) begin
@@ -499,6 +545,19 @@ package rlp_tb_pkg;
         last_error = $sformatf("verdict tag %0d, expected tag %0d (qp %0d accepted at cycle %0d)",
                                tag, item.tag, item.qp, item.accept_cycle);
         return 0;
+      end
+      if (item.ordered) begin
+        bit phases[TICK_CYCLES];
+        bit ok;
+        phases = phase_alive;
+        ok = order.check(item.accept_cycle, item.ticks, 16 * longint'(item.length), eligible, retry, cycle, phases);
+        if (!ok) begin
+          last_error = $sformatf("verdict tag %0d qp %0d length %0d accepted at cycle %0d: %s",
+                                 tag, item.qp, item.length, item.accept_cycle, order.last_error);
+          return 0;
+        end
+        phase_alive = phases;
+        return 1;
       end
       first_alive = -1;
       survivors = 0;
