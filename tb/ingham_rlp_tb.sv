@@ -55,6 +55,7 @@ module ingham_rlp_tb;
   logic ring_clk;
   logic test_clk;
   real ring_period_ns;
+  real ring_shift_ns = 0.0;
   int ring_jitter_pct;
 
   // Resets
@@ -228,7 +229,8 @@ module ingham_rlp_tb;
         continue;
       end
 
-      half = ring_period_ns / 2.0;
+      half = ring_period_ns / 2.0 + ring_shift_ns;
+      ring_shift_ns = 0.0;
       if (ring_jitter_pct > 0)
         half = half * (100.0 + ring_rng.range(-ring_jitter_pct, ring_jitter_pct)) / 100.0;
       #(half) ring_clk = ~ring_clk;
@@ -677,6 +679,19 @@ module ingham_rlp_tb;
   bit ring_started;
 
   always @(negedge ring_rst_n) ring_resets++;
+
+  // Times of the last request byte taken and of the first response byte offered
+  realtime request_taken = 0.0;
+  realtime response_offered = 0.0;
+  bit response_seen = 0;
+
+  always @(posedge ring_clk) begin
+    if (ring_in_valid && ring_in_ready) request_taken = $realtime;
+    if (ring_out_valid && !response_seen) begin
+      response_offered = $realtime;
+      response_seen = 1;
+    end
+  end
 
   always @(posedge ring_clk) begin
     ring_cycle++;
@@ -2511,6 +2526,133 @@ module ingham_rlp_tb;
     check_registers("after the old update");
   endtask
 
+  // Core reset against a core register read, swept across the request's last byte
+  // Each point first gives the register a value of its own and leaves the core's answer toggle at
+  // the parity of the point, then reads it with core_rst_n falling at an offset from the ring edge
+  // that takes the request byte. The ring clock is moved by 0.2 ns at each point, so the edge meets
+  // clk_core at four phases. A read without the error status must return a value that the register
+  // held. Each point waits for the initialization before the next.
+  localparam real SWEEP_RING_SHIFT_NS = 0.2;
+  localparam int SWEEP_LINE_RATE = 5817;
+  localparam int SWEEP_SCRATCH = 16'h3A5C;
+  localparam int SWEEP_VERDICTS = 5;
+
+  typedef enum int {PARITY_ODD, PARITY_EVEN, PARITY_BOTH} parity_mode_t;
+
+  int sweep_errors;
+  int sweep_held;
+  int sweep_reset_values;
+  real sweep_phase_seen[$];
+  real sweep_answer_low;
+  real sweep_answer_high;
+
+  task automatic read_across_reset(input int address, input string name, input real offset, input bit odd,
+                                   input int held, input int reset_value);
+    int value;
+    bit error;
+    bit done;
+    int status;
+    real edge_time;
+    real phase;
+    bit seen;
+    int accesses;
+
+    // Wait for the core, then give the register its value and the toggle its parity
+    wait_core_ready();
+    status = 0;
+    while ((status & 2) == 0) reg_read(REG_STATUS, status, error);
+    if (address == REG_VERDICTS) begin
+      single_qp = QUIET_QP_FIRST + 1;
+      single_length_low = 1;
+      single_length_high = 1;
+      query_percent = 100;
+      query_budget = held;
+      query_mode = QUERY_SINGLE;
+      while (query_budget != 0 || query_valid || model.pending.size() > 0) @(posedge core_clk);
+      query_mode = QUERY_OFF;
+      query_budget = -1;
+      repeat (6) @(posedge ring_clk);
+      if (model.verdicts != held) fail($sformatf("%0d verdicts counted before the read, expected %0d", model.verdicts, held));
+      accesses = 0;
+    end else begin
+      expect_write(address, held, 0, name);
+      if (!odd) expect_read(address, held, name);
+      accesses = odd ? 1 : 2;
+    end
+
+    // Read, with the core reset placed against the edge that takes the request byte
+    // A request queued just after a ring edge is offered at the next edge but one and taken at
+    // the edge after that, so the reset can fall up to three ring cycles ahead of it.
+    ring_shift_ns = SWEEP_RING_SHIFT_NS;
+    repeat (2) @(posedge ring_clk);
+    edge_time = $realtime + 3.0 * ring_period_ns;
+    response_seen = 0;
+    fork
+      begin
+        #0.1;
+        ring_access(0, address, 0, value, error, done);
+      end
+      begin
+        #(edge_time + offset - $realtime);
+        core_rst_n = 0;
+        #(40.0 + 10.0 * ($rtoi(offset + 100.0) % 3));
+        core_rst_n = 1;
+      end
+    join
+    if (request_taken < edge_time - 0.01 || request_taken > edge_time + 0.01)
+      fail($sformatf("request byte taken at %.3f ns, the reset was placed against %.3f ns", request_taken, edge_time));
+    if (!done) fail($sformatf("read of %s dropped without a ring reset", name));
+
+    // Note the phase of the ring edge against clk_core and when the answer came
+    phase = edge_time - core_clock_rise;
+    phase = phase - $floor(phase / (period_ns / 8.0)) * (period_ns / 8.0);
+    seen = 0;
+    foreach (sweep_phase_seen[i]) if (sweep_phase_seen[i] > phase - 0.01 && sweep_phase_seen[i] < phase + 0.01) seen = 1;
+    if (!seen) sweep_phase_seen.push_back(phase);
+    if (!error && response_seen) begin
+      if (response_offered - edge_time < sweep_answer_low) sweep_answer_low = response_offered - edge_time;
+      if (response_offered - edge_time > sweep_answer_high) sweep_answer_high = response_offered - edge_time;
+    end
+
+    // Judge the answer
+    if (trace_ring)
+      note($sformatf("%s read behind %0d core register accesses, reset %.1f ns after the request byte, phase %.2f ns: error %0d data %04x, response after %.1f ns",
+                     name, accesses, offset, phase, error, value, response_seen ? response_offered - edge_time : -1.0));
+    if (error) begin
+      sweep_errors++;
+    end else if (value == held) begin
+      sweep_held++;
+    end else if (value == reset_value) begin
+      sweep_reset_values++;
+    end else begin
+      fail($sformatf("read of %s (%02x) behind %0d core register accesses, core_rst_n falling %.1f ns after its request byte: no error and data %04x, expected the error status, %04x or %04x",
+                     name, address, accesses, offset, value, held, reset_value));
+    end
+  endtask
+
+  task automatic sweep_reads(input int address, input string name, input int held, input int reset_value,
+                             input int first_ns, input int last_ns, input parity_mode_t parity);
+    sweep_errors = 0;
+    sweep_held = 0;
+    sweep_reset_values = 0;
+    sweep_phase_seen.delete();
+    sweep_answer_low = 1000.0;
+    sweep_answer_high = -1000.0;
+    for (int offset = first_ns; offset <= last_ns; offset++) begin
+      bit odd;
+      odd = (parity == PARITY_ODD) || (parity == PARITY_BOTH && offset % 2 != 0);
+      read_across_reset(address, name, real'(offset), odd, held, reset_value);
+    end
+    note($sformatf("%s across core resets %0d to %0d ns after the request byte: %0d errors, %0d old values, %0d reset values",
+                   name, first_ns, last_ns, sweep_errors, sweep_held, sweep_reset_values));
+    if (sweep_answer_low <= sweep_answer_high)
+      note($sformatf("%s: %0d phases of the request edge against clk_core, first response byte without error %.1f to %.1f ns after the request byte",
+                     name, sweep_phase_seen.size(), sweep_answer_low, sweep_answer_high));
+    else
+      note($sformatf("%s: %0d phases of the request edge against clk_core, every response with the error status",
+                     name, sweep_phase_seen.size()));
+  endtask
+
   task automatic run_core_reset();
     int old_qps[$];
     int new_qps[$];
@@ -2669,6 +2811,16 @@ module ingham_rlp_tb;
     wait_core_ready();
     quiesce();
     check_registers("at the end");
+
+    // Sweep a core reset across reads of core registers
+    note("core resets swept across register reads");
+    sweep_reads(REG_LINE_RATE, "LINE_RATE", SWEEP_LINE_RATE, LINE_RATE_RESET, -2, 62, PARITY_ODD);
+    sweep_reads(REG_LINE_RATE, "LINE_RATE", SWEEP_LINE_RATE, LINE_RATE_RESET, -2, 26, PARITY_EVEN);
+    sweep_reads(REG_SCRATCH_CORE, "SCRATCH_CORE", SWEEP_SCRATCH, 0, 20, 40, PARITY_BOTH);
+    sweep_reads(REG_VERDICTS, "VERDICTS", SWEEP_VERDICTS, 0, -24, 2, PARITY_ODD);
+    wait_core_ready();
+    quiesce();
+    check_registers("after the swept resets");
   endtask
 
   task automatic run_ring_reset();
@@ -3135,8 +3287,9 @@ module ingham_rlp_tb;
   // Watchdog
   initial begin
     real limit_us;
-    if (!$value$plusargs("timeout_us=%f", limit_us)) limit_us = 200.0;
-    #(limit_us * 1000.0);
+    #1;
+    if (!$value$plusargs("timeout_us=%f", limit_us)) limit_us = (test_name == "core_reset") ? 500.0 : 200.0;
+    #(limit_us * 1000.0 - 1.0);
     $display("ERROR [%s] watchdog: the run did not finish within %.0f us", test_name, limit_us);
     $display("BENCH FAIL");
     $finish;
