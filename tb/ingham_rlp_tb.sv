@@ -3204,7 +3204,9 @@ module ingham_rlp_tb;
     cycle = 0;
     core_live = 0;
     waiting_ready = 1;
-    init_cycles_min = 2048;
+    // Count ready from the last edge that samples the reset low: the 2,053 cycles of the
+    // interface, which start at the first edge after the rise, and the edge that samples ready
+    init_cycles_min = 2054;
     reset_edges = 0;
     query_valid = 0;
     query_qp = 0;
