@@ -1978,7 +1978,46 @@ module ingham_rlp_tb;
         quiesce();
       end
     end
+    stream_refresh_slots(qps);
     fused_behind_backlog(same);
+  endtask
+
+  // Gapless query streams on one token macro of each bank, with no event
+  // The streams go to 8 limiters, so few queries lend their read to a refresh check and most
+  // visits to the streamed macro take a slot. At most one slot in a bank may go every 256 ticks.
+  localparam int REFRESH_STREAM_CYCLES = 4200;
+
+  task automatic stream_refresh_slots(input int qps[$]);
+    for (int k = 0; k < BANKS; k++) begin
+      int stream[$];
+      int phase;
+      int first_tick;
+      int last_tick;
+      int lost;
+      int allowed;
+
+      // Claims k, k + 8, k + 16 and on are even pops of one bank
+      for (int j = 0; j < 8; j++) stream.push_back(qps[k + 8 * j]);
+      query_pool = stream;
+      query_percent = 100;
+      query_mode = QUERY_POOL;
+      wait_core(100);
+      phase = -1;
+      for (int p = 0; p < TICK_CYCLES; p++) if (model.phase_alive[p] && phase < 0) phase = p;
+      first_tick = model.tick_of(phase, cycle);
+      measure_start();
+      wait_core(REFRESH_STREAM_CYCLES);
+      measure_on = 0;
+      last_tick = model.tick_of(phase, cycle);
+      lost = int'(measure_cycles - measure_verdicts);
+      allowed = last_tick / 256 - first_tick / 256 + 1;
+      note($sformatf("stream on 8 QPs of one macro from qp %0d: %0d verdicts in %0d cycles over ticks %0d to %0d, %0d slots lost, refresh may take %0d",
+                     stream[0], measure_verdicts, measure_cycles, first_tick, last_tick, lost, allowed));
+      if (lost > allowed)
+        fail($sformatf("%0d query slots lost in %0d ticks of a gapless stream from qp %0d, refresh may take one every 256 ticks (%0d)",
+                       lost, last_tick - first_tick, stream[0], allowed));
+      quiesce();
+    end
   endtask
 
   // Rate updates of one QP fused into its own stream behind a backlog of queries
