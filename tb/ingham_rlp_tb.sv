@@ -2595,6 +2595,7 @@ module ingham_rlp_tb;
     real phase;
     bit seen;
     int accesses;
+    string noun;
 
     // Wait for the core, then give the register its value and the toggle its parity
     wait_core_ready();
@@ -2654,9 +2655,10 @@ module ingham_rlp_tb;
     end
 
     // Judge the answer
+    noun = (accesses == 1) ? "access" : "accesses";
     if (trace_ring)
-      note($sformatf("%s read behind %0d core register accesses, reset %.1f ns after the request byte, phase %.2f ns: error %0d data %04x, response after %.1f ns",
-                     name, accesses, offset, phase, error, value, response_seen ? response_offered - edge_time : -1.0));
+      note($sformatf("%s read with %0d earlier core register %s, reset %.1f ns after the request byte, phase %.2f ns: error %0d data %04x, response after %.1f ns",
+                     name, accesses, noun, offset, phase, error, value, response_seen ? response_offered - edge_time : -1.0));
     if (error) begin
       sweep_errors++;
     end else if (value == held) begin
@@ -2664,8 +2666,8 @@ module ingham_rlp_tb;
     end else if (value == reset_value) begin
       sweep_reset_values++;
     end else begin
-      fail($sformatf("read of %s (%02x) behind %0d core register accesses, core_rst_n falling %.1f ns after its request byte: no error and data %04x, expected the error status, %04x or %04x",
-                     name, address, accesses, offset, value, held, reset_value));
+      fail($sformatf("read of %s (%02x) with %0d earlier core register %s, core_rst_n falling %.1f ns after its request byte: no error and data %04x, expected the error status, %04x or %04x",
+                     name, address, accesses, noun, offset, value, held, reset_value));
     end
   endtask
 
