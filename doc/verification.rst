@@ -15,7 +15,9 @@ Top-level testbench
 The bench drives ``ref_clk`` at ``+period_ns`` (6.4 ns), ``ring_clk`` and
 ``test_clk`` at 10 ns, and works on ``core_clk_out``. Every run starts from
 both resets, waits for ``query_ready``, and ends with ``BENCH PASS`` or
-``BENCH FAIL`` as its last line. A watchdog ends a run after 200 us of
+``BENCH FAIL`` as its last line. After every core reset ``query_ready`` must
+stay 0 for the 2,053 cycles that the interface gives, counted from the first
+edge after ``core_rst_n`` rises. A watchdog ends a run after 200 us of
 simulated time (``+timeout_us``), and shorter ones catch a verdict that never
 comes, an offer that is never accepted and a ring that stops answering.
 
@@ -45,11 +47,13 @@ hypotheses and narrowed by what the design does:
   hypotheses), checked against ``FREE_COUNT0-3``.
 
 A run fails when no hypothesis is left. A query and an event on one QP inside
-the window ``W`` are kept apart, except in three cases whose outcomes are all
-accepted: rate updates that keep the rate (the one-QP phase of the workload),
-queries with a claim in the window (unmapped, or mapped and not eligible), and
-queries with a release in the window (a normal verdict on the old limiter, or
-eligible with retry 0). The bench keeps queries off a QP from the offer of an
+the window ``W`` are kept apart, except in four cases. In three of them every
+outcome is accepted: rate updates that keep the rate (the one-QP phase of the
+workload), queries with a claim in the window (unmapped, or mapped and not
+eligible), and queries with a release in the window (a normal verdict on the
+old limiter, or eligible with retry 0). In the fourth, rate updates of one QP
+among its own queries, the scoreboard hands the QP to an order model, which
+keeps a further set of hypotheses (see `Fused updates at the top`_). The bench keeps queries off a QP from the offer of an
 event until 128 cycles after its acceptance, and sends no event on a QP
 queried in the 40 cycles before.
 
@@ -108,7 +112,12 @@ Plusargs                   What it checks                                       
                            Then 1,500 cycles of queries on one QP of each bank,
                            first with no events and then with a rate update of
                            that QP every 4 cycles that keeps its rate, which
-                           must give one verdict per cycle.
+                           must give one verdict per cycle. Then 4,200 cycles
+                           of queries on 8 QPs of one token macro in each
+                           bank, which may lose one slot to refresh every 256
+                           ticks. Last, updates of one QP at alternating rates
+                           behind a backlog of its own queries (see `Fused
+                           updates at the top`_).
 ``+test=backpressure``     Random and held ``verdict_ready``. Exactly 32
                            verdicts must be outstanding when it is held at 0,
                            and none lost. Then, after a core reset, each bank
@@ -134,7 +143,10 @@ Plusargs                   What it checks                                       
                            1,024 limiters to check ownership. A second reset
                            is asserted while ``CLAIMS`` and ``VERDICTS`` are
                            read, which must give the old count, 0 or the
-                           error status.
+                           error status. Last, 142 core resets swept in 1 ns
+                           steps across reads of ``LINE_RATE``,
+                           ``SCRATCH_CORE`` and ``VERDICTS`` (see `Core reset
+                           against a register read`_).
 ``+test=ring_reset``       Four ring resets in mid-traffic with accesses in
                            flight. Verdicts must continue without a gap, ring
                            registers reset, core registers and ``PLL_CTRL``
@@ -207,7 +219,9 @@ Plusargs                  What it checks                                        
                           limiter every 4 cycles that keeps its rate, which must give
                           one verdict per cycle. Then the same on one even limiter
                           with the tick every 16 cycles behind a backlog of 16
-                          queries (see `Fused updates behind a query backlog`_).
+                          queries, at alternating rates and checked under every
+                          order of its updates (see `Fused updates behind a query
+                          backlog`_).
 ``+test=free_list``       All 256 limiters claimed, then twice a release into the
                           empty free list and a claim that must get the released
                           limiter back. A release and a claim back to back must give
@@ -254,6 +268,12 @@ Plusargs                  What it checks                                        
                           once every 16 cycles. Every cycle must give a verdict, less
                           the query slots that refresh may take (see `Refresh slots on
                           a gapless stream`_).
+``+test=fused_order``     A query and a rate update of the same limiter driven in one
+                          cycle with ticks of their own, so that the bank fuses them:
+                          the update 3 and 1 ticks later, at the query's tick and 2
+                          ticks earlier, to lower and higher rates, on both macros.
+                          Each verdict and the state left behind are checked exactly
+                          (see `Fused query and update`_).
 ========================  ============================================================  ===================================
 
 Reference model
@@ -279,20 +299,20 @@ leaves its command line in ``build/signoff-bench-top/bench/run.*.log.cmd``,
 and ``bash -c "$(cat FILE) +seed=2"`` repeats it with other plusargs.
 
 Built with the options of the sign-off bench check, the twelve runs
-of the sign-off list took 17 seconds together, one after another beside a
-sign-off run on the same machine. The longest were ``+test=ring`` and
-``+test=latency`` at about 4 seconds each, and most others took about a
-second.
+of the sign-off list took 20 seconds together in release 1.7's bench run. The
+longest is ``+test=core_reset`` at about 8 seconds, most of it in the
+initializations of its swept resets, then ``+test=latency`` and
+``+test=ring`` at about 2.5 seconds each. Most others take about a second.
 
 Add ``+trace_ring`` to print every register access, and ``+max_errors=N`` to
 continue after a failure.
 
 The bank bench is the bank level's sign-off bench, and
 ``signoff run signoff/rlp_bank.toml --only bench --out build/signoff-bench-bank``
-runs the eleven entries of its list, with the same ``.cmd`` files in
+runs the twelve entries of its list, with the same ``.cmd`` files in
 ``build/signoff-bench-bank/bench/``.
 
-In the sign-off runs the eleven runs took 1.1 seconds together, more than
+In the sign-off runs the twelve runs took 0.85 seconds together, more than
 half of it in ``+test=refresh``. ``+test=control_wait`` takes about 0.01
 seconds, ``+test=control_worst`` about 0.05 seconds and
 ``+test=stream_refresh`` about 0.13 seconds.
@@ -1202,7 +1222,9 @@ Before the mend, on commit 56b6564, the run fails::
     ERROR [one_macro] cycle 17170: 93.8% verdicts on limiter 4 with its own updates behind a backlog of 25 queries
 
 The updates that took slots grew the backlog from 16 to 25 queries. No
-verdict differed from the model on either RTL.
+verdict differed from the model on either RTL. The widened bound accepted a
+retry formed at either rate, which let the fault mended in release 1.7 pass.
+That bound is gone (see `Fused updates behind a backlog, checked exactly`_).
 
 Run times and mutants
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1268,6 +1290,311 @@ Weaknesses
   of 64 ticks. With 4,096 its limiters were refilled less than 4,096 ticks
   before their visits, so those refresh ops credit nothing, and that part no
   longer checks a refresh that refills. It was not changed in this round.
+
+Fused order and core reset reads
+--------------------------------
+
+Release 1.7's RTL mends two faults of release 1.6 (commits ``e8c0d93`` and
+``cdb1537``). The checks below are written from the interface. Each failed
+before the mend, on release 1.6's RTL (``0f49d64``), and passes after it.
+
+Fused query and update
+~~~~~~~~~~~~~~~~~~~~~~
+
+A rate update that reaches the head of the control queue together with a
+query on its limiter is fused into the query. The fused op refills at the old
+rate to the later of the two ticks, compares and debits, and writes back the
+new rate. The query therefore takes effect first when its tick is not earlier
+than the update's, and after the update otherwise, with its retry formed at
+the rate in force when it takes effect. Release 1.6 formed every retry at the
+old rate.
+
+``+test=fused_order`` of the bank testbench claims limiters 0 to 19 at rate
+959 with tick 81 and sets each to rate 355 at tick 126, which leaves 43,155
+tokens. For each case a query and a rate update of one limiter are driven in
+the same cycle with empty queues, so that both reach the heads together. The
+ticks are op ticks from the past of the bank's tick, which the bank only
+takes differences of. In this run the bench's model applies a pair driven
+together in the fused op's order, so every verdict is checked exactly against
+it. Three queries at tick 150 then read back the rate and the tokens that the
+fused op left.
+
+=======  ======  ==========  ===========  ========  ============  =====================
+Limiter  Length  Query tick  Update tick  New rate  Order         Expected verdict
+=======  ======  ==========  ===========  ========  ============  =====================
+14       5,551   135         138          2,840     update first  retry 15 to 17
+16       5,551   135         136          2,840     update first  retry 15 to 17
+18       5,551   135         138          90        update first  retry 461 to 491
+10       5,551   135         138          12,000    update first  retry 4 to 6
+12       5,551   135         135          2,840     query first   retry 120 to 129
+8        5,551   135         133          2,840     query first   retry 120 to 129
+6        2,900   135         138          2,840     update first  eligible (47,415 tokens)
+15       5,551   135         138          2,840     update first  retry 15 to 17
+17       5,551   135         138          90        update first  retry 461 to 491
+13       5,551   135         135          90        query first   retry 120 to 129
+=======  ======  ==========  ===========  ========  ============  =====================
+
+With the update first the query sees 47,415 tokens (46,705 with the update
+one tick later) and needs 88,816. With the query first it sees 46,350 at rate
+355. The query of 2,900 bytes is eligible only on the update's refill.
+
+Before the mend, on release 1.6's RTL (``0f49d64``), the run fails on the
+first case with the retry of the deficit after the update's refill at the
+old rate::
+
+    ERROR [fused_order] cycle 459: limiter 14 length 5551 (tokens 47415 rate 2840): got eligible 0 retry 118, expected eligible 0 retry 15..17
+
+With ``+max_errors=20`` it fails every case with the update first and a
+query that is not eligible (limiters 14, 16, 18, 10, 15 and 17), on both
+macros. The cases with the query first, and the eligible one, pass there too.
+
+Fused updates behind a backlog, checked exactly
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until this release the backlog part of the bank's ``+test=one_macro`` (see
+`Fused updates behind a query backlog`_) widened the retry bound to cover
+either rate, which is why it passed on release 1.6. An update meets the query
+at the head of the query queue, and in a steady stream that query was driven a
+fixed number of cycles from the update, the offset. The package
+``tb/rlp_tb_pkg.sv`` now holds an order model (``rlp_order_model``) for one
+limiter. It keeps one hypothesis for each offset from -56 to +24 cycles and
+each tick phase still open, each with its own state. For each update and each
+query in drive order, a hypothesis applies the update ahead of the query when
+the update's drive plus the offset comes earlier, or at the same cycle with a
+later tick, and checks the verdict exactly. A verdict that a hypothesis does
+not give ends it, and the run fails when none is left. Hypotheses that would
+need an update driven after the verdict are dropped.
+
+The offset is steady only while no update waits behind other ops. The part now
+sends 60 updates of its limiter that keep the rate, then the 16 updates of
+other limiters that build the backlog, and hands the limiter to the order model
+only once every control credit has returned. After 64 more cycles, 450 updates
+alternate between rates 384 and 2,816, with lengths that leave about half of
+the verdicts eligible. The run still needs a verdict in every cycle and a
+backlog of at least 12, and now also 100 queries or more that took effect
+behind an update with a later tick.
+
+After the mend the run finds the offset of -16 cycles alone, the backlog of
+16 queries, with 395 queries behind a later update and 336 of 1,500 verdicts
+eligible. Before the mend the first such query fails::
+
+    ERROR [one_macro] cycle 15488: limiter 4 length 1062 sent at cycle 15463 tick 14953: got eligible 0 retry 16, which no order of its updates gives; expected eligible 0 retry 42..46 (tokens 1039 rate 384, shift -16, behind an update with a later tick) or eligible 0 retry 17..20 (tokens 15 rate 1024, shift -15)
+
+The retry of 16 is the deficit after the update's refill at the old rate of
+1,024.
+
+Fused updates at the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scoreboard can hand one QP to the same order model, with every tick phase
+that is still open. The last part of the top's ``+test=one_macro`` takes a QP
+whose limiter is even in its bank, lowers its rate to 600 and streams queries
+of 500 to 2,000 bytes at one per cycle, which keeps its bucket nearly empty.
+Forty updates of 16 other QPs of the same bank and macro, one every 4 cycles
+and each keeping its rate, take a query slot each and leave a backlog. After
+``W + C`` cycles the QP goes to the order model, and 300 updates of it follow,
+one every 4 cycles, at rates of 300 to 400 and 2,600 to 3,000 in turn. The
+run needs a latency at least 12 cycles over the stream's own (14 cycles) and
+50 queries or more behind an update with a later tick.
+
+After the mend one offset is left (-12 cycles), the latency is 29 cycles, and
+225 queries took effect behind a later update. Before the mend the scoreboard
+fails::
+
+    ERROR [one_macro] cycle 45840 time 36689000: verdict tag 52 qp 77 length 1284 accepted at cycle 45811: got eligible 0 retry 29, which no order of its updates gives; expected eligible 0 retry 45..49 (tokens 3607 rate 377, shift -12, behind an update with a later tick) or eligible 0 retry 30..33 (tokens 3007 rate 600, shift -11)
+
+The retry of 29 is the deficit after the update's refill at the old rate of
+600.
+
+Refresh slots at the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same run also streams one query per cycle for 4,200 cycles over 8 QPs of
+one token macro in each bank in turn, with no event. It allows one lost slot
+for each multiple of 256 ticks that the tick passes, and one more, as the
+interface's bound for refresh on a gapless stream gives. No slot is lost on
+either RTL. The check was added for top mutant 109 (see `Release 1.7 draw`_).
+
+Core reset against a register read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register read that the core has answered is completed by the ring side. If
+``core_rst_n`` fell 7 to 26 ns after the core's answer, release 1.6 cleared
+the held answer before the ring side took it, and the read returned 0 without
+the error status. ``LINE_RATE`` never holds 0. Data read must be a value that
+the register held, so a read without the error status must return the value
+from before the reset or the reset value. Note that the interface's `Reset
+and initialization` still says that such a read returns 0 (see
+`Weaknesses of the release 1.7 checks`_).
+
+The last part of the top's ``+test=core_reset`` places the fall of
+``core_rst_n`` against the ring edge that takes the request byte and sweeps
+it in 1 ns steps. The bench cannot see the core's answer, so the window runs
+from before the request reaches the core to after the response has started
+(60 ns after the request byte when no reset comes). Each point waits for the
+core to be ready, polls ``STATUS``, writes the register, reads it back for an
+even number of earlier core accesses, and then reads it with the reset placed.
+The reset is held for 40, 50 or 60 ns, and the next point waits for the
+initialization. The ring clock is moved by 0.2 ns at every point, so the
+request edge meets clk_core at four phases (0.1, 0.3, 0.5 and 0.7 ns after a
+rising edge).
+
+============  ===============  =========  =====================  =========================
+Register      Value written    Accesses   Offsets (ns)           Accepted answers
+============  ===============  =========  =====================  =========================
+LINE_RATE     5,817            1          -2 to 62               error, 5,817 or 20,480
+LINE_RATE     5,817            2          -2 to 26               error, 5,817 or 20,480
+SCRATCH_CORE  0x3A5C           1 and 2    20 to 40               error, 0x3A5C or 0
+VERDICTS      5 (5 queries)    0          -24 to 2               error, 5 or 0
+============  ===============  =========  =====================  =========================
+
+After the mend every ``LINE_RATE`` read whose reset fell 29 ns or less after
+the request byte is answered with the error status, and every later one
+returns 5,817. The same holds for ``SCRATCH_CORE``. ``VERDICTS`` is read from
+its copy in the ring domain, so it returns 5 unless the reset fell 11 ns or
+more before the request byte.
+
+Before the mend, on release 1.6's RTL (``0f49d64``), the run fails at the first
+point past the core's answer::
+
+    ERROR [core_reset] cycle 106620 time 85313000: read of LINE_RATE (10) with 1 earlier core register access, core_rst_n falling 30.0 ns after its request byte: no error and data 0000, expected the error status, 16b9 or 5000
+
+With ``+max_errors=1000`` the reads with one earlier access fail at every
+offset from 30 to 47 ns, and ``SCRATCH_CORE`` returns 0 (its reset value) at
+the same offsets. No read with the reset before the answer returned data
+without the error status on either RTL, at either parity.
+
+Run times
+~~~~~~~~~
+
+The times are the simulator's wall times in ``signoff run ... --only
+design,bench`` with ``-j 6`` on this branch, against those of its base on the
+same machine. The load varied between the runs.
+
+=====================================  ===========  ===========
+Run                                    Base         Release 1.7
+=====================================  ===========  ===========
+bank ``+test=one_macro``               0.050 s      0.078 s
+bank ``+test=fused_order``             (new)        0.004 s
+bank, all runs together                1.19 s       0.85 s
+top ``+test=one_macro``                0.93 s       1.29 s
+top ``+test=core_reset``               0.63 s       7.78 s
+top, all twelve runs together          13.2 s       20.2 s
+=====================================  ===========  ===========
+
+``+test=core_reset`` now simulates 304 us instead of 23 us, most of it in the
+142 initializations of 2,053 cycles, and its watchdog is 500 us. The bench
+check reported 30 seconds at the bank and 50 seconds at the top, both with
+their builds.
+
+Release 1.7 draw
+~~~~~~~~~~~~~~~~
+
+The mends changed the expressions of the bank's arbiter and pipeline and of
+the top's reset control, core registers and Gray counters, so the sign-off
+command drew both levels' mutants anew for release 1.7's RTL, with the usual
+seed. The counts below come from ``signoff run signoff/rlp_bank.toml --only
+lock,design,bench,coverage,mutants -j 4`` (``build/ci-bank``) and then the
+same for ``signoff/ingham_rlp.toml`` with ``-j 6`` (``build/ci-top``), with
+the benches of this round. The first column gives the same draws judged by
+the benches of release 1.6, run beforehand on a copy of this branch's base.
+The bank's run took 5 minutes and the top's 9.
+
+==========  =======  ===================  ===================  ========
+Level       Draw     Release 1.6 benches  Release 1.7 benches  Required
+==========  =======  ===================  ===================  ========
+ingham_rlp  all      26 of 30             26 of 30             26
+ingham_rlp  control  18 of 20             20 of 20             14
+rlp_bank    all      26 of 30             26 of 30             26
+rlp_bank    control  19 of 20             19 of 20             14
+==========  =======  ===================  ===================  ========
+
+The bank's draw over all modules proved 2 mutants equivalent and set 1 aside,
+as did its control draw. The top's draw over all modules proved 1
+equivalent. The new checks of the two faults catch no drawn mutant that the
+other runs miss. Two checks were added for the top's control survivors, and
+each was seen to fail by repeating the mutant's run with the new bench. The
+lines below are from the sign-off run's own logs (``mutants/runs/N.log``).
+
+* Top 106 (control), the core reset synchronizer's first stage stuck at 1,
+  releases the core one edge early. The interface now gives the delay to
+  ``query_ready`` (2,053 or 2,054 cycles after ``core_rst_n`` rises), and
+  every run counts it against 2,054 edges from the last edge that samples
+  the reset low, which is that delay and the edge that samples ready. Every
+  reset of the runs gives 2,054 or 2,055 with the PLL locked. The mutant fails
+  at the first core reset of ``+test=ring_reset``::
+
+      ERROR [ring_reset] cycle 14150 time 11739000: ready after 2053 cycles, initialization takes 2054
+
+* Top 109 (control), bank 2's arbiter enable stuck at 0 in the logic of the
+  refresh phase register, keeps a visit pending all through each half period
+  in which tick bit 8 is 1. The streams of `Refresh slots at the top`_ catch
+  it in bank 2::
+
+      ERROR [one_macro] cycle 39173 time 31326000: 31 query slots lost in 262 ticks of a gapless stream from qp 151, refresh may take one every 256 ticks (2)
+
+The survivors are these:
+
+=======  =======  ==================================  ===================================================
+Level    Number   Change                              Why it survives
+=======  =======  ==================================  ===================================================
+top      2        reset value of the ring's request   As top 2 of release 1.0. Both halves of the
+                  address                             crossing are cleared together.
+top      8        push onto an empty free list of     As top 8 of release 1.0. The allocator never sends
+                  bank 2 leaves the push pending      a bank more claims than its free count, and the
+                                                      bank bench catches the same fault.
+top      12       ``scan_en`` stuck at 1 at the test  As top 12 of release 1.2. It changes power only.
+                  enable of bank 1's even token read
+                  gate
+top      16       bit 5 of bank 3's tick copy         Refresh refills to 4,096 ticks before the tick, so
+                  inverted                            an error of 32 ticks changes no verdict. It moves
+                                                      bank 3's visits by 32 ticks (512 cycles), which
+                                                      a stream that lends no read could see in the cycle
+                                                      of its lost slot. The streams of this round pick
+                                                      their QPs at random and lose no slot, and such a
+                                                      check was not added in this round.
+bank     8        bit 28 of the owner macro's write   An unused bit of the free-list word, as bank 7 of
+                  data                                release 1.0.
+bank     19       refresh pending inverted where a    A due visit waits for the next multiple of 256 and
+                  borrowed check makes the refresh    then issues. The refill it gives changes no verdict
+                  required                            and the slot bound holds.
+bank     21       release decode with bit 1 of the    As bank 24 of release 1.0. The interface defines no
+                  op stuck at 0                       op code 3.
+bank     22       the need of a control op on the     As bank 25 of release 1.1. Stage 3 takes the need
+                  odd pipeline                        of any kind but a query as 0.
+bank     109      reset term of a control queue       As bank 110 of release 1.1. Every entry is written
+control           entry's gate stuck at 0             before it is read.
+=======  =======  ==================================  ===================================================
+
+Weaknesses of the release 1.7 checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The order model needs one offset between an update and the query it meets
+  for the whole stream. Where updates wait behind other ops, as during the
+  build-up of a backlog, the offset moves and the ports do not show it, so the
+  runs send no update of the streamed limiter then. The earlier keep-rate
+  updates of the bank's backlog part come with no backlog, where drive order
+  is exact.
+* At the top the order model assumes that the event path to the bank takes a
+  fixed time. An event queue that held an update for a varying time would
+  end every hypothesis and fail, not pass.
+* ``+test=fused_order`` takes its limiters from the free list's order after a
+  reset (index order), which the specification gives. If that order changed,
+  the run would fail rather than check less.
+* The sweep places the reset against the request byte, not against the core's
+  answer, which the bench cannot see. The reads with two earlier core accesses
+  are swept only to 26 ns, before the answer that the one-access sweep places
+  at about 30 ns. ``SCRATCH_CORE`` and ``VERDICTS`` are swept over 21 and 27
+  points only, because each point costs a full initialization (about 50 ms of
+  simulation). In a simulation without delays the Gray code of a counter
+  steps to 0 at one edge, so no sweep can show a torn count.
+* The interface's `Reset and initialization` still says that a read returns 0
+  when ``core_rst_n`` fell within 26 ns of the core's answer. The bench takes
+  the requirements' rule instead, which the mended RTL meets, and the
+  interface should be brought into line with it.
+* The ready delay is checked as a minimum of 2,054 sampled edges. The maximum
+  of the interface (2,054 cycles) is not checked, because a PLL relock
+  lengthens it.
 
 Scan shift simulation
 ---------------------
