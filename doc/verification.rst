@@ -1548,11 +1548,12 @@ top      12       ``scan_en`` stuck at 1 at the test  As top 12 of release 1.2. 
                   gate
 top      16       bit 5 of bank 3's tick copy         Refresh refills to 4,096 ticks before the tick, so
                   inverted                            an error of 32 ticks changes no verdict. It moves
-                                                      bank 3's visits by 32 ticks (512 cycles), which
-                                                      a stream that lends no read could see in the cycle
-                                                      of its lost slot. The streams of this round pick
-                                                      their QPs at random and lose no slot, and such a
-                                                      check was not added in this round.
+                                                      bank 3's visits by 32 ticks (512 cycles). A trial
+                                                      stream over 8 QPs in turn, which lends no read,
+                                                      lost its one slot on the mended RTL at tick
+                                                      1,851, 59 ticks after the multiple of 256, so
+                                                      the cycle of a lost slot does not place a visit
+                                                      closely enough to see the mutant.
 bank     8        bit 28 of the owner macro's write   An unused bit of the free-list word, as bank 7 of
                   data                                release 1.0.
 bank     19       refresh pending inverted where a    A due visit waits for the next multiple of 256 and
