@@ -648,7 +648,10 @@ the core domain.
        from the update's rate for it. The refill, the compare and the debit
        never depend on the new rate, and ops behind the fused op read it
        through the forwarding paths.
-     - TBD
+     - ``+test=fused_order`` of the bank bench (ten fused pairs: update
+       first, query first, equal ticks), ``+test=one_macro`` of both benches
+       (own updates behind a query backlog, checked against the stated
+       order)
    * - R17-2
      - A core register read whose ``core_rst_n`` falls 7 to 26 ns after the
        core answered completes without error and returns 0 (R16-10). The
@@ -659,8 +662,10 @@ the core domain.
        reset synchronized back into the core domain, so it changes only
        once the ring side is held. A request is taken only outside the core
        reset, so the answer holds through it.
-     - ``make crossing-reset-sim`` (core reset, ring reset and lock drops
-       swept across reads and writes); TBD
+     - ``+test=core_reset`` of the top bench (core resets swept in 1 ns
+       steps across reads of LINE_RATE, SCRATCH_CORE and VERDICTS), ``make
+       crossing-reset-sim`` (core reset, ring reset and lock drops swept
+       across reads and writes)
    * - R17-3
      - A core reset cleared each Gray counter in one step of several bits
        while the ring side still sampled it, so a counter read near a core
