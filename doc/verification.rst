@@ -1539,7 +1539,7 @@ The survivors are these:
 Level    Number   Change                              Why it survives
 =======  =======  ==================================  ===================================================
 top      2        reset value of the ring's request   As top 2 of release 1.0. Both halves of the
-                  address                             crossing are cleared together.
+                  address                             crossing are cleared before a request is sent.
 top      8        push onto an empty free list of     As top 8 of release 1.0. The allocator never sends
                   bank 2 leaves the push pending      a bank more claims than its free count, and the
                                                       bank bench catches the same fault.

@@ -142,6 +142,10 @@ with its equivalence, floorplan, scan and spare checks.
   floorplan. The floorplan check fails below 46.0%.
 - A claim's map write can wait up to 21 cycles behind the writes of seven
   other words, which the interface adds to its window.
+- A trial stream at the top over 8 QPs in turn lost its one refresh slot 59
+  ticks after the multiple of 256, not within about 8 cycles of it as the
+  interface's refresh text suggests. The slot bound held; the cause was not
+  looked into (top survivor 16 in doc/verification.rst).
 - Figures that touch the fakeram and fakeregfile macros are estimates on
   typical-only views with a 10% derate. DRC covers sampled windows (bank
   36 of 98, top 206 of 1,026).
