@@ -61,8 +61,8 @@ scheduler and event ports are timed against `core_clk_out` at the pin.
 | Query to verdict, uncontended | <= 16 cycles | 14 | release run |
 | Sustained verdicts, update every 4 cycles | 100% | 100% | release run |
 | One-macro case (stated exception) | 89% | 88.9% | release run |
-| Refresh on a gapless stream over one macro | one slot per 256 ticks | REFRESHFIG | release run (bank bench) |
-| Control-queue wait | <= C = 800 cycles | CONTROLFIG | release run (bank bench) |
+| Refresh on a gapless stream over one macro | one slot per 256 ticks | 3 slots in 1,500 ticks (0.9999 a cycle) | release run (bank bench) |
+| Control-queue wait | <= C = 800 cycles | 584 at the worst case built | release run (bank bench) |
 | Power, sustained workload, SS | <= 156.0 mW design, <= 27.0 mW a bank | 87.55 mW and 11.52 mW | release run |
 | Static IR, bank and top | <= 1% and <= 2% a rail | 0.23% and 0.50% (top VSS 0.45%) | release run |
 | VDDA drop, SS and FF | <= 2% | 0.79% and 0.53% | release run |
