@@ -87,3 +87,11 @@ release-1.6/release-rlp_bank,rlp_bank,signoff,35.5,0.0,4.1,0,0,3927.3,release SI
 release-1.6/release-ingham_rlp,ingham_rlp,signoff,89.5,0.0,12.3,0,0,3778.3,release SIGNOFF PASS from a fresh clone of 83a969a; mutants 26 of 30 and 18 of 20; 87.50 mW; flat timing passes; 1636 nets rerouted for 889 changed cells,2026-12-24-release-1.6.rst
 release-1.6/eco-rlp_bank,rlp_bank,signoff,11.1,0.0,4.6,0,0,3927.3,ECO PARTIAL: logic layout decks timing pass; 17 nets rerouted,2026-12-24-release-1.6.rst
 release-1.6/eco-ingham_rlp,ingham_rlp,signoff,39.2,0.0,3.4,0,0,3778.3,ECO FAIL on electrical: 5 pins over the 320 ps slew limit (355 ps at spare_10_nor2_1/A); 32 nets rerouted,2026-12-24-release-1.6.rst
+release-1.7/first-rlp_bank,rlp_bank,signoff,32.8,0.0,11.5,0,0,3924.1,SIGNOFF PASS on the mended bank RTL of e8c0d93; the same layout as the release; 11.52 mW,2026-12-24-release-1.7.rst
+release-1.7/rehearsal-ingham_rlp,ingham_rlp,signoff,86.9,0.0,12.0,0,0,3739.6,SIGNOFF FAIL on record alone (release 1.6's figures) at ef1f1af; the same layout as the release; 87.55 mW,2026-12-24-release-1.7.rst
+release-1.7/rehearsal-eco-rlp_bank,rlp_bank,signoff,,,,0,0,,ECO PARTIAL: logic layout decks timing pass with release 1.6's patch; the ECO stage then left make signoff,2026-12-24-release-1.7.rst
+release-1.7/rehearsal-eco-ingham_rlp,ingham_rlp,signoff,,,-11.4,0,0,,ECO FAIL with release 1.6's patch: crossings of the mended reset control; shift hold at FF on event_valid; slew on 5 pins (333 ps),2026-12-24-release-1.7.rst
+release-1.7/record-rlp_bank,rlp_bank,signoff,32.8,0.0,11.5,0,0,3924.1,SIGNOFF PASS with --record on the sources of 55094ac; 11.52 mW,2026-12-24-release-1.7.rst
+release-1.7/record-ingham_rlp,ingham_rlp,signoff,86.9,0.0,12.0,0,0,3739.6,SIGNOFF PASS with --record on the sources of 55094ac; 87.55 mW; flat func SS +26.6 ps,2026-12-24-release-1.7.rst
+release-1.7/release-rlp_bank,rlp_bank,signoff,32.8,0.0,11.5,0,0,3924.1,release SIGNOFF PASS from a fresh clone of 4d4c742; mutants 26 of 30 and 19 of 20; 11.52 mW,2026-12-24-release-1.7.rst
+release-1.7/release-ingham_rlp,ingham_rlp,signoff,86.9,0.0,12.0,0,0,3739.6,release SIGNOFF PASS from a fresh clone of 4d4c742; mutants 26 of 30 and 20 of 20; 87.55 mW; flat timing passes; 1513 nets rerouted for 766 changed cells,2026-12-24-release-1.7.rst

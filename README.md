@@ -23,7 +23,7 @@ south-east, and a bank 63.72 x 135.54 um.
 | 1.4 | `a745b65` | `SIGNOFF PASS rlp_bank`<br>`SIGNOFF PASS ingham_rlp`<br>`SIGNOFF PARTIAL rlp_bank_eco`<br>`SIGNOFF FAIL ingham_rlp_eco` (slack) | [release 1.4](runs/2026-12-23-release-1.4.rst) |
 | 1.5 | `ec78feb` | `SIGNOFF PASS rlp_bank`<br>`SIGNOFF PASS ingham_rlp`<br>`SIGNOFF PARTIAL rlp_bank_eco`<br>`SIGNOFF PARTIAL ingham_rlp_eco` | [release 1.5](runs/2026-12-23-release-1.5.rst) |
 | 1.6 | `83a969a` | `SIGNOFF PASS rlp_bank`<br>`SIGNOFF PASS ingham_rlp`<br>`SIGNOFF PARTIAL rlp_bank_eco`<br>`SIGNOFF FAIL ingham_rlp_eco` (slew) | [release 1.6](runs/2026-12-24-release-1.6.rst) |
-| 1.7 | `RELCOMMIT` | RELVERDICTS | [release 1.7](runs/2026-12-24-release-1.7.rst) |
+| 1.7 | `4d4c742` | `SIGNOFF PASS rlp_bank`<br>`SIGNOFF PASS ingham_rlp` | [release 1.7](runs/2026-12-24-release-1.7.rst) |
 
 Each verdict is from `make signoff SIGNOFF_ARGS=--release` on a fresh clone of
 the commit with an empty build folder, which rebuilds it (there are no tags). Release 1.1 is signed off for the bank alone and release 1.3 not in full
@@ -41,11 +41,11 @@ top ECO failed its timing and release 1.6's its slew. No layout of release
 
 ## Targets and results
 
-Every figure is release 1.7's, from commit `RELCOMMIT`. The release run is
+Every figure is release 1.7's, from commit `4d4c742`. The release run is
 `release-1.7/release-*` in [runs/table.csv](runs/table.csv);
 [runs/signoff.csv](runs/signoff.csv) was recorded beforehand on the same
-layouts. The release record, the README and the integration notes were
-completed after the run, in later commits that change no source. The
+layouts. The release record and the README were completed after the run,
+in later commits that change no source. The
 scheduler and event ports are timed against `core_clk_out` at the pin.
 
 | Target | Limit | Release 1.7 | Run |
@@ -64,7 +64,7 @@ scheduler and event ports are timed against `core_clk_out` at the pin.
 | Refresh on a gapless stream over one macro | one slot per 256 ticks | 3 slots in 1,500 ticks (0.9999 a cycle) | release run (bank bench) |
 | Control-queue wait | <= C = 800 cycles | 584 at the worst case built | release run (bank bench) |
 | Power, sustained workload, SS | <= 156.0 mW design, <= 27.0 mW a bank | 87.55 mW and 11.52 mW | release run |
-| Static IR, bank and top | <= 1% and <= 2% a rail | 0.23% and 0.50% (top VSS 0.45%) | release run |
+| Static IR, bank and top | <= 1% and <= 2% a rail | 0.22% and 0.50% on VDD (VSS 0.23% and 0.45%) | release run |
 | VDDA drop, SS and FF | <= 2% | 0.79% and 0.53% | release run |
 | Outline, top and bank | <= 100,500 and <= 8,650 um2 | 100,448 and 8,636.6 um2 | release run |
 | Utilization at the start, bank | 54% | 46.1%, a miss (the outline is frozen) | release run |
@@ -73,7 +73,7 @@ scheduler and event ports are timed against `core_clk_out` at the pin.
 | SLVT share, bank and top | <= 28% | 2.2% and 4.5% | release run |
 | Spare reach, bank and top | a whole cluster within 30 and 40 um | 21.9 and 38.2 um | release run |
 | Nets rerouted by the extracted-layout repair | <= 2 x nets on changed cells | 1,513 for 1,511 | release run |
-| Mutants, bank and top | 26 of 30, 14 of 20 control | MUTANTFIG | release run |
+| Mutants, bank and top | 26 of 30, 14 of 20 control | 26 and 19, 26 and 20 | release run |
 | Coverage, PLL keep-out and pins, DRC, LVS | met | pass | release run |
 
 ## Building and sign-off
