@@ -89,7 +89,10 @@ Plusargs                   What it checks                                       
                            queries on the last four claimed QPs one widened
                            window after their claims, while the releases go on
                            (see `Map writes behind a release stream`_).
-``+test=exhaust``          1,064 claims back to back (40 fail), releases and
+``+test=exhaust``          64 claims, all released while the free lists are
+                           deep, then 1,064 claims back to back (40 fail), and
+                           every mapped QP queried past its tokens (see
+                           `Pushes onto a deep free list`_). Then releases and
                            claims alternating at a full pool, queries on mapped
                            and failed QPs, register reads. A limiter is then
                            released with queries on its QP in flight and at
@@ -222,7 +225,10 @@ Plusargs                  What it checks                                        
                           queries, at alternating rates and checked under every
                           order of its updates (see `Fused updates behind a query
                           backlog`_).
-``+test=free_list``       All 256 limiters claimed, then twice a release into the
+``+test=free_list``       16 claims and the release of every second one while the
+                          list is deep, then claims until all 256 limiters are held,
+                          each handed out once (see `Pushes onto a deep free
+                          list`_). Then twice a release into the
                           empty free list and a claim that must get the released
                           limiter back. A release and a claim back to back must give
                           the claim the released limiter, and a rate update followed
@@ -1596,6 +1602,72 @@ Weaknesses of the release 1.7 checks
 * The ready delay is checked as a minimum of 2,054 sampled edges. The maximum
   of the interface (2,054 cycles) is not checked, because a PLL relock
   lengthens it.
+
+Pushes onto a deep free list
+----------------------------
+
+A release pushes its limiter onto the bank's free list in four cycles: read
+and clear the owner word of the limiter, then read and write the stack slot
+(`Free list` in :doc:`specification`). Word *i* holds both stack slot *i* and
+the owner of limiter *i*, so the clear of the owner must keep bits 7:0, which
+are stack slot *i*. A clear that loses them shows only when slot *i* is in
+use, that is when the limiter is released onto a list deeper than its index,
+and only once the claims reach that slot. Releases at a full or nearly full
+pool, or in rising index order, never meet that case. Two runs release
+limiters with low indices onto a deep list and then claim the list empty:
+
+* ``+test=free_list`` of the bank bench claims 16 limiters, releases every
+  second one (8 releases onto a list of 240 to 247 entries), and then claims
+  until all 256 limiters are held. The claim monitor fails a claim that gets a
+  limiter that another QP holds, and the run fails if any limiter was never
+  handed out. The 8 limiters kept are then queried.
+* ``+test=exhaust`` at the top claims 64 QPs and releases them all before the
+  1,064 claims of the fill, so that each bank's fill takes every entry of its
+  list. After the fill every mapped QP gets queries of length 16,383 back to
+  back, two more than its tokens refilled to the first of them cover
+  (16,775 queries over 1,024 QPs). The run fails if the model ends the drain
+  of a QP with tokens for another such query, that is with no refusal
+  expected. With three queries fewer for each QP that check failed in the
+  simulator (``drain of qp 4885 ends with 268836 tokens, no refusal
+  expected``). A QP whose limiter was claimed again
+  for another QP is answered as stale (eligible, no debit) and fails at its
+  first expected refusal.
+
+Both runs fail when the owner clear of the push writes 0 to the whole word
+(the owner write of ``PUSH_CLEAR_OWNER`` in ``rtl/rlp_bank_freelist.sv``
+emptied), and pass on the RTL as it is. The lines are from ``signoff run
+signoff/<level>.toml --only design,bench -j 3`` on a copy of the tree with
+that one line emptied; every other run of both benches passes on that copy,
+and so do all 15 bank and 17 top items with the benches of release 1.7::
+
+    ERROR [free_list] cycle 1398: claim for qp 2232 got limiter 0, which belongs to qp 1000
+    ERROR [exhaust] cycle 11649 time 9336000: verdict tag 362 qp 2221 length 16383 accepted at cycle 11635: got eligible 1 retry 0, expected eligible 0 retry 18..21 (mapped 1 rate 14300 tokens 14555, tick phase 12)
+
+With the fault the slots of the released limiters hold limiter 0, so
+limiter 0 is handed to several QPs of a bank at the end of the fill, and the
+limiters that those slots held are never handed out. The free counts stay
+right, so the register reads alone do not show it; a later release of such a
+QP is refused with ``clm_error``, which the register reads of the later parts
+also catch.
+
+``signoff run ... --only lock,design,bench,coverage,mutants`` passed at both
+levels with these benches (``-j 6`` at the bank, ``-j 8`` at the top). The
+mutant draws are those of `Release 1.7 draw`_, with the same counts (bank 26
+of 30 and 19 of 20, top 26 of 30 and 20 of 20) and the same survivors. The
+bench figures of both levels are those of release 1.7. In that run
+``+test=exhaust`` simulated 40 us in 1.0 s of wall time in Verilator, and
+``+test=free_list`` 2 us in 0.013 s.
+
+Weaknesses:
+
+* Both runs rely on the order of the free list after a reset, which hands out
+  limiters 0, 1, 2 and so on, so that the limiters released early have indices
+  below the depth of the list. A free list that handed out high indices
+  first would make the releases address slots that are not in use, and the
+  runs would check less without failing.
+* After the drain every bucket of the fill is nearly empty, so the queries of
+  the later parts of ``+test=exhaust`` meet few tokens until the buckets have
+  refilled.
 
 Scan shift simulation
 ---------------------

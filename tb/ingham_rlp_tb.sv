@@ -1625,20 +1625,82 @@ module ingham_rlp_tb;
     end
   endtask
 
+  // Query every mapped QP of a list past its tokens
+  // Each QP gets queries of the longest length, back to back, two more than
+  // its refilled tokens cover, so that the model expects at least one
+  // refusal. A QP whose limiter was claimed again for another QP gets stale
+  // verdicts (eligible, no debit) and fails at its first expected refusal.
+  task automatic drain_every_qp(input int qps[$], input string where);
+    int swept;
+    int sent;
+    swept = 0;
+    sent = 0;
+    foreach (qps[i]) begin
+      longint tokens;
+      int count;
+      if (!model.mapped[qps[i]]) continue;
+      tokens = model.tokens_refilled(qps[i], cycle + 1);
+      count = int'(tokens / (16 * 16383)) + 3;
+      single_qp = qps[i];
+      single_length_low = 16383;
+      single_length_high = 16383;
+      query_percent = 100;
+      query_budget = count;
+      query_mode = QUERY_SINGLE;
+      while (query_budget != 0 || query_valid) @(posedge core_clk);
+      swept++;
+      sent += count;
+    end
+    quiesce();
+    query_budget = -1;
+    // The last query of each QP must have been expected to be refused
+    foreach (qps[i])
+      if (model.mapped[qps[i]] && model.tokens_now(qps[i]) >= 16 * 16383)
+        fail($sformatf("drain of qp %0d ends with %0d tokens, no refusal expected", qps[i], model.tokens_now(qps[i])));
+    note($sformatf("%0d queries of 16383 draining each of %0d mapped QPs %s", sent, swept, where));
+  endtask
+
   task automatic run_exhaust();
     int qps[$];
     int extra[$];
     int reuse[$];
     int counts[BANKS];
+    int early[$];
     event_item_t items[$];
     start_up();
     spread_qps(qps, 1064, 1);
+
+    // Claim 64 QPs and release them all before the pool fills
+    // Each release pushes its limiter onto a free list that still holds about
+    // 240 entries, and the fill below takes every entry of every list, down
+    // to the bottom ones. A push that disturbs any other entry of its list
+    // hands one limiter to two QPs, and the queries that drain every QP after
+    // the fill find the earlier QP answered as stale.
+    fresh_qps(early, 64, qps);
+    note("claiming 64 QPs and releasing them while the free lists are deep");
+    claim_qps(early, 100, 20000);
+    quiesce();
+    begin
+      event_item_t releases[$];
+      foreach (early[i]) begin
+        event_item_t item;
+        item.qp = early[i];
+        item.rate = 20480;
+        item.window = 0;
+        releases.push_back(item);
+      end
+      send_events(releases, 0);
+    end
+    quiesce();
+    check_registers("after the early claims and releases");
+
     note("claiming 1064 QPs back to back, 40 more than the pool holds");
     claim_qps(qps, 100, 20000);
     quiesce();
     if (model.claim_fails != 40) fail($sformatf("model counts %0d failed claims", model.claim_fails));
     check_registers("with the pool exhausted");
     expect_read(REG_FREE_COUNT0, 0, "FREE_COUNT0");
+    drain_every_qp(qps, "with the pool exhausted");
 
     // Queries on mapped and failed QPs
     query_pool = qps;

@@ -801,13 +801,34 @@ module rlp_bank_tb;
   endtask
 
   // Idle periods across the refresh thresholds and the tick wrap (DR-9)
-  // Push onto an empty free list, then claim one more than the list holds
+  // Pushes onto a deep and onto an empty free list, then a claim on the empty list
   task automatic run_free_list();
     start_up();
-    for (int i = 0; i < BANK_LIMITERS; i++) claim(2000 + i, 100 + i);
+
+    // Claim 16 limiters and release every second one while the list is deep
+    // Each release pushes onto a list of about 240 entries, and the claims
+    // below take every entry, down to the bottom of the list. A push that
+    // disturbs another entry of the list hands out a limiter that is held,
+    // which the claim monitor reports, or loses a free one.
+    for (int i = 0; i < 16; i++) claim(1000 + i, 50 + i);
+    drain();
+    note("release of 8 of 16 claimed limiters while the free list is deep");
+    for (int i = 1; i < 16; i += 2) control(OP_RELEASE, 1000 + i, 0);
+    drain();
+    for (int i = 1; i < 16; i += 2) claimed_index.delete(1000 + i);
+    if (free_limiters != BANK_LIMITERS - 8) fail($sformatf("%0d limiters free after the releases", free_limiters));
+
+    for (int i = 0; i < BANK_LIMITERS - 8; i++) claim(2000 + i, 100 + i);
     drain();
     note($sformatf("%0d limiters claimed, %0d free", BANK_LIMITERS, free_limiters));
     if (free_limiters != 0) fail($sformatf("%0d limiters free after claiming all", free_limiters));
+    for (int i = 0; i < BANK_LIMITERS; i++)
+      if (!allocated[i]) fail($sformatf("limiter %0d was never handed out", i));
+    for (int i = 0; i < 16; i += 2) begin
+      query(1000 + i, 1);
+      query(1000 + i, 16383);
+    end
+    drain();
 
     // Release into the empty list and claim the only free limiter back
     for (int round = 0; round < 2; round++) begin

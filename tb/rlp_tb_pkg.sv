@@ -529,6 +529,22 @@ package rlp_tb_pkg;
       return -1;
     endfunction
 
+    // Tokens of a QP refilled to a cycle, the most over the surviving phases
+    function longint tokens_refilled(int qp, longint cycle);
+      longint most;
+      most = -1;
+      for (int p = 0; p < TICK_CYCLES; p++) begin
+        longint held;
+        int held_last;
+        if (!phase_alive[p]) continue;
+        held = tokens[p][qp];
+        held_last = last[p][qp];
+        refill(held, held_last, rate[qp], tick_of(p, cycle));
+        if (held > most) most = held;
+      end
+      return most;
+    endfunction
+
     // Check a verdict against the oldest pending prediction, return 0 on a mismatch
     function bit check_verdict(int tag, bit eligible, int retry, longint cycle);
       rlp_expect item;
