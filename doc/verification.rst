@@ -1650,13 +1650,15 @@ right, so the register reads alone do not show it; a later release of such a
 QP is refused with ``clm_error``, which the register reads of the later parts
 also catch.
 
-``signoff run ... --only lock,design,bench,coverage,mutants`` passed at both
-levels with these benches (``-j 6`` at the bank, ``-j 8`` at the top). The
+The landing checks (``bash .ci/run``) passed on a clean clone of commit
+``40dec0f``, which holds these benches: 11 passed, 0 failed, among them
+``signoff run ... --only lock,design,bench,coverage,mutants`` at both levels
+with ``-j 10``. The
 mutant draws are those of `Release 1.7 draw`_, with the same counts (bank 26
 of 30 and 19 of 20, top 26 of 30 and 20 of 20) and the same survivors. The
 bench figures of both levels are those of release 1.7. In that run
-``+test=exhaust`` simulated 40 us in 1.0 s of wall time in Verilator, and
-``+test=free_list`` 2 us in 0.013 s.
+``+test=exhaust`` simulated 40 us in 1.3 s of wall time in Verilator, and
+``+test=free_list`` 2 us in 0.017 s.
 
 Weaknesses:
 
