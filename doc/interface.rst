@@ -429,7 +429,8 @@ clm_error         out   1      sticky: a release whose owner or generation
 The top holds ``QUEUE_DEPTH`` credits for each of the bank's two queues and
 sends an op only with a credit in hand. A bank accepts ops from the first
 cycle after ``rst_n`` rises but starts them only after its 256-cycle
-initialization. An op whose generation does not match the limiter's is a
+initialization, which leaves every limiter free, with rate, tokens, last
+refill and generation 0. An op whose generation does not match the limiter's is a
 stale query (eligible, no change), or a stale release or update (ignored,
 ``clm_error`` set). ``clm_error`` changes no later verdict. A claim on an empty free list completes at once with
 ``clm_error`` set and no ``clm_valid``, which the top's free counts never
